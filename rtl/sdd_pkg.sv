@@ -1,0 +1,54 @@
+// Thrush-SDD shared constants
+package sdd_pkg;
+
+  // row-buffer width, 384 to 768
+  localparam int SYM_MAX_WIDTH = 512;
+
+  // store geometry
+  localparam int BANKS = 6;
+  localparam int WORD_BITS = 64;
+  localparam int WORD_ADDR_BITS = 13;
+  localparam int STORE_WORDS = 6144;
+  localparam int INDEX_ENTRIES = 1024;
+  localparam int ENTRY_BITS = 10;
+  localparam int DICT_SLOTS = 16;
+  localparam int MAX_SYMBOLS = 2048;
+
+  // index entry fields
+  localparam int IDX_BASE_MSB = 31;
+  localparam int IDX_BASE_LSB = 19;
+  localparam int IDX_WIDTH_MSB = 18;
+  localparam int IDX_WIDTH_LSB = 9;
+  localparam int IDX_HEIGHT_MSB = 8;
+  localparam int IDX_HEIGHT_LSB = 0;
+
+  // scratch bitmap for aggregates
+  localparam int AGG_MAX = 256;
+
+  // fetch response codes
+  localparam logic [3:0] RESP_OK = 4'd0;
+  localparam logic [3:0] RESP_NO_DICT = 4'd1;
+  localparam logic [3:0] RESP_RANGE = 4'd2;
+  localparam logic [3:0] RESP_ABORTED = 4'd3;
+  localparam logic [3:0] RESP_REJECTED = 4'd4;
+
+  // packet types
+  localparam logic [7:0] PKT_NOP = 8'h00;
+  localparam logic [7:0] PKT_SEGMENT = 8'h01;
+  localparam logic [7:0] PKT_FETCH = 8'h02;
+  localparam logic [7:0] PKT_CONFIG = 8'h03;
+
+  // MBIST fail-bit order
+  localparam int MEM_BANK0 = 0;
+  localparam int MEM_SCRATCH = 6;
+  localparam int MEM_INDEX = 7;
+  localparam int MEM_RCTX0 = 8;
+  localparam int MEM_RCTX1 = 9;
+  localparam int MEM_ICTX0 = 10;
+  localparam int MEM_ICTX1 = 11;
+  localparam int MEMORIES = 12;
+
+  // TAP
+  localparam logic [31:0] IDCODE_VALUE = 32'h15DD0001;
+
+endpackage
