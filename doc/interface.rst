@@ -32,11 +32,12 @@ tck                in    --          JTAG clock, 10 MHz
 tms, tdi           in    tck         JTAG mode select and data in
 tdo                out   tck         JTAG data out, changes on the falling tck edge
 trst_n             in    async       JTAG reset, active low
-test_mode          in    static      0 in functional operation and MBIST
+test_mode          in    static      0 in functional operation and MBIST, 1 in scan
 scan_en            in    static      Scan shift enable, 0 outside scan shift
 =================  ====  ==========  ====================================================
 
-The three clocks are mutually asynchronous. Status pins are driven by
+The three clocks are mutually asynchronous. In scan shift and capture the tester
+holds tck and trst_n low, so the TAP, which is not scanned, stays in reset. Status pins are driven by
 registers on clk and are meant to be sampled asynchronously by the host.
 
 Input port
@@ -124,6 +125,7 @@ any of the following, which are checked before decoding starts:
 - refinement AT pixels (SDRTEMPLATE = 0 with SDREFAGG = 1) with RA1Y outside -1 to 0,
   RA1Y = 0 and RA1X >= 0, or RA2Y outside -1 to 1
 - a referred-to segment that is not a stored dictionary, or more than four of them
+- a segment number that a stored dictionary already has
 - input plus new symbols over 2048
 - SDNUMEXSYMS plus SDNUMNEWSYMS over the free index entries, or no free
   dictionary slot (these also set stat_full)
@@ -235,8 +237,12 @@ Bits     Field
 29       cleared: a run or an abort has emptied the store since reset
 28:17    fail, one bit for each SRAM: 0 to 5 banks 0 to 5, 6 scratch, 7 index,
          8 and 9 region contexts 0 and 1, 10 and 11 integer contexts 0 and 1
-16:0     the last run's length in clk cycles
+16:0     the last run's length in clk cycles, from the edge that sees the request
+         rise to the edge that sets done, quiesce included
 =======  =======================================================================
+
+While done is 0, the fail and length fields read 0. An aborted run leaves done at
+0 and sets cleared.
 
 MBIST
 -----

@@ -1,0 +1,114 @@
+Thrush-SDD design review
+========================
+
+Each finding came from reading the requirements and the plan, nothing had been run, and the last column names the run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - The lane was taken from the last two decisions. In template 1, pixel (0, 1) of a 5-wide symbol whose first row ends in 11 would read the lane for 1, 1, although x-1 and x-2 lie outside the bitmap, and the first pixel of a symbol would use IADW bits. The MQ decoder then loses sync.
+     - serious
+     - The lane bits are the context former's x-1 and x-2 bits, which read 0 outside the bitmap. The bypass compares macro and word addresses.
+     - bench runs test=generic and test=workload (rows after a row ending in ones, symbols after IADW values with low bits set)
+   * - R2
+     - Nothing mapped an export number to an index entry. A dictionary that decodes three symbols, one of them only a component of an aggregate, and exports the other two would return the component for export 0, and re-exported input symbols had no entry in its range at all.
+     - serious
+     - At a segment's end the store writes the export entries in export order, with alias entries for re-exported inputs. The dictionary table holds the first entry and the count.
+     - bench run test=aggregate (non-exported components, re-exported inputs, a later dictionary refining against them, every export fetched)
+   * - R3
+     - A read and a write of one context word met on the same edge. In template 3, after a white run, a pixel reads lane 2 of the word that the write of three pixels earlier (lane 0) lands on. A lane-only bypass misses it, and the kit's model returns the old word, so simulation would pass.
+     - serious
+     - Whole words are written back, and a bypass of the last three written words replaces the whole registered word on an address match, so a colliding read is never used.
+     - bench runs test=generic and test=workload, on RTL and netlist, with the two-port model that scrambles a colliding read
+   * - R4
+     - Decoder bursts starved a fetch. A blit of 64 words or a copy-out of 1024 words on the bank being fetched empties the four-word buffer after 16 cycles, and out_valid drops inside a response.
+     - serious
+     - The fetch has first claim on its bank whenever it holds or has in flight fewer than four words, which gives it one slot in four. Blits, copy-out and reference loads stall.
+     - bench run test=workload (fetches on the bank being blitted and copied out, fetch_gap_cycles 0, row_overhead_cycles at most 8)
+   * - R5
+     - A reset of one side alone started MBIST. After a run, the tck-side toggle stays at 1, and a clk-side edge flop cleared by rst_n (or a TAP reset) sees a change and runs March over the store during the next dictionary.
+     - serious
+     - The start is a level in a TAP register, cleared by TAP reset. The clk-side synchronizer and edge detector come out of reset as if the request were high, so a run needs a rise seen after reset, and a fall aborts a run.
+     - bench runs test=reset_core, test=reset_tap and test=reset_both (each reset after a run and during one)
+   * - R6
+     - MBIST could start while a fetch read bank 2 and the decoder used the context memories. BIST_EN rose next to a functional access, which the macro forbids, the fetch streamed March data with out_valid high, and the table still listed symbols that now read 0.
+     - serious
+     - Entry and exit go through a quiesce: input stops, a response ends with code 3, functional MEN is held low a cycle on each side of BIST_EN, and the table and allocator are cleared.
+     - bench run test=mbist (started mid-decode and mid-fetch), and the wrapper assertion on the BIST_EN rule
+   * - R7
+     - AT pixels outside the buffered rows. A legal generic AT pixel at ATY = -5 reads a row that is not buffered, so the dictionary decodes wrongly without any sign. Refinement AT pixels likewise.
+     - serious
+     - The plan states the AT range that the row buffers serve, and the parser rejects other positions with stat_error and skips the segment by its length.
+     - bench run test=errors (AT at each edge of the range and one step beyond)
+   * - R8
+     - The status outputs had the output port's clk-relative budget. Pad, tree, clock-to-output and a 16 mA pad into 10 pF miss the 4.5 ns output delay by more than a nanosecond.
+     - serious
+     - The host samples the status pins asynchronously, so they carry a zero external budget against clk, and their registers stand next to their pads.
+     - sign-off timing of stat_* in every mode
+   * - R9
+     - The 9-bit height field wraps. An 8 by 600 symbol would be stored with height 88 and fetched cut short.
+     - minor
+     - Heights over 511 and widths over SYM_MAX_WIDTH reject the dictionary with stat_error, and a rejected dictionary leaves nothing behind.
+     - bench run test=errors (a 600-row symbol)
+   * - R10
+     - No output pad is rated for the 10 pF board load (2.1 pF for 16 mA, 2.6 pF for 30 mA at the slow corner), and mixing pad types would skew the output window.
+     - minor
+     - Every output, out_clk included, uses sg13g2_IOPadOut16mA. 10 pF lies inside its tables, and the outside pins are listed as macro pins with that reason.
+     - sign-off electrical checks
+   * - R11
+     - The two-port macros' clock-to-output was understated. They give 7.41 to 7.71 ns at the slow corner.
+     - minor
+     - The read-path budget uses 7.7 ns.
+     - sign-off timing of every DOUT path
+   * - R12
+     - A register between the out_ready synchronizer and out_valid let five beats follow a fall of out_ready, against four allowed.
+     - minor
+     - The synchronizer's second stage enables the output register, and up to six beats may follow a fall at the pin.
+     - bench run test=fetch (out_ready dropped at every phase, beats counted)
+   * - R13
+     - BIST read paths were untimed, because the macro runs on BIST_CLK in BIST and the Liberty times DOUT from CLK.
+     - minor
+     - CLK and BIST_CLK of each port share one net, and CLK keeps running in MBIST.
+     - sign-off timing in mbist mode
+   * - R14
+     - Chains of the lower arm ended at the notch, 1 to 2 mm from out_data on the east edge.
+     - minor
+     - Chains of the upper arm end at out_data[3:0] and chains of the lower arm at the stat_* pins.
+     - floorplan and scan check (longest flop and pad hops)
+   * - S1
+     - Flag bit 8 asks to reuse an earlier dictionary's bitmap coding contexts. The chip keeps one set of region states and saves none, so such a dictionary would decode wrongly without an error.
+     - serious
+     - A dictionary with bit 8 set is rejected with stat_error and skipped by its length. Bit 9 (retain) is ignored, since nothing is kept.
+     - bench run test=errors
+   * - S2
+     - A stalled output register kept out_valid high, so the compositor could take a beat twice or lose one.
+     - serious
+     - While the synchronized out_ready is low, out_valid is 0 and the next beat waits in a skid buffer. Each rising out_clk edge with out_valid high transfers exactly one beat, and at most six beats follow a fall of out_ready.
+     - bench run test=fetch (out_ready dropped at every phase)
+   * - S3
+     - An aggregate larger than 256 by 256 passed the size checks and would wrap in the scratch.
+     - serious
+     - An aggregate (REFAGGNINST over 1) wider or taller than 256 is rejected with stat_error before the first blit.
+     - bench run test=errors
+   * - S4
+     - In shift, clk and in_clk share one waveform. A clk flop that feeds a falling-edge in_clk flop through a lockup latch hands over its data on the same falling edge at which the next flop captures, which is a race.
+     - serious
+     - Falling-edge in_clk flops go first in their chains, so no rising-edge flop feeds one. Lockup latches stay between rising-edge flops of different clock trees.
+     - floorplan and scan check (chain order), scan shift simulation
+   * - S5
+     - An error response could not be told apart from bitmap data.
+     - serious
+     - Every response ends with two trailer beats (T1 with code and width, T2 with height and out_last). A failed fetch sends only the trailer, and an MBIST start ends a response at once with code 3.
+     - bench runs test=errors and test=mbist
+   * - S6
+     - A fetch sent right after its dictionary could arrive before the decode ended, and its outcome was open.
+     - minor
+     - A fetch of a dictionary still being decoded waits until its segment ends, then succeeds (code 0) or reports the rejection (code 4).
+     - bench run test=workload (fetches of the dictionary in decode), case to be added to the workload stream

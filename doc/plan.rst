@@ -1,0 +1,871 @@
+Thrush-SDD design plan
+======================
+
+Thrush-SDD decodes JBIG2 symbol dictionaries for a printer raster controller.
+The host streams dictionary segments, configuration packets and fetch requests
+into one 8-bit DDR input port. The chip decodes each dictionary with its MQ
+arithmetic decoder, keeps the symbols in six SRAM banks, and streams any
+exported symbol to the compositor on a 16-bit SDR output port. It is one IHP
+SG13G2 die with 68 pads, 12 SRAMs and about 31,000 cells, clocked at 100 MHz.
+What is seen at the pins is specified in "Thrush-SDD interface".
+
+We build one level, the chip, flat. Its top module and sign-off name are
+``thrush_sdd``. The top holds the pad cells and ``sdd_core``, and nothing is
+hardened below it, and the sign-off timing is flat timing. A hardened block
+would not fit the L-shaped core without covering the notch, and the logic is
+small enough for one placement.
+
+
+Data flow
+---------
+
+Bytes enter on both edges of ``in_clk`` and cross into ``clk`` through an
+asynchronous FIFO. The parser frames packets, reads segment and dictionary
+headers, checks them, and hands the arithmetic data of a symbol dictionary to
+the decoder three bytes ahead of need. The decoder runs the symbol dictionary
+procedure of ITU-T T.88 (section 6.5) with one MQ decision a cycle. Its
+context formers take neighbouring pixels from row buffers and from the
+aligned reference rows, and its context states live in four two-port SRAMs.
+Decoded pixels go to the symbol store, which packs them into the six banks,
+or into the scratch bitmap when an aggregate is being built. At the end of a
+segment the store writes the dictionary's export list into the index table,
+and the parser enters the dictionary in its table of stored dictionaries.
+
+A fetch request passes the parser, which turns the segment number and export
+index into an index entry. The fetch unit reads the entry, then the symbol's
+words, and sends 16 pixels a cycle to the output port, followed by the two
+trailer beats. Fetches run while the next dictionary decodes. They share the
+banks with the store, which is why the fetch has first claim on its bank.
+
+On the die the flow runs from west to east: input pads, parser, decode
+channel, store channel, fetch, output pads.
+
+
+Units and modules
+-----------------
+
+======================  ===================================================  ==============================================
+Unit                    Modules                                              Job
+======================  ===================================================  ==============================================
+Input port and parser   ``sdd_in_port``, ``sdd_parser``                      DDR capture, FIFO into clk, ``in_ready``,
+                                                                             packets, headers and checks, configuration,
+                                                                             fetch requests, table of stored dictionaries
+Decoder                 ``sdd_dict_ctrl``, ``sdd_mq_decoder``,               MQ decoder, integer procedures (IADH IADW
+                        ``sdd_int_decoder``                                  IAEX IAAI IARDX IARDY IARDW IARDH IADT IAFS
+                                                                             IADS IARI and IAID), the symbol dictionary
+                                                                             procedure
+Context formers         ``sdd_ctx_generic``, ``sdd_ctx_refine``,             generic templates 1 to 3, refinement
+                        ``sdd_row_buffer``, ``sdd_ref_shifter``,             templates 0 and 1, row buffers of
+                        ``sdd_ctx_state``                                    ``SYM_MAX_WIDTH``, reference alignment by
+                                                                             RDX, state read-ahead and write-back
+Symbol store            ``sdd_store``, ``sdd_blitter``                       allocation, bank arbitration, pixel
+                                                                             write-back, reference reads, blits into
+                                                                             the scratch, copy-out, export lists
+Fetch port              ``sdd_fetch``, ``sdd_out_port``                      request queue, index lookup, prefetch
+                                                                             buffer, beat stream, output registers,
+                                                                             ``out_ready`` synchronizer and skid buffer
+Test                    ``sdd_tap``, ``sdd_mbist``                           IEEE 1149.1 TAP, March sequencer for all
+                                                                             twelve SRAMs
+Wrappers                ``sdd_sram_1p``, ``sdd_sram_2p``,                    every macro, clock gate and synchronizer
+                        ``sdd_clock_gate``, ``sdd_sync``,                    stands behind one of these
+                        ``sdd_reset_sync``
+Top                     ``sdd_core``, ``thrush_sdd``                         unit instances, status registers, pads
+======================  ===================================================  ==============================================
+
+``sdd_dict_ctrl`` is the top of the decoder unit and holds the four context
+memories (``u_rctx0``, ``u_rctx1``, ``u_ictx0``, ``u_ictx1``). ``sdd_store`` is
+the top of the store unit and holds the eight single-port memories
+(``u_bank0`` to ``u_bank5``, ``u_scratch``, ``u_index``), the fetch
+(``u_fetch``) and the output port (``u_out_port``). ``sdd_core`` holds
+``u_in_port``, ``u_parser``, ``u_dict``, ``u_store``, ``u_tap``, ``u_mbist``
+and the reset synchronizers ``u_rst_clk``, ``u_rst_in`` and ``u_rst_tck``.
+
+The chip supports generic templates 1 to 3 and both refinement templates. The
+parser rejects Huffman-coded dictionaries (SDHUFF = 1) and generic template 0.
+Symbol dictionaries run with TPGDON = 0 and TPGRON = 0, and typical prediction
+is not built.
+
+
+The decode loop
+---------------
+
+Context read-ahead
+~~~~~~~~~~~~~~~~~~
+
+The context of pixel x+1 contains pixel x, which is decided in the cycle
+before. We therefore read the context state two cycles ahead. The word
+address is driven in cycle n-2 for the decision of cycle n, the macro samples
+it at the end of that cycle, and the wrapper registers the word at the end of
+cycle n-1. In cycle n a 4:1 lane mux picks the state and the MQ decoder decides.
+The updated word is registered at the end of cycle n and written through port
+B at the end of cycle n+1.
+
+Each 32-bit context word holds four 7-bit states (6-bit index and MPS). The
+word address comes from context bits that are known two cycles early. The
+lane comes from the context former's x-1 and x-2 bits, which read 0 outside
+the bitmap. At a row's start and at a symbol's first pixel these bits are
+therefore not the last two decisions, which may belong to the previous row or
+to an IADW value. Example: a 5-pixel row ``00011`` is followed by pixel (0, 1),
+whose lane bits are 0 and 0, not 1 and 1.
+
+The two-port macros have no collision handling. A read of the word that port
+B writes at the same edge returns an undefined word. The read of cycle n-2
+misses the writes of the decisions made in cycles n-3, n-2 and n-1 (the
+first of them collides on the same edge), so a bypass keeps the last three
+written words with their macro and word addresses. On an address match the
+newest matching word replaces the whole registered word before the lane mux.
+A read that collided with a write is then never used. Port B always writes
+the whole word, taken from the merged word of the decision cycle.
+
+Mapping of context to memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping from context bits to macro, word and lane is chosen per segment
+from the template and the AT positions, and is fixed while the segment
+decodes.
+
+=================================  ==============  =================================================
+Context                            States          Mapping
+=================================  ==============  =================================================
+GB template 1, GR template 0       8192 (13 bits)  macro ``u_rctx0`` or ``u_rctx1`` from one early
+                                                   bit, word from ten early bits, lane from x-1
+                                                   and x-2
+GB templates 2, 3, GR template 1   1024 (10 bits)  ``u_rctx0``, word from eight early bits, lane as
+                                                   above
+IAx (12 procedures)                12 x 512        ``u_ictx0``/``u_ictx1``, lane from PREV's two
+                                                   low bits
+IAID                               up to 2048      ``u_ictx0``/``u_ictx1``, lane from PREV's two
+                                                   low bits
+=================================  ==============  =================================================
+
+A refinement template holds only one recent pixel of the current row (x-1), so
+its second lane bit is another context bit known early. An AT pixel that falls
+on x-1 or x-2 duplicates a lane bit. Its value is not known two cycles early,
+so its position in the word address is held at 0 for that segment, and the
+lane carries it.
+
+The AT range is set by the buffered rows: generic ATY from -2 to 0,
+refinement ATY from -1 to 0 in the current bitmap and from -1 to +1 in the
+reference, and ATX from -128 to 127 within the row. The parser rejects other
+positions, as listed in "Thrush-SDD interface", section Segments.
+
+States start at zero for every dictionary. Clearing the four context memories
+takes 512 cycles even with both ports of every macro, which would cost several
+cycles a row on small symbols. Bits 31:28 of every context word therefore hold
+a 4-bit generation. A word whose generation differs from the current one reads
+as four zero states, and every write-back carries the current generation. The
+decoder steps the generation at each dictionary's start, and clears all four
+memories once when it wraps. After reset the counter starts at the value that
+forces that clear before the first dictionary, because the memories then hold
+unknown data.
+
+We keep one set of region states and save none at a segment's end. A
+dictionary with bit 8 of its flags set (bitmap coding context used) would
+need an earlier dictionary's states and decode wrongly without any sign, so
+the parser rejects it with stat_error and skips it by its length. Bit 9
+(bitmap coding context retained) is ignored, since nothing is kept.
+
+MQ loop and code bytes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interval update, the exchange and the renormalizing shift happen in one
+cycle: registered context word, whole-word bypass mux, lane mux, Qe ROM,
+A - Qe and compare, decision register. The lane select is the previous
+decision itself and comes straight from the decision register. A decision
+can consume up to two code bytes (a shift of up to 15 bits), and BYTEIN looks
+at the byte after a 0xFF. The parser therefore keeps a three-byte lookahead in front
+of the decoder. After the segment's last data byte the decoder reads 0xFF.
+
+Rows
+~~~~
+
+Rows take one cycle a pixel. The first contexts of a row hold only pixels
+decided a row earlier and lane bits that read 0, so the loop needs no bubble
+at a row change. The cycles that a row change costs go to rotating the row
+buffers and swapping in the next reference row, which is loaded into a shadow
+buffer while the current row decodes. The budget is 8 cycles a row (see
+Budgets).
+
+
+Memories
+--------
+
+=====================  ==================================  ==========================================
+Instances              Macro                               Holds
+=====================  ==================================  ==========================================
+``u_bank0``..``5``     RM_IHPSG13_1P_1024x64_c2_bm_bist    symbol bitmaps, 6144 words of 64 bits
+``u_scratch``          RM_IHPSG13_1P_1024x64_c2_bm_bist    the 256 x 256 aggregate bitmap
+``u_index``            RM_IHPSG13_1P_1024x32_c2_bm_bist    1024 index entries
+``u_rctx0``, ``1``     RM_IHPSG13_2P_1024x32_c2_bm_bist    generic or refinement states
+``u_ictx0``, ``1``     RM_IHPSG13_2P_1024x32_c2_bm_bist    IAx and IAID states
+=====================  ==================================  ==========================================
+
+Store words have 13-bit addresses. Bits 12:10 select the bank (0 to 5) and
+bits 9:0 the word. A symbol starts on a word and its rows follow each other
+bit by bit, with no padding. Pixel k = y * W + x of a W-wide symbol is bit
+63 - (k mod 64) of word base + floor(k / 64), with the first pixel in the MSB. A
+symbol of W by H pixels takes ceil(W * H / 64) words and may run from one bank
+into the next. The bits after its last pixel are not defined, and the fetch
+clears them in the last beat.
+
+An index entry is 32 bits:
+
+=======  =====================================
+Bits     Field
+=======  =====================================
+31:19    base word (0 to 6143)
+18:9     width (up to ``SYM_MAX_WIDTH``)
+8:0      height (up to 511)
+=======  =====================================
+
+The decoder rejects a height class over 511 and a width over
+``SYM_MAX_WIDTH`` with stat_error, and the fields never wrap.
+
+The scratch holds the aggregate bitmap at four words a row. Row r occupies
+words 4r to 4r+3, and column x is bit 63 - (x mod 64) of word 4r + floor(x / 64).
+
+A context word holds lane l in bits 7l+6 to 7l, the state index above the MPS
+bit. Bits 31:28 hold the generation described above.
+
+Each wrapper registers the macro's DOUT directly, with nothing in front of the
+register, and that register is placed at the macro pins. A_DLY and B_DLY are
+tied to 1. Blits use the bit mask. An OR into the scratch writes ones under
+a mask of the shifted symbol row, with no read.
+
+
+Symbol store
+------------
+
+Allocation
+~~~~~~~~~~
+
+The store is append-only. Words and index entries are taken from two
+pointers that only move forward, and space is reclaimed only by CLEAR_STORE,
+MBIST and reset. The rules are:
+
+* A dictionary with N new symbols and E exports takes N + E index entries,
+  checked against the free entries before decoding starts. New symbol j gets
+  entry base + j, and export k gets entry base + N + k.
+* Each new symbol of W by H pixels takes ceil(W * H / 64) words when it is
+  allocated. If they do not fit, the dictionary is rejected and stat_full is
+  set.
+* At most 16 dictionaries are stored, one slot each in the parser's table.
+* A rejected or abandoned dictionary rolls both pointers back to where its
+  segment began. Nothing else is ever released.
+
+At a segment's end the store copies the index entry of every export, in export
+order, to entries base + N onward. A re-exported input symbol thus gets an
+alias entry that points at its existing bitmap. The parser's table holds the
+segment number, the first export entry (base + N) and the export count. A
+fetch finds its entry with one add. For an IAID lookup, a symbol number below
+SDNUMINSYMS selects a referred dictionary by its running count and adds the
+offset to that dictionary's first entry. A higher number, less SDNUMINSYMS,
+is added to base.
+Because bitmaps never move or change while a dictionary is stored, a fetch can
+never read a symbol that is being replaced.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+The fetch streams one 64-bit word every four cycles from a prefetch buffer of
+four words. Blits, copy-out and reference loads use a bank one word a cycle
+in bursts. The fetch has first claim on its bank whenever its buffer holds,
+or has in flight, fewer than four words, and its read is granted in the cycle it
+asks. It takes at most one slot in four on average, and the store keeps the
+other three. Among the store's own requests, pixel write-back goes first
+(the decoder's pixel stream has no back-pressure), then reference reads, then
+blits and copy-out, which simply stall. The pixel sink holds a second word,
+so a full word can wait out the fetch's claim while the next one fills. The order of bank accesses inside the
+chip is not visible at the pins.
+
+Aggregates
+~~~~~~~~~~
+
+An aggregate (REFAGGNINST over 1) is built in the scratch. The decoder starts
+it with its box, at most 256 by 256, and the store clears those rows. Each
+instance is either ORed in from a stored symbol by the blitter, or decoded by
+refinement with its pixels ORed in at its position, clipped to the box. When
+the store reports no blit outstanding, the box is copied out into the new
+symbol's words. An aggregate wider or taller than 256 is rejected with
+stat_error before the first blit, because the scratch would wrap.
+
+
+Fetch path
+----------
+
+With the decoder idle, a fetch goes through these rising clk edges:
+
+====  ============================================================================
+Edge  Event
+====  ============================================================================
+0     the parser takes the request's last byte from the FIFO
+1     request registered (``freq_valid``), dictionary slot found, entry computed
+2     index macro samples the entry address
+3     index word in the wrapper's register
+4     bank macro samples the symbol's first word address
+5     bank word in the wrapper's register
+6     word in the prefetch buffer
+7     first beat in the output register (``out_valid`` 1 at the pin)
+8, 9  spare for wire pipeline stages that the layout may need
+====  ============================================================================
+
+When its queue is empty the fetch reads the index straight from the parser's
+request register, which keeps the first beat at edge 7. A word gives four
+beats. The last bitmap beat is cleared beyond the symbol's last pixel, and
+two trailer beats end every response. A failed fetch sends only the trailer,
+and an MBIST start ends a response at once with code 3. The codes and the
+beat format are in "Thrush-SDD interface", section Fetches.
+
+A fetch of a dictionary that is still being decoded waits in the queue until
+its segment ends. It then succeeds with code 0, or sends code 4 if the
+dictionary was rejected or abandoned. Fetches behind it wait too.
+
+Output port
+~~~~~~~~~~~
+
+``out_ready`` passes a two-flop synchronizer whose second stage enables the
+output register directly. While the synchronized ``out_ready`` is low,
+``out_valid`` is 0 and a beat offered in that time waits in a one-beat skid
+buffer. Every rising ``out_clk`` edge with ``out_valid`` high transfers exactly
+one beat. After ``out_ready`` falls at the pin, the beat already launched is
+taken, the first synchronizer stage may need one more edge when it goes
+metastable, and the second stage stops the register on the edge after that,
+so at most four beats follow the fall. "Thrush-SDD interface" allows six.
+After ``out_ready`` rises again, ``out_valid`` returns two to three edges
+later.
+
+``out_clk`` is taken from the clock tree next to the output registers and
+leaves through the same pad type as the data. The output registers stand next
+to their pads with nothing between register and pad.
+
+
+Internal interfaces
+-------------------
+
+Conventions
+~~~~~~~~~~~
+
+All modules are SystemVerilog, one module per file named after it, on the
+rising edge of ``clk`` with an active-low asynchronous reset ``rst_n`` that
+comes from a reset synchronizer, unless stated. Datapath registers need no
+reset, and every control register has one. There are no latches, no initial
+blocks and no ``$display`` in the RTL, and assertions are welcome. A pulse is
+one clk cycle wide, and a valid/ready pair transfers when both are 1 at a
+rising edge. ``SYM_MAX_WIDTH`` is passed down from the top to every module
+that sizes a row buffer, and constants come from ``sdd_pkg``.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+A request (``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``) driven in
+cycle k is sampled by the macro at the end of cycle k. The read word is in
+``dout`` from the end of cycle k+1 and can be used in cycle k+2, and it
+stays until the next read. A write needs ``men`` and ``wen`` at 1, and ``bm``
+selects the bits written (1 writes). The wrappers hold functional ``men`` low
+while BIST runs and in the cycle on either side of a BIST_EN change, and an
+assertion in each wrapper checks that rule at the macro pins. Functional
+logic must also stop all memory access while ``quiesce`` is 1.
+
+Parser to decoder
+~~~~~~~~~~~~~~~~~
+
+=========================================  =====  ===========================================================
+Signal                                     Width  Meaning
+=========================================  =====  ===========================================================
+``dec_start``                              1      pulse, starts a dictionary, the fields below hold until
+                                                  ``dec_done`` or ``dec_abort``
+``dec_refagg``, ``dec_rtemplate``          1      SDREFAGG, SDRTEMPLATE
+``dec_template``                           2      SDTEMPLATE, 1 to 3
+``dec_at_x``, ``dec_at_y``                 8      generic AT pixel, signed, range already checked
+``dec_rat_x1`` .. ``dec_rat_y2``           8      refinement AT pixels, signed, used when SDRTEMPLATE = 0
+``dec_num_new``, ``dec_num_ex``            12     SDNUMNEWSYMS, SDNUMEXSYMS
+``dec_in_first0..3``                       10     first entry of referred dictionary 0 to 3, in referred order
+``dec_in_count0..3``                       12     its export count, 0 for an unused slot
+``dec_in_total``                           12     SDNUMINSYMS
+``cb_valid``, ``cb_data`` / ``cb_ready``   1, 8   code bytes of the arithmetic data
+``cb_end``                                 1      level, every data byte delivered (0xFF follows)
+``dec_abort``                              1      pulse, RESYNC or quiesce, the decoder tells the store and
+                                                  is idle within 4 cycles, with no ``dec_done``
+``dec_done``, ``dec_ok``, ``dec_full``     1      decoder outputs: end pulse, stored, refused for space
+``dec_first_entry``                        10     with ``dec_ok``: entry of export 0
+``dec_export_count``                       12     with ``dec_ok``: number of exports
+``dec_busy``                               1      decoder output, level
+=========================================  =====  ===========================================================
+
+After ``dec_done`` the parser skips the rest of the segment by its length and,
+when ``dec_ok`` is set, enters the segment number, first entry and count in
+its table. ``dec_full`` sets stat_full and stat_error.
+
+Decoder and store
+~~~~~~~~~~~~~~~~~
+
+===============================================================  =====  ======================================================
+Signal                                                           Dir    Meaning
+===============================================================  =====  ======================================================
+``seg_begin`` with ``seg_num_new``, ``seg_num_ex``               D>S    pulse, a segment starts
+``seg_begin_done``, ``seg_begin_ok``, ``seg_entry_base``         S>D    pulse, ok when N + E entries are free
+``seg_abort``                                                    D>S    pulse, roll back to ``seg_begin``
+``sym_alloc`` with ``sym_w``, ``sym_h``, ``sym_entry``           D>S    allocate the words, write the entry, make this
+                                                                        symbol the pixel sink
+``sym_alloc_done``, ``sym_alloc_ok``                             S>D    pulse, not ok when the store is full
+``px_valid``, ``px_data``                                        D>S    at most one pixel a cycle in raster order, never
+                                                                        refused
+``sink_idle``                                                    S>D    level, every pixel and copy-out is in memory
+``idx_rd_valid``, ``idx_rd_entry`` / ``idx_rd_ready``            D>S    read an index entry, data returns in order on
+                                                                        ``idx_rd_rvalid``, ``idx_rd_data``
+``word_rd_valid``, ``word_rd_addr`` / ``word_rd_ready``          D>S    read a store word for reference rows, data
+                                                                        returns in order on ``word_rd_rvalid``,
+                                                                        ``word_rd_data``
+``agg_begin``, ``agg_w``, ``agg_h`` / ``agg_ready``              D>S    start an aggregate box of 1 to 256 each way
+``blit_sym_valid``, ``blit_entry``, ``blit_s``, ``blit_t`` /     D>S    OR a stored symbol into the scratch at (s, t),
+``blit_sym_ready``                                                      signed, clipped
+``blit_px_valid``, ``blit_px_s``, ``blit_px_t``, ``blit_px_w``,  D>S    make the scratch the sink for the next w x h
+``blit_px_h`` / ``blit_px_ready``                                       pixels, ORed in at (s, t)
+``copy_out_valid`` / ``copy_out_ready``                          D>S    copy the box into the current symbol
+``agg_idle``                                                     S>D    level, no blit or copy-out outstanding
+``exp_valid``, ``exp_src_entry`` / ``exp_ready``                 D>S    append one export entry
+``exp_done``                                                     D>S    pulse after the last export
+``seg_commit_done``, ``seg_first_entry``                         S>D    pulse, exports written, pointers committed
+===============================================================  =====  ======================================================
+
+Entries are 10 bits, store word addresses 13 bits, widths 10 bits and heights
+9 bits. The decoder keeps this order: ``seg_begin``, then for each new symbol
+``sym_alloc`` followed by its pixels, or by ``agg_begin``, blits and refined
+pixel streams, a wait for ``agg_idle`` and ``copy_out``. Before a new symbol
+is used as a reference it waits for ``sink_idle``. At the end it sends every
+export and ``exp_done``, waits for ``seg_commit_done``, and then gives
+``dec_done``.
+
+Parser and store
+~~~~~~~~~~~~~~~~
+
+======================================================  =====  ==========================================================
+Signal                                                  Dir    Meaning
+======================================================  =====  ==========================================================
+``freq_valid``, ``freq_code``, ``freq_entry``           P>S    a fetch, code 0 reads the entry, codes 1, 2 and 4 send
+                                                               only the trailer
+``freq_ready``                                          S>P    the four-deep queue has room
+``fetch_busy``                                          S>P    level, queue not empty or response in progress
+``store_clear``                                         P>S    pulse, CLEAR_STORE (issued with the decoder idle and
+                                                               ``fetch_busy`` low) or the end of MBIST
+======================================================  =====  ==========================================================
+
+Quiesce
+~~~~~~~
+
+``sdd_mbist`` drives ``quiesce`` to the parser, decoder, store and input port
+(which synchronizes it into ``in_clk``). When it rises, the parser drops its
+state, discards bytes and pulses ``dec_abort``, the decoder goes idle, and the
+store stops every SRAM access within two cycles, ends a response in progress
+with its trailer (code 3, which needs no SRAM) and drops queued fetches. The
+sequencer raises ``bist_en`` eight cycles after ``quiesce`` and drops
+``quiesce`` four cycles after ``bist_en`` falls. Just before that it pulses
+``mbist_clear``, and the parser clears its table and passes it on to the store
+as ``store_clear``.
+
+BIST bundle
+~~~~~~~~~~~
+
+The sequencer broadcasts ``bist_en``, ``bist_port``, ``bist_men``, ``bist_wen``,
+``bist_addr[9:0]``, ``bist_wdata``, ``bist_check``, ``bist_expect`` and
+``bist_clear`` to every wrapper, and each wrapper returns ``bist_fail``. A unit
+that owns wrappers passes the bundle through under these names and returns
+its fails as a vector ``bist_fail_<unit>``. The fail bits are ordered as in
+``sdd_pkg`` and in the MBIST status register.
+
+Status
+~~~~~~
+
+``stat_busy`` is the parser's segment in progress, ``dec_busy`` or a waiting
+CLEAR_STORE. ``stat_fetch`` is ``fetch_busy``. ``stat_error`` and
+``stat_full`` are sticky registers in the parser. Each status pin is driven by
+its own register in ``sdd_core``, placed next to its pad.
+
+
+Clocks, resets and crossings
+----------------------------
+
+=============  ========  ==================================================================
+Clock          Period    Source and use
+=============  ========  ==================================================================
+``clk``        10 ns     pad on the north edge, the core and every SRAM
+``in_clk``     20 ns     forwarded by the host, DDR capture and the FIFO's write side
+``tck``        100 ns    TAP only
+``out_clk``    10 ns     generated on the output pin from ``clk``
+=============  ========  ==================================================================
+
+The three input clocks are mutually asynchronous in func, capture and mbist.
+Every crossing goes through ``sdd_sync`` or the FIFO:
+
+======================  ==================  ======================================================================
+Crossing                Direction           How
+======================  ==================  ======================================================================
+input FIFO              in_clk to clk       16 entries of two bytes with valids, Gray pointers through two flops
+FIFO read pointer       clk to in_clk       Gray code through two flops, ``in_ready`` needs room for 8 more bytes
+overflow                in_clk to clk       toggle through two flops, sets stat_error
+quiesce                 clk to in_clk       level through two flops, holds ``in_ready`` low
+``out_ready``           pin to clk          two flops, the second enables the output register
+MBIST request           tck to clk          level through two flops, edge detected on the clk side
+MBIST status            clk to tck          done, running and cleared through two flops each, fail bits and
+                                            length are sampled only while the synchronized done is 1, and the
+                                            sequencer holds them stable while done is set
+======================  ==================  ======================================================================
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk and in_clk domains through one reset synchronizer
+each (``u_rst_clk``, ``u_rst_in``). ``trst_n`` resets the tck domain through
+``u_rst_tck``, and a TAP reset through TMS does the same. Each reset asserts
+asynchronously and releases on the second edge of its clock. Both must be low
+for at least 100 ns. Nothing in the reset waits for a clock edge while the
+pin is low, so the length only has to cover the pad, the reset tree and the
+flops' minimum reset pulse at the slow corner, a few nanoseconds. 100 ns is
+ten clk periods and one tck period, well clear of that.
+
+A reset of one domain alone behaves as follows. No port accepts a transfer
+while the logic behind it is in reset.
+
+* ``rst_n`` alone clears the FIFO, parser, decoder, store pointers and table,
+  fetch queue, output port, status registers and any MBIST run (its status
+  then reads zero). A response in progress stops with no trailer.
+  ``in_ready`` and ``out_valid`` are low in reset, and ``in_ready`` rises
+  within four in_clk cycles of the release. The TAP and its MBIST request are
+  kept. The request synchronizer and the edge detector come out of reset as if
+  the request were high, so a run starts only after the clk side has seen the
+  request low, and a request still at 1 starts nothing.
+* ``trst_n`` alone resets the TAP with IDCODE selected and clears the MBIST
+  request. A running MBIST run sees the request fall and aborts through its
+  exit. The store stays empty and cleared is set. Otherwise the clk and
+  in_clk domains do not notice.
+* Both together clear everything above. The SRAM contents are not reset. The
+  store pointers make the banks empty, and the context generation forces a
+  clear before the first dictionary.
+
+At mode changes:
+
+* An MBIST start during a decode or a fetch goes through the quiesce above.
+  The decode is abandoned, the response ends with code 3, queued fetches are
+  dropped and the store is emptied.
+* A TAP reset during MBIST aborts the run as above.
+* A configuration packet during a fetch acts as "Thrush-SDD interface",
+  section Meeting requests, gives. CLEAR_ERROR and RESYNC act at once and leave
+  the fetch alone, and CLEAR_STORE waits until the decoder is idle and the
+  fetch queue is empty.
+
+
+Modes
+-----
+
+=========  ==============================  ===========  ========  ===================================
+Mode       Clocks                          test_mode    scan_en   Use
+=========  ==============================  ===========  ========  ===================================
+func       clk 100 MHz, in_clk 50 MHz,     0            0         normal operation
+           tck 10 MHz
+shift      clk and in_clk one 25 MHz       1            1         scan load and unload
+           waveform, tck low
+capture    functional clocks               1            0         scan capture
+mbist      functional clocks               0            0         March run, MBIST enable held at 1
+=========  ==============================  ===========  ========  ===================================
+
+Each mode has its own constraints, and sign-off times every mode at the slow
+and fast corners.
+
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan uses eight chains. Scan-in is on ``in_data[7:0]`` (chain i on
+``in_data[i]``). The four chains of the upper arm end at ``out_data[3:0]`` on
+the east edge, and the four of the lower arm end at ``stat_busy``,
+``stat_fetch``, ``stat_error`` and ``stat_full`` on the south edge.
+``scan_en`` and ``test_mode`` have their own pads. The scan-out muxes, selected
+by ``scan_en``, are inserted by the layout flow together with the chains. The
+arms are split by a horizontal cut placed so that each side holds half of the
+scan flops.
+
+Chains are stitched by placement. Each chain stays in one contiguous region of
+the L, no flop-to-flop hop is longer than 500 um, and chain lengths are within
+one flop of each other. The following rules keep shift safe when clk and
+in_clk share one waveform:
+
+* The falling-edge in_clk flops (the DDR capture of the falling-edge byte) go
+  first in their chains, so that no rising-edge flop ever feeds one. The hop
+  from the last of them to a rising-edge flop needs no latch, because capture
+  follows launch by half a period.
+* A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from a
+  rising-edge flop of one clock tree to one of another.
+* Clock gates (``sg13g2_slgcp_1``) are transparent while ``scan_en`` is 1.
+* In test mode the reset synchronizers are bypassed and ``rst_n`` drives the
+  resets straight from the pin.
+* The TAP's registers are not scanned. tck is held low in shift, and the
+  tester holds ``trst_n`` low through scan. The TAP and its MBIST request
+  are then constant.
+
+MBIST
+~~~~~
+
+MBIST runs March C- (10 operations a word: w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0, r0) on every port of all twelve SRAMs at the core clock. The
+single-port macros and port A of the two-port macros run together first,
+then port B of the two-port macros. The data backgrounds are all zeros and
+all ones, since the bundle carries one data bit. It is started and read back
+through the TAP (registers in "Thrush-SDD interface", section TAP).
+
+Each wrapper passes the BIST requests through one pipeline register before
+the macro's BIST port and compares its own read data against the expected
+value three cycles after the request. CLK and BIST_CLK of each port share one
+clock net and keep running in MBIST, because the Liberty times DOUT from CLK.
+Entry and exit go through the quiesce, because the macros allow no access in
+the cycle before or after BIST_EN changes. The TAP drops the request when it
+sees the synchronized done. Every write of 1 thus starts one run.
+
+The run length is 2 x 1024 x 10 = 20,480 cycles of March operations, plus
+eight cycles of quiesce before ``bist_en`` and a few of exit, about 20,500
+cycles. We budget 20,600, against the limit of 40,000.
+
+
+Pads
+----
+
+========  ==========================================================  ===========
+Side      Signal pads (44 in all)                                     Supply pads
+========  ==========================================================  ===========
+west      ``in_clk``, ``in_data[7:0]``, ``in_valid``, ``in_ready``,   6
+          in the lower half
+north     ``clk`` and ``rst_n`` facing the spine,                     6
+          ``out_data[15:13]`` at the east end
+east      ``out_clk``, ``out_valid``, ``out_last``, ``out_ready``,    6
+          ``out_data[12:0]``, in the upper two thirds
+south     ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,             6
+          ``test_mode``, ``scan_en``, ``stat_busy``, ``stat_fetch``,
+          ``stat_error``, ``stat_full``, west of the notch
+========  ==========================================================  ===========
+
+The signal pads count 11 west, 5 north, 17 east and 11 south. The supply pads
+are six each of VDD, VSS, IOVDD and IOVSS, and take the places that face the
+notch. Every output, ``out_clk`` included, uses ``sg13g2_IOPadOut16mA``. The
+board load of 10 pF exceeds that pad's max_capacitance (2.1 pF at the slow
+corner) but lies inside its tables. The outside pins are listed as macro
+pins in the sign-off configuration with that reason. The busiest side (east,
+23 pads of 80 um) uses 1840 um of the 2918 um between the corner cells.
+
+
+Floorplan
+---------
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The core area follows from a starting utilization of 54%, counted as cells
+and macros over the L. The core is the square of side S with a square notch of
+side S/3 cut from its southeast corner. The L is 8/9 of S squared.
+
+======================================  ==========================  ==============================================
+Quantity                                Value                       Derivation
+======================================  ==========================  ==============================================
+1P 1024x64 macro                        0.2639 mm2                  784.48 x 336.46 um, kit LEF
+1P 1024x32 macro                        0.1402 mm2                  416.64 x 336.46 um, kit LEF
+2P 1024x32 macro                        0.2642 mm2                  685.49 x 385.37 um, kit LEF
+Macros                                  3.044 mm2                   7 x 0.2639 + 0.1402 + 4 x 0.2642
+Cells                                   0.66 mm2                    estimate before the first synthesis,
+                                                                    scan flops included
+L area                                  6.86 mm2                    (3.044 + 0.66) / 0.54
+Core side S                             2778 um                     sqrt(6.86 mm2 / (8/9))
+Notch side                              926 um                      S / 3
+Die side                                about 3280 um               S + 500 um (pad cells 180 um, seal ring and
+                                                                    spacing about 70 um, each side)
+Macros alone                            44% of the L                3.044 / 6.86
+======================================  ==========================  ==============================================
+
+All sizes except the macros rest on the cell estimate. The first synthesis
+replaces the cell row with its figure and its run name, and the other rows
+follow.
+
+Two sums check the arrangement below. The lower arm's macro row (input column
+of 300 um, two 2P macros and a 60 um gap) spans 300 + 2 x 685.49 + 60 = 1731 um,
+and must end 100 um short of the notch at 2S/3, so S must be at least 2746 um.
+With a smaller cell area than 0.58 mm2 we narrow the input column rather than
+the notch clearance. The west column of macros stacks 2 x 336.46 + 336.46 +
+2 x 385.37 = 1780 um of height, which leaves about 1000 um for the three
+channels and the edge margins.
+
+Placement
+~~~~~~~~~
+
+::
+
+   y=S  | bank0 R0 | bank1 R0 | bank2 R0 | fetch,  |
+        |   store channel: DOUT registers,  | output |
+        |   store manager, blitter          | port   |
+        | bank3 MX | bank4 MX | bank5 MX |-------    |
+        | scratch R0 | index R0 |     TAP, MBIST    |
+        |   shifter, reference rows                 |
+        |     | rctx0 R0 | rctx1 R0 |               |
+        | in  |  decode channel: ctx state,  +------+  y = S/3
+        | port|  MQ, int decoder, row buffers|
+        |     | ictx0 MX | ictx1 MX |        |  notch (empty)
+   y=0  +-----+-----------------------------+
+        x=0   300                        2S/3     S
+
+Every macro faces its pins (bottom edge, mirrored where marked MX) into a logic
+channel. The gaps between bank0 and bank1, bank3 and bank4, and scratch and
+index line up into a 60 um spine from the clk pad to the middle of the L.
+Macro gaps are at least 60 um, and no macro comes within 100 um of the notch,
+because the macros block Metal1 to Metal4 and the inner corner must stay a
+routing channel. The notch holds no rows, cells, macros, signal wires or
+straps. Rows are cut at its edges, and the core really is an L.
+
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid is a TopMetal1/TopMetal2 ring
+around the core, TopMetal1 and TopMetal2 straps across it, Metal5 straps over
+the rows and across the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!),
+and Metal1 rails along the rows. It is fed by six VDD and six VSS pads. The
+ring and straps follow the L and stop at the notch. TopMetal2 lines wider than
+5 um keep 5 um apart where they run side by side for more than 50 um (the
+kit's TM2.bR), the ring included, and we measure that ourselves on the final
+layout.
+
+
+Budgets
+-------
+
+=========================  =================================  ================================================
+Budget                     Figure                             Checked by
+=========================  =================================  ================================================
+SRAM read path             about 1.1 ns of wire, plus 0.5 ns  sign-off timing, every DOUT path
+                           of early SRAM clock
+MQ loop                    about 9.2 ns, one cycle            sign-off timing
+Placed timing              func WNS no worse than -0.5 ns     flow through global placement
+                           at the slow corner
+Row overhead               at most 8 cycles a row             bench run test=rowover (row_overhead_cycles)
+Fetch latency              at most 9 cycles, decoder idle     bench run test=fetch (fetch_latency_cycles)
+Fetch stream               0 idle cycles while out_ready      bench runs test=fetch and test=workload
+                           allows                             (fetch_gap_cycles)
+MBIST                      under 40,000 cycles                bench run test=mbist and the routed-netlist run
+                                                              (mbist_cycles)
+Static IR drop             1.6% per rail at the load          power and IR of both loads
+Hold buffers               under 8% of cell area              hold-buffer area script
+Status pins                zero external budget against clk   sign-off timing of stat_*
+=========================  =================================  ================================================
+
+The figures are worked out as follows.
+
+SRAM read path
+  The period is 10 ns and setup uncertainty takes 0.3 ns. The slowest
+  clock-to-output at the slow corner is 7.7 ns (the two-port macros give 7.41
+  to 7.71 ns), and 5% OCV makes it 8.09 ns. The DOUT register is a scan flop
+  whose setup with the macro's output slew is about 0.4 ns. That leaves
+  10 - 0.3 - 8.09 - 0.4 = 1.2 ns, about 1.1 ns once OCV on the unshared clock
+  branches is counted, for the wire to the register. Because address and data
+  inputs have a negative setup time, the SRAM clock pins are taken about
+  0.5 ns earlier than the registers', which moves 0.5 ns of slack onto the
+  read path.
+
+MQ loop
+  10 ns less 0.3 ns uncertainty is 9.7 ns, and the 5% OCV derate takes about
+  0.5 ns of it, so 9.7 / 1.05 = 9.2 ns remain from the clock pin of the word
+  register to the D pin of the decision register. After about 0.4 ns of
+  clock-to-output and 0.2 ns of setup, some 8.6 ns are left for the bypass
+  mux, lane mux, Qe ROM, subtract, compare and renormalizing shift.
+
+Placed timing
+  Before clock tree synthesis the SRAM clocks are ideal, and the read paths lack
+  the 0.5 ns of early clock that the tree will give them. A placed WNS of
+  -0.5 ns is the most that the tree can recover on those paths. It is
+  measured with scan flops, clock gates, OCV and uncertainty in.
+
+Row overhead
+  The loop needs no bubble at a row change (see Rows). We expect about two
+  cycles a row for the row-buffer rotation and the reference swap. The
+  measured figure divides the whole segment's extra cycles by the rows, so the
+  fixed costs (header, IADH, IADW, IAEX, export list, commit) must fit in the
+  rest. Example: a 512 by 128 symbol leaves 6 x 128 = 768 cycles for them, and
+  a full clear of the context memories (512 cycles) would take most of that.
+  That is why the states carry a generation.
+
+Fetch latency
+  The fetch path table uses edges 0 to 7, a latency of 7 cycles. Edges 8
+  and 9 are the margin for up to two wire pipeline stages if the layout needs
+  them.
+
+Fetch stream
+  A word lasts four beats. The fetch asks for a word as soon as fewer than
+  four are held or in flight, and its request is always granted. A word
+  arrives three cycles after it is asked for, while at least three words (12
+  beats) are still buffered. The buffer therefore never runs dry while
+  ``out_ready`` allows.
+
+MBIST
+  2 x 10,240 March cycles plus quiesce and exit, about 20,500, budgeted at
+  20,600, against 40,000.
+
+Static IR drop
+  The limit is 2% per rail at 1.25 times the worse of the two loads. Static
+  drop is linear in current, so this is 2% / 1.25 = 1.6% at the load itself,
+  19.2 mV at the nominal 1.2 V. The loads are sustained decode with a
+  streaming fetch, and all twelve SRAMs under BIST at once. The first half of
+  the March run, with all twelve macros active each cycle (about 12 x 110 pJ a
+  cycle by our estimate, so some 130 mW), is probably the worse. Both are
+  analysed, the decode load with the activity of bench run test=workload.
+
+Hold buffers
+  8% of the estimated 0.66 mm2 of cells is 0.053 mm2, about 3,200 delay cells
+  of the size of ``sg13g2_dlygate4sd3_1`` (16.3 um2). The main users are the
+  output port, whose data must lag ``out_clk`` by at least 1.0 ns at the pins
+  at the fast corner while both leave through identical pads, and the scan
+  hops between clock trees.
+
+Status pins
+  The host samples them asynchronously, so they carry a zero external budget
+  against clk. Their path is the clk pad (0.15 ns), up to 2 ns of tree, 0.4 ns
+  of clock-to-output and 4.3 ns of the 16 mA pad into 10 pF, 6.85 ns, or about
+  7.5 ns with OCV and the wire to the pad, within the 9.7 ns. With the output
+  port's 4.5 ns output delay they would miss by well over a nanosecond.
+
+
+Row-buffer width
+----------------
+
+``SYM_MAX_WIDTH`` sets the row buffers and most of the logic area. We plan
+512 pixels, and anything from 384 to 768 is acceptable. The first full
+synthesis at 512 sets it: if the cell area and the placed timing fit the
+floorplan above, 512 stays, and otherwise we step down. The run records fill
+in the table below.
+
+===================  ====================  ==============  ============
+``SYM_MAX_WIDTH``    Cell area             Placed WNS      Run
+===================  ====================  ==============  ============
+512                  to be measured        to be measured  to be named
+===================  ====================  ==============  ============
+
+
+Sign-off
+--------
+
+The installed ``signoff`` command is the project's sign-off. It judges
+function, logic, timing, layout and decks against the locked limits in all
+four modes at the slow and fast corners. Our own short scripts cover what it
+does not measure:
+
+* scan shift simulation through every chain on the routed netlist
+* a four-state reset simulation in which no control output is unknown after
+  reset
+* flat timing across the top and ``sdd_core``
+* utilization over the L, keep-outs, pin sides, macro orientation and routing
+  layers (the floorplan and scan check)
+* chain lengths, chain order and the longest flop-to-flop and pad hops
+* hold-buffer area against cell area
+* TopMetal2 spacing (TM2.bR) in the ring and straps
+* clock slew at every clock-tree pin, where the constraints limit it
+* power and static IR drop for both loads
+* MBIST length on the routed netlist
+
+A check that cannot run counts as failed, and every miss stays listed with its
+figure until it is fixed.
