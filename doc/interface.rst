@@ -88,8 +88,9 @@ segments (ITU-T T.88, section 7.2 for the segment header) back to back.
 A segment may be split over any number of SEGMENT packets, and FETCH and
 CONFIG packets may stand between them.
 
-CONFIG register 0x00 (CTRL) takes these bits; a 1 starts the action, and
-several may be set in one packet. Any other register address sets stat_error.
+CONFIG register 0x00 (CTRL) takes these bits; a 1 starts the action. Several may
+be set in one packet, and they then act in the order CLEAR_ERROR, RESYNC,
+CLEAR_STORE. Bits 7 to 3 are ignored. Any other register address sets stat_error.
 
 ===  ============  ======================================================================
 Bit  Name          Action
@@ -126,12 +127,19 @@ any of the following, which are checked before decoding starts:
   RA1Y = 0 and RA1X >= 0, or RA2Y outside -1 to 1
 - a referred-to segment that is not a stored dictionary, or more than four of them
 - a segment number that a stored dictionary already has
+- a data length shorter than the data header
 - input plus new symbols over 2048
 - SDNUMEXSYMS plus SDNUMNEWSYMS over the free index entries, or no free
   dictionary slot (these also set stat_full)
 
+The checks run in this order, and the first that fails decides, so a dictionary
+with too many symbols sets stat_error alone even where it would not fit either.
+A dictionary counts as being decoded from the end of its segment header.
+
 During decoding, the following also reject the dictionary with stat_error:
-a height class over 511, a width over SYM_MAX_WIDTH or below 0, an aggregate
+a height class over 511 or below 0, more symbols than SDNUMNEWSYMS, an OOB value
+where a number is required, a width over SYM_MAX_WIDTH or below 0, a refined
+instance of negative size, more instances than REFAGGNINST, an aggregate
 (REFAGGNINST over 1) wider or taller than 256, REFAGGNINST of 0, a symbol ID
 that names a symbol not yet decoded, export runs that do not add up to the
 input plus new symbols or export a count other than SDNUMEXSYMS, and a store
@@ -170,9 +178,10 @@ Code    Meaning
 ======  ===============================================================================
 0       Good; the bitmap precedes the trailer
 1       No stored dictionary has this segment number; no bitmap, W = H = 0
-2       The export index is not below the dictionary's export count; no bitmap
+2       The export index is not below the dictionary's export count; no bitmap, W = H = 0
 3       Cut short by MBIST; the beats sent so far are not a whole bitmap
-4       The dictionary was being decoded when the request came, and was then rejected
+4       The dictionary was being decoded when the request came, and was then rejected;
+        W = H = 0
 ======  ===============================================================================
 
 A fetch of a dictionary that is still being decoded waits until its segment

@@ -383,6 +383,8 @@ class SddModel:
                 raise DecodeError("refinement AT pixels %s" % (header.rat,))
         if segment.referred_count > MAX_REFERRED:
             raise DecodeError("%d referred-to segments" % segment.referred_count)
+        if self.find(segment.number) is not None:
+            raise DecodeError("segment number %d is already stored" % segment.number)
         inputs = []
         sources = []
         for number in segment.referred:
