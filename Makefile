@@ -1,0 +1,76 @@
+# Thrush-SDD: RTL to placed design
+
+TOP := thrush_sdd
+BUILD ?= build
+DESIGN ?= design.json
+SDC ?= constraints/func.sdc
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+SDC_FILES := $(wildcard $(dir $(SDC))*.sdc)
+FLOW_FILES := $(wildcard flow/*.tcl)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
+PLACED := $(BUILD)/pnr/2_place.def
+PICTURE := $(BUILD)/pnr/2_place.png
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+include tools/tools.mk
+
+export BUILD SDC PDK_ROOT FLOW_HOME
+
+.PHONY: all synth floorplan place ci-flow check-floorplan early eqcheck picture clean
+
+all: ci-flow picture
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(call run_synth,$(BUILD)/synth/synth.log) || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|cells$$" $(BUILD)/synth/synth.log | head -2
+
+floorplan: $(FLOORPLAN)
+
+$(FLOORPLAN): $(SYNTH_NETLIST) $(FLOW_FILES) $(SDC_FILES)
+	mkdir -p $(BUILD)/pnr
+	NETLIST=$(SYNTH_NETLIST) $(call run_pnr,flow/floorplan.tcl,$(BUILD)/pnr/1_floorplan.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/1_floorplan.log; exit 1)
+	grep -E "^(floorplan|macros|scan):" $(BUILD)/pnr/1_floorplan.log
+
+place: $(PLACED)
+
+$(PLACED): $(FLOORPLAN) $(FLOW_FILES)
+	$(call run_pnr,flow/place.tcl,$(BUILD)/pnr/2_place.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/2_place.log; exit 1)
+	grep -E "^(scan|checks):|^wns|^tns" $(BUILD)/pnr/2_place.log
+
+check-floorplan: $(PLACED)
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+ci-flow: place check-floorplan
+
+early: $(PLACED)
+	signoff run signoff/$(TOP).toml --early $(PLACED)
+
+eqcheck: $(PLACED)
+	$(call run_eqcheck,$(BUILD)/eqcheck)
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED) PNG=$@ $(OPENROAD) -no_init -exit scripts/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eqcheck

@@ -1,0 +1,82 @@
+# Shared settings of the layout flow
+
+set ::kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::top thrush_sdd
+set ::build $::env(BUILD)
+
+# libraries
+set ::tech_lef $::kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set ::cell_lefs [list \
+  $::kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $::kit_root/sg13g2_io/lef/sg13g2_io.lef \
+  $::kit_root/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $::kit_root/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef \
+  $::kit_root/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef]
+set ::slow_libs [list \
+  $::kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $::kit_root/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $::kit_root/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $::kit_root/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $::kit_root/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# core and die
+set ::site CoreSite
+set ::row_height 3.78
+set ::site_width 0.48
+set ::utilization 0.54
+set ::pad_height 180.0
+set ::pad_width 80.0
+# Bond pads of 70 um sit between the die edge and the pad cells.
+set ::pad_offset 70.0
+set ::core_space 40.0
+
+# macro plan, distances in um
+set ::macro_channel_min 60.0
+set ::macro_edge 10.0
+set ::store_channel 250.0
+set ::decode_channel 250.0
+set ::bottom_channel 120.0
+set ::input_column 300.0
+set ::notch_keepout 100.0
+set ::macro_halo 10.0
+
+# power grid
+set ::ring_width 10.0
+set ::ring_spacing 6.0
+set ::ring_offset 4.0
+set ::tm_strap_width 4.8
+set ::tm_strap_pitch 150.0
+set ::m5_strap_width 2.0
+
+# layers
+set ::signal_layers Metal2-Metal5
+set ::clock_layers Metal3-Metal5
+
+# scan
+set ::scan_chains 8
+set ::scan_max_hop 500.0
+set ::scan_lockup_cell sg13g2_dllrq_1
+set ::scan_mux_cell sg13g2_mux2_1
+
+# placement
+set ::place_density 0.60
+set ::dont_use {sg13g2_IOPad* sg13g2_sighold}
+
+# scan twin of each plain flop
+proc scan_twin {master} {
+  set twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  }
+  if {[dict exists $twins $master]} {
+    return [dict get $twins $master]
+  }
+  return ""
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,87 @@
+# Pad ring: pads by side in the order of the data flow, supply pads facing the notch
+
+set block [ord::get_db_block]
+
+proc supply_pad {kind index} {
+  set inst [[ord::get_db_block] findInst u_pad_${kind}${index}]
+  if {$inst eq "NULL"} {
+    error "pads: no supply pad u_pad_${kind}${index}"
+  }
+  return [$inst getName]
+}
+
+proc bus_ports {name high low} {
+  set ports {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend ports "${name}\[$bit\]"
+  }
+  return $ports
+}
+
+# Spreads pads evenly over a stretch of a side; each entry is a port or a supply pad {kind index}.
+proc place_side {row from to entries} {
+  set count [llength $entries]
+  set pitch [expr {($to - $from) / double($count)}]
+  if {$pitch < $::pad_width + 10.0} {
+    error "pads: $count pads do not fit between $from and $to on $row"
+  }
+  set position [expr {$from + $pitch / 2.0}]
+  foreach entry $entries {
+    if {[llength $entry] == 2} {
+      set name [supply_pad {*}$entry]
+    } else {
+      set name [pad_of_port $entry]
+    }
+    set start [expr {round(($position - $::pad_width / 2.0) / 0.005) * 0.005}]
+    place_pad -row $row -location $start $name
+    set position [expr {$position + $pitch}]
+  }
+}
+
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
+  -corner_site sg13g2_cornerSite -offset $::pad_offset
+
+set die_side [expr {2 * $::core_origin + $::core_side}]
+set ring_low [expr {$::pad_offset + $::pad_height}]
+set ring_high [expr {$die_side - $::pad_offset - $::pad_height}]
+set middle [expr {$die_side / 2.0}]
+set third [expr {$::core_origin + $::core_side / 3.0}]
+set two_thirds [expr {$::core_origin + 2.0 * $::core_side / 3.0}]
+set spine [expr {$::core_origin + $::macro_edge + 784.48 + $::macro_channel_min / 2.0}]
+
+# west: input port in the lower half, bit order rising with the scan chains
+place_side IO_WEST $ring_low $middle [concat in_ready in_valid [bus_ports in_data 3 0] in_clk [bus_ports in_data 7 4]]
+place_side IO_WEST $middle $ring_high {{vdd 0} {vss 0} {iovdd 0} {iovss 0} {vdd 1} {vss 1}}
+
+# north: clock and reset at the spine, the top bits of the output bus at the east end
+place_side IO_NORTH $ring_low [expr {$spine - 300.0}] {{iovdd 1} {iovss 1}}
+place_side IO_NORTH [expr {$spine - 100.0}] [expr {$spine + 100.0}] {clk rst_n}
+place_side IO_NORTH [expr {$spine + 300.0}] [expr {$ring_high - 500.0}] {{vdd 2} {vss 2} {iovdd 2} {iovss 2}}
+place_side IO_NORTH [expr {$ring_high - 450.0}] $ring_high [bus_ports out_data 15 13]
+
+# east: supply pads face the notch, the output port takes the upper two thirds
+place_side IO_EAST $ring_low $third {{vdd 3} {vss 3} {iovdd 3} {iovss 3} {vdd 4} {vss 4}}
+place_side IO_EAST $third $ring_high [concat out_ready out_valid out_last [bus_ports out_data 5 0] out_clk [bus_ports out_data 12 6]]
+
+# south: test and status west of the notch, supply pads facing it
+place_side IO_SOUTH $ring_low $two_thirds {tck tms tdi tdo trst_n test_mode scan_en stat_busy stat_fetch stat_error stat_full}
+place_side IO_SOUTH $two_thirds $ring_high {{iovdd 4} {iovss 4} {vdd 5} {vss 5} {iovdd 5} {iovss 5}}
+
+place_corners sg13g2_Corner
+
+# The gaps keep every pad off its neighbours; fillers close the ring.
+set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$fillers
+}
+
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+connect_by_abutment
+remove_io_rows
+
+# ports on their pads' bond pins
+place_io_terminals [get_pins -quiet */pad]
