@@ -1,0 +1,909 @@
+// Packet and segment parser
+//
+// A packet state machine splits the byte stream into NOP, SEGMENT, FETCH and
+// CONFIG packets and feeds SEGMENT payloads to a segment state machine, which
+// reads each T.88 segment header, skips other segment types by their length,
+// checks a symbol dictionary's data header and then streams its code bytes to
+// the decoder. A table of the stored dictionaries answers both the referred-to
+// segments of a new dictionary and FETCH requests through one comparator, whose
+// result is registered every cycle. A fetch of the dictionary still being
+// decoded waits in its own state while later packets go on, so that the rest of
+// that segment can still arrive.
+module sdd_parser
+  import sdd_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // bytes from the input port
+  input  logic              byte_valid,
+  input  logic [7:0]        byte_data,
+  output logic              byte_ready,
+  input  logic              overflow,
+
+  // decoder
+  output logic              dec_start,
+  output logic              dec_refagg,
+  output logic [1:0]        dec_template,
+  output logic              dec_rtemplate,
+  output logic signed [7:0] dec_at_x,
+  output logic signed [7:0] dec_at_y,
+  output logic signed [7:0] dec_rat_x1,
+  output logic signed [7:0] dec_rat_y1,
+  output logic signed [7:0] dec_rat_x2,
+  output logic signed [7:0] dec_rat_y2,
+  output logic [11:0]       dec_num_new,
+  output logic [11:0]       dec_num_ex,
+  output logic [9:0]        dec_in_first0,
+  output logic [9:0]        dec_in_first1,
+  output logic [9:0]        dec_in_first2,
+  output logic [9:0]        dec_in_first3,
+  output logic [11:0]       dec_in_count0,
+  output logic [11:0]       dec_in_count1,
+  output logic [11:0]       dec_in_count2,
+  output logic [11:0]       dec_in_count3,
+  output logic [11:0]       dec_in_total,
+  output logic              cb_valid,
+  input  logic              cb_ready,
+  output logic [7:0]        cb_data,
+  output logic              cb_end,
+  output logic              dec_abort,
+  input  logic              dec_done,
+  input  logic              dec_ok,
+  input  logic              dec_full,
+  input  logic [9:0]        dec_first_entry,
+  input  logic [11:0]       dec_export_count,
+  input  logic              dec_busy,
+
+  // store
+  output logic              freq_valid,
+  output logic [3:0]        freq_code,
+  output logic [9:0]        freq_entry,
+  input  logic              freq_ready,
+  input  logic              fetch_busy,
+  output logic              store_clear,
+
+  // MBIST
+  input  logic              quiesce,
+  input  logic              mbist_clear,
+
+  // status
+  output logic              parse_busy,
+  output logic              stat_error,
+  output logic              stat_full
+);
+
+  typedef enum logic [2:0] {
+    P_TYPE,
+    P_SEG_LEN,
+    P_SEG_DATA,
+    P_FETCH,
+    P_CFG_ADDR,
+    P_CFG_VALUE
+  } packet_state_t;
+
+  typedef enum logic [4:0] {
+    S_NUM,
+    S_FLAGS,
+    S_REF,
+    S_REF_LONG,
+    S_RETAIN,
+    S_REF_NUM,
+    S_PAGE,
+    S_LENGTH,
+    S_SKIP,
+    S_DFLAGS,
+    S_DAT,
+    S_DRAT,
+    S_DEX,
+    S_DNEW,
+    S_CHECK,
+    S_DATA,
+    S_DEAD
+  } segment_state_t;
+
+  typedef enum logic [1:0] {
+    F_IDLE,
+    F_RESOLVE,
+    F_WAIT
+  } fetch_state_t;
+
+  packet_state_t  packet_state;
+  segment_state_t seg_state;
+  fetch_state_t   fetch_state;
+
+  logic take;
+  logic seg_take;
+  logic seg_ready;
+  logic clear_pending;
+
+  // ---------------------------------------------------------------------------
+  // dictionary table
+
+  logic [31:0] table_num   [DICT_SLOTS];
+  logic [9:0]  table_first [DICT_SLOTS];
+  logic [11:0] table_count [DICT_SLOTS];
+  logic [4:0]  dict_count;
+  logic [10:0] entries_used;
+
+  logic        table_insert;
+  logic        table_clear;
+
+  // one comparator for fetch keys and referred-to segment numbers
+  logic                  fetch_key_select;
+  logic [31:0]           fetch_key;
+  logic [15:0]           fetch_index;
+  logic [31:0]           field;
+  logic [31:0]           lookup_key;
+  logic [DICT_SLOTS-1:0] lookup_match;
+  logic                  lookup_hit;
+  logic [3:0]            lookup_slot;
+  logic                  lookup_live;
+  logic                  seg_live;
+  logic [31:0]           seg_num;
+
+  logic                  found_hit;
+  logic [3:0]            found_slot;
+  logic                  found_live;
+  logic [9:0]            found_first;
+  logic [11:0]           found_count;
+
+  assign lookup_key = fetch_key_select ? fetch_key : field;
+
+  for (genvar i = 0; i < DICT_SLOTS; i++) begin : g_match
+    assign lookup_match[i] = (5'(i) < dict_count) && (table_num[i] == lookup_key);
+  end
+
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_slot = '0;
+    for (int i = DICT_SLOTS - 1; i >= 0; i--) begin
+      if (lookup_match[i]) begin
+        lookup_hit = 1'b1;
+        lookup_slot = 4'(i);
+      end
+    end
+  end
+
+  assign lookup_live = seg_live && (seg_num == lookup_key);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_hit <= 1'b0;
+      found_slot <= '0;
+      found_live <= 1'b0;
+    end else begin
+      found_hit <= lookup_hit;
+      found_slot <= lookup_slot;
+      found_live <= lookup_live;
+    end
+  end
+
+  assign found_first = table_first[found_slot];
+  assign found_count = table_count[found_slot];
+
+  // table contents
+  always_ff @(posedge clk) begin
+    if (table_insert) begin
+      table_num[dict_count[3:0]] <= seg_num;
+      table_first[dict_count[3:0]] <= dec_first_entry;
+      table_count[dict_count[3:0]] <= dec_export_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // byte acceptance
+
+  always_comb begin
+    if (quiesce) begin
+      byte_ready = 1'b1;
+    end else if (fetch_state == F_RESOLVE) begin
+      byte_ready = 1'b0;
+    end else begin
+      case (packet_state)
+        P_SEG_DATA: byte_ready = seg_ready;
+        P_FETCH: byte_ready = (fetch_state == F_IDLE);
+        default: byte_ready = 1'b1;
+      endcase
+    end
+  end
+
+  assign take = byte_valid && byte_ready && !quiesce;
+  assign seg_take = take && (packet_state == P_SEG_DATA);
+
+  // ---------------------------------------------------------------------------
+  // packet framing
+
+  logic [7:0] packet_left;
+  logic [2:0] fetch_bytes;
+  logic       config_address_ok;
+  logic       config_act;
+  logic       resync;
+  logic       clear_error;
+  logic       packet_error;
+  logic       fetch_received;
+
+  assign config_act = take && (packet_state == P_CFG_VALUE) && config_address_ok;
+  assign resync = config_act && byte_data[2];
+  assign clear_error = config_act && byte_data[1];
+  assign fetch_received = take && (packet_state == P_FETCH) && (fetch_bytes == 3'd5);
+
+  always_comb begin
+    packet_error = 1'b0;
+    if (take && (packet_state == P_TYPE) && (byte_data > PKT_CONFIG)) begin
+      packet_error = 1'b1;
+    end
+    if (take && (packet_state == P_CFG_VALUE) && !config_address_ok) begin
+      packet_error = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_state <= P_TYPE;
+      packet_left <= '0;
+      fetch_bytes <= '0;
+      config_address_ok <= 1'b0;
+    end else if (quiesce) begin
+      packet_state <= P_TYPE;
+      fetch_bytes <= '0;
+    end else if (take) begin
+      case (packet_state)
+        P_TYPE: begin
+          fetch_bytes <= '0;
+          case (byte_data)
+            PKT_SEGMENT: packet_state <= P_SEG_LEN;
+            PKT_FETCH: packet_state <= P_FETCH;
+            PKT_CONFIG: packet_state <= P_CFG_ADDR;
+            default: packet_state <= P_TYPE;
+          endcase
+        end
+        P_SEG_LEN: begin
+          packet_left <= byte_data;
+          packet_state <= P_SEG_DATA;
+        end
+        P_SEG_DATA: begin
+          packet_left <= packet_left - 1'b1;
+          if (packet_left == 8'd0) begin
+            packet_state <= P_TYPE;
+          end
+        end
+        P_FETCH: begin
+          fetch_bytes <= fetch_bytes + 1'b1;
+          if (fetch_bytes == 3'd5) begin
+            packet_state <= P_TYPE;
+          end
+        end
+        P_CFG_ADDR: begin
+          config_address_ok <= (byte_data == 8'h00);
+          packet_state <= P_CFG_VALUE;
+        end
+        default: begin
+          packet_state <= P_TYPE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && (packet_state == P_FETCH)) begin
+      if (!fetch_bytes[2]) begin
+        fetch_key <= {fetch_key[23:0], byte_data};
+      end else begin
+        fetch_index <= {fetch_index[7:0], byte_data};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // fetch resolution
+
+  logic       fetch_waited;
+  logic       fetch_hit;
+  logic       fetch_live;
+  logic       freq_issue;
+  logic [3:0] resolved_code;
+  logic       freq_accepted;
+
+  assign fetch_key_select = (fetch_state != F_IDLE) || ((packet_state == P_FETCH) && fetch_bytes[2]);
+  // A fetch that arrives behind a waiting CLEAR_STORE sees the store as
+  // already empty. Holding it back instead could deadlock, because the decode
+  // that the clear waits for may need segment bytes queued behind the fetch.
+  assign fetch_hit = found_hit && !clear_pending;
+  assign fetch_live = found_live && !clear_pending;
+  assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
+
+  always_comb begin
+    if (!fetch_hit) begin
+      resolved_code = fetch_waited ? RESP_REJECTED : RESP_NO_DICT;
+    end else if (fetch_index < {4'd0, found_count}) begin
+      resolved_code = RESP_OK;
+    end else begin
+      resolved_code = RESP_RANGE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= F_IDLE;
+      fetch_waited <= 1'b0;
+      freq_valid <= 1'b0;
+      freq_code <= '0;
+      freq_entry <= '0;
+      freq_accepted <= 1'b0;
+    end else if (quiesce) begin
+      fetch_state <= F_IDLE;
+      fetch_waited <= 1'b0;
+      freq_valid <= 1'b0;
+      freq_accepted <= 1'b0;
+    end else begin
+      freq_accepted <= freq_valid && freq_ready;
+      if (freq_valid && freq_ready) begin
+        freq_valid <= 1'b0;
+      end
+      case (fetch_state)
+        F_IDLE: begin
+          fetch_waited <= 1'b0;
+          if (fetch_received) begin
+            fetch_state <= F_RESOLVE;
+          end
+        end
+        F_RESOLVE: begin
+          if (fetch_live) begin
+            fetch_state <= F_WAIT;
+            fetch_waited <= 1'b1;
+          end else if (freq_issue) begin
+            fetch_state <= F_IDLE;
+            freq_valid <= 1'b1;
+            freq_code <= resolved_code;
+            freq_entry <= found_first + fetch_index[9:0];
+          end
+        end
+        default: begin
+          if (!fetch_live) begin
+            fetch_state <= F_RESOLVE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // segment stream
+
+  logic [31:0] remaining;
+  logic [1:0]  field_left;
+  logic        field_first;
+  logic        field_last;
+  logic [31:0] field_value;
+  logic        is_dict;
+  logic        page_long;
+  logic [2:0]  ref_index;
+  logic        ref_over;
+  logic        ref_missing;
+  logic        cleared_in_header;
+  logic [1:0]  ref_size_left;
+  logic        ref_tag_valid;
+  logic [1:0]  ref_tag_index;
+  logic        ref_found_valid;
+  logic [1:0]  ref_found_index;
+  logic [13:0] in_total;
+  logic [12:0] num_ex;
+  logic [12:0] num_new;
+  logic        dec_outstanding;
+  logic        cb_full;
+  logic        quiesce_seen;
+
+  assign field_last = (field_left == 2'd0);
+  assign field_value = field_first ? {24'd0, byte_data} : {field[23:0], byte_data};
+  assign ref_size_left = (seg_num <= 32'd256) ? 2'd0 : (seg_num <= 32'd65536) ? 2'd1 : 2'd3;
+
+  // dictionary header checks
+  logic        flags_reject;
+  logic        at_reject;
+  logic        rat_reject;
+  logic        check_ready;
+  logic        check_full;
+  logic        check_reject;
+  logic [14:0] symbols_in_new;
+  logic [14:0] entries_needed;
+  logic        data_header_state;
+  logic        data_truncated;
+  logic        live_state;
+
+  assign flags_reject = field_value[0] || (field_value[11:10] == 2'd0) || field_value[8];
+  assign at_reject = ($signed(byte_data) < -8'sd2) || ($signed(byte_data) > 8'sd0)
+                     || ((byte_data == 8'd0) && !field[7]);
+  assign rat_reject = ($signed(field[15:8]) < -8'sd1) || ($signed(field[15:8]) > 8'sd0)
+                      || ((field[15:8] == 8'd0) && !field[23])
+                      || ($signed(byte_data) < -8'sd1) || ($signed(byte_data) > 8'sd1);
+
+  assign symbols_in_new = {1'b0, in_total} + {2'd0, num_new};
+  assign entries_needed = {2'd0, num_ex} + {2'd0, num_new} + {4'd0, entries_used};
+  assign check_ready = !clear_pending && !dec_busy && !dec_outstanding && !ref_tag_valid && !ref_found_valid;
+  assign check_full = (entries_needed > 15'(INDEX_ENTRIES)) || (dict_count == 5'(DICT_SLOTS));
+  assign check_reject = check_full || ref_over || ref_missing || (symbols_in_new > 15'(MAX_SYMBOLS))
+                        || (cleared_in_header && (ref_index != 3'd0));
+
+  assign data_header_state = (seg_state == S_DFLAGS) || (seg_state == S_DAT) || (seg_state == S_DRAT)
+                             || (seg_state == S_DEX) || (seg_state == S_DNEW);
+  assign data_truncated = data_header_state && (remaining == 32'd0) && !quiesce;
+  assign cb_full = cb_valid && !cb_ready;
+
+  always_comb begin
+    case (seg_state)
+      S_CHECK: seg_ready = 1'b0;
+      S_DATA: seg_ready = (remaining != 32'd0) && !cb_full;
+      S_SKIP: seg_ready = (remaining != 32'd0);
+      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: seg_ready = (remaining != 32'd0);
+      default: seg_ready = 1'b1;
+    endcase
+  end
+
+  // the dictionary in progress can be named by a fetch once its referred-to segments are read
+  always_comb begin
+    case (seg_state)
+      S_PAGE, S_LENGTH, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_CHECK, S_DATA: live_state = 1'b1;
+      default: live_state = 1'b0;
+    endcase
+  end
+
+  assign seg_live = is_dict && live_state;
+
+  logic seg_error;
+  logic seg_full_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_state <= S_NUM;
+      remaining <= '0;
+      field_left <= 2'd3;
+      field_first <= 1'b1;
+      is_dict <= 1'b0;
+      page_long <= 1'b0;
+      ref_index <= '0;
+      ref_over <= 1'b0;
+      ref_tag_valid <= 1'b0;
+      ref_tag_index <= '0;
+      seg_error <= 1'b0;
+      seg_full_error <= 1'b0;
+      dec_start <= 1'b0;
+      cb_valid <= 1'b0;
+    end else begin
+      seg_error <= 1'b0;
+      seg_full_error <= 1'b0;
+      dec_start <= 1'b0;
+      ref_tag_valid <= 1'b0;
+      if (cb_valid && cb_ready) begin
+        cb_valid <= 1'b0;
+      end
+
+      if (quiesce || resync) begin
+        seg_state <= S_NUM;
+        field_left <= 2'd3;
+        field_first <= 1'b1;
+        cb_valid <= 1'b0;
+      end else begin
+        if (seg_take && (seg_state != S_RETAIN) && (seg_state != S_SKIP) && (seg_state != S_DATA)
+            && (seg_state != S_DEAD)) begin
+          field_left <= field_left - 1'b1;
+          field_first <= 1'b0;
+        end
+        if (seg_take && (data_header_state || (seg_state == S_SKIP) || (seg_state == S_DATA))) begin
+          remaining <= remaining - 1'b1;
+        end
+
+        case (seg_state)
+          S_NUM: begin
+            if (seg_take && field_last) begin
+              seg_state <= S_FLAGS;
+              field_left <= 2'd0;
+              field_first <= 1'b1;
+              ref_index <= '0;
+              ref_over <= 1'b0;
+            end
+          end
+
+          S_FLAGS: begin
+            if (seg_take) begin
+              is_dict <= (byte_data[5:0] == 6'd0);
+              page_long <= byte_data[6];
+              seg_state <= S_REF;
+              field_left <= 2'd0;
+              field_first <= 1'b1;
+            end
+          end
+
+          S_REF: begin
+            if (seg_take) begin
+              field_first <= 1'b0;
+              if (byte_data[7:5] == 3'd7) begin
+                seg_state <= S_REF_LONG;
+                field_left <= 2'd2;
+              end else if ((byte_data[7:5] == 3'd5) || (byte_data[7:5] == 3'd6)) begin
+                seg_state <= S_DEAD;
+                seg_error <= 1'b1;
+              end else if (byte_data[7:5] == 3'd0) begin
+                seg_state <= S_PAGE;
+                field_left <= page_long ? 2'd3 : 2'd0;
+                field_first <= 1'b1;
+              end else begin
+                seg_state <= S_REF_NUM;
+                remaining <= {29'd0, byte_data[7:5]};
+                field_left <= ref_size_left;
+                field_first <= 1'b1;
+              end
+            end
+          end
+
+          S_REF_LONG: begin
+            if (seg_take && field_last) begin
+              // Retention bits, one for this segment and one per referred-to
+              // segment, take count / 8 + 1 bytes. The count is loaded without
+              // the + 1, which stays off the byte path, and S_RETAIN ends on
+              // the byte taken at zero.
+              seg_state <= S_RETAIN;
+              remaining <= {6'd0, field_value[28:3]};
+              ref_over <= (field_value[28:0] > 29'd4);
+            end
+          end
+
+          S_RETAIN: begin
+            if (seg_take) begin
+              remaining <= remaining - 1'b1;
+              if (remaining == 32'd0) begin
+                remaining <= {3'd0, field[28:0]};
+                field_first <= 1'b1;
+                if (field[28:0] == 29'd0) begin
+                  seg_state <= S_PAGE;
+                  field_left <= page_long ? 2'd3 : 2'd0;
+                end else begin
+                  seg_state <= S_REF_NUM;
+                  field_left <= ref_size_left;
+                end
+              end
+            end
+          end
+
+          S_REF_NUM: begin
+            if (seg_take && field_last) begin
+              remaining <= remaining - 1'b1;
+              field_first <= 1'b1;
+              ref_tag_valid <= is_dict && (ref_index < 3'd4);
+              ref_tag_index <= ref_index[1:0];
+              if (ref_index < 3'd4) begin
+                ref_index <= ref_index + 1'b1;
+              end
+              if (remaining == 32'd1) begin
+                seg_state <= S_PAGE;
+                field_left <= page_long ? 2'd3 : 2'd0;
+              end else begin
+                field_left <= ref_size_left;
+              end
+            end
+          end
+
+          S_PAGE: begin
+            if (seg_take && field_last) begin
+              seg_state <= S_LENGTH;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+            end
+          end
+
+          S_LENGTH: begin
+            if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              remaining <= field_value;
+              if (field_value == 32'hFFFF_FFFF) begin
+                seg_state <= S_DEAD;
+                seg_error <= 1'b1;
+              end else if (is_dict) begin
+                seg_state <= S_DFLAGS;
+                field_left <= 2'd1;
+              end else begin
+                seg_state <= S_SKIP;
+              end
+            end
+          end
+
+          S_SKIP: begin
+            if (remaining == 32'd0) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+            end
+          end
+
+          S_DFLAGS: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              field_left <= 2'd1;
+              if (flags_reject) begin
+                seg_state <= S_SKIP;
+                seg_error <= 1'b1;
+              end else begin
+                seg_state <= S_DAT;
+              end
+            end
+          end
+
+          S_DAT: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              field_left <= 2'd3;
+              if (at_reject) begin
+                seg_state <= S_SKIP;
+                seg_error <= 1'b1;
+              end else if (dec_refagg && !dec_rtemplate) begin
+                seg_state <= S_DRAT;
+              end else begin
+                seg_state <= S_DEX;
+              end
+            end
+          end
+
+          S_DRAT: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              field_left <= 2'd3;
+              if (rat_reject) begin
+                seg_state <= S_SKIP;
+                seg_error <= 1'b1;
+              end else begin
+                seg_state <= S_DEX;
+              end
+            end
+          end
+
+          S_DEX: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              field_left <= 2'd3;
+              seg_state <= S_DNEW;
+            end
+          end
+
+          S_DNEW: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && field_last) begin
+              field_first <= 1'b1;
+              seg_state <= S_CHECK;
+            end
+          end
+
+          S_CHECK: begin
+            if (check_ready) begin
+              if (check_reject) begin
+                seg_state <= S_SKIP;
+                seg_error <= 1'b1;
+                seg_full_error <= check_full;
+              end else begin
+                seg_state <= S_DATA;
+                dec_start <= 1'b1;
+              end
+            end
+          end
+
+          S_DATA: begin
+            if (seg_take) begin
+              cb_valid <= 1'b1;
+            end
+            if (dec_done) begin
+              seg_state <= S_SKIP;
+              cb_valid <= 1'b0;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // field accumulator and code byte register
+  always_ff @(posedge clk) begin
+    if (seg_take) begin
+      field <= field_value;
+      cb_data <= byte_data;
+    end
+    if (seg_take && (seg_state == S_REF)) begin
+      field <= {27'd0, byte_data[4:0]};
+    end
+    if (seg_take && (seg_state == S_RETAIN)) begin
+      field <= field;
+    end
+  end
+
+  assign cb_end = (seg_state == S_DATA) && (remaining == 32'd0) && !cb_valid;
+
+  // segment and dictionary header fields
+  always_ff @(posedge clk) begin
+    if (seg_take && field_last) begin
+      case (seg_state)
+        S_NUM: seg_num <= field_value;
+        S_DFLAGS: begin
+          dec_refagg <= field_value[1];
+          dec_template <= field_value[11:10];
+          dec_rtemplate <= field_value[12];
+        end
+        S_DAT: begin
+          dec_at_x <= field[7:0];
+          dec_at_y <= byte_data;
+        end
+        S_DRAT: begin
+          dec_rat_x1 <= field[23:16];
+          dec_rat_y1 <= field[15:8];
+          dec_rat_x2 <= field[7:0];
+          dec_rat_y2 <= byte_data;
+        end
+        S_DEX: num_ex <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
+        S_DNEW: num_new <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign dec_num_new = num_new[11:0];
+  assign dec_num_ex = num_ex[11:0];
+  assign dec_in_total = in_total[11:0];
+
+  // referred-to dictionaries, one cycle after the comparator
+  logic header_start;
+
+  assign header_start = seg_take && (seg_state == S_NUM) && (field_left == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_found_valid <= 1'b0;
+      ref_found_index <= '0;
+      ref_missing <= 1'b0;
+      cleared_in_header <= 1'b0;
+      in_total <= '0;
+      dec_in_count0 <= '0;
+      dec_in_count1 <= '0;
+      dec_in_count2 <= '0;
+      dec_in_count3 <= '0;
+    end else begin
+      ref_found_valid <= ref_tag_valid;
+      ref_found_index <= ref_tag_index;
+      if (header_start) begin
+        ref_missing <= 1'b0;
+        cleared_in_header <= 1'b0;
+        in_total <= '0;
+        dec_in_count0 <= '0;
+        dec_in_count1 <= '0;
+        dec_in_count2 <= '0;
+        dec_in_count3 <= '0;
+      end else begin
+        if (table_clear) begin
+          cleared_in_header <= 1'b1;
+        end
+        if (ref_found_valid) begin
+          if (!found_hit) begin
+            ref_missing <= 1'b1;
+          end else begin
+            in_total <= in_total + {2'd0, found_count};
+            case (ref_found_index)
+              2'd0: dec_in_count0 <= found_count;
+              2'd1: dec_in_count1 <= found_count;
+              2'd2: dec_in_count2 <= found_count;
+              default: dec_in_count3 <= found_count;
+            endcase
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_found_valid) begin
+      case (ref_found_index)
+        2'd0: dec_in_first0 <= found_first;
+        2'd1: dec_in_first1 <= found_first;
+        2'd2: dec_in_first2 <= found_first;
+        default: dec_in_first3 <= found_first;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // decode ownership, table updates, clears and status
+
+  logic clear_now;
+  logic quiesce_rise;
+
+  assign quiesce_rise = quiesce && !quiesce_seen;
+  assign table_insert = dec_done && dec_ok && dec_outstanding;
+  assign clear_now = clear_pending && !dec_start && !dec_busy && !dec_outstanding && !fetch_busy
+                     && (fetch_state == F_IDLE) && !freq_valid && !freq_accepted;
+  assign table_clear = clear_now || mbist_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiesce_seen <= 1'b0;
+      dec_outstanding <= 1'b0;
+      dec_abort <= 1'b0;
+      clear_pending <= 1'b0;
+      store_clear <= 1'b0;
+      dict_count <= '0;
+      entries_used <= '0;
+      stat_error <= 1'b0;
+      stat_full <= 1'b0;
+    end else begin
+      quiesce_seen <= quiesce;
+      dec_abort <= quiesce_rise || (resync && dec_outstanding && !dec_done && !quiesce);
+      store_clear <= table_clear;
+
+      if (quiesce) begin
+        dec_outstanding <= 1'b0;
+      end else if (dec_start) begin
+        dec_outstanding <= 1'b1;
+      end else if (dec_done || dec_abort) begin
+        dec_outstanding <= 1'b0;
+      end
+
+      if (quiesce) begin
+        clear_pending <= 1'b0;
+      end else if (config_act && byte_data[0]) begin
+        clear_pending <= 1'b1;
+      end else if (clear_now) begin
+        clear_pending <= 1'b0;
+      end
+
+      if (table_clear) begin
+        dict_count <= '0;
+        entries_used <= '0;
+      end else if (table_insert) begin
+        dict_count <= dict_count + 1'b1;
+        entries_used <= entries_used + 11'(num_new) + 11'(num_ex);
+      end
+
+      if (packet_error || seg_error || overflow || (dec_done && dec_outstanding && !dec_ok)) begin
+        stat_error <= 1'b1;
+      end else if (clear_error) begin
+        stat_error <= 1'b0;
+      end
+
+      if (seg_full_error || (dec_done && dec_outstanding && dec_full)) begin
+        stat_full <= 1'b1;
+      end else if (table_clear) begin
+        stat_full <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    case (seg_state)
+      S_NUM, S_FLAGS, S_SKIP, S_DEAD: parse_busy = clear_pending;
+      default: parse_busy = is_dict || clear_pending;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,180 @@
+// IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST control and status registers
+//
+// All data registers share one 32-bit shift register. The MBIST status comes
+// from clk registers: done, running and cleared pass through synchronizers,
+// and the fail bits and length are captured only while the synchronized done
+// flag is set, because the sequencer holds them stable for as long as done is 1.
+module sdd_tap
+  import sdd_pkg::*;
+(
+  input  logic        tck,
+  input  logic        rst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+
+  output logic        mbist_request,
+  input  logic        status_done,
+  input  logic        status_running,
+  input  logic        status_cleared,
+  input  logic [11:0] status_fail,
+  input  logic [16:0] status_length
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  tap_state_t state;
+  tap_state_t next_state;
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: next_state = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: next_state = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: next_state = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: next_state = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: next_state = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: next_state = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: next_state = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: next_state = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: next_state = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: next_state = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: next_state = tms ? UPDATE_IR : SHIFT_IR;
+      default: next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // status from clk
+  logic done_sync;
+  logic running_sync;
+  logic cleared_sync;
+
+  sdd_sync u_done_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(status_done),
+    .q(done_sync)
+  );
+
+  sdd_sync u_running_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(status_running),
+    .q(running_sync)
+  );
+
+  sdd_sync u_cleared_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(status_cleared),
+    .q(cleared_sync)
+  );
+
+  // instruction register
+  logic [3:0] ir;
+  logic [3:0] ir_shift;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      ir <= IR_IDCODE;
+      ir_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: ir <= IR_IDCODE;
+        CAPTURE_IR: ir_shift <= 4'b0001;
+        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR: ir <= ir_shift;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // data registers
+  logic        select_long;
+  logic [31:0] dr_shift;
+  logic [31:0] status_word;
+
+  assign select_long = (ir == IR_IDCODE) || (ir == IR_MBIST_STATUS);
+  assign status_word = {done_sync, running_sync, cleared_sync,
+                        status_fail & {12{done_sync}}, status_length & {17{done_sync}}};
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_shift <= '0;
+      mbist_request <= 1'b0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: mbist_request <= 1'b0;
+        CAPTURE_DR: begin
+          case (ir)
+            IR_IDCODE: dr_shift <= IDCODE_VALUE;
+            IR_MBIST_STATUS: dr_shift <= status_word;
+            IR_MBIST_CTRL: dr_shift <= {31'd0, mbist_request};
+            default: dr_shift <= '0;
+          endcase
+        end
+        SHIFT_DR: begin
+          if (select_long) begin
+            dr_shift <= {tdi, dr_shift[31:1]};
+          end else begin
+            dr_shift[0] <= tdi;
+          end
+        end
+        UPDATE_DR: begin
+          if (ir == IR_MBIST_CTRL) begin
+            mbist_request <= dr_shift[0];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // TDO on the falling edge
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= ir_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= dr_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,267 @@
+// Testbench of the TAP and MBIST through the chip pins: IDCODE, BYPASS, MBIST runs, aborts and resets
+`timescale 1ns/1ps
+module tb_tap_mbist;
+
+  logic clk = 1'b0;
+  logic in_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic [7:0] in_data = '0;
+  logic in_valid = 1'b0;
+  logic out_ready = 1'b1;
+  wire in_ready;
+  wire out_clk;
+  wire [15:0] out_data;
+  wire out_valid;
+  wire out_last;
+  wire stat_busy;
+  wire stat_fetch;
+  wire stat_error;
+  wire stat_full;
+  wire tdo;
+
+  always #5 clk = ~clk;
+  initial begin
+    #3;
+    forever #10 in_clk = ~in_clk;
+  end
+  initial begin
+    #17;
+    forever #50 tck = ~tck;
+  end
+
+  thrush_sdd dut (
+    .clk(clk), .rst_n(rst_n), .in_clk(in_clk), .in_data(in_data), .in_valid(in_valid), .in_ready(in_ready),
+    .out_clk(out_clk), .out_data(out_data), .out_valid(out_valid), .out_last(out_last), .out_ready(out_ready),
+    .stat_busy(stat_busy), .stat_fetch(stat_fetch), .stat_error(stat_error), .stat_full(stat_full),
+    .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo), .trst_n(trst_n), .test_mode(1'b0), .scan_en(1'b0)
+  );
+
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("FAIL at %0t: %s", $realtime, what);
+    end
+  endtask
+
+  // TAP access: TMS and TDI change after the falling edge, TDO is read at the rising edge
+  task automatic tap_step(input bit mode, input bit data, output bit out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // from Run-Test/Idle, back to Run-Test/Idle
+  task automatic shift_ir(input logic [3:0] value, output logic [3:0] captured);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, value[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic shift_dr(input logic [63:0] value, input int length, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  logic [3:0]  ir_out;
+  logic [63:0] dr_out;
+  logic [31:0] status;
+
+  task automatic read_status(output logic [31:0] value);
+    shift_ir(4'b1001, ir_out);
+    shift_dr('0, 32, dr_out);
+    value = dr_out[31:0];
+  endtask
+
+  task automatic write_request(input bit value);
+    shift_ir(4'b1000, ir_out);
+    shift_dr({63'd0, value}, 1, dr_out);
+  endtask
+
+  // watch for any MBIST activity on the clk side
+  int quiesce_rises = 0;
+  logic quiesce_seen = 1'b0;
+  always @(posedge clk) begin
+    if (dut.u_core.u_mbist.quiesce && !quiesce_seen) quiesce_rises++;
+    quiesce_seen <= dut.u_core.u_mbist.quiesce;
+  end
+
+  int in_ready_high_in_run = 0;
+  always @(posedge in_clk) begin
+    if (dut.u_core.u_mbist.bist_en && in_ready) in_ready_high_in_run++;
+  end
+
+  task automatic wait_done(output logic [31:0] value, input int limit_us);
+    int polls = 0;
+    do begin
+      #10us;
+      read_status(value);
+      polls++;
+    end while (!value[31] && value[30] && polls < limit_us / 10);
+  endtask
+
+  initial begin
+    #200;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #500;
+
+    // IDCODE is selected after reset: straight to Shift-DR
+    begin
+      bit out;
+      tap_step(1'b0, 1'b0, out);
+      shift_dr('0, 32, dr_out);
+      $display("IDCODE read after reset: %08x", dr_out[31:0]);
+      check(dr_out[31:0] == 32'h15DD0001, "IDCODE after reset");
+    end
+
+    // IR captures 0001
+    shift_ir(4'b1111, ir_out);
+    check(ir_out == 4'b0001, "IR captures 0001");
+
+    // BYPASS: one-bit delay, captures 0
+    shift_dr(64'h0000_0000_DEAD_BEEF, 33, dr_out);
+    check(dr_out[0] == 1'b0 && dr_out[32:1] == 32'hDEAD_BEEF, "BYPASS is one bit and captures 0");
+    shift_ir(4'b0110, ir_out);
+    shift_dr(64'h0000_0000_0000_00A5, 9, dr_out);
+    check(dr_out[8:1] == 8'hA5, "unused instruction selects BYPASS");
+    shift_ir(4'b0001, ir_out);
+    shift_dr('0, 32, dr_out);
+    check(dr_out[31:0] == 32'h15DD0001, "IDCODE by instruction");
+
+    // status before any run
+    read_status(status);
+    check(status == 32'd0, "status zero after reset");
+
+    // one MBIST run
+    write_request(1'b1);
+    shift_ir(4'b1000, ir_out);
+    shift_dr(64'd1, 1, dr_out);
+    check(dr_out[0] == 1'b1, "MBIST_CTRL captures its own value");
+    wait_done(status, 400);
+    $display("MBIST status %08x: done %0d running %0d cleared %0d fail %03x length %0d",
+             status, status[31], status[30], status[29], status[28:17], status[16:0]);
+    $display("FIGURE mbist_cycles %0d", status[16:0]);
+    check(status[31] && !status[30] && status[29], "MBIST done, not running, store cleared");
+    check(status[28:17] == 12'd0, "no SRAM fails");
+    check(status[16:0] > 17'd20480 && status[16:0] < 17'd40000, "MBIST length within the limit");
+    check(quiesce_rises == 1, "exactly one run");
+    check(in_ready_high_in_run == 0, "in_ready low during the run");
+    check(in_ready, "in_ready back after the run");
+
+    // writing 0 after done changes nothing
+    write_request(1'b0);
+    read_status(status);
+    check(status[31] && status[16:0] > 17'd20480, "request dropped after done: status held");
+
+    // request left high, then rst_n alone: no run, status zero
+    write_request(1'b1);
+    wait_done(status, 400);
+    check(quiesce_rises == 2 && status[31], "second run");
+    #1us;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    #20us;
+    read_status(status);
+    check(quiesce_rises == 2, "rst_n alone with the request high starts no run");
+    check(status == 32'd0, "rst_n clears the MBIST status");
+
+    // trst_n alone clears the request: no run
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    #20us;
+    check(quiesce_rises == 2, "trst_n alone starts no run");
+    tap_reset();
+    shift_ir(4'b1000, ir_out);
+    shift_dr('0, 1, dr_out);
+    check(dr_out[0] == 1'b0, "TAP reset clears the request");
+
+    // trst_n during a run aborts it: store cleared, not done
+    write_request(1'b1);
+    #50us;
+    read_status(status);
+    check(status[30] && !status[31], "run in progress");
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    #10us;
+    tap_reset();
+    read_status(status);
+    check(!status[31] && !status[30] && status[29], "trst_n during a run: aborted, cleared set");
+    check(!dut.u_core.u_mbist.bist_en && !dut.u_core.u_mbist.quiesce, "abort leaves BIST off and the chip running");
+
+    // TAP reset through TMS during a run aborts it too
+    write_request(1'b1);
+    #30us;
+    tap_reset();
+    #10us;
+    read_status(status);
+    check(!status[31] && !status[30], "TMS reset during a run: aborted");
+
+    // a fail flag reaches its status bit
+    write_request(1'b1);
+    #20us;
+    force dut.u_core.bist_fail_store[2] = 1'b1;
+    wait_done(status, 400);
+    release dut.u_core.bist_fail_store[2];
+    check(status[31] && status[28:17] == 12'h004, "fail of bank 2 in status bit 19");
+    write_request(1'b0);
+
+    // rst_n during a run: aborted, status zero
+    write_request(1'b1);
+    #40us;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    #10us;
+    read_status(status);
+    check(status == 32'd0 && !dut.u_core.u_mbist.quiesce, "rst_n during a run: status zero");
+    write_request(1'b0);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
