@@ -185,8 +185,10 @@ Code    Meaning
 ======  ===============================================================================
 
 A fetch of a dictionary that is still being decoded waits until its segment
-ends, and fetches behind it wait too. Fetches of other stored dictionaries run
-while a dictionary decodes.
+ends, while the rest of the stream is read on. Only one such fetch can wait: a
+second fetch of an unfinished dictionary holds the stream until the first is
+answered, so a host must not send two of them ahead of the dictionary's last
+bytes. Fetches of other stored dictionaries run while a dictionary decodes.
 
 With the decoder idle, the first beat leaves the output register at most nine
 clk cycles after the request's last byte leaves the input FIFO (crossing rule
@@ -301,6 +303,8 @@ Fetch of the dictionary being decoded      Waits until the segment ends; code 0 
 Fetch of a symbol being replaced           Cannot happen: stored bitmaps change only at CLEAR_STORE,
                                            MBIST and reset
 CLEAR_STORE during a fetch or a decode     Waits until both have ended, then clears
+Fetch behind a waiting CLEAR_STORE         Answered as from an empty store: code 1, or code 4 where
+                                           it waited on a dictionary in decode
 CLEAR_ERROR or RESYNC during a fetch       Acts at once; the fetch is not affected
 RESYNC during a decode                     The decode is abandoned; a fetch waiting on it ends with code 4
 MBIST start during a decode or a fetch     See MBIST: the decode is abandoned, the response ends with
