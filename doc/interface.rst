@@ -124,7 +124,7 @@ any of the following, which are checked before decoding starts:
   set; the states of an earlier dictionary are not kept
 - generic AT pixel with A1Y outside -2 to 0, or A1Y = 0 and A1X >= 0
 - refinement AT pixels (SDRTEMPLATE = 0 with SDREFAGG = 1) with RA1Y outside -1 to 0,
-  RA1Y = 0 and RA1X >= 0, or RA2Y outside -1 to 1
+  RA1Y = 0 and RA1X >= 0, or RA2X or RA2Y outside -1 to 1
 - a referred-to segment that is not a stored dictionary, or more than four of them
 - a segment number that a stored dictionary already has
 - a data length shorter than the data header
@@ -135,11 +135,14 @@ any of the following, which are checked before decoding starts:
 The checks run in this order, and the first that fails decides, so a dictionary
 with too many symbols sets stat_error alone even where it would not fit either.
 A dictionary counts as being decoded from the end of its segment header.
+The decoder clears its context memories in the 512 clk cycles after reset and
+after MBIST, and a dictionary that arrives then waits for the clear.
 
 During decoding, the following also reject the dictionary with stat_error:
 a height class over 511 or below 0, more symbols than SDNUMNEWSYMS, an OOB value
 where a number is required, a width over SYM_MAX_WIDTH or below 0, a refined
-instance of negative size, more instances than REFAGGNINST, an aggregate
+aggregate instance of negative size, wider than SYM_MAX_WIDTH or taller than 511,
+more instances than REFAGGNINST, an aggregate
 (REFAGGNINST over 1) wider or taller than 256, REFAGGNINST of 0, a symbol ID
 that names a symbol not yet decoded, export runs that do not add up to the
 input plus new symbols or export a count other than SDNUMEXSYMS, and a store

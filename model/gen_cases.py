@@ -169,6 +169,9 @@ def case_rowover():
     shapes.with_solid_rows(page, black=(0, 64, 127), white=(1, 65))
     shapes.with_right_edge(page, rows=set(range(20, 40)))
     spec = Dictionary(number=1, template=1, at=(3, -1), classes=[[Generic(page)]])
+    # the decoder clears its context memories for 512 cycles after reset
+    b.pause(255)
+    b.pause(255)
     b.dictionary(spec)
     b.wait()
     b.fetch(1, 0)
@@ -316,10 +319,10 @@ def case_refine():
 
     # refinement AT pixels at the edges of their range; references to re-exported inputs
     plans = [
-        (22, [21], (-128, -1, 127, 1)),
-        (70000, [21, 300], (127, -1, -128, 1)),
-        (301, [300, 20], (-128, 0, 127, -1)),
-        (302, [22], (-1, 0, -128, -1)),
+        (22, [21], (-128, -1, 1, 1)),
+        (70000, [21, 300], (127, -1, -1, 1)),
+        (301, [300, 20], (-128, 0, 1, -1)),
+        (302, [22], (-1, 0, -1, -1)),
     ]
     for number, referred, rat in plans:
         spec = Dictionary(number=number, referred=referred, refagg=1, rtemplate=0, rat=rat,
@@ -414,7 +417,7 @@ def case_aggregate():
 
     # template 0 with RA pixels at their edges, aggregates of unrefined instances
     spec = Dictionary(number=34, referred=[32, 31], refagg=1, rtemplate=0,
-                      rat=(127, -1, -128, 1), classes=[])
+                      rat=(127, -1, -1, 1), classes=[])
     table = SymbolTable(b.inputs(spec))
     count = len(table.items)
     first = table.refined(rng, 0, 60, 14, 0, 0, 8)
@@ -491,7 +494,8 @@ def case_errors():
     b.dictionary(tiny(rng, 1, count=4, size=(9, 7)))
     b.fetch_all(1)
     for number, rat in ((8, (-1, -2, -1, -1)), (9, (-1, 1, -1, -1)), (10, (0, 0, -1, -1)),
-                        (11, (-1, -1, 0, -2)), (12, (-1, -1, 0, 2))):
+                        (11, (-1, -1, 0, -2)), (12, (-1, -1, 0, 2)), (14, (-1, -1, 2, 0)),
+                        (15, (-1, -1, -2, 0))):
         spec = Dictionary(number=number, referred=[1], refagg=1, rtemplate=0, rat=rat,
                           classes=[])
         table = SymbolTable(b.inputs(spec))

@@ -105,6 +105,11 @@ class StoreLimits(NoLimits):
             raise DecodeError("aggregate of %d x %d" % (width, height))
         self._aggregate = instances > 1
 
+    def refined_size(self, width, height):
+        super().refined_size(width, height)
+        if width > self.sym_max_width or height > MAX_HEIGHT:
+            raise DecodeError("refined instance of %d x %d" % (width, height))
+
     def new_symbol(self, width, height):
         need = (width * height + 63) // 64
         if self.words + need > self.free_words:
@@ -379,7 +384,8 @@ class SddModel:
             raise DecodeError("generic AT pixel (%d, %d)" % header.at)
         if header.refagg and header.rtemplate == 0:
             ra1x, ra1y, ra2x, ra2y = header.rat
-            if ra1y < -1 or ra1y > 0 or (ra1y == 0 and ra1x >= 0) or ra2y < -1 or ra2y > 1:
+            if (ra1y < -1 or ra1y > 0 or (ra1y == 0 and ra1x >= 0) or ra2y < -1 or ra2y > 1
+                    or ra2x < -1 or ra2x > 1):
                 raise DecodeError("refinement AT pixels %s" % (header.rat,))
         if segment.referred_count > MAX_REFERRED:
             raise DecodeError("%d referred-to segments" % segment.referred_count)

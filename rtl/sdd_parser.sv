@@ -416,7 +416,8 @@ module sdd_parser
                      || ((byte_data == 8'd0) && !field[7]);
   assign rat_reject = ($signed(field[15:8]) < -8'sd1) || ($signed(field[15:8]) > 8'sd0)
                       || ((field[15:8] == 8'd0) && !field[23])
-                      || ($signed(byte_data) < -8'sd1) || ($signed(byte_data) > 8'sd1);
+                      || ($signed(byte_data) < -8'sd1) || ($signed(byte_data) > 8'sd1)
+                      || ($signed(field[7:0]) < -8'sd1) || ($signed(field[7:0]) > 8'sd1);
 
   assign symbols_in_new = {1'b0, in_total} + {2'd0, num_new};
   assign entries_needed = {2'd0, num_ex} + {2'd0, num_new} + {4'd0, entries_used};
