@@ -299,9 +299,9 @@ Meeting requests
 =========================================  ==============================================================
 Case                                       Outcome
 =========================================  ==============================================================
-Fetch during a decode                      Both go on; a fetch has first claim on a bank while its
-                                           prefetch buffer holds fewer than four words, so the
-                                           response has no gaps and decode slows slightly
+Fetch during a decode                      Both go on; a fetch has first claim on the banks while its
+                                           two-word prefetch buffer has room, so the response has no
+                                           gaps and decode slows slightly
 Fetch of the dictionary being decoded      Waits until the segment ends; code 0 or 4
 Fetch of a symbol being replaced           Cannot happen: stored bitmaps change only at CLEAR_STORE,
                                            MBIST and reset
