@@ -1,0 +1,72 @@
+# Netlist and reset simulations of tests/netlist
+NETLIST ?= $(BUILD)/pnr/2_place.v
+SCAN_REPORT ?= $(BUILD)/pnr/2_place.log
+SIM_BUILD ?= $(BUILD)/sim
+SIM_RTL_DIR ?= rtl
+SIM_THREADS ?= 3
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 900
+MBIST_LIMIT ?= 40000
+SIM_DEFINES ?=
+
+SIM_RUN = timeout $(SIM_TIMEOUT) $(SIM) sim --timescale 1ns/1ps -D FUNCTIONAL --threads $(SIM_THREADS) --seed $(SIM_SEED) $(addprefix -D ,$(SIM_DEFINES))
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+
+# The kit's flops and latches get 0.1 ns from clock to Q. Without it a flop whose clock passes
+# more tree buffers or a clock gate than its neighbour's can take the neighbour's new Q in the
+# same time step and lose a scan bit.
+SIM_CELLS := $(SIM_BUILD)/cells/sg13g2_stdcell.v
+
+$(SIM_CELLS): $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(dir $@)
+	sed 's/^\([ \t]*\)buf (Q, int_fwire_IQ);/\1buf #(0.1) (Q, int_fwire_IQ);/' $< > $@.tmp
+	grep -q 'buf #(0.1) (Q, int_fwire_IQ);' $@.tmp
+	mv $@.tmp $@
+
+SIM_MODELS := -f tests/netlist/kit_models.f $(SIM_CELLS)
+
+.PHONY: scan-sim mbist-sim xcheck-rtl xcheck-netlist netlist-sims
+
+netlist-sims: scan-sim mbist-sim xcheck-rtl xcheck-netlist
+
+scan-sim: $(SIM_CELLS)
+	mkdir -p $(SIM_BUILD)
+	test -f $(NETLIST)
+	test -f $(SCAN_REPORT)
+	rm -f $(SIM_BUILD)/scan_shift.txt
+	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) tests/netlist/scan_tb.sv --top scan_tb \
+		+netlist=$(NETLIST) +scan_report=$(SCAN_REPORT) +result=$(SIM_BUILD)/scan_shift.txt \
+		> $(SIM_BUILD)/scan_shift.log 2>&1 || (tail -30 $(SIM_BUILD)/scan_shift.log; exit 1)
+	grep -q '^SCAN PASS' $(SIM_BUILD)/scan_shift.txt || (cat $(SIM_BUILD)/scan_shift.txt; exit 1)
+	cat $(SIM_BUILD)/scan_shift.txt
+
+mbist-sim: $(SIM_CELLS)
+	mkdir -p $(SIM_BUILD)
+	test -f $(NETLIST)
+	rm -f $(SIM_BUILD)/mbist.txt
+	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) tests/netlist/mbist_tb.sv --top mbist_tb \
+		+netlist=$(NETLIST) +result=$(SIM_BUILD)/mbist.txt +limit=$(MBIST_LIMIT) \
+		> $(SIM_BUILD)/mbist.log 2>&1 || (tail -30 $(SIM_BUILD)/mbist.log; exit 1)
+	grep -q '^MBIST PASS' $(SIM_BUILD)/mbist.txt || (cat $(SIM_BUILD)/mbist.txt; exit 1)
+	cat $(SIM_BUILD)/mbist.txt
+
+SIM_RTL_FILES = $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(RTL_FILES))
+
+xcheck-rtl: $(SIM_CELLS)
+	mkdir -p $(SIM_BUILD)
+	rm -f $(SIM_BUILD)/xcheck_rtl.txt
+	$(SIM_RUN) $(SIM_MODELS) $(SIM_RTL_FILES) tests/netlist/xcheck_tb.sv --top xcheck_tb \
+		+design=$(SIM_RTL_DIR) +result=$(SIM_BUILD)/xcheck_rtl.txt \
+		> $(SIM_BUILD)/xcheck_rtl.log 2>&1 || (tail -30 $(SIM_BUILD)/xcheck_rtl.log; exit 1)
+	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_rtl.txt || (cat $(SIM_BUILD)/xcheck_rtl.txt; exit 1)
+	cat $(SIM_BUILD)/xcheck_rtl.txt
+
+xcheck-netlist: $(SIM_CELLS)
+	mkdir -p $(SIM_BUILD)
+	test -f $(NETLIST)
+	rm -f $(SIM_BUILD)/xcheck_netlist.txt
+	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) tests/netlist/xcheck_tb.sv --top xcheck_tb \
+		+design=$(NETLIST) +result=$(SIM_BUILD)/xcheck_netlist.txt \
+		> $(SIM_BUILD)/xcheck_netlist.log 2>&1 || (tail -30 $(SIM_BUILD)/xcheck_netlist.log; exit 1)
+	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_netlist.txt || (cat $(SIM_BUILD)/xcheck_netlist.txt; exit 1)
+	cat $(SIM_BUILD)/xcheck_netlist.txt
