@@ -11,7 +11,7 @@ import shapes  # noqa: E402
 from encoder import (Aggregate, Dictionary, Generic, Instance, Refined,  # noqa: E402
                      dictionary_segment, segment_header)
 from jbig2 import Bitmap  # noqa: E402
-from sdd_model import (CTRL_CLEAR_ERROR, CTRL_CLEAR_STORE, CTRL_RESYNC,  # noqa: E402
+from sdd_model import (SYM_MAX_WIDTH, CTRL_CLEAR_ERROR, CTRL_CLEAR_STORE, CTRL_RESYNC,  # noqa: E402
                        PKT_CONFIG, PKT_FETCH, PKT_SEGMENT, WORDS_PER_BANK, SddModel)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -157,15 +157,15 @@ def case_fetchlat():
     return b
 
 
-# row overhead: one 512 x 128 generic symbol, then its fetch
+# row overhead: one generic symbol of the largest width and 128 rows, then its fetch
 def case_rowover():
     b = CaseBuilder("rowover", 102)
     rng = b.rng
-    page = Bitmap(512, 128)
+    page = Bitmap(SYM_MAX_WIDTH, 128)
     for top in range(2, 120, 16):
-        strip = shapes.text_line(rng, 500, 12)
+        strip = shapes.text_line(rng, SYM_MAX_WIDTH - 12, 12)
         for y in range(12):
-            page.rows[top + y][4:504] = strip.rows[y]
+            page.rows[top + y][4:SYM_MAX_WIDTH - 8] = strip.rows[y]
     shapes.with_solid_rows(page, black=(0, 64, 127), white=(1, 65))
     shapes.with_right_edge(page, rows=set(range(20, 40)))
     spec = Dictionary(number=1, template=1, at=(3, -1), classes=[[Generic(page)]])
@@ -186,10 +186,10 @@ def case_generic():
         # (number, template, AT, header forms, classes)
         (2, 1, (-128, -2), {}, [(1, [1, 8, 3], "speck"), (13, [7, 10, 17, 16], "edge"),
                                 (40, [33], "solid")]),
-        (300, 1, (127, -1), {"page_long": True}, [(24, [512], "wide"), (9, [5, 11, 1], "edge")]),
+        (300, 1, (127, -1), {"page_long": True}, [(24, [SYM_MAX_WIDTH], "wide"), (9, [5, 11, 1], "edge")]),
         (3, 1, (-1, 0), {}, [(11, [9, 12, 15], "edge"), (3, [21, 2], "glyph")]),
         (4, 1, (-128, 0), {"long_referred": True}, [(18, [19, 23], "glyph")]),
-        (70000, 2, (127, -2), {}, [(6, [512], "wide"), (17, [13, 9], "edge")]),
+        (70000, 2, (127, -2), {}, [(6, [SYM_MAX_WIDTH], "wide"), (17, [13, 9], "edge")]),
         (70001, 2, (-2, 0), {"page_long": True, "long_referred": True},
          [(20, [19, 21, 23], "edge"), (5, [64, 3], "glyph"), (1, [1], "speck")]),
         (65536, 2, (-1, -1), {}, [(14, [27, 29], "glyph")]),
@@ -522,7 +522,7 @@ def case_errors():
     b.fetch_all(1)
     rejected(Dictionary(number=20, classes=[glyphs(rng, 9, [7])] +
                         [[Generic(shapes.speckle(rng, 4, 600, 0.1))]]))
-    rejected(Dictionary(number=21, classes=[glyphs(rng, 3, [7, 513])]))
+    rejected(Dictionary(number=21, classes=[glyphs(rng, 3, [7, SYM_MAX_WIDTH + 1])]))
     for number, width, height in ((22, 300, 100), (23, 100, 300)):
         spec = Dictionary(number=number, referred=[1], refagg=1, classes=[])
         table = SymbolTable(b.inputs(spec))
@@ -728,7 +728,7 @@ def case_workload():
     b.dictionary(spec1, chunks=(64, 200))
 
     classes = glyph_classes(rng, 40, [18, 22, 30, 44], (12, 48))
-    classes.append([Generic(shapes.text_line(rng, 512, 16)) for _ in range(4)])
+    classes.append([Generic(shapes.text_line(rng, SYM_MAX_WIDTH, 16)) for _ in range(4)])
     send_mixed(b, mixer, Dictionary(number=2, template=2, at=(-2, -1), classes=classes))
 
     send_mixed(b, mixer, Dictionary(number=3, template=3, at=(-3, -1),
@@ -780,7 +780,7 @@ def case_workload():
     spec.classes = classes
     send_mixed(b, mixer, spec)
 
-    classes = [[Generic(shapes.text_line(rng, 512, 12)) for _ in range(8)]]
+    classes = [[Generic(shapes.text_line(rng, SYM_MAX_WIDTH, 12)) for _ in range(8)]]
     send_mixed(b, mixer, Dictionary(number=6, template=1, at=(-1, -2), classes=classes),
                per_packet=(1, 3))
     mixer.leftovers()

@@ -5,7 +5,7 @@ import sys
 from jbig2 import (DecodeError, NoLimits, decode_symbol_dictionary, parse_dictionary_header,
                    parse_segment_header)
 
-SYM_MAX_WIDTH = 512
+SYM_MAX_WIDTH = 384
 MAX_HEIGHT = 511
 INDEX_ENTRIES = 1024
 STORE_WORDS = 6144

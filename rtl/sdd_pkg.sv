@@ -2,7 +2,7 @@
 package sdd_pkg;
 
   // row-buffer width, 384 to 768
-  localparam int SYM_MAX_WIDTH = 512;
+  localparam int SYM_MAX_WIDTH = 384;
 
   // store geometry
   localparam int BANKS = 6;

@@ -1,6 +1,6 @@
 // Thrush-SDD chip: pad ring and core
 module thrush_sdd #(
-  parameter int SYM_MAX_WIDTH = 512
+  parameter int SYM_MAX_WIDTH = 384
 ) (
   input  wire        clk,
   input  wire        rst_n,
