@@ -16,3 +16,113 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# the pad ring's cells beside the kit's standard cells
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+
+# pad views at each corner of the specification
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes, func first as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# output pads into the board load
+[[timing.macro_pin]]
+name = ["u_pad_out_data*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_out_clk/pad", "u_pad_in_ready/pad", "u_pad_tdo/pad", "u_pad_stat_*/pad"]
+reason = "The 10 pF board load exceeds the 16 mA output pad's max_capacitance (2.1 pF at the slow corner) but lies within its delay tables, and no pad of the kit is rated for it."
+
+# input FIFO, in_clk to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_port.write_gray", "u_core.u_in_port.read_gray"]
+reason = "Gray-coded FIFO pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_port.entries*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which passes them after they are written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_port.overflow_toggle"]
+reason = "overflow toggle, turned into a pulse after its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.quiesce"]
+reason = "quiesce level into in_clk, which drops in_ready"
+
+# MBIST request and status, tck to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.mbist_request"]
+reason = "MBIST request level from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.status_done", "u_core.u_mbist.status_running", "u_core.u_mbist.status_cleared"]
+reason = "MBIST status flags into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.status_fail", "u_core.u_mbist.status_length"]
+reason = "fail bits and length are held while done is set, and the TAP captures them only behind its synchronized done flag"
+
+# asynchronous pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["out_ready"]
+reason = "the compositor's out_ready is asynchronous to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous resets, released through one reset synchronizer for each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every register's reset from the pin"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by case analysis in each mode, and changed by the tester only between patterns"
+
+# scan, added in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the scan-out muxes in front of out_data[3:0] and stat_* are added after synthesis, and with scan_en at 0 they pass the functional data"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain crosses from one clock tree to another"
