@@ -289,9 +289,14 @@ trst_n   100 ns      Resets the TAP to Test-Logic-Reset with IDCODE selected and
 =======  ==========  ========================================================================
 
 Both are asserted asynchronously and may be applied at any time, with or without
-the clocks running. After rst_n rises, in_ready rises within four in_clk cycles
-and the first byte sent at or after that edge is accepted. TAP reset through TMS
-(five rising tck edges with TMS high) does the same as trst_n.
+the clocks running. Each is released through a reset synchronizer, so it ends at
+the second rising edge of its clock after the pin rises. After rst_n rises,
+in_ready rises within four in_clk cycles and the first byte sent at or after
+that edge is accepted. After trst_n rises, the TAP stays in Test-Logic-Reset
+through the first two rising tck edges whatever TMS is; the first TMS bit that
+counts is the one sampled at the third edge, so a host keeps TMS high until
+then. TAP reset through TMS (five rising tck edges with TMS high) does the same
+as trst_n, without the wait.
 
 Meeting requests
 ----------------

@@ -22,6 +22,13 @@ module sdd_reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? rst_pin_n : held;
+  // A mapped mux, so that the pin reaches the reset tree only through the
+  // test-mode leg; a gate-level mux with a consensus term would join the two.
+  sg13g2_mux2_1 u_bypass (
+    .A0(held),
+    .A1(rst_pin_n),
+    .S(test_mode),
+    .X(rst_n)
+  );
 
 endmodule

@@ -94,389 +94,217 @@ module thrush_sdd #(
 
   // input pads
   (* keep *) sg13g2_IOPadIn u_pad_clk (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_clk),
     .p2c(core_clk)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_rst_n (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_rst_n),
     .p2c(core_rst_n)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_clk (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_clk),
     .p2c(core_in_clk)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_valid (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_valid),
     .p2c(core_in_valid)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_out_ready (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_out_ready),
     .p2c(core_out_ready)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_tck (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_tck),
     .p2c(core_tck)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_tms (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_tms),
     .p2c(core_tms)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_tdi (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_tdi),
     .p2c(core_tdi)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_trst_n (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_trst_n),
     .p2c(core_trst_n)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_test_mode (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_test_mode),
     .p2c(core_test_mode)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_scan_en (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_scan_en),
     .p2c(core_scan_en)
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data0),
     .p2c(core_in_data[0])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data1),
     .p2c(core_in_data[1])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data2),
     .p2c(core_in_data[2])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data3),
     .p2c(core_in_data[3])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data4),
     .p2c(core_in_data[4])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data5),
     .p2c(core_in_data[5])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data6 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data6),
     .p2c(core_in_data[6])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_in_data7 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pin_in_data7),
     .p2c(core_in_data[7])
   );
 
   // output pads
   (* keep *) sg13g2_IOPadOut16mA u_pad_in_ready (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(in_ready),
     .c2p(core_in_ready)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_valid (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_valid),
     .c2p(core_out_valid)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_last (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_last),
     .c2p(core_out_last)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_stat_busy (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(stat_busy),
     .c2p(core_stat_busy)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_stat_fetch (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(stat_fetch),
     .c2p(core_stat_fetch)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_stat_error (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(stat_error),
     .c2p(core_stat_error)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_stat_full (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(stat_full),
     .c2p(core_stat_full)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_tdo (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(tdo),
     .c2p(core_tdo)
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[0]),
     .c2p(core_out_data[0])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[1]),
     .c2p(core_out_data[1])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[2]),
     .c2p(core_out_data[2])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[3]),
     .c2p(core_out_data[3])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[4]),
     .c2p(core_out_data[4])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[5]),
     .c2p(core_out_data[5])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data6 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[6]),
     .c2p(core_out_data[6])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data7 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[7]),
     .c2p(core_out_data[7])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data8 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[8]),
     .c2p(core_out_data[8])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data9 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[9]),
     .c2p(core_out_data[9])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data10 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[10]),
     .c2p(core_out_data[10])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data11 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[11]),
     .c2p(core_out_data[11])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data12 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[12]),
     .c2p(core_out_data[12])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data13 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[13]),
     .c2p(core_out_data[13])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data14 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[14]),
     .c2p(core_out_data[14])
   );
 
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_data15 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_data[15]),
     .c2p(core_out_data[15])
   );
@@ -484,181 +312,81 @@ module thrush_sdd #(
   // The forwarded clock is the core clock net itself, so that out_clk
   // leaves from the clock tree near the output registers.
   (* keep *) sg13g2_IOPadOut16mA u_pad_out_clk (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(out_clk),
     .c2p(core_clk)
   );
 
   // supply pads
   (* keep *) sg13g2_IOPadVdd u_pad_vdd0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadVss u_pad_vss5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
   );
 
   sdd_core #(
