@@ -50,9 +50,9 @@
       "+test=fetch",
       "+test=rowover",
       "+test=mbist",
-      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=1 +verilator+rand+reset+2",
       "+test=reset_tap +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

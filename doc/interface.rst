@@ -279,10 +279,10 @@ Resets
 Reset    Low for     What it does alone
 =======  ==========  ========================================================================
 rst_n    100 ns      Clears the clk and in_clk domains: FIFO, parser, decoder, store (every
-                     dictionary is lost), fetch queue, output port, status pins and an MBIST
-                     run in progress (its status reads zero). A response in progress stops
-                     with no trailer. The TAP and its MBIST request are kept, and a request
-                     that is still 1 starts no run.
+                     dictionary is lost), fetch queue, output port, status pins, an MBIST
+                     run in progress and the MBIST status, which reads zero afterwards. A
+                     response in progress stops with no trailer. The TAP and its MBIST
+                     request are kept, and a request that is still 1 starts no run.
 trst_n   100 ns      Resets the TAP to Test-Logic-Reset with IDCODE selected and clears the
                      MBIST request. A running MBIST run is aborted: the store stays empty and
                      cleared is set. Otherwise the clk and in_clk domains do not notice.

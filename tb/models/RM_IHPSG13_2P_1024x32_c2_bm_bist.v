@@ -1,0 +1,167 @@
+// Two-port 1024x32 SRAM, behavioural, with a scrambled read on a port collision
+//
+// Behaves as the kit's functional model (BIST muxing, bit masks, write-through
+// on a port that writes and reads at once). A read on one port of the word that
+// the other port writes at the same clock edge returns the old word inverted,
+// so that a design which uses such a read fails in simulation.
+module RM_IHPSG13_2P_1024x32_c2_bm_bist (
+    A_CLK,
+    A_MEN,
+    A_WEN,
+    A_REN,
+    A_ADDR,
+    A_DIN,
+    A_DLY,
+    A_DOUT,
+    A_BM,
+    A_BIST_CLK,
+    A_BIST_EN,
+    A_BIST_MEN,
+    A_BIST_WEN,
+    A_BIST_REN,
+    A_BIST_ADDR,
+    A_BIST_DIN,
+    A_BIST_BM,
+    B_CLK,
+    B_MEN,
+    B_WEN,
+    B_REN,
+    B_ADDR,
+    B_DIN,
+    B_DLY,
+    B_DOUT,
+    B_BM,
+    B_BIST_CLK,
+    B_BIST_EN,
+    B_BIST_MEN,
+    B_BIST_WEN,
+    B_BIST_REN,
+    B_BIST_ADDR,
+    B_BIST_DIN,
+    B_BIST_BM
+);
+
+    input A_CLK;
+    input A_MEN;
+    input A_WEN;
+    input A_REN;
+    input [9:0] A_ADDR;
+    input [31:0] A_DIN;
+    input A_DLY;
+    output [31:0] A_DOUT;
+    input [31:0] A_BM;
+    input A_BIST_CLK;
+    input A_BIST_EN;
+    input A_BIST_MEN;
+    input A_BIST_WEN;
+    input A_BIST_REN;
+    input [9:0] A_BIST_ADDR;
+    input [31:0] A_BIST_DIN;
+    input [31:0] A_BIST_BM;
+    input B_CLK;
+    input B_MEN;
+    input B_WEN;
+    input B_REN;
+    input [9:0] B_ADDR;
+    input [31:0] B_DIN;
+    input B_DLY;
+    output [31:0] B_DOUT;
+    input [31:0] B_BM;
+    input B_BIST_CLK;
+    input B_BIST_EN;
+    input B_BIST_MEN;
+    input B_BIST_WEN;
+    input B_BIST_REN;
+    input [9:0] B_BIST_ADDR;
+    input [31:0] B_BIST_DIN;
+    input [31:0] B_BIST_BM;
+
+    localparam [31:0] SCRAMBLE = 32'hFFFF_FFFF;
+
+    reg [31:0] memory [0:1023];
+    reg [31:0] a_dout_r;
+    reg [31:0] b_dout_r;
+
+    // BIST muxes
+    wire       a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+    wire       a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
+    wire       a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
+    wire       a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
+    wire [9:0] a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    wire [31:0] a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+    wire [31:0] a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
+
+    wire       b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
+    wire       b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
+    wire       b_wen = B_BIST_EN ? B_BIST_WEN : B_WEN;
+    wire       b_ren = B_BIST_EN ? B_BIST_REN : B_REN;
+    wire [9:0] b_addr = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+    wire [31:0] b_din = B_BIST_EN ? B_BIST_DIN : B_DIN;
+    wire [31:0] b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
+
+    // last access of each port, to find collisions within one time step
+    realtime   a_read_time;
+    reg [9:0]  a_read_addr;
+    realtime   a_write_time;
+    reg [9:0]  a_write_addr;
+    reg [31:0] a_write_old;
+    realtime   b_read_time;
+    reg [9:0]  b_read_addr;
+    realtime   b_write_time;
+    reg [9:0]  b_write_addr;
+    reg [31:0] b_write_old;
+
+    initial begin
+        a_read_time = -1.0;
+        a_write_time = -1.0;
+        b_read_time = -1.0;
+        b_write_time = -1.0;
+    end
+
+    // port A
+    always @(posedge a_clock) begin
+        if (a_men && a_wen) begin
+            a_write_time = $realtime;
+            a_write_addr = a_addr;
+            a_write_old = memory[a_addr];
+            memory[a_addr] <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
+            if (a_ren)
+                a_dout_r <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
+            // port B read this word earlier in the same time step
+            if (b_read_time == $realtime && b_read_addr == a_addr)
+                b_dout_r <= a_write_old ^ SCRAMBLE;
+        end else if (a_men && a_ren) begin
+            a_read_time = $realtime;
+            a_read_addr = a_addr;
+            if (b_write_time == $realtime && b_write_addr == a_addr)
+                a_dout_r <= b_write_old ^ SCRAMBLE;
+            else
+                a_dout_r <= memory[a_addr];
+        end
+    end
+
+    // port B
+    always @(posedge b_clock) begin
+        if (b_men && b_wen) begin
+            b_write_time = $realtime;
+            b_write_addr = b_addr;
+            b_write_old = memory[b_addr];
+            memory[b_addr] <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
+            if (b_ren)
+                b_dout_r <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
+            if (a_read_time == $realtime && a_read_addr == b_addr)
+                a_dout_r <= b_write_old ^ SCRAMBLE;
+        end else if (b_men && b_ren) begin
+            b_read_time = $realtime;
+            b_read_addr = b_addr;
+            if (a_write_time == $realtime && a_write_addr == b_addr)
+                b_dout_r <= a_write_old ^ SCRAMBLE;
+            else
+                b_dout_r <= memory[b_addr];
+        end
+    end
+
+    assign A_DOUT = a_dout_r;
+    assign B_DOUT = b_dout_r;
+
+endmodule

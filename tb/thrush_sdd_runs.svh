@@ -1,0 +1,557 @@
+// Runs of the Thrush-SDD testbench, chosen by +test
+
+  bit toggler_stop;
+  bit sweep_done;
+  bit disturber_done;
+  int disturber_resets;
+
+  function automatic int remaining_beats();
+    for (int k = exp_index; k < exp_total && k < exp_index + 128; k++)
+      if (exp_beat[k][16])
+        return k - exp_index + 1;
+    return 128;
+  endfunction
+
+  // a time just after a rising clk edge, clear of the compositor's sample point
+  task automatic to_random_clk_phase();
+    @(posedge clk);
+    #(0.4 + (period_ns - 1.2) * real'(random_range(0, 99)) / 100.0);
+  endtask
+
+  task automatic check_mbist_result(input logic [31:0] status, input string what);
+    if (!status[31] || status[30])
+      fail($sformatf("MBIST %s: %s", what, status_text(status)));
+    if (status[28:17] != 12'h0)
+      fail($sformatf("MBIST %s reports failing SRAMs: %s", what, status_text(status)));
+    if (!status[29])
+      fail($sformatf("MBIST %s did not set cleared: %s", what, status_text(status)));
+    if (status[16:0] == 17'd0 || int'(status[16:0]) >= MBIST_LIMIT)
+      fail($sformatf("MBIST %s took %0d cycles, limit %0d", what, status[16:0], MBIST_LIMIT));
+  endtask
+
+  task automatic wait_in_ready(input bit level, input real limit_ns, input string what);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    while (in_ready !== level) begin
+      @(posedge in_clk);
+      if ($realtime > deadline)
+        fail($sformatf("in_ready is not %0d %0.0f ns %s", level, limit_ns, what));
+    end
+  endtask
+
+  task automatic wait_player_started();
+    while (!play_running)
+      @(posedge clk);
+  endtask
+
+  // out_ready toggled at random over the middle third of the stream
+  task automatic out_ready_toggler();
+    longint progress;
+    while (!toggler_stop) begin
+      @(posedge clk);
+      progress = sent_count - sent_at_play;
+      if (play_running && case_bytes > 0 && progress * 3 >= case_bytes
+          && progress * 3 < 2 * case_bytes) begin
+        repeat (random_range(1, 24)) @(posedge clk);
+        #(0.5 + real'(random_range(0, int'(period_ns) - 1)));
+        set_out_ready(1'b0);
+        repeat (random_range(1, 12)) @(posedge clk);
+        #(0.5 + real'(random_range(0, int'(period_ns) - 1)));
+        set_out_ready(1'b1);
+      end
+    end
+  endtask
+
+  task automatic run_plain(input string name);
+    start_at_reset(200.0, 1.0);
+    bench_phase = {"case ", name};
+    play_case(name, 1'b1);
+  endtask
+
+  // errors, then a reset and the sticky flag case
+  task automatic run_errors();
+    run_plain("errors");
+    bench_phase = "rst_n between the error cases";
+    host_enable = 1'b0;
+    repeat (20) @(posedge clk);
+    assert_rst_n();
+    #(200.0);
+    release_rst_n();
+    check_rst_n_recovery();
+    host_enable = 1'b1;
+    bench_phase = "case errors_sticky";
+    play_case("errors_sticky", 1'b1);
+  endtask
+
+  task automatic run_workload();
+    start_at_reset(200.0, 1.0);
+    host_lazy = 1'b1;
+    toggler_stop = 1'b0;
+    fork
+      out_ready_toggler();
+    join_none
+    bench_phase = "case workload";
+    play_case("workload", 1'b1);
+    toggler_stop = 1'b1;
+    set_out_ready(1'b1);
+    $display("workload: %0d beats in %0d responses, %0d clk cycles; up to %0d bytes sent after in_ready was seen low; up to %0d beats after out_ready fell",
+             got_beats, got_responses, clk_cycle, grace_max, skid_max);
+    $display("FIGURE fetch_gap_cycles %0d", gap_max);
+  endtask
+
+  // repeated fetches of the fetchlat symbol while out_ready falls at every phase
+  task automatic out_ready_sweep();
+    int response_length;
+    int phases;
+    realtime deadline;
+
+    response_length = 0;
+    while (response_length < case_beats && !case_out[response_length][16])
+      response_length = response_length + 1;
+    response_length = response_length + 1;
+    if (response_length < 64)
+      fail($sformatf("the fetchlat response has %0d beats, too few for the out_ready sweep",
+                     response_length));
+
+    expect_clear();
+    mon_mode = MON_STRICT;
+    case_name = "fetchlat, repeated";
+    frame_reset();
+    responses_at_play = got_responses;
+    sweep_done = 1'b0;
+    phases = int'(period_ns);
+
+    fork
+      while (!sweep_done) begin
+        if (fetches_pushed - (got_responses - responses_at_play) < 2) begin
+          push_fetch(first_fetch);
+          for (int k = 0; k < response_length; k++)
+            expect_beat(case_out[k]);
+        end
+        @(posedge clk);
+      end
+    join_none
+
+    for (int drop = 0; drop < 2 * phases; drop++) begin
+      deadline = $realtime + 20000.0;
+      do begin
+        @(posedge clk);
+        if ($realtime > deadline)
+          fail("no response streams for the out_ready sweep");
+      end while (!(in_response && response_beat >= 4 && remaining_beats() >= 30));
+      @(posedge clk);
+      if (drop % phases != 0)
+        #(real'(drop % phases));
+      set_out_ready(1'b0);
+      repeat (14) @(posedge clk);
+      #(0.5);
+      set_out_ready(1'b1);
+      repeat (8) @(posedge clk);
+    end
+    sweep_done = 1'b1;
+    wait_idle("end of the out_ready sweep");
+    repeat (50) @(posedge clk);
+    if (exp_index != exp_total)
+      fail($sformatf("out_ready sweep: %0d of %0d expected beats arrived", exp_index, exp_total));
+  endtask
+
+  task automatic run_fetch();
+    start_at_reset(200.0, 1.0);
+    bench_phase = "case fetchlat";
+    latency_armed = 1'b1;
+    play_case("fetchlat", 1'b1);
+    latency_armed = 1'b0;
+    if (!latency_measured)
+      fail("fetchlat has no fetch after a wait, so the latency was not measured");
+    $display("FIGURE fetch_latency_cycles %0d", latency_cycles);
+    bench_phase = "out_ready sweep";
+    out_ready_sweep();
+    $display("fetch: up to %0d beats after out_ready fell", skid_max);
+    $display("FIGURE fetch_gap_cycles %0d", gap_max);
+  endtask
+
+  task automatic run_rowover();
+    longint width;
+    longint height;
+    longint excess;
+    longint overhead;
+    start_at_reset(200.0, 1.0);
+    bench_phase = "case rowover";
+    busy_cycles = 0;
+    play_case("rowover", 1'b1);
+    width = longint'(case_meta[5]);
+    height = longint'(case_meta[6]);
+    if (width == 0 || height == 0)
+      fail("rowover.meta.hex gives no symbol size");
+    excess = busy_cycles - width * height;
+    if (excess >= 0)
+      overhead = (excess + height - 1) / height;
+    else
+      overhead = -((-excess) / height);
+    $display("rowover: stat_busy high for %0d cycles, symbol %0d x %0d", busy_cycles, width,
+             height);
+    $display("FIGURE row_overhead_cycles %0d", overhead);
+  endtask
+
+  // TAP reset while MBIST runs, by trst_n or by TMS
+  task automatic tap_reset_during_mbist(input bit by_trst);
+    logic [31:0] status;
+    string how;
+    how = by_trst ? "trst_n" : "TMS";
+    bench_phase = {"TAP reset by ", how, " during MBIST"};
+    mbist_request(1'b0);
+    mbist_request(1'b1);
+    wait_in_ready(1'b0, 5000.0, "after the MBIST request");
+    repeat (3000) @(posedge clk);
+    mbist_status(status);
+    if (!status[30] || status[31])
+      fail($sformatf("MBIST is not running 30 us after its request: %s", status_text(status)));
+    if (by_trst) begin
+      pulse_trst_n_then_idcode();
+    end else begin
+      tap_reset_by_tms();
+      tap_to_idle();
+      check_idcode("in the first tck cycle after the TMS reset");
+    end
+    mbist_status(status);
+    if (status[31] || status[30] || !status[29])
+      fail($sformatf("MBIST after the %s reset: %s, expected done=0 running=0 cleared=1", how,
+                     status_text(status)));
+    wait_in_ready(1'b1, 5000.0, {"after the ", how, " reset aborted MBIST"});
+    probe_empty_store({"after the ", how, " reset aborted MBIST"});
+    bench_phase = {"case mbist_traffic after the ", how, " reset"};
+    play_case("mbist_traffic", 1'b1);
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    realtime deadline;
+    start_at_reset(200.0, 1.0);
+
+    bench_phase = "IDCODE and BYPASS";
+    tap_to_idle();
+    check_idcode("after reset");
+    tap_load_ir(IR_IDCODE);
+    check_idcode("after loading IDCODE");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0101);
+    check_bypass(4'b0000);
+
+    bench_phase = "MBIST with the chip idle";
+    mbist_request(1'b1);
+    fork
+      watch_in_ready_for_mbist();
+    join_none
+    mbist_wait_done(status);
+    check_mbist_result(status, "with the chip idle");
+    check_in_ready_over_mbist(status);
+    $display("mbist: %s", status_text(status));
+    $display("FIGURE mbist_cycles %0d", status[16:0]);
+
+    bench_phase = "MBIST started mid-decode and mid-fetch";
+    mbist_request(1'b0);
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_park_dr(1, 64'h1);
+    fork
+      play_case("mbist_traffic", 1'b0);
+    join_none
+    wait_player_started();
+    deadline = $realtime + WAIT_LIMIT_NS;
+    do begin
+      @(posedge clk);
+      if (!play_running || $realtime > deadline)
+        fail("mbist_traffic never has a decode and a long response at once");
+    end while (!(stat_busy === 1'b1 && in_response && remaining_beats() >= 80));
+    mon_mode = MON_CUT;
+    host_enable = 1'b0;
+    abort_play();
+    tap_unpark_dr();
+    fork
+      watch_in_ready_for_mbist();
+    join_none
+    mbist_wait_done(status);
+    if (!cut_seen)
+      fail("the response in progress did not end with a code 3 trailer");
+    check_mbist_result(status, "started mid-traffic");
+    check_in_ready_over_mbist(status);
+    $display("mbist: response cut after %0d beats; %s", cut_at_beat, status_text(status));
+
+    bench_phase = "store after MBIST";
+    probe_empty_store("after MBIST");
+    bench_phase = "case mbist_traffic after MBIST";
+    play_case("mbist_traffic", 1'b1);
+
+    tap_reset_during_mbist(1'b1);
+    tap_reset_during_mbist(1'b0);
+  endtask
+
+  // trst_n released in the low phase of tck, then IDCODE from the next edge
+  task automatic pulse_trst_n_then_idcode();
+    @(negedge tck);
+    tms = 1'b0;
+    #(real'(random_range(0, 40)));
+    trst_n = 1'b0;
+    #(RESET_NS);
+    trst_n = 1'b1;
+    tap_to_idle();
+    check_idcode("in the first tck cycle after trst_n");
+  endtask
+
+  // rst_n in mid-traffic, then the first access and the checks of what it keeps
+  task automatic rst_n_episode(input logic [31:0] kept_status, input string what);
+    logic [31:0] status;
+    bench_phase = {"rst_n ", what};
+    play_abort = 1'b1;
+    host_enable = 1'b0;
+    host_flush();
+    mon_mode = MON_SILENT;
+    in_response = 1'b0;
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    wait (!play_running);
+    probe_start({"after rst_n ", what});
+    check_rst_n_recovery();
+    probe_finish();
+    // rst_n clears the MBIST status, and the request left at 1 starts no run
+    mbist_read(status);
+    if ((status & 32'hDFFF_FFFF) !== 32'h0)
+      fail($sformatf("MBIST status after rst_n %s: %s, before: %s", what, status_text(status),
+                     status_text(kept_status)));
+  endtask
+
+  task automatic episode_transfer(input int byte_index, input real offset,
+                                  input logic [31:0] kept_status);
+    longint sent_before;
+    realtime write_edge;
+    fork
+      play_case("reset_traffic", 1'b0);
+    join_none
+    wait_player_started();
+    forever begin
+      sent_before = sent_count;
+      @(in_clk);
+      #(LAUNCH_NS + 0.1);
+      if (sent_count != sent_before && sent_count - sent_at_play >= byte_index && last_capture_rising)
+        break;
+      if (!play_running)
+        fail("reset_traffic ended before the byte chosen for the reset sweep");
+    end
+    write_edge = last_launch_time + (IN_CLK_HALF_NS - LAUNCH_NS) + 2.0 * IN_CLK_HALF_NS;
+    #(write_edge + offset - $realtime);
+    rst_n_episode(kept_status, $sformatf("%0.1f ns from the write of byte %0d", offset,
+                                         byte_index));
+  endtask
+
+  task automatic episode_decode(input logic [31:0] kept_status);
+    fork
+      play_case("reset_traffic", 1'b0);
+    join_none
+    wait_player_started();
+    while (stat_busy !== 1'b1) begin
+      @(posedge clk);
+      if (!play_running)
+        fail("reset_traffic ended without a decode");
+    end
+    repeat (random_range(2, 100)) @(posedge clk);
+    to_random_clk_phase();
+    rst_n_episode(kept_status, "mid-decode");
+  endtask
+
+  task automatic episode_response(input logic [31:0] kept_status);
+    fork
+      play_case("reset_traffic", 1'b0);
+    join_none
+    wait_player_started();
+    while (!(in_response && response_beat >= 2 && remaining_beats() >= 6)) begin
+      @(posedge clk);
+      if (!play_running)
+        fail("reset_traffic ended without a response to cut");
+    end
+    repeat (random_range(0, 2)) @(posedge clk);
+    to_random_clk_phase();
+    rst_n_episode(kept_status, "mid-response");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] kept_status;
+    logic [31:0] status;
+    int byte_index;
+
+    start_at_reset(RESET_NS, 31.0);
+    bench_phase = "MBIST before the resets";
+    tap_to_idle();
+    mbist_request(1'b1);
+    mbist_wait_done(kept_status);
+    check_mbist_result(kept_status, "before the resets");
+    wait_in_ready(1'b1, 5000.0, "after MBIST");
+
+    byte_index = random_range(40, 160);
+    for (int position = 0; position <= 24; position++)
+      episode_transfer(byte_index, -20.0 + 2.5 * position, kept_status);
+    for (int k = 0; k < 3; k++) begin
+      episode_decode(kept_status);
+      episode_response(kept_status);
+    end
+
+    bench_phase = "rst_n during MBIST";
+    mbist_request(1'b0);
+    mbist_request(1'b1);
+    wait_in_ready(1'b0, 5000.0, "after the MBIST request");
+    repeat (2000) @(posedge clk);
+    mbist_status(status);
+    if (!status[30])
+      fail($sformatf("MBIST is not running 20 us after its request: %s", status_text(status)));
+    to_random_clk_phase();
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    check_rst_n_recovery();
+    mbist_read(status);
+    if (status !== 32'h0)
+      fail($sformatf("MBIST status after rst_n during a run: %s, expected zero",
+                     status_text(status)));
+
+    bench_phase = "case reset_traffic with the MBIST request left at 1";
+    play_case("reset_traffic", 1'b1);
+    mbist_read(status);
+    if (status !== 32'h0)
+      fail($sformatf("MBIST status changed after rst_n: %s", status_text(status)));
+  endtask
+
+  // TAP resets while the case plays
+  task automatic tap_disturber(input logic [31:0] kept_status);
+    logic [31:0] status;
+    disturber_resets = 0;
+    repeat (random_range(10, 40)) @(posedge tck);
+    while (play_running || disturber_resets < 2) begin
+      if (disturber_resets % 2 == 0) begin
+        check_bypass(IR_BYPASS);
+        pulse_trst_n_then_idcode();
+      end else begin
+        mbist_status(status);
+        if (status !== kept_status)
+          fail($sformatf("MBIST status during traffic: %s, before: %s", status_text(status),
+                         status_text(kept_status)));
+        tap_reset_by_tms();
+        tap_to_idle();
+        check_idcode("in the first tck cycle after the TMS reset");
+      end
+      disturber_resets = disturber_resets + 1;
+      repeat (random_range(20, 100)) @(posedge tck);
+    end
+    disturber_done = 1'b1;
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] kept_status;
+    logic [31:0] status;
+    start_at_reset(200.0, 1.0);
+    bench_phase = "MBIST before the TAP resets";
+    tap_to_idle();
+    mbist_request(1'b1);
+    mbist_wait_done(kept_status);
+    check_mbist_result(kept_status, "before the TAP resets");
+    wait_in_ready(1'b1, 5000.0, "after MBIST");
+
+    bench_phase = "case reset_traffic with TAP resets";
+    disturber_done = 1'b0;
+    fork
+      begin
+        wait_player_started();
+        tap_disturber(kept_status);
+      end
+    join_none
+    play_case("reset_traffic", 1'b1);
+    wait (disturber_done);
+    $display("reset_tap: %0d TAP resets during the case", disturber_resets);
+
+    mbist_status(status);
+    if (status !== kept_status)
+      fail($sformatf("MBIST status after the TAP resets: %s, before: %s", status_text(status),
+                     status_text(kept_status)));
+  endtask
+
+  task automatic pulse_both(input string what);
+    bench_phase = {"rst_n and trst_n together ", what};
+    play_abort = 1'b1;
+    host_enable = 1'b0;
+    host_flush();
+    mon_mode = MON_SILENT;
+    in_response = 1'b0;
+    tms = 1'b0;
+    assert_rst_n();
+    trst_n = 1'b0;
+    #(RESET_NS);
+    release_rst_n();
+    trst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_both();
+    start_at_reset(RESET_NS, 31.0);
+    bench_phase = "first accesses after both resets";
+    fork
+      tap_to_idle();
+      check_rst_n_recovery();
+    join
+    check_idcode("after both resets");
+
+    bench_phase = "case reset_traffic";
+    fork
+      play_case("reset_traffic", 1'b0);
+    join_none
+    wait_player_started();
+    while (stat_busy !== 1'b1) begin
+      @(posedge clk);
+      if (!play_running)
+        fail("reset_traffic ended without a decode");
+    end
+    repeat (random_range(2, 200)) @(posedge clk);
+    to_random_clk_phase();
+    pulse_both("mid-decode");
+    wait (!play_running);
+    probe_start("after both resets");
+    fork
+      begin
+        tap_to_idle();
+        check_idcode("in the first tck cycle after both resets");
+      end
+      check_rst_n_recovery();
+    join
+    probe_finish();
+
+    bench_phase = "case reset_traffic after both resets";
+    play_case("reset_traffic", 1'b1);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":   watchdog_ns = 6.0e6;
+      "rowover":    watchdog_ns = 2.0e6;
+      "fetch":      watchdog_ns = 1.0e6;
+      "mbist":      watchdog_ns = 5.0e6;
+      "reset_core": watchdog_ns = 6.0e6;
+      "reset_tap":  watchdog_ns = 3.0e6;
+      "reset_both": watchdog_ns = 3.0e6;
+      default:      watchdog_ns = 2.0e6;
+    endcase
+    fork
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload":   run_workload();
+      "generic":    run_plain("generic");
+      "refine":     run_plain("refine");
+      "aggregate":  run_plain("aggregate");
+      "errors":     run_errors();
+      "fetch":      run_fetch();
+      "rowover":    run_rowover();
+      "mbist":      run_mbist();
+      "reset_core": run_reset_core();
+      "reset_tap":  run_reset_tap();
+      "reset_both": run_reset_both();
+      default:      fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    pass();
+  endtask
