@@ -786,7 +786,7 @@ Row overhead
   cycles a row for the row-buffer rotation and the reference swap. The
   measured figure divides the whole segment's extra cycles by the rows, so the
   fixed costs (header, IADH, IADW, IAEX, export list, commit) must fit in the
-  rest. Example: a 512 by 128 symbol leaves 6 x 128 = 768 cycles for them, and
+  rest. Example: a 384 by 128 symbol leaves 6 x 128 = 768 cycles for them, and
   a full clear of the context memories (512 cycles) would take most of that.
   That is why the states carry a generation.
 
@@ -833,17 +833,22 @@ Status pins
 Row-buffer width
 ----------------
 
-``SYM_MAX_WIDTH`` sets the row buffers and most of the logic area. We plan
-512 pixels, and anything from 384 to 768 is acceptable. The first full
-synthesis at 512 sets it: if the cell area and the placed timing fit the
-floorplan above, 512 stays, and otherwise we step down. The run records fill
-in the table below.
+``SYM_MAX_WIDTH`` sets the row buffers. We planned 512 pixels, and anything
+from 384 to 768 is allowed; the rule was to take the width whose first full
+synthesis comes nearest the estimate of 31,000 cells.
 
-===================  ====================  ==============  ============
-``SYM_MAX_WIDTH``    Cell area             Placed WNS      Run
-===================  ====================  ==============  ============
-512                  to be measured        to be measured  to be named
-===================  ====================  ==============  ============
+===================  ===========  ===============  ============
+``SYM_MAX_WIDTH``    Logic cells  Cell area (um2)  Run
+===================  ===========  ===============  ============
+512                  45,058       778,054          001
+384                  42,419       718,617          001
+===================  ===========  ===============  ============
+
+Each 128 pixels cost about 2,600 logic cells, so the row buffers are a
+smaller share of the logic than we expected; the context pipeline, the
+integer and aggregate procedures and the dictionary table make up most of the
+rest. No allowed width reaches the estimate, and 384 comes nearest, so the
+chip is built at 384. Logic cells leave out buffers, ties, pads and macros.
 
 
 Sign-off

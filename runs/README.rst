@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run of the flow that decided something. The record of each
+run (its failing paths or report lines, the diagnosis, the fix that followed
+and the figures before and after) is the .rst file named in the first column.
+Timing is func mode at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `001 <001-first-synthesis.rst>`_
+     - 5cf3b5a
+     - synthesis
+     - -1.89 (estimate, 384)
+     - -208.7 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 45,621
+     - 718,617
+   * - `002 <002-first-placement.rst>`_
+     - a11c912
+     - placement
+     - +0.55
+     - 0
+     - n/a
+     - not routed
+     - n/a
+     - 55,866
+     - n/a
