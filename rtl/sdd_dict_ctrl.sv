@@ -721,8 +721,18 @@ module sdd_dict_ctrl #(
             class_height <= 11'sd0;
             decoded <= 12'd0;
             if (ctx_ready && !ctx_segment) begin
-              decode_integer(IADH);
-              state <= S_HEIGHT;
+              // A dictionary of inputs alone has no height class and goes
+              // straight to its export runs.
+              if (num_new == 12'd0) begin
+                export_index <= 13'd0;
+                export_flag <= 1'b0;
+                exported <= 12'd0;
+                decode_integer(IAEX);
+                state <= S_EXPORT_RUN;
+              end else begin
+                decode_integer(IADH);
+                state <= S_HEIGHT;
+              end
             end
           end
 

@@ -299,6 +299,7 @@ module sdd_parser
   // fetch resolution
 
   logic       fetch_waited;
+  logic       fetch_behind_clear;
   logic       fetch_hit;
   logic       fetch_live;
   logic       freq_issue;
@@ -309,8 +310,10 @@ module sdd_parser
   // A fetch that arrives behind a waiting CLEAR_STORE sees the store as
   // already empty. Holding it back instead could deadlock, because the decode
   // that the clear waits for may need segment bytes queued behind the fetch.
-  assign fetch_hit = found_hit && !clear_pending;
-  assign fetch_live = found_live && !clear_pending;
+  // A fetch that was already waiting when the clear came is ahead of it and
+  // is answered from the table, so we note the clear at the fetch's last byte.
+  assign fetch_hit = found_hit && !fetch_behind_clear;
+  assign fetch_live = found_live && !fetch_behind_clear;
   assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
 
   always_comb begin
@@ -327,6 +330,7 @@ module sdd_parser
     if (!rst_n) begin
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
+      fetch_behind_clear <= 1'b0;
       freq_valid <= 1'b0;
       freq_code <= '0;
       freq_entry <= '0;
@@ -334,6 +338,7 @@ module sdd_parser
     end else if (quiesce) begin
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
+      fetch_behind_clear <= 1'b0;
       freq_valid <= 1'b0;
       freq_accepted <= 1'b0;
     end else begin
@@ -346,6 +351,7 @@ module sdd_parser
           fetch_waited <= 1'b0;
           if (fetch_received) begin
             fetch_state <= F_RESOLVE;
+            fetch_behind_clear <= clear_pending;
           end
         end
         F_RESOLVE: begin
