@@ -188,10 +188,11 @@ Code    Meaning
 ======  ===============================================================================
 
 A fetch of a dictionary that is still being decoded waits until its segment
-ends, while the rest of the stream is read on. Only one such fetch can wait: a
-second fetch of an unfinished dictionary holds the stream until the first is
-answered, so a host must not send two of them ahead of the dictionary's last
-bytes. Fetches of other stored dictionaries run while a dictionary decodes.
+ends, while the rest of the stream is read on. Only one fetch can wait so: any
+FETCH behind it holds the stream until the waiting one is answered. A host
+therefore sends no further FETCH between a fetch of an unfinished dictionary
+and that dictionary's last byte. Fetches of stored dictionaries run while
+another dictionary decodes.
 
 With the decoder idle, the first beat leaves the output register at most nine
 clk cycles after the request's last byte leaves the input FIFO (crossing rule

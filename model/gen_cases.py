@@ -674,10 +674,15 @@ class FetchMixer:
         self.builder = builder
         self.rng = rng
         self.fetched = set()
+        # the dictionary whose packets are being sent; a fetch of it would
+        # wait and hold the rest of the stream behind it
+        self.sending = None
 
     def candidates(self, banks):
         out = []
         for number, bases in self.builder.export_bases.items():
+            if number == self.sending:
+                continue
             for index, base in enumerate(bases):
                 if base // WORDS_PER_BANK in banks:
                     out.append((number, index))
@@ -714,7 +719,10 @@ def send_mixed(b, mixer, spec, chunks=(48, 160), per_packet=(0, 2)):
     for number in spec.referred:
         source_banks |= {base // WORDS_PER_BANK for base in b.export_bases.get(number, [])}
     after = mixer.hook(len(raw), b.words_used, words, source_banks, per_packet)
-    return b.dictionary(spec, chunks=chunks, after=after)
+    mixer.sending = spec.number
+    result = b.dictionary(spec, chunks=chunks, after=after)
+    mixer.sending = None
+    return result
 
 
 # sustained decode with fetches streaming beside it
