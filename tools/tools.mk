@@ -15,10 +15,27 @@ define run_synth
 	$(SYNTH) tools/synth.tcl > $(1) 2>&1
 endef
 
-# reference for the equivalence check, without the scan outputs that the netlist drives from muxes
-define run_eqcheck_ref
-	$(SYNTH) ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(1) $(RTL_FILES)
+EQCHECK_THREADS ?= 6
+EQCHECK_WALL ?= 3600
+
+# Equivalence of the placed netlist with the RTL: $(1) netlist, $(2) folder.
+# The checker refuses inputs in its working folder and paths through a symbolic link, so it runs
+# in the folder's real path with its inputs one folder below. Scan is held off by scan_en = 0,
+# and the three clocks make the pulse rule meaningless, so it is off.
+define run_eqcheck
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH) ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) --findings $(2)/in/findings.txt \
+		-o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
+	cp $(1) $(2)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(2)/in/stages
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|" \
+		-e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -20 run.log; echo "equivalence: exit $$status"; exit $$status
 endef
+
+comma := ,
+space := $(subst ,, )
 
 # one place-and-route step: $(1) script, $(2) log
 define run_pnr
