@@ -62,10 +62,10 @@ check-floorplan: $(PLACED)
 ci-flow: place check-floorplan
 
 early: $(PLACED)
-	signoff run signoff/$(TOP).toml --early $(PLACED)
+	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
 
 eqcheck: $(PLACED)
-	$(call run_eqcheck,$(BUILD)/eqcheck)
+	$(call run_eqcheck,$(PLACED:.def=.v),$(BUILD)/eqcheck)
 
 picture: $(PICTURE)
 

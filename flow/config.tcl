@@ -56,6 +56,7 @@ set ::clock_layers Metal3-Metal5
 # scan
 set ::scan_chains 8
 set ::scan_max_hop 500.0
+set ::scan_column 40.0
 set ::scan_lockup_cell sg13g2_dllrq_1
 set ::scan_mux_cell sg13g2_mux2_1
 

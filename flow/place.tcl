@@ -25,6 +25,12 @@ global_connect
 detailed_placement
 optimize_mirroring
 
+# The chains are stitched again in the order of the final places, and the new lockup latches legalized.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+detailed_placement
+check_placement
+
 write_db $::build/pnr/2_place.odb
 write_def $::build/pnr/2_place.def
 write_verilog $::build/pnr/2_place.v

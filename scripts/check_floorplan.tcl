@@ -247,7 +247,18 @@ proc next_stage {net} {
   return none
 }
 
+proc domain_of {inst} {
+  lassign [clock_root [[$inst findITerm CLK] getNet]] root inversions
+  if {$root eq "in_clk" && $inversions % 2 == 1} {
+    return fall
+  }
+  return $root
+}
+
 set outs {stat_busy stat_fetch stat_error stat_full out_data[0] out_data[1] out_data[2] out_data[3]}
+set unlatched 0
+set fall_late 0
+set synchronizer_ends 0
 set lengths {}
 set longest 0.0
 set pad_hop 0.0
@@ -260,6 +271,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set flops 0
   set hop_max 0.0
   set end ""
+  set domain ""
+  set latched 0
+  set rising_seen 0
+  set last_flop ""
+  set low 1e9
+  set high 0.0
   for {set steps 0} {$steps < 100000} {incr steps} {
     lassign [next_stage $net] kind inst
     if {$kind eq "flop"} {
@@ -274,7 +291,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set previous $here
       incr flops
       set net [[$inst findITerm Q] getNet]
+      set here_domain [domain_of $inst]
+      if {$domain ne "" && $here_domain ne $domain && !$latched} {
+        incr unlatched
+      }
+      if {$here_domain eq "fall" && $rising_seen} {
+        incr fall_late
+      }
+      if {$here_domain ne "fall"} {
+        set rising_seen 1
+      }
+      set domain $here_domain
+      set latched 0
+      set last_flop $inst
+      set low [expr {min($low, [lindex $here 1])}]
+      set high [expr {max($high, [lindex $here 1])}]
     } elseif {$kind eq "latch"} {
+      set latched 1
       set net [[$inst findITerm Q] getNet]
     } elseif {$kind eq "mux"} {
       set out_net [[$inst findITerm X] getNet]
@@ -302,8 +335,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {!$ok} {
     incr chain_errors
   }
-  puts [format "chain %d: in_data\[%d\] -> %-12s %5d flops, longest hop %.0f um" $chain $chain \
-    [expr {$end eq "" ? "(broken)" : $end}] $flops $hop_max]
+  if {$last_flop ne "" && [regexp {\.meta(\$|\[|$)} [$last_flop getName]]} {
+    incr synchronizer_ends
+  }
+  puts [format "chain %d: in_data\[%d\] -> %-12s %5d flops, y %4.0f to %4.0f um, longest hop %.0f um" $chain $chain \
+    [expr {$end eq "" ? "(broken)" : $end}] $flops $low $high $hop_max]
   lappend lengths $flops
   set longest [expr {max($longest, $hop_max)}]
 }
@@ -311,6 +347,9 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 figure "scan chains ending on their pads" [expr {8 - $chain_errors}] 8 [expr {$chain_errors == 0}]
 figure "chain length spread" $spread "<= 1 flop" [expr {$spread <= 1}]
 figure "longest flop-to-flop hop" [format "%.0f um" $longest] "<= 500 um" [expr {$longest <= 500.0}]
+figure "clock changes without a lockup" $unlatched 0 [expr {$unlatched == 0}]
+figure "falling-edge flops after others" $fall_late 0 [expr {$fall_late == 0}]
+figure "chains ending on a first stage" $synchronizer_ends 0 [expr {$synchronizer_ends == 0}]
 puts [format "longest hop from a scan-in pad: %.0f um" $pad_hop]
 
 if {$misses} {
