@@ -1,7 +1,7 @@
 Thrush-SDD design review
 ========================
 
-Each finding came from reading the requirements and the plan, nothing had been run, and the last column names the run that is to cover it.
+Each finding came from reading the requirements and the plan, and nothing had been run. The last column names the run that covers it; the results follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -111,4 +111,14 @@ Each finding came from reading the requirements and the plan, nothing had been r
      - A fetch sent right after its dictionary could arrive before the decode ended, and its outcome was open.
      - minor
      - A fetch of a dictionary still being decoded waits until its segment ends, then succeeds (code 0) or reports the rejection (code 4).
-     - bench run test=workload (fetches of the dictionary in decode), case to be added to the workload stream
+     - bench run test=workload (the fetches of the last dictionary follow its last byte while it still decodes)
+
+Results
+-------
+
+Every bench run named above passes on the RTL of the commit that declares
+the testbench passing (see the README's target table), including the runs
+with a random start state. The scan check's chain order (S4) is checked by
+the floorplan and scan check on every placed design. R8, R10, R11 and R13
+rest on sign-off timing and electrical checks of a routed chip, which have
+not been run yet.
