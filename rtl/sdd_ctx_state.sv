@@ -200,7 +200,16 @@ module sdd_ctx_state (
   always_comb begin
     updated = word;
     updated[31:28] = epoch;
-    updated[7 * lane +: 7] = next_state;
+
+    // We write the lane through constant selects. Synthesis turns a variable
+    // part-select write into a shift by a negative amount, and its Verilog
+    // output of that shift is read differently by the simulator.
+    case (lane)
+      2'd0: updated[6:0] = next_state;
+      2'd1: updated[13:7] = next_state;
+      2'd2: updated[20:14] = next_state;
+      default: updated[27:21] = next_state;
+    endcase
   end
 
   always_ff @(posedge clk) begin
