@@ -22,12 +22,19 @@ EQCHECK_WALL ?= 3600
 # The checker refuses inputs in its working folder and paths through a symbolic link, so it runs
 # in the folder's real path with its inputs one folder below. Scan is held off by scan_en = 0,
 # and the three clocks make the pulse rule meaningless, so it is off.
+# eqcheck takes the pad cells for black boxes, so scan_en = 0 on the port would stop at its pad
+# and a constant on the pad's output is refused. The copies of the reference, the netlist and the
+# synthesis stages get plain connections in place of the pads (scripts/unpad.py).
+# The row buffer can index past the end of its 384-bit lines (gatesyn's SV-276), which the reference
+# holds as x and synthesis as any value, so golden_x is dont_care: with free, the context SRAMs'
+# A_ADDR came out undecided.
 define run_eqcheck
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) --findings $(2)/in/findings.txt \
 		-o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
 	cp $(1) $(2)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(2)/in/stages
+	$(PYTHON) scripts/unpad.py $(2)/in/reference.v $(2)/in/netlist.v $(2)/in/stages/*.v > $(2)/unpad.log
 	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|" \
 		-e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck.yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
