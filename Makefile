@@ -30,7 +30,10 @@ include tools/tools.mk
 
 export BUILD SDC PDK_ROOT FLOW_HOME
 
-.PHONY: all synth floorplan place ci-flow check-floorplan early eqcheck picture clean
+.PHONY: all synth floorplan place ci-flow check-floorplan check-grid early eqcheck groute picture clean
+
+# A stage whose checks fail leaves no target behind, so that the next run fails again.
+.DELETE_ON_ERROR:
 
 all: ci-flow picture
 
@@ -59,13 +62,21 @@ $(PLACED): $(FLOORPLAN) $(FLOW_FILES)
 check-floorplan: $(PLACED)
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-ci-flow: place check-floorplan
+check-grid: $(FLOORPLAN)
+	$(PYTHON) scripts/check_tm2_spacing.py $(FLOORPLAN:.odb=.def)
+
+ci-flow: place check-floorplan check-grid
 
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
 
 eqcheck: $(PLACED)
 	$(call run_eqcheck,$(PLACED:.def=.v),$(BUILD)/eqcheck)
+
+groute: $(PLACED)
+	$(call run_pnr,flow/groute.tcl,$(BUILD)/pnr/groute.log) \
+		|| (grep -E "^groute:|ERROR|FAIL|Error" $(BUILD)/pnr/groute.log; exit 1)
+	grep -E "^groute:" $(BUILD)/pnr/groute.log
 
 picture: $(PICTURE)
 

@@ -69,8 +69,83 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set report [sta::redirect_string_end]
 puts -nonewline $report
-if {[regexp {WARNING|unconstrained|unclocked} $report]} {
-  lappend failures "constraints leave endpoints unconstrained or unclocked"
+
+# The timer lists an output port that carries a generated clock, and a pin reached only under
+# set_max_delay from an unclocked input, as unconstrained. Those two kinds are let through here,
+# each after its own test; every other line of the report fails the stage.
+set section ""
+set listed {}
+set expected 0
+foreach line [split $report "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> expected]} {
+    set section unconstrained
+  } elseif {[regexp {^Warning: } $line]} {
+    set section other
+    lappend failures "constraints: [string range $line 9 end]"
+  } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend listed $name
+  } elseif {$section ne "other"} {
+    lappend failures "constraints: line not understood: $line"
+  }
+}
+if {[llength $listed] != $expected} {
+  lappend failures "constraints: $expected unconstrained endpoints announced, [llength $listed] listed"
+}
+
+proc generated_clock_port {port} {
+  if {[get_property $port direction] ne "output"} {
+    return 0
+  }
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated] && [get_full_name $port] in [get_full_name [get_property $clock sources]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Returns why some path into the endpoint is not bounded, or "" when every startpoint behind it
+# reaches it only through a clock's timing check or a path-delay exception.
+proc unbounded_path {endpoint} {
+  set startpoints [get_fanin -to $endpoint -startpoints_only -flat]
+  if {![llength $startpoints]} {
+    return "nothing drives it"
+  }
+  foreach start $startpoints {
+    set ends [find_timing_paths -from $start -to $endpoint -path_delay max -unconstrained \
+      -group_path_count 4 -endpoint_path_count 4]
+    if {![llength $ends]} {
+      return "no timed path from [get_full_name $start]"
+    }
+    foreach end $ends {
+      if {[$end is_unconstrained] || !([$end is_check] || [$end is_path_delay])} {
+        return "the path from [get_full_name $start] is not bounded"
+      }
+    }
+  }
+  return ""
+}
+
+foreach name $listed {
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [generated_clock_port $port]} {
+    puts "checks: $name is the source of a generated clock, a clock output"
+    continue
+  }
+  set pin [expr {[llength $port] ? $port : [get_pins -quiet $name]}]
+  if {![llength $pin]} {
+    lappend failures "constraints: unconstrained endpoint $name names nothing"
+    continue
+  }
+  set reason [unbounded_path $pin]
+  if {$reason ne ""} {
+    lappend failures "constraints: $name is unconstrained, $reason"
+  } else {
+    puts "checks: $name is bounded on every path into it"
+  }
 }
 
 # setup at the slow corner in func, ideal clocks

@@ -44,14 +44,26 @@ set ::macro_halo 10.0
 # power grid
 set ::ring_width 10.0
 set ::ring_spacing 6.0
-set ::ring_offset 4.0
+# At 5 um or less, the inner ring line lies within TopMetal2's wide-metal spacing of the notch's
+# blockage, and pdngen drops that line along the notch.
+set ::ring_offset 6.0
 set ::tm_strap_width 4.8
 set ::tm_strap_pitch 150.0
 set ::m5_strap_width 2.0
+set ::m5_strap_pitch [expr {5 * 2 * $::row_height}]
+set ::m5_via_pitch 19.2
+set ::sram_strap_pitch 20.0
 
 # layers
 set ::signal_layers Metal2-Metal5
 set ::clock_layers Metal3-Metal5
+
+# Global routing for congestion, with Metal1. The adjustments for Metal2 and up are the ones that
+# halved detailed routing on IHP designs of this size; Metal1 takes Metal2's.
+set ::groute_layers Metal1-Metal5
+set ::groute_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::track_pitch_x 0.48
+set ::track_pitch_y 0.42
 
 # scan
 set ::scan_chains 8
