@@ -48,3 +48,8 @@ space := $(subst ,, )
 define run_pnr
 	$(PNR) $(1) > $(2) 2>&1
 endef
+
+# cell count and timing estimate from the synthesis log
+define synth_summary
+	grep -E "FLOW-040|cells$$" $(1) | head -2
+endef
