@@ -1,4 +1,4 @@
-# Thrush-SDD: RTL to placed design
+# Thrush-SDD: RTL to placed design, checks and CI
 
 TOP := thrush_sdd
 BUILD ?= build
@@ -16,7 +16,10 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC_FILES := $(wildcard $(dir $(SDC))*.sdc)
-FLOW_FILES := $(wildcard flow/*.tcl)
+SETUP_FILES := flow/setup.tcl flow/config.tcl flow/procs.tcl
+FLOORPLAN_FILES := $(SETUP_FILES) flow/floorplan.tcl flow/notch.tcl flow/pads.tcl flow/macros.tcl \
+	flow/scan_swap.tcl flow/power.tcl
+PLACE_FILES := $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py flow/checks.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
@@ -25,28 +28,41 @@ PICTURE := $(BUILD)/pnr/2_place.png
 
 OPENROAD ?= openroad
 PYTHON ?= python3
+SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
+include tools/sim.mk
 
 export BUILD SDC PDK_ROOT FLOW_HOME
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-grid early eqcheck groute picture clean
+.PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
+	ci model-test bench
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
 
 all: ci-flow picture
 
+# CI: model, testbench and mutants, the flow through placement with its checks,
+# the early sign-off, equivalence and the netlist simulations
+ci: model-test bench ci-flow early equivalence netlist-sims
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
 	$(call run_synth,$(BUILD)/synth/synth.log) || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	grep -E "FLOW-040|cells$$" $(BUILD)/synth/synth.log | head -2
+	$(call synth_summary,$(BUILD)/synth/synth.log)
 
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(SYNTH_NETLIST) $(FLOW_FILES) $(SDC_FILES)
+$(FLOORPLAN): $(SYNTH_NETLIST) $(FLOORPLAN_FILES) $(SDC_FILES)
 	mkdir -p $(BUILD)/pnr
 	NETLIST=$(SYNTH_NETLIST) $(call run_pnr,flow/floorplan.tcl,$(BUILD)/pnr/1_floorplan.log) \
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/1_floorplan.log; exit 1)
@@ -54,7 +70,7 @@ $(FLOORPLAN): $(SYNTH_NETLIST) $(FLOW_FILES) $(SDC_FILES)
 
 place: $(PLACED)
 
-$(PLACED): $(FLOORPLAN) $(FLOW_FILES)
+$(PLACED): $(FLOORPLAN) $(PLACE_FILES)
 	$(call run_pnr,flow/place.tcl,$(BUILD)/pnr/2_place.log) \
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/2_place.log; exit 1)
 	grep -E "^(scan|checks):|^wns|^tns" $(BUILD)/pnr/2_place.log
@@ -70,7 +86,7 @@ ci-flow: place check-floorplan check-grid
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
 
-eqcheck: $(PLACED)
+equivalence: $(PLACED)
 	$(call run_eqcheck,$(PLACED:.def=.v),$(BUILD)/eqcheck)
 
 groute: $(PLACED)
