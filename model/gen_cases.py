@@ -199,6 +199,8 @@ def case_generic():
         (11, 3, (-2, 0), {}, [(16, [33, 35], "stroke")]),
         (12, 3, (127, -2), {}, [(33, [17], "glyph"), (1, [1, 4], "speck")]),
         (257, 3, (127, -1), {}, [(19, [23, 22], "solid")]),
+        # widths around 203, where the row wraps inside the fourth 64-pixel chunk
+        (258, 2, (2, -1), {}, [(5, [202, 203, 204], "wide"), (3, [203], "speck")]),
     ]
     previous = None
     for number, template, at, forms, classes in plans:
@@ -341,6 +343,24 @@ def case_refine():
             [table.refined(rng, count, w1 + 2, 7, -1, -1),
              table.refined(rng, count + 1, w1 + 1, 7, 0, 0)],
         ]
+        b.dictionary(spec)
+        b.fetch_all(number)
+
+    # References with ink in every column, shifted by GRREFERENCEDX across a whole
+    # chunk of the reference loader, and targets 100 to 102 pixels wide, where the
+    # reference rows wrap. Template 0 and template 1 decode the same plan.
+    speckled = Dictionary(number=23, template=3, at=(2, -1), classes=[
+        [Generic(shapes.speckle(rng, width, 6, 0.5)) for width in (3, 9, 70)]])
+    b.dictionary(speckled)
+    for number, rtemplate in ((24, 0), (303, 1)):
+        spec = Dictionary(number=number, referred=[23], refagg=1, rtemplate=rtemplate,
+                          rat=(-1, -1, -1, -1), classes=[])
+        table = SymbolTable(b.inputs(spec))
+        shifted = [table.refined(rng, k % 2, dx + 12, 6, dx, 0, 2)
+                   for k, dx in enumerate(list(range(-3, 4)) + list(range(46, 58)) + [63, 64])]
+        wrapped = [table.refined(rng, 2, width, 7, dx, 1, 3)
+                   for width, dx in ((100, 30), (101, 0), (101, 31), (102, 32))]
+        spec.classes = [shifted, wrapped]
         b.dictionary(spec)
         b.fetch_all(number)
     return b

@@ -21,12 +21,13 @@
   task automatic check_mbist_result(input logic [31:0] status, input string what);
     if (!status[31] || status[30])
       fail($sformatf("MBIST %s: %s", what, status_text(status)));
+    if (int'(status[16:0]) < MARCH_CYCLES || int'(status[16:0]) >= MBIST_LIMIT)
+      fail($sformatf("MBIST %s took %0d cycles, expected %0d to %0d", what, status[16:0],
+                     MARCH_CYCLES, MBIST_LIMIT - 1));
     if (status[28:17] != 12'h0)
       fail($sformatf("MBIST %s reports failing SRAMs: %s", what, status_text(status)));
     if (!status[29])
       fail($sformatf("MBIST %s did not set cleared: %s", what, status_text(status)));
-    if (status[16:0] == 17'd0 || int'(status[16:0]) >= MBIST_LIMIT)
-      fail($sformatf("MBIST %s took %0d cycles, limit %0d", what, status[16:0], MBIST_LIMIT));
   endtask
 
   task automatic wait_in_ready(input bit level, input real limit_ns, input string what);
@@ -65,12 +66,124 @@
   task automatic run_plain(input string name);
     start_at_reset(200.0, 1.0);
     bench_phase = {"case ", name};
+    busy_probe = 1'b1;
     play_case(name, 1'b1);
+    busy_probe = 1'b0;
+  endtask
+
+  // SEGMENT packets of up to 256 bytes
+  task automatic push_segment_bytes(input byte unsigned data [$]);
+    int position;
+    int size;
+    position = 0;
+    while (position < data.size()) begin
+      size = data.size() - position;
+      if (size > 256)
+        size = 256;
+      push_byte(8'h01);
+      push_byte(8'(size - 1));
+      for (int k = 0; k < size; k++)
+        push_byte(data[position + k]);
+      position = position + size;
+    end
+  endtask
+
+  // The case's first dictionary is sent up to the middle of its data, so that its
+  // decode starts and then waits for bytes. A fetch of it waits as well. RESYNC
+  // must abandon the decode and answer the fetch with code 4, without an error,
+  // and the whole case must then run as from an empty store.
+  task automatic resync_mid_decode(input string name);
+    byte unsigned segment [$];
+    byte unsigned head [$];
+    logic [7:0] value;
+    logic [7:0] fetch_packet [0:6];
+    int kind;
+    int left;
+    longint header_length;
+    longint cut;
+
+    load_case(name);
+    segment_reset();
+    kind = -1;
+    left = 0;
+    header_length = 0;
+    for (int k = 0; k < case_actions; k++) begin
+      if (case_in[k][11:8] != 4'h0)
+        continue;
+      value = case_in[k][7:0];
+      if (kind < 0) begin
+        kind = int'(value);
+        left = (value == 8'h01) ? -1 : ((value == 8'h02) ? 6 : ((value == 8'h03) ? 2 : 0));
+        if (left == 0)
+          kind = -1;
+      end else if (left == -1) begin
+        left = int'(value) + 1;
+      end else begin
+        if (kind == 1) begin
+          segment.push_back(value);
+          segment_track(value);
+          if (seg_have == 0 && header_length == 0)
+            header_length = segment.size();
+          if (header_length > 0 && seg_have == 0 && seg_data_left == 0)
+            break;
+        end
+        left = left - 1;
+        if (left == 0)
+          kind = -1;
+      end
+    end
+    if (header_length == 0 || seg_data_length < 64 || segment[4][5:0] != 6'd0)
+      fail($sformatf("%s does not begin with a dictionary of 64 data bytes or more", name));
+    cut = header_length + seg_data_length / 2;
+    for (int k = 0; k < cut; k++)
+      head.push_back(segment[k]);
+
+    expect_clear();
+    expect_beat(20'h04000);
+    expect_beat(20'h10000);
+    mon_mode = MON_STRICT;
+    case_name = {name, ", RESYNC mid-decode"};
+    frame_reset();
+    responses_at_play = got_responses;
+    host_enable = 1'b1;
+    push_segment_bytes(head);
+    fetch_packet[0] = 8'h02;
+    for (int k = 0; k < 4; k++)
+      fetch_packet[1 + k] = segment[k];
+    fetch_packet[5] = 8'h00;
+    fetch_packet[6] = 8'h00;
+    push_fetch(fetch_packet);
+    drain_queue();
+    repeat (200) @(posedge in_clk);
+    if (stat_busy !== 1'b1 || got_responses != responses_at_play)
+      fail($sformatf("%s: with half of its data sent the dictionary is not waiting in decode (%s)",
+                     name, host_state()));
+    push_byte(8'h03);
+    push_byte(8'h00);
+    push_byte(8'h04);
+    wait_idle("RESYNC mid-decode");
+    repeat (50) @(posedge clk);
+    if (exp_index != exp_total)
+      fail($sformatf("%s: %0d of %0d expected beats arrived", case_name, exp_index, exp_total));
+    if (stat_error !== 1'b0)
+      fail($sformatf("%s: stat_error is set after RESYNC", case_name));
+  endtask
+
+  task automatic run_refine();
+    start_at_reset(200.0, 1.0);
+    bench_phase = "RESYNC during the decode of refine's first dictionary";
+    resync_mid_decode("refine");
+    bench_phase = "case refine";
+    busy_probe = 1'b1;
+    play_case("refine", 1'b1);
+    busy_probe = 1'b0;
   endtask
 
   // errors, then a reset and the sticky flag case
   task automatic run_errors();
-    run_plain("errors");
+    start_at_reset(200.0, 1.0);
+    bench_phase = "case errors";
+    play_case("errors", 1'b1);
     bench_phase = "rst_n between the error cases";
     host_enable = 1'b0;
     repeat (20) @(posedge clk);
@@ -81,6 +194,15 @@
     host_enable = 1'b1;
     bench_phase = "case errors_sticky";
     play_case("errors_sticky", 1'b1);
+
+    // the sticky flags must fall with rst_n, between clk edges
+    bench_phase = "rst_n after errors_sticky";
+    host_enable = 1'b0;
+    to_random_clk_phase();
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    check_rst_n_recovery();
   endtask
 
   task automatic run_workload();
@@ -283,6 +405,13 @@
 
     tap_reset_during_mbist(1'b1);
     tap_reset_during_mbist(1'b0);
+
+    // a whole run after the aborted ones
+    bench_phase = "MBIST after the aborted runs";
+    mbist_request(1'b1);
+    mbist_wait_done(status);
+    check_mbist_result(status, "after the aborted runs");
+    $display("mbist: after the aborted runs, %s", status_text(status));
   endtask
 
   // trst_n released in the low phase of tck, then IDCODE from the next edge
@@ -542,7 +671,7 @@
     case (test_name)
       "workload":   run_workload();
       "generic":    run_plain("generic");
-      "refine":     run_plain("refine");
+      "refine":     run_refine();
       "aggregate":  run_plain("aggregate");
       "errors":     run_errors();
       "fetch":      run_fetch();

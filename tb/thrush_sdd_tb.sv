@@ -71,6 +71,8 @@ module thrush_sdd_tb;
   localparam int HOST_GRACE_BYTES = 8;
   localparam int IN_READY_RISE_CYCLES = 4;
   localparam int MBIST_LIMIT = 40000;
+  // March C- is 10 operations a word: 1024 words, port A and then port B
+  localparam int MARCH_CYCLES = 2 * 10 * 1024;
   localparam logic [31:0] IDCODE = 32'h15DD0001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -168,6 +170,15 @@ module thrush_sdd_tb;
     rst_n = 1'b1;
     rst_rise_time = $realtime;
   endtask
+
+  // rst_n acts asynchronously, so the status pins and out_valid are low before
+  // the next clk edge
+  always @(negedge rst_n) begin
+    #(0.1);
+    if (rst_n === 1'b0 && {stat_busy, stat_fetch, stat_error, stat_full, out_valid} !== 5'b0)
+      fail($sformatf("0.1 ns after rst_n fell: busy=%b fetch=%b error=%b full=%b out_valid=%b",
+                     stat_busy, stat_fetch, stat_error, stat_full, out_valid));
+  end
 
   // host: one byte at each in_clk edge, launched LAUNCH_NS after the edge before
   byte unsigned byte_q[$];
@@ -421,6 +432,9 @@ module thrush_sdd_tb;
     if (!rst_n) begin
       if (out_valid !== 1'b0)
         fail("out_valid is not low during rst_n");
+      if ({stat_busy, stat_fetch, stat_error, stat_full} !== 4'b0)
+        fail($sformatf("status pins during rst_n: busy=%b fetch=%b error=%b full=%b", stat_busy,
+                       stat_fetch, stat_error, stat_full));
       return;
     end
     if ($isunknown({out_valid, out_last, stat_busy, stat_fetch, stat_error, stat_full}))
@@ -461,7 +475,65 @@ module thrush_sdd_tb;
   bit     latency_measured;
   logic [47:0] fetch_names [$];
 
+  // segment-stream position of the pushed bytes (T.88, 7.2)
+  logic [7:0] seg_header [0:1023];
+  int         seg_have;
+  longint     seg_data_left;
+  longint     seg_data_length;
+  bit         seg_flags_dict;
+  bit         busy_probe;
+
+  task automatic segment_reset();
+    seg_have = 0;
+    seg_data_left = 0;
+    seg_data_length = 0;
+    seg_flags_dict = 1'b0;
+  endtask
+
+  // header length as far as the bytes so far tell it
+  function automatic int segment_header_length();
+    int count;
+    int position;
+    int ref_size;
+    logic [31:0] number;
+    if (seg_have < 6)
+      return 6;
+    count = int'(seg_header[5][7:5]);
+    position = 6;
+    if (count == 7) begin
+      if (seg_have < 9)
+        return 9;
+      count = int'({seg_header[5][4:0], seg_header[6], seg_header[7], seg_header[8]});
+      if (count > 256)
+        count = 256;
+      position = 9 + (count + 8) / 8;
+    end
+    number = {seg_header[0], seg_header[1], seg_header[2], seg_header[3]};
+    ref_size = (number <= 256) ? 1 : ((number <= 65536) ? 2 : 4);
+    return position + count * ref_size + (seg_header[4][6] ? 4 : 1) + 4;
+  endfunction
+
+  task automatic segment_track(input logic [7:0] value);
+    seg_flags_dict = 1'b0;
+    if (seg_data_left > 0) begin
+      seg_data_left = seg_data_left - 1;
+      return;
+    end
+    if (seg_have < 1024)
+      seg_header[seg_have] = value;
+    seg_have = seg_have + 1;
+    if (seg_have == 5 && value[5:0] == 6'd0)
+      seg_flags_dict = 1'b1;
+    if (seg_have >= 6 && seg_have == segment_header_length()) begin
+      seg_data_length = longint'({seg_header[seg_have - 4], seg_header[seg_have - 3],
+                                  seg_header[seg_have - 2], seg_header[seg_have - 1]});
+      seg_data_left = seg_data_length;
+      seg_have = 0;
+    end
+  endtask
+
   task automatic frame_reset();
+    segment_reset();
     fetch_names.delete();
     frame_left = 0;
     frame_type = 0;
@@ -485,8 +557,12 @@ module thrush_sdd_tb;
       frame_left = int'(value) + 1;
     end else begin
       frame_position = frame_position + 1;
-      if (frame_type == 2)
+      if (frame_type == 1)
+        segment_track(value);
+      if (frame_type == 2 || frame_type == 3)
         fetch_bytes[frame_position] = value;
+      if (frame_type == 3 && frame_position == 2 && fetch_bytes[1] == 8'h00 && value[2])
+        segment_reset();
       frame_left = frame_left - 1;
       if (frame_left == 0 && frame_type == 2) begin
         fetches_pushed = fetches_pushed + 1;
@@ -624,6 +700,17 @@ module thrush_sdd_tb;
                      case_meta[3][0]));
   endtask
 
+  // With the header probe on, every segment starts with the chip idle, and the
+  // host stops after the flags byte of a symbol-dictionary segment. The parser
+  // then holds a partial header, so stat_busy must be high.
+  task automatic probe_header_busy(input string name, input int line);
+    drain_queue();
+    repeat (16) @(posedge in_clk);
+    if (stat_busy !== 1'b1)
+      fail($sformatf("%s line %0d: stat_busy is %b while a dictionary segment header waits for its bytes after the flags",
+                     name, line, stat_busy));
+  endtask
+
   // Plays a case from the chip's present state, which must have an empty store.
   task automatic play_case(input string name, input bit check_end);
     logic [11:0] action;
@@ -649,7 +736,12 @@ module thrush_sdd_tb;
             measure_latency(k);
             k = k + 6;
           end else begin
+            if (busy_probe && frame_type == 1 && frame_left > 0 && seg_have == 0
+                && seg_data_left == 0)
+              wait_idle($sformatf("%s line %0d, before a segment", name, k + 1));
             push_byte(action[7:0]);
+            if (busy_probe && seg_flags_dict)
+              probe_header_busy(name, k + 1);
           end
           after_wait = 1'b0;
         end
@@ -1011,6 +1103,8 @@ module thrush_sdd_tb;
     mbist_ready_rose = 1'b0;
     probe_responses = 0;
     probe_when = "";
+    busy_probe = 1'b0;
+    segment_reset();
 
     period_ns = 10.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
