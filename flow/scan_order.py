@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Scan chain order from flop placement: reads a job file, writes one line per flop (chain, flop)."""
 
-import heapq
 import math
 import sys
 from itertools import permutations
@@ -12,8 +11,14 @@ STEEPNESS = 20.0
 # extra cost of a hop between two clock trees, to keep the lockup latches few
 DOMAIN_STEP = 150.0
 NEIGHBOURS = 10
-# flops this near the sink keep their own bearing
-REACH = 400.0
+# flops closer than this, with no macro between, form one group
+REACH = 100.0
+# flops of smaller groups are put in one by one
+MIN_BLOCK = 20
+# longest stretch that may be turned round across the middle of the path
+SPAN = 100
+# room left for the legalizer to move a flop
+MARGIN = 10.0
 # longest stretch that mending a hop may move
 MOVE_LIMIT = 200
 BIN = 50.0
@@ -48,7 +53,11 @@ class Metric:
     def __init__(self, obstacles, limit):
         self.obstacles = obstacles
         self.limit = limit
+        self.target = limit - MARGIN
         self.cache = {}
+
+    def fits(self, a, b):
+        return abs(a[1] - b[1]) + abs(a[2] - b[2]) <= self.target
 
     def wire(self, a, b):
         x1, x2 = sorted((a[1], b[1]))
@@ -149,7 +158,12 @@ def greedy_path(flops, first, metric):
         current = best
 
 
-def improve(path, metric, neighbours, fixed_end):
+def spans(barrier, first, last):
+    """True if turning round first to last would carry flops far across the barrier."""
+    return barrier is not None and first < barrier <= last and last - first > SPAN
+
+
+def improve(path, metric, neighbours, fixed_end, barrier=None):
     """2-opt and Or-opt on an open path whose first flop stays first, and whose last stays last if fixed_end."""
     count = len(path)
     if count < 4:
@@ -176,7 +190,7 @@ def improve(path, metric, neighbours, fixed_end):
                     else:
                         d = path[j + 1]
                         gain = cost(a, b) + cost(c, d) - cost(a, c) - cost(b, d)
-                    if gain > 1e-6:
+                    if gain > 1e-6 and not spans(barrier, i + 1, j):
                         path[i + 1:j + 1] = path[i + 1:j + 1][::-1]
                         for k in range(i + 1, j + 1):
                             position[path[k][0]] = k
@@ -185,7 +199,7 @@ def improve(path, metric, neighbours, fixed_end):
                 elif j < i:
                     e = path[j + 1]
                     gain = cost(c, e) + cost(a, b) - cost(c, a) - cost(e, b)
-                    if gain > 1e-6:
+                    if gain > 1e-6 and not spans(barrier, j + 1, i):
                         path[j + 1:i + 1] = path[j + 1:i + 1][::-1]
                         for k in range(j + 1, i + 1):
                             position[path[k][0]] = k
@@ -237,7 +251,7 @@ def improve(path, metric, neighbours, fixed_end):
     return path
 
 
-def mend(path, metric, fixed_end):
+def mend(path, metric, fixed_end, barrier=None):
     """Takes each hop over the limit out of the path by turning round the stretch after it (2-opt),
     choosing the turn that adds the least wire. A hop that no turn mends stays."""
     limit = metric.limit
@@ -245,7 +259,7 @@ def mend(path, metric, fixed_end):
     skipped = set()
     for _ in range(200):
         bad = next((i for i in range(count - 1) if i not in skipped
-                    and metric.wire(path[i], path[i + 1]) > limit), None)
+                    and not metric.fits(path[i], path[i + 1])), None)
         if bad is None:
             break
         a, b = path[bad], path[bad + 1]
@@ -256,17 +270,17 @@ def mend(path, metric, fixed_end):
                 d = path[j + 1] if j + 1 < count else None
                 if d is None and fixed_end:
                     continue
-                if metric.wire(a, c) > limit or (d is not None and metric.wire(b, d) > limit):
+                if not metric.fits(a, c) or (d is not None and not metric.fits(b, d)):
                     continue
                 added = metric.wire(a, c) + (metric.wire(b, d) - metric.wire(c, d) if d is not None else 0.0)
-                if added < best_added:
+                if added < best_added and not spans(barrier, bad + 1, j):
                     best, best_added = (bad + 1, j), added
             elif j < bad:
                 c, e = path[j], path[j + 1]
-                if metric.wire(c, a) > limit or metric.wire(e, b) > limit:
+                if not metric.fits(c, a) or not metric.fits(e, b):
                     continue
                 added = metric.wire(c, a) + metric.wire(e, b) - metric.wire(c, e)
-                if added < best_added:
+                if added < best_added and not spans(barrier, j + 1, bad):
                     best, best_added = (j + 1, bad), added
         if best is not None:
             first, last = best
@@ -292,7 +306,7 @@ def move_stretch(path, bad, metric, fixed_end):
                 continue
             before = path[first - 1]
             after = path[last + 1] if last + 1 < count else None
-            if after is not None and wire(before, after) > limit:
+            if after is not None and not metric.fits(before, after):
                 continue
             stretch = path[first:last + 1]
             rest = path[:first] + path[last + 1:]
@@ -303,7 +317,7 @@ def move_stretch(path, bad, metric, fixed_end):
                 if q is None and fixed_end:
                     continue
                 for piece in (stretch, stretch[::-1]):
-                    if wire(p, piece[0]) > limit or (q is not None and wire(piece[-1], q) > limit):
+                    if not metric.fits(p, piece[0]) or (q is not None and not metric.fits(piece[-1], q)):
                         continue
                     added = wire(p, piece[0]) + (wire(piece[-1], q) - wire(p, q) if q is not None else 0.0)
                     if added < best_added:
@@ -315,69 +329,170 @@ def move_stretch(path, bad, metric, fixed_end):
     return False
 
 
-def order_region(flops, distance, metric):
-    """Open path from the flop farthest from the sink to the one nearest it, falling-edge flops first."""
-    fall = [flop for flop in flops if flop[3] == "fall"]
-    rest = [flop for flop in flops if flop[3] != "fall"]
-    head = []
-    if fall:
-        start = max(fall, key=lambda flop: distance[flop[0]])
-        head = greedy_path(fall, start, metric)
-        head = improve(head, metric, nearest(fall, NEIGHBOURS), False)
-    if head:
-        start = min(rest, key=lambda flop: metric.cost(head[-1], flop))
-    else:
-        start = max(rest, key=lambda flop: distance[flop[0]])
-    end = min(rest, key=lambda flop: distance[flop[0]])
-    body = greedy_path(rest, start, metric)
-    # the flop nearest the sink closes the chain
-    body.remove(end)
-    body.append(end)
-    body = improve(body, metric, nearest(rest, NEIGHBOURS), True)
-    body = mend(body, metric, True)
-    return head + body
-
-
-def geodesic_bearings(flops, sink, metric, reach):
-    """Bearing from the sink of the point where each flop's shortest route of short hops enters
-    the disc of the given reach round the sink, and the length of that route."""
-    neighbours = nearest(flops, NEIGHBOURS)
-    graph = {flop[0]: set() for flop in flops}
-    for flop in flops:
-        for other in neighbours[flop[0]]:
-            if metric.wire(flop, other) <= metric.limit:
-                graph[flop[0]].add(other)
-                graph[other[0]].add(flop)
-    distance, bearing, queue = {}, {}, []
-    for flop in flops:
-        if manhattan(flop, sink) <= reach:
-            distance[flop[0]] = metric.wire(sink, flop)
-            bearing[flop[0]] = math.atan2(flop[2] - sink[2], flop[1] - sink[1])
-            heapq.heappush(queue, (distance[flop[0]], flop[0], flop))
-    done = set()
-    while queue:
-        length, index, flop = heapq.heappop(queue)
-        if index in done:
-            continue
-        done.add(index)
-        for other in graph[index]:
-            candidate = length + metric.wire(flop, other)
-            if candidate < distance.get(other[0], math.inf):
-                distance[other[0]] = candidate
-                bearing[other[0]] = bearing[index]
-                heapq.heappush(queue, (candidate, other[0], other))
-    # flops that no route of short hops reaches keep their own bearing
-    for flop in flops:
-        if flop[0] not in bearing:
-            distance[flop[0]] = metric.wire(sink, flop) + 10 * metric.limit
-            bearing[flop[0]] = math.atan2(flop[2] - sink[2], flop[1] - sink[1])
-    return bearing, distance
-
-
 def pad_wires(run, scan_in, scan_out):
     first, last = run[0], run[-1]
     return (abs(first[1] - scan_in[0]) + abs(first[2] - scan_in[1])
             + abs(last[1] - scan_out[0]) + abs(last[2] - scan_out[1]))
+
+
+def components(flops, metric, reach):
+    """Groups of flops joined by hops of at most reach that pass no macro."""
+    parent = {flop[0]: flop[0] for flop in flops}
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    bins = {}
+    for flop in flops:
+        bins.setdefault((int(flop[1] // reach), int(flop[2] // reach)), []).append(flop)
+    for (bx, by), members in bins.items():
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for other in bins.get((bx + dx, by + dy), ()):
+                    for flop in members:
+                        if flop[0] < other[0] and metric.wire(flop, other) <= reach:
+                            a, b = root(flop[0]), root(other[0])
+                            if a != b:
+                                parent[a] = b
+    groups = {}
+    for flop in flops:
+        groups.setdefault(root(flop[0]), []).append(flop)
+    return sorted(groups.values(), key=lambda group: (-len(group), min(flop[0] for flop in group)))
+
+
+def open_path(flops, first, last, metric):
+    """Short path through flops from first to last, or from first to anywhere if last is None."""
+    if len(flops) == 1:
+        return list(flops)
+    path = greedy_path(flops, first, metric)
+    if last is not None:
+        path.remove(last)
+        path.append(last)
+    path = improve(path, metric, nearest(flops, NEIGHBOURS), last is not None)
+    return mend(path, metric, last is not None)
+
+
+def near_in(bins, flop, metric, skip):
+    """Nearest flop of a binned group by wire, within the limit."""
+    best, best_wire = None, math.inf
+    reach = int(metric.limit // BIN) + 1
+    bx, by = int(flop[1] // BIN), int(flop[2] // BIN)
+    for dx in range(-reach, reach + 1):
+        for dy in range(-reach, reach + 1):
+            for other in bins.get((bx + dx, by + dy), ()):
+                if other[0] != skip:
+                    value = metric.wire(flop, other)
+                    if value < best_wire:
+                        best, best_wire = other, value
+    return best
+
+
+def insert_loose(path, loose, metric):
+    """Puts each loose flop between two neighbours of the path where both new hops are within the
+    limit and the least is added. A flop with no such place yet waits for the next round, since the
+    flops put in meanwhile can open one; what is left at the end is spliced in at the least cost."""
+    reach = int(metric.target // BIN) + 1
+    bins = bins_of(path)
+    waiting = list(loose)
+    while waiting:
+        deferred = []
+        position = {flop[0]: k for k, flop in enumerate(path)}
+        for flop in waiting:
+            bx, by = int(flop[1] // BIN), int(flop[2] // BIN)
+            best, best_added = None, math.inf
+            for dx in range(-reach, reach + 1):
+                for dy in range(-reach, reach + 1):
+                    for other in bins.get((bx + dx, by + dy), ()):
+                        if not metric.fits(flop, other):
+                            continue
+                        k = position[other[0]]
+                        for p, q in ((k - 1, k), (k, k + 1)):
+                            if p < 0 or q >= len(path) or not metric.fits(flop, path[p if q == k else q]):
+                                continue
+                            added = metric.cost(path[p], flop) + metric.cost(flop, path[q]) - metric.cost(path[p], path[q])
+                            if added < best_added:
+                                best, best_added = q, added
+            if best is None:
+                deferred.append(flop)
+                continue
+            path.insert(best, flop)
+            bins.setdefault((bx, by), []).append(flop)
+            position = {other[0]: k for k, other in enumerate(path)}
+        if len(deferred) == len(waiting):
+            for flop in deferred:
+                splice(path, [flop], metric)
+            return
+        waiting = deferred
+
+
+def splice(path, group, metric):
+    """Puts a path through group between two neighbours of path, at the place that adds the least."""
+    bins = bins_of(group)
+    xl = min(flop[1] for flop in group) - metric.limit
+    xh = max(flop[1] for flop in group) + metric.limit
+    yl = min(flop[2] for flop in group) - metric.limit
+    yh = max(flop[2] for flop in group) + metric.limit
+    places = []
+    for k in range(len(path) - 1):
+        p, q = path[k], path[k + 1]
+        if not (xl <= p[1] <= xh and yl <= p[2] <= yh):
+            continue
+        enter = near_in(bins, p, metric, None)
+        if enter is None:
+            continue
+        leave = near_in(bins, q, metric, enter[0]) if len(group) > 1 else enter
+        if leave is None:
+            continue
+        added = metric.cost(p, enter) + metric.cost(leave, q) - metric.cost(p, q)
+        places.append((added, k, enter, leave))
+    if not places:
+        # nothing within reach: the group goes next to its nearest flop, and mending takes it from there
+        k = min(range(len(path) - 1), key=lambda n: manhattan(path[n], group[0]))
+        enter = min(group, key=lambda flop: manhattan(path[k], flop))
+        leave = min((flop for flop in group if flop is not enter or len(group) == 1),
+                    key=lambda flop: manhattan(path[k + 1], flop))
+        places = [(0.0, k, enter, leave)]
+    places.sort(key=lambda place: (place[0], place[1]))
+    added, k, enter, leave = places[0]
+    inner = open_path(group, enter, leave if leave is not enter else None, metric)
+    path[k + 1:k + 1] = inner
+
+
+def final_check(result, metric, lengths):
+    problems = []
+    for chain, run in sorted(result.items()):
+        if len(run) != lengths[chain]:
+            problems.append("chain %d holds %d flops, not %d" % (chain, len(run), lengths[chain]))
+        for a, b in zip(run, run[1:]):
+            if manhattan(a, b) > metric.limit:
+                problems.append("chain %d: hop of %.0f um from flop %d to flop %d" % (chain, manhattan(a, b), a[0], b[0]))
+            if b[3] == "fall" and a[3] != "fall":
+                problems.append("chain %d: falling-edge flop %d after flop %d" % (chain, b[0], a[0]))
+        if run[-1][4]:
+            problems.append("chain %d ends on synchronizer flop %d" % (chain, run[-1][0]))
+    if problems:
+        sys.exit("scan order: " + "; ".join(problems[:10]))
+
+
+def free_end(run, metric):
+    """Turns round a tail of the run so that it ends on a flop other than a synchronizer's first stage."""
+    if not run[-1][4]:
+        return run
+    best, best_added = None, math.inf
+    for j in range(max(1, len(run) - 200), len(run) - 1):
+        if run[j][4] or run[j][3] == "fall":
+            continue
+        if not metric.fits(run[j - 1], run[-1]):
+            continue
+        added = metric.wire(run[j - 1], run[-1]) - metric.wire(run[j - 1], run[j])
+        if added < best_added:
+            best, best_added = j, added
+    if best is None:
+        return run
+    return run[:best] + run[best:][::-1]
 
 
 def main():
@@ -388,46 +503,76 @@ def main():
     total = len(flops)
     lengths = [total // len(chains) + (1 if k < total % len(chains) else 0) for k in range(len(chains))]
 
-    # groups take their share of the flops from south to north
-    groups = sorted(set(group for _, group, _, _ in chains))
-    by_height = sorted(flops, key=lambda flop: (flop[2], flop[1]))
+    fall = [flop for flop in flops if flop[3] == "fall"]
+    rest = [flop for flop in flops if flop[3] != "fall"]
+    if len(fall) > min(lengths):
+        sys.exit("scan order: %d falling-edge flops do not fit at the head of one chain" % len(fall))
+    groups = sorted(set(chain[1] for chain in chains))
+    last_group = [chain for chain in chains if chain[1] == groups[-1]]
+    sink = (-1, sum(chain[3][0] for chain in last_group) / len(last_group),
+            sum(chain[3][1] for chain in last_group) / len(last_group), "", False)
+    corner = (-2, min(chain[2][0] for chain in chains), min(flop[2] for flop in flops), "", False)
+
+    # falling-edge flops head the path, so they head the chain that takes its first piece
+    head = []
+    if fall:
+        head = open_path(fall, min(fall, key=lambda flop: manhattan(corner, flop)), None, metric)
+        start = min(rest, key=lambda flop: metric.cost(head[-1], flop))
+    else:
+        start = min(rest, key=lambda flop: manhattan(corner, flop))
+
+    # The main group is walked south half first, so that the first chains stay south; the other
+    # groups and the loose flops are then spliced in where they add the least.
+    parts = components(rest, metric, REACH)
+    main_group = next(group for group in parts if start in group)
+    blocks = [group for group in parts if group is not main_group and len(group) >= MIN_BLOCK]
+    loose = [flop for group in parts if group is not main_group and len(group) < MIN_BLOCK for flop in group]
+    end = min(main_group, key=lambda flop: metric.wire(sink, flop))
+    split = sorted(flop[2] for flop in flops)[total // 2]
+    south = [flop for flop in main_group if flop[2] < split and flop is not end or flop is start]
+    north = [flop for flop in main_group if flop not in set(south)]
+    body = greedy_path(south, start, metric)
+    if north:
+        body += greedy_path(north, min(north, key=lambda flop: metric.cost(body[-1], flop)), metric)
+    body.remove(end)
+    body.append(end)
+    for group in blocks:
+        splice(body, group, metric)
+    insert_loose(body, loose, metric)
+    barrier = sum(lengths[chain[0]] for chain in chains if chain[1] == groups[0]) - len(head)
+    body = improve(body, metric, nearest(rest, NEIGHBOURS), True, barrier)
+    body = mend(body, metric, True, barrier)
+    path = head + body
+
+    # Chains 0 to 3 (stat_busy, stat_fetch, stat_error, stat_full) take the first half of the path,
+    # chains 4 to 7 (out_data[3:0]) the second; within a half, pieces go to chains by the shortest pad wires.
+    pieces, first = [], 0
+    for size in lengths:
+        pieces.append(path[first:first + size])
+        first += size
     result = {}
-    start = 0
     for group in groups:
         members = [chain for chain in chains if chain[1] == group]
-        share = sum(lengths[chain[0]] for chain in members)
-        region = by_height[start:start + share]
-        start += share
-        sink = (-1, sum(chain[3][0] for chain in members) / len(members),
-                sum(chain[3][1] for chain in members) / len(members), "", False)
-        bearing, distance = geodesic_bearings(region, sink, metric, REACH)
-        path = order_region(region, distance, metric)
-        pieces, first = [], 0
-        for chain in members:
-            size = lengths[chain[0]]
-            pieces.append(path[first:first + size])
-            first += size
-
-        # chains to pieces, either way round, by the shortest pad wires; falling-edge flops stay first
+        own = [pieces[chain[0]] for chain in members]
         best, best_wire = None, math.inf
         for choice in permutations(range(len(members))):
             wire, picked = 0.0, []
             for chain, piece in zip(members, choice):
-                if len(pieces[piece]) != lengths[chain[0]]:
+                if len(own[piece]) != lengths[chain[0]]:
                     wire = math.inf
                     break
-                scan_in, scan_out = chain[2], chain[3]
-                ways = [pieces[piece]]
-                if all(flop[3] != "fall" for flop in pieces[piece]):
-                    ways.append(pieces[piece][::-1])
-                way = min(ways, key=lambda run: pad_wires(run, scan_in, scan_out))
-                wire += pad_wires(way, scan_in, scan_out)
+                ways = [own[piece]]
+                if all(flop[3] != "fall" for flop in own[piece]):
+                    ways.append(own[piece][::-1])
+                way = min(ways, key=lambda run: pad_wires(run, chain[2], chain[3]))
+                wire += pad_wires(way, chain[2], chain[3])
                 picked.append(way)
             if wire < best_wire:
                 best, best_wire = picked, wire
         for chain, way in zip(members, best):
-            result[chain[0]] = way
+            result[chain[0]] = free_end(way, metric)
 
+    final_check(result, metric, lengths)
     with open(sys.argv[2], "w") as stream:
         for chain in sorted(result):
             for flop in result[chain]:
