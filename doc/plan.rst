@@ -579,13 +579,19 @@ Scan
 ~~~~
 
 Full scan uses eight chains. Scan-in is on ``in_data[7:0]`` (chain i on
-``in_data[i]``). The four chains of the upper arm end at ``out_data[3:0]`` on
-the east edge, and the four of the lower arm end at ``stat_busy``,
-``stat_fetch``, ``stat_error`` and ``stat_full`` on the south edge.
-``scan_en`` and ``test_mode`` have their own pads. The scan-out muxes, selected
-by ``scan_en``, are inserted by the layout flow together with the chains. The
-arms are split by a horizontal cut placed so that each side holds half of the
-scan flops.
+``in_data[i]``). The four northern chains end at ``out_data[3:0]`` on the east
+edge, and the four southern ones at ``stat_busy``, ``stat_fetch``,
+``stat_error`` and ``stat_full`` on the south edge. ``scan_en`` and
+``test_mode`` have their own pads. The scan-out muxes, selected by ``scan_en``,
+are inserted by the layout flow together with the chains.
+
+Only about 1,100 of the 7,574 scan flops lie in the lower arm, below a third
+of the core's height, so four equal chains cannot stay inside it. We therefore
+order all flops as one path through the placement, which covers the lower arm
+and the south of the upper arm in its first half and the north in its second,
+and cut it into eight equal chains. The first four are the southern chains.
+The path follows connected regions of flops, round the macros and the notch,
+so that each chain is a contiguous stretch of it.
 
 Chains are stitched by placement. Each chain stays in one contiguous region of
 the L, no flop-to-flop hop is longer than 500 um, and chain lengths are within
