@@ -92,6 +92,12 @@ module scan_tb;
       line = "";
       void'($fgets(line, file));
       if ($sscanf(line, "scan: chain %d %d flops", chain, flops) == 2 && chain >= 0 && chain < CHAINS) begin
+        // the flow stitches again after the final placement; its last report counts
+        if (chain == 0) begin
+          foreach (flow_length[c])
+            flow_length[c] = -1;
+          found = 0;
+        end
         flow_length[chain] = flops;
         found++;
       end
