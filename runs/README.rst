@@ -40,3 +40,13 @@ specification's uncertainty, unless the record says otherwise.
      - n/a
      - 55,866
      - n/a
+   * - `003 <003-placement-ci.rst>`_
+     - 1c102c0
+     - placement, all CI checks
+     - -0.31 (out_clk, ideal clocks); clk +0.37
+     - -1.29
+     - n/a
+     - 6,348 (run before)
+     - n/a
+     - 53,017 instances
+     - n/a
