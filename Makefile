@@ -43,7 +43,7 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 all: ci-flow picture
 
-# CI: model, testbench and mutants, the flow through placement with its checks,
+# CI: model, testbench with coverage and mutants, the flow through placement with its checks,
 # the early sign-off, equivalence and the netlist simulations
 ci: model-test bench ci-flow early equivalence netlist-sims
 
@@ -51,7 +51,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 synth: $(SYNTH_NETLIST)
 
