@@ -89,5 +89,6 @@ checks, the flow through placement with its checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supply
 connections, the floorplan and scan targets), the early sign-off on the
 placed design, the equivalence of the placed netlist with the RTL, and the
-netlist simulations. `make place` builds the placed chip alone, and
-`make -C . help` lists the other targets.
+netlist simulations. `make place` builds the placed chip alone; `make
+groute` adds a global route with its congestion report, and `make picture`
+draws the placed layout.
