@@ -53,3 +53,9 @@ endef
 define synth_summary
 	grep -E "FLOW-040|cells$$" $(1) | head -2
 endef
+
+# options that only the place-and-route tool's own commands take; the flow reads them from the environment
+# the tree builder otherwise spends skew on timing
+export CTS_ARGS = -max_skew 0.2
+# the port nets end on the pads' bond pins with no wire, which extraction would count as open
+export EXTRACT_ARGS = -allow_connection_faults
