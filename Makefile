@@ -32,6 +32,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 include tools/sim.mk
+include flow/backend.mk
 
 export BUILD SDC PDK_ROOT FLOW_HOME
 

@@ -1,0 +1,53 @@
+# Clock tree, routing and GDS, from the placed database
+
+PLACED_DB := $(PLACED:.def=.odb)
+CTS_DB := $(BUILD)/pnr/3_cts.odb
+ROUTED_DB := $(BUILD)/pnr/4_route.odb
+FINAL_DEF := $(BUILD)/pnr/final.def
+FINAL_GDS := $(BUILD)/pnr/final.gds
+BACKEND_FILES := flow/config.tcl flow/procs.tcl flow/scenes.tcl
+KLAYOUT ?= klayout
+
+.PHONY: cts route gds
+
+cts: $(CTS_DB)
+
+$(PLACED_DB): $(PLACED)
+
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl $(BACKEND_FILES) $(SDC_FILES)
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/pnr/3_cts.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/3_cts.log; exit 1)
+	grep -E "^(cts|setup|hold):" $(BUILD)/pnr/3_cts.log
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl $(BACKEND_FILES)
+	$(call run_pnr,flow/route.tcl,$(BUILD)/pnr/4_route.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/4_route.log; exit 1)
+	grep -E "^(groute|antenna|droute|route):" $(BUILD)/pnr/4_route.log
+
+gds: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
+	$(call run_pnr,flow/finish.tcl,$(BUILD)/pnr/5_finish.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/5_finish.log; exit 1)
+	grep -E "^(finish|final):" $(BUILD)/pnr/5_finish.log
+
+# The kit's own seal ring and fill scripts run where they lie. The seal ring spans the die from its
+# origin, and fill comes after it, because the fill script fills only inside a seal ring. Only metal
+# fill is made: Activ and GatPoly fill are left out for now.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r scripts/merge_gds.py \
+		-rd source=$(FINAL_DEF) -rd target=$(BUILD)/pnr/merged.gds -rd top=$(TOP) > $(BUILD)/pnr/6_merge.log 2>&1 \
+		|| (tail -20 $(BUILD)/pnr/6_merge.log; exit 1)
+	grep -E "^merge:" $(BUILD)/pnr/6_merge.log
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FINAL_DEF)); \
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/pnr/merged.gds \
+		-rd width=$$side -rd height=$$side -rd output=$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/7_seal.log 2>&1 \
+		|| (tail -20 $(BUILD)/pnr/7_seal.log; exit 1)
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+		$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/8_fill.log 2>&1 || (tail -20 $(BUILD)/pnr/8_fill.log; exit 1)
+	test -s $@

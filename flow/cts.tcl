@@ -1,0 +1,272 @@
+# Clock trees, early SRAM clocks, the forwarded clock's tap, timing and hold repair
+source [file join [file dirname [info script]] scenes.tcl]
+
+load_scenes $::build/pnr/2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+# SRAM clock pins
+# The SRAMs come off the tree while it is built and are hung back on it about 0.5 ns ahead of the
+# registers, which moves slack onto the read paths (DOUT registers) and off the address and data pins.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match {*CLK} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  dict set sram_clock_pins [$inst getName] $pins
+}
+set sram_clock_net [[lindex [dict get $sram_clock_pins [lindex [dict keys $sram_clock_pins] 0]] 0] getNet]
+dict for {name pins} $sram_clock_pins {
+  foreach iterm $pins {
+    if {[$iterm getNet] ne $sram_clock_net} {
+      fail "cts: SRAM $name has clock pins on more than one net"
+    }
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $sram_clock_pins] SRAMs off the tree of [$sram_clock_net getName]"
+
+# tree
+# Leaves drive at most 8 sinks, the fanout limit of the library on every net, clocks included.
+set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+# Options of the tree builder that only the router's own version takes come from CTS_ARGS.
+set tree_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tree_options $::env(CTS_ARGS)
+}
+clock_tree_synthesis {*}$tree_options
+propagate_clocks
+estimate_parasitics -placement
+
+# Arrival of a clock pin at the slow corner, rising edge
+proc clock_arrival {pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets of the core clock's tree, with the arrival at their driver and their fanout
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [$inst findITerm X]
+        if {[$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isPad]} {
+      dict set found [$net getName] [list $net [clock_arrival [iterm_name $driver]] $loads [iterm_center $driver]]
+    }
+  }
+  return $found
+}
+
+set_scene func_slow
+set tree [tree_nets $sram_clock_net]
+set leaf_sum 0.0
+set leaf_count 0
+foreach {name entry} $tree {
+  lassign $entry net arrival loads
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    set leaf_sum [expr {$leaf_sum + $arrival}]
+    incr leaf_count
+  }
+}
+set register_latency [expr {$leaf_sum / $leaf_count}]
+puts [format "cts: %d nets in the tree of clk, %d leaves, mean leaf arrival %.3f ns" [dict size $tree] $leaf_count $register_latency]
+
+# Hangs pins on a new buffer beside them, driven from the tree net nearest in arrival to the aim
+# and within reach; that net keeps its fanout under the limit. Returns the buffer.
+proc pick_net {x y aim delay} {
+  global tree dbu
+  set best ""
+  set best_cost 1e9
+  foreach {net_name entry} $tree {
+    lassign $entry net arrival loads center
+    if {$loads >= 7} {
+      continue
+    }
+    set distance [expr {(abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)) / double($dbu)}]
+    # 300 um of clock wire cost about 30 ps at the slow corner
+    set cost [expr {abs($arrival + $delay - $aim) + $distance * 1e-4}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net_name
+    }
+  }
+  return $best
+}
+
+proc take_net {net_name} {
+  global tree
+  lassign [dict get $tree $net_name] net arrival loads center
+  dict set tree $net_name [list $net $arrival [expr {$loads + 1}] $center]
+  return $net
+}
+
+proc hang {pins aim name} {
+  global dbu
+  lassign [iterm_center [lindex $pins 0]] x y
+  set net_name [pick_net $x $y $aim 0.3]
+  set net [take_net $net_name]
+  set names {}
+  foreach iterm $pins {
+    $iterm connect $net
+    lappend names [iterm_name $iterm]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [string map {[ \\[ ] \\]} $names]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clkbuf -net_name ${name}_clk]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+# Moves a hung buffer's input to another tree net once its own delay is known.
+proc retarget {buffer pin aim} {
+  global tree
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set delay [expr {[clock_arrival $pin] - [lindex [dict get $tree [$old getName]] 1]}]
+  lassign [iterm_center $input] x y
+  set net_name [pick_net $x $y $aim $delay]
+  if {$net_name ne [$old getName]} {
+    $input disconnect
+    $input connect [take_net $net_name]
+  }
+}
+
+set sram_aim [expr {$register_latency - 0.5}]
+set hung {}
+dict for {name pins} $sram_clock_pins {
+  dict set hung $name [hang $pins $sram_aim [lindex [split $name .] end-1]]
+}
+
+# Forwarded clock
+# The output pads' delay into 10 pF is 3 to 4 times longer at the slow corner than at the fast one, so
+# any difference between the pads of out_clk and of the data is magnified there. Every output pad
+# of the port therefore gets the same strong driver beside it, kept out of later repairs.
+set port_pads {}
+foreach port [get_ports {out_data[*] out_valid out_last}] {
+  lappend port_pads [pad_of_port [get_full_name $port]]
+}
+foreach pad $port_pads {
+  set input [[[ord::get_db_block] findInst $pad] findITerm c2p]
+  lassign [iterm_center $input] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pad/c2p] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${pad}_driver -net_name ${pad}_c2p]
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins $pad/c2p]]
+}
+
+# out_clk leaves from the tree beside the output registers, 1 ns ahead of them at the slow corner.
+# Tree buffers slow down less than delay cells from the fast to the slow corner, so that lead gives the
+# data the 1 ns lag at the fast corner at a smaller cost at the slow one than hold cells alone would.
+set out_clk_pin [[[ord::get_db_block] findInst u_pad_out_clk] findITerm c2p]
+set out_register [get_full_name [get_pins {u_core.u_store.u_out_port.out_data\[0\]*/CLK}]]
+set out_aim [expr {[clock_arrival $out_register] - 1.0}]
+$out_clk_pin disconnect
+set out_clk_buffer [hang [list $out_clk_pin] $out_aim out_clk]
+detailed_placement
+
+# two rounds, since the wire to the new net changes the delay
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  dict for {name buffer} $hung {
+    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
+  }
+  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim
+}
+foreach buffer [concat [dict values $hung] $out_clk_buffer] {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
+# in_clk tree delay
+# In scan shift the tester drives clk and in_clk with one waveform, and the registers at the input
+# pins (in_clk tree) and at the output pins (clk tree) are held to one mean arrival. The in_clk tree
+# is small and over a nanosecond earlier, so a chain of buffers at its root brings its registers to
+# within 0.3 ns of the core clock's.
+set in_clk_register [get_full_name [get_pins {u_core.u_in_port.rise_data\[0\]*/CLK}]]
+estimate_parasitics -placement
+set delay_buffers {}
+while {[llength $delay_buffers] < 24 && [clock_arrival $in_clk_register] < $register_latency - 0.3} {
+  set root [get_nets [[pad_net in_clk p2c] getName]]
+  lappend delay_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -net $root -buffer_name in_clk_delay -net_name in_clk_delayed]
+  estimate_parasitics -placement
+}
+foreach buffer $delay_buffers {
+  set_dont_touch $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d buffers ahead of the in_clk tree, its input registers at %.3f ns" [llength $delay_buffers] [clock_arrival $in_clk_register]]
+
+dict for {name pins} $sram_clock_pins {
+  set pin [iterm_name [lindex $pins 0]]
+  puts [format "cts: %-36s clock at %.3f ns, %.3f ns ahead of the registers" $name [clock_arrival $pin] \
+    [expr {$register_latency - [clock_arrival $pin]}]]
+}
+puts [format "cts: out_clk pad input at %.3f ns, out_data\[0\] register at %.3f ns" \
+  [clock_arrival u_pad_out_clk/c2p] [clock_arrival $out_register]]
+
+# figures of the tree
+foreach scene {func_slow func_fast} {
+  report_clock_latency -scenes $scene
+  report_clock_skew -scenes $scene
+  report_clock_skew -hold -scenes $scene
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match {clkbuf*} [$inst getName]] || [string match {*_clkbuf*} [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+puts "cts: $clock_buffers clock buffers"
+report_scenes cts
+
+# timing repair behind the tree
+repair_design
+repair_timing -setup -setup_margin 0.0
+report_scenes setup
+
+# Hold into the SRAMs reads tight at sign-off, so every scene is repaired with 0.1 ns in hand.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+report_scenes hold
+report_hold_cells hold
+
+write_db $::build/pnr/3_cts.odb
+write_def $::build/pnr/3_cts.def

@@ -1,0 +1,149 @@
+# Libraries at three corners and the constraints of every mode, for the stages after placement
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc corner_libs {corner} {
+  set sram $::kit_root/sg13g2_sram/lib
+  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  return [list \
+    $::kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib \
+    $::kit_root/sg13g2_io/lib/sg13g2_io_[dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner].lib \
+    $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib \
+    $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist_$sram_corner.lib \
+    $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist_$sram_corner.lib]
+}
+
+set ::modes {func shift capture mbist}
+
+read_lef $::tech_lef
+foreach lef $::cell_lefs {
+  read_lef $lef
+}
+foreach corner {slow typ fast} {
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+# One scene for each mode at the slow and the fast corner; the typical corner is only read for clock slew.
+proc load_scenes {db} {
+  read_db $db
+  set constraints [file dirname $::env(SDC)]
+  foreach mode $::modes {
+    read_sdc -mode $mode [file join $constraints $mode.sdc]
+  }
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+    }
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+# Clocks follow the tree once it stands. Port budgets count from the tree too, so the constraints are
+# read again after it is built.
+proc propagate_clocks {} {
+  set ::clock_tree_built 1
+  set constraints [file dirname $::env(SDC)]
+  foreach mode $::modes {
+    read_sdc -mode $mode [file join $constraints $mode.sdc]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Slack of each path group of a scene, as a list of group and slack
+proc scene_slacks {scene delay} {
+  sta::redirect_string_begin
+  report_checks -scenes $scene -path_delay $delay -format slack_only
+  set report [sta::redirect_string_end]
+  set slacks {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> group slack]} {
+      lappend slacks $group $slack
+    }
+  }
+  return $slacks
+}
+
+proc report_scenes {stage} {
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts "$stage: $scene setup [scene_slacks $scene max]"
+      puts "$stage: $scene hold [scene_slacks $scene min]"
+    }
+  }
+  puts -nonewline "$stage: all scenes "
+  report_tns
+  puts -nonewline "$stage: all scenes "
+  report_tns -min
+}
+
+# Hold cells, by the names that repair gives them, and their share of the cell area
+proc report_hold_cells {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts [format "%s: %d hold cells, %.0f um2 of %.0f um2 cell area (%.2f%%)" $stage $count $hold_area $cell_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# Metal1 carries the rails and the pins only; signals and clocks stay on Metal2 to Metal5.
+# Capacity is taken off each layer for what pin access and vias will need. Vertical wires can cross
+# the SRAM rows only in the 60 um channels between them (the macros block Metal1 to Metal4), so the
+# vertical layers Metal2 and Metal4 keep most of their tracks there.
+proc routing_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
+}
+
+# Parasitics from the router's extraction, for the timer. Each of the 44 signal ports lies on its pad's
+# bond pin with no wire of its own, which the router's own extraction counts as an open net:
+# EXTRACT_ARGS tells it to keep its result.
+proc extract_routed {spef} {
+  set options {}
+  if {[info exists ::env(EXTRACT_ARGS)]} {
+    set options $::env(EXTRACT_ARGS)
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$options
+  write_spef $spef
+  read_spef $spef
+}
+
+proc router_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
