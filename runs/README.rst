@@ -50,3 +50,13 @@ specification's uncertainty, unless the record says otherwise.
      - n/a
      - 53,017 instances
      - n/a
+   * - `004 <004-first-route.rst>`_
+     - c543e8b
+     - routed, filled GDS
+     - +0.11 (out_clk); clk +0.86
+     - 0
+     - +0.09 (fast)
+     - 0
+     - 10,766 Via4 markers (grid)
+     - n/a
+     - 942,499
