@@ -50,3 +50,22 @@ Global routing (make groute) of the placement before this one reported
 6,348 tracks of overflow, 4,624 of them on Metal2, mostly in the 60 um
 gaps between bank3 and bank4 and between scratch and index. It was not run
 on this placement. Detailed routing was not run here.
+
+Checks seen to fail
+-------------------
+
+Each of the project's own checks was run once on a bad input:
+
+* the floorplan and scan check on a copy of the placed DEF with one
+  register moved into the notch: "cells and macros in the notch 1 MISS",
+  exit 1; and on the layout of run 002: "longest flop-to-flop hop 1521 um
+  MISS"
+* the place stage's constraint check on an SDC copy without in_ready's
+  output delay: "in_ready is unconstrained, the path from
+  u_core.u_in_port.in_ready.../CLK is not bounded", and without out_ready's
+  maximum delay, both failing the stage
+* the TM2.bR check on a DEF copy with the ring lines 2 um apart:
+  "TM2.bR ... 2.00 um apart over 2877.92 um"
+* the equivalence check on a netlist copy with the inputs of scan_out_mux_0
+  swapped: NOT-EQUIVALENT on stat_busy, exit 1
+* the scan, MBIST and reset simulations, as tests/netlist/README.rst lists

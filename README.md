@@ -54,6 +54,17 @@ estimate of 31,000 (run 001).
 | SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply) | 003 |
 | GDS with seal ring and fill, final netlist, SPEF, reports | delivered | not yet | open |
 
+## Independent check of the test streams
+
+Debian's jbig2dec 0.20 decodes every stored dictionary of every generated
+case, placed on a page by a text region, and agrees with the reference
+model; model/README.rst lists the streams. It cannot read one aggregate
+with refinement template 0 inside a text region (segment 33 of the
+aggregate case), which is skipped with its reason printed; that path is
+compared on five page text regions instead. jbig2dec reads the long form of
+the referred-to segment count differently from T.88, so the long form is
+checked against the model's own parser only.
+
 ## Layout of the repository
 
 | Folder | Contents |
