@@ -28,7 +28,7 @@ EQCHECK_WALL ?= 3600
 # The row buffer can index past the end of its 384-bit lines (gatesyn's SV-276), which the reference
 # holds as x and synthesis as any value, so golden_x is dont_care: with free, the context SRAMs'
 # A_ADDR came out undecided.
-define run_eqcheck
+define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) --findings $(2)/in/findings.txt \
 		-o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
