@@ -88,7 +88,7 @@ early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
 
 equivalence: $(PLACED)
-	$(call run_eqcheck,$(PLACED:.def=.v),$(BUILD)/eqcheck)
+	$(call run_equivalence,$(PLACED:.def=.v),$(BUILD)/equivalence)
 
 groute: $(PLACED)
 	$(call run_pnr,flow/groute.tcl,$(BUILD)/pnr/groute.log) \
@@ -101,4 +101,4 @@ $(PICTURE): $(PLACED) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED) PNG=$@ $(OPENROAD) -no_init -exit scripts/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence
