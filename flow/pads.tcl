@@ -85,3 +85,42 @@ remove_io_rows
 
 # ports on their pads' bond pins
 place_io_terminals [get_pins -quiet */pad]
+
+# The terminals land on the bond pin's top layer, TopMetal2, but no signal may run above Metal5.
+# The bond pin has the same shape on every metal, so each port moves to its Metal5 shape.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set bond_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+      set bond_pin $iterm
+    }
+  }
+  if {$bond_pin eq ""} {
+    error "pads: port [$bterm getName] is on no bond pin"
+  }
+  set shapes {}
+  foreach mpin [[$bond_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $metal5} {
+        set rect [$box getBox]
+        [[$bond_pin getInst] getTransform] apply $rect
+        lappend shapes $rect
+      }
+    }
+  }
+  if {[llength $shapes] == 0} {
+    error "pads: the bond pin of [$bterm getName] has no Metal5 shape"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach rect $shapes {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    $bpin setPlacementStatus FIRM
+  }
+  incr moved
+}
+puts "floorplan: $moved ports on the Metal5 shapes of their bond pins"

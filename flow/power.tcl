@@ -28,7 +28,8 @@ add_pdn_stripe -grid core -layer Metal5 -width $::m5_strap_width -pitch $::m5_st
 
 # Left whole, the stack from a rail to the strap above it would be one via array the length of
 # the row, a wall across Metal2 to Metal4. Split cuts leave a single stack every 19.2 um, which
-# costs Metal2 about 1% of its global-routing capacity (4% at 9.6 um).
+# costs Metal2 about 1% of its global-routing capacity (4% at 9.6 um). Their single Via4 cuts are
+# doubled once the grid stands (below).
 add_pdn_connect -grid core -layers {Metal1 Metal5} \
   -split_cuts [list Metal2 $::m5_via_pitch Metal3 $::m5_via_pitch Metal4 $::m5_via_pitch]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -49,3 +50,49 @@ set notch_guard [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tec
   [um $::notch_x] [um $::core_origin] [um [expr {$::core_origin + $::core_side}]] [um $::notch_y]]
 pdngen
 odb::dbObstruction_destroy $notch_guard
+
+# A via onto a Metal5 wire of 1.4 um or wider needs two cuts (the tech LEF's MINIMUMCUT 2 WIDTH 1.4),
+# and the 2 um straps over the rows got one from the split cuts. Each of those Via4 cuts becomes a
+# pair stacked along Metal4, whose landing then stays on its single vertical track.
+set tech [ord::get_db_tech]
+set via_params [odb::dbViaParams]
+$via_params setBottomLayer [$tech findLayer Metal4]
+$via_params setCutLayer [$tech findLayer Via4]
+$via_params setTopLayer [$tech findLayer Metal5]
+$via_params setXCutSize [um 0.19]
+$via_params setYCutSize [um 0.19]
+$via_params setXCutSpacing [um 0.22]
+$via_params setYCutSpacing [um 0.22]
+$via_params setXBottomEnclosure [um 0.005]
+$via_params setYBottomEnclosure [um 0.05]
+$via_params setXTopEnclosure [um 0.05]
+$via_params setYTopEnclosure [um 0.005]
+$via_params setNumCutRows 2
+$via_params setNumCutCols 1
+set via_pair [odb::dbVia_create [ord::get_db_block] via4_5_pair]
+$via_pair setViaGenerateRule [$tech findViaGenerateRule via4Array]
+$via_pair setViaParams $via_params
+
+set doubled 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set singles {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" \
+          && [string match via4_5_*_1_1_* [[$sbox getBlockVia] getName]]} {
+        lappend singles $sbox
+      }
+    }
+    foreach sbox $singles {
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $via_pair $x $y $shape
+      incr doubled
+    }
+  }
+}
+if {$doubled == 0} {
+  error "power: no single Via4 cut found under the Metal5 straps"
+}
+puts "floorplan: $doubled Via4 cuts under the Metal5 straps doubled"
