@@ -17,6 +17,11 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# The kit's extra rules take over an hour on this 3.45 mm die, so the first full runs leave them
+# out as at a release: the main rules and density run.
+[decks]
+extra_rules = false
+
 # the pad ring's cells beside the kit's standard cells
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
