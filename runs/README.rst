@@ -60,3 +60,13 @@ specification's uncertainty, unless the record says otherwise.
      - 10,766 Via4 markers (grid)
      - n/a
      - 942,499
+   * - `005 <005-first-signoff.rst>`_
+     - dec7447
+     - full sign-off
+     - 0.00 (lockup latch); all 78 slack items pass
+     - 0
+     - +0.091
+     - 0
+     - density only (7 rules)
+     - 44,765 synthesized
+     - 942,210
