@@ -16,16 +16,26 @@ and decode channels, the empty notch at the southeast corner, the pad ring.
 
 ## Status
 
-The chip is **not signed off**. The RTL, the testbench, the constraints of
-all four modes and the flow through placement are complete, and every check
-that CI runs passes at commit 7247976: the eleven testbench runs, coverage
-(90% of lines and branches), mutants (27 of 30 and 19 of 20 caught), the
-floorplan and scan targets, the early sign-off, the equivalence of the placed
-netlist with the RTL, and the scan, MBIST and reset simulations on that
-netlist. Clock tree, routing, the GDS and a full sign-off run are the next
-stage (see runs/ for how far they have got); until a full run, every check
-of the sign-off that needs a routed layout (timing with parasitics, hold,
-electrical, routing, antennas, power and IR, DRC, LVS) is open.
+The chip is **not signed off**. The last full sign-off run (run 005, commit
+dec7447) ends with 25 checks passing, among them setup and hold in all four
+modes at the slow and fast corners with extracted parasitics, clocks,
+routing, antennas, LVS, gate-level simulation, equivalence and the RTL
+check, and five open, each listed in signoff/pending with its figure:
+
+* grid and ir: the supplies have no feed points yet (the supply pads carry
+  no terminal and no power.sources are named), so static IR drop is not
+  measured for either load
+* drc: Activ and metal density under the kit's limits, because the GDS has
+  metal fill only; the kit's extra rules were left out for time
+* electrical: one SRAM input 15 ps over its slew limit and one buffer 15 fF
+  over its load, at maximum RC
+* record: no recorded figures yet
+
+Every check that CI runs passes at commit dec7447 from a clean clone: the
+eleven testbench runs, coverage (90% of lines and branches), mutants (27 of
+30 and 19 of 20 caught), the floorplan and scan targets, the early
+sign-off, the equivalence of the placed netlist with the RTL, and the scan,
+MBIST and reset simulations on that netlist. The RTL is not frozen yet.
 
 Known weaknesses, found by reading the RTL and not covered by a test: a
 RESYNC that lands in the one or two cycles between the decoder's start of a
@@ -34,25 +44,30 @@ entries allocated, so that a later dictionary is refused as full. The
 synthesized chip has 42,419 logic cells against the specification's
 estimate of 31,000 (run 001).
 
+![Routed layout](doc/layout_routed.png)
+
+The routed chip of run 005.
+
 ## Targets
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, func | 10 ns, WNS >= 0 | placed, ideal clocks: clk +0.37 ns, out_clk -0.31 ns (plan allows -0.5 at placement) | 003, 1c102c0 |
-| Setup in shift, capture, mbist; hold at slow and fast, every mode | >= 0 | not measured on a routed chip | open |
-| Setup / hold uncertainty | 0.3 / 0.05 ns | in every SDC; early sign-off sdc check passes | 003, 1c102c0 |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow and fast) | 005, dec7447 |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.091 ns | 005, dec7447 |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 005, dec7447 |
 | Starting utilization | 54% | 53.71% over the L | 003, 1c102c0 |
 | Scan chain lengths | within one flop | 947 and 946, eight chains, longest hop 456 um (limit 500) | 003, 1c102c0 |
-| Scan shift through every chain | all bits | pass on the placed netlist | CI, 7247976 |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 (RTL bench and placed netlist) | CI, 7247976 |
-| Hold buffers | < 8% of cell area | not measured on the final layout | open |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | not measured | open |
-| Row overhead | <= 8 cycles a row | 3 | bench test=rowover, 7247976 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, 7247976 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, 7247976 |
-| Cells | about 31,000 | 42,419 logic cells (45,621 with buffers, pads, macros) at SYM_MAX_WIDTH 384 | 001, 5cf3b5a |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply) | 003 |
-| GDS with seal ring and fill, final netlist, SPEF, reports | delivered | not yet | open |
+| Scan shift through every chain | all bits | pass on the placed netlist | CI, dec7447 |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 (RTL bench and placed netlist; routed netlist not simulated) | CI, dec7447 |
+| Hold buffers | < 8% of cell area | 1.27% (flow's count on the final layout) | 005, dec7447 |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | not measured: no feed points | open |
+| Power, sustained workload | (for IR) | 65.8 mW; MBIST load not computed | 005, dec7447 |
+| Row overhead | <= 8 cycles a row | 3 | bench test=rowover, dec7447 |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, dec7447 |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, dec7447 |
+| Cells | about 31,000 | 42,419 logic cells (44,765 synthesized in all) at SYM_MAX_WIDTH 384 | 001, 005 |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply) | 005 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring and metal fill; LVS passes; density rules fail without Activ fill | 005, dec7447 |
 
 ## Independent check of the test streams
 
