@@ -9,10 +9,10 @@ keeps the symbols in six SRAM banks, and streams any exported symbol to the
 compositor on a 16-bit output port. It has 12 SRAMs, 68 pads, an L-shaped
 core, full scan in eight chains and MBIST through a JTAG TAP.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture is the placed chip (run 003): the SRAMs along the store
-and decode channels, the empty notch at the southeast corner, the pad ring.
+The picture is the routed chip of run 005: the SRAMs along the store and
+decode channels, the empty notch at the southeast corner, the pad ring.
 
 ## Status
 
@@ -43,10 +43,6 @@ segment and the store's acknowledgement may leave that segment's index
 entries allocated, so that a later dictionary is refused as full. The
 synthesized chip has 42,419 logic cells against the specification's
 estimate of 31,000 (run 001).
-
-![Routed layout](doc/layout_routed.png)
-
-The routed chip of run 005.
 
 ## Targets
 
