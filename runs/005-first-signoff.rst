@@ -28,3 +28,24 @@ record        no runs/signoff.csv yet                        recorded once a ful
 Power from the workload run is 65.8 mW. Cell area is 942,210 um2, wire
 length 4.78 m. Not run: the kit's extra DRC rules (over an hour on this die),
 IR for either load, the MBIST load's power.
+
+Timing at the flow's final stage (nominal extraction), worst slack in ns,
+TNS 0 everywhere; the sign-off's own figures at maximum and minimum RC all
+pass as well:
+
+==============  =========================  ============================
+Mode            Slow setup                 Fast hold
+==============  =========================  ============================
+func, mbist     clk +0.73, out_clk +0.22   clk +0.09, out_clk +0.06
+capture         clk +0.73, out_clk +0.22   clk +0.09, out_clk +0.06
+shift           clk 0.00 (lockup latch)    clk +0.09
+==============  =========================  ============================
+
+Before the finishing repair on extracted wires, clk setup was -1.98 ns at
+the slow corner after routing. Hold buffers grew from 651 after the tree
+(0.75%) to 1,280 at the end (1.27% of 942,214 um2).
+
+A trial outside the project, with feed points named on the ring-to-pad
+straps, gave a static drop of 0.62% on VDD and 0.72% on VSS at the workload
+power. It is not a measurement: the straps reach no VDD pad and only four
+of the six VSS pads, and the pad ring's own rails were not modelled.
