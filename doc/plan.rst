@@ -146,7 +146,10 @@ lane carries it.
 
 The AT range is set by the buffered rows: generic ATY from -2 to 0,
 refinement ATY from -1 to 0 in the current bitmap and from -1 to +1 in the
-reference, and ATX from -128 to 127 within the row. The parser rejects other
+reference, ATX from -128 to 127 within the row for the generic AT pixel and
+the refinement pixel in the current bitmap, and RA2X from -1 to 1 for the
+refinement pixel in the reference, whose rows hold one pixel beyond each
+edge. The parser rejects other
 positions, as listed in "Thrush-SDD interface", section Segments.
 
 States start at zero for every dictionary. Clearing the four context memories
@@ -268,10 +271,11 @@ Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 The fetch streams one 64-bit word every four cycles from a prefetch buffer of
-four words. Blits, copy-out and reference loads use a bank one word a cycle
-in bursts. The fetch has first claim on its bank whenever its buffer holds,
-or has in flight, fewer than four words, and its read is granted in the cycle it
-asks. It takes at most one slot in four on average, and the store keeps the
+two words; a word takes four cycles to send and the next arrives three
+cycles after it is asked for, so two are enough. Blits, copy-out and
+reference loads use a bank one word a cycle in bursts. The fetch has first
+claim on the banks whenever its buffer has room, and its read is granted in
+the cycle it asks. It takes at most one slot in four on average, and the store keeps the
 other three. Among the store's own requests, pixel write-back goes first
 (the decoder's pixel stream has no back-pressure), then reference reads, then
 blits and copy-out, which simply stall. The pixel sink holds a second word,
