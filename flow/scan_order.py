@@ -173,6 +173,11 @@ def improve(path, metric, neighbours, fixed_end, barrier=None):
     def edge(i):
         return cost(path[i], path[i + 1]) if 0 <= i < count - 1 else 0.0
 
+    def turn_round(first, last):
+        path[first:last + 1] = path[first:last + 1][::-1]
+        for k in range(first, last + 1):
+            position[path[k][0]] = k
+
     for _ in range(50):
         changed = False
         position = {flop[0]: i for i, flop in enumerate(path)}
@@ -191,18 +196,14 @@ def improve(path, metric, neighbours, fixed_end, barrier=None):
                         d = path[j + 1]
                         gain = cost(a, b) + cost(c, d) - cost(a, c) - cost(b, d)
                     if gain > 1e-6 and not spans(barrier, i + 1, j):
-                        path[i + 1:j + 1] = path[i + 1:j + 1][::-1]
-                        for k in range(i + 1, j + 1):
-                            position[path[k][0]] = k
+                        turn_round(i + 1, j)
                         changed = True
                         a, b = path[i], path[i + 1]
                 elif j < i:
                     e = path[j + 1]
                     gain = cost(c, e) + cost(a, b) - cost(c, a) - cost(e, b)
                     if gain > 1e-6 and not spans(barrier, j + 1, i):
-                        path[j + 1:i + 1] = path[j + 1:i + 1][::-1]
-                        for k in range(j + 1, i + 1):
-                            position[path[k][0]] = k
+                        turn_round(j + 1, i)
                         changed = True
                         a, b = path[i], path[i + 1]
 
