@@ -652,7 +652,8 @@ module sdd_dict_ctrl #(
 
       if (abort_now) begin
         if (state != S_IDLE) begin
-          seg_abort <= begun;
+          // The store takes the entries with seg_begin, before it acknowledges them.
+          seg_abort <= begun || state == S_BEGIN;
           mq_stop <= 1'b1;
           ctx_flush <= 1'b1;
         end
