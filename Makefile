@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SDC_FILES := $(wildcard $(dir $(SDC))*.sdc)
 SETUP_FILES := flow/setup.tcl flow/config.tcl flow/procs.tcl
 FLOORPLAN_FILES := $(SETUP_FILES) flow/floorplan.tcl flow/notch.tcl flow/pads.tcl flow/macros.tcl \
-	flow/scan_swap.tcl flow/power.tcl
+	flow/scan_swap.tcl flow/power.tcl flow/pad_straps.tcl
 PLACE_FILES := $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py flow/checks.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the straps stay under 5 um wide.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::ring_width -spacings $::ring_spacing \
-  -core_offsets $::ring_offset -connect_to_pads
+  -core_offsets $::ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::tm_strap_width -pitch $::tm_strap_pitch \
   -offset [expr {$::tm_strap_pitch / 4.0}] -extend_to_core_ring
@@ -96,3 +96,7 @@ if {$doubled == 0} {
   error "power: no single Via4 cut found under the Metal5 straps"
 }
 puts "floorplan: $doubled Via4 cuts under the Metal5 straps doubled"
+
+# The grid builder's own pad connections reached only some pads on the east and west sides, so
+# each core supply pad gets a strap of its own.
+source [file join [file dirname [info script]] pad_straps.tcl]
