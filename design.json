@@ -52,7 +52,8 @@
       "+test=mbist",
       "+test=reset_core +seed=1 +verilator+rand+reset+2",
       "+test=reset_tap +seed=2",
-      "+test=reset_both +seed=3 +verilator+rand+reset+2"
+      "+test=reset_both +seed=3 +verilator+rand+reset+2",
+      "+test=resync"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,10 +9,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import shapes  # noqa: E402
 from encoder import (Aggregate, Dictionary, Generic, Instance, Refined,  # noqa: E402
-                     dictionary_segment, segment_header)
-from jbig2 import Bitmap  # noqa: E402
+                     dictionary_segment, encode_symbol_dictionary, segment_header)
+from jbig2 import Bitmap, parse_dictionary_header  # noqa: E402
 from sdd_model import (SYM_MAX_WIDTH, CTRL_CLEAR_ERROR, CTRL_CLEAR_STORE, CTRL_RESYNC,  # noqa: E402
-                       PKT_CONFIG, PKT_FETCH, PKT_SEGMENT, WORDS_PER_BANK, SddModel)
+                       PKT_CONFIG, PKT_FETCH, PKT_NOP, PKT_SEGMENT, WORDS_PER_BANK, SddModel)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -846,9 +846,79 @@ def case_reset_traffic():
     return traffic("reset_traffic", 110, 3, (-1, -1), 0)
 
 
+# A dictionary header that claims all 1024 index entries (512 new symbols, 512 exports).
+# Its data length covers arithmetic data that is never sent.
+def claim_header(number):
+    spec = Dictionary(number=number, template=2, at=(2, -1), classes=[[Generic(Bitmap(1, 1))]],
+                      num_new=512, num_exported=512)
+    data = encode_symbol_dictionary(spec, []).data
+    data = data[:parse_dictionary_header(data).length]
+    return segment_header(number, 0, [], len(data) + 4096) + data
+
+
+def resync_sweep_plan():
+    """(bytes of the claim sent, NOPs in front of the segment, NOPs or in_clk cycles of
+    pause before the CONFIG) for every attempt."""
+    header = len(segment_header(2, 0, [], 0))
+    length = len(claim_header(2))
+    plan = [(sent, 0, ("nop", 0)) for sent in range(header, length)]
+    for lead in (0, 1):
+        plan += [(length, lead, ("nop", nops)) for nops in range(12)]
+        plan += [(length, lead, ("pause", cycles)) for cycles in (1, 2)]
+    return plan
+
+
+def resync_attempt(b, sent, lead, delay):
+    b.send([PKT_NOP] * lead)
+    b.segment_packet(claim_header(2)[:sent])
+    kind, count = delay
+    if kind == "nop":
+        b.send([PKT_NOP] * count)
+    else:
+        b.pause(count)
+    b.config(CTRL_RESYNC)
+
+
+# RESYNC swept across the end of a claiming dictionary header. Each attempt is followed by
+# a second claim of the whole index, which is dropped in turn, so that an attempt that left
+# entries allocated shows as stat_full at the wait behind it. The store is cleared before
+# the next attempt.
+def case_resync_sweep():
+    b = CaseBuilder("resync_sweep", 111)
+    b.pause(255)
+    b.pause(255)
+    for sent, lead, delay in resync_sweep_plan():
+        resync_attempt(b, sent, lead, delay)
+        b.segment_packet(claim_header(3))
+        b.pause(20)
+        b.config(CTRL_RESYNC)
+        b.wait()
+        b.config(CTRL_CLEAR_ERROR | CTRL_CLEAR_STORE)
+    return b
+
+
+# The same sweep with nothing cleared, then a dictionary that takes all 1024 index entries.
+def case_resync_fill():
+    b = CaseBuilder("resync_fill", 112)
+    rng = b.rng
+    for sent, lead, delay in resync_sweep_plan():
+        resync_attempt(b, sent, lead, delay)
+        b.wait()
+    sizes = {}
+    for _ in range(512):
+        sizes.setdefault(rng.randrange(2, 5), []).append(rng.randrange(2, 7))
+    classes = [[Generic(shapes.speckle(rng, width, height, 0.4)) for width in sizes[height]]
+               for height in sorted(sizes)]
+    b.dictionary(Dictionary(number=1, template=2, at=(2, -1), classes=classes))
+    b.wait()
+    for index in (0, 1, 255, 510, 511, 512):
+        b.fetch(1, index)
+    return b
+
+
 CASE_BUILDERS = [case_fetchlat, case_rowover, case_generic, case_refine, case_aggregate,
                  case_errors, case_errors_sticky, case_workload, case_mbist_traffic,
-                 case_reset_traffic]
+                 case_reset_traffic, case_resync_sweep, case_resync_fill]
 
 
 def case_files(builder):

@@ -298,6 +298,20 @@ def test_unskippable_segment_drops_stream():
     assert len(model.stored) == 1 and model.codes() == [0]
 
 
+def test_resync_cases_end_with_a_full_index():
+    model = gen_cases.case_resync_sweep().finish()
+    assert model.stored == [] and model.stat_full == 0 and model.stat_error == 0
+    builder = gen_cases.case_resync_fill()
+    model = builder.finish()
+    assert model.used_entries() == 1024 and model.stat_full == 0
+    assert model.codes() == [0, 0, 0, 0, 0, 2]
+    # one entry more is refused
+    rng = random.Random(8)
+    raw, _ = dictionary_segment(base_dictionary(rng, number=9), [])
+    model = SddModel().run(builder.actions[:-1] + packets(raw) + [("end",)])
+    assert len(model.stored) == 1 and model.stat_full == 1
+
+
 # generated cases
 def test_cases_are_current():
     for make in gen_cases.CASE_BUILDERS:

@@ -219,6 +219,10 @@
     $display("workload: %0d beats in %0d responses, %0d clk cycles; up to %0d bytes sent after in_ready was seen low; up to %0d beats after out_ready fell",
              got_beats, got_responses, clk_cycle, grace_max, skid_max);
     $display("FIGURE fetch_gap_cycles %0d", gap_max);
+    if (overlap_seen) begin
+      $display("FIGURE workload_start_ns %0d", longint'($ceil(overlap_first_time)));
+      $display("FIGURE workload_end_ns %0d", longint'($floor(overlap_last_time)));
+    end
   endtask
 
   // repeated fetches of the fetchlat symbol while out_ready falls at every phase
@@ -315,6 +319,23 @@
     $display("FIGURE row_overhead_cycles %0d", overhead);
   endtask
 
+  // RESYNC at every position around the end of a dictionary header, each attempt
+  // checked on its own, then the sweep again with a full index behind it
+  task automatic run_resync();
+    start_at_reset(200.0, 1.0);
+    bench_phase = "case resync_sweep";
+    watch_full = 1'b1;
+    play_case("resync_sweep", 1'b1);
+    watch_full = 1'b0;
+    $display("resync: %0d of %0d attempts left index entries allocated", waits_full,
+             waits_watched);
+    bench_phase = "case resync_fill";
+    play_case("resync_fill", 1'b1);
+    if (waits_full > 0)
+      fail($sformatf("%0d of %0d RESYNC attempts of resync_sweep left index entries allocated",
+                     waits_full, waits_watched));
+  endtask
+
   // TAP reset while MBIST runs, by trst_n or by TMS
   task automatic tap_reset_during_mbist(input bit by_trst);
     logic [31:0] status;
@@ -345,9 +366,26 @@
     play_case("mbist_traffic", 1'b1);
   endtask
 
+  // The idle run starts at the clk edge that sees the synchronized request, no
+  // earlier than the rising tck edge into Update-DR and at most MBIST_SYNC_CYCLES
+  // after the edge out of it. Quiesce and exit take the length beyond MARCH_CYCLES,
+  // so the March covers the printed window, port A up to its middle figure.
+  task automatic print_mbist_window(input realtime update_exit, input logic [31:0] status);
+    realtime update_entry;
+    realtime first;
+    update_entry = update_exit - 2.0 * TCK_HALF_NS;
+    first = update_exit + real'(MBIST_SYNC_CYCLES + int'(status[16:0]) - MARCH_CYCLES) * period_ns;
+    $display("FIGURE mbist_start_ns %0d", longint'($ceil(first)));
+    $display("FIGURE mbist_port_a_end_ns %0d",
+             longint'($floor(update_entry + real'(MARCH_CYCLES / 2) * period_ns)));
+    $display("FIGURE mbist_end_ns %0d",
+             longint'($floor(update_entry + real'(MARCH_CYCLES) * period_ns)));
+  endtask
+
   task automatic run_mbist();
     logic [31:0] status;
     realtime deadline;
+    realtime update_exit;
     start_at_reset(200.0, 1.0);
 
     bench_phase = "IDCODE and BYPASS";
@@ -361,6 +399,7 @@
 
     bench_phase = "MBIST with the chip idle";
     mbist_request(1'b1);
+    update_exit = $realtime;
     fork
       watch_in_ready_for_mbist();
     join_none
@@ -369,6 +408,7 @@
     check_in_ready_over_mbist(status);
     $display("mbist: %s", status_text(status));
     $display("FIGURE mbist_cycles %0d", status[16:0]);
+    print_mbist_window(update_exit, status);
 
     bench_phase = "MBIST started mid-decode and mid-fetch";
     mbist_request(1'b0);
@@ -680,6 +720,7 @@
       "reset_core": run_reset_core();
       "reset_tap":  run_reset_tap();
       "reset_both": run_reset_both();
+      "resync":     run_resync();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
     pass();

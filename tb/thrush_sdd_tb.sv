@@ -73,6 +73,8 @@ module thrush_sdd_tb;
   localparam int MBIST_LIMIT = 40000;
   // March C- is 10 operations a word: 1024 words, port A and then port B
   localparam int MARCH_CYCLES = 2 * 10 * 1024;
+  // two-flop request synchronizer and its edge detect, one edge of slack
+  localparam int MBIST_SYNC_CYCLES = 4;
   localparam logic [31:0] IDCODE = 32'h15DD0001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -287,6 +289,11 @@ module thrush_sdd_tb;
   longint      busy_cycles;
   int          idle_run;
 
+  // first and last beat sent while a dictionary decodes
+  bit          overlap_seen;
+  realtime     overlap_first_time;
+  realtime     overlap_last_time;
+
   function automatic string beat_text(input logic [19:0] beat);
     return $sformatf("out_last=%0d out_data=0x%04h", beat[16], beat[15:0]);
   endfunction
@@ -443,6 +450,12 @@ module thrush_sdd_tb;
     if (out_valid === 1'b1) begin
       if ($isunknown(out_data))
         fail("out_data is unknown in a beat");
+      if (stat_busy === 1'b1) begin
+        if (!overlap_seen)
+          overlap_first_time = $realtime;
+        overlap_seen = 1'b1;
+        overlap_last_time = $realtime;
+      end
       take_beat({3'b000, out_last, out_data});
     end else if (in_response && out_ready === 1'b1
                  && edge_time - ready_rise_time >= GAP_WINDOW * period_ns) begin
@@ -474,6 +487,11 @@ module thrush_sdd_tb;
   int     latency_cycles;
   bit     latency_measured;
   logic [47:0] fetch_names [$];
+
+  // stat_full at every wait action, counted in the RESYNC sweep
+  bit     watch_full;
+  int     waits_watched;
+  int     waits_full;
 
   // segment-stream position of the pushed bytes (T.88, 7.2)
   logic [7:0] seg_header [0:1023];
@@ -753,6 +771,13 @@ module thrush_sdd_tb;
         4'h2: begin
           wait_idle($sformatf("%s line %0d", name, k + 1));
           after_wait = 1'b1;
+          if (watch_full) begin
+            waits_watched = waits_watched + 1;
+            if (stat_full === 1'b1) begin
+              waits_full = waits_full + 1;
+              $display("%s: stat_full is high at the wait of line %0d", name, k + 1);
+            end
+          end
         end
         default:
           fail($sformatf("%s.in.hex line %0d: unknown action %03h", name, k + 1, action));
@@ -1086,6 +1111,9 @@ module thrush_sdd_tb;
     ready_fall_time = -1.0e9;
     busy_cycles = 0;
     idle_run = 0;
+    overlap_seen = 1'b0;
+    overlap_first_time = 0.0;
+    overlap_last_time = 0.0;
     play_abort = 1'b0;
     play_running = 1'b0;
     latency_armed = 1'b0;
@@ -1104,6 +1132,9 @@ module thrush_sdd_tb;
     probe_responses = 0;
     probe_when = "";
     busy_probe = 1'b0;
+    watch_full = 1'b0;
+    waits_watched = 0;
+    waits_full = 0;
     segment_reset();
 
     period_ns = 10.0;
