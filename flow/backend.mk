@@ -3,6 +3,7 @@
 PLACED_DB := $(PLACED:.def=.odb)
 CTS_DB := $(BUILD)/pnr/3_cts.odb
 ROUTED_DB := $(BUILD)/pnr/4_route.odb
+FINISHED_DB := $(BUILD)/pnr/5_final.odb
 FINAL_DEF := $(BUILD)/pnr/final.def
 FINAL_GDS := $(BUILD)/pnr/final.gds
 BACKEND_FILES := flow/config.tcl flow/procs.tcl flow/scenes.tcl
@@ -28,10 +29,16 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl $(BACKEND_FILES)
 
 gds: $(FINAL_GDS)
 
-$(FINAL_DEF): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
+$(FINISHED_DB): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/pnr/5_finish.log) \
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/5_finish.log; exit 1)
-	grep -E "^(finish|final):" $(BUILD)/pnr/5_finish.log
+	grep -E "^finish:" $(BUILD)/pnr/5_finish.log
+
+# The last repair, at the sign-off's corners, on the finished database; it writes the final views.
+$(FINAL_DEF): $(FINISHED_DB) flow/eco.tcl $(BACKEND_FILES)
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/pnr/6_eco.log) \
+		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/6_eco.log; exit 1)
+	grep -E "^(eco|final):" $(BUILD)/pnr/6_eco.log
 
 # The kit's own seal ring and fill scripts run where they lie. The seal ring spans the die from its
 # origin, and fill comes after it, because the fill script fills only inside a seal ring. Only metal
@@ -51,3 +58,4 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
 		$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/8_fill.log 2>&1 || (tail -20 $(BUILD)/pnr/8_fill.log; exit 1)
 	test -s $@
+

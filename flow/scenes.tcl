@@ -43,7 +43,16 @@ proc load_scenes {db} {
     }
   }
   source $::platform_dir/setRC.tcl
+  kit_cut_resistances
   set_dont_use $::dont_use
+}
+
+# The platform's RC script writes its via estimates into the technology's cut layers, which leaves
+# about 0.002 ohm a cut for extraction. The kit's values go back in after it.
+proc kit_cut_resistances {} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 }
 
 # Clocks follow the tree once it stands. Port budgets count from the tree too, so the constraints are
@@ -131,7 +140,29 @@ proc extract_routed {spef} {
   }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$options
   write_spef $spef
-  read_spef $spef
+  read_corner_spefs $spef
+}
+
+# Sign-off times the slow corner with 12% more wire capacitance than the nominal extraction and
+# the fast corner with 12% less (its parasitics' C_UNIT of 1.12 and 0.88 pF). Copies of the
+# nominal file with those units go to the scenes of each corner.
+proc read_corner_spefs {spef} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF"]
+    if {$scaled eq $text} {
+      fail "extraction: $spef has no C_UNIT of 1 PF to scale"
+    }
+    set copy [file rootname $spef]_$corner.spef
+    set channel [open $copy w]
+    puts -nonewline $channel $scaled
+    close $channel
+    foreach mode $::modes {
+      read_spef -corner ${mode}_$corner $copy
+    }
+  }
 }
 
 proc router_markers {report} {
@@ -146,4 +177,25 @@ proc router_markers {report} {
     close $channel
   }
   return $count
+}
+
+# Instance names with their masters, filler cells aside, to tell whether a repair changed anything
+proc netlist_signature {} {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_fill_* $master]} {
+      lappend entries "[$inst getName] $master"
+    }
+  }
+  return [lsort $entries]
+}
+
+proc repair_routed_antennas {} {
+  if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $::build/pnr/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  }
 }
