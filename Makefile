@@ -25,6 +25,10 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
 PLACED := $(BUILD)/pnr/2_place.def
 PICTURE := $(BUILD)/pnr/2_place.png
+ROUTED_NETLIST := $(BUILD)/pnr/final.v
+HANDOFF := $(BUILD)/handoff
+OTHER_LOAD_NAME := workload
+OTHER_LOAD := --mode func --workload test=workload --from-ns workload_start_ns --to-ns workload_end_ns
 
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -37,7 +41,8 @@ include flow/backend.mk
 export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
-	ci model-test bench
+	ci model-test bench signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
+	handoff power-other
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
@@ -99,6 +104,38 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PLACED) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED) PNG=$@ $(OPENROAD) -no_init -exit scripts/picture.tcl > $(BUILD)/pnr/picture.log 2>&1
+
+# Sign-off of the final layout: the sign-off command and the project's own checks. With make -k
+# every one of them runs, and make still fails if one does.
+signoff: signoff-run own-checks
+
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)
+
+own-checks: check-feeds check-floorplan check-tm2-gds check-hold routed-sims
+
+check-feeds: $(FLOORPLAN)
+	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml
+
+check-tm2-gds: $(FINAL_GDS)
+	$(PYTHON) scripts/check_tm2_gds.py $(FINAL_GDS)
+
+check-hold: $(FINAL_DEF)
+	$(PYTHON) scripts/check_hold_cells.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS)
+
+# Scan shift, MBIST and the reset check on the routed netlist; the first two are hand-off results.
+routed-sims: $(FINAL_DEF)
+	$(MAKE) scan-sim mbist-sim xcheck-netlist NETLIST=$(ROUTED_NETLIST) SIM_BUILD=$(BUILD)/sim/routed
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/sim/routed/scan_shift.txt $(BUILD)/sim/routed/mbist.txt $(HANDOFF)/
+
+# The other of the two loads, for the record; [power] of the configuration names the worse one.
+power-other: $(FINAL_GDS)
+	mkdir -p $(BUILD)/signoff
+	$(PYTHON) scripts/power_load.py signoff/$(TOP).toml --name $(TOP)-$(OTHER_LOAD_NAME) $(OTHER_LOAD) \
+		> $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME).toml
+	signoff run $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME).toml --only power,ir -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence

@@ -736,8 +736,14 @@ Power grid
 Signals route on Metal1 to Metal5. The grid is a TopMetal1/TopMetal2 ring
 around the core, TopMetal1 and TopMetal2 straps across it, Metal5 straps over
 the rows and across the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!),
-and Metal1 rails along the rows. It is fed by six VDD and six VSS pads. The
-ring and straps follow the L and stop at the notch. TopMetal2 lines wider than
+and Metal1 rails along the rows. It is fed by six VDD and six VSS pads. Each
+of them has a 30 um strap from its own rail to its ring line: on the east and
+west sides one TopMetal2 strap across the upright TopMetal1 ring lines, and on
+the north and south sides a TopMetal2 landing that drops to TopMetal1 beside
+the pad and crosses under the outer VSS line. The middle of each strap over
+its pad's rail is a feed point of the static IR analysis, and the I/O supply
+is fed at the bond pins of its own pads. The ring and straps follow the L and
+stop at the notch. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), the ring included, and we measure that ourselves on the final
 layout.

@@ -59,3 +59,15 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 		$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/8_fill.log 2>&1 || (tail -20 $(BUILD)/pnr/8_fill.log; exit 1)
 	test -s $@
 
+# Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics, constraints
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(FINAL_GDS)
+	mkdir -p $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
+			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
+	done
+	cp $(FINAL_GDS) $(BUILD)/pnr/final.v $(BUILD)/pnr/final*.spef $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/

@@ -132,9 +132,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain crosses from one clock tree to another"
 
-# Feed points: each core supply pad's strap over its rail, and the I/O supply pads' bond pins,
-# as the floorplan log prints them ("power: feed"); scripts/check_feeds.py compares the two.
+# The worse of the two loads: MBIST's first half, in which all twelve SRAMs run the March at
+# once (122.7 mW, against 65.9 mW for decode with streaming fetch; run 007). make power-other
+# measures the other. Feed points: each core supply pad's strap over its rail, and the I/O
+# supply pads' bond pins, as the floorplan log prints them ("power: feed"); scripts/check_feeds.py
+# compares the two.
 [power]
+mode = "mbist"
+workload = "test=mbist"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_port_a_end_ns"
 sources.VDD = [["TopMetal2", 219.000, 1849.000], ["TopMetal2", 219.000, 2838.000], ["TopMetal2", 1586.000, 3232.000], ["TopMetal2", 3232.000, 333.000], ["TopMetal2", 3232.000, 1001.000], ["TopMetal2", 2617.000, 219.000]]
 sources.VSS = [["TopMetal2", 239.000, 2094.000], ["TopMetal2", 239.000, 3078.000], ["TopMetal2", 1905.000, 3212.000], ["TopMetal2", 3212.000, 500.000], ["TopMetal2", 3212.000, 1168.000], ["TopMetal2", 2784.000, 239.000]]
 sources.IOVDD = [["TopMetal2", 71.500, 2340.000], ["TopMetal2", 394.000, 3379.500], ["TopMetal2", 2223.000, 3379.500], ["TopMetal2", 3379.500, 667.000], ["TopMetal2", 2283.000, 71.500], ["TopMetal2", 2951.000, 71.500]]
