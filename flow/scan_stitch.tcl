@@ -201,14 +201,27 @@ if {$placed != $total} {
   fail "scan: the order holds $placed of $total flops"
 }
 
-# no chain ends on a synchronizer's first stage
+# No chain ends on a synchronizer's first stage, and none feeds a lockup latch: each trades places
+# with the flop ahead of it, which is of the same clock tree.
 for {set chain 0} {$chain < $::scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set last [expr {[llength $members] - 1}]
-  if {[lindex $members $last 4]} {
-    set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
-    lset chains $chain $members
+  for {set index 1} {$index <= $last} {incr index} {
+    set flop [lindex $members $index]
+    if {![lindex $flop 4]} {
+      continue
+    }
+    if {$index < $last && [lindex $members [expr {$index + 1}] 3] eq [lindex $flop 3]} {
+      continue
+    }
+    set ahead [lindex $members [expr {$index - 1}]]
+    if {[lindex $ahead 3] ne [lindex $flop 3] || [lindex $ahead 4]} {
+      fail "scan: synchronizer stage [[lindex $flop 0] getName] ends a stretch of its clock tree"
+    }
+    set members [lreplace $members [expr {$index - 1}] $index $flop $ahead]
+    puts "scan: [[lindex $flop 0] getName] moved one place up its chain"
   }
+  lset chains $chain $members
 }
 
 proc output_net {inst pin} {
