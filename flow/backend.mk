@@ -40,13 +40,13 @@ $(FINAL_DEF): $(FINISHED_DB) flow/eco.tcl $(BACKEND_FILES)
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/6_eco.log; exit 1)
 	grep -E "^(eco|final):" $(BUILD)/pnr/6_eco.log
 
-# The kit's own seal ring and fill scripts run where they lie. The seal ring spans the die from its
-# origin, and fill comes after it, because the fill script fills only inside a seal ring. Only metal
-# fill is made: Activ and GatPoly fill are left out for now.
+# The kit's seal ring script runs where it lies; it spans the die from its origin. Our own fill
+# follows it: Activ and GatPoly in tiles around the cells, then metal where density needs it.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+FILL_THREADS ?= 4
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/fill.py
 	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r scripts/merge_gds.py \
 		-rd source=$(FINAL_DEF) -rd target=$(BUILD)/pnr/merged.gds -rd top=$(TOP) > $(BUILD)/pnr/6_merge.log 2>&1 \
 		|| (tail -20 $(BUILD)/pnr/6_merge.log; exit 1)
@@ -55,8 +55,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/pnr/merged.gds \
 		-rd width=$$side -rd height=$$side -rd output=$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/7_seal.log 2>&1 \
 		|| (tail -20 $(BUILD)/pnr/7_seal.log; exit 1)
-	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-		$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/8_fill.log 2>&1 || (tail -20 $(BUILD)/pnr/8_fill.log; exit 1)
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r scripts/fill.py -rd input=$(BUILD)/pnr/sealed.gds -rd output=$@ \
+		-rd threads=$(FILL_THREADS) > $(BUILD)/pnr/8_fill.log 2>&1 || (tail -20 $(BUILD)/pnr/8_fill.log; exit 1)
+	grep -E "^fill:" $(BUILD)/pnr/8_fill.log | tail -5
 	test -s $@
 
 # Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics, constraints
