@@ -33,6 +33,7 @@ OTHER_LOAD := --mode func --workload test=workload --from-ns workload_start_ns -
 OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -109,8 +110,9 @@ $(PICTURE): $(PLACED) scripts/picture.tcl
 # every one of them runs, and make still fails if one does.
 signoff: signoff-run own-checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 own-checks: check-feeds check-floorplan check-tm2-gds check-hold routed-sims
 

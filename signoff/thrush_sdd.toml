@@ -17,10 +17,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
-# The kit's extra rules take over an hour on this 3.45 mm die, so the first full runs leave them
-# out as at a release: the main rules and density run.
+# The kit's extra rules take over an hour on this 3.45 mm die; they run in every full sign-off.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # the pad ring's cells beside the kit's standard cells
 [platform]
