@@ -113,6 +113,26 @@ Each finding came from reading the requirements and the plan, and nothing had be
      - A fetch of a dictionary still being decoded waits until its segment ends, then succeeds (code 0) or reports the rejection (code 4).
      - bench run test=workload (the fetches of the last dictionary follow its last byte while it still decodes)
 
+Found after the reviews
+-----------------------
+
+One more fault was found by reading the RTL, after both reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - A RESYNC or MBIST start in the cycle of seg_begin or the one after it left the segment's index entries allocated, because the decoder aborted the store's allocation only once the store had acknowledged it. A later dictionary that fits was then refused as full.
+     - serious
+     - The decoder also aborts the allocation from the state that waits for the acknowledgement.
+     - bench run test=resync (40 RESYNC positions; 2 of them leaked entries before the fix)
+
 Results
 -------
 
@@ -120,5 +140,5 @@ Every bench run named above passes on the RTL of the commit that declares
 the testbench passing (see the README's target table), including the runs
 with a random start state. The scan check's chain order (S4) is checked by
 the floorplan and scan check on every placed design. R8, R10, R11 and R13
-rest on sign-off timing and electrical checks of a routed chip, which have
-not been run yet.
+rest on the sign-off's timing and electrical checks of the routed chip,
+which pass in run 008.

@@ -873,20 +873,34 @@ Sign-off
 The installed ``signoff`` command is the project's sign-off. It judges
 function, logic, timing, layout and decks against the locked limits in all
 four modes at the slow and fast corners. Our own short scripts cover what it
-does not measure:
+does not measure, and ``make signoff`` runs them after it:
 
-* scan shift simulation through every chain on the routed netlist
-* a four-state reset simulation in which no control output is unknown after
-  reset
-* flat timing across the top and ``sdd_core``
-* utilization over the L, keep-outs, pin sides, macro orientation and routing
-  layers (the floorplan and scan check)
-* chain lengths, chain order and the longest flop-to-flop and pad hops
-* hold-buffer area against cell area
-* TopMetal2 spacing (TM2.bR) in the ring and straps
-* clock slew at every clock-tree pin, where the constraints limit it
-* power and static IR drop for both loads
-* MBIST length on the routed netlist
+==========================================  =====================================
+Check                                       Target or script
+==========================================  =====================================
+Scan shift through every chain, routed      ``scan-sim`` on ``final.v``
+Reset from X, no control output unknown     ``xcheck-netlist`` on ``final.v``
+MBIST of all SRAMs from the TAP, routed     ``mbist-sim`` on ``final.v``
+Utilization, keep-outs, chain lengths       ``check-floorplan``
+Hold-buffer area against cell area          ``check-hold``
+TopMetal2 spacing (TM2.bR) on the GDS       ``check-tm2-gds``
+Feed points of the IR analysis              ``check-feeds``
+Power and IR of the other load              ``power-other``
+==========================================  =====================================
+
+The chip is flat, so the sign-off's own timing is already flat across the
+top and ``sdd_core``. The constraints set no transition limit on clock paths,
+so there is no clock-slew check of our own; the sign-off judges every clock
+pin against Liberty's limits.
 
 A check that cannot run counts as failed, and every miss stays listed with its
 figure until it is fixed.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 07801b1, the decoder's fix for a RESYNC that
+lands while the store acknowledges a segment (item F1 of the design review).
+Any later change to rtl/ needs a reason from a sign-off report, a review item
+or a failing test, named in its commit.

@@ -70,3 +70,33 @@ specification's uncertainty, unless the record says otherwise.
      - density only (7 rules)
      - 44,765 synthesized
      - 942,210
+   * - `006 <006-corner-mismatch.rst>`_
+     - 3b157f7 (finish stage of 1423e52 without the corners)
+     - routed, sign-off slack and electrical
+     - -0.129 (sign-off); +0.29 in the flow
+     - -0.129 in each of func, capture, mbist
+     - +0.069
+     - 0
+     - not run
+     - 44,801 (synthesis log)
+     - 943,180
+   * - `007 <007-corners.rst>`_
+     - 3c3af91
+     - routed, filled GDS (metal fill only); slack, electrical, grid, power, IR, bench, routed-netlist simulations
+     - 0.00 (lockup latch); clk and output paths pass, all 78 slack items
+     - 0
+     - +0.089
+     - 0
+     - not run
+     - 44,801 (synthesis log)
+     - 943,662
+   * - `008 <008-full-signoff.rst>`_
+     - 3c58eef
+     - full sign-off with the kit's extra rules, own checks
+     - 0.00 (lockup latch); all 78 slack items pass
+     - 0
+     - +0.088
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,765 synthesized
+     - 941,634

@@ -11,59 +11,61 @@ core, full scan in eight chains and MBIST through a JTAG TAP.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed chip of run 005: the SRAMs along the store and
-decode channels, the empty notch at the southeast corner, the pad ring.
+The picture is the routed chip of run 008: the SRAMs along the store and
+decode channels, the empty notch at the southeast corner, the pad ring with
+a strap from each core supply pad to the power ring.
 
 ## Status
 
-The chip is **not signed off**. The last full sign-off run (run 005, commit
-dec7447) ends with 25 checks passing, among them setup and hold in all four
-modes at the slow and fast corners with extracted parasitics, clocks,
-routing, antennas, LVS, gate-level simulation, equivalence and the RTL
-check, and five open, each listed in signoff/pending with its figure:
+The chip is **signed off**: the full sign-off run 008 (commit 3c58eef)
+ends with SIGNOFF PASS. All 29 checks that apply pass, among them setup and
+hold in all four modes at the slow, typical and fast corners with extracted
+parasitics, slew and load, clock-domain crossings, the power grid and static
+IR drop at the worse load, routing, antennas, the kit's DRC with its extra
+rules and density, LVS, gate-level simulation, equivalence and the RTL
+check; runs/008-full-signoff.rst has the figures and runs/signoff.csv the
+recorded ones. Every own check of `make signoff` passes on the same layout
+(scripts/README.rst), and CI passes from a clean clone. Nothing is pending.
 
-* grid and ir: the supplies have no feed points yet (the supply pads carry
-  no terminal and no power.sources are named), so static IR drop is not
-  measured for either load
-* drc: Activ and metal density under the kit's limits, because the GDS has
-  metal fill only; the kit's extra rules were left out for time
-* electrical: one SRAM input 15 ps over its slew limit and one buffer 15 fF
-  over its load, at maximum RC
-* record: no recorded figures yet
+Known weaknesses: the chip has 44,765 synthesized cells against the
+specification's estimate of 31,000 (42,419 logic cells at SYM_MAX_WIDTH 384,
+run 001). Five mutants survive the testbench (4, 18, 20, 29 and 95); none of
+them changes a value at the pins that the runs can see, and survivor 4 is
+equivalent at the pins by reading the RTL (run 007), not by a proof. The RESYNC sweep of test=resync hit
+the window of design review item F1 in 2 of its 40 attempts, both in the same
+cycle of that two-cycle window; that the other cycle cannot be reached from
+the pins rests on reading the RTL, not on a test. The flow's
+timer reads the slow corner about 0.35 ns more pessimistically than the
+sign-off on the worst blitter path (run 006), which the flow's setup margin
+relies on. Current density is checked only as far as runs/008-full-signoff.rst
+says: every layer's largest current passes at its narrowest grid wire, and
+vias are left unjudged.
 
-Every check that CI runs passes at commit dec7447 from a clean clone: the
-eleven testbench runs, coverage (90% of lines and branches), mutants (27 of
-30 and 19 of 20 caught), the floorplan and scan targets, the early
-sign-off, the equivalence of the placed netlist with the RTL, and the scan,
-MBIST and reset simulations on that netlist. The RTL is not frozen yet.
-
-Known weaknesses, found by reading the RTL and not covered by a test: a
-RESYNC that lands in the one or two cycles between the decoder's start of a
-segment and the store's acknowledgement may leave that segment's index
-entries allocated, so that a later dictionary is refused as full. The
-synthesized chip has 42,419 logic cells against the specification's
-estimate of 31,000 (run 001).
+The RTL is frozen at commit 07801b1 (doc/plan.rst, "RTL freeze"). A later
+change to rtl/ needs a reason from a sign-off report, a review item or a
+failing test.
 
 ## Targets
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow and fast) | 005, dec7447 |
-| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.091 ns | 005, dec7447 |
-| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 005, dec7447 |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow and fast); worst clk-to-clk path 0.00 at the shift lockup latch, which borrows time | 008, 3c58eef |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.088 ns (out_data[10], fast corner) | 008, 3c58eef |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 008, 3c58eef |
 | Starting utilization | 54% | 53.71% over the L | 003, 1c102c0 |
-| Scan chain lengths | within one flop | 947 and 946, eight chains, longest hop 456 um (limit 500) | 003, 1c102c0 |
-| Scan shift through every chain | all bits | pass on the placed netlist | CI, dec7447 |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 (RTL bench and placed netlist; routed netlist not simulated) | CI, dec7447 |
-| Hold buffers | < 8% of cell area | 1.27% (flow's count on the final layout) | 005, dec7447 |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | not measured: no feed points | open |
-| Power, sustained workload | (for IR) | 65.8 mW; MBIST load not computed | 005, dec7447 |
-| Row overhead | <= 8 cycles a row | 3 | bench test=rowover, dec7447 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, dec7447 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, dec7447 |
-| Cells | about 31,000 | 42,419 logic cells (44,765 synthesized in all) at SYM_MAX_WIDTH 384 | 001, 005 |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply) | 005 |
-| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring and metal fill; LVS passes; density rules fail without Activ fill | 005, dec7447 |
+| Scan chain lengths | within one flop | 947 and 946, eight chains, longest hop 400 um (limit 500) | 008, 3c58eef |
+| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 008, 3c58eef |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM (RTL bench and routed netlist) | 008, 3c58eef |
+| Hold buffers | < 8% of cell area | 2.28% (1,866 cells, check-hold on the final DEF) | 008, 3c58eef |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 1.02% on VDD, 1.12% on VSS at the MBIST load, fed at the six VDD and six VSS pads | 008, 3c58eef |
+| Power, worse load (MBIST on all 12 SRAMs) | (for IR) | 122.8 mW at the typical corner, 78.1 mW of it in the SRAMs | 008, 3c58eef |
+| Power, decode with streaming fetch | (for IR) | 65.9 mW; IR 0.67% on VDD, 0.71% on VSS | 007, 3c3af91 |
+| Row overhead | <= 8 cycles a row | 3 | bench test=rowover, 3c58eef |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, 3c58eef |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, 3c58eef |
+| Cells | about 31,000 | 44,765 synthesized (42,419 logic cells at SYM_MAX_WIDTH 384, run 001) | 008, 3c58eef |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply) | 008 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring and our own Activ, GatPoly and metal fill; 0 markers of 863 rules with density and the extra rules; LVS passes | 008, 3c58eef |
 
 ## Independent check of the test streams
 
@@ -87,8 +89,8 @@ checked against the model's own parser only.
 | tests/netlist/ | scan shift, MBIST and four-state reset benches for netlists |
 | tests/unit/ | unit benches of the decoder, the store and the front end |
 | constraints/ | SDC for the func, shift, capture and mbist modes |
-| flow/ | floorplan, pads, macros, power grid, scan, placement scripts |
-| scripts/ | floorplan and scan check, layout picture |
+| flow/ | floorplan, pads, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
+| scripts/ | own sign-off checks, GDS merge and fill, layout picture |
 | signoff/ | sign-off configuration with the locked limits |
 | doc/ | plan (the specification), interface, design review |
 | runs/ | table of runs and a record of each that decided something |
@@ -98,7 +100,7 @@ checked against the model's own parser only.
 
 Required tools: the `signoff` sign-off command, the team's synthesis,
 place-and-route, simulation and equivalence tools (named with their versions
-in tools/README.rst), OpenROAD, Verilator, Python 3 with pytest, and
+in tools/README.rst), OpenROAD, KLayout, Verilator, Python 3 with pytest, and
 Debian's jbig2dec for the model's cross-check. The kit is IHP SG13G2 under
 `$PDK_ROOT`.
 
@@ -106,11 +108,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, the sign-off's lock, design, bench and mutants
-checks, the flow through placement with its checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supply
-connections, the floorplan and scan targets), the early sign-off on the
-placed design, the equivalence of the placed netlist with the RTL, and the
-netlist simulations. `make place` builds the placed chip alone; `make
-groute` adds a global route with its congestion report, and `make picture`
-draws the placed layout.
+It runs the model's tests, the sign-off's lock, design, bench, coverage and
+mutants checks (coverage must reach 90% of lines and branches), the flow
+through placement with its checks (unconstrained endpoints, constraints that
+match nothing, macro legality, supply connections, the floorplan and scan
+targets), the early sign-off on the placed design, the equivalence of the
+placed netlist with the RTL, and the netlist simulations.
+
+The layout and its sign-off:
+
+| Target | Builds or runs |
+|---|---|
+| `make place` | synthesis, floorplan with pads, grid and pad straps, scan, placement |
+| `make gds` | clock trees, routing, finish, the ECO stage, GDS with seal ring and fill |
+| `make handoff` | GDS, abstract LEF, timing models at three corners, netlist, SPEF, SDC in build/handoff |
+| `make -k signoff` | the sign-off command in full, then our own checks (scripts/README.rst) and the scan and MBIST simulations of the routed netlist, whose results go to build/handoff |
+| `make power-other` | power and IR of the load that [power] does not name |
+
+A full sign-off takes about 80 minutes at eight cores, most of it in the
+kit's DRC with its extra rules. `make signoff SIGNOFF_ARGS=--record` renews
+runs/signoff.csv.
