@@ -49,6 +49,9 @@ mbist-sim, routed netlist       20,493 cycles, no failing SRAM
 xcheck-netlist                  no control output unknown after reset
 ==============================  ==============================================
 
+make power-other then measured the other load, decode with streaming fetch,
+on the same layout: 66.0 mW, and 0.67% on VDD and 0.71% on VSS.
+
 The fill (scripts/fill.py, 76 s) brought every density rule to zero markers,
 against seven failing rules in run 005.
 

@@ -59,7 +59,7 @@ failing test.
 | Hold buffers | < 8% of cell area | 2.28% (1,866 cells, check-hold on the final DEF) | 008, 3c58eef |
 | Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 1.02% on VDD, 1.12% on VSS at the MBIST load, fed at the six VDD and six VSS pads | 008, 3c58eef |
 | Power, worse load (MBIST on all 12 SRAMs) | (for IR) | 122.8 mW at the typical corner, 78.1 mW of it in the SRAMs | 008, 3c58eef |
-| Power, decode with streaming fetch | (for IR) | 65.9 mW; IR 0.67% on VDD, 0.71% on VSS | 007, 3c3af91 |
+| Power, decode with streaming fetch | (for IR) | 66.0 mW; IR 0.67% on VDD, 0.71% on VSS (make power-other) | 008, 3c58eef |
 | Row overhead | <= 8 cycles a row | 3 | bench test=rowover, 3c58eef |
 | Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, 3c58eef |
 | Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, 3c58eef |
