@@ -4,6 +4,10 @@
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock-tree transition, derived in the plan: 0.3 ns keeps the tree's cells inside the library's
+# closely sampled input transitions (up to 0.33 ns) and is 6% of the 5 ns high phase.
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

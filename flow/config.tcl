@@ -24,12 +24,18 @@ set ::slow_libs [list \
 set ::site CoreSite
 set ::row_height 3.78
 set ::site_width 0.48
-set ::utilization 0.54
+# Outline frozen at RTL freeze: 54% starting utilization of the L gave this side, which
+# three rows divide (the notch ends on a row edge).
+set ::core_side 2846.34
 set ::pad_height 180.0
 set ::pad_width 80.0
 # Bond pads of 70 um sit between the die edge and the pad cells.
 set ::pad_offset 70.0
 set ::core_space 40.0
+
+# Clock-path transition limit of the constraints (set_max_transition -clock_path), in ns. The tree
+# is built to 80% of it on estimated wires, and the last repair holds routed nets to 90%.
+set ::clock_slew_limit 0.3
 
 # macro plan, distances in um
 set ::macro_channel_min 60.0

@@ -241,6 +241,11 @@ dict for {name pins} $sram_clock_pins {
 puts [format "cts: out_clk pad input at %.3f ns, out_data\[0\] register at %.3f ns" \
   [clock_arrival u_pad_out_clk/c2p] [clock_arrival $out_register]]
 
+# clock-path transition
+size_clock_drivers func_slow [expr {0.8 * $::clock_slew_limit}] cts
+detailed_placement
+estimate_parasitics -placement
+
 # figures of the tree
 foreach scene {func_slow func_fast} {
   report_clock_latency -scenes $scene

@@ -22,11 +22,27 @@ set setup [worst_slack max slow]
 set hold [worst_slack min fast]
 puts [format "eco: worst setup %.3f ns at the slow corner, worst hold %.3f ns at the fast corner" $setup $hold]
 
+# clock nets over 90% of the transition limit on their routed wires
+proc slow_clock_nets {aim} {
+  set_scene func_slow
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [net_slew $net] > $aim} {
+      incr count
+    }
+  }
+  return $count
+}
+set clock_aim [expr {0.9 * $::clock_slew_limit}]
+set slow_clocks [slow_clock_nets $clock_aim]
+puts [format "eco: %d clock nets over %.3f ns at the slow corner" $slow_clocks $clock_aim]
+
 # Timing repair moves only cells that change; the fillers make room again afterwards.
 set before [netlist_signature]
-if {$setup < 0.0 || $hold < 0.0} {
+if {$setup < 0.0 || $hold < 0.0 || $slow_clocks > 0} {
   remove_fillers
   global_route -start_incremental
+  size_clock_drivers func_slow $clock_aim eco {}
   if {$setup < 0.0} {
     repair_timing -setup -setup_margin 0.05
   }
@@ -36,7 +52,7 @@ if {$setup < 0.0 || $hold < 0.0} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::build/pnr/6_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-  repair_routed_antennas
+  repair_routed_antennas $::build/pnr/6_eco_drc.rpt
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
@@ -55,5 +71,6 @@ write_def $::build/pnr/final.def
 write_verilog $::build/pnr/final.v
 
 extract_routed $::build/pnr/final.spef
+puts [format "final: %d clock nets over %.3f ns at the slow corner" [slow_clock_nets $clock_aim] $clock_aim]
 report_scenes final
 report_hold_cells final

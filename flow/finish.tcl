@@ -21,7 +21,7 @@ detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $::build/pnr/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-repair_routed_antennas
+repair_routed_antennas $::build/pnr/5_route_drc.rpt
 
 # A second electrical round on the new wires. Sign-off reads slew and load at maximum RC, and the
 # nets that the first round rerouted came out up to 5% over their limits there (run 005).
@@ -34,7 +34,7 @@ if {[netlist_signature] ne $before} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::build/pnr/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-  repair_routed_antennas
+  repair_routed_antennas $::build/pnr/5_route_drc.rpt
   puts "finish: second electrical round changed the netlist and was routed"
 } else {
   global_route -end_incremental

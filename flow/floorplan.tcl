@@ -29,22 +29,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core side S. The L is the square S x S less a notch of S/3 x S/3, so its area is 8 S^2 / 9.
-# Cells after the scan swap and macros fill the starting utilization of the L:
-#   S = sqrt(9/8 * (macros + cells + scan growth) / utilization)
-# S is rounded up to three rows so that the notch ends on a row edge.
+# Core side S, frozen. The L is the square S x S less a notch of S/3 x S/3, so its area is
+# 8 S^2 / 9, and the cells after the scan swap and the macros fill it to the utilization printed.
 set placed_area [expr {$macro_area + $cell_area + $scan_growth}]
-set l_area [expr {$placed_area / $::utilization}]
+set side $::core_side
 set step [expr {3 * $::row_height}]
-set side [expr {ceil(sqrt(9.0 / 8.0 * $l_area) / $step) * $step}]
+if {abs($side / $step - round($side / $step)) > 1e-6} {
+  fail "floorplan: core side $side um is not a whole number of three rows"
+}
 set notch [expr {$side / 3.0}]
 set lattice 30.24
 set origin [expr {ceil(($::pad_offset + $::pad_height + $::core_space) / $lattice) * $lattice}]
 set die [expr {2 * $origin + $side}]
 set actual_util [expr {100.0 * $placed_area / (8.0 / 9.0 * $side * $side)}]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, %d flops add %.0f um2 as scan flops" $macro_area $cell_area $flops $scan_growth]
-puts [format "floorplan: L area %.0f um2 at %.0f%%, S %.2f um, notch %.2f um, die %.2f um, utilization %.2f%%" \
-  $l_area [expr {100 * $::utilization}] $side $notch $die $actual_util]
+puts [format "floorplan: L area %.0f um2, S %.2f um (frozen), notch %.2f um, die %.2f um, utilization %.2f%%" \
+  [expr {8.0 / 9.0 * $side * $side}] $side $notch $die $actual_util]
 
 initialize_floorplan -site $::site \
   -die_area [list 0 0 $die $die] \

@@ -43,12 +43,8 @@ set antennas [check_antennas -report_file $::build/pnr/4_antenna.rpt]
 puts "antenna: $antennas nets over the ratio after detailed routing"
 puts "droute: [router_markers $::build/pnr/4_route_drc.rpt] markers from the router's checker"
 
-# One more round where the router left antennas: diodes, then the router on what changed.
-if {$antennas > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $::build/pnr/4_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+# one more round where the router left antennas
+if {[repair_routed_antennas $::build/pnr/4_route_drc.rpt]} {
   set antennas [check_antennas -report_file $::build/pnr/4_antenna.rpt]
   puts "antenna: $antennas nets over the ratio after the second round"
   puts "droute: [router_markers $::build/pnr/4_route_drc.rpt] markers from the router's checker"

@@ -191,11 +191,77 @@ proc netlist_signature {} {
   return [lsort $entries]
 }
 
-proc repair_routed_antennas {} {
-  if {[check_antennas] > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_placement
-    global_connect
-    detailed_route -output_drc $::build/pnr/5_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+# Diodes where the routed wires break the antenna ratio, then the router on what changed.
+# Returns 1 when it repaired.
+proc repair_routed_antennas {drc_report} {
+  if {[check_antennas] == 0} {
+    return 0
   }
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  return 1
+}
+
+# Clock-tree buffers come in these sizes; the tree builder sometimes drives a long branch with a
+# small one, whose output then exceeds the clock-path transition limit of the constraints.
+set ::clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Worst slew on a net's pins in the current scene
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Upsizes the buffer that drives each clock net whose slew, in the given scene, is over the aim,
+# a step at a time. Returns the buffers resized; prints those it could not bring under the aim.
+# Placement-stage callers refresh the estimated parasitics after each round; routed ones keep the SPEF.
+proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placement}}} {
+  set_scene $scene
+  set resized {}
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set slew [net_slew $net]
+      if {$slew <= $aim} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set size [lsearch $::clock_buffer_sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1 || [$driver isDoNotTouch]} {
+        if {$round == 3} {
+          puts [format "%s: clock net %s at %.3f ns, driver %s not resized" $stage [$net getName] $slew [[$driver getMaster] getName]]
+        }
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
+      lappend resized [$driver getName]
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+    eval $refresh
+  }
+  set resized [lsort -unique $resized]
+  puts [format "%s: %d clock buffers upsized for a clock-path slew of %.3f ns in %s" $stage [llength $resized] $aim $scene]
+  return $resized
 }

@@ -203,3 +203,9 @@ max = 0
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 39999
+
+# outline at RTL freeze: the L at 54% starting utilization gives a core side of
+# 2846.34 um and a die of 3451.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 11910400

@@ -117,8 +117,16 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "held by case analysis in each mode, and changed by the tester only between patterns"
+from = ["test_mode"]
+reason = "held by case analysis in each mode, and changed by the tester only between test sessions, with the clocks stopped"
+
+# In shift mode scan_en is an input timed against the tester clock, since it falls before every
+# capture pulse and rises after it.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "capture", "mbist"]
+reason = "held by case analysis in these modes: 0 in functional operation, capture and MBIST"
 
 # scan, added in the layout flow
 [[inserted]]
