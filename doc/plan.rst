@@ -566,14 +566,17 @@ Mode       Clocks                          test_mode    scan_en   Use
 =========  ==============================  ===========  ========  ===================================
 func       clk 100 MHz, in_clk 50 MHz,     0            0         normal operation
            tck 10 MHz
-shift      clk and in_clk one 25 MHz       1            1         scan load and unload
+shift      clk and in_clk one 25 MHz       1            timed     scan load and unload
            waveform, tck low
 capture    functional clocks               1            0         scan capture
 mbist      functional clocks               0            0         March run, MBIST enable held at 1
 =========  ==============================  ===========  ========  ===================================
 
 Each mode has its own constraints, and sign-off times every mode at the slow
-and fast corners.
+and fast corners. ``test_mode`` is held by case analysis in every mode, since
+the tester changes it only between test sessions, with the clocks stopped.
+``scan_en`` is held in func, capture and mbist, but not in shift, because it
+changes twice in every pattern (see Scan).
 
 
 Test
@@ -611,6 +614,14 @@ in_clk share one waveform:
 * Clock gates (``sg13g2_slgcp_1``) are transparent while ``scan_en`` is 1.
 * In test mode the reset synchronizers are bypassed and ``rst_n`` drives the
   resets straight from the pin.
+* ``scan_en`` falls after the last shift edge and before the capture pulse,
+  and rises again after it. Its network reaches every scan multiplexer, the
+  clock gates' test enables and the scan-out muxes, so it is timed as an input
+  of the tester clock in shift mode: the tester changes it between 1 and 10 ns
+  after a tester clock edge (the budget of the scan-in pins), and the capture
+  pulse comes no earlier than the next tester edge. The fall is then a setup
+  check against that edge (30 ns at least), and the rise after capture a hold
+  check against the capture edge, at the slow and the fast corner.
 * The TAP's registers are not scanned. tck is held low in shift, and the
   tester holds ``trst_n`` low through scan. The TAP and its MBIST request
   are then constant.
@@ -691,9 +702,18 @@ Die side                                about 3280 um               S + 500 um (
 Macros alone                            44% of the L                3.044 / 6.86
 ======================================  ==========================  ==============================================
 
-All sizes except the macros rest on the cell estimate. The first synthesis
-replaces the cell row with its figure and its run name, and the other rows
-follow.
+All sizes except the macros rest on the cell estimate. Up to RTL freeze the
+floorplan derived the side from each synthesis in the same way.
+
+The outline is now frozen. At RTL freeze the synthesized cells (0.712 mm2, and
+0.111 mm2 more once 7,628 flops become scan flops) and the macros gave an L of
+7.16 mm2 at 54%, so the core side S is 2846.34 um (251 times three rows, so the
+notch ends on a row edge), the notch side 948.78 um and the die side
+3451.14 um (11,910,367 um2), with the core at 302.4 um from the die edge. The
+flow takes S from its configuration, and a changed synthesis moves only the
+utilization that the floorplan prints and the floorplan check judges (54% with
+1% either way). The sign-off holds the die area to at most 11,910,400 um2 as a
+goal.
 
 Two sums check the arrangement below. The lower arm's macro row (input column
 of 300 um, two 2P macros and a 60 um gap) spans 300 + 2 x 685.49 + 60 = 1731 um,
@@ -805,6 +825,18 @@ Row overhead
   rest. Example: a 384 by 128 symbol leaves 6 x 128 = 768 cycles for them, and
   a full clear of the context memories (512 cycles) would take most of that.
   That is why the states carry a generation.
+
+Clock-tree transition
+  The constraints limit every clock-path pin to 0.3 ns. The library samples
+  input transitions at 0.0186, 0.0966, 0.174, 0.3294 and 0.6408 ns at the slow
+  corner, so a clock edge of 0.3 ns or less keeps every tree cell's delay
+  inside the closely sampled part of its tables, and 0.3 ns is 6% of the
+  5 ns high phase at 100 MHz. Run 008 had register clock pins at up to
+  0.095 ns but a few tree buffers at up to 0.47 ns (a small buffer driving a
+  long branch), so the clock tree stage now upsizes such drivers until the
+  estimated slew is under 80% of the limit, and the ECO stage holds the routed
+  clock nets to 90%. An own check reads the slew at every clock-tree pin at
+  each corner and mode of the final layout.
 
 Fetch latency
   The fetch path table uses edges 0 to 7, a latency of 7 cycles. Edges 8

@@ -26,5 +26,6 @@ from commit 5363fac on. The model and the test cases follow it.
 
 The synthesis WNS is the tool's estimate before placement, with wire load
 from the technology LEF; placement (run 002) is the figure that counts.
-Both runs stay under the sign-off's size bar, which allows 1.5 times the
-specification's 62,000 planned cells.
+Both runs stay under the sign-off's size bar. The limits plan 62,000 cells,
+twice the specification's estimate of 31,000, and the size check allows 1.5
+times the planned cells, so the bar is 93,000 synthesized cells.
