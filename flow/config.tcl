@@ -36,6 +36,7 @@ set ::core_space 40.0
 # Clock-path transition limit of the constraints (set_max_transition -clock_path), in ns. The tree
 # is built to 80% of it on estimated wires, and the last repair holds routed nets to 90%.
 set ::clock_slew_limit 0.3
+set ::clock_max_wire 1000
 
 # macro plan, distances in um
 set ::macro_channel_min 60.0

@@ -43,6 +43,10 @@ if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
 clock_tree_synthesis {*}$tree_options
+
+# The top levels of the core clock's tree span the die, and a single buf_16 on 2.4 to 3.8 mm of
+# routed wire gave up to 0.43 ns of slew at the slow corner: repeaters every millimetre.
+repair_clock_nets -max_wire_length $::clock_max_wire
 propagate_clocks
 estimate_parasitics -placement
 

@@ -27,7 +27,7 @@ proc slow_clock_nets {aim} {
   set_scene func_slow
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [net_slew $net] > $aim} {
+    if {[tree_net $net] && [net_slew $net] > $aim} {
       incr count
     }
   }

@@ -208,6 +208,11 @@ proc repair_routed_antennas {drc_report} {
 # small one, whose output then exceeds the clock-path transition limit of the constraints.
 set ::clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A net of a clock tree inside the chip; the port nets run on the board side of the pads.
+proc tree_net {net} {
+  expr {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0}
+}
+
 # Worst slew on a net's pins in the current scene
 proc net_slew {net} {
   set worst 0.0
@@ -229,7 +234,7 @@ proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placemen
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
+      if {![tree_net $net]} {
         continue
       }
       set slew [net_slew $net]

@@ -55,6 +55,13 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# scan_en in shift: the tester's budget of the scan-in pins
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+against = "pin"
+
 # output pads into the board load
 [[timing.macro_pin]]
 name = ["u_pad_out_data*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_out_clk/pad", "u_pad_in_ready/pad", "u_pad_tdo/pad", "u_pad_stat_*/pad"]
