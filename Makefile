@@ -43,7 +43,7 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
-	handoff power-other
+	handoff power-other check-handoff
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
@@ -130,6 +130,26 @@ routed-sims: $(FINAL_DEF)
 	$(MAKE) scan-sim mbist-sim xcheck-netlist NETLIST=$(ROUTED_NETLIST) SIM_BUILD=$(BUILD)/sim/routed
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/sim/routed/scan_shift.txt $(BUILD)/sim/routed/mbist.txt $(HANDOFF)/
+
+# Read-back of the hand-off views as an integrator reads them: the abstract LEF, the netlist linked
+# against the kit, and each corner's timing model against the flat sign-off. Every part runs, and a
+# miss in any fails the target.
+STA ?= sta
+check-handoff:
+	status=0; \
+	for part in lef netlist; do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_PART=$$part FINAL_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit \
+			scripts/check_handoff.tcl > $(HANDOFF)/check_$$part.log 2>&1 || status=1; \
+		grep -q "^check_handoff: $$part: pass$$" $(HANDOFF)/check_$$part.log || status=1; \
+		grep "^check_handoff:" $(HANDOFF)/check_$$part.log || tail -5 $(HANDOFF)/check_$$part.log; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_PART=model HANDOFF_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing \
+			$(STA) -no_init -exit scripts/check_handoff.tcl > $(HANDOFF)/check_model_$$corner.log 2>&1 || status=1; \
+		grep -q "^check_handoff: model $$corner: pass$$" $(HANDOFF)/check_model_$$corner.log || status=1; \
+		grep "^check_handoff:" $(HANDOFF)/check_model_$$corner.log || tail -5 $(HANDOFF)/check_model_$$corner.log; \
+	done; \
+	exit $$status
 
 # The other of the two loads, for the record; [power] of the configuration names the worse one.
 power-other: $(FINAL_GDS)

@@ -20,20 +20,20 @@ in_data[7:0]       in    in_clk      Input bytes, both edges (scan-in 0 to 7 in 
 in_valid           in    in_clk      A byte is on in_data at this edge
 in_ready           out   in_clk      Room in the input FIFO
 out_clk            out   --          Forwarded copy of clk
-out_data[15:0]     out   out_clk     Response beat (out_data[3:0] are scan-out 0 to 3 in test)
+out_data[15:0]     out   out_clk     Response beat (out_data[3:0] are scan-out 4 to 7 in test)
 out_valid          out   out_clk     A beat is on out_data
 out_last           out   out_clk     Last beat of a response
 out_ready          in    async       The compositor can take beats
-stat_busy          out   async       A dictionary segment is being parsed or decoded (scan-out 4)
-stat_fetch         out   async       A fetch is queued or being sent (scan-out 5)
-stat_error         out   async       Sticky error flag (scan-out 6)
-stat_full          out   async       Sticky store-full flag (scan-out 7)
+stat_busy          out   async       A dictionary segment is being parsed or decoded (scan-out 0)
+stat_fetch         out   async       A fetch is queued or being sent (scan-out 1)
+stat_error         out   async       Sticky error flag (scan-out 2)
+stat_full          out   async       Sticky store-full flag (scan-out 3)
 tck                in    --          JTAG clock, 10 MHz
 tms, tdi           in    tck         JTAG mode select and data in
 tdo                out   tck         JTAG data out, changes on the falling tck edge
 trst_n             in    async       JTAG reset, active low
 test_mode          in    static      0 in functional operation and MBIST, 1 in scan
-scan_en            in    static      Scan shift enable, 0 outside scan shift
+scan_en            in    clk         Scan shift enable, 0 outside scan, timed in shift
 =================  ====  ==========  ====================================================
 
 The three clocks are mutually asynchronous. In scan shift and capture the tester

@@ -762,8 +762,9 @@ west sides one TopMetal2 strap across the upright TopMetal1 ring lines, and on
 the north and south sides a TopMetal2 landing that drops to TopMetal1 beside
 the pad and crosses under the outer VSS line. The middle of each strap over
 its pad's rail is a feed point of the static IR analysis, and the I/O supply
-is fed at the bond pins of its own pads. The ring and straps follow the L and
-stop at the notch. TopMetal2 lines wider than
+is fed at the bond pins of its own pads. The ring is a full square round the
+core's bounding box, so its south and east lines pass between the notch and
+the pads, and the straps stop at the notch's edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), the ring included, and we measure that ourselves on the final
 layout.

@@ -60,11 +60,20 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/fill.py
 	grep -E "^fill:" $(BUILD)/pnr/8_fill.log | tail -5
 	test -s $@
 
-# Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics, constraints
+# Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics and
+# constraints, with the routed-netlist simulations, the sign-off's timing and IR of both loads, and
+# a manifest. The simulations come from make routed-sims, and the other load from make power-other.
 HANDOFF_CORNERS := slow typ fast
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+POWER_WORKLOAD = $(shell sed -n 's/^workload = "test=\(.*\)"/\1/p' signoff/$(TOP).toml)
+RUN ?=
 
 handoff: $(FINAL_GDS)
-	mkdir -p $(HANDOFF)
+	test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=009"; exit 1; }
+	for result in scan_shift mbist; do \
+		grep -qE "^(SCAN|MBIST) PASS$$" $(HANDOFF)/$$result.txt 2>/dev/null \
+			|| { echo "handoff: no passing $(HANDOFF)/$$result.txt, from make routed-sims"; exit 1; }; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
@@ -72,3 +81,9 @@ handoff: $(FINAL_GDS)
 	done
 	cp $(FINAL_GDS) $(BUILD)/pnr/final.v $(BUILD)/pnr/final*.spef $(HANDOFF)/
 	cp $(SDC_FILES) $(HANDOFF)/
+	$(PYTHON) scripts/timing_report.py --signoff $(SIGNOFF_OUT) --run $(RUN) -o $(HANDOFF)/timing.txt
+	rm -f $(HANDOFF)/ir_*.png
+	$(PYTHON) scripts/ir_report.py --load $(POWER_WORKLOAD)=$(SIGNOFF_OUT)/ir \
+		--load $(OTHER_LOAD_NAME)=$(SIGNOFF_OUT)-$(OTHER_LOAD_NAME)/ir \
+		--die $$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FINAL_DEF)) --run $(RUN) --out $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN) --layout $(BUILD)/pnr

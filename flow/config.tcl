@@ -29,7 +29,8 @@ set ::site_width 0.48
 set ::core_side 2846.34
 set ::pad_height 180.0
 set ::pad_width 80.0
-# Bond pads of 70 um sit between the die edge and the pad cells.
+# The pad cells stand 70 um inside the die edge, with the seal ring outside them. The die
+# carries no bond pads of its own (integration notes, Die and pads).
 set ::pad_offset 70.0
 set ::core_space 40.0
 

@@ -23,7 +23,25 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist 
 
 read_db $::build/pnr/6_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The model is written from a copy of the constraints without set_driving_cell. With the board's
+# driver in, every arc would carry that driver's delay, and the integrator's own driver would then
+# count twice.
+set sdc_dir [file join $out sdc_$corner]
+file mkdir $sdc_dir
+foreach path [glob [file join [file dirname $::env(SDC)] *.sdc]] {
+  set source [open $path]
+  set target [open [file join $sdc_dir [file tail $path]] w]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+}
+read_sdc [file join $sdc_dir [file tail $::env(SDC)]]
+file delete -force $sdc_dir
 set_propagated_clock [all_clocks]
 # the wires at the corner's RC, nominal at the typical corner
 read_spef [expr {$corner eq "typ" ? "$::build/pnr/final.spef" : "$::build/pnr/final_$corner.spef"}]

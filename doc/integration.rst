@@ -1,0 +1,362 @@
+Thrush-SDD integration notes
+============================
+
+Thrush-SDD is a single IHP SG13G2 die, 3451.14 um square, with 68 pads in a
+ring: 44 signal pads, six each of VDD and VSS for the 1.2 V core, and six each
+of IOVDD and IOVSS for the pad ring. The core is an L with an empty notch at
+its southeast corner. This page is for the team that packages and boards the
+die and for the test floor. What the pins do is specified in "Thrush-SDD
+interface". Here we give where they are, how they are timed at the board, how
+the chip is brought up and tested, what it draws, and what the hand-off views
+are good for.
+
+Every figure names the run that produced it. All figures below come from run
+008 (commit 3c58eef), the signed-off layout. The tables keep one row per
+figure so that a later run replaces rows, not prose.
+
+
+Die and pads
+------------
+
+The die's origin is its southwest corner, seen from above. The seal ring
+occupies the band from 25.0 to 36.4 um inside the die edge. The pad cells are
+80 by 180 um and stand 70 um inside the die edge, with 180 um corner cells.
+Inputs use ``sg13g2_IOPadIn``, and every output, ``out_clk`` and ``tdo``
+included, uses ``sg13g2_IOPadOut16mA``. No pad is bidirectional.
+
+Each pad cell has its bond pin at its outer edge: a strip 70 um long and 3 um
+deep on every metal from Metal2 to TopMetal2. The signal ports of the layout
+sit on these pins, and the pad list gives the centre of each.
+
+.. important::
+
+   The GDS of run 008 contains no bond pads and no passivation openings over
+   the pads. The kit's pad cells carry none, and the flow places no bond-pad
+   cell. The band between the seal ring and the pad cells is 33.6 um deep,
+   which is too shallow for a 70 um bond pad outside the pad cells. Bond pads
+   must be added before the GDS can be bonded, and the pad positions below
+   assume that each one is centred on its pad's bond pin.
+
+The pad list follows. It is generated from the final layout by
+scripts/pad_table.py and kept in doc/pad_table.rst::
+
+    python3 scripts/pad_table.py --def build/pnr/final.def \
+        --floorplan-log build/pnr/1_floorplan.log --place-log build/pnr/2_place.log \
+        --io-lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+        --run 008 -o doc/pad_table.rst
+
+.. include:: pad_table.rst
+
+The supply pads face the notch on the south and east sides and fill the
+upper half of the west side and the stretches of the north side on either
+side of ``clk`` and ``rst_n``. The I/O supply has no wires of its own outside
+the pad ring: its pads join the ring's abutting rails.
+
+
+Timing at the board
+-------------------
+
+The board drives every input through the equivalent of ``sg13g2_buf_4`` and
+loads every output with 10 pF. The 16 mA output pad is rated for 2.1 pF at the
+slow corner, so 10 pF lies outside its rating but inside its delay tables,
+and the timing below is read from those tables. The budgets are those of the
+functional constraints (constraints/functional.sdc and common.sdc), and the
+slacks are the sign-off's flat timing with extracted parasitics, 5% OCV,
+0.3 ns setup and 0.05 ns hold uncertainty. Setup is worst at the slow corner
+(1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C).
+
+===========================  ===========  ===================================  ===========  ==========  ===
+Pins                         Clock        Budget at the board                  Setup slack  Hold slack  Run
+===========================  ===========  ===================================  ===========  ==========  ===
+``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.652 ns     1.013 ns    008
+``in_valid``                              rising and falling edge              (slow)       (fast)
+``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.919 ns     1.648 ns    008
+                                          edge, held 1.0 ns after it
+``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.120 ns     0.088 ns    008
+``out_valid``, ``out_last``               the pins, 10 pF each
+``stat_*``                   ``clk``      zero external budget, sampled        1.063 ns     2.813 ns    008
+                                          asynchronously
+``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.654 ns    passes      008
+                                          rising ``tck`` edge
+``tdo``                      ``tck``      launched on the falling edge, valid  31.436 ns    51.584 ns   008
+                                          10 ns before the next rising edge
+``rst_n``, ``trst_n``,       none         reach their synchronizers within     6.529 ns     no check    008
+``out_ready``                             10 ns of the pin
+===========================  ===========  ===================================  ===========  ==========  ===
+
+In terms of the input port's window, the slow-corner setup slack means that
+the chip needs each byte from 2.85 ns before its capturing edge, and the
+fast-corner hold slack means that it needs nothing after that edge (1.0 ns of
+launch delay against 1.013 ns of slack). The host's own window, 1.0 to 4.5 ns
+after the previous edge, leaves the rest to the board's skew between
+``in_clk`` and the data. The sign-off judges hold of ``tdi`` and ``tms`` with
+every other endpoint and passes, but its per-endpoint table does not list
+their figure, because the worst hold path of those registers starts
+elsewhere.
+
+Note that the output port has the least margin: 0.120 ns of setup slack at
+the slow corner and 0.088 ns of hold at the fast corner, with the 10 pF load
+and a compositor that samples at the next rising ``out_clk`` edge. Board skew
+between ``out_clk`` and the data lines comes out of these margins.
+
+The status pins change on ``clk`` and carry no external budget, so the host
+must sample them asynchronously (through its own synchronizer).
+
+The timing report of the hand-off (``timing.txt``) lists the slack at each
+port group in every mode and corner.
+
+
+Clocks and resets
+-----------------
+
+==========  ==================  =========  ============================================
+Clock       Source              Frequency  Use
+==========  ==================  =========  ============================================
+``clk``     board oscillator,   100 MHz    core, output port, MBIST; forwarded as
+            north pad                      ``out_clk`` with the same polarity
+``in_clk``  host, west pad      50 MHz     input port, both edges
+``tck``     tester or host      10 MHz     TAP
+==========  ==================  =========  ============================================
+
+The three clocks are mutually asynchronous and may start in any order. In
+scan shift the tester drives ``clk`` and ``in_clk`` from one 25 MHz waveform.
+
+==========  =======  ==============================================================
+Reset       Low for  Clears
+==========  =======  ==============================================================
+``rst_n``   100 ns   the ``clk`` and ``in_clk`` domains, the MBIST status
+``trst_n``  100 ns   the TAP and the MBIST request
+==========  =======  ==============================================================
+
+Both resets are asserted asynchronously, with or without clocks, and each is
+released through a two-flop synchronizer, at the second rising edge of its
+clock after the pin rises. In test mode (``test_mode`` = 1) the synchronizers
+are bypassed and ``rst_n`` reaches every flop's reset directly, so it must be
+held high in scan shift.
+
+A board brings the chip up in this order:
+
+1. Hold ``rst_n`` and ``trst_n`` low, ``test_mode`` and ``scan_en`` low,
+   ``in_valid`` low and ``tms`` high, and start the three clocks.
+2. After at least 100 ns, release ``trst_n`` and keep ``tms`` high through the
+   first two rising ``tck`` edges. The TAP is then in Test-Logic-Reset with
+   IDCODE selected. A TAP reset through five ``tck`` edges with ``tms`` high
+   does the same.
+3. Release ``rst_n``. ``in_ready`` rises within four ``in_clk`` cycles.
+4. Optionally read IDCODE (0x15DD0001) and run MBIST from the TAP (below).
+   MBIST leaves the chip as after a reset, with an empty store. Read its
+   status before any later ``rst_n``, which clears it.
+5. Functional start: the host sends packets once ``in_ready`` is high.
+
+
+Test
+----
+
+Scan
+~~~~
+
+All 7,574 scannable flops are in eight chains, stitched by placement. The 54
+flops of the TAP are not scanned. Scan-in and scan-out share functional pads.
+
+=====  ===============  ===============  ======  ===
+Chain  Scan-in          Scan-out         Length  Run
+=====  ===============  ===============  ======  ===
+0      ``in_data[0]``   ``stat_busy``    947     008
+1      ``in_data[1]``   ``stat_fetch``   947     008
+2      ``in_data[2]``   ``stat_error``   947     008
+3      ``in_data[3]``   ``stat_full``    947     008
+4      ``in_data[4]``   ``out_data[0]``  947     008
+5      ``in_data[5]``   ``out_data[1]``  947     008
+6      ``in_data[6]``   ``out_data[2]``  946     008
+7      ``in_data[7]``   ``out_data[3]``  946     008
+=====  ===============  ===============  ======  ===
+
+Lengths are shift cycles, as measured on the routed netlist (make
+routed-sims). Note that "Thrush-SDD interface", section Pins, numbers the
+scan-outs differently (``out_data[3:0]`` as 0 to 3 and the status pins as 4 to
+7). The pins are the same, and the pairing above is the one the layout has.
+
+Set-up for a scan session, with the clocks stopped: ``test_mode`` = 1,
+``tck`` = 0, ``trst_n`` = 0 (the TAP is not scanned and stays in reset),
+``tms`` = 1, ``rst_n`` = 1, ``in_valid`` = 0 and ``out_ready`` = 0.
+``test_mode`` changes only between test sessions, with the clocks stopped.
+
+Shift runs at 25 MHz with ``scan_en`` = 1, ``clk`` and ``in_clk`` driven by one
+waveform. The tester drives scan-in data 1 to 10 ns after a rising edge, and
+the scan-outs are valid from 10 ns before the next rising edge until 1 ns
+after it (the shift constraints' budgets). Four lockup latches sit where a chain crosses
+between the ``clk`` and ``in_clk`` trees, so both trees must see the same
+waveform.
+
+The tester changes ``scan_en`` between 1 ns and 10 ns after a rising tester
+clock edge. The capture pulse comes no earlier than the next tester clock
+edge, and ``scan_en`` rises again no earlier than 1 ns after the capture edge.
+The constraints of shift mode time this window at the slow and fast corners.
+Run 008 held ``scan_en`` at 1 by case analysis in shift mode, so its own
+sign-off did not time the ``scan_en`` transitions. The first run that does is
+the next full sign-off.
+
+Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1 at functional clock
+rates (``clk`` 100 MHz, ``in_clk`` 50 MHz), which the capture constraints time.
+The sign-off of run 008 passes setup and hold in shift and capture at all
+three corners.
+
+MBIST
+~~~~~
+
+MBIST runs March C- on every port of all twelve SRAMs at the core clock and
+is started and read back through the TAP, with ``test_mode`` = 0 and
+``scan_en`` = 0. Data registers shift least significant bit first.
+
+====  ===============================  ==========================================
+Step  TAP action                       Expected
+====  ===============================  ==========================================
+1     TAP reset, IR = 0001, shift 32   IDCODE 0x15DD0001
+2     IR = 1001 (MBIST_STATUS), 32     0x00000000 after reset
+3     IR = 1000 (MBIST_CTRL), shift 1  the run starts at Update-DR
+      bit of 1
+4     IR = 1001, shift 32 until bit    bit 31 (done) = 1, bit 30 (running) = 0,
+      31 reads 1                       bit 29 (cleared) = 1
+5     read bits 28:17 and 16:0         fail bits 0, length 20,493 clk cycles
+====  ===============================  ==========================================
+
+The instruction register captures 0001 at every load, which a tester can use
+to check the TAP's path. On the routed netlist (run 008) the status read
+0xA000500D, and 21,190 ``clk`` cycles passed from Update-DR to the poll that
+read done. The limit of the specification is 40,000 cycles. A tester allows
+about 0.25 ms at 100 MHz, and polls no faster than the 10 MHz ``tck`` lets it.
+
+A failing SRAM sets its bit in the fail field, which is held while done is 1:
+
+========  ===========================  ========  ===========================
+Fail bit  SRAM                         Fail bit  SRAM
+========  ===========================  ========  ===========================
+17 to 22  ``u_bank0`` to ``u_bank5``   25        region contexts 0 (``u_rctx0``)
+23        ``u_scratch``                26        region contexts 1 (``u_rctx1``)
+24        ``u_index``                  27, 28    integer contexts 0 and 1
+                                                 (``u_ictx0``, ``u_ictx1``)
+========  ===========================  ========  ===========================
+
+Writing 1 to MBIST_CTRL again starts another run. Writing 0 while a run is
+going aborts it, and the status then reads done = 0 and cleared = 1.
+``in_ready`` is low from the start of a run to its end.
+
+
+Power
+-----
+
+Each core rail has six pads, and the I/O supply six pads of each rail. Every
+VDD and VSS pad has a 30 um TopMetal2 strap from its own rail to its line of
+the core ring. The core ring (TopMetal1 and TopMetal2, 10 um lines) runs
+round the whole core square, VDD inside and VSS outside, and the grid's
+straps reach it across the L.
+
+We analysed two loads. Power is at the typical corner (1.20 V, 25 C) with the
+activity of a testbench run on the routed netlist, over the window given. The
+static IR drop is the worst drop on each rail, with the six core supply pads
+of each rail as sources at their feed points. The specification's limit is 2%
+per rail at 1.25 times the worse load, which is 1.6% at the load itself.
+
+================================  ========  ============  =========  =========  ===
+Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
+================================  ========  ============  =========  =========  ===
+MBIST on all 12 SRAMs             122.8 mW  78.1 mW       1.02%      1.12%      008
+(test=mbist, 20.3 to 122.4 us)                            (12.3 mV)  (13.4 mV)
+Decode with streaming fetch       66.0 mW   11.2 mW       0.67%      0.71%      008
+(test=workload, 0.511 to 2.836                            (8.0 mV)   (8.6 mV)
+ms)
+================================  ========  ============  =========  =========  ===
+
+The SRAM figures rest on the kit's Liberty models of the macros and are
+estimates. The pads take about 12.5 mW of the MBIST load's total. The I/O
+supply's drop is not analysed, and neither are inrush and simultaneous
+switching of the 16 mA outputs into 10 pF, which are for the board to budget.
+Worst drops lie in the clock tree's buffers in the middle of the L, at
+(2049.84, 1123.17) um on VDD and (1362.48, 854.67) um on VSS for both loads.
+The hand-off's IR report has a map of each rail and load.
+
+
+The notch
+---------
+
+The notch is the square from (2199.96, 302.40) to (3148.74, 1251.18) um, one
+third of the core's side of 2846.34 um. It is kept empty for the power-on
+reset and temperature sensor of the next revision. In run 008 it holds:
+
+* no rows: the rows that cross it end at its west edge;
+* no cells or macros: a placement blockage covers it, and no macro comes
+  within 100 um;
+* no signal wires: routing obstructions on Metal1 to TopMetal2 cover it,
+  standing 1 um back from its west and north edges because the Metal1 rail of
+  the row along its north edge lies half inside it;
+* no straps: the TopMetal1 and TopMetal2 straps stop at its edges.
+
+The next revision's blocks can reach the supply on the notch's south and east
+sides, where the core ring passes between the notch and the pads (VDD
+centred 291.4 um from the die's south edge and at x = 3159.32 um, VSS at
+275.4 um and 3175.32 um). The VDD and VSS pads that face the notch (VDD 3, 4
+and 5, VSS 3, 4 and 5) strap onto that ring, and their I/O supply neighbours
+are there too if a block needs a quieter or a separate supply. Signals will
+have to enter from the core across the notch's west or north edge, since no
+signal pad faces it: the decode channel meets its west edge, and the TAP and
+MBIST region lies north of it. None of this has been tried in run 008.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into the hand-off folder (build/handoff, or
+the folder given as HANDOFF), with a manifest that gives each file's size,
+SHA-256, the commit and whether its tree was clean, and the run name
+(``make handoff RUN=NNN``). ``make check-handoff`` reads them back as an
+integrator would (scripts/README.rst). The layout of run 008 was built at
+commit 3c58eef, and its views were written from that layout by a later
+commit, which the manifest names.
+
+=========================  ===========================  ==================================================
+File                       View                         Valid for
+=========================  ===========================  ==================================================
+``final.gds``              final GDS with seal ring     mask data; no bond pads (see above)
+                           and fill
+``thrush_sdd.lef``         abstract LEF of the whole    placing the die in a package or a multi-die
+                           die                          view; signal pins on the bond pins, supply pins
+                                                        on the core grid (supply bond pins are in the
+                                                        pad list), the used layers obstructed
+``thrush_sdd_slow.lib``,   timing model at each         functional mode only, from the functional
+``_typ``, ``_fast``        corner                       constraints; see the limits below
+``final.v``                routed netlist               gate-level simulation and equivalence with the
+                                                        kit's cell and SRAM models
+``final.spef``,            parasitics, nominal and      the netlist's flat timing; the slow and fast
+``final_slow``,            at the corners               files carry the sign-off's 1.12 and 0.88
+``final_fast``                                          capacitance scaling
+``*.sdc``                  constraints of every mode    the modes func, shift, capture and mbist
+``scan_shift.txt``,        scan shift and MBIST on the  the test program's chain lengths and the
+``mbist.txt``              routed netlist               expected MBIST status
+``timing.txt``             slack per mode and corner    worst paths and port budgets
+``ir.txt``, ``ir_*.png``   static IR of both loads      worst drop per rail, with a map
+=========================  ===========================  ==================================================
+
+The timing models are written one corner a session, from the functional
+constraints without their board driver, so that an integrator adds their
+own. Their arcs start and end at the bond pins. On a board of its own with
+the functional constraints, each model gives the port slacks of flat timing
+within these limits (``make check-handoff``, run 008's layout):
+
+* The output port reads 0.10 to 0.15 ns worse through the model than flat at
+  the slow corner (0.05 to 0.08 ns at the fast corner), because flat timing
+  removes the pessimism of the clock path shared by the output registers and
+  ``out_clk``, and the model cannot. At the slow corner the model therefore
+  shows up to 0.013 ns of negative setup slack at ``out_data`` where flat
+  timing passes with 0.120 ns.
+* Every other compared port group lies within 0.10 ns of flat timing, and
+  none is more than 0.034 ns better.
+* The model keeps no exception with -through or -to, and the functional
+  constraints bound the scan-in paths from ``in_data`` with a delay that
+  ignores clock latency. The model reads those paths up to 2.1 ns better than
+  flat timing. They matter only in scan shift, which the model does not
+  cover.
+* The model's output pins keep the pad's max_capacitance of 2.1 pF at the
+  slow corner, so a 10 pF load shows as a capacitance violation in an
+  integrator's check (see Timing at the board).
+* SRAM timing inside the model rests on the kit's Liberty views of the
+  macros.
