@@ -66,3 +66,42 @@ Via4 current, 0.56 mA, runs through a 24-cut array over an SRAM, and every
 other Via4 carries less, which keeps each cut under its 0.4 mA if the
 analysis gives one current for each array. We did not find out whether it
 does.
+
+The flow's timer against the sign-off's
+---------------------------------------
+
+Run 006 found the flow's timer about 0.35 ns more pessimistic than the
+sign-off at the slow corner. On this layout the gap is 0.29 ns. On the worst
+blitter path (``column_high[1]`` to ``scratch_mask[7]``, func, slow corner)
+the flow reads +0.066 ns and the sign-off +0.351 ns, and the next five
+blitter paths differ by 0.25 to 0.31 ns. Given the same inputs the two
+timers agree within 0.001 ns, with eight scenes or one, so the gap lies in
+two inputs:
+
+* The flow reads the kit's standard-cell Liberty, whose input pins carry
+  capacitance ranges of about 10% either side of nominal, and the timer takes
+  the upper bound for setup (152.6 against 138.3 fF of load pins on this
+  path). The sign-off reads the flow platform's copy, in which each range is
+  the nominal value. With the ranges removed from a scratch copy of the kit's
+  file, the flow's timer gives the sign-off's slack to 0.0001 ns.
+* The router's extraction gives 2.2% more capacitance over the design than
+  the sign-off's, on the same rules and cut resistances (about 0.2 fF a net,
+  9% on nets under 5 fF), and resistance agrees within 0.5%. We did not find
+  where in the extractor this comes from.
+
+=======================================  ============  ========
+Worst blitter path, func, slow corner    Setup slack   Change
+=======================================  ============  ========
+flow (kit Liberty, its own extraction)   +0.066 ns
+the sign-off's parasitics                +0.190 ns     +0.124
+kit Liberty without capacitance ranges   +0.351 ns     +0.161
+sign-off (platform Liberty)              +0.351 ns     0.000
+=======================================  ============  ========
+
+The SRAM and pad views are the same files in both, derates scale the gap
+(0.256 ns with them off) but do not cause it, and clock latency with its
+pessimism removal differs by 0.02 ns. Hold at the fast corner reads 0.003 to
+0.019 ns lower in the flow, from the lower bound of the same ranges. The
+flow's margins are therefore real: it repairs against the more pessimistic
+reading, and the sign-off's extra 0.29 ns is margin beyond need, not a
+margin that the flow depends on. Only func mode was compared path by path.

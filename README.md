@@ -35,9 +35,11 @@ equivalent at the pins by reading the RTL (run 007), not by a proof. The RESYNC 
 the window of design review item F1 in 2 of its 40 attempts, both in the same
 cycle of that two-cycle window; that the other cycle cannot be reached from
 the pins rests on reading the RTL, not on a test. The flow's
-timer reads the slow corner about 0.35 ns more pessimistically than the
-sign-off on the worst blitter path (run 006), which the flow's setup margin
-relies on. Current density is checked only as far as runs/008-full-signoff.rst
+timer reads the worst blitter path 0.29 ns more pessimistically than the
+sign-off at the slow corner (run 008), because the kit's Liberty carries pin
+capacitance ranges that the sign-off's copy lacks and the router's extraction
+gives 2.2% more capacitance; the flow repairs against the worse reading, so
+its margins are real (runs/008-full-signoff.rst). Current density is checked only as far as runs/008-full-signoff.rst
 says: every layer's largest current passes at its narrowest grid wire, and
 vias are left unjudged.
 
