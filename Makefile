@@ -43,6 +43,7 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
+	check-clock-slew check-via-current \
 	handoff power-other check-handoff
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
@@ -114,10 +115,22 @@ signoff: signoff-run own-checks
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
-own-checks: check-feeds check-floorplan check-tm2-gds check-hold routed-sims
+own-checks: check-feeds check-floorplan check-tm2-gds check-hold routed-sims check-clock-slew check-via-current
 
 check-feeds: $(FLOORPLAN)
 	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml
+
+# Both read the sign-off's outputs (its copy of the layout, parasitics and IR currents). Beside it in
+# make signoff they wait for it; on their own they read its last run.
+ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
+check-clock-slew check-via-current: | signoff-run
+endif
+
+check-clock-slew:
+	$(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl
+
+check-via-current:
+	$(PYTHON) scripts/check_via_current.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF)
 
 check-tm2-gds: $(FINAL_GDS)
 	$(PYTHON) scripts/check_tm2_gds.py $(FINAL_GDS)

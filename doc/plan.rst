@@ -919,12 +919,19 @@ Hold-buffer area against cell area          ``check-hold``
 TopMetal2 spacing (TM2.bR) on the GDS       ``check-tm2-gds``
 Feed points of the IR analysis              ``check-feeds``
 Power and IR of the other load              ``power-other``
+Slew at every clock-tree pin, each mode     ``check-clock-slew``
+and corner, against the clock-path limit
+Current per cut of every supply via array   ``check-via-current``
+Hand-off views read back (LEF, netlist,     ``check-handoff``
+timing models against flat timing)
 ==========================================  =====================================
 
 The chip is flat, so the sign-off's own timing is already flat across the
-top and ``sdd_core``. The constraints set no transition limit on clock paths,
-so there is no clock-slew check of our own; the sign-off judges every clock
-pin against Liberty's limits.
+top and ``sdd_core``. The constraints limit clock-path transitions to 0.3 ns,
+which this timer does not report, so our own check reads the slew at every
+clock-tree pin. The sign-off does not judge current density, so our own
+check bounds the current per cut of each supply via array from its static
+analysis.
 
 A check that cannot run counts as failed, and every miss stays listed with its
 figure until it is fixed.
