@@ -42,7 +42,7 @@ include flow/backend.mk
 export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
-	ci model-test bench signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
+	ci model-test bench formal signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
 	check-clock-slew check-via-current \
 	handoff power-other check-handoff
 
@@ -51,15 +51,19 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 all: ci-flow picture
 
-# CI: model, testbench with coverage and mutants, the flow through placement with its checks,
+# CI: model, testbench with coverage and mutants, formal proofs, the flow through placement with its checks,
 # the early sign-off, equivalence and the netlist simulations
-ci: model-test bench ci-flow early equivalence netlist-sims
+ci: model-test bench formal ci-flow early equivalence netlist-sims
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+
+# proofs of tests/formal; an undecided or failed proof fails the target
+formal:
+	tests/formal/run.sh $(BUILD)/formal
 
 synth: $(SYNTH_NETLIST)
 

@@ -203,6 +203,61 @@
     #(RESET_NS);
     release_rst_n();
     check_rst_n_recovery();
+
+    overflow_then_test_mode_reset();
+  endtask
+
+  // The deaf host overflows the input FIFO while clk stands still, with the
+  // first byte of each entry on a rising in_clk edge: 16 entries fill it and the
+  // 17th is lost. One loss toggles the overflow flag once, so stat_error must
+  // rise when clk runs again. rst_n is then pulsed in test mode, again with clk
+  // stopped, which resets every flop straight from the pin and gives the
+  // synchronizers no clk edge before they are released. stat_error must stay
+  // low after that.
+  localparam int OVERFLOW_BYTES = 34;
+
+  task automatic overflow_then_test_mode_reset();
+    bench_phase = "input FIFO overflow with clk stopped";
+    host_flush();
+    expect_clear();
+    mon_mode = MON_STRICT;
+    case_name = "overflow";
+    @(posedge clk);
+    clk_hold = 1'b1;
+    @(negedge clk);
+    @(negedge in_clk);
+    host_deaf = 1'b1;
+    host_enable = 1'b1;
+    for (int k = 0; k < OVERFLOW_BYTES; k++)
+      push_byte(8'h00);
+    drain_queue();
+    repeat (2) @(posedge in_clk);
+    host_deaf = 1'b0;
+    clk_hold = 1'b0;
+    repeat (60) @(posedge clk);
+    if (stat_error !== 1'b1)
+      fail($sformatf("stat_error is %b after %0d bytes were sent into the input FIFO with clk stopped",
+                     stat_error, OVERFLOW_BYTES));
+
+    bench_phase = "rst_n in test mode with clk stopped, after the overflow";
+    @(posedge clk);
+    clk_hold = 1'b1;
+    @(negedge clk);
+    #(1.0);
+    test_mode = 1'b1;
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    #(RESET_NS);
+    clk_hold = 1'b0;
+    // the reset synchronizers hold 1 from the second clk edge on
+    repeat (4) @(posedge clk);
+    #(1.0);
+    test_mode = 1'b0;
+    repeat (60) @(posedge clk);
+    if (stat_error !== 1'b0)
+      fail("stat_error is set after rst_n in test mode with clk stopped; an overflow seen before the reset came through it");
+    check_rst_n_recovery();
   endtask
 
   task automatic run_workload();

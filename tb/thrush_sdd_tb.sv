@@ -131,15 +131,18 @@ module thrush_sdd_tb;
     $finish;
   endtask
 
-  // clocks
+  // clocks; clk_hold stops clk at its next falling edge
   longint clk_cycle;
+  bit     clk_hold;
 
   task automatic run_clk();
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
-      if (clk)
-        clk_cycle = clk_cycle + 1;
+      if (clk || !clk_hold) begin
+        clk = ~clk;
+        if (clk)
+          clk_cycle = clk_cycle + 1;
+      end
     end
   endtask
 
@@ -189,6 +192,7 @@ module thrush_sdd_tb;
   bit      host_eager;
   bit      host_view;
   bit      host_next_view;
+  bit      host_deaf;
   int      host_grace;
   int      grace_run;
   int      grace_max;
@@ -199,8 +203,11 @@ module thrush_sdd_tb;
 
   // The lazy host goes on for HOST_GRACE_BYTES bytes after it sees in_ready low,
   // the most that the interface allows. The eager host sends as soon as in_ready
-  // is high, which is the first access after a reset.
+  // is high, which is the first access after a reset. The deaf host ignores
+  // in_ready, to overflow the input FIFO.
   function automatic bit host_may_send();
+    if (host_deaf)
+      return 1'b1;
     if (host_eager)
       return in_ready === 1'b1;
     if (host_view)
@@ -1075,6 +1082,8 @@ module thrush_sdd_tb;
     host_eager = 1'b0;
     host_view = 1'b0;
     host_next_view = 1'b0;
+    host_deaf = 1'b0;
+    clk_hold = 1'b0;
     host_grace = 0;
     grace_run = 0;
     grace_max = 0;

@@ -1,0 +1,32 @@
+// Behaviour of the two kit logic cells that the RTL instantiates
+
+// clock gate: the enable is latched while CLK is low
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
+
+module sg13g2_mux2_1 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
