@@ -131,7 +131,67 @@ One more fault was found by reading the RTL, after both reviews.
      - A RESYNC or MBIST start in the cycle of seg_begin or the one after it left the segment's index entries allocated, because the decoder aborted the store's allocation only once the store had acknowledged it. A later dictionary that fits was then refused as full.
      - serious
      - The decoder also aborts the allocation from the state that waits for the acknowledgement.
-     - bench run test=resync (40 RESYNC positions; 2 of them leaked entries before the fix)
+     - bench run test=resync (40 RESYNC positions; 2 of them leaked entries before the fix); make formal proves that no abort in either cycle leaks
+
+Closure review of the signed-off chip
+-------------------------------------
+
+A reading of the constraints, the sign-off configuration, the flow and the run
+records of run 008 found the gaps below. Each is something the sign-off did
+not prove, not a failing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - The floorplan derived the core side from each synthesis, so an RTL fix or a changed synthesis setting would have moved the outline after RTL freeze.
+     - minor
+     - The core side is fixed at 2846.34 um (die 3451.14 um) in the flow's configuration, and the sign-off holds the die area to at most 11,910,400 um2.
+     - sign-off goal die_area_um2; floorplan check (utilization)
+   * - C2
+     - scan_en was held by case analysis in every mode, yet it falls before every capture pulse and rises after it. A slow scan_en tree makes flops capture their scan input, and every pattern through them fails on the tester while sign-off passes. Timed on run 008's layout, the rise after capture missed hold by 0.84 ns at the slow corner, at 130 scan-enable pins.
+     - serious
+     - Shift mode leaves scan_en free, with the tester's window of 1 to 10 ns after a tester clock edge, so its fall is a setup check against the next edge and its rise a hold check against the capture edge, at every corner. The flow repairs it like any other path.
+     - sign-off slack in shift mode
+   * - C3
+     - The constraints set no clock-path transition limit, and no record gave clock slew, skew or insertion delay. Run 008 had tree buffers at up to 0.475 ns at the slow corner, where a buf_16 drove 2.4 to 3.8 mm of wire.
+     - minor
+     - A 0.3 ns clock-path limit in every mode (derived in the plan); repeaters every millimetre of clock wire, upsizing of tree buffers to 80% of the limit, and an ECO stage that holds routed clock nets to 90%.
+     - check-clock-slew at every corner and mode (fails on run 008, passes on run 009)
+   * - C4
+     - Current density of the grid's via arrays was not judged.
+     - minor
+     - An own check sums the static analysis's via currents at each array and divides by the cut count, bounding arrays without a via of their own by the wires that feed them.
+     - check-via-current
+   * - C5
+     - Five mutants survived the testbench with no argument (4, 18, 20, 29, 95).
+     - minor
+     - 20 is caught by a new step of test=errors. 4 and 95 are proved equivalent at the decoder's ports. 18 and 29 are open (see the testbench's notes).
+     - bench run test=errors; make formal
+   * - C6
+     - That the second cycle of F1's window cannot be reached from the pins rested on reading the RTL.
+     - minor
+     - A proof on the decoder and store shows that no abort in either cycle of the window leaves entries allocated; both cycles are reached in its cover run, and it fails on the decoder before the fix.
+     - make formal (F1)
+   * - C7
+     - Records: run 001 called 62,000 the specification's planned cells, the README's utilization row cited run 003, and the flow's 0.35 ns pessimism against the sign-off had no cause.
+     - minor
+     - Run 001 gives the size bar as applied (1.5 times the limits' 62,000). Each README row names the run that measured it. The timer gap is traced to the kit Liberty's pin capacitance ranges and the router's extraction (run 008's record), so the flow's margins are real.
+     - run records 001 and 008
+
+The integration notes, written in the same closure, found three more points:
+the interface numbered the scan-outs against the layout's pairing (corrected
+in the interface), the plan described the core ring as stopping at the notch
+(it is a full square; corrected), and the die carries no bond pads. The last
+is open: the pad cells stand 70 um inside the die edge with the seal ring
+outside them, which leaves no room for the kit's 70 um bond pads inside the
+frozen outline (integration notes, Die and pads).
 
 Results
 -------
