@@ -201,4 +201,6 @@ the testbench passing (see the README's target table), including the runs
 with a random start state. The scan check's chain order (S4) is checked by
 the floorplan and scan check on every placed design. R8, R10, R11 and R13
 rest on the sign-off's timing and electrical checks of the routed chip,
-which pass in run 008.
+which pass in run 009. The closure findings C1 to C7 are closed by the checks
+named in their rows, all of which pass in run 009, except the two mutants of
+C5 that stay open.

@@ -11,8 +11,9 @@ the chip is brought up and tested, what it draws, and what the hand-off views
 are good for.
 
 Every figure names the run that produced it. All figures below come from run
-008 (commit 3c58eef), the signed-off layout. The tables keep one row per
-figure so that a later run replaces rows, not prose.
+009 (commit 6863fb5), the layout of release 1.0, unless a row names another
+run. The tables keep one row per figure so that a later run replaces rows,
+not prose.
 
 
 Die and pads
@@ -30,7 +31,7 @@ sit on these pins, and the pad list gives the centre of each.
 
 .. important::
 
-   The GDS of run 008 contains no bond pads and no passivation openings over
+   The GDS of run 009 contains no bond pads and no passivation openings over
    the pads. The kit's pad cells carry none, and the flow places no bond-pad
    cell. The band between the seal ring and the pad cells is 33.6 um deep,
    which is too shallow for a 70 um bond pad outside the pad cells. Bond pads
@@ -43,7 +44,7 @@ scripts/pad_table.py and kept in doc/pad_table.rst::
     python3 scripts/pad_table.py --def build/pnr/final.def \
         --floorplan-log build/pnr/1_floorplan.log --place-log build/pnr/2_place.log \
         --io-lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
-        --run 008 -o doc/pad_table.rst
+        --run 009 -o doc/pad_table.rst
 
 .. include:: pad_table.rst
 
@@ -68,34 +69,35 @@ slacks are the sign-off's flat timing with extracted parasitics, 5% OCV,
 ===========================  ===========  ===================================  ===========  ==========  ===
 Pins                         Clock        Budget at the board                  Setup slack  Hold slack  Run
 ===========================  ===========  ===================================  ===========  ==========  ===
-``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.652 ns     1.013 ns    008
+``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.512 ns     1.119 ns    009
 ``in_valid``                              rising and falling edge              (slow)       (fast)
-``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.919 ns     1.648 ns    008
+``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.285 ns     1.846 ns    009
                                           edge, held 1.0 ns after it
-``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.120 ns     0.088 ns    008
+``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.057 ns     0.126 ns    009
 ``out_valid``, ``out_last``               the pins, 10 pF each
-``stat_*``                   ``clk``      zero external budget, sampled        1.063 ns     2.813 ns    008
+``stat_*``                   ``clk``      zero external budget, sampled        0.804 ns     2.838 ns    009
                                           asynchronously
-``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.654 ns    passes      008
+``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.939 ns    passes      009
                                           rising ``tck`` edge
-``tdo``                      ``tck``      launched on the falling edge, valid  31.436 ns    51.584 ns   008
+``tdo``                      ``tck``      launched on the falling edge, valid  31.118 ns    51.716 ns   009
                                           10 ns before the next rising edge
-``rst_n``, ``trst_n``,       none         reach their synchronizers within     6.529 ns     no check    008
+``rst_n``, ``trst_n``,       none         reach their synchronizers within     7.321 ns     no check    009
 ``out_ready``                             10 ns of the pin
 ===========================  ===========  ===================================  ===========  ==========  ===
 
 In terms of the input port's window, the slow-corner setup slack means that
-the chip needs each byte from 2.85 ns before its capturing edge, and the
-fast-corner hold slack means that it needs nothing after that edge (1.0 ns of
-launch delay against 1.013 ns of slack). The host's own window, 1.0 to 4.5 ns
+the chip needs each byte from 1.99 ns before its capturing edge (4.5 ns of
+budget less 2.512 ns of slack), and the fast-corner hold slack means that it
+needs nothing after that edge (1.0 ns of launch delay against 1.119 ns of
+slack). The host's own window, 1.0 to 4.5 ns
 after the previous edge, leaves the rest to the board's skew between
 ``in_clk`` and the data. The sign-off judges hold of ``tdi`` and ``tms`` with
 every other endpoint and passes, but its per-endpoint table does not list
 their figure, because the worst hold path of those registers starts
 elsewhere.
 
-Note that the output port has the least margin: 0.120 ns of setup slack at
-the slow corner and 0.088 ns of hold at the fast corner, with the 10 pF load
+Note that the output port has the least margin: 0.057 ns of setup slack at
+the slow corner and 0.126 ns of hold at the fast corner, with the 10 pF load
 and a compositor that samples at the next rising ``out_clk`` edge. Board skew
 between ``out_clk`` and the data lines comes out of these margins.
 
@@ -161,14 +163,14 @@ flops of the TAP are not scanned. Scan-in and scan-out share functional pads.
 =====  ===============  ===============  ======  ===
 Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
-0      ``in_data[0]``   ``stat_busy``    947     008
-1      ``in_data[1]``   ``stat_fetch``   947     008
-2      ``in_data[2]``   ``stat_error``   947     008
-3      ``in_data[3]``   ``stat_full``    947     008
-4      ``in_data[4]``   ``out_data[0]``  947     008
-5      ``in_data[5]``   ``out_data[1]``  947     008
-6      ``in_data[6]``   ``out_data[2]``  946     008
-7      ``in_data[7]``   ``out_data[3]``  946     008
+0      ``in_data[0]``   ``stat_busy``    947     009
+1      ``in_data[1]``   ``stat_fetch``   947     009
+2      ``in_data[2]``   ``stat_error``   947     009
+3      ``in_data[3]``   ``stat_full``    947     009
+4      ``in_data[4]``   ``out_data[0]``  947     009
+5      ``in_data[5]``   ``out_data[1]``  947     009
+6      ``in_data[6]``   ``out_data[2]``  946     009
+7      ``in_data[7]``   ``out_data[3]``  946     009
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
@@ -191,14 +193,15 @@ waveform.
 The tester changes ``scan_en`` between 1 ns and 10 ns after a rising tester
 clock edge. The capture pulse comes no earlier than the next tester clock
 edge, and ``scan_en`` rises again no earlier than 1 ns after the capture edge.
-The constraints of shift mode time this window at the slow and fast corners.
-Run 008 held ``scan_en`` at 1 by case analysis in shift mode, so its own
-sign-off did not time the ``scan_en`` transitions. The first run that does is
-the next full sign-off.
+The constraints of shift mode time this window at the slow, typical and fast
+corners, first in run 009 (run 008 held ``scan_en`` at 1 by case analysis in
+shift mode). On the layout of run 008 the rise after capture would have missed
+hold by 0.84 ns at the slow corner. On the layout of run 009 every shift-mode
+path passes, with a worst hold slack of 0.257 ns at the slow corner.
 
 Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1 at functional clock
 rates (``clk`` 100 MHz, ``in_clk`` 50 MHz), which the capture constraints time.
-The sign-off of run 008 passes setup and hold in shift and capture at all
+The sign-off of run 009 passes setup and hold in shift and capture at all
 three corners.
 
 MBIST
@@ -221,7 +224,7 @@ Step  TAP action                       Expected
 ====  ===============================  ==========================================
 
 The instruction register captures 0001 at every load, which a tester can use
-to check the TAP's path. On the routed netlist (run 008) the status read
+to check the TAP's path. On the routed netlist (run 009) the status read
 0xA000500D, and 21,190 ``clk`` cycles passed from Update-DR to the poll that
 read done. The limit of the specification is 40,000 cycles. A tester allows
 about 0.25 ms at 100 MHz, and polls no faster than the 10 MHz ``tck`` lets it.
@@ -260,19 +263,21 @@ per rail at 1.25 times the worse load, which is 1.6% at the load itself.
 ================================  ========  ============  =========  =========  ===
 Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
 ================================  ========  ============  =========  =========  ===
-MBIST on all 12 SRAMs             122.8 mW  78.1 mW       1.02%      1.12%      008
-(test=mbist, 20.3 to 122.4 us)                            (12.3 mV)  (13.4 mV)
-Decode with streaming fetch       66.0 mW   11.2 mW       0.67%      0.71%      008
-(test=workload, 0.511 to 2.836                            (8.0 mV)   (8.6 mV)
+MBIST on all 12 SRAMs             121.4 mW  78.1 mW       0.99%      1.10%      009
+(test=mbist, 20.3 to 122.4 us)                            (11.8 mV)  (13.2 mV)
+Decode with streaming fetch       64.7 mW   11.2 mW       0.64%      0.71%      009
+(test=workload, 0.511 to 2.836                            (7.7 mV)   (8.5 mV)
 ms)
 ================================  ========  ============  =========  =========  ===
 
 The SRAM figures rest on the kit's Liberty models of the macros and are
-estimates. The pads take about 12.5 mW of the MBIST load's total. The I/O
+estimates. The pads take about 12.4 mW of the MBIST load's total (run 009). The I/O
 supply's drop is not analysed, and neither are inrush and simultaneous
 switching of the 16 mA outputs into 10 pF, which are for the board to budget.
-Worst drops lie in the clock tree's buffers in the middle of the L, at
-(2049.84, 1123.17) um on VDD and (1362.48, 854.67) um on VSS for both loads.
+Worst drops lie in the middle of the L's lower half, among the clock tree's
+buffers: at the MBIST load at (1488.44, 1085.31) um on VDD and (951.06,
+831.91) um on VSS, and at the decode load at (1118.88, 1076.88) um and
+(1115.28, 1080.69) um (run 009).
 The hand-off's IR report has a map of each rail and load.
 
 
@@ -281,7 +286,7 @@ The notch
 
 The notch is the square from (2199.96, 302.40) to (3148.74, 1251.18) um, one
 third of the core's side of 2846.34 um. It is kept empty for the power-on
-reset and temperature sensor of the next revision. In run 008 it holds:
+reset and temperature sensor of the next revision. In run 009 it holds:
 
 * no rows: the rows that cross it end at its west edge;
 * no cells or macros: a placement blockage covers it, and no macro comes
@@ -299,7 +304,7 @@ and 5, VSS 3, 4 and 5) strap onto that ring, and their I/O supply neighbours
 are there too if a block needs a quieter or a separate supply. Signals will
 have to enter from the core across the notch's west or north edge, since no
 signal pad faces it: the decode channel meets its west edge, and the TAP and
-MBIST region lies north of it. None of this has been tried in run 008.
+MBIST region lies north of it. None of this has been tried in a layout.
 
 
 Hand-off views
@@ -309,9 +314,9 @@ Hand-off views
 the folder given as HANDOFF), with a manifest that gives each file's size,
 SHA-256, the commit and whether its tree was clean, and the run name
 (``make handoff RUN=NNN``). ``make check-handoff`` reads them back as an
-integrator would (scripts/README.rst). The layout of run 008 was built at
-commit 3c58eef, and its views were written from that layout by a later
-commit, which the manifest names.
+integrator would (scripts/README.rst). The views of release 1.0 were written
+from the layout of run 009, built at commit 6863fb5, by the commit that the
+manifest names.
 
 =========================  ===========================  ==================================================
 File                       View                         Valid for
@@ -340,16 +345,16 @@ The timing models are written one corner a session, from the functional
 constraints without their board driver, so that an integrator adds their
 own. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
-within these limits (``make check-handoff``, run 008's layout):
+within these limits (``make check-handoff``, run 009's views):
 
-* The output port reads 0.10 to 0.15 ns worse through the model than flat at
-  the slow corner (0.05 to 0.08 ns at the fast corner), because flat timing
+* The output port reads 0.12 to 0.15 ns worse through the model than flat at
+  the slow corner (up to 0.07 ns at the fast corner), because flat timing
   removes the pessimism of the clock path shared by the output registers and
   ``out_clk``, and the model cannot. At the slow corner the model therefore
-  shows up to 0.013 ns of negative setup slack at ``out_data`` where flat
-  timing passes with 0.120 ns.
+  shows up to 0.081 ns of negative setup slack at ``out_data`` where flat
+  timing passes with 0.057 ns.
 * Every other compared port group lies within 0.10 ns of flat timing, and
-  none is more than 0.034 ns better.
+  none is more than 0.025 ns better.
 * The model keeps no exception with -through or -to, and the functional
   constraints bound the scan-in paths from ``in_data`` with a delay that
   ignores clock latency. The model reads those paths up to 2.1 ns better than

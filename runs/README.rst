@@ -100,3 +100,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,765 synthesized
      - 941,634
+   * - `009 <009-clean-signoff.rst>`_
+     - 6863fb5 (release run at 8d9041b)
+     - full sign-off with the kit's extra rules, own checks, hand-off, release run
+     - 0.00 (lockup latch); all 78 slack items pass, scan_en timed in shift
+     - 0
+     - +0.092
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,765 synthesized
+     - 937,653
