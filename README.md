@@ -156,7 +156,8 @@ Release 1.0 is the layout of run 009 (commit 6863fb5) with the record of
 commit 8d9041b. Its figures are those of the target table above, and its
 record is runs/009-clean-signoff.rst. Closed at 1.0: every target of the
 table, the sign-off in full and at the release bars, and every own check,
-the closure items of the design review (C1 to C7) among them. Open at 1.0:
+the closure items of the design review (C1 to C7) among them, except
+mutants 18 and 29 of C5. Open at 1.0:
 the items listed under Status (no bond pads, the cell count, mutants 18 and
 29, the via check's temperature, the timing models' output pessimism).
 
