@@ -123,14 +123,19 @@ STATE_CELLS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff",
                "$dlatch", "$adlatch"]
 
 
+def read_design(top):
+    """The Yosys commands that read the RTL with the kit's stand-ins and flatten top."""
+    files = " ".join(os.path.join(ROOT, f) for f in design_files())
+    return (f"read_slang --ignore-assertions {HERE}/kit_macros.sv {HERE}/kit_logic.sv {files} "
+            f"--top {top}; hierarchy -top {top}; proc; flatten; opt_clean")
+
+
 def comb_inputs(path, out):
     """For each output of a module, the inputs with a path to it that passes no flop or latch."""
     module = os.path.splitext(os.path.basename(path))[0]
     outputs = [n for d, _, n in ports(path) if d == "output"]
-    files = " ".join(os.path.join(ROOT, f) for f in design_files())
     stop = ",".join(STATE_CELLS)
-    script = (f"read_slang --ignore-assertions {HERE}/kit_macros.sv {HERE}/kit_logic.sv {files} "
-              f"--top {module}; hierarchy -top {module}; proc; flatten; opt_clean")
+    script = read_design(module)
     for name in outputs:
         listing = os.path.join(out, f"{module}.{name}.comb.txt")
         script += f"; tee -q -o {listing} select -list o:{name} %ci*:-{stop} i:* %i"
@@ -145,10 +150,7 @@ def comb_inputs(path, out):
 def list_registers(out, shared):
     """Names of the frozen decoder's flops, latches and memory words outside the shared parts."""
     netlist = os.path.join(out, "dict.json")
-    files = " ".join(os.path.join(ROOT, f) for f in design_files())
-    script = (f"read_slang --ignore-assertions {HERE}/kit_macros.sv {HERE}/kit_logic.sv {files} "
-              f"--top sdd_dict_ctrl; hierarchy -top sdd_dict_ctrl; proc; flatten; opt_clean; "
-              f"write_json {netlist}")
+    script = read_design("sdd_dict_ctrl") + f"; write_json {netlist}"
     subprocess.run(["yosys", "-q", "-p", script], check=True)
     with open(netlist) as handle:
         module = json.load(handle)["modules"]["sdd_dict_ctrl"]
@@ -158,8 +160,7 @@ def list_registers(out, shared):
 
     state_bits = set()
     for cell in module["cells"].values():
-        if cell["type"] in ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff",
-                            "$sdffe", "$dlatch", "$adlatch"):
+        if cell["type"] in STATE_CELLS:
             state_bits.update(b for b in cell["connections"]["Q"] if isinstance(b, int))
 
     names = {}
