@@ -55,12 +55,12 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# scan_en in shift: the tester's budget of the scan-in pins
+# scan_en in shift: the tester's budget of the scan-in pins, timed at the pin as at every pad
+# (the sign-off's default there; only the locked limits may set the reference)
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
 input_ns = [1.0, 10.0]
-against = "pin"
 
 # output pads into the board load
 [[timing.macro_pin]]
