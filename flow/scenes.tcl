@@ -231,8 +231,10 @@ proc net_slew {net} {
 proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placement}}} {
   set_scene $scene
   set resized {}
+  set stuck {}
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
+    set stuck {}
     foreach net [[ord::get_db_block] getNets] {
       if {![tree_net $net]} {
         continue
@@ -252,9 +254,7 @@ proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placemen
       }
       set size [lsearch $::clock_buffer_sizes [[$driver getMaster] getName]]
       if {$size < 0 || $size == [llength $::clock_buffer_sizes] - 1 || [$driver isDoNotTouch]} {
-        if {$round == 3} {
-          puts [format "%s: clock net %s at %.3f ns, driver %s not resized" $stage [$net getName] $slew [[$driver getMaster] getName]]
-        }
+        lappend stuck [format "%s: clock net %s at %.3f ns, driver %s not resized" $stage [$net getName] $slew [[$driver getMaster] getName]]
         continue
       }
       $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_sizes [expr {$size + 1}]]]
@@ -265,6 +265,10 @@ proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placemen
       break
     }
     eval $refresh
+  }
+  # the nets of the last round that stay over the aim with a driver that cannot grow
+  foreach line $stuck {
+    puts $line
   }
   set resized [lsort -unique $resized]
   puts [format "%s: %d clock buffers upsized for a clock-path slew of %.3f ns in %s" $stage [llength $resized] $aim $scene]
