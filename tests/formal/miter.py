@@ -39,17 +39,6 @@ MUTANTS = {
             ");",
         ],
     },
-    "29": {
-        "old": ABORT_END,
-        "new": ABORT_END.replace("      end else", "        at_y[5] <= !at_y[5];\n      end else"),
-        "exempt": ["at_y"],
-        "keep": KEEP + ["u_rows", "u_ctx", "u_rctx0", "u_rctx1", "u_ictx0", "u_ictx1"],
-        "output_when": {},
-        "invariants": [
-            "// at_y may differ only while the decoder is idle, and a new segment loads it",
-            "check_assert u_at_y (.clk(clk), .ok(gold.state == 6'd0 || gold.at_y == mut.at_y));",
-        ],
-    },
     "95": {
         "old": ABORT_END,
         "new": ABORT_END.replace("      end else", "        decoded[4] <= !decoded[4];\n      end else"),
@@ -229,19 +218,6 @@ def write_harness(name, out, registers, words):
             lines.append(f"  check_assume u_{instance}_{name} (\n    .clk(clk),\n"
                          f"    .ok(!(history_{instance} && {same_cone})\n"
                          f"        || gold.{instance}.{name} == mut.{instance}.{name})\n  );")
-    kept_wrappers = [i for i, f in SHARED if f.endswith("sdd_sram_2p.sv") and i in mutant["keep"]]
-    if kept_wrappers:
-        lines.append("\n  // SRAM macros of the kept wrappers, shared: with MEN low a macro")
-        lines.append("  // ignores its other functional pins")
-    for instance in kept_wrappers:
-        for port in ("a", "b"):
-            gold = f"gold.{instance}"
-            mut = f"mut.{instance}"
-            pins = ", ".join(f"{{copy}}.{port}_{p}" for p in ("wen", "ren", "addr", "din", "bm"))
-            lines.append(f"  check_assert u_men_{port}_{instance} (.clk(clk), "
-                         f".ok({gold}.macro_{port}_men == {mut}.macro_{port}_men));")
-            lines.append(f"  check_assert u_pins_{port}_{instance} (.clk(clk), .ok(!{gold}.macro_{port}_men "
-                         f"|| {{{pins.format(copy=gold)}}} == {{{pins.format(copy=mut)}}}));")
     lines.append("\n  // registers and memory words outside the shared submodules")
     count = 0
     for register in registers + words:
@@ -267,24 +243,17 @@ def write_harness(name, out, registers, words):
         for copy in ("gold", "mut"):
             keep = " ".join(f"w:{copy}.{instance}.{n} %d" for d, _, n in ports(path) if d == "input")
             cuts.append(f"cutpoint w:{copy}.{instance}.* {keep}")
-    for instance in kept_wrappers:
-        cuts.append(f"delete mut.{instance}.u_mem")
-        for port in ("a", "b"):
-            cuts.append(f"connect -set mut.{instance}.macro_{port}_dout gold.{instance}.macro_{port}_dout")
-    if kept_wrappers:
-        cuts.insert(0, "cd dict_miter")
-        cuts.append("cd ..")
     return count, cuts
 
 
-def write_sby(name, out, variant, depth, cuts, multiclock):
+def write_sby(name, out, variant, depth, cuts):
     files = design_files()
     reads = " ".join(os.path.basename(f) for f in files)
     cut = "\n".join(cuts)
     text = f"""[options]
 mode prove
 depth {depth}
-multiclock {"on" if multiclock else "off"}
+multiclock off
 
 [engines]
 smtbmc yices
@@ -325,9 +294,7 @@ def main():
     if missing:
         sys.exit(f"{missing} state bits of the decoder have no register name")
     count, cuts = write_harness(args.mutant, out, registers, words)
-    # the row buffer's gated clocks need the multiclock model
-    multiclock = "u_rows" in MUTANTS[args.mutant]["keep"]
-    path = write_sby(args.mutant, out, variant, args.depth, cuts, multiclock)
+    path = write_sby(args.mutant, out, variant, args.depth, cuts)
     print(f"mutant {args.mutant}: {count} registers and memory words compared; {path}")
 
 

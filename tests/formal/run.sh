@@ -1,12 +1,13 @@
 #!/bin/bash
 # Formal proofs of tests/formal; exits 1 unless every proof ends as expected.
-# usage: tests/formal/run.sh [BUILD_DIR] [MUTANTS...]
+# usage: tests/formal/run.sh [BUILD_DIR] [STEPS...]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=$(mkdir -p "${1:-$root/build/formal}" && cd "${1:-$root/build/formal}" && pwd)
 shift || true
-mutants=${*:-4 95 control}
+steps=${*:-mq_state int_dec_bit rows_dec_bit rows_at_y mq_state_control rows_at_y_control \
+  4 95 control 18 18_control 29 29_control}
 failures=0
 
 # expect NAME VERDICT LOG: the last line of an sby run must be DONE (VERDICT, ...)
@@ -17,6 +18,21 @@ expect() {
     echo "formal: $1: $verdict as expected"
   else
     echo "formal: $1: ${verdict:-no verdict}, expected $2 (see $3)"
+    failures=$((failures + 1))
+  fi
+}
+
+# expect_unproved NAME ASSERTION LOG: the base case holds and the induction
+# fails on ASSERTION with a counterexample; a time-out does not count
+expect_unproved() {
+  local verdict
+  verdict=$(grep -o 'DONE ([A-Z]*' "$3" | tail -1 | cut -c7-)
+  if [ "$verdict" = "UNKNOWN" ] && grep -q "returned pass for basecase" "$3" \
+      && grep -q "returned FAIL for induction" "$3" \
+      && grep -q "summary:   failed assertion dict_miter\.$2\." "$3"; then
+    echo "formal: $1: not proved, induction fails on $2 as expected"
+  else
+    echo "formal: $1: ${verdict:-no verdict}, expected an induction failure on $2 (see $3)"
     failures=$((failures + 1))
   fi
 }
@@ -58,13 +74,65 @@ PYTHON
 run_sby "$build/f1_before_fix/run" "$build/f1_before_fix/f1_window.sby" prove
 expect "F1 no leak, decoder before the fix" FAIL "$build/f1_before_fix/run.log"
 
-# surviving mutants against the frozen decoder
-for mutant in $mutants; do
-  python3 "$here/miter.py" "$mutant" --out "$build/mutant_$mutant" || failures=$((failures + 1))
-  run_sby "$build/mutant_$mutant/run" "$build/mutant_$mutant/mutant_$mutant.sby"
-  case $mutant in
-    control) expect "miter, observable control mutant" FAIL "$build/mutant_$mutant/run.log" ;;
-    *) expect "mutant $mutant equivalent" PASS "$build/mutant_$mutant/run.log" ;;
+# what the MBIST sequencer drives at the decoder's BIST port, which the
+# proof of mutant 18 assumes
+run_sby "$build/mbist_env" "$here/mbist_env.sby"
+expect "MBIST environment" PASS "$build/mbist_env.log"
+
+# the same on a sequencer that drops quiesce one cycle after bist_en must fail
+mkdir -p "$build/mbist_early"
+python3 - "$root" "$here" "$build/mbist_early" <<'PYTHON'
+import sys, os
+root, here, out = sys.argv[1:]
+text = open(os.path.join(root, "rtl/sdd_mbist.sv")).read()
+exit_line = "if (wait_count == 3'd4) begin"
+if text.count(exit_line) != 1:
+    sys.exit("sdd_mbist.sv: the exit count is not found exactly once")
+open(os.path.join(out, "sdd_mbist.sv"), "w").write(text.replace(exit_line, "if (wait_count == 3'd1) begin"))
+sby = open(os.path.join(here, "mbist_env.sby")).read().replace("depth 4", "depth 24")
+lines = []
+for line in sby.splitlines():
+    if line == "../../rtl/sdd_mbist.sv":
+        line = os.path.join(out, "sdd_mbist.sv")
+    elif line.startswith("../../"):
+        line = os.path.join(root, line[6:])
+    elif line.endswith((".sv", ".v")) and " " not in line:
+        line = os.path.join(here, line)
+    lines.append(line)
+open(os.path.join(out, "mbist_env.sby"), "w").write("\n".join(lines) + "\n")
+PYTHON
+run_sby "$build/mbist_early/run" "$build/mbist_early/mbist_env.sby"
+expect "MBIST environment, quiesce dropped early" FAIL "$build/mbist_early/run.log"
+
+# Inputs that the shared blocks of mutants 18 and 29 read only under a
+# condition (the controls never compare the input and must fail), then the
+# surviving mutants against the frozen decoder.
+for step in $steps; do
+  case $step in
+    *_control|control) verdict=FAIL ;;
+    *) verdict=PASS ;;
+  esac
+  case $step in
+    mq_state*|int_dec_bit|rows_*|blitter_px_data)
+      depth=2
+      [ $verdict = FAIL ] && depth=6
+      python3 "$here/sampled_miter.py" "$step" --out "$build/sampled_$step" --depth $depth \
+        || failures=$((failures + 1))
+      run_sby "$build/sampled_$step/run" "$build/sampled_$step/sampled_$step.sby"
+      expect "sampled input, $step" $verdict "$build/sampled_$step/run.log"
+      continue
+      ;;
+    18*|29*) generator=context_miter.py ;;
+    *) generator=miter.py ;;
+  esac
+  python3 "$here/$generator" "$step" --out "$build/mutant_$step" || failures=$((failures + 1))
+  run_sby "$build/mutant_$step/run" "$build/mutant_$step/mutant_$step.sby"
+  case $step in
+    control) expect "miter, observable control mutant" FAIL "$build/mutant_$step/run.log" ;;
+    18_control) expect_unproved "mutant 18 without the exchange" u_request "$build/mutant_$step/run.log" ;;
+    18_visible) expect_unproved "template-1 address bit 7 tied low" u_request "$build/mutant_$step/run.log" ;;
+    29_control) expect_unproved "at_y[5] inverted during a bitmap" u_at_y "$build/mutant_$step/run.log" ;;
+    *) expect "mutant $step equivalent" PASS "$build/mutant_$step/run.log" ;;
   esac
 done
 
