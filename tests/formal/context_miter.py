@@ -535,37 +535,10 @@ def cuts(shared_macros):
 
 def write_sby(name, out, variants, depth):
     shared_macros = CONTEXT_WRAPPERS[1:] if "refine" in RUNS[name] else CONTEXT_WRAPPERS
-    files = miter.design_files()
-    reads = " ".join(os.path.basename(f) for f in files)
-    text = f"""[options]
-mode prove
-depth {depth}
-multiclock off
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang --ignore-assertions kit_macros.sv kit_logic.sv check_stubs.sv {reads} {' '.join(variants)} ctx_word_model.sv dict_miter.sv --top dict_miter
-read_verilog -formal -overwrite checks.v
-hierarchy -top dict_miter
-{chr(10).join(cuts(shared_macros))}
-cutpoint -blackbox
-prep -top dict_miter
-
-[files]
-{HERE}/kit_macros.sv
-{HERE}/kit_logic.sv
-{HERE}/check_stubs.sv
-{HERE}/checks.v
-{HERE}/ctx_word_model.sv
-{out}/dict_miter.sv
-""" + "\n".join(os.path.join(ROOT, f) for f in files) + "\n" + \
-        "\n".join(os.path.join(out, v) for v in variants) + "\n"
-    path = os.path.join(out, f"mutant_{name}.sby")
-    with open(path, "w") as handle:
-        handle.write(text)
-    return path
+    harness = [os.path.join(out, v) for v in variants]
+    harness += [os.path.join(HERE, "ctx_word_model.sv"), os.path.join(out, "dict_miter.sv")]
+    return miter.write_sby(os.path.join(out, f"mutant_{name}.sby"), "dict_miter", depth, harness,
+                           "\n".join(cuts(shared_macros) + ["cutpoint -blackbox"]))
 
 
 def main(argv=None):

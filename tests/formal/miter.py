@@ -246,10 +246,10 @@ def write_harness(name, out, registers, words):
     return count, cuts
 
 
-def write_sby(name, out, variant, depth, cuts):
+def write_sby(path, top, depth, harness, script):
+    """harness: absolute paths of the files read after the RTL, in order"""
     files = design_files()
-    reads = " ".join(os.path.basename(f) for f in files)
-    cut = "\n".join(cuts)
+    reads = " ".join(os.path.basename(f) for f in files + harness)
     text = f"""[options]
 mode prove
 depth {depth}
@@ -259,22 +259,18 @@ multiclock off
 smtbmc yices
 
 [script]
-read_slang --ignore-assertions kit_macros.sv kit_logic.sv check_stubs.sv {reads} {' '.join(variant)} dict_miter.sv --top dict_miter
+read_slang --ignore-assertions kit_macros.sv kit_logic.sv check_stubs.sv {reads} --top {top}
 read_verilog -formal -overwrite checks.v
-hierarchy -top dict_miter
-{cut}
-cutpoint -blackbox
-prep -top dict_miter
+hierarchy -top {top}
+{script}
+prep -top {top}
 
 [files]
 {HERE}/kit_macros.sv
 {HERE}/kit_logic.sv
 {HERE}/check_stubs.sv
 {HERE}/checks.v
-{out}/dict_miter.sv
-""" + "\n".join(os.path.join(ROOT, f) for f in files) + "\n" + \
-        "\n".join(os.path.join(out, v) for v in variant) + "\n"
-    path = os.path.join(out, f"mutant_{name}.sby")
+""" + "\n".join([os.path.join(ROOT, f) for f in files] + harness) + "\n"
     with open(path, "w") as handle:
         handle.write(text)
     return path
@@ -294,7 +290,9 @@ def main():
     if missing:
         sys.exit(f"{missing} state bits of the decoder have no register name")
     count, cuts = write_harness(args.mutant, out, registers, words)
-    path = write_sby(args.mutant, out, variant, args.depth, cuts)
+    harness = [os.path.join(out, v) for v in variant] + [os.path.join(out, "dict_miter.sv")]
+    path = write_sby(os.path.join(out, f"mutant_{args.mutant}.sby"), "dict_miter", args.depth,
+                     harness, "\n".join(cuts + ["cutpoint -blackbox"]))
     print(f"mutant {args.mutant}: {count} registers and memory words compared; {path}")
 
 

@@ -121,34 +121,9 @@ def write_harness(name, out):
 
 
 def write_sby(name, out, depth):
-    files = miter.design_files()
-    reads = " ".join(os.path.basename(f) for f in files)
     lines = "cutpoint w:first.g_* w:second.g_*" if name.startswith("rows") else ""
-    text = f"""[options]
-mode prove
-depth {depth}
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang --ignore-assertions kit_macros.sv kit_logic.sv check_stubs.sv {reads} sampled_miter.sv --top sampled_miter
-read_verilog -formal -overwrite checks.v
-hierarchy -top sampled_miter
-{lines}
-prep -top sampled_miter
-
-[files]
-{HERE}/kit_macros.sv
-{HERE}/kit_logic.sv
-{HERE}/check_stubs.sv
-{HERE}/checks.v
-{out}/sampled_miter.sv
-""" + "\n".join(os.path.join(ROOT, f) for f in files) + "\n"
-    path = os.path.join(out, f"sampled_{name}.sby")
-    with open(path, "w") as handle:
-        handle.write(text)
-    return path
+    return miter.write_sby(os.path.join(out, f"sampled_{name}.sby"), "sampled_miter", depth,
+                           [os.path.join(out, "sampled_miter.sv")], lines)
 
 
 def main():
