@@ -172,7 +172,7 @@ not prove, not a failing check.
    * - C5
      - Five mutants survived the testbench with no argument (4, 18, 20, 29, 95).
      - minor
-     - 20 is caught by a new step of test=errors. 4 and 95 are proved equivalent at the decoder's ports. 18 and 29 are open (see the testbench's notes).
+     - 20 is caught by a new step of test=errors. 4, 18, 29 and 95 are proved equivalent at the decoder's ports. The proofs of 18 and 29 rest on four facts taken from reading, and their controls fail by induction only (see the formal proofs' notes).
      - bench run test=errors; make formal
    * - C6
      - That the second cycle of F1's window cannot be reached from the pins rested on reading the RTL.
@@ -201,6 +201,6 @@ the testbench passing (see the README's target table), including the runs
 with a random start state. The scan check's chain order (S4) is checked by
 the floorplan and scan check on every placed design. R8, R10, R11 and R13
 rest on the sign-off's timing and electrical checks of the routed chip,
-which pass in run 009. The closure findings C1 to C7 are closed by the checks
-named in their rows, all of which pass in run 009, except the two mutants of
-C5 that stay open.
+which pass in runs 009 and 010. The closure findings C1 to C7 are closed by
+the checks named in their rows, all of which pass in runs 009 and 010
+(make formal at the commit after run 010 for mutants 18 and 29).

@@ -11,8 +11,9 @@ the chip is brought up and tested, what it draws, and what the hand-off views
 are good for.
 
 Every figure names the run that produced it. All figures below come from run
-009 (commit 6863fb5), the layout of release 1.0, unless a row names another
-run. The tables keep one row per figure so that a later run replaces rows,
+009 (commit 6863fb5) unless a row names another run. Release 1.0 is the
+layout of run 010 (commit 42ec8c7), a clean rebuild whose final DEF is
+byte-identical to run 009's and whose sign-off gave the same figures. The tables keep one row per figure so that a later run replaces rows,
 not prose.
 
 
@@ -315,8 +316,10 @@ the folder given as HANDOFF), with a manifest that gives each file's size,
 SHA-256, the commit and whether its tree was clean, and the run name
 (``make handoff RUN=NNN``). ``make check-handoff`` reads them back as an
 integrator would (scripts/README.rst). The views of release 1.0 were written
-from the layout of run 009, built at commit 6863fb5, by the commit that the
-manifest names.
+from the layout of run 010, built at commit 42ec8c7, by the commit that the
+manifest names. Apart from the GDS, whose cell records carry the date of
+writing, and the timing and IR reports, which name their run, every view has
+the same SHA-256 as run 009's.
 
 =========================  ===========================  ==================================================
 File                       View                         Valid for

@@ -110,3 +110,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,765 synthesized
      - 937,653
+   * - `010 <010-lock-signoff.rst>`_
+     - 42ec8c7
+     - clean-build full sign-off with the lock judged, own checks, hand-off, release run
+     - 0.00 (lockup latch); all 78 slack items pass, as run 009 (same DEF)
+     - 0
+     - +0.092
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,765 synthesized
+     - 937,653

@@ -17,10 +17,14 @@ a strap from each core supply pad to the power ring.
 
 ## Status
 
-Release 1.0. The chip is **signed off**: the clean-build sign-off run 009
-(commit 6863fb5, built from synthesis in a fresh clone with an empty build
-folder) ends with SIGNOFF PASS, and the release run of the same layout
-(`--release`, commit 8d9041b) with SIGNOFF PASS at the release bars. Setup and hold pass in all
+Release 1.0. The chip is **signed off**: the clean-build sign-off run 010
+(commit 42ec8c7, built from synthesis in a fresh clone with an empty build
+folder, beside the locked limits) ends with SIGNOFF PASS, the lock check
+included, and the release run of the same layout (`--release`, same commit)
+with SIGNOFF PASS at the release bars. Run 010's final DEF is byte-identical
+to that of run 009 (commit 6863fb5), and its 145 sign-off figures equal run
+009's except the simulator's run time, so the figures below name run 009,
+which first measured them. Setup and hold pass in all
 four modes at the slow, typical and fast corners with extracted parasitics,
 with scan_en timed in shift mode, as do slew and load, clock-domain
 crossings, the power grid and static IR drop at the worse load, routing,
@@ -29,7 +33,8 @@ simulation, equivalence, the RTL check and the die-area goal of the frozen
 outline. Every own check of `make signoff` passes on the same layout
 (scripts/README.rst), among them the slew at every clock-tree pin and the
 current per cut of every supply via array, and so does the read-back of the
-hand-off views. runs/009-clean-signoff.rst has the figures, and
+hand-off views. runs/009-clean-signoff.rst has the figures,
+runs/010-lock-signoff.rst the re-sign of release 1.0, and
 runs/signoff.csv the recorded ones. Nothing is pending.
 
 Open at 1.0, each with its reason in the file named:
@@ -40,9 +45,12 @@ Open at 1.0, each with its reason in the file named:
   (doc/integration.rst, "Die and pads").
 * 44,765 synthesized cells against the specification's estimate of 31,000
   (42,419 logic cells at SYM_MAX_WIDTH 384, run 001).
-* Mutants 18 and 29 survive the testbench without a proof. Mutant 20 is now
-  caught by test=errors, and 4 and 95 are proved equivalent at the decoder's
-  ports (tb/README.rst, tests/formal/README.rst).
+* Mutants 18 and 29 are proved equivalent at the decoder's ports, but their
+  proofs rest on four facts taken from reading the RTL, and their controls
+  fail only by induction, since no context request is reachable from reset
+  within a practical depth (tests/formal/README.rst, "Open"). Mutant 20 is
+  caught by test=errors, and 4 and 95 are proved equivalent as well
+  (tb/README.rst).
 * The via current check judges VDD and VSS at the power corner (25 C) against
   limits that the kit rates at 105 C, and no hot-corner analysis was run.
 * Through the timing models, the output port reads up to 0.15 ns worse than
@@ -147,19 +155,22 @@ The layout and its sign-off:
 | `make power-other` | power and IR of the load that [power] does not name |
 
 A full sign-off takes about two hours at eight cores, most of it in the
-kit's DRC with its extra rules (109 minutes in run 009). `make signoff
+kit's DRC with its extra rules (109 minutes in run 009, 83 in run 010). `make signoff
 SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 009 (commit 6863fb5) with the record of
-commit 8d9041b. Its figures are those of the target table above, and its
-record is runs/009-clean-signoff.rst. Closed at 1.0: every target of the
+Release 1.0 is the layout of run 010 (commit 42ec8c7), signed off in full
+and at the release bars at that commit. It is the layout of run 009 rebuilt
+byte-for-byte after a change to the sign-off configuration, which the lock
+check asked for (runs/010-lock-signoff.rst). Its figures are those of the
+target table above, and their record is runs/009-clean-signoff.rst. Closed at 1.0: every target of the
 table, the sign-off in full and at the release bars, and every own check,
-the closure items of the design review (C1 to C7) among them, except
-mutants 18 and 29 of C5. Open at 1.0:
-the items listed under Status (no bond pads, the cell count, mutants 18 and
-29, the via check's temperature, the timing models' output pessimism).
+the closure items of the design review (C1 to C7) among them. Open at 1.0:
+the items listed under Status (no bond pads, the cell count, the facts that
+the proofs of mutants 18 and 29 take from reading, the via check's
+temperature, the timing models' output pessimism). The proofs of mutants 18
+and 29 came after the release run, in tests/formal only.
 
 To rebuild and re-sign the release from a clean checkout, with the tools of
 Building and testing (tools/README.rst names the team's synthesis,
@@ -174,4 +185,5 @@ the IHP SG13G2 kit under `$PDK_ROOT`:
 
 The release run compares its figures with runs/signoff.csv, so it follows a
 recording run. The layout repeats exactly with the committed thread counts:
-the clean builds of 214ccc2 and 6863fb5 gave byte-identical final DEFs.
+the clean builds of 214ccc2, 6863fb5 and 42ec8c7 gave byte-identical final
+DEFs.
