@@ -43,6 +43,34 @@ run_sby() {
     > "$dir.log" 2>&1
 }
 
+# patched_copy OUT SBY RTL OLD NEW [DEPTH]: a copy of the proof SBY in OUT, on a
+# copy of the RTL file whose line OLD (found exactly once) reads NEW
+patched_copy() {
+  mkdir -p "$1"
+  python3 - "$root" "$here" "$@" <<'PYTHON' || failures=$((failures + 1))
+import os, re, sys
+root, here, out, sby_name, rtl, old, new = sys.argv[1:8]
+text = open(os.path.join(root, rtl)).read()
+if text.count(old) != 1:
+    sys.exit(f"{rtl}: '{old}' is not found exactly once")
+copy = os.path.join(out, os.path.basename(rtl))
+open(copy, "w").write(text.replace(old, new))
+sby = open(os.path.join(here, sby_name)).read()
+if len(sys.argv) > 8:
+    sby = re.sub(r"^depth \d+$", f"depth {sys.argv[8]}", sby, flags=re.M)
+lines = []
+for line in sby.splitlines():
+    if line == "../../" + rtl:
+        line = copy
+    elif line.startswith("../../"):
+        line = os.path.join(root, line[6:])
+    elif line.endswith((".sv", ".v")) and " " not in line:
+        line = os.path.join(here, line)
+    lines.append(line)
+open(os.path.join(out, sby_name), "w").write("\n".join(lines) + "\n")
+PYTHON
+}
+
 # F1: no index entry leaks, and both cycles of the window are reached
 run_sby "$build/f1_prove" "$here/f1_window.sby" prove
 expect "F1 no leak" PASS "$build/f1_prove.log"
@@ -50,27 +78,8 @@ run_sby "$build/f1_cover" "$here/f1_window.sby" cover
 expect "F1 window cycles reached" PASS "$build/f1_cover.log"
 
 # the same proof on the decoder before the fix must fail
-mkdir -p "$build/f1_before_fix"
-python3 - "$root" "$here" "$build/f1_before_fix" <<'PYTHON'
-import sys, os
-root, here, out = sys.argv[1:]
-text = open(os.path.join(root, "rtl/sdd_dict_ctrl.sv")).read()
-fixed = "seg_abort <= begun || state == S_BEGIN;"
-if text.count(fixed) != 1:
-    sys.exit("sdd_dict_ctrl.sv: the fixed abort line is not found exactly once")
-open(os.path.join(out, "sdd_dict_ctrl.sv"), "w").write(text.replace(fixed, "seg_abort <= begun;"))
-sby = open(os.path.join(here, "f1_window.sby")).read()
-lines = []
-for line in sby.splitlines():
-    if line == "../../rtl/sdd_dict_ctrl.sv":
-        line = os.path.join(out, "sdd_dict_ctrl.sv")
-    elif line.startswith("../../"):
-        line = os.path.join(root, line[6:])
-    elif line.endswith((".sv", ".v")) and " " not in line:
-        line = os.path.join(here, line)
-    lines.append(line)
-open(os.path.join(out, "f1_window.sby"), "w").write("\n".join(lines) + "\n")
-PYTHON
+patched_copy "$build/f1_before_fix" f1_window.sby rtl/sdd_dict_ctrl.sv \
+  "seg_abort <= begun || state == S_BEGIN;" "seg_abort <= begun;"
 run_sby "$build/f1_before_fix/run" "$build/f1_before_fix/f1_window.sby" prove
 expect "F1 no leak, decoder before the fix" FAIL "$build/f1_before_fix/run.log"
 
@@ -80,27 +89,8 @@ run_sby "$build/mbist_env" "$here/mbist_env.sby"
 expect "MBIST environment" PASS "$build/mbist_env.log"
 
 # the same on a sequencer that drops quiesce one cycle after bist_en must fail
-mkdir -p "$build/mbist_early"
-python3 - "$root" "$here" "$build/mbist_early" <<'PYTHON'
-import sys, os
-root, here, out = sys.argv[1:]
-text = open(os.path.join(root, "rtl/sdd_mbist.sv")).read()
-exit_line = "if (wait_count == 3'd4) begin"
-if text.count(exit_line) != 1:
-    sys.exit("sdd_mbist.sv: the exit count is not found exactly once")
-open(os.path.join(out, "sdd_mbist.sv"), "w").write(text.replace(exit_line, "if (wait_count == 3'd1) begin"))
-sby = open(os.path.join(here, "mbist_env.sby")).read().replace("depth 4", "depth 24")
-lines = []
-for line in sby.splitlines():
-    if line == "../../rtl/sdd_mbist.sv":
-        line = os.path.join(out, "sdd_mbist.sv")
-    elif line.startswith("../../"):
-        line = os.path.join(root, line[6:])
-    elif line.endswith((".sv", ".v")) and " " not in line:
-        line = os.path.join(here, line)
-    lines.append(line)
-open(os.path.join(out, "mbist_env.sby"), "w").write("\n".join(lines) + "\n")
-PYTHON
+patched_copy "$build/mbist_early" mbist_env.sby rtl/sdd_mbist.sv \
+  "if (wait_count == 3'd4) begin" "if (wait_count == 3'd1) begin" 24
 run_sby "$build/mbist_early/run" "$build/mbist_early/mbist_env.sby"
 expect "MBIST environment, quiesce dropped early" FAIL "$build/mbist_early/run.log"
 
