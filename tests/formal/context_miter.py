@@ -47,12 +47,6 @@ RUNS = {
 OUTPUT_WHEN = {"px_data": "gold_px_valid"}
 
 
-def replace_once(text, old, new, what):
-    if text.count(old) != 1:
-        sys.exit(f"{what}: the text to mutate is not found exactly once")
-    return text.replace(old, new)
-
-
 def write_variants(name, out):
     """The decoder with the mutation as sdd_dict_ctrl_mNAME, and its refinement former."""
     run = RUNS[name]
@@ -64,16 +58,16 @@ def write_variants(name, out):
     if "refine" in run:
         with open(os.path.join(ROOT, "rtl/sdd_ctx_refine.sv")) as handle:
             former = handle.read()
-        former = replace_once(former, REFINE_OLD, run["refine"], "sdd_ctx_refine.sv")
+        former = miter.replace_once(former, REFINE_OLD, run["refine"], "sdd_ctx_refine.sv")
         former = former.replace("module sdd_ctx_refine (", f"module sdd_ctx_refine_{module} (", 1)
         with open(os.path.join(out, f"sdd_ctx_refine_{module}.sv"), "w") as handle:
             handle.write(former)
         files.append(f"sdd_ctx_refine_{module}.sv")
-        decoder = replace_once(decoder, REFINE_INSTANCE, f"  sdd_ctx_refine_{module} u_refine (",
+        decoder = miter.replace_once(decoder, REFINE_INSTANCE, f"  sdd_ctx_refine_{module} u_refine (",
                                "sdd_dict_ctrl.sv")
     if "at_y" in run:
         old, new = AT_Y_CHANGES[run["at_y"]]
-        decoder = replace_once(decoder, old, new, "sdd_dict_ctrl.sv")
+        decoder = miter.replace_once(decoder, old, new, "sdd_dict_ctrl.sv")
     with open(os.path.join(out, f"sdd_dict_ctrl_{module}.sv"), "w") as handle:
         handle.write(decoder)
     files.append(f"sdd_dict_ctrl_{module}.sv")

@@ -73,14 +73,18 @@ def design_files():
     return [f for f in files if not f.endswith("thrush_sdd.sv")]
 
 
+def replace_once(text, old, new, what):
+    if text.count(old) != 1:
+        sys.exit(f"{what}: the text to mutate is not found exactly once")
+    return text.replace(old, new)
+
+
 def write_variant(name, out):
     """The decoder with the mutation, as module sdd_dict_ctrl_mNAME."""
     mutant = MUTANTS[name]
     with open(os.path.join(ROOT, "rtl/sdd_dict_ctrl.sv")) as handle:
         text = handle.read()
-    if text.count(mutant["old"]) != 1:
-        sys.exit("sdd_dict_ctrl.sv: the text to mutate is not found exactly once")
-    text = text.replace(mutant["old"], mutant["new"])
+    text = replace_once(text, mutant["old"], mutant["new"], "sdd_dict_ctrl.sv")
     text = re.sub(r"^module sdd_dict_ctrl\b", "module sdd_dict_ctrl_m" + name, text, count=1,
                   flags=re.M)
     path = os.path.join(out, f"sdd_dict_ctrl_m{name}.sv")
