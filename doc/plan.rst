@@ -708,12 +708,14 @@ floorplan derived the side from each synthesis in the same way.
 The outline is now frozen. At RTL freeze the synthesized cells (0.712 mm2, and
 0.111 mm2 more once 7,628 flops become scan flops) and the macros gave an L of
 7.16 mm2 at 54%, so the core side S is 2846.34 um (251 times three rows, so the
-notch ends on a row edge), the notch side 948.78 um and the die side
-3451.14 um (11,910,367 um2), with the core at 302.4 um from the die edge. The
-flow takes S from its configuration, and a changed synthesis moves only the
-utilization that the floorplan prints and the floorplan check judges (54% with
-1% either way). The sign-off holds the die area to at most 11,910,400 um2 as a
-goal.
+notch ends on a row edge) and the notch side 948.78 um. The flow takes S from
+its configuration, and a changed synthesis moves only the utilization that the
+floorplan prints and the floorplan check judges (54% with 1% either way).
+Release 1.0 had a die of 3451.14 um with the core at 302.4 um from the die
+edge and no bond pads. From release 1.1 the band around the core holds the
+bond pads as well (below): the die side is 3572.10 um (12,759,898 um2), with
+the core at 362.88 um from the die edge, and the sign-off holds the die area
+to at most 12,760,000 um2 as a goal.
 
 Two sums check the arrangement below. The lower arm's macro row (input column
 of 300 um, two 2P macros and a 60 um gap) spans 300 + 2 x 685.49 + 60 = 1731 um,
@@ -722,6 +724,43 @@ With a smaller cell area than 0.58 mm2 we narrow the input column rather than
 the notch clearance. The west column of macros stacks 2 x 336.46 + 336.46 +
 2 x 385.37 = 1780 um of height, which leaves about 1000 um for the three
 channels and the edge margins.
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The band from the die edge to the core is built outwards-in from the kit's
+layout rules ("SG13G2 Layout Rules", section 6.9 Pad Dimensions) and the
+kit's seal ring, and is the same on all four sides:
+
+================================  ==========  =================================================
+Item                              From edge   Derivation
+================================  ==========  =================================================
+Seal ring                         0 to 36.4   the kit's seal ring script, spanning the die
+Passivation opening, earliest     61.4        Pad.dR: 25 um from the opening to EdgeSeal, as
+                                              the kit recommends for wedge bonding
+Bond pad metal                    60 to 130   the 70 um bond pad (bondpad_70x70) with its
+                                              opening 2.135 um inside its edge, so the metal
+                                              may start at 61.4 - 2.135 = 59.3 um; rounded
+                                              up to 60 um, the opening starts at 62.135 um,
+                                              25.7 um from the seal ring
+Pad cells                         130 to 310  180 um cells, abutting their bond pads
+Ring band                         310 to 358  at least 48 um (below)
+Core                              362.88      the next multiple of the 30.24 um lattice
+================================  ==========  =================================================
+
+The ring band holds the core ring and each supply pad's strap. The ring's
+two lines take 6 + 10 + 6 + 10 = 32 um outside the core. Where a VDD strap
+meets a TopMetal2 ring line it drops to TopMetal1 over a 9 um via stretch
+that must start at least 181 um from the pad's outer edge, beyond the pad's
+own TopMetal1 rails, and end 5.76 um short of the outer (VSS) line. So the
+band needs 32 + 5.76 + 9 + 1 = 47.76 um, 48 um rounded. With the core at
+362.88 um it is 52.88 um, and the drop starts at 186.12 um.
+
+The lattice of 30.24 um is a whole number of rows (3.78 um) and sites
+(0.48 um), so that the rows and the routing tracks stay on the same grid as
+the die. The die side is 2 x 362.88 + 2846.34 = 3572.10 um. The pad cells sit
+on the I/O sites 130 um in from the die edge, in the same order and on the
+same sides as in release 1.0, spread over the side between the corner cells.
 
 Placement
 ~~~~~~~~~

@@ -10,6 +10,7 @@ set ::tech_lef $::kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set ::cell_lefs [list \
   $::kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $::kit_root/sg13g2_io/lef/sg13g2_io.lef \
+  $::platform_dir/lef/bondpad_70x70.lef \
   $::kit_root/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   $::kit_root/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef \
   $::kit_root/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef]
@@ -29,10 +30,12 @@ set ::site_width 0.48
 set ::core_side 2846.34
 set ::pad_height 180.0
 set ::pad_width 80.0
-# The pad cells stand 70 um inside the die edge, with the seal ring outside them. The die
-# carries no bond pads of its own (integration notes, Die and pads).
-set ::pad_offset 70.0
-set ::core_space 40.0
+# Each pad cell has its 70 um bond pad between it and the seal ring, so the pad cells stand
+# 130 um inside the die edge (plan, Die and pad ring).
+set ::bond_pad bondpad_70x70
+set ::bond_pad_size 70.0
+set ::pad_offset 130.0
+set ::core_space 48.0
 
 # Clock-path transition limit of the constraints (set_max_transition -clock_path), in ns. The tree
 # is built to 80% of it on estimated wires, and the last repair holds routed nets to 90%.

@@ -72,4 +72,4 @@ source [file join [file dirname [info script]] power.tcl]
 
 write_db $::build/pnr/1_floorplan.odb
 write_def $::build/pnr/1_floorplan.def
-write_verilog $::build/pnr/1_floorplan.v
+write_verilog -remove_cells $::bond_pad $::build/pnr/1_floorplan.v

@@ -86,6 +86,39 @@ remove_io_rows
 # ports on their pads' bond pins
 place_io_terminals [get_pins -quiet */pad]
 
+# One bond pad on each pad cell's bond pin, outside the cell and on the pin's net. The command
+# also gives each signal port a TopMetal2 pin on its bond pad, which the move below takes off, and
+# makes ports of the supply nets, which are taken off here: the grid makes its own.
+set ports {}
+foreach bterm [$block getBTerms] {
+  lappend ports [$bterm getName]
+}
+place_bondpad -bond $::bond_pad u_pad_* -offset [list 5.0 [expr {-$::bond_pad_size}]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $ports} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+set bond_pads 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::bond_pad} {
+    continue
+  }
+  set pad_name [string range [$inst getName] [string length IO_BOND_] end]
+  if {![string match u_pad_* $pad_name] || [$block findInst $pad_name] eq "NULL"} {
+    error "pads: bond pad [$inst getName] belongs to no pad cell"
+  }
+  set net [[$inst findITerm pad] getNet]
+  if {$net eq "NULL" || $net ne [[bond_pin [$block findInst $pad_name]] getNet]} {
+    error "pads: bond pad of $pad_name is not on the net of its bond pin"
+  }
+  $inst rename [string map {u_pad_ u_bond_} $pad_name]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm pad] disconnect
+  incr bond_pads
+}
+puts "floorplan: $bond_pads bond pads of $::bond_pad, joined to their nets in the final views"
+
 # The terminals land on the bond pin's top layer, TopMetal2, but no signal may run above Metal5.
 # The bond pin has the same shape on every metal, so each port moves to its Metal5 shape.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
@@ -93,7 +126,8 @@ set moved 0
 foreach bterm [$block getBTerms] {
   set bond_pin ""
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isPad] && [$master getName] ne $::bond_pad && [[$iterm getMTerm] getName] eq "pad"} {
       set bond_pin $iterm
     }
   }

@@ -33,6 +33,6 @@ check_placement
 
 write_db $::build/pnr/2_place.odb
 write_def $::build/pnr/2_place.def
-write_verilog $::build/pnr/2_place.v
+write_verilog -remove_cells $::bond_pad $::build/pnr/2_place.v
 
 source [file join [file dirname [info script]] checks.tcl]

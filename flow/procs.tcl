@@ -51,3 +51,46 @@ proc pad_net {port pin} {
   set inst [[ord::get_db_block] findInst [pad_of_port $port]]
   return [[$inst findITerm $pin] getNet]
 }
+
+# The pin of a pad cell under its bond pad: the 70 x 3 um strip on TopMetal2 at the cell's outer edge
+proc bond_pin {pad} {
+  set found {}
+  foreach iterm [$pad getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box yMin] == 0 \
+            && [$box xMin] == [um 5.0] && [$box xMax] == [um 75.0] && [$box yMax] == [um 3.0]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  if {[llength [lsort -unique $found]] != 1} {
+    error "pads: [$pad getName] has [llength [lsort -unique $found]] bond pins"
+  }
+  return [lindex $found 0]
+}
+
+# Bond pads stay off their nets while the layout is built, since the router's extraction would
+# count their six layers of pin metal as wire on the ports (1.6 pF on each). The final views join
+# each to the net of its pad cell's bond pin.
+proc join_bond_pads {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::bond_pad} {
+      continue
+    }
+    set pad [$block findInst [string map {u_bond_ u_pad_} [$inst getName]]]
+    if {$pad eq "NULL"} {
+      error "pads: bond pad [$inst getName] belongs to no pad cell"
+    }
+    set net [[bond_pin $pad] getNet]
+    if {$net eq "NULL"} {
+      error "pads: the bond pin of [$pad getName] is on no net"
+    }
+    [$inst findITerm pad] connect $net
+    incr joined
+  }
+  return $joined
+}

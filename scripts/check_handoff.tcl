@@ -106,6 +106,25 @@ switch $part {
       miss "macro is [$master getWidth] by [$master getHeight] dbu, the die [join $die { by }]"
     }
 
+    # bond pads: one 70 um TopMetal2 square on each signal pin, six on each supply pin
+    set bond_pads 0
+    foreach mterm [$master getMTerms] {
+      set squares 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box getDX] == 70 * $dbu && [$box getDY] == 70 * $dbu} {
+            incr squares
+          }
+        }
+      }
+      set expected [expr {[$mterm getSigType] in {POWER GROUND} ? 6 : 1}]
+      if {$squares != $expected} {
+        miss "pin [$mterm getName] has $squares bond pads, not $expected"
+      }
+      incr bond_pads $squares
+    }
+    puts "check_handoff: lef: $bond_pads bond pads on the pins"
+
     set signal_pins {}
     foreach mterm [$master getMTerms] {
       set name [$mterm getName]

@@ -78,7 +78,7 @@ for metal in metals + top_metals:
     for name in metal_layers(metal) + [f"{metal}.nofill"]:
         index(name)
 for name in device_layers + ["Activ.filler", "Activ.nofill", "GatPoly.filler", "GatPoly.nofill",
-                             "EdgeSeal.drawing", "NoMetFiller.drawing"]:
+                             "EdgeSeal.drawing", "NoMetFiller.drawing", "dfpad.drawing"]:
     index(name)
 
 
@@ -126,6 +126,9 @@ device_keepout = outlines.sized(device_margin)
 for name in [name for name in device_layers if name != "prBoundary.boundary"]:
     device_keepout += pya.Region(top.shapes(index(name))).sized(device_margin)
 device_keepout += pya.Region(shapes_of(["Activ.nofill", "GatPoly.nofill"]))
+
+# No devices under a bond pad (Pad.jR), and Activ keeps its distance to the opening (Pad.d1R)
+device_keepout += pya.Region(shapes_of(["dfpad.drawing"])).sized(units(rules["Pad_d1R"]))
 device_keepout.merge()
 log(f"device keep-out from {outlines.count()} outlines")
 

@@ -1,4 +1,4 @@
-# Routed DEF to GDS, with the kit's layouts of cells, pads and SRAMs
+# Routed DEF to GDS, with the kit's layouts of cells, pads, bond pads and SRAMs
 import os
 import sys
 
@@ -11,6 +11,7 @@ top = globals()["top"]
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 reference = os.path.join(kit, "libs.ref")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 macros = [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
@@ -21,11 +22,13 @@ lefs = [
     os.path.join(reference, "sg13g2_stdcell/lef/sg13g2_tech.lef"),
     os.path.join(reference, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
     os.path.join(reference, "sg13g2_io/lef/sg13g2_io.lef"),
+    os.path.join(platform, "lef/bondpad_70x70.lef"),
 ] + [os.path.join(reference, "sg13g2_sram/lef", name + ".lef") for name in macros]
 
 gds_files = [
     os.path.join(reference, "sg13g2_stdcell/gds/sg13g2_stdcell.gds"),
     os.path.join(reference, "sg13g2_io/gds/sg13g2_io.gds"),
+    os.path.join(platform, "gds/bondpad_70x70.gds"),
 ] + [os.path.join(reference, "sg13g2_sram/gds", name + ".gds") for name in macros]
 
 # Paths are given in full: relative ones would count from the DEF's folder.

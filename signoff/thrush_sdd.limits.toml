@@ -204,8 +204,10 @@ max = 0
 figure = "bench_max_mbist_cycles"
 max = 39999
 
-# outline at RTL freeze: the L at 54% starting utilization gives a core side of
-# 2846.34 um and a die of 3451.14 um
+# outline: the L at 54% starting utilization gives a core side of 2846.34 um
+# (frozen with the RTL). Around it, per side: the seal ring and 25 um to the pad
+# openings (about 60 um), the kit's 70 um bond pads, the 180 um pad cells and at
+# least 48 um to the core, on the 30.24 um lattice: a die of 3572.10 um
 [[goal]]
 figure = "die_area_um2"
-max = 11910400
+max = 12760000

@@ -21,9 +21,9 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [decks]
 extra_rules = true
 
-# the pad ring's cells beside the kit's standard cells
+# the pad ring's cells and bond pads beside the kit's standard cells
 [platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # pad views at each corner of the specification
 [[corner]]
@@ -156,7 +156,7 @@ mode = "mbist"
 workload = "test=mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_port_a_end_ns"
-sources.VDD = [["TopMetal2", 219.000, 1849.000], ["TopMetal2", 219.000, 2838.000], ["TopMetal2", 1586.000, 3232.000], ["TopMetal2", 3232.000, 333.000], ["TopMetal2", 3232.000, 1001.000], ["TopMetal2", 2617.000, 219.000]]
-sources.VSS = [["TopMetal2", 239.000, 2094.000], ["TopMetal2", 239.000, 3078.000], ["TopMetal2", 1905.000, 3212.000], ["TopMetal2", 3212.000, 500.000], ["TopMetal2", 3212.000, 1168.000], ["TopMetal2", 2784.000, 239.000]]
-sources.IOVDD = [["TopMetal2", 71.500, 2340.000], ["TopMetal2", 394.000, 3379.500], ["TopMetal2", 2223.000, 3379.500], ["TopMetal2", 3379.500, 667.000], ["TopMetal2", 2283.000, 71.500], ["TopMetal2", 2951.000, 71.500]]
-sources.IOVSS = [["TopMetal2", 71.500, 2586.000], ["TopMetal2", 683.000, 3379.500], ["TopMetal2", 2542.000, 3379.500], ["TopMetal2", 3379.500, 834.000], ["TopMetal2", 2450.000, 71.500], ["TopMetal2", 3118.000, 71.500]]
+sources.VDD = [["TopMetal2", 279.000, 1909.000], ["TopMetal2", 279.000, 2898.000], ["TopMetal2", 1647.000, 3293.000], ["TopMetal2", 3293.000, 393.000], ["TopMetal2", 3293.000, 1061.000], ["TopMetal2", 2678.000, 279.000]]
+sources.VSS = [["TopMetal2", 299.000, 2155.000], ["TopMetal2", 299.000, 3139.000], ["TopMetal2", 1965.000, 3273.000], ["TopMetal2", 3273.000, 560.000], ["TopMetal2", 3273.000, 1228.000], ["TopMetal2", 2845.000, 299.000]]
+sources.IOVDD = [["TopMetal2", 131.500, 2401.000], ["TopMetal2", 454.000, 3440.500], ["TopMetal2", 2284.000, 3440.500], ["TopMetal2", 3440.500, 727.000], ["TopMetal2", 2344.000, 131.500], ["TopMetal2", 3012.000, 131.500]]
+sources.IOVSS = [["TopMetal2", 131.500, 2647.000], ["TopMetal2", 743.000, 3440.500], ["TopMetal2", 2603.000, 3440.500], ["TopMetal2", 3440.500, 894.000], ["TopMetal2", 2511.000, 131.500], ["TopMetal2", 3179.000, 131.500]]
