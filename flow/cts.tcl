@@ -114,24 +114,56 @@ foreach {name entry} $tree {
 set register_latency [expr {$leaf_sum / $leaf_count}]
 puts [format "cts: %d nets in the tree of clk, %d leaves, mean leaf arrival %.3f ns" [dict size $tree] $leaf_count $register_latency]
 
+# Wire from a point to the nearest pin of a net, in um
+proc net_distance {net x y} {
+  global dbu
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+  set dy [expr {max(0, $y0 - $y, $y - $y1)}]
+  return [expr {($dx + $dy) / double($dbu)}]
+}
+
 # Hangs pins on a new buffer beside them, driven from the tree net nearest in arrival to the aim
 # and within reach; that net keeps its fanout under the limit. Returns the buffer.
+# A tap on the tree's top nets once added 2.8 mm of wire to the root's buf_16 (0.59 ns of slew), so
+# no net farther than the reach is taken while a nearer one is free. Taps of 1.4 to 1.6 mm on
+# repeated nets kept the slew limit.
+set ::clock_hang_reach 1500.0
 proc pick_net {x y aim delay} {
   global tree dbu
-  set best ""
-  set best_cost 1e9
-  foreach {net_name entry} $tree {
-    lassign $entry net arrival loads center
-    if {$loads >= 7} {
-      continue
+  foreach reach [list $::clock_hang_reach 1e9] {
+    set best ""
+    set best_cost 1e9
+    foreach {net_name entry} $tree {
+      lassign $entry net arrival loads center
+      if {$loads >= 7} {
+        continue
+      }
+      set distance [net_distance $net $x $y]
+      if {$distance > $reach} {
+        continue
+      }
+      # 300 um of clock wire cost about 30 ps at the slow corner
+      set cost [expr {abs($arrival + $delay - $aim) + $distance * 1e-4}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net_name
+      }
     }
-    set distance [expr {(abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)) / double($dbu)}]
-    # 300 um of clock wire cost about 30 ps at the slow corner
-    set cost [expr {abs($arrival + $delay - $aim) + $distance * 1e-4}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net_name
+    if {$best ne ""} {
+      return $best
     }
+    puts [format "cts: no tree net within %.0f um of (%.1f, %.1f)" $::clock_hang_reach [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   return $best
 }
@@ -158,6 +190,22 @@ proc hang {pins aim name} {
   return [[ord::get_db_block] findInst [get_full_name $buffer]]
 }
 
+# Repeaters left driving nothing once a tap has moved, up to the tree net that fed them
+proc drop_unloaded {net} {
+  global tree
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return
+    }
+    set feed [[$inst findITerm A] getNet]
+    set tree [dict remove $tree [$net getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+}
+
 # Moves a hung buffer's input to another tree net once its own delay is known.
 proc retarget {buffer pin aim} {
   global tree
@@ -169,6 +217,7 @@ proc retarget {buffer pin aim} {
   if {$net_name ne [$old getName]} {
     $input disconnect
     $input connect [take_net $net_name]
+    drop_unloaded $old
   }
 }
 
@@ -213,9 +262,32 @@ for {set round 0} {$round < 2} {incr round} {
   }
   retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim
 }
-foreach buffer [concat [dict values $hung] $out_clk_buffer] {
+
+# Taps far from their net get repeaters as the tree's own long wires do, and are aimed again with
+# the repeaters' delay in; the tree is read anew without the taps' own nets.
+set taps [concat [dict values $hung] $out_clk_buffer]
+for {set round 0} {$round < 2} {incr round} {
+  repair_clock_nets -max_wire_length $::clock_max_wire
+  detailed_placement
+  estimate_parasitics -placement
+  set tree [tree_nets $sram_clock_net]
+  foreach buffer $taps {
+    set tap_net [[$buffer findITerm X] getNet]
+    if {[dict exists $tree [$tap_net getName]]} {
+      set tree [dict remove $tree [$tap_net getName]]
+    }
+  }
+  dict for {name buffer} $hung {
+    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
+  }
+  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim
+}
+repair_clock_nets -max_wire_length $::clock_max_wire
+detailed_placement
+foreach buffer $taps {
   set_dont_touch [get_cells [$buffer getName]]
 }
+
 
 # in_clk tree delay
 # In scan shift the tester drives clk and in_clk with one waveform, and the registers at the input
