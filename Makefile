@@ -8,6 +8,7 @@ SDC ?= constraints/func.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -29,6 +30,7 @@ ROUTED_NETLIST := $(BUILD)/pnr/final.v
 HANDOFF := $(BUILD)/handoff
 OTHER_LOAD_NAME := workload
 OTHER_LOAD := --mode func --workload test=workload --from-ns workload_start_ns --to-ns workload_end_ns
+OTHER_LOAD_IR := $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME)/ir/VDD.voltage.csv
 
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -43,8 +45,8 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench formal signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
-	check-clock-slew check-via-current \
-	handoff power-other check-handoff
+	check-clock-slew check-via-current check-bond-pads test-bond-pads \
+	handoff power-other check-handoff pad-docs
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
@@ -119,28 +121,52 @@ signoff: signoff-run own-checks
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
-own-checks: check-feeds check-floorplan check-tm2-gds check-hold routed-sims check-clock-slew check-via-current
+own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
+	check-clock-slew check-via-current
 
 check-feeds: $(FLOORPLAN)
 	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml
 
-# Both read the sign-off's outputs (its copy of the layout, parasitics and IR currents). Beside it in
-# make signoff they wait for it; on their own they read its last run.
+# Power and IR of the sign-off's load at the corner that draws the most, for the current check
+HOT_CORNER := fast_1p32V_m40C
+HOT_IR := $(BUILD)/signoff/$(TOP)-hot/ir/VDD.current.csv
+
+.PHONY: power-hot
+power-hot: $(HOT_IR)
+
+$(HOT_IR): $(FINAL_GDS) signoff/$(TOP).toml scripts/power_load.py
+	mkdir -p $(BUILD)/signoff
+	$(PYTHON) scripts/power_load.py signoff/$(TOP).toml --name $(TOP)-hot --corner $(HOT_CORNER) \
+		> $(BUILD)/signoff/$(TOP)-hot.toml
+	signoff run $(BUILD)/signoff/$(TOP)-hot.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)-hot
+
+# The clock check reads the sign-off's outputs (its copy of the layout and parasitics) and the
+# current check its own run at the hot corner. Beside the sign-off in make signoff they wait for
+# it; on their own they read the last runs.
 ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
-check-clock-slew check-via-current: | signoff-run
+check-clock-slew check-via-current $(HOT_IR): | signoff-run
 endif
 
 check-clock-slew:
 	$(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl
 
-check-via-current:
-	$(PYTHON) scripts/check_via_current.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF)
+check-via-current: $(HOT_IR)
+	$(PYTHON) scripts/check_via_current.py --def $(FINAL_DEF) --ir $(dir $(HOT_IR)) --corner $(HOT_CORNER) \
+		--tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(wildcard $(KIT)/sg13g2_sram/lef/*.lef)
 
 check-tm2-gds: $(FINAL_GDS)
 	$(PYTHON) scripts/check_tm2_gds.py $(FINAL_GDS)
 
+# Every pad cell with its bond pad and opening, and the kit's pad rules, on the flat GDS. The test
+# makes bad copies of the GDS (a bond pad removed, moved off its pin, and others) and sees each fail.
+check-bond-pads: $(FINAL_GDS)
+	$(PYTHON) scripts/check_bond_pads.py $(FINAL_GDS)
+
+test-bond-pads: $(FINAL_GDS)
+	PYTHON=$(PYTHON) tests/bond_pads/run.sh $(FINAL_GDS) $(BUILD)/bond_pads
+
 check-hold: $(FINAL_DEF)
-	$(PYTHON) scripts/check_hold_cells.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS)
+	$(PYTHON) scripts/check_hold_cells.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS) $(BOND_PAD_LEF)
 
 # Scan shift, MBIST and the reset check on the routed netlist; the first two are hand-off results.
 routed-sims: $(FINAL_DEF)
@@ -169,7 +195,10 @@ check-handoff:
 	exit $$status
 
 # The other of the two loads, for the record; [power] of the configuration names the worse one.
-power-other: $(FINAL_GDS)
+# The hand-off reads its drop map, so the map is the target.
+power-other: $(OTHER_LOAD_IR)
+
+$(OTHER_LOAD_IR): $(FINAL_GDS) signoff/$(TOP).toml scripts/power_load.py
 	mkdir -p $(BUILD)/signoff
 	$(PYTHON) scripts/power_load.py signoff/$(TOP).toml --name $(TOP)-$(OTHER_LOAD_NAME) $(OTHER_LOAD) \
 		> $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME).toml

@@ -62,13 +62,14 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/fill.py
 
 # Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics and
 # constraints, with the routed-netlist simulations, the sign-off's timing and IR of both loads, and
-# a manifest. The simulations come from make routed-sims, and the other load from make power-other.
+# a manifest. The simulations come from make routed-sims and the sign-off's timing and IR from make
+# signoff; the other load's IR is built here when it is missing.
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 POWER_WORKLOAD = $(shell sed -n 's/^workload = "test=\(.*\)"/\1/p' signoff/$(TOP).toml)
 RUN ?=
 
-handoff: $(FINAL_GDS)
+handoff: $(FINAL_GDS) $(OTHER_LOAD_IR)
 	test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=009"; exit 1; }
 	for result in scan_shift mbist; do \
 		grep -qE "^(SCAN|MBIST) PASS$$" $(HANDOFF)/$$result.txt 2>/dev/null \
@@ -79,6 +80,7 @@ handoff: $(FINAL_GDS)
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
 	done
+	$(PYTHON) scripts/bond_pad_lef.py --def $(FINAL_DEF) --lef $(HANDOFF)/$(TOP).lef
 	cp $(FINAL_GDS) $(BUILD)/pnr/final.v $(BUILD)/pnr/final*.spef $(HANDOFF)/
 	cp $(SDC_FILES) $(HANDOFF)/
 	$(PYTHON) scripts/timing_report.py --signoff $(SIGNOFF_OUT) --run $(RUN) -o $(HANDOFF)/timing.txt
@@ -87,3 +89,15 @@ handoff: $(FINAL_GDS)
 		--load $(OTHER_LOAD_NAME)=$(SIGNOFF_OUT)-$(OTHER_LOAD_NAME)/ir \
 		--die $$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FINAL_DEF)) --run $(RUN) --out $(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN) --layout $(BUILD)/pnr
+
+# Pad table and bonding diagram of the final layout, for the documents
+IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BOND_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+
+pad-docs: $(FINAL_DEF)
+	test -n "$(RUN)" || { echo "pad-docs: name the run, as in make pad-docs RUN=011"; exit 1; }
+	$(PYTHON) scripts/pad_table.py --def $(FINAL_DEF) --floorplan-log $(BUILD)/pnr/1_floorplan.log \
+		--place-log $(BUILD)/pnr/2_place.log --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) --bond-gds $(BOND_GDS) \
+		--run $(RUN) -o doc/pad_table.rst
+	$(PYTHON) scripts/bond_diagram.py --def $(FINAL_DEF) --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) \
+		--run $(RUN) -o doc/bonding_diagram.png

@@ -1,18 +1,25 @@
 #!/usr/bin/env python3
 """Hand-off IR report: worst static drop per rail and load, and a PNG map of each."""
 import argparse
+import math
 import os
 import re
 import struct
 import sys
 import zlib
 
+import klayout.db
+import klayout.lay
 import numpy
 
 RAILS = ["VDD", "VSS"]
 NOMINAL = 1.2
-PIXELS = 512
+# Pixels of 8 um, just over the 7.56 um pitch of each supply's rails, so that every row of pixels
+# holds terminals. Finer pixels leave grey stripes between the rails.
+PIXEL_SIZE = 8.0
 BAR = 24
+MARGIN = 12
+FONT = 1
 
 
 def fail(message):
@@ -70,19 +77,95 @@ def write_png(path, image):
         png.write(chunk(b"IEND", b""))
 
 
-# Each pixel shows the worst drop of the points in it; the bar on the right runs from no drop at
-# the bottom to the worst drop at the top.
-def drop_map(path, x, y, drop, die, worst):
-    columns = numpy.clip((x / die * PIXELS).astype(int), 0, PIXELS - 1)
-    rows = numpy.clip(((1.0 - y / die) * PIXELS).astype(int), 0, PIXELS - 1)
-    grid = numpy.full((PIXELS, PIXELS), -1.0)
+# Strings in klayout's bitmap font, as masks that are true on the ink. Columns start at the text's
+# origin, so that leading spaces line up in the fixed pitch, and every mask has the same rows.
+def text_masks(strings, size):
+    line = 48
+    layout = klayout.db.Layout()
+    cell = layout.create_cell("TEXT")
+    layer = layout.layer(1, 0)
+    for index, string in enumerate(strings):
+        cell.shapes(layer).insert(klayout.db.DText(string, 0, -index * line))
+    view = klayout.lay.LayoutView()
+    for key, value in [("default-font-size", str(size)), ("background-color", "#ffffff"),
+                       ("text-color", "#000000"), ("grid-visible", "false"), ("text-lazy-rendering", "false")]:
+        view.set_config(key, value)
+    view.show_layout(layout, True)
+    view.max_hier()
+    width = 24 * max(len(string) for string in strings) + 16
+    height = line * len(strings)
+    box = klayout.db.DBox(-8, line - 8 - height, width - 8, line - 8)
+    pixels = view.get_pixels_with_options(width, height, 0, 1, 0, box)
+    ink = numpy.array([[pixels.pixel(x, y) & 0xFF for x in range(width)] for y in range(height)]) < 128
+    bands = ink.reshape(len(strings), line, width)
+    rows = numpy.flatnonzero(bands.any(axis=(0, 2)))
+    if len(rows) == 0:
+        fail("no text drawn by klayout")
+    masks = []
+    for band in bands[:, rows[0]:rows[-1] + 1, 8:]:
+        columns = numpy.flatnonzero(band.any(axis=0))
+        masks.append(band[:, :columns[-1] + 1] if len(columns) else band[:, :1])
+    return masks
+
+
+def stamp(image, mask, x, y, colour=(0, 0, 0)):
+    height, width = mask.shape
+    if x < 0 or y < 0 or x + width > image.shape[1] or y + height > image.shape[0]:
+        fail(f"text of {width} by {height} pixels at ({x}, {y}) is off the picture")
+    image[y:y + height, x:x + width][mask] = colour
+
+
+# Ticks on a 1, 2 or 5 step, at most eight, and the worst drop at the top of the bar
+def tick_values(worst):
+    base = 10 ** math.floor(math.log10(worst / 7))
+    step = next(base * factor for factor in (1, 2, 5, 10) if worst / (base * factor) <= 7)
+    return [step * index for index in range(int(worst / step) + 1)], step
+
+
+# Each pixel shows the worst drop of the points in it. The bar on the right runs from no drop at the
+# bottom to the worst drop at the top, labelled in mV and in % of the nominal supply.
+def drop_map(path, x, y, drop, die, worst, title):
+    pixels = math.ceil(die / PIXEL_SIZE)
+    columns = numpy.clip((x / die * pixels).astype(int), 0, pixels - 1)
+    rows = numpy.clip(((1.0 - y / die) * pixels).astype(int), 0, pixels - 1)
+    grid = numpy.full((pixels, pixels), -1.0)
     numpy.maximum.at(grid, (rows, columns), drop)
-    image = numpy.full((PIXELS, PIXELS + BAR + 8, 3), 255, dtype=numpy.uint8)
+
+    ticks, step = tick_values(worst * 1000)
+    decimals = max(0, -math.floor(math.log10(step) + 1e-9))
+    labels = [(f"{value:.{decimals}f} mV", f"{value / (NOMINAL * 1000) * 100:.2f}%") for value in ticks]
+    labels.append((f"{worst * 1000:.2f} mV", f"{worst / NOMINAL * 100:.3f}%"))
+    volts_width = max(len(volts) for volts, _ in labels)
+    percent_width = max(len(percent) for _, percent in labels)
+    strings = [volts.rjust(volts_width) + "  " + percent.rjust(percent_width) for volts, percent in labels]
+    footer = f"Pixels of {die / pixels:.2f} um, grey where no instance terminal lies"
+    masks = text_masks([title, footer] + strings, FONT)
+    title_mask, footer_mask, tick_masks = masks[0], masks[1], masks[2:]
+    text_height = title_mask.shape[0]
+
+    top = MARGIN + text_height + MARGIN
+    bar_left = MARGIN + pixels + 8
+    label_left = bar_left + BAR + 8
+    width = max(label_left + max(mask.shape[1] for mask in tick_masks), MARGIN + footer_mask.shape[1]) + MARGIN
+    height = top + pixels + MARGIN + text_height + MARGIN
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    stamp(image, title_mask, MARGIN, MARGIN)
+
+    area = image[top:top + pixels, MARGIN:MARGIN + pixels]
     covered = grid >= 0
-    image[:, :PIXELS][covered] = colours(grid[covered] / worst)
-    image[:, :PIXELS][~covered] = (235, 235, 235)
-    bar = numpy.linspace(1.0, 0.0, PIXELS)[:, None].repeat(BAR, axis=1)
-    image[:, PIXELS + 8:] = colours(bar)
+    area[covered] = colours(grid[covered] / worst)
+    area[~covered] = (235, 235, 235)
+
+    bar = numpy.linspace(1.0, 0.0, pixels)[:, None].repeat(BAR, axis=1)
+    image[top:top + pixels, bar_left:bar_left + BAR] = colours(bar)
+    marks = [top + round((1.0 - value / (worst * 1000)) * (pixels - 1)) for value in ticks + [worst * 1000]]
+    for index, (row, mask) in enumerate(zip(marks, tick_masks)):
+        # a round tick too close to the worst drop's label gives way to it
+        if index < len(ticks) and row - marks[-1] < 2 * text_height:
+            continue
+        image[row, bar_left + BAR:bar_left + BAR + 5] = 0
+        stamp(image, mask, label_left, row - text_height // 2)
+    stamp(image, footer_mask, MARGIN, top + pixels + MARGIN)
     write_png(path, image)
 
 
@@ -111,7 +194,7 @@ def main():
             if worst <= 0.0:
                 fail(f"{folder}/{rail}.voltage.csv: no drop at all")
             picture = os.path.join(args.out, f"ir_{name}_{rail}.png")
-            drop_map(picture, x, y, drop, args.die, worst)
+            drop_map(picture, x, y, drop, args.die, worst, f"Static IR drop on {rail}, {name} load, run {args.run}")
             lines.append(f"{name:<12} {rail:<4} {worst * 1000:8.2f} {worst / NOMINAL * 100:6.3f}%  "
                          f"({x[index]:.2f}, {y[index]:.2f})  {names[index]}")
             lines.append(f"{'':<17} {len(drop)} points, map {os.path.basename(picture)} "
