@@ -201,8 +201,9 @@ if {$placed != $total} {
   fail "scan: the order holds $placed of $total flops"
 }
 
-# No chain ends on a synchronizer's first stage, and none feeds a lockup latch: each trades places
-# with the flop ahead of it, which is of the same clock tree.
+# No chain ends on a synchronizer's first stage, and none feeds a lockup latch: the nearest flop
+# ahead of it of the same clock tree that is no first stage moves behind it, and behind any first
+# stages between them (the synchronizers of one bus sit side by side).
 for {set chain 0} {$chain < $::scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set last [expr {[llength $members] - 1}]
@@ -214,12 +215,16 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     if {$index < $last && [lindex $members [expr {$index + 1}] 3] eq [lindex $flop 3]} {
       continue
     }
-    set ahead [lindex $members [expr {$index - 1}]]
-    if {[lindex $ahead 3] ne [lindex $flop 3] || [lindex $ahead 4]} {
+    set ahead [expr {$index - 1}]
+    while {$ahead >= 0 && [lindex $members $ahead 3] eq [lindex $flop 3] && [lindex $members $ahead 4]} {
+      incr ahead -1
+    }
+    if {$ahead < 0 || [lindex $members $ahead 3] ne [lindex $flop 3]} {
       fail "scan: synchronizer stage [[lindex $flop 0] getName] ends a stretch of its clock tree"
     }
-    set members [lreplace $members [expr {$index - 1}] $index $flop $ahead]
-    puts "scan: [[lindex $flop 0] getName] moved one place up its chain"
+    set moved [lindex $members $ahead]
+    set members [linsert [lreplace $members $ahead $ahead] $index $moved]
+    puts "scan: [[lindex $moved 0] getName] moved behind [expr {$index - $ahead}] synchronizer stages"
   }
   lset chains $chain $members
 }
