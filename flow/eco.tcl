@@ -66,12 +66,11 @@ if {[netlist_signature] eq $before} {
   puts "eco: [expr {[llength [netlist_signature]] - [llength $before]}] cells more after the repair, fillers aside"
 }
 
+write_db $::build/pnr/6_eco.odb
+write_def $::build/pnr/final.def
+write_verilog -remove_cells $::bond_pad $::build/pnr/final.v
+
 extract_routed $::build/pnr/final.spef
 puts [format "final: %d clock nets over %.3f ns at the slow corner" [slow_clock_nets $clock_aim] $clock_aim]
 report_scenes final
 report_hold_cells final
-
-puts "final: [join_bond_pads] bond pads joined to their nets"
-write_db $::build/pnr/6_eco.odb
-write_def $::build/pnr/final.def
-write_verilog -remove_cells $::bond_pad $::build/pnr/final.v

@@ -114,10 +114,9 @@ foreach inst [$block getInsts] {
   }
   $inst rename [string map {u_pad_ u_bond_} $pad_name]
   $inst setPlacementStatus FIRM
-  [$inst findITerm pad] disconnect
   incr bond_pads
 }
-puts "floorplan: $bond_pads bond pads of $::bond_pad, joined to their nets in the final views"
+puts "floorplan: $bond_pads bond pads of $::bond_pad"
 
 # The terminals land on the bond pin's top layer, TopMetal2, but no signal may run above Metal5.
 # The bond pin has the same shape on every metal, so each port moves to its Metal5 shape.

@@ -71,26 +71,22 @@ proc bond_pin {pad} {
   return [lindex $found 0]
 }
 
-# Bond pads stay off their nets while the layout is built, since the router's extraction would
-# count their six layers of pin metal as wire on the ports (1.6 pF on each). The final views join
-# each to the net of its pad cell's bond pin.
-proc join_bond_pads {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::bond_pad} {
-      continue
+# The router's extraction counts a bond pad's six layers of pin metal as wire on its port (1.6 pF
+# on each), which the sign-off does not. The bond pads leave their nets while it runs.
+proc lift_bond_pads {} {
+  set lifted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::bond_pad} {
+      set iterm [$inst findITerm pad]
+      lappend lifted $iterm [$iterm getNet]
+      $iterm disconnect
     }
-    set pad [$block findInst [string map {u_bond_ u_pad_} [$inst getName]]]
-    if {$pad eq "NULL"} {
-      error "pads: bond pad [$inst getName] belongs to no pad cell"
-    }
-    set net [[bond_pin $pad] getNet]
-    if {$net eq "NULL"} {
-      error "pads: the bond pin of [$pad getName] is on no net"
-    }
-    [$inst findITerm pad] connect $net
-    incr joined
   }
-  return $joined
+  return $lifted
+}
+
+proc restore_bond_pads {lifted} {
+  foreach {iterm net} $lifted {
+    $iterm connect $net
+  }
 }

@@ -138,8 +138,10 @@ proc extract_routed {spef} {
   if {[info exists ::env(EXTRACT_ARGS)]} {
     set options $::env(EXTRACT_ARGS)
   }
+  set lifted [lift_bond_pads]
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$options
   write_spef $spef
+  restore_bond_pads $lifted
   read_corner_spefs $spef
 }
 
