@@ -3,13 +3,12 @@
 import argparse
 import os
 import re
-import struct
 import sys
-import zlib
 
-import klayout.db
-import klayout.lay
 import numpy
+
+from pad_ring import PadRingError, read_def, read_lef
+from png_text import TextError, stamp, text_masks, write_png
 
 PAD_MASTER = re.compile(r"^sg13g2_(IOPad|Corner)")
 CLASSES = {
@@ -46,133 +45,15 @@ def fail(message):
 
 
 def read_sizes(path):
-    sizes = {}
-    macro = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif macro and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = None
-    return sizes
+    return {master: cell["size"] for master, cell in read_lef(path).items() if cell["size"] is not None}
 
 
-def read_def(path, bond_master):
-    die = units = None
-    rows = []
-    cells = {}
-    bonds = {}
-    nets = {}
-    ports = {}
-    notches = []
-    section = None
-    statement = []
-    with open(path) as def_file:
-        for line in def_file:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS":
-                    units = float(words[3])
-                elif words[0] == "DIEAREA":
-                    die = float(words[6]), float(words[7])
-                elif words[0] == "ROW":
-                    rows.append((float(words[3]), float(words[4]), int(words[7]) * float(words[11])))
-                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-                continue
-            statement.extend(words)
-            if statement[-1] != ";":
-                continue
-            if section == "COMPONENTS" and (PAD_MASTER.match(statement[2]) or statement[2] == bond_master):
-                place = statement.index("(")
-                component = (statement[2], float(statement[place + 1]), float(statement[place + 2]),
-                             statement[place + 4])
-                (bonds if statement[2] == bond_master else cells)[statement[1]] = component
-            elif section == "PINS":
-                ports[statement[1]] = statement[statement.index("DIRECTION") + 1]
-            elif section == "BLOCKAGES" and statement[1] == "PLACEMENT":
-                place = statement.index("RECT")
-                notches.append(tuple(float(statement[place + offset]) for offset in (2, 3, 6, 7)))
-            elif section in ("NETS", "SPECIALNETS"):
-                for index, word in enumerate(statement[:-2]):
-                    if word == "(" and statement[index + 1] in bonds and statement[index + 2] == "pad":
-                        nets[statement[index + 1]] = statement[1]
-            statement = []
-    if die is None or units is None:
-        fail(f"{path}: no DIEAREA or UNITS")
-    if not rows:
-        fail(f"{path}: no rows")
-    return die[0] / units, units, rows, cells, bonds, nets, ports, notches
-
-
-def placed_box(master, x, y, orient, sizes, units):
-    width, height = sizes[master]
-    if orient in ("E", "W", "FE", "FW"):
+def placed_box(component, sizes, units):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return x / units, y / units, x / units + width, y / units + height
-
-
-# Strings in klayout's bitmap font, as masks that are true on the ink. Columns start at the text's
-# origin, so that leading spaces line up in the fixed pitch, and every mask has the same rows.
-def text_masks(strings, size):
-    line = 48
-    layout = klayout.db.Layout()
-    cell = layout.create_cell("TEXT")
-    layer = layout.layer(1, 0)
-    for index, string in enumerate(strings):
-        cell.shapes(layer).insert(klayout.db.DText(string, 0, -index * line))
-    view = klayout.lay.LayoutView()
-    for key, value in [("default-font-size", str(size)), ("background-color", "#ffffff"),
-                       ("text-color", "#000000"), ("grid-visible", "false"), ("text-lazy-rendering", "false")]:
-        view.set_config(key, value)
-    view.show_layout(layout, True)
-    view.max_hier()
-    width = 24 * max(len(string) for string in strings) + 16
-    height = line * len(strings)
-    box = klayout.db.DBox(-8, line - 8 - height, width - 8, line - 8)
-    pixels = view.get_pixels_with_options(width, height, 0, 1, 0, box)
-    ink = numpy.array([[pixels.pixel(x, y) & 0xFF for x in range(width)] for y in range(height)]) < 128
-    bands = ink.reshape(len(strings), line, width)
-    rows = numpy.flatnonzero(bands.any(axis=(0, 2)))
-    if len(rows) == 0:
-        fail("no text drawn by klayout")
-    masks = []
-    for band in bands[:, rows[0]:rows[-1] + 1, 8:]:
-        columns = numpy.flatnonzero(band.any(axis=0))
-        masks.append(band[:, :columns[-1] + 1] if len(columns) else band[:, :1])
-    return masks
-
-
-def stamp(image, mask, x, y, colour=BLACK):
-    height, width = mask.shape
-    if x < 0 or y < 0 or x + width > image.shape[1] or y + height > image.shape[0]:
-        fail(f"text of {width} by {height} pixels at ({x}, {y}) is off the picture")
-    image[y:y + height, x:x + width][mask] = colour
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        png.write(chunk(b"IEND", b""))
+    x, y = component["x"] / units, component["y"] / units
+    return x, y, x + width, y + height
 
 
 def main():
@@ -190,17 +71,19 @@ def main():
         fail(f"{args.bond_lef}: {len(bond_sizes)} macros, one bond pad expected")
     bond_master = next(iter(bond_sizes))
     sizes.update(bond_sizes)
-    die, units, rows, cells, bonds, nets, ports, notches = read_def(args.def_path, bond_master)
+    die, units, rows, cells, bonds, nets, ports, _, notches = read_def(args.def_path, PAD_MASTER, bond_master)
+    if not rows:
+        fail(f"{args.def_path}: no rows")
     if not bonds:
         fail(f"{args.def_path}: no {bond_master}")
-    missing = sorted(set(master for master, *_ in cells.values()) - set(sizes))
+    missing = sorted(set(cell["master"] for cell in cells.values()) - set(sizes))
     if missing:
         fail(f"{args.io_lef}: no size of {', '.join(missing)}")
 
     # bond pads with their pin or rail, numbered counter-clockwise from the north end of the west side
     pads = []
-    for name, (master, x, y, orient) in bonds.items():
-        box = placed_box(master, x, y, orient, sizes, units)
+    for name, bond in bonds.items():
+        box = placed_box(bond, sizes, units)
         if name not in nets:
             fail(f"{name}: on no net")
         net = nets[name]
@@ -285,8 +168,8 @@ def main():
     image[core & ~inner] = CORE_EDGE
     frame((0, 0, die, die), BLACK, 2)
 
-    for master, x, y, orient in cells.values():
-        box = placed_box(master, x, y, orient, sizes, units)
+    for cell in cells.values():
+        box = placed_box(cell, sizes, units)
         fill(box, PAD_FILL)
         frame(box, PAD_EDGE)
 
@@ -348,4 +231,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (PadRingError, TextError) as error:
+        fail(error)

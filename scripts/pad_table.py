@@ -8,6 +8,8 @@ import textwrap
 
 import klayout.db
 
+from pad_ring import PadRingError, read_def, read_lef
+
 PAD_MASTER = re.compile(r"^sg13g2_IOPad")
 SUPPLY_NETS = {
     "sg13g2_IOPadVdd": "VDD",
@@ -24,36 +26,6 @@ def fail(message):
     sys.exit(1)
 
 
-# bond pin of each pad cell: the pin shape on TopMetal2 at the cell's outer edge (y = 0)
-def read_lef(path):
-    cells = {}
-    macro = pin = layer = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                cells[macro] = {"size": None, "bond": None}
-            elif macro and words[0] == "SIZE":
-                cells[macro]["size"] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "PIN":
-                pin = words[1]
-            elif macro and words[0] == "LAYER":
-                layer = words[1]
-            elif macro and pin and words[0] == "RECT" and layer == "TopMetal2":
-                x0, y0, x1, y1 = (float(value) for value in words[1:5])
-                if y0 == 0.0 and cells[macro]["bond"] is None:
-                    cells[macro]["bond"] = (pin, (x0 + x1) / 2, (y0 + y1) / 2)
-            elif macro and words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == macro:
-                    macro = None
-    return cells
-
-
 def transform(orient, width, height, x, y):
     return {
         "N": (x, y),
@@ -65,63 +37,6 @@ def transform(orient, width, height, x, y):
         "FW": (y, x),
         "FE": (height - y, width - x),
     }[orient]
-
-
-def read_def(path, bond_master):
-    die = None
-    units = None
-    pads = {}
-    bonds = {}
-    bond_nets = {}
-    ports = {}
-    port_pads = {}
-    section = None
-    statement = []
-    with open(path) as def_file:
-        for line in def_file:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                units = float(words[3])
-            elif words[0] == "DIEAREA":
-                die = (float(words[6]), float(words[7]))
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and section is None:
-                section = words[0]
-                continue
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-                continue
-            if section is None:
-                continue
-            statement.extend(words)
-            if statement[-1] != ";":
-                continue
-            if section == "COMPONENTS" and len(statement) > 2 and (PAD_MASTER.match(statement[2])
-                                                                  or statement[2] == bond_master):
-                place = statement.index("(")
-                component = {
-                    "master": statement[2],
-                    "status": statement[place - 1],
-                    "x": float(statement[place + 1]),
-                    "y": float(statement[place + 2]),
-                    "orient": statement[place + 4],
-                }
-                (bonds if statement[2] == bond_master else pads)[statement[1]] = component
-            elif section == "PINS":
-                ports[statement[1]] = statement[statement.index("DIRECTION") + 1]
-            elif section in ("NETS", "SPECIALNETS"):
-                for index, word in enumerate(statement[:-2]):
-                    if word != "(" or statement[index + 2] != "pad":
-                        continue
-                    if statement[index + 1] in bonds:
-                        bond_nets[statement[index + 1]] = statement[1]
-                    elif statement[index + 1] in pads and statement[1] in ports:
-                        port_pads[statement[index + 1]] = statement[1]
-            statement = []
-    if die is None or units is None:
-        fail(f"{path}: no DIEAREA or UNITS")
-    return die[0] / units, units, pads, bonds, bond_nets, ports, port_pads
 
 
 # the passivation opening of the bond pad, in its own coordinates
@@ -211,7 +126,7 @@ def main():
     bond_master, bond_cell = next(iter(bond_cells.items()))
     bond_size = bond_cell["size"]
     opening = read_opening(args.bond_gds, bond_master, bond_size)
-    die, units, pads, bonds, bond_nets, ports, port_pads = read_def(args.def_path, bond_master)
+    die, units, _, pads, bonds, bond_nets, ports, port_pads, _ = read_def(args.def_path, PAD_MASTER, bond_master)
     feeds = read_feeds(args.floorplan_log)
     chains = read_chains(args.place_log)
 
@@ -349,4 +264,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except PadRingError as error:
+        fail(error)
