@@ -112,7 +112,8 @@ switch $part {
       set squares 0
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-          if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box getDX] == 70 * $dbu && [$box getDY] == 70 * $dbu} {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "TopMetal2" && [$box getDX] == 70 * $dbu && [$box getDY] == 70 * $dbu} {
             incr squares
           }
         }
