@@ -1,8 +1,8 @@
 Thrush-SDD integration notes
 ============================
 
-Thrush-SDD is a single IHP SG13G2 die, 3451.14 um square, with 68 pads in a
-ring: 44 signal pads, six each of VDD and VSS for the 1.2 V core, and six each
+Thrush-SDD is a single IHP SG13G2 die, 3572.10 um square, with 68 bond pads
+on a ring of pad cells: 44 signal pads, six each of VDD and VSS for the 1.2 V core, and six each
 of IOVDD and IOVSS for the pad ring. The core is an L with an empty notch at
 its southeast corner. This page is for the team that packages and boards the
 die and for the test floor. What the pins do is specified in "Thrush-SDD
@@ -11,41 +11,82 @@ the chip is brought up and tested, what it draws, and what the hand-off views
 are good for.
 
 Every figure names the run that produced it. All figures below come from run
-009 (commit 6863fb5) unless a row names another run. Release 1.0 is the
-layout of run 010 (commit 42ec8c7), a clean rebuild whose final DEF is
-byte-identical to run 009's and whose sign-off gave the same figures. The tables keep one row per figure so that a later run replaces rows,
-not prose.
+011 (commit 90165ad), the layout of release 1.1, unless a row names another
+run. Release 1.0 was the layout of run 010 (commit 42ec8c7), in a die of
+3451.14 um with no bond pads; its figures are in runs/009-clean-signoff.rst.
+The tables keep one row per figure so that a later run replaces rows, not
+prose.
 
 
 Die and pads
 ------------
 
-The die's origin is its southwest corner, seen from above. The seal ring
-occupies the band from 25.0 to 36.4 um inside the die edge. The pad cells are
-80 by 180 um and stand 70 um inside the die edge, with 180 um corner cells.
-Inputs use ``sg13g2_IOPadIn``, and every output, ``out_clk`` and ``tdo``
-included, uses ``sg13g2_IOPadOut16mA``. No pad is bidirectional.
+The die is 3572.10 um square (12.76 mm2), with its origin at its southwest
+corner, seen from above. The seal ring occupies the band from 25.0 to 36.4 um
+inside the die edge. Each pad cell (80 by 180 um) has one bond pad of the
+kit's flow platform (bondpad_70x70) between it and the seal ring, so from the
+die edge inwards there are the seal ring, at least 23.6 um of free band, the
+70 um bond pad, the pad cell, and 52.88 um of ring band to the core at
+362.88 um. Corner cells (180 um) and I/O fillers close the ring and carry no
+bond pad. Inputs use ``sg13g2_IOPadIn``, and every output, ``out_clk`` and
+``tdo`` included, uses ``sg13g2_IOPadOut16mA``. No pad is bidirectional.
 
-Each pad cell has its bond pin at its outer edge: a strip 70 um long and 3 um
-deep on every metal from Metal2 to TopMetal2. The signal ports of the layout
-sit on these pins, and the pad list gives the centre of each.
+======================================  ============================================
+Item                                    Value
+======================================  ============================================
+Bond pads                               68, one on every pad cell, 70 by 70 um
+Passivation opening                     65.725 by 65.725 um, 2.135 um inside the
+                                        bond pad on the outer and left sides
+Bond pad centre to the die edge         95.0 um (west, south), 95.1 um (north,
+                                        east, where the pad row sits on the I/O
+                                        site grid)
+Opening to the seal ring                25.7 um (25.8 um north and east)
+Closest bond pads                       100 um centre to centre (north side),
+                                        114 um on the east side, 134 um on the
+                                        west and 167 um on the south; 34.3 um
+                                        between openings
+======================================  ============================================
 
-.. important::
+Each bond pad abuts its pad cell's outer edge, centred on the cell's bond pin
+(a strip 70 um long and 3 um deep on every metal from Metal2 to TopMetal2),
+and joins it on every metal. Its own pin is on the pad's net. The signal ports
+of the layout stay on the Metal5 shape of the bond pin, so no signal net is
+above Metal5 in the database; the abstract LEF gives each pin its bond pad on
+TopMetal2 as well.
 
-   The GDS of run 009 contains no bond pads and no passivation openings over
-   the pads. The kit's pad cells carry none, and the flow places no bond-pad
-   cell. The band between the seal ring and the pad cells is 33.6 um deep,
-   which is too shallow for a 70 um bond pad outside the pad cells. Bond pads
-   must be added before the GDS can be bonded, and the pad positions below
-   assume that each one is centred on its pad's bond pin.
+The kit's bond pad against the kit's I/O cell does not meet three of the kit's
+recommended pad rules ("SG13G2 Layout Rules", section 6.9). These are listed
+here rather than passed silently. The sign-off takes both cells as black
+boxes and does not count them. ``make check-bond-pads`` measures them on the
+flat GDS:
+
+==========  ================================  ==========  ======================================
+Rule        Recommended                       Measured    Reason
+==========  ================================  ==========  ======================================
+Pad.d1R     opening to Activ at least         8.1 um      the I/O cell's own Activ starts 6 um
+            11.2 um                                       inside its outer edge, and the opening
+                                                          starts 2.1 um outside it
+Pad.fR      7 um of exit metal between the    0 um        the bond pad abuts the cell's bond
+            pad and the cell                              pin; a 7 um exit strip on every side
+                                                          would need 7 um more of band, which
+                                                          the die-area limit does not leave
+Pad.kR      no TopVia2 under the opening      144 cuts    the kit's bond pad carries its own
+                                              a pad       TopVia2 array under the opening
+==========  ================================  ==========  ======================================
+
+The layout meets Pad.d (7.5 um) and Pad.dR (25 um) from the opening to the
+seal ring, and Pad.bR (8.4 um between pads). Bonding should follow the pad
+list and the bonding diagram below.
+
+.. figure:: bonding_diagram.png
+
+   Bond pads seen from above, drawn by scripts/bond_diagram.py from the final
+   DEF. The numbers are those of the pad list.
 
 The pad list follows. It is generated from the final layout by
 scripts/pad_table.py and kept in doc/pad_table.rst::
 
-    python3 scripts/pad_table.py --def build/pnr/final.def \
-        --floorplan-log build/pnr/1_floorplan.log --place-log build/pnr/2_place.log \
-        --io-lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
-        --run 009 -o doc/pad_table.rst
+    make pad-docs RUN=NNN
 
 .. include:: pad_table.rst
 
@@ -70,35 +111,39 @@ slacks are the sign-off's flat timing with extracted parasitics, 5% OCV,
 ===========================  ===========  ===================================  ===========  ==========  ===
 Pins                         Clock        Budget at the board                  Setup slack  Hold slack  Run
 ===========================  ===========  ===================================  ===========  ==========  ===
-``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.512 ns     1.119 ns    009
-``in_valid``                              rising and falling edge              (slow)       (fast)
-``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.285 ns     1.846 ns    009
+``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.864 ns     0.875 ns    011
+``in_valid``                              rising and falling edge              (slow)       (slow)
+``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.993 ns     1.613 ns    011
                                           edge, held 1.0 ns after it
-``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.057 ns     0.126 ns    009
+``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.045 ns     0.130 ns    011
 ``out_valid``, ``out_last``               the pins, 10 pF each
-``stat_*``                   ``clk``      zero external budget, sampled        0.804 ns     2.838 ns    009
+``stat_*``                   ``clk``      zero external budget, sampled        0.542 ns     2.696 ns    011
                                           asynchronously
-``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.939 ns    passes      009
+``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.511 ns    passes      011
                                           rising ``tck`` edge
-``tdo``                      ``tck``      launched on the falling edge, valid  31.118 ns    51.716 ns   009
+``tdo``                      ``tck``      launched on the falling edge, valid  31.373 ns    51.706 ns   011
                                           10 ns before the next rising edge
-``rst_n``, ``trst_n``,       none         reach their synchronizers within     7.321 ns     no check    009
+``rst_n``, ``trst_n``,       none         reach their synchronizers within     7.181 ns     no check    011
 ``out_ready``                             10 ns of the pin
 ===========================  ===========  ===================================  ===========  ==========  ===
 
-In terms of the input port's window, the slow-corner setup slack means that
-the chip needs each byte from 1.99 ns before its capturing edge (4.5 ns of
-budget less 2.512 ns of slack), and the fast-corner hold slack means that it
-needs nothing after that edge (1.0 ns of launch delay against 1.119 ns of
-slack). The host's own window, 1.0 to 4.5 ns
+The input port's figures are those of its own registers in ``in_clk``
+(``rise_data`` and ``fall_data``). In terms of the port's window, the setup
+slack means that the chip needs each byte from 1.64 ns before its capturing
+edge (4.5 ns of budget less 2.864 ns of slack), and the hold slack that it
+needs the byte for 0.125 ns after that edge (1.0 ns of launch delay less
+0.875 ns of slack, at the slow corner; 0.913 ns at the fast one). The
+scan-in paths from ``in_data`` to the chains' first flops, which the
+functional constraints bound by 10 ns from the pin, pass with 1.108 ns. The
+host's own window, 1.0 to 4.5 ns
 after the previous edge, leaves the rest to the board's skew between
 ``in_clk`` and the data. The sign-off judges hold of ``tdi`` and ``tms`` with
 every other endpoint and passes, but its per-endpoint table does not list
 their figure, because the worst hold path of those registers starts
 elsewhere.
 
-Note that the output port has the least margin: 0.057 ns of setup slack at
-the slow corner and 0.126 ns of hold at the fast corner, with the 10 pF load
+Note that the output port has the least margin: 0.045 ns of setup slack at
+the slow corner and 0.130 ns of hold at the fast corner, with the 10 pF load
 and a compositor that samples at the next rising ``out_clk`` edge. Board skew
 between ``out_clk`` and the data lines comes out of these margins.
 
@@ -164,14 +209,14 @@ flops of the TAP are not scanned. Scan-in and scan-out share functional pads.
 =====  ===============  ===============  ======  ===
 Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
-0      ``in_data[0]``   ``stat_busy``    947     009
-1      ``in_data[1]``   ``stat_fetch``   947     009
-2      ``in_data[2]``   ``stat_error``   947     009
-3      ``in_data[3]``   ``stat_full``    947     009
-4      ``in_data[4]``   ``out_data[0]``  947     009
-5      ``in_data[5]``   ``out_data[1]``  947     009
-6      ``in_data[6]``   ``out_data[2]``  946     009
-7      ``in_data[7]``   ``out_data[3]``  946     009
+0      ``in_data[0]``   ``stat_busy``    947     011
+1      ``in_data[1]``   ``stat_fetch``   947     011
+2      ``in_data[2]``   ``stat_error``   947     011
+3      ``in_data[3]``   ``stat_full``    947     011
+4      ``in_data[4]``   ``out_data[0]``  947     011
+5      ``in_data[5]``   ``out_data[1]``  947     011
+6      ``in_data[6]``   ``out_data[2]``  946     011
+7      ``in_data[7]``   ``out_data[3]``  946     011
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
@@ -197,12 +242,12 @@ edge, and ``scan_en`` rises again no earlier than 1 ns after the capture edge.
 The constraints of shift mode time this window at the slow, typical and fast
 corners, first in run 009 (run 008 held ``scan_en`` at 1 by case analysis in
 shift mode). On the layout of run 008 the rise after capture would have missed
-hold by 0.84 ns at the slow corner. On the layout of run 009 every shift-mode
-path passes, with a worst hold slack of 0.257 ns at the slow corner.
+hold by 0.84 ns at the slow corner. On the layout of run 011 every shift-mode
+path passes, with a worst hold slack of 0.283 ns at the slow corner.
 
 Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1 at functional clock
 rates (``clk`` 100 MHz, ``in_clk`` 50 MHz), which the capture constraints time.
-The sign-off of run 009 passes setup and hold in shift and capture at all
+The sign-off of run 011 passes setup and hold in shift and capture at all
 three corners.
 
 MBIST
@@ -225,7 +270,7 @@ Step  TAP action                       Expected
 ====  ===============================  ==========================================
 
 The instruction register captures 0001 at every load, which a tester can use
-to check the TAP's path. On the routed netlist (run 009) the status read
+to check the TAP's path. On the routed netlist (run 011) the status read
 0xA000500D, and 21,190 ``clk`` cycles passed from Update-DR to the poll that
 read done. The limit of the specification is 40,000 cycles. A tester allows
 about 0.25 ms at 100 MHz, and polls no faster than the 10 MHz ``tck`` lets it.
@@ -264,30 +309,42 @@ per rail at 1.25 times the worse load, which is 1.6% at the load itself.
 ================================  ========  ============  =========  =========  ===
 Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
 ================================  ========  ============  =========  =========  ===
-MBIST on all 12 SRAMs             121.4 mW  78.1 mW       0.99%      1.10%      009
-(test=mbist, 20.3 to 122.4 us)                            (11.8 mV)  (13.2 mV)
-Decode with streaming fetch       64.7 mW   11.2 mW       0.64%      0.71%      009
-(test=workload, 0.511 to 2.836                            (7.7 mV)   (8.5 mV)
+MBIST on all 12 SRAMs             120.9 mW  78.1 mW       0.98%      1.09%      011
+(test=mbist, 20.3 to 122.4 us)                            (11.8 mV)  (13.1 mV)
+Decode with streaming fetch       63.6 mW   11.2 mW       0.62%      0.69%      011
+(test=workload, 0.511 to 2.836                            (7.4 mV)   (8.2 mV)
 ms)
 ================================  ========  ============  =========  =========  ===
 
 The SRAM figures rest on the kit's Liberty models of the macros and are
-estimates. The pads take about 12.4 mW of the MBIST load's total (run 009). The I/O
+estimates. The pads take about 12.5 mW of the MBIST load's total (run 011). The I/O
 supply's drop is not analysed, and neither are inrush and simultaneous
 switching of the 16 mA outputs into 10 pF, which are for the board to budget.
 Worst drops lie in the middle of the L's lower half, among the clock tree's
-buffers: at the MBIST load at (1488.44, 1085.31) um on VDD and (951.06,
-831.91) um on VSS, and at the decode load at (1118.88, 1076.88) um and
-(1115.28, 1080.69) um (run 009).
-The hand-off's IR report has a map of each rail and load.
+buffers: at the MBIST load at (1259.11, 979.30) um on VDD and (1121.04,
+884.13) um on VSS, and at the decode load at (1259.11, 979.30) um and
+(1144.02, 1126.74) um (run 011).
+The hand-off's IR report has a map of each rail and load, with its colour
+scale in mV and in % of the supply.
+
+The grid's wires and vias are judged for current at the corner that draws
+the most (1.32 V), with the MBIST load at 152.1 mW there and 1.25 times its
+currents, against the technology LEF's DC limits (``make check-via-current``,
+run 011). The kit rates these limits for 11 years at 105 C ("SG13G2 Process
+Specification", section 2.15) and gives no derating to the 125 C of the
+specification, so the rated limits are used. The worst wire is a Metal1 rail
+at 30.1% of its limit. The worst via array is the 5-cut TopVia2 array where the
+strap of the VDD pad u_pad_vdd0 lands on the west line of the ring, at 90.0%
+of its limit, which is a bound that charges it with all the current of the wires
+that meet it. A derating of more than 10% at 125 C would fail it.
 
 
 The notch
 ---------
 
-The notch is the square from (2199.96, 302.40) to (3148.74, 1251.18) um, one
+The notch is the square from (2260.44, 362.88) to (3209.22, 1311.66) um, one
 third of the core's side of 2846.34 um. It is kept empty for the power-on
-reset and temperature sensor of the next revision. In run 009 it holds:
+reset and temperature sensor of the next revision. In run 011 it holds:
 
 * no rows: the rows that cross it end at its west edge;
 * no cells or macros: a placement blockage covers it, and no macro comes
@@ -299,8 +356,8 @@ reset and temperature sensor of the next revision. In run 009 it holds:
 
 The next revision's blocks can reach the supply on the notch's south and east
 sides, where the core ring passes between the notch and the pads (VDD
-centred 291.4 um from the die's south edge and at x = 3159.32 um, VSS at
-275.4 um and 3175.32 um). The VDD and VSS pads that face the notch (VDD 3, 4
+centred 351.88 um from the die's south edge and at x = 3219.80 um, VSS at
+335.88 um and 3235.80 um). The VDD and VSS pads that face the notch (VDD 3, 4
 and 5, VSS 3, 4 and 5) strap onto that ring, and their I/O supply neighbours
 are there too if a block needs a quieter or a separate supply. Signals will
 have to enter from the core across the notch's west or north edge, since no
@@ -315,21 +372,20 @@ Hand-off views
 the folder given as HANDOFF), with a manifest that gives each file's size,
 SHA-256, the commit and whether its tree was clean, and the run name
 (``make handoff RUN=NNN``). ``make check-handoff`` reads them back as an
-integrator would (scripts/README.rst). The views of release 1.0 were written
-from the layout of run 010, built at commit 42ec8c7, by the commit that the
-manifest names. Apart from the GDS, whose cell records carry the date of
-writing, and the timing and IR reports, which name their run, every view has
-the same SHA-256 as run 009's.
+integrator would (scripts/README.rst). The views of release 1.1 were written
+from the layout of run 011, built at commit 90165ad, by the commit that the
+manifest names.
 
 =========================  ===========================  ==================================================
 File                       View                         Valid for
 =========================  ===========================  ==================================================
-``final.gds``              final GDS with seal ring     mask data; no bond pads (see above)
-                           and fill
+``final.gds``              final GDS with seal ring,    mask data, with a bond pad and passivation
+                           bond pads and fill           opening on every pad cell
 ``thrush_sdd.lef``         abstract LEF of the whole    placing the die in a package or a multi-die
-                           die                          view; signal pins on the bond pins, supply pins
-                                                        on the core grid (supply bond pins are in the
-                                                        pad list), the used layers obstructed
+                           die                          view; each pin has its bond pads on TopMetal2
+                                                        (one a signal, six a supply), signal pins also
+                                                        their bond pin's Metal5 strip and supply pins
+                                                        the core grid; the used layers obstructed
 ``thrush_sdd_slow.lib``,   timing model at each         functional mode only, from the functional
 ``_typ``, ``_fast``        corner                       constraints; see the limits below
 ``final.v``                routed netlist               gate-level simulation and equivalence with the
@@ -348,21 +404,21 @@ The timing models are written one corner a session, from the functional
 constraints without their board driver, so that an integrator adds their
 own. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
-within these limits (``make check-handoff``, run 009's views):
+within these limits (``make check-handoff``, run 011's views):
 
-* The output port reads 0.12 to 0.15 ns worse through the model than flat at
-  the slow corner (up to 0.07 ns at the fast corner), because flat timing
+* The output port reads 0.15 to 0.19 ns worse through the model than flat at
+  the slow corner (up to 0.09 ns at the fast corner), because flat timing
   removes the pessimism of the clock path shared by the output registers and
   ``out_clk``, and the model cannot. At the slow corner the model therefore
-  shows up to 0.081 ns of negative setup slack at ``out_data`` where flat
-  timing passes with 0.057 ns.
+  shows up to 0.114 ns of negative setup slack at ``out_data`` where flat
+  timing passes with 0.045 ns.
 * Every other compared port group lies within 0.10 ns of flat timing, and
-  none is more than 0.025 ns better.
+  none is more than 0.038 ns better.
 * The model keeps no exception with -through or -to, and the functional
   constraints bound the scan-in paths from ``in_data`` with a delay that
-  ignores clock latency. The model reads those paths up to 2.1 ns better than
-  flat timing. They matter only in scan shift, which the model does not
-  cover.
+  ignores clock latency. On run 009's views the model read those paths up to
+  2.1 ns better than flat timing; the check leaves them out. They matter only
+  in scan shift, which the model does not cover.
 * The model's output pins keep the pad's max_capacitance of 2.1 pF at the
   slow corner, so a 10 pF load shows as a capacitance violation in an
   integrator's check (see Timing at the board).

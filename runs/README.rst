@@ -120,3 +120,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,765 synthesized
      - 937,653
+   * - `011 <011-bondable-die.rst>`_
+     - 90165ad
+     - bondable die (bond pads, 3572.10 um), clean-build full sign-off, own checks, hand-off, release run
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.045
+     - 0
+     - +0.104
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,765 synthesized
+     - 943,415
