@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 VIEWS = [
-    ("final.gds", "GDS with seal ring and fill"),
+    ("final.gds", "GDS with seal ring, bond pads and fill"),
     ("thrush_sdd.lef", "abstract LEF of the die"),
     ("thrush_sdd_slow.lib", "timing model, slow corner (1.08 V, 125 C), functional mode"),
     ("thrush_sdd_typ.lib", "timing model, typical corner (1.20 V, 25 C), functional mode"),
