@@ -152,7 +152,7 @@ not prove, not a failing check.
    * - C1
      - The floorplan derived the core side from each synthesis, so an RTL fix or a changed synthesis setting would have moved the outline after RTL freeze.
      - minor
-     - The core side is fixed at 2846.34 um (die 3451.14 um) in the flow's configuration, and the sign-off holds the die area to at most 11,910,400 um2.
+     - The core side is fixed at 2846.34 um in the flow's configuration (die 3451.14 um at release 1.0, 3572.10 um with the bond pads of release 1.1), and the sign-off holds the die area to at most 11,910,400 um2 at 1.0 and 12,760,000 um2 at 1.1.
      - sign-off goal die_area_um2; floorplan check (utilization)
    * - C2
      - scan_en was held by case analysis in every mode, yet it falls before every capture pulse and rises after it. A slow scan_en tree makes flops capture their scan input, and every pattern through them fails on the tester while sign-off passes. Timed on run 008's layout, the rise after capture missed hold by 0.84 ns at the slow corner, at 130 scan-enable pins.
@@ -189,9 +189,10 @@ The integration notes, written in the same closure, found three more points:
 the interface numbered the scan-outs against the layout's pairing (corrected
 in the interface), the plan described the core ring as stopping at the notch
 (it is a full square; corrected), and the die carries no bond pads. The last
-is open: the pad cells stand 70 um inside the die edge with the seal ring
-outside them, which leaves no room for the kit's 70 um bond pads inside the
-frozen outline (integration notes, Die and pads).
+stayed open at release 1.0, whose pad cells stood 70 um inside the die edge
+with the seal ring outside them. Release 1.1 (run 011) widened the band round
+the unchanged core and placed the kit's 70 um bond pad on every pad cell
+(integration notes, Die and pads).
 
 Results
 -------

@@ -119,3 +119,21 @@ The stitcher now moves the nearest flop of the same tree that is no first
 stage behind all of them (commit 84a7d57). That build then moved
 ``u_in_port.g_write_sync[3].u_sync.q`` behind two stages, and run 011 moved
 ``u_in_port.in_ready`` behind one, as the old rule would have.
+
+Release run
+-----------
+
+A fresh clone of commit bc5a629, which adds run 011's record and
+runs/signoff.csv to the layout's commit, was built with ``make gds`` into an
+empty build folder beside the locked limits (12 minutes at six threads); its
+final DEF is byte-identical to run 011's. ``signoff run
+signoff/thrush_sdd.toml --release -j 8`` there ended with SIGNOFF PASS at the
+release bars: 30 checks passed, lock (2 of 2) and record (24 of 24 figures
+within the record's bounds) among them, in 50 minutes. As at every release
+of over 10,000 cells, the sign-off left the kit's extra DRC rules out; run
+011's full sign-off ran them with no marker. The lines are in
+011-release.txt.
+
+CI was rehearsed from clean clones beside the locked limits with an empty
+HOME at 90165ad and at be67020: both printed "ci: 7 passed, 0 failed".
+
