@@ -647,8 +647,8 @@ def main():
     # Figures of each bond pad
     results = measure(flat, bond_cell, bond_pads, die, seal, inside, limit)
     report_pads(results)
-    references = {pad["cell"]: reference_activ(flat, pad["cell"], pins, local)
-                  for pad in pads if pad["cell"] in pins and local is not None}
+    references = {name: reference_activ(flat, name, pins, local)
+                  for name in {pad["cell"] for pad in pads} if name in pins and local is not None}
 
     # Pad rules
     listed = []
