@@ -21,6 +21,7 @@
     "rtl/sdd_fetch.sv",
     "rtl/sdd_out_port.sv",
     "rtl/sdd_store.sv",
+    "rtl/sdd_revision.sv",
     "rtl/sdd_tap.sv",
     "rtl/sdd_mbist.sv",
     "rtl/sdd_core.sv",

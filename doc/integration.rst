@@ -191,10 +191,18 @@ A board brings the chip up in this order:
    IDCODE selected. A TAP reset through five ``tck`` edges with ``tms`` high
    does the same.
 3. Release ``rst_n``. ``in_ready`` rises within four ``in_clk`` cycles.
-4. Optionally read IDCODE (0x15DD0001) and run MBIST from the TAP (below).
+4. Optionally read IDCODE (0x25DD0001, version 2) and run MBIST from the TAP (below).
    MBIST leaves the chip as after a reset, with an empty store. Read its
    status before any later ``rst_n``, which clears it.
 5. Functional start: the host sends packets once ``in_ready`` is high.
+
+IDCODE bits 31:28 hold the chip's version, and bits 27:0 (0x5DD0001) name the
+part. Release 1.2 is a new mask set and reads version 2, while releases 1.0
+and 1.1 read 1 (0x15DD0001). The version is wired in metal, from a
+tie-high and a tie-low cell side by side for each bit, so a later metal-only
+revision reads a new version without new base layers. A tester should
+identify the part by bits 27:0 and take the version from bits 31:28
+("Thrush-SDD interface", section TAP).
 
 
 Test
@@ -260,7 +268,7 @@ is started and read back through the TAP, with ``test_mode`` = 0 and
 ====  ===============================  ==========================================
 Step  TAP action                       Expected
 ====  ===============================  ==========================================
-1     TAP reset, IR = 0001, shift 32   IDCODE 0x15DD0001
+1     TAP reset, IR = 0001, shift 32   IDCODE 0x25DD0001 (version 2)
 2     IR = 1001 (MBIST_STATUS), 32     0x00000000 after reset
 3     IR = 1000 (MBIST_CTRL), shift 1  the run starts at Update-DR
       bit of 1

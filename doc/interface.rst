@@ -235,12 +235,30 @@ bit first.
 ======  =============  ======  ==================================================
 IR      Name           Length  Contents
 ======  =============  ======  ==================================================
-0001    IDCODE         32      0x15DD0001 (version 1, part 0x5DD0, bit 0 set)
+0001    IDCODE         32      0x25DD0001; see below
 1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR
 1001    MBIST_STATUS   32      Captured at Capture-DR; see below
 1111    BYPASS         1       Captures 0
 others  BYPASS         1       Captures 0
 ======  =============  ======  ==================================================
+
+IDCODE:
+
+=======  ============  =========================================================
+Bits     Field         Value
+=======  ============  =========================================================
+31:28    version       2 (releases 1.0 and 1.1 read 1, as 0x15DD0001)
+27:12    part number   0x5DD0
+11:1     manufacturer  0x000
+0        fixed         1
+=======  ============  =========================================================
+
+The version is set in metal. Each of its four bits has a tie-high and a
+tie-low cell placed side by side (``u_core.u_tap.u_revision.g_bit[b].u_high``
+and ``u_low``), and the bit's net is taken from one of them while the other
+drives nothing. A metal-only revision changes the version by moving that one
+connection, so that it can be told apart at the TAP. Release 1.2 is a new mask
+set and reads version 2.
 
 MBIST_STATUS:
 

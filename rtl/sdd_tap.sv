@@ -122,6 +122,13 @@ module sdd_tap
     end
   end
 
+  // version field in metal
+  logic [3:0] revision;
+
+  sdd_revision u_revision (
+    .revision(revision)
+  );
+
   // data registers
   logic        select_long;
   logic [31:0] dr_shift;
@@ -140,7 +147,7 @@ module sdd_tap
         TEST_LOGIC_RESET: mbist_request <= 1'b0;
         CAPTURE_DR: begin
           case (ir)
-            IR_IDCODE: dr_shift <= IDCODE_VALUE;
+            IR_IDCODE: dr_shift <= {revision, IDCODE_PART};
             IR_MBIST_STATUS: dr_shift <= status_word;
             IR_MBIST_CTRL: dr_shift <= {31'd0, mbist_request};
             default: dr_shift <= '0;

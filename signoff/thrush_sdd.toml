@@ -146,6 +146,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain crosses from one clock tree to another"
 
+# revision field
+[[coverage.exclude]]
+module = "sdd_revision"
+reason = "The IDCODE version bits come from tie cells and are constant by design, because the version is set in metal. The bench reads them through IDCODE."
+
 # The worse of the two loads: MBIST's first half, in which all twelve SRAMs run the March at
 # once (122.7 mW, against 65.9 mW for decode with streaming fetch; run 007). make power-other
 # measures the other. Feed points: each core supply pad's strap over its rail, and the I/O

@@ -75,7 +75,7 @@ module thrush_sdd_tb;
   localparam int MARCH_CYCLES = 2 * 10 * 1024;
   // two-flop request synchronizer and its edge detect, one edge of slack
   localparam int MBIST_SYNC_CYCLES = 4;
-  localparam logic [31:0] IDCODE = 32'h15DD0001;
+  localparam logic [31:0] IDCODE = sdd_pkg::IDCODE_VALUE;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;

@@ -9,7 +9,7 @@ module mbist_tb;
   localparam real TCK_HALF_NS = 50.0;
   localparam real TCK_OFFSET_NS = 17.0;
   localparam real RESET_NS = 100.0;
-  localparam logic [31:0] IDCODE = 32'h15DD0001;
+  localparam logic [31:0] IDCODE = sdd_pkg::IDCODE_VALUE;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;

@@ -43,10 +43,11 @@ passed=0
 failed=0
 for bench in tb_in_port tb_parser tb_tap_mbist; do
   case $bench in
-    tb_in_port) files="$R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_in_port.sv" ;;
+    tb_in_port) files="$R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_in_port.sv $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+      $K/sg13g2_stdcell/verilog/sg13g2_udp.v" ;;
     tb_parser) files="$R/sdd_pkg.sv $R/sdd_parser.sv" ;;
     tb_tap_mbist) files="$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
-      $R/sdd_sram_2p.sv $R/sdd_in_port.sv $R/sdd_parser.sv $R/sdd_tap.sv $R/sdd_mbist.sv $R/sdd_core.sv $R/thrush_sdd.sv
+      $R/sdd_sram_2p.sv $R/sdd_in_port.sv $R/sdd_parser.sv $R/sdd_revision.sv $R/sdd_tap.sv $R/sdd_mbist.sv $R/sdd_core.sv $R/thrush_sdd.sv
       $DICT $STORE $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
       $K/sg13g2_stdcell/verilog/sg13g2_udp.v" ;;
   esac

@@ -142,7 +142,7 @@ module tb_tap_mbist;
       tap_step(1'b0, 1'b0, out);
       shift_dr('0, 32, dr_out);
       $display("IDCODE read after reset: %08x", dr_out[31:0]);
-      check(dr_out[31:0] == 32'h15DD0001, "IDCODE after reset");
+      check(dr_out[31:0] == sdd_pkg::IDCODE_VALUE, "IDCODE after reset");
     end
 
     // IR captures 0001
@@ -157,7 +157,7 @@ module tb_tap_mbist;
     check(dr_out[8:1] == 8'hA5, "unused instruction selects BYPASS");
     shift_ir(4'b0001, ir_out);
     shift_dr('0, 32, dr_out);
-    check(dr_out[31:0] == 32'h15DD0001, "IDCODE by instruction");
+    check(dr_out[31:0] == sdd_pkg::IDCODE_VALUE, "IDCODE by instruction");
 
     // status before any run
     read_status(status);
