@@ -44,7 +44,7 @@ mbist-sim: $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)
 	test -f $(NETLIST)
 	rm -f $(SIM_BUILD)/mbist.txt
-	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) tests/netlist/mbist_tb.sv --top mbist_tb \
+	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) rtl/sdd_pkg.sv tests/netlist/mbist_tb.sv --top mbist_tb \
 		+netlist=$(NETLIST) +result=$(SIM_BUILD)/mbist.txt +limit=$(MBIST_LIMIT) \
 		> $(SIM_BUILD)/mbist.log 2>&1 || (tail -30 $(SIM_BUILD)/mbist.log; exit 1)
 	grep -q '^MBIST PASS' $(SIM_BUILD)/mbist.txt || (cat $(SIM_BUILD)/mbist.txt; exit 1)
