@@ -86,12 +86,21 @@ proc place_top_vias {swire frame n0 n1 t0 t1} {
   set placed 0
   foreach piece $pieces {
     lassign $piece p q
-    if {$q - $p < $span} {
-      continue
-    }
     lassign [frame_rect $frame $n0 $n1 $p $q] x0 y0 x1 y1
     set cols [expr {($x1 - $x0 - $span) / $pitch + 1}]
     set rows [expr {($y1 - $y0 - $span) / $pitch + 1}]
+
+    # A piece with room for only one row of cuts is left out, so that each landing is one array of
+    # at least two rows with its own current in the IR analysis.
+    if {$cols < 2 || $rows < 2} {
+      if {$q - $p >= $span} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        puts [format "power: %s strap via piece of %d x %d cuts at %.3f %.3f left out" \
+          [[$swire getNet] getName] [expr {max($cols, 0)}] [expr {max($rows, 0)}] \
+          [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      }
+      continue
+    }
     odb::dbSBox_create $swire [top_via $cols $rows] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
     incr placed
   }

@@ -26,10 +26,15 @@ NODE_UM = 0.01
 # analysis reports the load itself.
 LOAD_FACTOR = 1.25
 
-# The kit rates its limits for 11 years at 105 C (SG13G2 Process Specification, Rev. 1.2, section
-# 2.15 "Maximum Current Densities" and note A.v) and gives no derating to the 125 C of our
-# specification, nor does the technology LEF. The rated limits are used, and the margin is printed.
-RATING = "the kit's rated limits for 11 years at 105 C, used at 125 C as the kit gives no derating"
+# The kit rates its limits for less than 0.01% failures in 11 years at 105 C (SG13G2 Process
+# Specification, Rev. 1.2, section 2.15 "Maximum Current Densities" and note A.v). Neither the kit's
+# documents nor the technology LEF give a derating to the 125 C of our specification, or the
+# activation energy and current exponent of Black's equation. We assume Ea = 0.9 eV and n = 2, values
+# from the published literature for aluminium interconnect: equal lifetime at 125 C then allows
+# exp(-(Ea/nk)(1/378.15 K - 1/398.15 K)) = 0.4997 of the rated current, taken as one half. With
+# n = 1 it would be 0.2497, which this factor does not cover.
+DERATING = 0.5
+RATING = f"allowed current at 125 C = rated (105 C) limit x {DERATING:g}, from Black's equation with Ea 0.9 eV, n 2"
 
 ORIENTATIONS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 
@@ -482,13 +487,13 @@ def main():
     parser.add_argument("--tech-lef", default=os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEFs with the size of every placed cell")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--limit-scale", type=float, default=1.0,
-                        help="factor on every limit, for a derating that the kit does not give")
+    parser.add_argument("--limit-scale", type=float, default=DERATING,
+                        help=f"allowed fraction of each rated limit (default {DERATING:g})")
     args = parser.parse_args()
 
     total, drops = read_run(args.ir, args.def_file, args.corner)
-    kinds, limits, pairs, fixed_vias = read_tech_lef(args.tech_lef)
-    limits = {layer: None if limit is None else limit * args.limit_scale for layer, limit in limits.items()}
+    kinds, rated, pairs, fixed_vias = read_tech_lef(args.tech_lef)
+    limits = {layer: None if limit is None else limit * args.limit_scale for layer, limit in rated.items()}
     upper = {cut: top for (bottom, top), cut in pairs.items()}
     sizes = read_cell_sizes(args.cell_lefs)
     text = read_text(args.def_file)
@@ -504,8 +509,11 @@ def main():
     print(f"check_via_current: currents of {args.ir}: {total}, times {LOAD_FACTOR:g} for the specification's "
           f"margin on the worse load")
     print(f"check_via_current: drop in that run: {'; '.join(drops)}")
-    scale = "" if args.limit_scale == 1.0 else f", scaled by {args.limit_scale:g}"
-    print(f"check_via_current: limits: the technology LEF's DCCURRENTDENSITY, {RATING}{scale}")
+    if args.limit_scale == DERATING:
+        reason = RATING
+    else:
+        reason = f"allowed current at 125 C = rated (105 C) limit x {args.limit_scale:g}, as given"
+    print(f"check_via_current: limits: the technology LEF's DCCURRENTDENSITY, {reason}")
     if unknown:
         print(f"check_via_current: {sum(unknown.values())} instances of {len(unknown)} masters without a size in "
               f"the cell LEFs ({', '.join(sorted(unknown)[:5])}); analysis nodes in them will fail")
@@ -522,6 +530,13 @@ def main():
             bound_by_segments([array for array in missing if array["layer"] == layer], segments[upper[layer]],
                               lambda cut: upper[cut])
 
+    bounded = [array for array in arrays if array.get("bounded")]
+    print(f"check_via_current: {len(bounded)} via arrays have no via of the analysis and are bounded by the "
+          f"wires that meet them")
+    for array in sorted(bounded, key=lambda array: -array["amps"] / array["cuts"])[:10]:
+        print(f"check_via_current: bounded: {array['layer']} {array['net']} {point(array['x'], array['y'])} "
+              f"{array['via']}, {cut_count(array['cuts'])}, {1000.0 * array['amps']:.4f} mA")
+
     misses = 0
     worst_wire, worst_via = None, None
     routing = [layer for layer in limits if kinds[layer] == "ROUTING"]
@@ -536,14 +551,15 @@ def main():
         over = sorted((wire for wire in chosen if wire[0] > limit), key=lambda wire: -wire[0])
         bridges = sum(1 for wire in chosen if wire[9])
         print(f"check_via_current: {layer}: {len(chosen)} wire segments ({bridges} across two shapes), worst "
-              f"{worst[0]:.4f} mA/um against {limit:g} mA/um ({100 * worst[0] / limit:.1f}%), {1000 * worst[2]:.4f} mA "
+              f"{worst[0]:.4f} mA/um against {limit:g} mA/um allowed ({100 * worst[0] / limit:.1f}%, "
+              f"{100 * worst[0] / rated[layer]:.1f}% of rated), {1000 * worst[2]:.4f} mA "
               f"in {worst[1]:.3f} um, {worst[3]} {point(*worst[5:7])} to {point(*worst[7:9])}")
         for wire in over[:10]:
-            print(f"check_via_current: {layer} over {limit:g} mA/um: {wire[0]:.4f} mA/um, {1000 * wire[2]:.4f} mA in "
-                  f"{wire[1]:.3f} um, {wire[3]} {point(*wire[5:7])} to {point(*wire[7:9])}")
+            print(f"check_via_current: {layer} over {limit:g} mA/um allowed: {wire[0]:.4f} mA/um, "
+                  f"{1000 * wire[2]:.4f} mA in {wire[1]:.3f} um, {wire[3]} {point(*wire[5:7])} to {point(*wire[7:9])}")
         misses += len(over)
         if worst_wire is None or worst[0] / limit > worst_wire[0]:
-            worst_wire = (worst[0] / limit, limit, worst)
+            worst_wire = (worst[0] / limit, limit, rated[layer], worst)
         left = [pin for pin in pins if pin[2] == layer]
         if left:
             top = max(left)
@@ -564,29 +580,30 @@ def main():
         bounded = sum(1 for array in chosen if array.get("bounded"))
         print(f"check_via_current: {layer}: {len(chosen)} arrays ({bounded} bounded by their wires, nodes up to "
               f"{offsets[layer]:.2f} um off the cuts), worst {worst['per_cut']:.4f} mA per cut against {limit:g} "
-              f"({100 * worst['per_cut'] / limit:.1f}%), {worst['net']} {point(worst['x'], worst['y'])} "
+              f"allowed ({100 * worst['per_cut'] / limit:.1f}%, {100 * worst['per_cut'] / rated[layer]:.1f}% of "
+              f"rated), {worst['net']} {point(worst['x'], worst['y'])} "
               f"{worst['via']}, {cut_count(worst['cuts'])} carrying {1000.0 * worst['amps']:.4f} mA{bound(worst)}")
         for array in sorted(over, key=lambda array: -array["per_cut"])[:10]:
-            print(f"check_via_current: {layer} over {limit:g} mA: {array['per_cut']:.4f} mA per cut, {array['net']} "
-                  f"{point(array['x'], array['y'])} {array['via']}, {cut_count(array['cuts'])}")
+            print(f"check_via_current: {layer} over {limit:g} mA allowed: {array['per_cut']:.4f} mA per cut, "
+                  f"{array['net']} {point(array['x'], array['y'])} {array['via']}, {cut_count(array['cuts'])}")
         misses += len(over)
         if worst_via is None or worst["per_cut"] / limit > worst_via[0]:
-            worst_via = (worst["per_cut"] / limit, limit, worst)
+            worst_via = (worst["per_cut"] / limit, limit, rated[layer], worst)
 
     if worst_wire is None or worst_via is None:
         fail("no grid wire or no via array was judged")
-    ratio, limit, wire = worst_wire
+    ratio, limit, full, wire = worst_wire
     print(f"check_via_current: worst wire: {wire[4]} {wire[3]} {point(*wire[5:7])} to {point(*wire[7:9])}, "
-          f"{wire[0]:.4f} mA/um against {limit:g} mA/um, {100 * ratio:.1f}% of the limit, margin {100 * (1 - ratio):.1f}%")
-    ratio, limit, array = worst_via
+          f"{wire[0]:.4f} mA/um, {100 * wire[0] / full:.1f}% of the rated {full:g} mA/um, {100 * ratio:.1f}% of "
+          f"the allowed {limit:g} mA/um")
+    ratio, limit, full, array = worst_via
     print(f"check_via_current: worst via: {array['layer']} {array['net']} {point(array['x'], array['y'])} "
-          f"{array['via']}, {array['per_cut']:.4f} mA per cut against {limit:g} mA, {100 * ratio:.1f}% of the limit, "
-          f"margin {100 * (1 - ratio):.1f}%{bound(array)}")
-    print(f"check_via_current: the margins hold at 125 C only if the kit's limits fall by less than that from "
-          f"their rating at 105 C")
+          f"{array['via']}, {cut_count(array['cuts'])}, {array['per_cut']:.4f} mA per cut, "
+          f"{100 * array['per_cut'] / full:.1f}% of the rated {full:g} mA, {100 * ratio:.1f}% of the allowed "
+          f"{limit:g} mA{bound(array)}")
     if misses:
-        print(f"check_via_current: FAIL, {misses} over the limit, of {len(wires)} wire segments and {len(arrays)} "
-              f"via arrays")
+        print(f"check_via_current: FAIL, {misses} over the allowed limit, of {len(wires)} wire segments and "
+              f"{len(arrays)} via arrays")
         sys.exit(1)
     print("check_via_current: PASS")
 
