@@ -85,6 +85,11 @@ set ::scan_mux_cell sg13g2_mux2_1
 
 # placement
 set ::place_density 0.60
+
+# spare clusters: a lattice of 10 x 10 points over the core, and each cluster's box around its point
+set ::spare_lattice 10
+set ::spare_half_width 20.0
+set ::spare_half_height 10.0
 set ::dont_use {sg13g2_IOPad* sg13g2_sighold}
 
 # scan twin of each plain flop

@@ -9,6 +9,10 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 # first placement, for the chain order
 global_placement -density $::place_density -pad_left 1 -pad_right 1
+
+# Spare clusters and the revision ties are fixed, and kept through the repairs, before the chains
+# take in the spare flops.
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # placement of the stitched netlist, weighted by timing
