@@ -20,7 +20,7 @@ SDC_FILES := $(wildcard $(dir $(SDC))*.sdc)
 SETUP_FILES := flow/setup.tcl flow/config.tcl flow/procs.tcl
 FLOORPLAN_FILES := $(SETUP_FILES) flow/floorplan.tcl flow/notch.tcl flow/pads.tcl flow/macros.tcl \
 	flow/scan_swap.tcl flow/power.tcl flow/pad_straps.tcl
-PLACE_FILES := $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl flow/scan_order.py flow/checks.tcl
+PLACE_FILES := $(SETUP_FILES) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_order.py flow/checks.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
@@ -45,7 +45,7 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench formal signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
-	check-clock-slew check-via-current check-bond-pads test-bond-pads \
+	check-clock-slew check-via-current test-via-current check-bond-pads test-bond-pads \
 	handoff power-other check-handoff pad-docs
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
@@ -122,7 +122,7 @@ signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
-	check-clock-slew check-via-current
+	check-clock-slew check-via-current test-via-current
 
 check-feeds: $(FLOORPLAN)
 	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml
@@ -144,15 +144,22 @@ $(HOT_IR): $(FINAL_GDS) signoff/$(TOP).toml scripts/power_load.py
 # current check its own run at the hot corner. Beside the sign-off in make signoff they wait for
 # it; on their own they read the last runs.
 ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
-check-clock-slew check-via-current $(HOT_IR): | signoff-run
+check-clock-slew check-via-current test-via-current $(HOT_IR): | signoff-run
 endif
 
 check-clock-slew:
 	$(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl
 
+VIA_CURRENT_ARGS = --corner $(HOT_CORNER) --tech-lef $(TECH_LEF) \
+	--cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(wildcard $(KIT)/sg13g2_sram/lef/*.lef)
+
 check-via-current: $(HOT_IR)
-	$(PYTHON) scripts/check_via_current.py --def $(FINAL_DEF) --ir $(dir $(HOT_IR)) --corner $(HOT_CORNER) \
-		--tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(wildcard $(KIT)/sg13g2_sram/lef/*.lef)
+	$(PYTHON) scripts/check_via_current.py --def $(FINAL_DEF) --ir $(dir $(HOT_IR)) $(VIA_CURRENT_ARGS)
+
+# The current check on a copy of the final DEF with one pad strap landing cut into a one-row sliver,
+# which must fail; the final DEF's own verdict is printed.
+test-via-current: $(HOT_IR)
+	PYTHON=$(PYTHON) tests/via_current/run.sh $(FINAL_DEF) $(dir $(HOT_IR)) $(BUILD)/via_current $(VIA_CURRENT_ARGS)
 
 check-tm2-gds: $(FINAL_GDS)
 	$(PYTHON) scripts/check_tm2_gds.py $(FINAL_GDS)
