@@ -88,7 +88,7 @@ proc tree_nets {root} {
       }
     }
     if {$driver ne "" && ![[[$driver getInst] getMaster] isPad]} {
-      dict set found [$net getName] [list $net [clock_arrival [iterm_name $driver]] $loads [iterm_center $driver]]
+      dict set found [$net getName] [list $net [clock_arrival [iterm_name $driver]] $loads]
     }
   }
   return $found
@@ -139,13 +139,16 @@ proc net_distance {net x y} {
 # no net farther than the reach is taken while a nearer one is free. Taps of 1.4 to 1.6 mm on
 # repeated nets kept the slew limit.
 set ::clock_hang_reach 1500.0
-proc pick_net {x y aim delay} {
+proc pick_net {x y aim delay {late_weight 1.0} {reach_first 0}} {
   global tree dbu
-  foreach reach [list $::clock_hang_reach 1e9] {
+  if {$reach_first == 0} {
+    set reach_first $::clock_hang_reach
+  }
+  foreach reach [list $reach_first 1e9] {
     set best ""
     set best_cost 1e9
     foreach {net_name entry} $tree {
-      lassign $entry net arrival loads center
+      lassign $entry net arrival loads
       if {$loads >= 7} {
         continue
       }
@@ -154,7 +157,8 @@ proc pick_net {x y aim delay} {
         continue
       }
       # 300 um of clock wire cost about 30 ps at the slow corner
-      set cost [expr {abs($arrival + $delay - $aim) + $distance * 1e-4}]
+      set error [expr {$arrival + $delay - $aim}]
+      set cost [expr {($error > 0 ? $late_weight * $error : -$error) + $distance * 1e-4}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net_name
@@ -163,22 +167,22 @@ proc pick_net {x y aim delay} {
     if {$best ne ""} {
       return $best
     }
-    puts [format "cts: no tree net within %.0f um of (%.1f, %.1f)" $::clock_hang_reach [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "cts: no tree net within %.0f um of (%.1f, %.1f)" $reach_first [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   return $best
 }
 
 proc take_net {net_name} {
   global tree
-  lassign [dict get $tree $net_name] net arrival loads center
-  dict set tree $net_name [list $net $arrival [expr {$loads + 1}] $center]
+  lassign [dict get $tree $net_name] net arrival loads
+  dict set tree $net_name [list $net $arrival [expr {$loads + 1}]]
   return $net
 }
 
-proc hang {pins aim name} {
+proc hang {pins aim name {late_weight 1.0} {reach 0}} {
   global dbu
   lassign [iterm_center [lindex $pins 0]] x y
-  set net_name [pick_net $x $y $aim 0.3]
+  set net_name [pick_net $x $y $aim 0.3 $late_weight $reach]
   set net [take_net $net_name]
   set names {}
   foreach iterm $pins {
@@ -207,13 +211,13 @@ proc drop_unloaded {net} {
 }
 
 # Moves a hung buffer's input to another tree net once its own delay is known.
-proc retarget {buffer pin aim} {
+proc retarget {buffer pin aim {late_weight 1.0} {reach 0}} {
   global tree
   set input [$buffer findITerm A]
   set old [$input getNet]
   set delay [expr {[clock_arrival $pin] - [lindex [dict get $tree [$old getName]] 1]}]
   lassign [iterm_center $input] x y
-  set net_name [pick_net $x $y $aim $delay]
+  set net_name [pick_net $x $y $aim $delay $late_weight $reach]
   if {$net_name ne [$old getName]} {
     $input disconnect
     $input connect [take_net $net_name]
@@ -250,8 +254,13 @@ foreach pad $port_pads {
 set out_clk_pin [[[ord::get_db_block] findInst u_pad_out_clk] findITerm c2p]
 set out_register [get_full_name [get_pins {u_core.u_store.u_out_port.out_data\[0\]*/CLK}]]
 set out_aim [expr {[clock_arrival $out_register] - 1.0}]
+# In run 011 no tree net within the taps' reach of the east edge came early enough, and the routed
+# tap led by 0.59 ns. The out_clk tap therefore reaches the whole tree, its long wire repeated as the
+# tree's own, and a net that arrives late costs ten times one that arrives early.
+set out_late_weight 10.0
+set out_reach 1e9
 $out_clk_pin disconnect
-set out_clk_buffer [hang [list $out_clk_pin] $out_aim out_clk]
+set out_clk_buffer [hang [list $out_clk_pin] $out_aim out_clk $out_late_weight $out_reach]
 detailed_placement
 
 # two rounds, since the wire to the new net changes the delay
@@ -260,7 +269,7 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {name buffer} $hung {
     retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
   }
-  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim
+  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim $out_late_weight $out_reach
 }
 
 # Taps far from their net get repeaters as the tree's own long wires do, and are aimed again with
@@ -280,7 +289,7 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {name buffer} $hung {
     retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
   }
-  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim
+  retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim $out_late_weight $out_reach
 }
 repair_clock_nets -max_wire_length $::clock_max_wire
 detailed_placement
@@ -288,6 +297,35 @@ foreach buffer $taps {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
+# Output registers
+# The out_clk tap reaches its pad no earlier than through the root net and 3 mm of repeated wire, 0.8
+# ns ahead of the output registers in the first layout of this floorplan with spares. The registers'
+# clock goes behind buffers until the estimate leads by 1.2 ns, which keeps the 0.2 ns that the routed
+# layout of run 011 lost against its estimate, and stays within 0.25 ns after the registers' mean,
+# inside the sign-off's window for registers on port paths.
+set out_clock_pins [get_pins {u_core.u_store.u_out_port.out_data*/CLK u_core.u_store.u_out_port.out_valid*/CLK
+  u_core.u_store.u_out_port.out_last*/CLK}]
+set out_delay_buffers {}
+for {set round 0} {$round < 6 \
+    && [clock_arrival $out_register] - [clock_arrival u_pad_out_clk/c2p] < 1.2 \
+    && [clock_arrival $out_register] < $register_latency + 0.15} {incr round} {
+  set groups {}
+  foreach pin $out_clock_pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $groups {
+    lappend out_delay_buffers [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name out_register_delay \
+      -net_name out_register_clk]
+  }
+  estimate_parasitics -placement
+}
+foreach buffer $out_delay_buffers {
+  set_dont_touch $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d buffers ahead of the output registers, out_clk pad input at %.3f ns, out_data\[0\] register at %.3f ns" \
+  [llength $out_delay_buffers] [clock_arrival u_pad_out_clk/c2p] [clock_arrival $out_register]]
 
 # in_clk tree delay
 # In scan shift the tester drives clk and in_clk with one waveform, and the registers at the input

@@ -126,7 +126,7 @@ foreach bterm [$block getBTerms] {
   set bond_pin ""
   foreach iterm [[$bterm getNet] getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isPad] && [$master getName] ne $::bond_pad && [[$iterm getMTerm] getName] eq "pad"} {
+    if {[$master isPad] && [[$iterm getMTerm] getName] eq "pad"} {
       set bond_pin $iterm
     }
   }
