@@ -86,10 +86,13 @@ set ::scan_mux_cell sg13g2_mux2_1
 # placement
 set ::place_density 0.60
 
-# spare clusters: a lattice of 10 x 10 points over the core, and each cluster's box around its point
+# spare clusters: a lattice of 10 x 10 points over the core, each cluster's box around its point, and
+# the search for a free place in the point's square (um)
 set ::spare_lattice 10
 set ::spare_half_width 20.0
 set ::spare_half_height 10.0
+set ::spare_search 140
+set ::spare_search_step 4
 set ::dont_use {sg13g2_IOPad* sg13g2_sighold}
 
 # scan twin of each plain flop

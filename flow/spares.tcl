@@ -40,6 +40,23 @@ proc spare_site_free {x y macro_boxes core_end} {
   return 1
 }
 
+# A point that falls on a macro, its halo or the notch moves to the nearest free place in its own
+# square, on a 4 um grid, so that the registers in the channels beside it keep a cluster near.
+proc spare_site_near {x y macro_boxes core_end} {
+  set best ""
+  set best_distance 1e9
+  for {set dx -$::spare_search} {$dx <= $::spare_search} {incr dx $::spare_search_step} {
+    for {set dy -$::spare_search} {$dy <= $::spare_search} {incr dy $::spare_search_step} {
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance < $best_distance && [spare_site_free [expr {$x + $dx}] [expr {$y + $dy}] $macro_boxes $core_end]} {
+        set best [list [expr {$x + $dx}] [expr {$y + $dy}]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # The row whose bottom edge lies at or below y, by its position on the row grid
 proc row_at {y} {
   set block [ord::get_db_block]
@@ -81,10 +98,19 @@ set tie_loads {
 # The spare flops join the clk domain: its tree before the tree is built, its reset and scan_en.
 set clk_net [pad_net clk p2c]
 set scan_en_net [pad_net scan_en p2c]
+# The flops without a reset have RESET_B on a tie-high net, which is not the domain's reset.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set resets {}
 foreach inst [$block getInsts] {
   set reset [$inst findITerm RESET_B]
-  if {[$inst findITerm SCE] eq "NULL" || $reset eq "NULL" || [$reset getNet] eq "NULL"} {
+  if {[$inst findITerm SCE] eq "NULL" || $reset eq "NULL" || [$reset getNet] eq "NULL" || [tied [$reset getNet]]} {
     continue
   }
   if {[lindex [clock_root [[$inst findITerm CLK] getNet]] 0] eq "clk"} {
@@ -101,7 +127,10 @@ for {set j 0} {$j < $::spare_lattice} {incr j} {
     set x [expr {$::core_origin + ($i + 0.5) * $lattice_pitch}]
     set y [expr {$::core_origin + ($j + 0.5) * $lattice_pitch}]
     if {![spare_site_free $x $y $macro_boxes $core_end]} {
-      continue
+      lassign [spare_site_near $x $y $macro_boxes $core_end] x y
+      if {$x eq ""} {
+        continue
+      }
     }
     set cluster spare_x${i}y${j}
     set insts {}
@@ -131,7 +160,7 @@ for {set j 0} {$j < $::spare_lattice} {incr j} {
     }
 
     # flops on the row below the point, gates and ties on the row above
-    set left [expr {$x - $::spare_half_width + 1.0}]
+    set left [expr {$x - $::spare_half_width}]
     set lower [row_at [expr {$y - $::row_height}]]
     set upper [row_at $y]
     place_in_row [list [dict get $insts flop_0] [dict get $insts flop_1]] $lower $left
