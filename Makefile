@@ -46,7 +46,7 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench formal signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
 	check-clock-slew check-via-current test-via-current check-bond-pads test-bond-pads \
-	handoff power-other check-handoff pad-docs
+	handoff power-other check-handoff pad-docs check-spares test-spares spare-docs
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
@@ -95,7 +95,21 @@ check-floorplan: $(PLACED)
 check-grid: $(FLOORPLAN)
 	$(PYTHON) scripts/check_tm2_spacing.py $(FLOORPLAN:.odb=.def)
 
+# Spare clusters and revision ties, of the final layout by default and of the placed design in CI.
+# The test makes bad copies of the DEF (a spare gate removed, a gate input on a functional net, a
+# spare flop's clock on a tie and on a data net, a revision bit taken from the other tie) and sees
+# each fail with its own miss.
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_ARGS = --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(wildcard $(KIT)/sg13g2_sram/lef/*.lef)
+
+check-spares: $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) $(SPARES_ARGS)
+
+test-spares: $(SPARES_DEF)
+	PYTHON=$(PYTHON) tests/spares/run.sh $(SPARES_DEF) $(BUILD)/spares $(SPARES_ARGS)
+
 ci-flow: place check-floorplan check-grid
+	$(MAKE) check-spares test-spares SPARES_DEF=$(PLACED)
 
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
@@ -122,7 +136,7 @@ signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
-	check-clock-slew check-via-current test-via-current
+	check-clock-slew check-via-current test-via-current check-spares test-spares
 
 check-feeds: $(FLOORPLAN)
 	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml

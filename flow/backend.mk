@@ -101,3 +101,8 @@ pad-docs: $(FINAL_DEF)
 		--run $(RUN) -o doc/pad_table.rst
 	$(PYTHON) scripts/bond_diagram.py --def $(FINAL_DEF) --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) \
 		--run $(RUN) -o doc/bonding_diagram.png
+
+# Spare cluster table of the final layout for the integration notes, written only when the check passes
+spare-docs: $(FINAL_DEF)
+	test -n "$(RUN)" || { echo "spare-docs: name the run, as in make spare-docs RUN=012"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(SPARES_ARGS) --table doc/spare_table.rst --run $(RUN)
