@@ -194,6 +194,50 @@ with the seal ring outside them. Release 1.1 (run 011) widened the band round
 the unchanged core and placed the kit's 70 um bond pad on every pad cell
 (integration notes, Die and pads).
 
+Review of the changes after release
+-----------------------------------
+
+Release 1.2 prepares the signed-off chip for metal-only changes: spare
+clusters, a revision field in the IDCODE, and margin at the supply straps'
+via landings (plan, Spare cells and Current density). Reading that plan
+against the flow and the checks found the points below before the layout was
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - Spare flops with their clock pins tied are unclocked registers. With 45 clusters of two flops, the placement checks' check_setup reports 90 unclocked register pins, which they treat as a failure, so CI stops, and the sign-off's constrained check fails the same way.
+     - serious
+     - The spare flops hang on leaves of the clk tree with D tied low, so a later change adds no clock sink.
+     - CI's placement checks, the early sign-off, and the sign-off's constrained and clocks checks with the spares in (run 012)
+   * - E2
+     - A spare flop taken by a metal-only change breaks full scan or chain balance. Two plain flops of one cluster used as state bits are unscanned, and stitched in afterwards they make one chain 948 or 949 long against 946, so the floorplan check's spread of one fails.
+     - serious
+     - The spares are scan flops with the clk domain's reset, stitched into the nearest chain when the layout is built, with the chains within one flop of each other. A change rewires only D and the loads on Q.
+     - check-floorplan's chain targets, the spare check (every spare flop in a chain) and the routed netlist's scan shift (run 012)
+   * - E3
+     - The 90% via figure of release 1.1 is an artifact, and more cuts cannot lower it. The west VDD strap's landing on its ring line is split by the core strap's via into a 3.78 um sliver (one row of 5 cuts) and a 21.02 um piece (50 cuts). The IR analysis gives the sliver no current, so the check bounds it with the strap's whole 45 mA (9 mA a cut), while the landing's 55 cuts carry about 0.82 mA each, 8% of the limit.
+     - serious
+     - No via piece has fewer than two rows, so each landing is one array with a current from the IR analysis. The check keeps its bound for arrays without one and counts them, and every grid element stays at or below half the rated limit, derived from Black's equation with the stated activation energy and exponent.
+     - check-via-current on run 012, and its test, which fails on a copy of the layout with a landing cut to a one-row sliver
+   * - E4
+     - A version change touches many files. Version 2 stops the netlist MBIST bench (it stops unless the IDCODE reads 0x15DD0001) and the TAP unit bench, and two places of the integration notes need editing. Every later metal-only version would need the same edits.
+     - minor
+     - The expected IDCODE is written once, in the package, and every bench reads it from there.
+     - the chip bench, the TAP unit bench and the netlist MBIST bench at version 2 (run 012)
+   * - E5
+     - Kept cells are not kept. Synthesis drops an instantiated cell that drives nothing, so each bit's unused tie disappears, and tie fan-out repair replaces every tie that is not dont_touch with a new tie beside its load, which would give each spare pin its own unfixed tie.
+     - minor
+     - The revision ties carry a keep attribute in the RTL, and the revision ties and the clusters' gates and ties are dont_touch before tie fan-out repair.
+     - the spare check on the final layout: every cluster complete, every revision pair present, and the version read from the metal (run 012)
+
 Results
 -------
 

@@ -74,6 +74,18 @@ Pad.kR      no TopVia2 under the opening      144 cuts    the kit's bond pad car
                                               a pad       TopVia2 array under the opening
 ==========  ================================  ==========  ======================================
 
+The sign-off's DRC notes these exits as 919 Pad.fR markers inside the black
+boxes (run 011, read from its marker database), not as 68 pads times six
+layers (408). Each pad's exit metal is the cell's 3 um pin strip, and the
+rule draws the missing 4 um of the 7 um band as one rectangle along the 70 um
+edge on each of Metal3 to TopMetal1 (272 markers). On Metal2, and on TopMetal2
+of the VDD pads, the kit's I/O cells have metal fingers running inward across
+that band, which split it into several pieces, each a marker of its own: 24 a
+pad on the core and I/O VDD pads, 6 on the 16 mA outputs, 4 on the VSS pads
+and 3 on the inputs on Metal2 (543 in all), and 4 on each core and I/O VDD pad and one on
+every other pad on TopMetal2 (104). The count is set by the pad types alone,
+and it is the same single finding that the table lists.
+
 The layout meets Pad.d (7.5 um) and Pad.dR (25 um) from the opening to the
 seal ring, and Pad.bR (8.4 um between pads). Bonding should follow the pad
 list and the bonding diagram below.
@@ -297,6 +309,44 @@ Fail bit  SRAM                         Fail bit  SRAM
 Writing 1 to MBIST_CTRL again starts another run. Writing 0 while a run is
 going aborts it, and the status then reads done = 0 and cleared = 1.
 ``in_ready`` is low from the start of a run to its end.
+
+Spare cells
+-----------
+
+From release 1.2 the die carries spare gates, so that a logic fix can be made
+with new metal masks alone. There are 79 clusters, one for each square of a
+284.6 um lattice over the L that has room for one outside the notch and the
+macros' halos (plan, Spare cells), so that every register lies within about
+310 um of a spare of each type. Each cluster holds 15 cells, named
+``spare_x<i>y<j>_<role>`` after its lattice point:
+
+=====================  ======================  =====================================
+Role                   Cell                    Pins
+=====================  ======================  =====================================
+``nand2_0``, ``_1``    ``sg13g2_nand2_1``      A, B tied low, Y open
+``nor2_0``, ``_1``     ``sg13g2_nor2_1``       A, B tied low, Y open
+``inv_0``, ``_1``      ``sg13g2_inv_1``        A tied low, Y open
+``aoi21``              ``sg13g2_a21oi_1``      A1, A2, B1 tied low, Y open
+``mux2``               ``sg13g2_mux2_1``       A0, A1, S tied low, X open
+``xor2``               ``sg13g2_xor2_1``       A, B tied low, X open
+``buf``                ``sg13g2_buf_8``        A tied low, X open
+``flop_0``, ``_1``     ``sg13g2_sdfrbpq_1``    D tied low, CLK on the clk tree, RESET_B
+                                               on the clk domain's reset, SCE on
+                                               ``scan_en``, SCD and Q in a scan chain
+``tie_0`` to ``_2``    ``sg13g2_tielo``        each drives up to 8 of the tied pins
+=====================  ======================  =====================================
+
+The cells are fixed and were kept through every repair. A metal-only change
+takes a gate by cutting its inputs from the tie net and wiring them to the
+logic it mends, and its output to the loads. It takes a spare flop by moving
+only D from the tie to its new logic and adding loads on Q, so that the flop
+stays clocked, reset and scanned as it is, and its place in the chain does
+not change.
+
+The cluster locations below are generated from the final layout by
+``make spare-docs``:
+
+.. include:: spare_table.rst
 
 
 Power

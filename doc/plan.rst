@@ -788,6 +788,47 @@ because the macros block Metal1 to Metal4 and the inner corner must stay a
 routing channel. The notch holds no rows, cells, macros, signal wires or
 straps. Rows are cut at its edges, and the core really is an L.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tapeout must be possible with new metal masks alone, so spare
+gates are spread over the L from the first mask set. The lattice has 10 x 10
+points at a pitch of S/10 = 284.6 um, each in the middle of its square, so
+that a register lies within about one pitch of Manhattan distance (half a
+pitch in x and half in y) of the point of its own square. A cluster needs a
+40 x 20 um box that stays 10 um inside the core and 10 um clear of the notch
+and of every macro (the macro halo). 44 points have that room where they are.
+The macros and the notch cover the other 56, and there the cluster moves to
+the nearest free place inside the point's own square, searched on a 4 um
+grid, which puts it in the channel beside the macro. With the 44 alone,
+registers in the channels between macro rows were up to 705 um from a spare.
+With the moved points every register is within about 310 um (the spare check
+prints the figure of the final layout). 35 of the 56 squares have a free
+place, and the rest lie in the notch or under the macros, so 79 clusters are
+placed. That is more than one cluster per 300 x 300 um of standard-cell area
+(about 47 for the 4.2 mm2 that the macros leave), because a square that a
+macro mostly covers still gets its own cluster in the channel beside it.
+
+Each cluster holds two each of NAND2, NOR2 and INV (``_1`` drive), one each of
+A21OI, MUX2, XOR2 and BUF_8, and two scan flops with reset
+(``sg13g2_sdfrbpq_1``), with every gate input and both D pins on tie-low
+cells. The kit limits fanout to 8, so the 21 tied inputs take three ties, and
+a cluster has 15 cells: 1,185 in 79 clusters, 2.7% of the cells. Gate outputs
+are left open.
+
+The spare flops are ordinary members of the clk domain. Their clock pins hang
+on the clk tree, their resets on the clk domain's reset, their scan enables on
+``scan_en``, and the scan stitcher takes them into the nearest chain, so each
+chain grows by about 20 flops and the chains stay within one flop of each other. A
+metal-only change that uses a spare flop rewires only D and adds loads on Q,
+so it adds no clock sink and no register outside the chains.
+
+The clusters are placed after the first global placement, on the rows just
+below and at the lattice point, and fixed. Their gates and ties are marked
+dont_touch before tie fan-out repair, which would otherwise replace every tie
+with its own cell beside each load, and before the repairs that remove
+unloaded or redundant cells.
+
 
 Power grid
 ----------
@@ -807,6 +848,51 @@ the pads, and the straps stop at the notch's edges. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), the ring included, and we measure that ourselves on the final
 layout.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The kit rates the current of each metal and via layer for less than 0.01%
+failures in 11 years at 105 C ("SG13G2 Process Specification", section 2.15
+Maximum Current Densities, with note A.v), and the technology LEF carries the
+same figures. Our specification asks for 125 C, so we hold every grid wire
+and via array at or below half of the rated limit, with the currents of the
+static IR analysis at the 1.32 V fast corner times 1.25. ``check-via-current``
+judges this on the final layout.
+
+The half comes from Black's equation, MTTF = A J^-n exp(Ea/kT). At equal
+lifetime, going from 105 C (378.15 K) to 125 C (398.15 K) scales the allowed
+current density by::
+
+   J(125 C) / J(105 C) = exp(-(Ea / n k) (1/378.15 K - 1/398.15 K))
+
+The kit's documents give neither the activation energy Ea nor the current
+exponent n. We assume Ea = 0.9 eV and n = 2, values from the published
+literature for aluminium interconnect. Other values show how much the factor
+depends on them:
+
+=======  ===  ====================
+Ea       n    J(125 C) / J(105 C)
+=======  ===  ====================
+0.9 eV   2    0.4997
+0.9 eV   1    0.2497
+0.7 eV   2    0.583
+0.7 eV   1    0.340
+=======  ===  ====================
+
+We round 0.4997 up to one half, which is 0.05% more lenient than the stated
+case. That is small against the assumption itself, since 0.01 eV of Ea moves
+the factor by about 0.8%. With n = 1 the factor would be about a quarter, and
+half the rated limit would not cover it.
+
+Every via array of the pad straps has at least two rows and two columns of
+cuts. Where a core strap's own via splits a landing, a
+piece with room for only one row is left out. In run 011 the current check
+gave the analysis' vias at such a sliver to the larger array beside it, which
+was nearer by its centre, and bounded the sliver with the whole strap's
+current. In run 011 that bound put the one-row, 5-cut piece of
+the west VDD landing at 90% of the rated limit, while the landing's 55 cuts
+together carry about 8%.
 
 
 Budgets
@@ -983,3 +1069,11 @@ The RTL is frozen at commit 07801b1, the decoder's fix for a RESYNC that
 lands while the store acknowledges a segment (item F1 of the design review).
 Any later change to rtl/ needs a reason from a sign-off report, a review item
 or a failing test, named in its commit.
+
+For release 1.2 the RTL changed after the freeze in two places: the revision
+wrapper (sdd_revision), which gives IDCODE bits 31:28 from a tie-high and
+tie-low pair for each bit, and the package, which now writes the IDCODE as
+REVISION and IDCODE_PART. A metal-only revision must be told apart at the TAP,
+and release 1.2 is a new mask set, so it reads version 2. The function is
+otherwise unchanged. The freeze moves to the commit that adds the revision
+wrapper.
