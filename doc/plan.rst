@@ -1076,4 +1076,4 @@ tie-low pair for each bit, and the package, which now writes the IDCODE as
 REVISION and IDCODE_PART. A metal-only revision must be told apart at the TAP,
 and release 1.2 is a new mask set, so it reads version 2. The function is
 otherwise unchanged. The freeze moves to the commit that adds the revision
-wrapper.
+wrapper, 46f638b.

@@ -130,3 +130,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,765 synthesized
      - 943,415
+   * - `012 <012-spare-cells.rst>`_
+     - 1fe04c7
+     - spare cells, revision field and strap margin (release 1.2), clean-build full sign-off, own checks, hand-off
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.167
+     - 0
+     - +0.104
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,639 synthesized, 1,185 spare cells
+     - 955,378
