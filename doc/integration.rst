@@ -11,9 +11,11 @@ the chip is brought up and tested, what it draws, and what the hand-off views
 are good for.
 
 Every figure names the run that produced it. All figures below come from run
-011 (commit 90165ad), the layout of release 1.1, unless a row names another
-run. Release 1.0 was the layout of run 010 (commit 42ec8c7), in a die of
-3451.14 um with no bond pads; its figures are in runs/009-clean-signoff.rst.
+012 (commit 1fe04c7), the layout of release 1.2, unless a row names another
+run. Release 1.1 was the layout of run 011 (commit 90165ad), the same die
+without spare cells (runs/011-bondable-die.rst), and release 1.0 the layout
+of run 010 (commit 42ec8c7), in a die of 3451.14 um with no bond pads
+(runs/009-clean-signoff.rst).
 The tables keep one row per figure so that a later run replaces rows, not
 prose.
 
@@ -75,8 +77,8 @@ Pad.kR      no TopVia2 under the opening      144 cuts    the kit's bond pad car
 ==========  ================================  ==========  ======================================
 
 The sign-off's DRC notes these exits as 919 Pad.fR markers inside the black
-boxes (run 011, read from its marker database), not as 68 pads times six
-layers (408). Each pad's exit metal is the cell's 3 um pin strip, and the
+boxes (runs 011 and 012; the marker database of run 011 was read), not as
+68 pads times six layers (408). Each pad's exit metal is the cell's 3 um pin strip, and the
 rule draws the missing 4 um of the 7 um band as one rectangle along the 70 um
 edge on each of Metal3 to TopMetal1 (272 markers). On Metal2, and on TopMetal2
 of the VDD pads, the kit's I/O cells have metal fingers running inward across
@@ -123,30 +125,31 @@ slacks are the sign-off's flat timing with extracted parasitics, 5% OCV,
 ===========================  ===========  ===================================  ===========  ==========  ===
 Pins                         Clock        Budget at the board                  Setup slack  Hold slack  Run
 ===========================  ===========  ===================================  ===========  ==========  ===
-``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.864 ns     0.875 ns    011
+``in_data[7:0]``,            ``in_clk``   launched 1.0 to 4.5 ns after each    2.073 ns     1.193 ns    012
 ``in_valid``                              rising and falling edge              (slow)       (slow)
-``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.993 ns     1.613 ns    011
+``in_ready``                 ``in_clk``   valid 4.5 ns before the next rising  6.585 ns     1.741 ns    012
                                           edge, held 1.0 ns after it
-``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.045 ns     0.130 ns    011
+``out_data[15:0]``,          ``out_clk``  lag ``out_clk`` by 1.0 to 5.5 ns at  0.167 ns     0.120 ns    012
 ``out_valid``, ``out_last``               the pins, 10 pF each
-``stat_*``                   ``clk``      zero external budget, sampled        0.542 ns     2.696 ns    011
+``stat_*``                   ``clk``      zero external budget, sampled        0.781 ns     2.801 ns    012
                                           asynchronously
-``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.511 ns    passes      011
+``tdi``, ``tms``             ``tck``      launched 1.0 to 10.0 ns after the    87.898 ns    passes      012
                                           rising ``tck`` edge
-``tdo``                      ``tck``      launched on the falling edge, valid  31.373 ns    51.706 ns   011
+``tdo``                      ``tck``      launched on the falling edge, valid  32.200 ns    51.369 ns   012
                                           10 ns before the next rising edge
-``rst_n``, ``trst_n``,       none         reach their synchronizers within     7.181 ns     no check    011
+``rst_n``, ``trst_n``,       none         reach their synchronizers within     5.922 ns     no check    012
 ``out_ready``                             10 ns of the pin
 ===========================  ===========  ===================================  ===========  ==========  ===
 
 The input port's figures are those of its own registers in ``in_clk``
 (``rise_data`` and ``fall_data``). In terms of the port's window, the setup
-slack means that the chip needs each byte from 1.64 ns before its capturing
-edge (4.5 ns of budget less 2.864 ns of slack), and the hold slack that it
-needs the byte for 0.125 ns after that edge (1.0 ns of launch delay less
-0.875 ns of slack, at the slow corner; 0.913 ns at the fast one). The
-scan-in paths from ``in_data`` to the chains' first flops, which the
-functional constraints bound by 10 ns from the pin, pass with 1.108 ns. The
+slack means that the chip needs each byte from 2.43 ns before its capturing
+edge (4.5 ns of budget less 2.073 ns of slack), and the hold slack that it
+needs no time after that edge (1.193 ns of slack at the slow corner and 1.056
+ns at the fast one, both more than the 1.0 ns launch delay). The scan-in
+paths from ``in_data`` to the chains' first flops, which the functional
+constraints bound by 10 ns from the pin, pass with 0.361 ns: the first flop
+of chain 6 lies 3.35 mm of wire from the ``in_data[6]`` pad. The
 host's own window, 1.0 to 4.5 ns
 after the previous edge, leaves the rest to the board's skew between
 ``in_clk`` and the data. The sign-off judges hold of ``tdi`` and ``tms`` with
@@ -154,8 +157,8 @@ every other endpoint and passes, but its per-endpoint table does not list
 their figure, because the worst hold path of those registers starts
 elsewhere.
 
-Note that the output port has the least margin: 0.045 ns of setup slack at
-the slow corner and 0.130 ns of hold at the fast corner, with the 10 pF load
+Note that the output port has the least margin: 0.167 ns of setup slack at
+the slow corner and 0.120 ns of hold at the fast corner, with the 10 pF load
 and a compositor that samples at the next rising ``out_clk`` edge. Board skew
 between ``out_clk`` and the data lines comes out of these margins.
 
@@ -223,20 +226,21 @@ Test
 Scan
 ~~~~
 
-All 7,574 scannable flops are in eight chains, stitched by placement. The 54
-flops of the TAP are not scanned. Scan-in and scan-out share functional pads.
+All 7,574 scannable flops and the 158 spare flops are in eight chains,
+stitched by placement. The 54 flops of the TAP are not scanned. Scan-in and
+scan-out share functional pads.
 
 =====  ===============  ===============  ======  ===
 Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
-0      ``in_data[0]``   ``stat_busy``    947     011
-1      ``in_data[1]``   ``stat_fetch``   947     011
-2      ``in_data[2]``   ``stat_error``   947     011
-3      ``in_data[3]``   ``stat_full``    947     011
-4      ``in_data[4]``   ``out_data[0]``  947     011
-5      ``in_data[5]``   ``out_data[1]``  947     011
-6      ``in_data[6]``   ``out_data[2]``  946     011
-7      ``in_data[7]``   ``out_data[3]``  946     011
+0      ``in_data[0]``   ``stat_busy``    967     012
+1      ``in_data[1]``   ``stat_fetch``   967     012
+2      ``in_data[2]``   ``stat_error``   967     012
+3      ``in_data[3]``   ``stat_full``    967     012
+4      ``in_data[4]``   ``out_data[0]``  966     012
+5      ``in_data[5]``   ``out_data[1]``  966     012
+6      ``in_data[6]``   ``out_data[2]``  966     012
+7      ``in_data[7]``   ``out_data[3]``  966     012
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
@@ -262,12 +266,12 @@ edge, and ``scan_en`` rises again no earlier than 1 ns after the capture edge.
 The constraints of shift mode time this window at the slow, typical and fast
 corners, first in run 009 (run 008 held ``scan_en`` at 1 by case analysis in
 shift mode). On the layout of run 008 the rise after capture would have missed
-hold by 0.84 ns at the slow corner. On the layout of run 011 every shift-mode
-path passes, with a worst hold slack of 0.283 ns at the slow corner.
+hold by 0.84 ns at the slow corner. On the layout of run 012 every shift-mode
+path passes, with a worst hold slack of 0.313 ns at the slow corner.
 
 Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1 at functional clock
 rates (``clk`` 100 MHz, ``in_clk`` 50 MHz), which the capture constraints time.
-The sign-off of run 011 passes setup and hold in shift and capture at all
+The sign-off of run 012 passes setup and hold in shift and capture at all
 three corners.
 
 MBIST
@@ -290,7 +294,7 @@ Step  TAP action                       Expected
 ====  ===============================  ==========================================
 
 The instruction register captures 0001 at every load, which a tester can use
-to check the TAP's path. On the routed netlist (run 011) the status read
+to check the TAP's path. On the routed netlist (run 012) the status read
 0xA000500D, and 21,190 ``clk`` cycles passed from Update-DR to the poll that
 read done. The limit of the specification is 40,000 cycles. A tester allows
 about 0.25 ms at 100 MHz, and polls no faster than the 10 MHz ``tck`` lets it.
@@ -367,34 +371,36 @@ per rail at 1.25 times the worse load, which is 1.6% at the load itself.
 ================================  ========  ============  =========  =========  ===
 Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
 ================================  ========  ============  =========  =========  ===
-MBIST on all 12 SRAMs             120.9 mW  78.1 mW       0.98%      1.09%      011
-(test=mbist, 20.3 to 122.4 us)                            (11.8 mV)  (13.1 mV)
-Decode with streaming fetch       63.6 mW   11.2 mW       0.62%      0.69%      011
-(test=workload, 0.511 to 2.836                            (7.4 mV)   (8.2 mV)
+MBIST on all 12 SRAMs             122.8 mW  78.1 mW       1.00%      1.08%      012
+(test=mbist, 20.3 to 122.4 us)                            (12.0 mV)  (13.0 mV)
+Decode with streaming fetch       65.6 mW   11.2 mW       0.62%      0.70%      012
+(test=workload, 0.511 to 2.836                            (7.5 mV)   (8.5 mV)
 ms)
 ================================  ========  ============  =========  =========  ===
 
 The SRAM figures rest on the kit's Liberty models of the macros and are
-estimates. The pads take about 12.5 mW of the MBIST load's total (run 011). The I/O
+estimates. The pads take about 12.4 mW of the MBIST load's total (run 012). The I/O
 supply's drop is not analysed, and neither are inrush and simultaneous
 switching of the 16 mA outputs into 10 pF, which are for the board to budget.
-Worst drops lie in the middle of the L's lower half, among the clock tree's
-buffers: at the MBIST load at (1259.11, 979.30) um on VDD and (1121.04,
-884.13) um on VSS, and at the decode load at (1259.11, 979.30) um and
-(1144.02, 1126.74) um (run 011).
+Worst drops lie in the middle of the L: at the MBIST load at (1652.69,
+1826.23) um on VDD, among the index SRAM's output registers, and (1022.85,
+884.31) um on VSS, and at the decode load at (869.28, 1137.36) um and
+(871.92, 1141.95) um, among the clock tree's buffers (run 012).
 The hand-off's IR report has a map of each rail and load, with its colour
 scale in mV and in % of the supply.
 
 The grid's wires and vias are judged for current at the corner that draws
-the most (1.32 V), with the MBIST load at 152.1 mW there and 1.25 times its
-currents, against the technology LEF's DC limits (``make check-via-current``,
-run 011). The kit rates these limits for 11 years at 105 C ("SG13G2 Process
-Specification", section 2.15) and gives no derating to the 125 C of the
-specification, so the rated limits are used. The worst wire is a Metal1 rail
-at 30.1% of its limit. The worst via array is the 5-cut TopVia2 array where the
-strap of the VDD pad u_pad_vdd0 lands on the west line of the ring, at 90.0%
-of its limit, which is a bound that charges it with all the current of the wires
-that meet it. A derating of more than 10% at 125 C would fail it.
+the most (1.32 V), with the MBIST load at 154.5 mW there and 1.25 times its
+currents (``make check-via-current``, run 012). The kit rates the technology
+LEF's DC limits for 11 years at 105 C ("SG13G2 Process Specification",
+section 2.15), and every wire and via array is held to half of them, the
+derating to 125 C that the plan derives from Black's equation (plan, Current
+density). The worst wire is a Metal1 rail at 50.2% of that allowed limit
+(25.1% of the rated one), and the worst via array a 5-cut TopVia1 array of a
+Metal5 strap at 60.3% (30.2% of rated). Every array has a current of its own
+from the IR analysis. In release 1.1 a one-row sliver of a pad strap's
+landing had none and was bounded at 90% of the rated limit; the grid now
+leaves such pieces out.
 
 
 The notch
@@ -402,7 +408,7 @@ The notch
 
 The notch is the square from (2260.44, 362.88) to (3209.22, 1311.66) um, one
 third of the core's side of 2846.34 um. It is kept empty for the power-on
-reset and temperature sensor of the next revision. In run 011 it holds:
+reset and temperature sensor of the next revision. In run 012 it holds:
 
 * no rows: the rows that cross it end at its west edge;
 * no cells or macros: a placement blockage covers it, and no macro comes
@@ -430,8 +436,8 @@ Hand-off views
 the folder given as HANDOFF), with a manifest that gives each file's size,
 SHA-256, the commit and whether its tree was clean, and the run name
 (``make handoff RUN=NNN``). ``make check-handoff`` reads them back as an
-integrator would (scripts/README.rst). The views of release 1.1 were written
-from the layout of run 011, built at commit 90165ad, by the commit that the
+integrator would (scripts/README.rst). The views of release 1.2 were written
+from the layout of run 012, built at commit 1fe04c7, by the commit that the
 manifest names.
 
 =========================  ===========================  ==================================================
@@ -462,16 +468,17 @@ The timing models are written one corner a session, from the functional
 constraints without their board driver, so that an integrator adds their
 own. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
-within these limits (``make check-handoff``, run 011's views):
+within these limits (``make check-handoff``, run 012's views):
 
-* The output port reads 0.15 to 0.19 ns worse through the model than flat at
-  the slow corner (up to 0.09 ns at the fast corner), because flat timing
+* The output port reads up to 0.12 ns worse through the model than flat at
+  the slow corner (up to 0.06 ns at the fast corner), because flat timing
   removes the pessimism of the clock path shared by the output registers and
   ``out_clk``, and the model cannot. At the slow corner the model therefore
-  shows up to 0.114 ns of negative setup slack at ``out_data`` where flat
-  timing passes with 0.045 ns.
-* Every other compared port group lies within 0.10 ns of flat timing, and
-  none is more than 0.038 ns better.
+  shows 0.082 ns of setup slack at ``out_data`` where flat timing shows
+  0.167 ns. In run 011 the model showed up to 0.114 ns of negative slack
+  there.
+* Every other compared port group lies within 0.105 ns of flat timing, and
+  none is more than 0.030 ns better.
 * The model keeps no exception with -through or -to, and the functional
   constraints bound the scan-in paths from ``in_data`` with a delay that
   ignores clock latency. On run 009's views the model read those paths up to

@@ -16,7 +16,7 @@ goals (5 of 5, the die-area goal among them) included, and frozen, rebuilt,
 levels, faults and record had nothing to judge. The record wrote 22 figures
 to runs/signoff.csv. Every own check of ``make -k signoff`` passed, the spare
 check, the current check at half the rated limit and their failing copies
-among them, and so did the hand-off read-back. The sign-off took 98 minutes
+among them, and so did the hand-off read-back. The sign-off took 99 minutes
 (its DRC 5,922 s). The printed lines are in 012-spare-cells.txt and
 012-handoff.txt.
 
