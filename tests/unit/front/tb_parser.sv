@@ -233,6 +233,17 @@ module tb_parser;
     repeat (12) @(posedge clk);
   endtask
 
+  // A rejected dictionary never pulses dec_start, so the wait is bounded to
+  // report it as a failure rather than run into the watchdog.
+  task automatic wait_start(input string name);
+    fork
+      wait (dec_start);
+      repeat (2000) @(posedge clk);
+    join_any
+    disable fork;
+    check(dec_start, {name, ": dec_start"});
+  endtask
+
   task automatic clear_error();
     send_config(8'h00, 8'h02);
     drain();
@@ -312,7 +323,7 @@ module tb_parser;
     send_stream(stream, 1);
     fork
       begin
-        wait (dec_start);
+        wait_start("dictionary 1");
         @(negedge clk);
         check(dec_template == 2'd1 && dec_at_x == 8'sd3 && dec_at_y == -8'sd1 && !dec_refagg,
               "dictionary 1: template and AT fields");
@@ -344,28 +355,28 @@ module tb_parser;
     // --- dictionary 2 refers to 1 in the long form, with refinement AT pixels and a 4-byte page
     stream.delete();
     body.delete();
-    rat = '{-2, -1, 5, 1};
+    rat = '{-2, -1, 1, 0};
     dict_header(body, 16'h0802 | 16'h0000, 2, -2, rat, 4, 2);
     for (int i = 0; i < 6; i++) body.push_back(8'(i));
     segment_header(stream, 2, 0, 1'b1, '{1}, 1'b1, body.size());
     stream = {stream, body};
     send_stream(stream, 5);
-    wait (dec_start);
+    wait_start("dictionary 2");
     @(negedge clk);
     check(dec_refagg && !dec_rtemplate && dec_template == 2'd2, "dictionary 2: flags");
-    check(dec_rat_x1 == -8'sd2 && dec_rat_y1 == -8'sd1 && dec_rat_x2 == 8'sd5 && dec_rat_y2 == 8'sd1, "dictionary 2: refinement AT");
+    check(dec_rat_x1 == -8'sd2 && dec_rat_y1 == -8'sd1 && dec_rat_x2 == 8'sd1 && dec_rat_y2 == 8'sd0, "dictionary 2: refinement AT");
     check(dec_in_first0 == 10'd3 && dec_in_count0 == 12'd2 && dec_in_total == 12'd2, "dictionary 2: input symbols of dictionary 1");
     drain();
 
     // --- dictionaries with 2-byte and 4-byte referred-to numbers
     plain_dict(300, '{2, 1}, 1, 1, 4);
-    wait (dec_start);
+    wait_start("dictionary 300");
     @(negedge clk);
     check(dec_in_first0 == 10'd7 && dec_in_count0 == 12'd4 && dec_in_first1 == 10'd3 && dec_in_count1 == 12'd2
           && dec_in_total == 12'd6, "dictionary 300: two referred dictionaries with 2-byte numbers");
     drain();
     plain_dict(70000, '{300, 1, 2, 300}, 1, 1, 4);
-    wait (dec_start);
+    wait_start("dictionary 70000");
     @(negedge clk);
     check(dec_in_count0 == 12'd1 && dec_in_count1 == 12'd2 && dec_in_count2 == 12'd4 && dec_in_count3 == 12'd1
           && dec_in_total == 12'd8, "dictionary 70000: four referred dictionaries with 4-byte numbers");
@@ -395,6 +406,10 @@ module tb_parser;
     expect_reject("RA2Y 2", body, '{}, 0);
     body.delete(); dict_header(body, 16'h0402, 3, -1, '{0, -1, 0, -2}, 1, 1);
     expect_reject("RA2Y -2", body, '{}, 0);
+    body.delete(); dict_header(body, 16'h0402, 3, -1, '{0, -1, 2, 0}, 1, 1);
+    expect_reject("RA2X 2", body, '{}, 0);
+    body.delete(); dict_header(body, 16'h0402, 3, -1, '{0, -1, -2, 0}, 1, 1);
+    expect_reject("RA2X -2", body, '{}, 0);
     body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 1, 1);
     expect_reject("referred-to segment not stored", body, '{77}, 0);
     body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 1, 1);
@@ -424,7 +439,7 @@ module tb_parser;
     // accepted on the edges of the ranges
     plain_dict(10, '{}, 1, 1, 2);
     drain();
-    body.delete(); dict_header(body, 16'h0402, 0, -1, '{-1, 0, 7, -1}, 1, 1);
+    body.delete(); dict_header(body, 16'h0402, 0, -1, '{-1, 0, -1, -1}, 1, 1);
     body.push_back(8'h00);
     stream.delete();
     segment_header(stream, 11, 0, 1'b0, '{}, 1'b0, body.size());
