@@ -86,10 +86,10 @@ Open at 1.2, each with its reason in the file named:
 * Through the timing models, the output port reads worse than flat timing,
   because a model cannot remove the clock pessimism that the output
   registers share with out_clk (doc/integration.rst, "Hand-off views").
-* The parser's unit bench (tests/unit/front, tb_parser) stops on its
-  watchdog, as it did before this release; the unit benches of
-  tests/unit/front are not part of `make ci`, and the failure has not been
-  traced.
+* The unit benches of tests/unit are not part of `make ci`. The parser's
+  (tests/unit/front) had stopped on its watchdog since the RA2X range was
+  narrowed, because its stimulus still used the old range; it was mended at
+  1.2, and the other unit benches were not searched for the same staleness.
 
 The design review's finding F1 is shown by a proof that no abort, in either
 cycle of its window, leaves index entries allocated (make formal). The
