@@ -138,11 +138,27 @@ have, are no compare points of it, and with scan off nothing reads them. Its
 rtl check left 20 of 26,333 compare points (the fetch unit's beat counter) to
 20,000 random cycles, as it did in run 011.
 
+Release run
+-----------
+
+A fresh clone of commit 4aa4e77, which adds run 012's record and
+runs/signoff.csv to the layout's commit, was built with ``make gds`` into an
+empty build folder beside the locked limits (about 7 minutes at six threads);
+its final DEF is byte-identical to run 012's (SHA-256 e16e285c...). ``signoff
+run signoff/thrush_sdd.toml --release -j 8`` there ended with SIGNOFF PASS at
+the release bars: 30 checks passed, lock (2 of 2) and record (24 of 24
+figures within the record's bounds) among them, in 35 minutes. As at every
+release of over 10,000 cells, the sign-off left the kit's extra DRC rules
+out; run 012's full sign-off ran them with no marker. The lines are in
+012-release.txt.
+
+CI was rehearsed from clean clones beside the locked limits with an empty
+HOME at 1fe04c7 and at 4bffed3: both printed "ci: 7 passed, 0 failed".
+
 Not run or not judged
 ---------------------
 
-The release run of the release commit follows in 012-release.txt. The spare
-check measures distances in straight Manhattan lines, not along routed wire.
+The spare check measures distances in straight Manhattan lines, not along routed wire.
 Whether a real metal-only change closes timing on a spare cell was not tried;
 the plan names that as the next step. The current check's derating rests on
 an activation energy and a current exponent that the kit does not give (plan,

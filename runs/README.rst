@@ -132,7 +132,7 @@ specification's uncertainty, unless the record says otherwise.
      - 943,415
    * - `012 <012-spare-cells.rst>`_
      - 1fe04c7
-     - spare cells, revision field and strap margin (release 1.2), clean-build full sign-off, own checks, hand-off
+     - spare cells, revision field and strap margin (release 1.2), clean-build full sign-off, own checks, hand-off, release run
      - 0.00 (lockup latch); all 78 slack items pass, output port +0.167
      - 0
      - +0.104

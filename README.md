@@ -23,8 +23,9 @@ Release 1.2, the bondable die of 1.1 prepared for metal-only changes. The
 chip is **signed off**: the clean-build sign-off run 012 (commit 1fe04c7,
 built from synthesis with an empty build folder beside the locked limits)
 ends with SIGNOFF PASS, the lock check and the die-area goal included. The
-release run (`--release`) of the commit that records run 012, from a fresh
-clone with an empty build folder, is recorded in runs/012-release.txt. Setup and hold
+release run (`--release`) of commit 4aa4e77, which records run 012, from a
+fresh clone with an empty build folder, ends with SIGNOFF PASS at the release
+bars (runs/012-release.txt). Setup and hold
 pass in all four modes at the slow, typical and fast corners with extracted
 parasitics, as do slew and load, clock-domain crossings, the power grid and
 static IR drop at the worse load, routing, antennas, the kit's DRC with its
@@ -203,8 +204,9 @@ SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 ## Releases
 
 Release 1.2 is the layout of run 012 (commit 1fe04c7), signed off in full,
-and at the release bars by the release run of the commit that records it,
-from a fresh clone with an empty build folder (runs/012-release.txt). It is release 1.1's bondable
+and at the release bars by the release run of commit 4aa4e77, which records
+it, from a fresh clone with an empty build folder (SIGNOFF PASS, 30 checks,
+record 24 of 24; runs/012-release.txt). It is release 1.1's bondable
 die prepared for metal-only changes. What changed from 1.1:
 
 * 79 spare clusters (1,185 cells) over the L, their scan flops clocked,
