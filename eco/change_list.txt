@@ -9,11 +9,11 @@
 # net7570 is NOT byte_data[3], both beside the CONFIG decode. B2 of _74634_ is the flag's hold term.
 
 # clear_full = NOR(NOT config_act, NOT byte_data[3]), in the cluster beside the decode
-spare spare_x2y4_nor2_0
+spare spare_x2y4_nor2_1
 net u_core.u_parser.clear_full
-pin spare_x2y4_nor2_0 A spare_x2y4_lo_0 _09709_
-pin spare_x2y4_nor2_0 B spare_x2y4_lo_0 net7570
-pin spare_x2y4_nor2_0 Y - u_core.u_parser.clear_full
+pin spare_x2y4_nor2_1 A spare_x2y4_lo_0 _09709_
+pin spare_x2y4_nor2_1 B spare_x2y4_lo_0 net7570
+pin spare_x2y4_nor2_1 Y - u_core.u_parser.clear_full
 
 # the strong buffer of the same cluster drives the leg of more than one lattice pitch to the flag
 spare spare_x2y4_buf
