@@ -366,7 +366,105 @@ def read_revision(path):
     return int(values[0], 16)
 
 
-def check_clusters(design, points, misses):
+Move = collections.namedtuple("Move", "source target line")
+
+
+class Changes:
+    """Spares taken, nets added and pins moved by a metal-only change, as its change list gives them."""
+
+    def __init__(self, path):
+        self.path = path
+        self.spares = []
+        self.nets = []
+        self.moves = {}
+        try:
+            stream = open(path)
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error.strerror}")
+        with stream:
+            for number, line in enumerate(stream, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                where = f"{path}:{number}"
+                if words[0] == "spare" and len(words) == 2:
+                    if words[1] in self.spares:
+                        raise CheckError(f"{where}: spare {words[1]} taken twice")
+                    self.spares.append(words[1])
+                elif words[0] == "net" and len(words) == 2:
+                    if words[1] in self.nets:
+                        raise CheckError(f"{where}: net {words[1]} added twice")
+                    self.nets.append(words[1])
+                elif words[0] == "pin" and len(words) == 5:
+                    key = (words[1], words[2])
+                    if key in self.moves:
+                        raise CheckError(f"{where}: pin {words[1]} {words[2]} moved twice")
+                    self.moves[key] = Move(None if words[3] == "-" else words[3],
+                                           None if words[4] == "-" else words[4], number)
+                else:
+                    raise CheckError(f"{where}: unparsed line: {line.strip()[:80]}")
+        if not self.moves:
+            raise CheckError(f"{path}: no pin moved")
+
+
+def def_name(name, names):
+    """The DEF's name for a name of the change list, which writes bus brackets without escapes."""
+    if name is None or name in names:
+        return name
+    escaped = re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+    return escaped if escaped in names else None
+
+
+def resolve_changes(design, changes, misses):
+    """The change list in the DEF's names: moves by pin, spares taken and nets added."""
+    moves = {}
+    for (inst, pin), move in changes.moves.items():
+        name = def_name(inst, design.components)
+        if name is None:
+            misses.append(f"change list line {move.line}: {inst} is no component")
+            continue
+        if pin not in design.masters[design.components[name].master]["pins"]:
+            misses.append(f"change list line {move.line}: {inst} ({design.components[name].master}) has no pin {pin}")
+            continue
+        source = def_name(move.source, design.nets) or move.source
+        target = def_name(move.target, design.nets) or move.target
+        moves[(name, pin)] = Move(source, target, move.line)
+    taken = []
+    for inst in changes.spares:
+        name = def_name(inst, design.components)
+        if name is None or not SPARE_NAME.match(name):
+            misses.append(f"change list takes {inst}, which is no spare cell")
+            continue
+        taken.append(name)
+        if not any(moved == name for moved, _ in moves):
+            misses.append(f"change list takes {name} and moves none of its pins")
+    for inst in sorted({inst for inst, _ in moves if SPARE_NAME.match(inst)} - set(taken)):
+        misses.append(f"change list moves pins of {inst}, which no 'spare' line takes")
+    nets = []
+    for net in changes.nets:
+        name = def_name(net, design.nets)
+        if name is None:
+            misses.append(f"net {net} of the change list is not in the DEF")
+        else:
+            nets.append(name)
+    return moves, taken, nets
+
+
+class View:
+    """The design's connections with some pins put on other nets, or on none."""
+
+    def __init__(self, design, placed):
+        self.design = design
+        self.placed = placed
+        self.net_of = collections.ChainMap(placed, design.net_of)
+
+    def others(self, net, connection):
+        pins = [pin for pin in self.design.nets.get(net, []) if pin not in self.placed]
+        pins += [pin for pin, target in self.placed.items() if target == net]
+        return [pin for pin in pins if pin != connection]
+
+
+def check_clusters(design, points, misses, moves):
     """Cells, placement and ties of every cluster; returns the spare cells by cluster and role."""
     clusters = collections.defaultdict(dict)
     for inst in design.components:
@@ -402,7 +500,7 @@ def check_clusters(design, points, misses):
             if abs(x - point[0]) > POINT_REACH or abs(y - point[1]) > POINT_REACH:
                 problems.append(f"{inst} at ({x:.3f}, {y:.3f}), over {POINT_REACH:g} um from its point")
         if not missing and not problems:
-            problems += check_ties(design, cluster, cells)
+            problems += check_ties(design, cluster, cells, moves)
         for problem in problems:
             misses.append(f"{cluster} at ({point[0]:.3f}, {point[1]:.3f}): {problem}")
         if not problems:
@@ -410,7 +508,8 @@ def check_clusters(design, points, misses):
     return clusters, complete, statuses
 
 
-def check_ties(design, cluster, cells):
+def check_ties(design, cluster, cells, moves):
+    """Every pin of the cluster that the change list does not move must be as a spare's."""
     problems = []
     ties = {}
     for role in TIE_ROLES:
@@ -423,7 +522,7 @@ def check_ties(design, cluster, cells):
         if len(loads) > TIE_FANOUT:
             problems.append(f"{cells[role]} drives {len(loads)} pins, over {TIE_FANOUT}")
         own = set(cells.values())
-        foreign = [f"{inst}/{pin}" for inst, pin in loads if inst not in own]
+        foreign = [f"{inst}/{pin}" for inst, pin in loads if inst not in own and (inst, pin) not in moves]
         if foreign:
             problems.append(f"{cells[role]} drives pins outside its cluster: {' '.join(foreign[:4])}")
     for role, inst in sorted(cells.items()):
@@ -431,12 +530,16 @@ def check_ties(design, cluster, cells):
             continue
         tied = ["D"] if role in FLOP_ROLES else design.signal_pins(inst, "INPUT")
         for pin in tied:
+            if (inst, pin) in moves:
+                continue
             net = design.net_of.get((inst, pin))
             if net not in ties:
                 problems.append(f"{inst}/{pin} on {net or 'no net'}, not on a tie of its cluster")
         if role in FLOP_ROLES:
             continue
         for pin in design.signal_pins(inst, "OUTPUT"):
+            if (inst, pin) in moves:
+                continue
             net = design.net_of.get((inst, pin))
             loads = design.others(net, (inst, pin)) if net else []
             if loads:
@@ -524,7 +627,8 @@ def scan_output_ok(design, net):
     return False
 
 
-def check_flops(design, clusters, pads, reset, misses):
+def check_flops(design, clusters, pads, reset, misses, moves):
+    """Clock, reset and scan of every spare flop, but for the pins that the change list moves."""
     levels = collections.Counter()
     for cluster in sorted(clusters):
         for role in FLOP_ROLES:
@@ -532,32 +636,88 @@ def check_flops(design, clusters, pads, reset, misses):
             if inst is None or design.components[inst].master != ROLES[role]:
                 continue
             problems = []
-            root, depth, inversions, problem = design.trace_back(design.net_of.get((inst, "CLK")), passes_clock_tree)
-            if root is not None and root[0] != "PIN" and CLOCK_GATE.match(design.components[root[0]].master):
-                problems.append(f"CLK behind the clock gate {design.describe(root)}, not on an ungated leaf of clk")
-            elif root != (pads["clk"], "p2c"):
-                problems.append(f"CLK from {problem or design.describe(root)}, not the clk tree")
-            elif inversions % 2:
-                problems.append(f"CLK through {inversions} inverters from the clk pad")
-            else:
-                levels[depth] += 1
-            root, problem = root_of(design, inst, "RESET_B", passes_buffers)
-            if problem or root != reset:
-                problems.append(f"RESET_B from {problem or describe_root(design, root)}, not the clk domain's reset")
-            root, problem = root_of(design, inst, "SCE", passes_buffers)
-            if problem or root != ((pads["scan_en"], "p2c"), 0):
-                problems.append(f"SCE from {problem or describe_root(design, root)}, not the scan_en pad")
-            good, source = scan_input_ok(design, inst, design.net_of.get((inst, "SCD")))
-            if not good:
-                problems.append(f"SCD from {source}, not a scan flop, lockup latch or scan-in pad")
-            if not scan_output_ok(design, design.net_of.get((inst, "Q"))):
+            if (inst, "CLK") not in moves:
+                root, depth, inversions, problem = design.trace_back(design.net_of.get((inst, "CLK")),
+                                                                     passes_clock_tree)
+                if root is not None and root[0] != "PIN" and CLOCK_GATE.match(design.components[root[0]].master):
+                    problems.append(f"CLK behind the clock gate {design.describe(root)}, "
+                                    f"not on an ungated leaf of clk")
+                elif root != (pads["clk"], "p2c"):
+                    problems.append(f"CLK from {problem or design.describe(root)}, not the clk tree")
+                elif inversions % 2:
+                    problems.append(f"CLK through {inversions} inverters from the clk pad")
+                else:
+                    levels[depth] += 1
+            if (inst, "RESET_B") not in moves:
+                root, problem = root_of(design, inst, "RESET_B", passes_buffers)
+                if problem or root != reset:
+                    problems.append(f"RESET_B from {problem or describe_root(design, root)}, "
+                                    f"not the clk domain's reset")
+            if (inst, "SCE") not in moves:
+                root, problem = root_of(design, inst, "SCE", passes_buffers)
+                if problem or root != ((pads["scan_en"], "p2c"), 0):
+                    problems.append(f"SCE from {problem or describe_root(design, root)}, not the scan_en pad")
+            if (inst, "SCD") not in moves:
+                good, source = scan_input_ok(design, inst, design.net_of.get((inst, "SCD")))
+                if not good:
+                    problems.append(f"SCD from {source}, not a scan flop, lockup latch or scan-in pad")
+            if (inst, "Q") not in moves and not scan_output_ok(design, design.net_of.get((inst, "Q"))):
                 problems.append("Q reaches no scan input, lockup latch, scan-out mux or output pad")
             for problem in problems:
                 misses.append(f"{inst}: {problem}")
     return levels
 
 
-def check_revision(design, expected, misses):
+def check_changes(design, moves, nets, misses):
+    """Every pin that the change list moves on its new net, and every net it adds driven once."""
+    for (inst, pin), move in sorted(moves.items(), key=lambda item: item[1].line):
+        net = design.net_of.get((inst, pin))
+        if net != move.target:
+            misses.append(f"{inst}/{pin} on {net or 'no net'}, the change list puts it on {move.target or 'no net'}")
+    for net in nets:
+        drivers = design.drivers(net)
+        if len(drivers) != 1:
+            misses.append(f"net {net} of the change list has {len(drivers)} drivers, one expected")
+
+
+def check_spare_sources(design, moves, taken, misses):
+    """A tied pin of a spare that the change list moves must leave a tie of its cluster."""
+    for inst in taken:
+        match = SPARE_NAME.match(inst)
+        ties = {design.net_of.get((f"spare_x{match.group(1)}y{match.group(2)}_{role}", "L_LO")) for role in TIE_ROLES}
+        tied = ["D"] if match.group(3) in FLOP_ROLES else design.signal_pins(inst, "INPUT")
+        for pin in tied:
+            move = moves.get((inst, pin))
+            if move is not None and move.source not in ties - {None}:
+                misses.append(f"change list line {move.line}: {inst}/{pin} leaves {move.source or 'no net'}, "
+                              f"not a tie of its cluster")
+
+
+def spare_pins(design, inst):
+    return ", ".join(f"{pin} {design.net_of.get((inst, pin)) or '-'}"
+                     for pin in design.signal_pins(inst, "INPUT") + design.signal_pins(inst, "OUTPUT"))
+
+
+def read_bits(view, pairs):
+    """Version from the loaded cell of each revision pair, and the bits whose pair has not exactly one."""
+    version = 0
+    unclear = {}
+    for bit, cells in sorted(pairs.items()):
+        loaded = []
+        for kind, pin in (("high", "L_HI"), ("low", "L_LO")):
+            connection = (cells[kind], pin)
+            net = view.net_of.get(connection)
+            if net and view.others(net, connection):
+                loaded.append(kind)
+        if len(loaded) != 1:
+            unclear[bit] = len(loaded)
+        elif loaded == ["high"]:
+            version |= 1 << bit
+    return (None if unclear or len(pairs) != 4 else version), unclear
+
+
+def check_revision(design, expected, misses, moves):
+    """The version that the revision pairs set, and with a change list the versions before and after it."""
     pairs = collections.defaultdict(dict)
     for inst in design.components:
         match = REVISION_TIE.search(inst)
@@ -568,40 +728,44 @@ def check_revision(design, expected, misses):
         pairs = {bit - 28: cells for bit, cells in pairs.items()}
     elif indices != [0, 1, 2, 3]:
         misses.append(f"revision ties for bits {indices or 'none'}, bits 0 to 3 (IDCODE 28 to 31) expected")
-        return None
-    version = 0
+        return None, None, None
+    whole = {}
     for bit in range(4):
         cells = pairs[bit]
         name = f"revision bit {bit} (IDCODE {28 + bit})"
         if set(cells) != {"high", "low"}:
             misses.append(f"{name}: no {' or '.join(sorted({'high', 'low'} - set(cells)))} cell")
-            version = None
             continue
-        loaded = []
-        for kind, master, pin in (("high", TIE_HIGH, "L_HI"), ("low", TIE_LOW, "L_LO")):
-            inst = cells[kind]
-            if design.components[inst].master != master:
-                misses.append(f"{name}: {inst} is a {design.components[inst].master}, not {master}")
-                version = None
-                break
-            net = design.net_of.get((inst, pin))
-            if net and design.others(net, (inst, pin)):
-                loaded.append(kind)
-        else:
-            high, low = design.centre(cells["high"]), design.centre(cells["low"])
-            if high is None or low is None:
-                misses.append(f"{name}: {cells['high' if high is None else 'low']} is not placed")
-            elif abs(high[0] - low[0]) + abs(high[1] - low[1]) > PAIR_REACH:
-                misses.append(f"{name}: {cells['high']} and {cells['low']} are "
-                              f"{abs(high[0] - low[0]) + abs(high[1] - low[1]):.1f} um apart, over {PAIR_REACH:g} um")
-            if len(loaded) != 1:
-                misses.append(f"{name}: {len(loaded)} of the pair's outputs have loads, one expected")
-                version = None
-            elif version is not None and loaded == ["high"]:
-                version |= 1 << bit
+        wrong = [(inst, master) for inst, master in ((cells["high"], TIE_HIGH), (cells["low"], TIE_LOW))
+                 if design.components[inst].master != master]
+        for inst, master in wrong:
+            misses.append(f"{name}: {inst} is a {design.components[inst].master}, not {master}")
+        if wrong:
+            continue
+        whole[bit] = cells
+        high, low = design.centre(cells["high"]), design.centre(cells["low"])
+        if high is None or low is None:
+            misses.append(f"{name}: {cells['high' if high is None else 'low']} is not placed")
+        elif abs(high[0] - low[0]) + abs(high[1] - low[1]) > PAIR_REACH:
+            misses.append(f"{name}: {cells['high']} and {cells['low']} are "
+                          f"{abs(high[0] - low[0]) + abs(high[1] - low[1]):.1f} um apart, over {PAIR_REACH:g} um")
+    version, unclear = read_bits(design, whole)
+    for bit, count in sorted(unclear.items()):
+        misses.append(f"revision bit {bit} (IDCODE {28 + bit}): {count} of the pair's outputs have loads, "
+                      f"one expected")
     if version is not None and expected is not None and version != expected:
         misses.append(f"the metal sets version {version}, the package's REVISION is {expected}")
-    return version
+    if moves is None or len(whole) != 4:
+        return version, None, None
+
+    # The base is the DEF with every listed pin put back, so bits that the list leaves alone read as the metal.
+    before, _ = read_bits(View(design, {pin: move.source for pin, move in moves.items()}), pairs)
+    after, unclear = read_bits(View(design, {pin: move.target for pin, move in moves.items()}), pairs)
+    for bit, count in sorted(unclear.items()):
+        misses.append(f"the change list leaves revision bit {bit} with {count} loaded outputs, one expected")
+    if after is not None and version is not None and after != version:
+        misses.append(f"the metal sets version {version}, the change list leads to version {after}")
+    return version, before, after
 
 
 def utilization(design, l_area, leave_out):
@@ -651,12 +815,15 @@ def main():
     parser.add_argument("--core-side", type=float, help="um; the die less the origin on each side by default")
     parser.add_argument("--table", help="RST table of the clusters, written when the check passes")
     parser.add_argument("--run", help="run named in the table's header")
+    parser.add_argument("--changes", help="change list of a metal-only change made on the layout")
     args = parser.parse_args()
     if args.table and not args.run:
         raise CheckError("--table needs --run")
 
+    changes = Changes(args.changes) if args.changes else None
     design = Design(args.def_file, [args.tech_lef] + args.cell_lefs)
     misses = []
+    moves, taken, new_nets = resolve_changes(design, changes, misses) if changes else ({}, [], [])
 
     # core outline
     if not design.rows:
@@ -677,12 +844,30 @@ def main():
     print(f"check_spares: core {side:.3f} um square from ({origin:.3f}, {origin:.3f}), notch from "
           f"({notch[0]:.3f}, {notch[3]:.3f}), {len(macro_boxes)} macros, lattice pitch {pitch:.3f} um")
 
-    clusters, complete, statuses = check_clusters(design, points, misses)
+    clusters, complete, statuses = check_clusters(design, points, misses, moves)
     found = sum(1 for cluster in points if cluster in clusters)
     cells = sum(len(clusters[cluster]) for cluster in clusters)
     listed = ", ".join(f"{count} {status}" for status, count in sorted(statuses.items())) or "none"
     print(f"check_spares: {len(points)} clusters planned, {found} found, {len(complete)} complete; "
           f"{cells} spare cells ({listed})")
+
+    # spares and pins of the change list
+    if changes:
+        print(f"check_spares: change list {args.changes}: {len(changes.spares)} spares taken, "
+              f"{len(changes.nets)} nets added, {len(changes.moves)} pins moved")
+        check_spare_sources(design, moves, taken, misses)
+        before = len(misses)
+        check_changes(design, moves, new_nets, misses)
+        for inst in taken:
+            match = SPARE_NAME.match(inst)
+            cluster = f"spare_x{match.group(1)}y{match.group(2)}"
+            place = f" at ({points[cluster][0]:.3f}, {points[cluster][1]:.3f})" if cluster in points else ""
+            wrong = sum(1 for (moved, pin), move in moves.items()
+                        if moved == inst and design.net_of.get((moved, pin)) != move.target)
+            print(f"check_spares: spare used: {inst} ({design.components[inst].master}) of {cluster}{place}: "
+                  f"{spare_pins(design, inst)}; {f'{wrong} pins not as listed' if wrong else 'as listed'}")
+        print(f"check_spares: pins and nets of the change list: "
+              f"{'as listed' if len(misses) == before else f'{len(misses) - before} misses'}")
 
     # flops of the clk domain
     pads = {}
@@ -694,7 +879,7 @@ def main():
     flops, constant, reset, count = clock_domain(design, pads["clk"])
     print(f"check_spares: clk domain reset {describe_root(design, reset)}, on {count} of the {flops} "
           f"functional scan flops clocked from clk ({constant} with RESET_B tied)")
-    levels = check_flops(design, clusters, pads, reset, misses)
+    levels = check_flops(design, clusters, pads, reset, misses, moves)
     if levels:
         spread = ", ".join(f"{depth} levels {number}" for depth, number in sorted(levels.items()))
         print(f"check_spares: spare flops on the clk tree: {sum(levels.values())} ({spread})")
@@ -706,7 +891,8 @@ def main():
     print(f"check_spares: {len(registers)} placed functional registers, each against the nearest spare of each type")
     for master in sorted(set(ROLES.values())):
         spares = [design.centre(clusters[cluster][role]) for cluster in sorted(complete)
-                  for role, role_master in ROLES.items() if role_master == master]
+                  for role, role_master in ROLES.items()
+                  if role_master == master and clusters[cluster][role] not in taken]
         if not spares or not registers:
             continue
         worst, name = max((min(abs(x - sx) + abs(y - sy) for sx, sy in spares), inst)
@@ -715,7 +901,7 @@ def main():
 
     # utilization as the floorplan check counts it: cells and macros over the L
     l_area = 8.0 / 9.0 * side * side
-    spare_cells = {inst for cells_of in clusters.values() for inst in cells_of.values()}
+    spare_cells = {inst for cells_of in clusters.values() for inst in cells_of.values()} - set(taken)
     area, share = utilization(design, l_area, spare_cells)
     area_all, share_all = utilization(design, l_area, set())
     print(f"check_spares: utilization over the L ({l_area:.0f} um2, cells and macros, spacers left out): "
@@ -727,9 +913,12 @@ def main():
     except CheckError as error:
         misses.append(str(error))
         expected = None
-    version = check_revision(design, expected, misses)
+    version, before, after = check_revision(design, expected, misses, moves if changes else None)
     print(f"check_spares: version set by the metal {'unread' if version is None else version}, package REVISION "
           f"{'unread' if expected is None else expected}")
+    if changes:
+        print(f"check_spares: the change list leads from version {'unread' if before is None else before} "
+              f"to version {'unread' if after is None else after}")
 
     for miss in misses:
         print(f"check_spares: FAIL: {miss}")

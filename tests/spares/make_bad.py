@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bad copies of a DEF with spare clusters, with the number of misses that the spare check must print
-for each and a text that each of them contains."""
+for each and a text that each of them contains. Given a change list, the DEF is the layout after the
+change, and two more copies undo a listed spare and use an unlisted one."""
 import os
 import re
 import sys
@@ -8,6 +9,7 @@ import sys
 SPARE_FLOP = re.compile(r"^spare_x\d+y\d+_flop_0$")
 REVISION_TIE = re.compile(r"u_revision.*g_bit\\?\[(\d+)\\?\]\.u_(high|low)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_")
+SPARE_GATE = re.compile(r"^(spare_x\d+y\d+)_(nand2|nor2|inv|aoi21|mux2|xor2|buf)")
 
 
 def fail(message):
@@ -79,13 +81,59 @@ class Layout:
     def pins(self, pin):
         return list(self.nets[self.net_of[pin]]["pins"])
 
+    def net_key(self, name):
+        """The NETS key of a net named as the change list names it, without escapes."""
+        for candidate in (name, re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)):
+            if ("NETS", candidate) in self.nets:
+                return ("NETS", candidate)
+        fail(f"net {name} of the change list is not in the DEF")
+
+    def component(self, name):
+        for candidate in (name, re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)):
+            if candidate in self.components:
+                return candidate
+        fail(f"{name} of the change list is no component of the DEF")
+
+
+def read_changes(path):
+    """Spares taken, nets added and pins moved, as (instance, pin, from, to) with None for '-'."""
+    spares, nets, moves = [], [], []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "spare" and len(words) == 2:
+                spares.append(words[1])
+            elif words[0] == "net" and len(words) == 2:
+                nets.append(words[1])
+            elif words[0] == "pin" and len(words) == 5:
+                moves.append((words[1], words[2], None if words[3] == "-" else words[3],
+                              None if words[4] == "-" else words[4]))
+            else:
+                fail(f"{path}:{number}: unparsed line")
+    if not spares or not moves:
+        fail(f"{path} takes no spare or moves no pin")
+    return spares, nets, moves
+
 
 def main():
+    if len(sys.argv) not in (3, 4):
+        fail("usage: make_bad.py DEF WORK_DIR [CHANGE_LIST]")
     source, work = sys.argv[1], sys.argv[2]
+    changes = read_changes(sys.argv[3]) if len(sys.argv) == 4 else None
     layout = Layout(source)
-    flops = sorted(name for name in layout.components if SPARE_FLOP.match(name))
+
+    # The common cases keep clear of every cluster and revision bit that the change list touches.
+    touched = set()
+    if changes:
+        touched = {layout.component(name) for name in changes[0]}
+        touched |= {layout.component(inst) for inst, _, _, _ in changes[2]}
+    clusters_touched = {match.group(1) for match in map(SPARE_GATE.match, touched) if match}
+    flops = sorted(name for name in layout.components
+                   if SPARE_FLOP.match(name) and name[:-len("_flop_0")] not in clusters_touched)
     if not flops:
-        fail(f"no spare flops in {source}")
+        fail(f"no spare flops in {source} outside the clusters that the change list touches")
     cluster = flops[0][:-len("_flop_0")]
     functional = next((name for name, (master, _) in layout.components.items()
                        if SCAN_FLOP.match(master) and not name.startswith("spare_") and (name, "Q") in layout.net_of),
@@ -124,7 +172,7 @@ def main():
     layout.write(os.path.join(work, "clock_data.def"), nets)
     cases.append(("clock_data", "1", f"{clock[0]}: CLK from {functional}/Q ("))
 
-    # revision bit 0 taken from the other tie of its pair
+    # a revision bit that the change list leaves alone taken from the other tie of its pair
     pairs = {}
     for name in layout.components:
         match = REVISION_TIE.search(name)
@@ -137,12 +185,58 @@ def main():
         high = pairs[(bit, "high")]
         if high in layout.net_of and len(layout.pins(high)) > 1:
             version |= 1 << bit
-    used, spare = (pairs[(0, "high")], pairs[(0, "low")]) if version & 1 else (pairs[(0, "low")], pairs[(0, "high")])
+    free = [bit for bit in range(4) if pairs[(bit, "high")][0] not in touched and pairs[(bit, "low")][0] not in touched]
+    if not free:
+        fail("the change list moves every revision bit")
+    bit = free[0]
+    used, spare = (pairs[(bit, "high")], pairs[(bit, "low")]) if version >> bit & 1 else \
+        (pairs[(bit, "low")], pairs[(bit, "high")])
     nets = {layout.net_of[used]: [spare if pin == used else pin for pin in layout.pins(used)]}
     if spare in layout.net_of:
         nets[layout.net_of[spare]] = [used if pin == spare else pin for pin in layout.pins(spare)]
     layout.write(os.path.join(work, "revision.def"), nets)
-    cases.append(("revision", "1", f"the metal sets version {version ^ 1},"))
+    cases.append(("revision", "1", f"the metal sets version {version ^ 1 << bit},"))
+
+    if changes:
+        spares, _, moves = changes
+        moves = [(layout.component(inst), pin, source_net, target) for inst, pin, source_net, target in moves]
+
+        # a listed spare's tied pins back on their ties
+        taken = next((layout.component(name) for name in spares
+                      if any(inst == layout.component(name) and source_net for inst, _, source_net, _ in moves)), None)
+        if taken is None:
+            fail("the change list moves no tied pin of a spare")
+        nets = {}
+        texts = []
+        for inst, pin, source_net, target in moves:
+            if inst != taken or source_net is None:
+                continue
+            if target is not None:
+                key = layout.net_key(target)
+                nets.setdefault(key, layout.nets[key]["pins"][:]).remove((inst, pin))
+            key = layout.net_key(source_net)
+            nets.setdefault(key, layout.nets[key]["pins"][:]).append((inst, pin))
+            texts.append(f"{inst}/{pin} on {key[1]}, the change list puts it on "
+                         f"{layout.net_key(target)[1] if target else 'no net'}")
+        layout.write(os.path.join(work, "listed_tied.def"), nets)
+        cases.append(("listed_tied", str(len(texts)), *texts))
+
+        # an unlisted spare's input, in the same cluster, on the functional net of the first listed spare input
+        home = SPARE_GATE.match(taken).group(1)
+        moved = {(inst, pin) for inst, pin, _, _ in moves}
+        listed = {layout.component(name) for name in spares}
+        tie_nets = {layout.net_of[(f"{home}_tie_{index}", "L_LO")] for index in range(3)}
+        other = next((pin for key in sorted(tie_nets) for pin in layout.nets[key]["pins"]
+                      if pin[0] not in listed and SPARE_GATE.match(pin[0]) and pin not in moved), None)
+        target = next((target for inst, _, source_net, target in moves
+                       if inst in listed and source_net and target and target not in changes[1]), None)
+        if other is None or target is None:
+            fail(f"no unlisted spare input in {home}, or no functional net in the change list")
+        target = layout.net_key(target)
+        nets = {layout.net_of[other]: [pin for pin in layout.pins(other) if pin != other],
+                target: layout.nets[target]["pins"] + [other]}
+        layout.write(os.path.join(work, "unlisted_used.def"), nets)
+        cases.append(("unlisted_used", "1", f"{other[0]}/{other[1]} on {target[1]}, not on a tie of its cluster"))
 
     with open(os.path.join(work, "cases.txt"), "w") as stream:
         for case in cases:

@@ -2,8 +2,10 @@
 # The spare check on a DEF with spare clusters, which must pass, and on bad copies of it (one spare
 # gate removed, a spare gate input on a functional net, a spare flop clock on a tie and another on a
 # data net, a revision bit taken from the other tie of its pair), each of which must fail with
-# exactly its own misses.
-# usage: tests/spares/run.sh DEF WORK_DIR --tech-lef LEF --cell-lefs LEF...
+# exactly its own misses. With --changes the DEF is the layout after that change list, and two more
+# copies have a listed spare's tied pins back on its ties and an unlisted spare's input on a
+# functional net.
+# usage: tests/spares/run.sh DEF WORK_DIR --tech-lef LEF --cell-lefs LEF... [--changes LIST]
 set -u
 if [ $# -lt 3 ]; then
   echo "usage: $0 DEF WORK_DIR --tech-lef LEF --cell-lefs LEF..."
@@ -19,12 +21,26 @@ check_options=("$@")
 wrong_cases=0
 copies=0
 
+# the change list, if the check is given one
+changes=()
+expected_copies=5
+for ((index = 0; index < ${#check_options[@]}; index++)); do
+  if [ "${check_options[index]}" = "--changes" ]; then
+    changes=("${check_options[index + 1]:-}")
+    expected_copies=7
+  fi
+done
+if [ ${#changes[@]} = 1 ] && [ ! -f "${changes[0]}" ]; then
+  echo "spares: no change list at '${changes[0]}'"
+  exit 1
+fi
+
 # run_check NAME DEF: the check's exit status, with its output in WORK/NAME.log
 run_check() {
   "$python" "$root/scripts/check_spares.py" "$2" "${check_options[@]}" > "$work/$1.log" 2>&1 < /dev/null
 }
 
-if ! "$python" "$here/make_bad.py" "$source_def" "$work"; then
+if ! "$python" "$here/make_bad.py" "$source_def" "$work" "${changes[@]}"; then
   echo "spares: cannot make the bad copies of $source_def"
   exit 1
 fi
@@ -69,8 +85,8 @@ while IFS=$'\t' read -r -a fields; do
   echo "spares: $name: fails as expected"
 done < "$work/cases.txt"
 
-if [ "$copies" != 5 ]; then
-  echo "spares: FAIL ($copies bad copies listed, 5 expected)"
+if [ "$copies" != "$expected_copies" ]; then
+  echo "spares: FAIL ($copies bad copies listed, $expected_copies expected)"
   exit 1
 fi
 if [ "$wrong_cases" != 0 ]; then
