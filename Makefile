@@ -102,11 +102,17 @@ check-grid: $(FLOORPLAN)
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_ARGS = --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(wildcard $(KIT)/sg13g2_sram/lef/*.lef)
 
+# Change list of a metal-only change on the layout, empty for a full-layer layout. With it the check
+# holds the listed spares and pins to the list, and the test adds a listed spare left tied and an
+# unlisted spare used.
+SPARES_CHANGES ?=
+
 check-spares: $(SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) $(SPARES_ARGS)
+	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) $(SPARES_ARGS) $(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES))
 
 test-spares: $(SPARES_DEF)
-	PYTHON=$(PYTHON) tests/spares/run.sh $(SPARES_DEF) $(BUILD)/spares $(SPARES_ARGS)
+	PYTHON=$(PYTHON) tests/spares/run.sh $(SPARES_DEF) $(BUILD)/spares $(SPARES_ARGS) \
+		$(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES))
 
 ci-flow: place check-floorplan check-grid
 	$(MAKE) check-spares test-spares SPARES_DEF=$(PLACED)
