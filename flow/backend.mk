@@ -4,8 +4,8 @@ PLACED_DB := $(PLACED:.def=.odb)
 CTS_DB := $(BUILD)/pnr/3_cts.odb
 ROUTED_DB := $(BUILD)/pnr/4_route.odb
 FINISHED_DB := $(BUILD)/pnr/5_final.odb
-FINAL_DEF := $(BUILD)/pnr/final.def
-FINAL_GDS := $(BUILD)/pnr/final.gds
+FULL_DEF := $(BUILD)/pnr/final.def
+FULL_GDS := $(BUILD)/pnr/final.gds
 BACKEND_FILES := flow/config.tcl flow/procs.tcl flow/scenes.tcl
 KLAYOUT ?= klayout
 
@@ -27,7 +27,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl $(BACKEND_FILES)
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/4_route.log; exit 1)
 	grep -E "^(groute|antenna|droute|route):" $(BUILD)/pnr/4_route.log
 
-gds: $(FINAL_GDS)
+gds: $(FULL_GDS)
 
 $(FINISHED_DB): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
 	$(call run_pnr,flow/finish.tcl,$(BUILD)/pnr/5_finish.log) \
@@ -35,7 +35,7 @@ $(FINISHED_DB): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
 	grep -E "^finish:" $(BUILD)/pnr/5_finish.log
 
 # The last repair, at the sign-off's corners, on the finished database; it writes the final views.
-$(FINAL_DEF): $(FINISHED_DB) flow/eco.tcl $(BACKEND_FILES)
+$(FULL_DEF): $(FINISHED_DB) flow/eco.tcl $(BACKEND_FILES)
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/pnr/6_eco.log) \
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/6_eco.log; exit 1)
 	grep -E "^(eco|final):" $(BUILD)/pnr/6_eco.log
@@ -46,12 +46,12 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 FILL_THREADS ?= 4
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/fill.py
+$(FULL_GDS): $(FULL_DEF) scripts/merge_gds.py scripts/fill.py
 	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r scripts/merge_gds.py \
-		-rd source=$(FINAL_DEF) -rd target=$(BUILD)/pnr/merged.gds -rd top=$(TOP) > $(BUILD)/pnr/6_merge.log 2>&1 \
+		-rd source=$(FULL_DEF) -rd target=$(BUILD)/pnr/merged.gds -rd top=$(TOP) > $(BUILD)/pnr/6_merge.log 2>&1 \
 		|| (tail -20 $(BUILD)/pnr/6_merge.log; exit 1)
 	grep -E "^merge:" $(BUILD)/pnr/6_merge.log
-	side=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FINAL_DEF)); \
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FULL_DEF)); \
 	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/pnr/merged.gds \
 		-rd width=$$side -rd height=$$side -rd output=$(BUILD)/pnr/sealed.gds > $(BUILD)/pnr/7_seal.log 2>&1 \
 		|| (tail -20 $(BUILD)/pnr/7_seal.log; exit 1)
@@ -76,19 +76,19 @@ handoff: $(FINAL_GDS) $(OTHER_LOAD_IR)
 			|| { echo "handoff: no passing $(HANDOFF)/$$result.txt, from make routed-sims"; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) $(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
 	done
 	$(PYTHON) scripts/bond_pad_lef.py --def $(FINAL_DEF) --lef $(HANDOFF)/$(TOP).lef
-	cp $(FINAL_GDS) $(BUILD)/pnr/final.v $(BUILD)/pnr/final*.spef $(HANDOFF)/
+	cp $(FINAL_GDS) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final*.spef $(HANDOFF)/
 	cp $(SDC_FILES) $(HANDOFF)/
 	$(PYTHON) scripts/timing_report.py --signoff $(SIGNOFF_OUT) --run $(RUN) -o $(HANDOFF)/timing.txt
 	rm -f $(HANDOFF)/ir_*.png
 	$(PYTHON) scripts/ir_report.py --load $(POWER_WORKLOAD)=$(SIGNOFF_OUT)/ir \
 		--load $(OTHER_LOAD_NAME)=$(SIGNOFF_OUT)-$(OTHER_LOAD_NAME)/ir \
 		--die $$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FINAL_DEF)) --run $(RUN) --out $(HANDOFF)
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN) --layout $(BUILD)/pnr
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(RUN) --layout $(LAYOUT_DIR)
 
 # Pad table and bonding diagram of the final layout, for the documents
 IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
@@ -96,8 +96,8 @@ BOND_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 
 pad-docs: $(FINAL_DEF)
 	test -n "$(RUN)" || { echo "pad-docs: name the run, as in make pad-docs RUN=011"; exit 1; }
-	$(PYTHON) scripts/pad_table.py --def $(FINAL_DEF) --floorplan-log $(BUILD)/pnr/1_floorplan.log \
-		--place-log $(BUILD)/pnr/2_place.log --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) --bond-gds $(BOND_GDS) \
+	$(PYTHON) scripts/pad_table.py --def $(FINAL_DEF) --floorplan-log $(LAYOUT_DIR)/1_floorplan.log \
+		--place-log $(LAYOUT_DIR)/2_place.log --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) --bond-gds $(BOND_GDS) \
 		--run $(RUN) -o doc/pad_table.rst
 	$(PYTHON) scripts/bond_diagram.py --def $(FINAL_DEF) --io-lef $(IO_LEF) --bond-lef $(BOND_PAD_LEF) \
 		--run $(RUN) -o doc/bonding_diagram.png

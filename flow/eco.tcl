@@ -67,6 +67,7 @@ if {[netlist_signature] eq $before} {
 }
 
 write_db $::build/pnr/6_eco.odb
+file copy -force $::build/pnr/6_eco.odb $::build/pnr/final.odb
 write_def $::build/pnr/final.def
 write_verilog -remove_cells $::bond_pad $::build/pnr/final.v
 

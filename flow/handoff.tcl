@@ -21,7 +21,8 @@ foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist 
   read_liberty $::kit_root/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 
-read_db $::build/pnr/6_eco.odb
+set layout [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$::build/pnr"}]
+read_db $layout/final.odb
 set ::clock_tree_built 1
 
 # The model is written from a copy of the constraints without set_driving_cell. With the board's
@@ -44,7 +45,7 @@ read_sdc [file join $sdc_dir [file tail $::env(SDC)]]
 file delete -force $sdc_dir
 set_propagated_clock [all_clocks]
 # the wires at the corner's RC, nominal at the typical corner
-read_spef [expr {$corner eq "typ" ? "$::build/pnr/final.spef" : "$::build/pnr/final_$corner.spef"}]
+read_spef [expr {$corner eq "typ" ? "$layout/final.spef" : "$layout/final_$corner.spef"}]
 
 # The model's arcs start at the pads' bond pins, where the board connects.
 write_timing_model -library_name ${::top}_$corner $out/${::top}_$corner.lib

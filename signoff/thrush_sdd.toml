@@ -1,10 +1,17 @@
 include = "signoff/thrush_sdd.limits.toml"
 design = "design.json"
 
+# Release 1.3: the resynthesized RTL's netlist, and the metal-only change on release 1.2's layout
 [files]
 synth = "build/synth/thrush_sdd.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/base/build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Release 1.3 changes only Metal1 to Metal4 and Via1 to Via3 of release 1.2, rebuilt from its own commit: the base layers and every mask above Metal4 stay as they are."
 
 # two-port SRAM model that scrambles a read colliding with a write on the other port
 [[macro]]
