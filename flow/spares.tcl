@@ -178,22 +178,22 @@ puts "spares: $clusters clusters, $cells cells, lattice pitch [format %.1f $latt
 # The revision ties stand in one row, each bit's pair side by side, where the placer put the ties in
 # use; they are fixed and kept, so that a metal-only change of the version moves one connection
 # for each bit.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit role]} {
+    dict set ties $bit $role $inst
+  }
+}
 set pairs {}
 set x_sum 0
 set y_sum 0
 for {set bit 3} {$bit >= 0} {incr bit -1} {
-  set pair {}
   foreach role {high low} {
-    set found ""
-    foreach inst [$block getInsts] {
-      if {[regexp "u_revision\\.g_bit\\\\?\\\[$bit\\\\?\\\]\\.u_$role\$" [$inst getName]]} {
-        set found $inst
-      }
-    }
-    if {$found eq ""} {
+    if {![dict exists $ties $bit $role]} {
       fail "spares: revision bit $bit has no tie-$role cell"
     }
-    lappend pair $found
+    set found [dict get $ties $bit $role]
+    lappend pairs $found
     set net [[lindex [$found getITerms] 0] getNet]
     foreach iterm [$found getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -206,7 +206,6 @@ for {set bit 3} {$bit >= 0} {incr bit -1} {
       set y_sum [expr {$y_sum + $y}]
     }
   }
-  lappend pairs {*}$pair
 }
 
 # one row up from the ties' mean place until the row is clear of the spare clusters
@@ -216,22 +215,36 @@ set width 0
 foreach inst $pairs {
   set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu) + $::site_width}]
 }
-for {set tries 0} {$tries < 20} {incr tries} {
-  set clear 1
-  foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-      continue
-    }
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
-    if {[$box xMax] > [um $x] && [$box xMin] < [um [expr {$x + $width}]] \
-        && [$box yMax] > [um $y] && [$box yMin] < [um [expr {$y + $::row_height}]]} {
+    lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_tries 20
+set start_y $y
+set clear 0
+for {set tries 0} {$tries < $row_tries} {incr tries} {
+  set clear 1
+  foreach box $spare_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > [um $x] && $x0 < [um [expr {$x + $width}]] \
+        && $y1 > [um $y] && $y0 < [um [expr {$y + $::row_height}]]} {
       set clear 0
+      break
     }
   }
   if {$clear} {
     break
   }
   set y [expr {$y + $::row_height}]
+}
+# A pair placed over a spare cluster would be moved by the legalizer, away from the one row that
+# the version change expects, so the stage stops instead.
+if {!$clear} {
+  fail [format "spares: no row clear of the spare clusters for the revision ties in %d rows up from %.1f %.1f" \
+    $row_tries $x $start_y]
 }
 place_in_row $pairs [row_at $y] $x
 foreach inst $pairs {
