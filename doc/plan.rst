@@ -1077,3 +1077,12 @@ REVISION and IDCODE_PART. A metal-only revision must be told apart at the TAP,
 and release 1.2 is a new mask set, so it reads version 2. The function is
 otherwise unchanged. The freeze moves to the commit that adds the revision
 wrapper, 46f638b.
+
+For release 1.3 the RTL changed once more after the freeze. The parser's
+sticky ``stat_full`` had no clear of its own: only CLEAR_STORE cleared it,
+which drops every stored dictionary, while ``stat_error`` has CLEAR_ERROR. A
+host that keeps its store could therefore not re-arm ``stat_full`` after a
+refusal for want of space. CTRL bit 3 becomes CLEAR_FULL, which clears the
+flag on its hold term, so that a refusal in the same cycle still sets it, and
+the package's REVISION becomes 3. Release 1.3 takes the change as a metal-only
+change on release 1.2 (``eco/``). The freeze moves to that commit, 403657c.

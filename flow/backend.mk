@@ -105,4 +105,5 @@ pad-docs: $(FINAL_DEF)
 # Spare cluster table of the final layout for the integration notes, written only when the check passes
 spare-docs: $(FINAL_DEF)
 	test -n "$(RUN)" || { echo "spare-docs: name the run, as in make spare-docs RUN=012"; exit 1; }
-	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(SPARES_ARGS) --table doc/spare_table.rst --run $(RUN)
+	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(SPARES_ARGS) $(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES)) \
+		--table doc/spare_table.rst --run $(RUN)

@@ -779,14 +779,16 @@ def utilization(design, l_area, leave_out):
     return area, 100.0 * area / l_area
 
 
-def write_table(path, def_path, run, design, points, clusters):
-    header = ("Cluster", "Point x (um)", "Point y (um)", "Cells x (um)", "Cells y (um)")
+def write_table(path, def_path, run, design, points, clusters, taken):
+    header = ("Cluster", "Point x (um)", "Point y (um)", "Cells x (um)", "Cells y (um)", "Taken")
     rows = []
     for cluster, point in sorted(points.items(), key=lambda item: (item[1][1], item[1][0])):
         boxes = [design.box(inst) for inst in clusters[cluster].values()]
         centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                   (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
-        rows.append((f"``{cluster}``", f"{point[0]:.3f}", f"{point[1]:.3f}", f"{centre[0]:.3f}", f"{centre[1]:.3f}"))
+        used = ", ".join(role for role, inst in sorted(clusters[cluster].items()) if inst in taken)
+        rows.append((f"``{cluster}``", f"{point[0]:.3f}", f"{point[1]:.3f}", f"{centre[0]:.3f}", f"{centre[1]:.3f}",
+                     used or "-"))
     widths = [max(len(column) for column in columns) for columns in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
     lines = [
@@ -794,7 +796,8 @@ def write_table(path, def_path, run, design, points, clusters):
         "   or the layout, not this file.",
         "",
         "Each cluster is named after its lattice point. The table gives the point and the centre of the",
-        "bounding box of the cluster's cells, in um from the die's southwest corner.",
+        "bounding box of the cluster's cells, in um from the die's southwest corner. Taken names the",
+        "cells that a metal-only change has put to use.",
         "",
         rule,
     ]
@@ -926,7 +929,7 @@ def main():
         print(f"check_spares: FAIL: {len(misses)} misses{', table not written' if args.table else ''}")
         sys.exit(1)
     if args.table:
-        write_table(args.table, args.def_file, args.run, design, points, clusters)
+        write_table(args.table, args.def_file, args.run, design, points, clusters, set(taken))
         print(f"check_spares: {args.table} written")
     print("check_spares: pass")
 
