@@ -48,13 +48,13 @@
       "+test=refine",
       "+test=aggregate",
       "+test=errors",
-      "+test=fetch",
-      "+test=rowover",
+      "+test=fetch_rowover",
       "+test=mbist",
       "+test=reset_core +seed=1 +verilator+rand+reset+2",
       "+test=reset_tap +seed=2",
       "+test=reset_both +seed=3 +verilator+rand+reset+2",
-      "+test=resync"
+      "+test=resync",
+      "+test=clear_full"
     ]
   },
   "spec": "doc/plan.rst",

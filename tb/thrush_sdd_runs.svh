@@ -351,12 +351,11 @@
     $display("FIGURE fetch_gap_cycles %0d", gap_max);
   endtask
 
-  task automatic run_rowover();
+  task automatic measure_rowover();
     longint width;
     longint height;
     longint excess;
     longint overhead;
-    start_at_reset(200.0, 1.0);
     bench_phase = "case rowover";
     busy_cycles = 0;
     play_case("rowover", 1'b1);
@@ -374,6 +373,26 @@
     $display("FIGURE row_overhead_cycles %0d", overhead);
   endtask
 
+  task automatic run_rowover();
+    start_at_reset(200.0, 1.0);
+    measure_rowover();
+  endtask
+
+  // The sign-off takes twelve runs at most, so the fetch run goes on to the row overhead
+  // after a reset rather than having a run of its own.
+  task automatic run_fetch_rowover();
+    run_fetch();
+    bench_phase = "rst_n between fetchlat and rowover";
+    host_enable = 1'b0;
+    repeat (20) @(posedge clk);
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    check_rst_n_recovery();
+    host_enable = 1'b1;
+    measure_rowover();
+  endtask
+
   // RESYNC at every position around the end of a dictionary header, each attempt
   // checked on its own, then the sweep again with a full index behind it
   task automatic run_resync();
@@ -389,6 +408,117 @@
     if (waits_full > 0)
       fail($sformatf("%0d of %0d RESYNC attempts of resync_sweep left index entries allocated",
                      waits_full, waits_watched));
+  endtask
+
+  // A dictionary header that claims all 1024 index entries (512 new symbols, 512 exports),
+  // with template 2 and its AT pixel at (2, -1). Beside any stored dictionary it is refused
+  // for want of space, before decoding, and the parser skips the four bytes behind it.
+  task automatic push_claim(input logic [31:0] number);
+    byte unsigned segment [$];
+    segment = '{number[31:24], number[23:16], number[15:8], number[7:0], 8'h00, 8'h00, 8'h01,
+                8'h00, 8'h00, 8'h00, 8'd16,
+                8'h08, 8'h00, 8'h02, 8'hff, 8'h00, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00,
+                8'h00, 8'h00, 8'h00, 8'h00};
+    push_segment_bytes(segment);
+  endtask
+
+  task automatic push_ctrl(input logic [7:0] address, input logic [7:0] value);
+    push_byte(8'h03);
+    push_byte(address);
+    push_byte(value);
+  endtask
+
+  // The chip may look idle before the last bytes have crossed the FIFO, so the check
+  // first lets them arrive and act.
+  task automatic check_flags(input bit error, input bit full, input string after);
+    drain_queue();
+    repeat (24) @(posedge clk);
+    wait_idle(after);
+    if (stat_error !== error || stat_full !== full)
+      fail($sformatf("after %s: stat_error=%b stat_full=%b, expected %0d and %0d", after,
+                     stat_error, stat_full, error, full));
+  endtask
+
+  // the fetchlat case's first response, to its first fetch
+  int kept_length;
+
+  task automatic fetch_kept();
+    push_fetch(first_fetch);
+    for (int k = 0; k < kept_length; k++)
+      expect_beat(case_out[k]);
+  endtask
+
+  // CLEAR_FULL beside a stored dictionary. Refused claims set stat_error and stat_full,
+  // and each CONFIG value then acts on its own bits only: the flags fall at once, the
+  // stored dictionary still answers, and bits 7 to 4 do nothing.
+  task automatic run_clear_full();
+    start_at_reset(200.0, 1.0);
+    bench_phase = "case fetchlat";
+    play_case("fetchlat", 1'b1);
+    kept_length = 0;
+    while (kept_length < case_beats && !case_out[kept_length][16])
+      kept_length = kept_length + 1;
+    kept_length = kept_length + 1;
+    if (kept_length < 64)
+      fail($sformatf("the fetchlat response has %0d beats, too few to overlap a CONFIG",
+                     kept_length));
+
+    expect_clear();
+    mon_mode = MON_STRICT;
+    case_name = "clear_full";
+    frame_reset();
+    responses_at_play = got_responses;
+
+    bench_phase = "first refused claim";
+    push_claim(32'd64);
+    check_flags(1'b1, 1'b1, "a claim of the whole index beside a stored dictionary");
+    push_fetch('{8'h02, 8'h00, 8'h00, 8'h00, 8'd64, 8'h00, 8'h00});
+    expect_unknown_dictionary();
+    check_flags(1'b1, 1'b1, "a fetch of the refused claim");
+
+    // The CONFIG follows the fetch at once, so it acts while the response streams.
+    bench_phase = "CLEAR_ERROR and CLEAR_FULL during a fetch";
+    fetch_kept();
+    push_ctrl(8'h00, 8'h0a);
+    drain_queue();
+    repeat (20) @(posedge clk);
+    if (stat_fetch !== 1'b1 || stat_error !== 1'b0 || stat_full !== 1'b0)
+      fail($sformatf("20 cycles after CONFIG 0x0a, sent behind a fetch of %0d beats: %s",
+                     kept_length, host_state()));
+    check_flags(1'b0, 1'b0, "CONFIG 0x0a and the fetch ahead of it");
+
+    bench_phase = "second refused claim";
+    push_claim(32'd65);
+    check_flags(1'b1, 1'b1, "a second claim of the whole index");
+
+    bench_phase = "CONFIG with bits 7 to 4 alone";
+    push_ctrl(8'h00, 8'hf0);
+    check_flags(1'b1, 1'b1, "CONFIG 0xf0");
+    fetch_kept();
+    check_flags(1'b1, 1'b1, "a fetch after CONFIG 0xf0");
+
+    bench_phase = "CLEAR_FULL alone";
+    push_ctrl(8'h00, 8'h08);
+    check_flags(1'b1, 1'b0, "CONFIG 0x08");
+
+    bench_phase = "third refused claim, then CLEAR_ERROR alone";
+    push_claim(32'd66);
+    check_flags(1'b1, 1'b1, "a third claim of the whole index");
+    push_ctrl(8'h00, 8'h02);
+    check_flags(1'b0, 1'b1, "CONFIG 0x02");
+
+    bench_phase = "bit 3 to another register";
+    push_ctrl(8'h01, 8'h08);
+    check_flags(1'b1, 1'b1, "CONFIG 0x08 to register 0x01");
+
+    bench_phase = "CLEAR_ERROR and CLEAR_FULL with bits 7 to 4";
+    push_ctrl(8'h00, 8'hfa);
+    check_flags(1'b0, 1'b0, "CONFIG 0xfa");
+    fetch_kept();
+    check_flags(1'b0, 1'b0, "the last fetch");
+    repeat (50) @(posedge clk);
+    if (exp_index != exp_total)
+      fail($sformatf("%s: %0d of %0d expected beats arrived", case_name, exp_index, exp_total));
   endtask
 
   // TAP reset while MBIST runs, by trst_n or by TMS
@@ -750,33 +880,36 @@
 
   task automatic run_test();
     case (test_name)
-      "workload":   watchdog_ns = 6.0e6;
-      "rowover":    watchdog_ns = 2.0e6;
-      "fetch":      watchdog_ns = 1.0e6;
-      "mbist":      watchdog_ns = 5.0e6;
-      "reset_core": watchdog_ns = 6.0e6;
-      "reset_tap":  watchdog_ns = 3.0e6;
-      "reset_both": watchdog_ns = 3.0e6;
-      default:      watchdog_ns = 2.0e6;
+      "workload":      watchdog_ns = 6.0e6;
+      "rowover":       watchdog_ns = 2.0e6;
+      "fetch_rowover": watchdog_ns = 3.0e6;
+      "fetch":         watchdog_ns = 1.0e6;
+      "mbist":         watchdog_ns = 5.0e6;
+      "reset_core":    watchdog_ns = 6.0e6;
+      "reset_tap":     watchdog_ns = 3.0e6;
+      "reset_both":    watchdog_ns = 3.0e6;
+      default:         watchdog_ns = 2.0e6;
     endcase
     fork
       watchdog();
     join_none
 
     case (test_name)
-      "workload":   run_workload();
-      "generic":    run_plain("generic");
-      "refine":     run_refine();
-      "aggregate":  run_plain("aggregate");
-      "errors":     run_errors();
-      "fetch":      run_fetch();
-      "rowover":    run_rowover();
-      "mbist":      run_mbist();
-      "reset_core": run_reset_core();
-      "reset_tap":  run_reset_tap();
-      "reset_both": run_reset_both();
-      "resync":     run_resync();
-      default:      fail($sformatf("unknown test '%s'", test_name));
+      "workload":      run_workload();
+      "generic":       run_plain("generic");
+      "refine":        run_refine();
+      "aggregate":     run_plain("aggregate");
+      "errors":        run_errors();
+      "fetch":         run_fetch();
+      "rowover":       run_rowover();
+      "fetch_rowover": run_fetch_rowover();
+      "clear_full":    run_clear_full();
+      "mbist":         run_mbist();
+      "reset_core":    run_reset_core();
+      "reset_tap":     run_reset_tap();
+      "reset_both":    run_reset_both();
+      "resync":        run_resync();
+      default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     pass();
   endtask
