@@ -89,8 +89,9 @@ A segment may be split over any number of SEGMENT packets, and FETCH and
 CONFIG packets may stand between them.
 
 CONFIG register 0x00 (CTRL) takes these bits; a 1 starts the action. Several may
-be set in one packet, and they then act in the order CLEAR_ERROR, RESYNC,
-CLEAR_STORE. Bits 7 to 3 are ignored. Any other register address sets stat_error.
+be set in one packet, and they then act in the order CLEAR_ERROR, CLEAR_FULL,
+RESYNC, CLEAR_STORE. Bits 7 to 4 are ignored. Any other register address sets
+stat_error.
 
 ===  ============  ======================================================================
 Bit  Name          Action
@@ -100,6 +101,9 @@ Bit  Name          Action
 1    CLEAR_ERROR   Clears stat_error at once
 2    RESYNC        Drops the segment in progress (a running decode is abandoned and its
                    symbols discarded); the next segment-stream byte starts a new header
+3    CLEAR_FULL    Clears stat_full at once. The store, the index and queued fetches are
+                   not affected. A refusal for want of space in the same clk cycle leaves
+                   stat_full set, as a new error does with CLEAR_ERROR.
 ===  ============  ======================================================================
 
 Segments
@@ -221,7 +225,8 @@ Pin         High while
 stat_busy   a symbol-dictionary segment is being parsed or decoded, or a CLEAR_STORE waits
 stat_fetch  a fetch is queued or its response is being sent
 stat_error  an error has occurred since reset or the last CLEAR_ERROR
-stat_full   a dictionary was refused for want of space, since reset, MBIST or CLEAR_STORE
+stat_full   a dictionary was refused for want of space, since reset, MBIST, CLEAR_STORE or
+            CLEAR_FULL. A refusal in the clk cycle of a clear wins, and the pin stays high.
 ==========  ===========================================================================
 
 TAP
@@ -235,7 +240,7 @@ bit first.
 ======  =============  ======  ==================================================
 IR      Name           Length  Contents
 ======  =============  ======  ==================================================
-0001    IDCODE         32      0x25DD0001; see below
+0001    IDCODE         32      0x35DD0001; see below
 1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR
 1001    MBIST_STATUS   32      Captured at Capture-DR; see below
 1111    BYPASS         1       Captures 0
@@ -247,7 +252,7 @@ IDCODE:
 =======  ============  =========================================================
 Bits     Field         Value
 =======  ============  =========================================================
-31:28    version       2 (releases 1.0 and 1.1 read 1, as 0x15DD0001)
+31:28    version       3 (1.0 and 1.1 read 1, as 0x15DD0001, and 1.2 reads 2)
 27:12    part number   0x5DD0
 11:1     manufacturer  0x000
 0        fixed         1
