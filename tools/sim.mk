@@ -70,3 +70,15 @@ xcheck-netlist: $(SIM_CELLS)
 		> $(SIM_BUILD)/xcheck_netlist.log 2>&1 || (tail -30 $(SIM_BUILD)/xcheck_netlist.log; exit 1)
 	grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck_netlist.txt || (cat $(SIM_BUILD)/xcheck_netlist.txt; exit 1)
 	cat $(SIM_BUILD)/xcheck_netlist.txt
+
+# Unit testbenches of tests/unit, each in its own folder; the parser's bench is also run on a copy
+# of the parser whose clears of stat_full win over a refusal, where it must fail
+UNIT_BUILD ?= $(BUILD)/unit
+UNIT_JOBS ?= 3
+
+.PHONY: unit-benches
+unit-benches:
+	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh
+	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh clear-first
+	BUILD=$(UNIT_BUILD)/store JOBS=$(UNIT_JOBS) tests/unit/store/run.sh
+	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
