@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 from encoder import (Aggregate, Dictionary, Generic, Instance, Refined,  # noqa: E402
                      encode_symbol_dictionary)
 from jbig2 import Bitmap, decode_refinement, ContextSet  # noqa: E402,F401
+from sdd_model import SYM_MAX_WIDTH  # noqa: E402
 
 
 def random_bitmap(rng, width, height, density=0.35, edge_ones=False):
@@ -145,9 +146,9 @@ def main():
         spec = Dictionary(number=1, classes=classes, template=template, at=at)
         add("gen_t%d_at%d" % (template, index), spec, stall=index % 4)
 
-    # wide symbol, many rows
+    # wide symbols up to SYM_MAX_WIDTH
     spec = Dictionary(number=1, classes=[[Generic(blob_bitmap(rng, 300, 20))],
-                                         [Generic(random_bitmap(rng, 512, 4, 0.5))]],
+                                         [Generic(random_bitmap(rng, SYM_MAX_WIDTH, 4, 0.5))]],
                       template=1)
     add("gen_wide", spec, stall=1)
 
@@ -185,7 +186,7 @@ def main():
     # rejections: export count, too wide
     spec = Dictionary(number=1, classes=[[Generic(random_bitmap(rng, 8, 4))]], num_exported=2)
     add("rej_exports", spec, expect_ok=0)
-    spec = Dictionary(number=1, classes=[[Generic(random_bitmap(rng, 520, 2))]])
+    spec = Dictionary(number=1, classes=[[Generic(random_bitmap(rng, SYM_MAX_WIDTH + 1, 2))]])
     add("rej_wide", spec, expect_ok=0)
 
     with open(os.path.join(outdir, "list.txt"), "w") as handle:

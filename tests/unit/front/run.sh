@@ -1,40 +1,64 @@
 #!/bin/bash
-# Builds and runs the front-end unit testbenches in Verilator.
-# BUILD is the output folder; UNITS may name a folder that holds stand-ins for
-# sdd_dict_ctrl.sv or sdd_store.sv while those units are missing from rtl/.
+# Front-end unit testbenches in Verilator: run.sh, or run.sh clear-first (see below)
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 R=$ROOT/rtl
 T=$ROOT/tests/unit/front
 K=$PDK_ROOT/ihp-sg13g2/libs.ref
-BUILD=${BUILD:-/var/cache/thrush_sdd/h_front/unit}
+BUILD=${BUILD:-$ROOT/build/unit/front}
 JOBS=${JOBS:-3}
 mkdir -p "$BUILD"
 
-unit_files() {
-  local name=$1
-  shift
-  if [ -f "$R/$name.sv" ]; then
-    for f in "$name" "$@"; do echo "$R/$f.sv"; done
-  elif [ -n "${UNITS:-}" ] && [ -f "$UNITS/$name.sv" ]; then
-    echo "$UNITS/$name.sv"
-  else
-    echo "missing $name.sv: set UNITS to a folder that holds it" >&2
+# build folder, top, files
+run_bench() {
+  local out=$1 top=$2
+  shift 2
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j "$JOBS" \
+    --top "$top" -Mdir "$out/$top" -o tb "$@" "$T/$top.sv" > "$out/$top.build.log" 2>&1 \
+    || { tail -20 "$out/$top.build.log"; return 1; }
+  "$out/$top/tb" > "$out/$top.log" 2>&1 || true
+  grep -v '^- ' "$out/$top.log"
+  tail -n 20 "$out/$top.log" | grep -q '^BENCH PASS'
+}
+
+# The parser bench on a copy of sdd_parser.sv in which CLEAR_STORE and CLEAR_FULL take priority
+# over a refusal in the same edge. The bench must fail on it, and only in its two same-edge cases.
+if [ "${1:-}" = clear-first ]; then
+  bad=$BUILD/clear_first
+  mkdir -p "$bad"
+  python3 - "$R/sdd_parser.sv" "$bad/sdd_parser.sv" <<'EOF'
+import sys
+
+text = open(sys.argv[1]).read()
+set_term = "      if (seg_full_error || (dec_done && dec_outstanding && dec_full)) begin\n" \
+           "        stat_full <= 1'b1;\n"
+clear_term = "      end else if (table_clear || clear_full) begin\n" \
+             "        stat_full <= 1'b0;\n"
+if text.count(set_term + clear_term) != 1:
+    sys.exit("clear-first: the stat_full update of sdd_parser.sv is not in the expected form")
+swapped = clear_term.replace("      end else if", "      if") \
+    + set_term.replace("      if", "      end else if")
+open(sys.argv[2], "w").write(text.replace(set_term + clear_term, swapped))
+EOF
+  diff "$R/sdd_parser.sv" "$bad/sdd_parser.sv" || true
+  if run_bench "$bad" tb_parser "$R/sdd_pkg.sv" "$bad/sdd_parser.sv"; then
+    echo "clear-first: tb_parser passes with the clear first, so it does not see the same-edge case"
     exit 1
   fi
-}
+  same_edge=$(grep -cE 'CLEAR_FULL at edge ([0-9]+), refusal at edge \1:' "$bad/tb_parser.log" || true)
+  others=$(grep '^FAIL at' "$bad/tb_parser.log" | grep -vcE 'CLEAR_FULL at edge ([0-9]+), refusal at edge \1:' || true)
+  if [ "$same_edge" -ne 2 ] || [ "$others" -ne 0 ]; then
+    echo "clear-first: expected the two same-edge checks to fail and nothing else, got $same_edge and $others others"
+    exit 1
+  fi
+  echo "clear-first: tb_parser fails in its $same_edge same-edge cases, as it must"
+  exit 0
+fi
 
-run_bench() {
-  local top=$1
-  shift
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j "$JOBS" \
-    --top "$top" -Mdir "$BUILD/$top" -o tb "$@" "$T/$top.sv" > "$BUILD/$top.build.log" 2>&1
-  "$BUILD/$top/tb" | tee "$BUILD/$top.log" | grep -v '^- '
-  tail -n 20 "$BUILD/$top.log" | grep -q '^BENCH PASS'
-}
-
-DICT=$(unit_files sdd_dict_ctrl sdd_mq_decoder sdd_int_decoder sdd_ctx_state sdd_ctx_generic sdd_ctx_refine sdd_row_buffer sdd_ref_shifter)
-STORE=$(unit_files sdd_store sdd_blitter sdd_fetch sdd_out_port)
+DICT="sdd_dict_ctrl sdd_mq_decoder sdd_int_decoder sdd_ctx_state sdd_ctx_generic sdd_ctx_refine sdd_row_buffer
+  sdd_ref_shifter"
+STORE="sdd_store sdd_blitter sdd_fetch sdd_out_port"
+UNITS_FILES=$(for f in $DICT $STORE; do echo "$R/$f.sv"; done)
 MEMORIES="$K/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $K/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
   $K/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $K/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $K/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -48,11 +72,11 @@ for bench in tb_in_port tb_parser tb_tap_mbist; do
     tb_parser) files="$R/sdd_pkg.sv $R/sdd_parser.sv" ;;
     tb_tap_mbist) files="$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
       $R/sdd_sram_2p.sv $R/sdd_in_port.sv $R/sdd_parser.sv $R/sdd_revision.sv $R/sdd_tap.sv $R/sdd_mbist.sv $R/sdd_core.sv $R/thrush_sdd.sv
-      $DICT $STORE $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+      $UNITS_FILES $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
       $K/sg13g2_stdcell/verilog/sg13g2_udp.v" ;;
   esac
   # shellcheck disable=SC2086
-  if run_bench $bench $files; then
+  if run_bench "$BUILD" $bench $files; then
     passed=$((passed + 1))
   else
     echo "$bench failed"

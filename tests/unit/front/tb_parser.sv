@@ -78,11 +78,21 @@ module tb_parser;
   int          store_clears = 0;
   bit          freq_pending_seen = 1'b0;
 
+  // edges at which the parser sees a refusal for want of space
+  int unsigned done_edge = 0;
+  int unsigned seg_full_edge = 0;
+
   always @(posedge clk) begin
     edge_count++;
     if (byte_valid && byte_ready) begin
       void'(feed.pop_front());
       last_take_edge = edge_count;
+    end
+    if (dec_done && dec_full) begin
+      done_edge = edge_count;
+    end
+    if (dut.seg_full_error) begin
+      seg_full_edge = edge_count;
     end
     if (freq_valid && !freq_pending_seen) begin
       freq_seen_edge.push_back(edge_count);
@@ -144,7 +154,9 @@ module tb_parser;
     end
   end
 
-  assign dec_busy = decoding;
+  // busy_hold stands for the decoder's context clear after reset, which holds a segment at its check
+  bit busy_hold = 1'b0;
+  assign dec_busy = decoding || busy_hold;
 
 
   // packet builders
@@ -292,10 +304,107 @@ module tb_parser;
     check(!stat_error && !parse_busy, {name, ": stream in step after the skip"});
   endtask
 
+  // A CLEAR_FULL value byte taken in the same edge as a refusal must leave stat_full set;
+  // one taken before the refusal is overridden by it, one taken after clears the flag.
+  int clear_full_met = 0;
+
+  task automatic judge_clear_full(input string name, input int unsigned refusal_edge);
+    bit expected;
+    expected = (last_take_edge <= refusal_edge);
+    if (last_take_edge == refusal_edge) clear_full_met++;
+    $display("%s: CLEAR_FULL %0d edges after the refusal, stat_full=%b", name,
+             int'(last_take_edge) - int'(refusal_edge), stat_full);
+    check(stat_full == expected,
+          $sformatf("%s: CLEAR_FULL at edge %0d, refusal at edge %0d: stat_full=%b, expected %b", name,
+                    last_take_edge, refusal_edge, stat_full, expected));
+    send_config(8'h00, 8'h0A);
+    drain();
+    check(!stat_full && !stat_error, {name, ": CONFIG 0x0A clears both flags"});
+  endtask
+
+  // the decoder ends a dictionary with dec_full; offset moves the CONFIG value byte
+  // against dec_done, from three edges early to three edges late
+  task automatic clear_full_against_decode(input int offset, input int unsigned number);
+    int unsigned refusal_before;
+    refusal_before = done_edge;
+    model_ok = 1'b0;
+    model_full = 1'b1;
+    hold_done = 1'b1;
+    plain_dict(number, '{}, 1, 1, 2);
+    wait_start($sformatf("dictionary %0d", number));
+    feed.push_back(8'h03);
+    feed.push_back(8'h00);
+    drain();
+    @(negedge clk);
+    // one step after the edge, clear of the byte feeder's update
+    #1;
+    fork
+      begin
+        if (offset < 0) begin
+          repeat (-offset) @(negedge clk);
+          #1;
+        end
+        hold_done = 1'b0;
+      end
+      begin
+        if (offset > 0) begin
+          repeat (offset) @(negedge clk);
+          #1;
+        end
+        feed.push_back(8'h08);
+      end
+    join
+    drain();
+    model_ok = 1'b1;
+    model_full = 1'b0;
+    check(done_edge != refusal_before, $sformatf("dictionary %0d ends with dec_full", number));
+    judge_clear_full($sformatf("decode refusal, offset %0d", offset), done_edge);
+  endtask
+
+  // a header that claims every index entry waits at its check while the decoder is busy, and is
+  // refused once it is idle; offset moves the CONFIG value byte against that release
+  task automatic clear_full_against_check(input int offset, input int unsigned number);
+    byte unsigned s[$];
+    byte unsigned b[$];
+    int unsigned refusal_before;
+    refusal_before = seg_full_edge;
+    busy_hold = 1'b1;
+    dict_header(b, PLAIN_FLAGS, 3, -1, no_rat, 512, 512);
+    segment_header(s, number, 0, 1'b0, '{}, 1'b0, b.size());
+    s = {s, b};
+    send_stream(s, 256);
+    feed.push_back(8'h03);
+    feed.push_back(8'h00);
+    drain();
+    check(seg_full_edge == refusal_before, $sformatf("claim %0d waits while the decoder is busy", number));
+    @(negedge clk);
+    #1;
+    fork
+      begin
+        if (offset < 0) begin
+          repeat (-offset) @(negedge clk);
+          #1;
+        end
+        busy_hold = 1'b0;
+      end
+      begin
+        if (offset > 0) begin
+          repeat (offset) @(negedge clk);
+          #1;
+        end
+        feed.push_back(8'h08);
+      end
+    join
+    drain();
+    check(seg_full_edge != refusal_before, $sformatf("claim %0d refused for want of space", number));
+    judge_clear_full($sformatf("check refusal, offset %0d", offset), seg_full_edge);
+  endtask
+
   byte unsigned stream[$];
   byte unsigned body[$];
   int unsigned refs[$];
   int rat[4];
+  int met_by_decode;
 
   initial begin
     repeat (3) @(posedge clk);
@@ -673,6 +782,17 @@ module tb_parser;
       check(freq_codes[freq_codes.size() - 1] == 4'd1, "table empty after mbist_clear");
       check(starts == starts_before + 2 && !stat_error, "parser restarts cleanly after quiesce");
     end
+
+    // --- CLEAR_FULL in the edge of a refusal for want of space, and around it
+    clear_error();
+    send_config(8'h00, 8'h08);
+    drain();
+    check(!stat_full && !stat_error, "flags clear before the CLEAR_FULL sweeps");
+    for (int offset = -3; offset <= 3; offset++) clear_full_against_decode(offset, 90 + offset);
+    check(clear_full_met > 0, "CLEAR_FULL met a decode refusal in the same edge");
+    met_by_decode = clear_full_met;
+    for (int offset = -3; offset <= 3; offset++) clear_full_against_check(offset, 100 + offset);
+    check(clear_full_met > met_by_decode, "CLEAR_FULL met a check refusal in the same edge");
 
     // --- reset in mid-segment
     plain_dict(80, '{}, 1, 1, 200);

@@ -562,11 +562,16 @@ module store_tb;
   endtask
 
   // Fills words with ones and releases them again, so that a symbol written
-  // there later finds old data beyond its own bits.
+  // there later finds old data beyond its own bits. The abort returns both
+  // pointers to where the segment began, which is not 0 behind stored symbols.
   task automatic dirty_store(input int height);
     bit ok;
     int base;
     bit pixels[$];
+    int words_before;
+    int entries_before;
+    words_before = model_word_pointer;
+    entries_before = model_entry_pointer;
     do_seg_begin(1, 0, ok, base);
     do_alloc(512, height, base, ok);
     for (int k = 0; k < 512 * height; k++) pixels.push_back(1'b1);
@@ -575,8 +580,8 @@ module store_tb;
     seg_abort = 1'b1;
     step();
     seg_abort = 1'b0;
-    model_word_pointer = 0;
-    model_entry_pointer = 0;
+    model_word_pointer = words_before;
+    model_entry_pointer = entries_before;
   endtask
 
   // A dictionary of assorted sizes, exported in reverse order.
