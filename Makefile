@@ -55,7 +55,7 @@ all: ci-flow picture
 
 # CI: model, testbench with coverage and mutants, formal proofs, the flow through placement with its checks,
 # the early sign-off, equivalence and the netlist simulations
-ci: model-test bench formal ci-flow early equivalence netlist-sims
+ci: model-test unit-benches bench formal ci-flow early equivalence netlist-sims
 
 model-test:
 	$(PYTHON) -m pytest -q model
