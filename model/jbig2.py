@@ -29,6 +29,8 @@ class DecodeError(Exception):
         super().__init__(reason)
         self.reason = reason
         self.full = full
+        # set where the store ran out during decoding rather than in the checks before it
+        self.during_decode = False
 
 
 class Bitmap:

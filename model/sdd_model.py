@@ -29,6 +29,7 @@ CODE_REJECTED = 4
 CTRL_CLEAR_STORE = 0x01
 CTRL_CLEAR_ERROR = 0x02
 CTRL_RESYNC = 0x04
+CTRL_CLEAR_FULL = 0x08
 
 
 class Unspecified(Exception):
@@ -160,6 +161,8 @@ class SddModel:
         self._data_header_length = None
         # set while a decode may still run behind the stream, cleared by a wait
         self._decode_may_run = False
+        # set with it where that decode ran out of store words, which sets stat_full at its end
+        self._full_may_rise = False
         self._recent_rejects = set()
 
     # store bookkeeping
@@ -199,6 +202,7 @@ class SddModel:
         if self._pending:
             raise Unspecified("wait with a fetch that waits on an unfinished segment")
         self._decode_may_run = False
+        self._full_may_rise = False
         self._recent_rejects.clear()
 
     def byte(self, value):
@@ -244,6 +248,14 @@ class SddModel:
         if value & CTRL_CLEAR_ERROR:
             self.stat_error = 0
             self.events.append(("clear_error",))
+        if value & CTRL_CLEAR_FULL:
+            # Inside a dictionary segment the refusal may come before or after the clear.
+            if self._segment_mode == "dict":
+                raise Unspecified("CLEAR_FULL inside a dictionary segment")
+            if self._full_may_rise:
+                raise Unspecified("CLEAR_FULL while a decode that runs out of words may go on")
+            self.stat_full = 0
+            self.events.append(("clear_full",))
         if value & CTRL_RESYNC:
             self._resync()
         if value & CTRL_CLEAR_STORE:
@@ -322,6 +334,7 @@ class SddModel:
 
         # the parser takes a header byte only after the previous decode has ended
         self._decode_may_run = False
+        self._full_may_rise = False
         self._recent_rejects.clear()
         self._header_bytes.append(value)
         header, problem = parse_segment_header(self._header_bytes)
@@ -360,6 +373,7 @@ class SddModel:
             stored = self._decode(segment, data)
         except DecodeError as reject:
             self._error("dictionary %d: %s" % (segment.number, reject.reason), reject.full)
+            self._full_may_rise = reject.full and reject.during_decode
             self._recent_rejects.add(segment.number)
             self._answer_pending(None)
             return
@@ -407,7 +421,11 @@ class SddModel:
             raise DecodeError("dictionary slots", full=True)
 
         limits = StoreLimits(STORE_WORDS - self.used_words(), self.sym_max_width)
-        result = decode_symbol_dictionary(data, header, inputs, limits)
+        try:
+            result = decode_symbol_dictionary(data, header, inputs, limits)
+        except DecodeError as reject:
+            reject.during_decode = True
+            raise
         base = self.used_words()
         self.decoded_pixels += limits.pixels
         self.decoded_rows += limits.rows

@@ -277,6 +277,75 @@ def test_capacity_rules():
     assert len(model.stored) == 3 and model.stat_full == 1
 
 
+def slot_refusal_actions(rng):
+    actions = []
+    for number in range(1, 18):
+        raw, _ = dictionary_segment(Dictionary(number=number, template=3, at=(2, -1),
+                                               classes=[[Generic(shapes.glyph(rng, 6, 5))]]),
+                                    [])
+        actions += packets(raw)
+    return actions
+
+
+def flags(model):
+    return model.stat_error, model.stat_full
+
+
+def test_clear_full():
+    rng = random.Random(9)
+    refused = slot_refusal_actions(rng)
+    model = SddModel().run(refused + [("end",)])
+    assert flags(model) == (1, 1)
+
+    # both clears, the store and its fetches untouched
+    model = SddModel().run(refused + config(0x0A) + fetch(1, 0) + [("end",)])
+    assert flags(model) == (0, 0) and len(model.stored) == 16 and model.codes() == [0]
+    model = SddModel().run(refused + config(0x08) + [("end",)])
+    assert flags(model) == (1, 0) and len(model.stored) == 16
+    model = SddModel().run(refused + config(0x02) + [("end",)])
+    assert flags(model) == (0, 1)
+
+    # bits 7 to 4 do nothing, and another register address is an error that clears nothing
+    model = SddModel().run(refused + config(0xF0) + [("end",)])
+    assert flags(model) == (1, 1) and len(model.stored) == 16
+    model = SddModel().run(refused + config(0x0A) + config(0x08, 0x01) + [("end",)])
+    assert flags(model) == (1, 0)
+    model = SddModel().run(refused + config(0xFA) + [("end",)])
+    assert flags(model) == (0, 0)
+
+    # a later refusal sets the flag again
+    raw, _ = dictionary_segment(base_dictionary(rng, number=40), [])
+    model = SddModel().run(refused + config(0x0A) + packets(raw) + [("end",)])
+    assert flags(model) == (1, 1) and len(model.stored) == 16
+
+    # CLEAR_STORE with it
+    model = SddModel().run(refused + config(0x09) + fetch(1, 0) + [("end",)])
+    assert flags(model) == (1, 0) and model.stored == [] and model.codes() == [1]
+
+
+def test_clear_full_timing():
+    rng = random.Random(10)
+    raw, _ = dictionary_segment(base_dictionary(rng, number=1), [])
+    header = segment_header(1, 0, [], 0)
+    with pytest.raises(Unspecified):
+        SddModel().run(packets(raw[:len(header) + 4]) + config(0x08) + [("end",)])
+
+    # a decode that runs out of store words sets stat_full at its end, behind the stream
+    classes = [[Generic(random_bitmap(rng, 256, 64, 0.02)) for _ in range(8)]]
+    actions = []
+    for number in (1, 2, 3):
+        raw, _ = dictionary_segment(Dictionary(number=number, template=3, at=(2, -1),
+                                               classes=classes), [])
+        actions += packets(raw)
+    raw, _ = dictionary_segment(Dictionary(number=4, template=3, at=(2, -1),
+                                           classes=[[Generic(Bitmap(1, 1))]]), [])
+    actions += packets(raw)
+    with pytest.raises(Unspecified):
+        SddModel().run(actions + config(0x08) + [("end",)])
+    model = SddModel().run(actions + [("wait",)] + config(0x08) + [("end",)])
+    assert flags(model) == (1, 0) and len(model.stored) == 3
+
+
 def test_resync_and_pending_fetch():
     rng = random.Random(6)
     raw, _ = dictionary_segment(base_dictionary(rng), [])
