@@ -1,4 +1,5 @@
 # Activ, GatPoly and metal fill of the sealed chip, in tiles
+import collections
 import json
 import os
 import sys
@@ -7,10 +8,12 @@ import xml.etree.ElementTree as ElementTree
 
 import pya
 
-# -rd input=GDS -rd output=GDS [-rd threads=N]
+# -rd input=GDS -rd output=GDS [-rd threads=N] [-rd base=GDS -rd redraw=Metal1,Metal2,...]
 source = globals()["input"]
 target = globals()["output"]
 threads = int(globals().get("threads", 4))
+base_path = globals().get("base", "")
+redraw = [name for name in globals().get("redraw", "").split(",") if name]
 started = time.time()
 
 
@@ -64,6 +67,14 @@ def uses(cell, names):
 
 metals = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 top_metals = ["TopMetal1", "TopMetal2"]
+
+# With a base GDS, only the metals named in redraw get new fill; Activ, GatPoly and every other
+# metal keep the base's fill cells at their places.
+if redraw and not base_path:
+    fail("redraw needs a base GDS")
+if [name for name in redraw if name not in metals]:
+    fail(f"redraw {','.join(redraw)}: only {', '.join(metals)} can be redrawn")
+drawn = [metal for metal in metals if metal in redraw] if base_path else metals + top_metals
 device_layers = ["Activ.drawing", "GatPoly.drawing", "Cont.drawing", "NWell.drawing", "nBuLay.drawing",
                  "pSD.drawing", "nSD.drawing", "nSD.block", "SalBlock.drawing", "PWell.block",
                  "ThickGateOx.drawing", "TRANS.drawing", "prBoundary.boundary"]
@@ -110,11 +121,7 @@ if not holes:
     fail("the seal ring has no inner edge")
 inside = pya.Region(max(holes, key=lambda polygon: polygon.area())).sized(-units(rules["Seal_b"] + 0.1))
 
-# Keep-out for Activ and GatPoly
-# Every cell with devices is kept out by its whole extent, and the margin is the largest of the fill
-# rules against device layers, so the cells' own layers never need to be read.
-device_margin = units(max(rules[name] for name in ("AFil_c", "AFil_d", "AFil_e", "AFil_i",
-                                                   "GFil_d", "GFil_e", "GFil_f")))
+# Outlines of the cells with devices, and of macros and pads on each metal they use
 outlines = pya.Region()
 block_outlines = {metal: pya.Region() for metal in metals + top_metals}
 for instance in top.each_inst():
@@ -122,15 +129,6 @@ for instance in top.each_inst():
         outlines.insert(instance.bbox())
     for metal in block_metals.get(instance.cell_index, []):
         block_outlines[metal].insert(instance.bbox())
-device_keepout = outlines.sized(device_margin)
-for name in [name for name in device_layers if name != "prBoundary.boundary"]:
-    device_keepout += pya.Region(top.shapes(index(name))).sized(device_margin)
-device_keepout += pya.Region(shapes_of(["Activ.nofill", "GatPoly.nofill"]))
-
-# No devices under a bond pad (Pad.jR), and Activ keeps its distance to the opening (Pad.d1R)
-device_keepout += pya.Region(shapes_of(["dfpad.drawing"])).sized(units(rules["Pad_d1R"]))
-device_keepout.merge()
-log(f"device keep-out from {outlines.count()} outlines")
 
 # Metal areas
 # Metal inside macros and pads is not read: their outlines stand in for it on every layer they use.
@@ -158,7 +156,7 @@ processor.input("inside", inside)
 inputs = []
 free = {}
 script = []
-for number, metal in enumerate(metals + top_metals):
+for number, metal in enumerate(drawn):
     keepout = block_outlines[metal].sized(units(metal_space[metal]))
     keepout += no_metal_fill + trans.sized(units(trans_space[metal]))
     keepout += pya.Region(shapes_of([f"{metal}.nofill", f"{metal}.slit"]))
@@ -170,9 +168,10 @@ for number, metal in enumerate(metals + top_metals):
     processor.output(f"free{number}", free[metal])
     script.append(f"_output(free{number}, (inside & _tile.sized(-{units(seam[metal])})) - keep{number}"
                   f" - metal{number}.sized({units(metal_space[metal])}))")
-processor.queue("; ".join(script))
-processor.execute("metal fill areas")
-for metal in metals + top_metals:
+if script:
+    processor.queue("; ".join(script))
+    processor.execute("metal fill areas")
+for metal in drawn:
     log(f"{metal} fill area {free[metal].area() * dbu * dbu / 1e6:.3f} mm2")
 
 
@@ -205,25 +204,102 @@ def fill(region, cell, pitch, origin=None, margin=0.0):
     return left if origin is not None else left.sized(-half[0], -half[1])
 
 
-# Activ and GatPoly
-# One grid over the whole die: squares of Activ, each crossed by a GatPoly bar that overhangs it on
-# both sides (GFil.j), with the bars of neighbouring squares 0.9 um apart (GFil.c).
-activ_size, activ_pitch = 3.6, 5.0
-activ_start = (activ_pitch - activ_size) / 2
-overhang = 0.25
-bar = 1.0
-cell = fill_cell("sdd_fill_activ", [
-    ("Activ.filler", (0, 0, activ_size, activ_size)),
-    ("GatPoly.filler", (-overhang, (activ_size - bar) / 2, activ_size + overhang, (activ_size + bar) / 2)),
-])
-device_area = inside - device_keepout
-fill(device_area, cell, (activ_pitch, activ_pitch), (activ_start, activ_start))
-log("Activ and GatPoly fill placed")
+# Fill kept from the base
+# Each sdd_fill_ cell of a layer that is not redrawn is copied with its instances in the base's top
+# cell. The copy is only right while those layers and the cells under them are unchanged.
+def fill_owner(name):
+    kind = name[len("sdd_fill_"):]
+    if kind == "activ":
+        return "Activ"
+    for metal in metals + top_metals:
+        if kind.startswith(metal.lower() + "_"):
+            return metal
+    fail(f"base fill cell {name} belongs to no fill layer")
+
+
+def keep_base_fill():
+    base = pya.Layout()
+    base.read(base_path)
+    if len(base.top_cells()) != 1 or base.top_cell().name != top.name:
+        fail(f"the base {base_path} needs exactly one top cell, {top.name}")
+    if abs(base.dbu - dbu) > 1e-9:
+        fail(f"the base's database unit {base.dbu} differs from {dbu}")
+    base_top = base.top_cell()
+    fill_layers = {"Activ": {kit_layers["Activ.filler"], kit_layers["GatPoly.filler"]}}
+    fill_layers.update({metal: {kit_layers[f"{metal}.filler"]} for metal in metals + top_metals})
+
+    copies = {}
+    for cell in base.each_cell():
+        if not cell.name.startswith("sdd_fill_"):
+            continue
+        owner = fill_owner(cell.name)
+        if owner in drawn:
+            continue
+        if cell.child_cells() or [parent for parent in cell.each_parent_cell() if parent != base_top.cell_index()]:
+            fail(f"base fill cell {cell.name} is not a leaf placed in the top cell")
+        copy = fill_cell(cell.name, [])
+        for layer in base.layer_indexes():
+            if cell.shapes(layer).is_empty():
+                continue
+            info = base.get_info(layer)
+            if (info.layer, info.datatype) not in fill_layers[owner]:
+                fail(f"base fill cell {cell.name} has shapes on {info.layer}/{info.datatype}")
+            copy.shapes(layout.layer(info.layer, info.datatype)).insert(cell.shapes(layer))
+        copies[cell.cell_index()] = (copy, owner)
+
+    placed = collections.Counter()
+    for instance in base_top.each_inst():
+        if instance.cell_index not in copies:
+            continue
+        copy, owner = copies[instance.cell_index]
+        array = instance.cell_inst.dup()
+        array.cell_index = copy.cell_index()
+        top.insert(array)
+        placed[owner] += instance.size()
+    for owner in ["Activ"] + metals + top_metals:
+        if owner not in drawn:
+            if not placed[owner]:
+                fail(f"the base has no {owner} fill")
+            log(f"{owner} fill kept from the base, {placed[owner]} cells")
+
+
+if base_path:
+    keep_base_fill()
+else:
+    # Keep-out for Activ and GatPoly
+    # Every cell with devices is kept out by its whole extent, and the margin is the largest of the
+    # fill rules against device layers, so the cells' own layers never need to be read.
+    device_margin = units(max(rules[name] for name in ("AFil_c", "AFil_d", "AFil_e", "AFil_i",
+                                                       "GFil_d", "GFil_e", "GFil_f")))
+    device_keepout = outlines.sized(device_margin)
+    for name in [name for name in device_layers if name != "prBoundary.boundary"]:
+        device_keepout += pya.Region(top.shapes(index(name))).sized(device_margin)
+    device_keepout += pya.Region(shapes_of(["Activ.nofill", "GatPoly.nofill"]))
+
+    # No devices under a bond pad (Pad.jR), and Activ keeps its distance to the opening (Pad.d1R)
+    device_keepout += pya.Region(shapes_of(["dfpad.drawing"])).sized(units(rules["Pad_d1R"]))
+    device_keepout.merge()
+    log(f"device keep-out from {outlines.count()} outlines")
+
+    # Activ and GatPoly
+    # One grid over the whole die: squares of Activ, each crossed by a GatPoly bar that overhangs it
+    # on both sides (GFil.j), with the bars of neighbouring squares 0.9 um apart (GFil.c).
+    activ_size, activ_pitch = 3.6, 5.0
+    activ_start = (activ_pitch - activ_size) / 2
+    overhang = 0.25
+    bar = 1.0
+    cell = fill_cell("sdd_fill_activ", [
+        ("Activ.filler", (0, 0, activ_size, activ_size)),
+        ("GatPoly.filler", (-overhang, (activ_size - bar) / 2, activ_size + overhang, (activ_size + bar) / 2)),
+    ])
+    device_area = inside - device_keepout
+    fill(device_area, cell, (activ_pitch, activ_pitch), (activ_start, activ_start))
+    log("Activ and GatPoly fill placed")
 
 # Metal1 to Metal5: large squares on a grid, then smaller squares, strips along the routing
 # direction and the smallest squares wherever they fit.
 vertical = {"Metal2", "Metal4"}
-for metal in metals:
+for metal in [metal for metal in metals if metal in drawn]:
     left = free[metal]
     along = (1.0, 4.0) if metal in vertical else (4.0, 1.0)
     passes = [
@@ -239,7 +315,7 @@ for metal in metals:
     log(f"{metal} fill placed")
 
 # TopMetal1 and TopMetal2: wide squares, 3.2 um apart (TMxFil.b)
-for metal in top_metals:
+for metal in [metal for metal in top_metals if metal in drawn]:
     left = free[metal]
     for size, pitch, origin in [((6.8, 6.8), (10.0, 10.0), (1.6, 1.6)), ((5.0, 5.0), (8.2, 8.2), None)]:
         cell = fill_cell(f"sdd_fill_{metal.lower()}_{size[0]:g}x{size[1]:g}",
@@ -251,7 +327,9 @@ for metal in top_metals:
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     layout.delete_cell(cell.cell_index())
 
+# No time stamp, so that the same input always gives the same file
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(target, options)
 log(f"wrote {target}")

@@ -61,11 +61,13 @@ if missing:
     print("merge: no layout for " + " ".join(missing))
     sys.exit(1)
 
-# Only the design's tree is written, so the kit's unused cells stay out.
+# Only the design's tree is written, so the kit's unused cells stay out. The GDS carries no time
+# stamp, so that the same DEF always gives the same file.
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
+save.gds2_write_timestamps = False
 result.write(target, save)
 print(f"merge: {len(abstracts)} cells from the kit's layouts, {target}")
