@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each view with its size and SHA-256, the commit and the run."""
+"""Manifest of the hand-off folder: size and SHA-256 of each view, the commit, the run and the layout."""
 import argparse
 import hashlib
 import os
@@ -66,6 +66,16 @@ def main():
     if missing:
         fail("missing " + " ".join(missing))
 
+    # The layout is named by its final DEF and GDS, whose GDS must be the one handed off.
+    layout_files = {}
+    for name in ("final.def", "final.gds"):
+        path = os.path.join(args.layout, name)
+        if not os.path.isfile(path):
+            fail(f"no {name} in the layout folder {args.layout}")
+        layout_files[name] = sha256(path)
+    if layout_files["final.gds"] != sha256(os.path.join(args.folder, "final.gds")):
+        fail(f"final.gds of {args.folder} is not the layout's {os.path.join(args.layout, 'final.gds')}")
+
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line]
     clean = "clean" if not changes else f"not clean, {len(changes)} files changed or untracked"
@@ -77,6 +87,8 @@ def main():
         f"run      {args.run}",
         f"commit   {commit} ({clean})",
         f"layout   {os.path.realpath(args.layout)}",
+        f"def      {layout_files['final.def']}  final.def of the layout",
+        f"gds      {layout_files['final.gds']}  final.gds of the layout",
         "",
         f"{'file':<{width}}  {'bytes':>11}  sha256{' ' * 60}  view",
     ]
