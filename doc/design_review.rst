@@ -238,6 +238,48 @@ rebuilt.
      - The revision ties carry a keep attribute in the RTL, and the revision ties and the clusters' gates and ties are dont_touch before tie fan-out repair.
      - the spare check on the final layout: every cluster complete, every revision pair present, and the version read from the metal (run 012)
 
+Review of the metal-only change
+-------------------------------
+
+Release 1.3 adds CLEAR_FULL by a metal-only change on release 1.2 (the plan,
+RTL freeze, and ``eco/README.rst``). A reading of the plan for it, before
+the change was made, found five points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - The wrong stat_full register. The register named after the pin (u_core.stat_full, at the south pad) only copies the parser's flag (u_core.u_parser.stat_full). Clearing it drops the pin for one cycle and the flag sets it again at the next edge, and equiv fails on the flag. Clusters chosen near the pin register lie a millimetre or more from the CONFIG decode, on Metal2 to Metal4 driven by size-1 spare gates.
+     - serious
+     - The change list edits the hold term of u_core.u_parser.stat_full. clear_full is built in the cluster nearest the CONFIG decode (x2y4, 39 um), the last gate in the cluster nearest the flag (x3y4, 73 um), and the 301 um leg between them is driven by x2y4's BUF_8.
+     - the sign-off's equiv and rtl against the resynthesized RTL, and the timing of the new paths at slow and fast (run 013)
+   * - M2
+     - The clear takes priority over a same-cycle refusal. A gate on the flag's next-state net (D AND NOT clear_full) clears the flag when dec_done, dec_outstanding and dec_full meet a CONFIG value byte with bit 3, against the rule that the set wins. The chip bench cannot aim at that cycle, so such a netlist would pass the bench, equiv and rtl alike.
+     - serious
+     - The clear goes on the hold term (the flag's own Q into its cone becomes Q AND NOT clear_full), so the set keeps priority, in the RTL and in the change list alike.
+     - the parser unit bench's CLEAR_FULL cases, which fail on a copy of the RTL with the clear first (tests/unit/front), and the sign-off's equiv (run 013)
+   * - M3
+     - dont_touch stops the first edit. The spare gates, their ties, the tie nets and the revision ties carry dont_touch from the placement stage, and connecting or disconnecting a pin of such an instance or net stops the stage at its first edit.
+     - serious
+     - The stage lifts dont_touch only on the change list's instances and nets, edits, and sets it back, with no repair in between. No cell is added or deleted; a tie left without loads stays.
+     - the ECO stage's log (dont_touch lifted on 5 of 6 instances and 3 of 8 nets), the spare check and [frozen] base_layers (run 013)
+   * - M4
+     - Incremental routing moves held masks. Global and detailed routing on the routed database also move neighbouring nets and clock trunks, destroying a touched net's wires removes its Via4 and Metal5 shapes, and lowering the top layer on a routed database stops at old guides.
+     - serious
+     - The stage routes in a scratch session from the pruned DEF, with every untouched net and the kept wiring of each touched net as fixed special wiring, routes only the new connections with Metal4 on top, and splices them into the layout. It lists the touched nets with shapes on held masks first (_09709_ and net7570, on Metal5, whose wiring there is kept).
+     - [frozen] layers and clock_tree, and the GDS comparison of the release 1.3 GDS with the rebuilt release 1.2 GDS (run 013)
+   * - M5
+     - The GDS comparison has no tie to the released masks. The base is accepted on its DEF hash and the 1.3 GDS compared with a rebuilt 1.2 GDS, so a change in the merge, seal ring, fill or the kit's cell GDS since release would sit in both and read as identical. The handed-off GDS's hash cannot be matched by a rebuild, because its writer put the write time into the file, and only a prefix of run 012's DEF hash was recorded.
+     - minor
+     - The base is tied to the release by its final DEF and the release commit's own scripts, and the records say so. From release 1.3 the GDS is written without a time stamp, and the hand-off manifest records the full hashes of the final DEF and GDS, so that the next change can prove its base byte for byte.
+     - the base build against run 012's DEF hash, the GDS comparison and the hand-off manifest (run 013)
+
 Results
 -------
 

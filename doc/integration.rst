@@ -10,9 +10,11 @@ interface". Here we give where they are, how they are timed at the board, how
 the chip is brought up and tested, what it draws, and what the hand-off views
 are good for.
 
-Every figure names the run that produced it. All figures below come from run
-012 (commit 1fe04c7), the layout of release 1.2, unless a row names another
-run. Release 1.1 was the layout of run 011 (commit 90165ad), the same die
+Every figure names the run that produced it. Release 1.3 is release 1.2's
+die with new Metal1 to Metal4 and Via1 to Via3 masks (below, "Release 1.3").
+Its figures come from run 013 where a row says so; all others come from run
+012 (commit 1fe04c7), the layout of release 1.2, and hold for 1.3 as well,
+since the base layers and every mask above Metal4 are unchanged. Release 1.1 was the layout of run 011 (commit 90165ad), the same die
 without spare cells (runs/011-bondable-die.rst), and release 1.0 the layout
 of run 010 (commit 42ec8c7), in a die of 3451.14 um with no bond pads
 (runs/009-clean-signoff.rst).
@@ -206,14 +208,14 @@ A board brings the chip up in this order:
    IDCODE selected. A TAP reset through five ``tck`` edges with ``tms`` high
    does the same.
 3. Release ``rst_n``. ``in_ready`` rises within four ``in_clk`` cycles.
-4. Optionally read IDCODE (0x25DD0001, version 2) and run MBIST from the TAP (below).
+4. Optionally read IDCODE (0x35DD0001, version 3) and run MBIST from the TAP (below).
    MBIST leaves the chip as after a reset, with an empty store. Read its
    status before any later ``rst_n``, which clears it.
 5. Functional start: the host sends packets once ``in_ready`` is high.
 
 IDCODE bits 31:28 hold the chip's version, and bits 27:0 (0x5DD0001) name the
-part. Release 1.2 is a new mask set and reads version 2, while releases 1.0
-and 1.1 read 1 (0x15DD0001). The version is wired in metal, from a
+part. Release 1.3 reads version 3, release 1.2 version 2 (0x25DD0001), and
+releases 1.0 and 1.1 read 1 (0x15DD0001). The version is wired in metal, from a
 tie-high and a tie-low cell side by side for each bit, so a later metal-only
 revision reads a new version without new base layers. A tester should
 identify the part by bits 27:0 and take the version from bits 31:28
@@ -284,7 +286,7 @@ is started and read back through the TAP, with ``test_mode`` = 0 and
 ====  ===============================  ==========================================
 Step  TAP action                       Expected
 ====  ===============================  ==========================================
-1     TAP reset, IR = 0001, shift 32   IDCODE 0x25DD0001 (version 2)
+1     TAP reset, IR = 0001, shift 32   IDCODE 0x35DD0001 (version 3)
 2     IR = 1001 (MBIST_STATUS), 32     0x00000000 after reset
 3     IR = 1000 (MBIST_CTRL), shift 1  the run starts at Update-DR
       bit of 1
@@ -351,6 +353,31 @@ The cluster locations below are generated from the final layout by
 ``make spare-docs``:
 
 .. include:: spare_table.rst
+
+
+Release 1.3
+-----------
+
+Release 1.3 gives ``stat_full`` a clear of its own. CTRL bit 3 is now
+CLEAR_FULL: a CONFIG value with it clears ``stat_full`` at once and leaves
+the stored dictionaries, the index and every queued fetch as they are. Up to
+release 1.2 only CLEAR_STORE cleared ``stat_full``, so a host that keeps its
+store can now re-arm the flag after a refusal for want of space, just as
+CLEAR_ERROR re-arms ``stat_error``. A refusal in the same cycle leaves the
+flag set. Bits 7 to 4 of CTRL are still ignored, and the bits of one value
+act in the order CLEAR_ERROR, CLEAR_FULL, RESYNC, CLEAR_STORE ("Thrush-SDD
+interface", CTRL). Software written for 1.2 never sets bit 3 and runs
+unchanged.
+
+The die is release 1.2's, and so are its base layers, Metal5, TopMetal1,
+TopMetal2 and the vias between them. Only Metal1 to Metal4 and Via1 to Via3
+are new masks. The fix takes three spare cells (the NOR2 ``nor2_1`` and the
+BUF_8 of cluster ``spare_x2y4`` and the MUX2 of ``spare_x3y4``, marked in the
+table above), and bit 0 of the revision field moves to its tie-high cell, so
+IDCODE reads 0x35DD0001 (version 3). Pads, pin places, timing at the board,
+power and the test procedures are those of release 1.2. The new paths have
+3.21 ns of setup slack at the slow corner and 0.50 ns of hold slack at the
+fast corner (run 013).
 
 
 Power
