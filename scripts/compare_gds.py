@@ -55,10 +55,9 @@ def load(role, path):
 
 
 # Layers whose flat shapes may differ
-# The top cells are compared cell by cell, with their children by name. A layer on which no cell's
-# own shapes differ, and under no instance that is found in one file only, flattens to the same
-# shapes in both, so it needs no flat comparison. Any other difference marks every layer under
-# the cell where it is found.
+# The top cells are compared cell by cell. A layer on which no cell's own shapes differ, and under
+# no instance that is found in one file only, flattens to the same shapes in both, so it needs no
+# flat comparison. Any other difference marks every layer under the cell where it is found.
 def suspect_layers(keys):
     new, base = layouts["new"], layouts["base"]
     state = {"cells": None, "layer": None}
