@@ -26,7 +26,10 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
 PLACED := $(BUILD)/pnr/2_place.def
 PICTURE := $(BUILD)/pnr/2_place.png
-ROUTED_NETLIST := $(BUILD)/pnr/final.v
+# The layout that sign-off, the own checks and the hand-off read: release 1.3, the metal-only change
+# of eco/ on release 1.2 (flow/eco.mk). The full-layer flow from the RTL builds in $(BUILD)/pnr.
+LAYOUT_DIR ?= $(BUILD)/eco
+ROUTED_NETLIST := $(LAYOUT_DIR)/final.v
 HANDOFF := $(BUILD)/handoff
 OTHER_LOAD_NAME := workload
 OTHER_LOAD := --mode func --workload test=workload --from-ns workload_start_ns --to-ns workload_end_ns
@@ -40,6 +43,11 @@ SIGNOFF_ARGS ?=
 include tools/tools.mk
 include tools/sim.mk
 include flow/backend.mk
+include flow/release.mk
+include flow/eco.mk
+
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
 
 export BUILD SDC PDK_ROOT FLOW_HOME
 
@@ -53,8 +61,8 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 
 all: ci-flow picture
 
-# CI: model, testbench with coverage and mutants, formal proofs, the flow through placement with its checks,
-# the early sign-off, equivalence and the netlist simulations
+# CI: model, unit benches, testbench with coverage and mutants, formal proofs, the flow through placement
+# with its checks, the early sign-off, equivalence and the netlist simulations
 ci: model-test unit-benches bench formal ci-flow early equivalence netlist-sims
 
 model-test:
@@ -89,8 +97,9 @@ $(PLACED): $(FLOORPLAN) $(PLACE_FILES)
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/2_place.log; exit 1)
 	grep -E "^(scan|checks):|^wns|^tns" $(BUILD)/pnr/2_place.log
 
-check-floorplan: $(PLACED)
-	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+check-floorplan: $(LAYOUT_DIR)/2_place.def
+	DEF=$(LAYOUT_DIR)/2_place.def FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def $(OPENROAD) -no_init -exit \
+		scripts/check_floorplan.tcl
 
 check-grid: $(FLOORPLAN)
 	$(PYTHON) scripts/check_tm2_spacing.py $(FLOORPLAN:.odb=.def)
@@ -105,7 +114,7 @@ SPARES_ARGS = --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) $(BOND_PAD_LEF) $(
 # Change list of a metal-only change on the layout, empty for a full-layer layout. With it the check
 # holds the listed spares and pins to the list, and the test adds a listed spare left tied and an
 # unlisted spare used.
-SPARES_CHANGES ?=
+SPARES_CHANGES ?= $(if $(filter $(ECO_DIR),$(LAYOUT_DIR)),$(ECO_CHANGES))
 
 check-spares: $(SPARES_DEF)
 	$(PYTHON) scripts/check_spares.py $(SPARES_DEF) $(SPARES_ARGS) $(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES))
@@ -114,8 +123,9 @@ test-spares: $(SPARES_DEF)
 	PYTHON=$(PYTHON) tests/spares/run.sh $(SPARES_DEF) $(BUILD)/spares $(SPARES_ARGS) \
 		$(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES))
 
-ci-flow: place check-floorplan check-grid
-	$(MAKE) check-spares test-spares SPARES_DEF=$(PLACED)
+ci-flow: place check-grid
+	$(MAKE) check-floorplan LAYOUT_DIR=$(BUILD)/pnr
+	$(MAKE) check-spares test-spares SPARES_DEF=$(PLACED) SPARES_CHANGES=
 
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out $(BUILD)/signoff/early
@@ -138,14 +148,14 @@ $(PICTURE): $(PLACED) scripts/picture.tcl
 signoff: signoff-run own-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff-run: $(FINAL_GDS)
+signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
-	check-clock-slew check-via-current test-via-current check-spares test-spares
+	check-clock-slew check-via-current test-via-current check-spares test-spares compare-gds test-compare-gds
 
-check-feeds: $(FLOORPLAN)
-	$(PYTHON) scripts/check_feeds.py $(BUILD)/pnr/1_floorplan.log signoff/$(TOP).toml
+check-feeds: $(LAYOUT_DIR)/1_floorplan.log
+	$(PYTHON) scripts/check_feeds.py $(LAYOUT_DIR)/1_floorplan.log signoff/$(TOP).toml
 
 # Power and IR of the sign-off's load at the corner that draws the most, for the current check
 HOT_CORNER := fast_1p32V_m40C
@@ -197,7 +207,8 @@ check-hold: $(FINAL_DEF)
 
 # Scan shift, MBIST and the reset check on the routed netlist; the first two are hand-off results.
 routed-sims: $(FINAL_DEF)
-	$(MAKE) scan-sim mbist-sim xcheck-netlist NETLIST=$(ROUTED_NETLIST) SIM_BUILD=$(BUILD)/sim/routed
+	$(MAKE) scan-sim mbist-sim xcheck-netlist NETLIST=$(ROUTED_NETLIST) SCAN_REPORT=$(LAYOUT_DIR)/2_place.log \
+		SIM_BUILD=$(BUILD)/sim/routed
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/sim/routed/scan_shift.txt $(BUILD)/sim/routed/mbist.txt $(HANDOFF)/
 
