@@ -71,7 +71,7 @@ Each finding came from reading the requirements and the plan, and nothing had be
      - A register between the out_ready synchronizer and out_valid let five beats follow a fall of out_ready, against four allowed.
      - minor
      - The synchronizer's second stage enables the output register, and up to six beats may follow a fall at the pin.
-     - bench run test=fetch (out_ready dropped at every phase, beats counted)
+     - bench run test=fetch_rowover (out_ready dropped at every phase, beats counted)
    * - R13
      - BIST read paths were untimed, because the macro runs on BIST_CLK in BIST and the Liberty times DOUT from CLK.
      - minor
@@ -91,7 +91,7 @@ Each finding came from reading the requirements and the plan, and nothing had be
      - A stalled output register kept out_valid high, so the compositor could take a beat twice or lose one.
      - serious
      - While the synchronized out_ready is low, out_valid is 0 and the next beat waits in a skid buffer. Each rising out_clk edge with out_valid high transfers exactly one beat, and at most six beats follow a fall of out_ready.
-     - bench run test=fetch (out_ready dropped at every phase)
+     - bench run test=fetch_rowover (out_ready dropped at every phase)
    * - S3
      - An aggregate larger than 256 by 256 passed the size checks and would wrap in the scratch.
      - serious

@@ -906,9 +906,9 @@ SRAM read path             about 1.1 ns of wire, plus 0.5 ns  sign-off timing, e
 MQ loop                    about 9.2 ns, one cycle            sign-off timing
 Placed timing              func WNS no worse than -0.5 ns     flow through global placement
                            at the slow corner
-Row overhead               at most 8 cycles a row             bench run test=rowover (row_overhead_cycles)
-Fetch latency              at most 9 cycles, decoder idle     bench run test=fetch (fetch_latency_cycles)
-Fetch stream               0 idle cycles while out_ready      bench runs test=fetch and test=workload
+Row overhead               at most 8 cycles a row             bench run test=fetch_rowover (row_overhead_cycles)
+Fetch latency              at most 9 cycles, decoder idle     bench run test=fetch_rowover (fetch_latency_cycles)
+Fetch stream               0 idle cycles while out_ready      bench runs test=fetch_rowover and test=workload
                            allows                             (fetch_gap_cycles)
 MBIST                      under 40,000 cycles                bench run test=mbist and the routed-netlist run
                                                               (mbist_cycles)
