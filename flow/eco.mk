@@ -9,7 +9,7 @@ ECO_DEF := $(ECO_DIR)/final.def
 ECO_GDS := $(ECO_DIR)/final.gds
 ECO_SPEF := $(ECO_DIR)/final.spef
 
-.PHONY: eco release
+.PHONY: eco release eco-picture
 
 eco: $(ECO_SPEF)
 
@@ -66,3 +66,10 @@ $(ECO_GDS): $(ECO_SPEF) scripts/merge_gds.py scripts/fill.py
 		|| (tail -20 $(ECO_DIR)/8_fill.log; exit 1)
 	grep -E "^fill:" $(ECO_DIR)/8_fill.log | tail -5
 	test -s $@
+
+# Picture of the change for the documents: the touched nets around the two clusters
+eco-picture: $(ECO_DEF)
+	test -n "$(RUN)" || { echo "eco-picture: name the run, as in make eco-picture RUN=013"; exit 1; }
+	$(PYTHON) scripts/eco_picture.py --final $(ECO_DEF) --prune-report $(ECO_DIR)/2_prune.txt \
+		--plan $(ECO_DIR)/2_plan.txt --routed $(ECO_DIR)/3_scratch.def --changes $(ECO_CHANGES) --lefs $(ECO_LEFS) \
+		--box 1040 1595 1390 1685 --scale 5 --run $(RUN) -o doc/eco_change.png
