@@ -1,4 +1,5 @@
-# Release 1.3: the metal-only change of eco/ on release 1.2's layout (the base, flow/release.mk)
+# Release 1.3: the metal-only change of eco/ on release 1.2's layout (the base, flow/release.mk), and the
+# resynthesized RTL's netlist that the sign-off compares it with
 
 ECO_DIR := $(BUILD)/eco
 ECO_CHANGES := eco/change_list.txt
@@ -13,7 +14,7 @@ ECO_SPEF := $(ECO_DIR)/final.spef
 
 eco: $(ECO_SPEF)
 
-release: $(ECO_GDS)
+release: $(ECO_GDS) $(SYNTH_NETLIST)
 
 # the change list's pin moves on the base database
 $(ECO_DIR)/1_edit.def: $(BASE_RECORD) $(ECO_CHANGES) flow/eco_edit.tcl flow/config.tcl
