@@ -1,7 +1,8 @@
 #!/bin/bash
-# The GDS comparison on bad copies of a new GDS, each against the base: one Activ fill square moved,
-# one Metal5 square added, the top cell renamed and a cut-off file must fail, and one Metal2 square
-# added must pass with Metal2 listed. The new GDS against the base ends as the comparison says.
+# The GDS comparison on bad copies of a new GDS, each against the new GDS itself, so that only the
+# copy's own change shows: one Activ fill square moved, one Metal5 square added, the top cell renamed
+# and a cut-off file must fail, and one Metal2 square added must pass with Metal2 listed. The new GDS
+# against the base ends as the comparison says.
 # usage: tests/gds_compare/run.sh NEW_GDS BASE_GDS WORK_DIR
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -23,7 +24,7 @@ check() {
   local name=$1 gds=$2 expected=$3 log=$work/$1.log status last pattern count ok=1
   shift 3
   cases=$((cases + 1))
-  "$python" "$root/scripts/compare_gds.py" "$gds" "$base" > "$log" 2>&1
+  "$python" "$root/scripts/compare_gds.py" "$gds" "$new" > "$log" 2>&1
   status=$?
   last=$(tail -1 "$log")
   if [ "$expected" = pass ] && { [ "$status" != 0 ] || [[ "$last" != "compare_gds: PASS ("* ]]; }; then
