@@ -140,3 +140,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,639 synthesized, 1,185 spare cells
      - 955,378
+   * - `013 <013-metal-eco.rst>`_
+     - 4f48865
+     - CLEAR_FULL by a metal-only change on release 1.2 (release 1.3): base rebuilt from its commit, ECO stage, clean-build full sign-off with [frozen], own checks, hand-off, release run
+     - 0.00 (lockup latch); all 78 slack items as in run 012, new paths +3.21
+     - 0
+     - +0.104; new paths +0.50
+     - 0
+     - 0 (863 rules with extra rules and density)
+     - 44,645 synthesized (layout of 1.2's 44,639), 1,185 spare cells, 3 taken
+     - 955,378

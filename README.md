@@ -11,51 +11,80 @@ core, full scan in eight chains and MBIST through a JTAG TAP.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed chip of run 012: the SRAMs along the store and
-decode channels, the empty notch at the southeast corner, the pad ring with
-a strap from each core supply pad to the power ring, and a 70 um bond pad
-outside every pad cell. The 79 spare clusters are too small to see at this
-scale; doc/spare_table.rst lists where they are.
+The picture is the routed chip of run 012 (release 1.2): the SRAMs along the
+store and decode channels, the empty notch at the southeast corner, the pad
+ring with a strap from each core supply pad to the power ring, and a 70 um
+bond pad outside every pad cell. The 79 spare clusters are too small to see
+at this scale; doc/spare_table.rst lists where they are. Release 1.3 changes
+about 650 um of Metal1 to Metal4 wiring near the parser and looks the same.
 
 ## Status
 
-Release 1.2, the bondable die of 1.1 prepared for metal-only changes. The
-chip is **signed off**: the clean-build sign-off run 012 (commit 1fe04c7,
-built from synthesis with an empty build folder beside the locked limits)
-ends with SIGNOFF PASS, the lock check and the die-area goal included. The
-release run (`--release`) of commit 4aa4e77, which records run 012, from a
-fresh clone with an empty build folder, ends with SIGNOFF PASS at the release
-bars (runs/012-release.txt). Setup and hold
-pass in all four modes at the slow, typical and fast corners with extracted
-parasitics, as do slew and load, clock-domain crossings, the power grid and
-static IR drop at the worse load, routing, antennas, the kit's DRC with its
-extra rules and density, LVS, gate-level simulation, equivalence, the RTL
-check and the mutants. Every own check of `make signoff` passes on the same
-layout (scripts/README.rst), the spare check and the grid current check at
-half the rated limit among them, and so does the read-back of the hand-off
-views. runs/012-spare-cells.rst has the figures and runs/signoff.csv the
-recorded ones. Nothing is pending.
+Release 1.3 adds CTRL bit 3, CLEAR_FULL, which clears `stat_full` without
+dropping the store, and reads version 3 (IDCODE 0x35DD0001). It is a
+metal-only change on release 1.2: the same die, base layers, Metal5,
+TopMetal1, TopMetal2 and the vias between them, with new Metal1 to Metal4
+and Via1 to Via3 masks. The chip is **signed off**: the clean-build sign-off
+run 013 (commit 4f48865; release 1.2 rebuilt from its own commit, the ECO
+stage, then the sign-off, each into an empty build folder beside the locked
+limits) ends with SIGNOFF PASS, [frozen] included, and the own checks of
+`make signoff` pass, the spare check against the change list and the
+comparison of the GDS with release 1.2's among them, one of them after its
+test was mended (below). The release run
+(`--release`) from a fresh clone of the commit that records run 013, with
+empty build folders, follows (runs/013-release.txt). runs/013-metal-eco.rst
+has the figures. Nothing is pending. The GDS comparison's own test failed in
+run 013 on an expectation that held only for a GDS compared with itself; it
+was mended and passes on run 013's layout (runs/013-metal-eco.rst).
 
-What 1.2 adds to 1.1, with the core outline, die, macros, pad ring and bond
-pads unchanged:
+What 1.3 changes from 1.2:
 
-* 79 spare clusters of 15 cells (1,185 cells) on a 284.6 um lattice over the
-  L, fixed and kept through every repair; their 158 scan flops hang on the
-  clk tree, take the clk domain's reset and sit in the scan chains, so that
-  a metal-only change adds no clock sink and no unscanned register. Every
-  register is within 328 um of a spare of each type (doc/integration.rst,
-  "Spare cells").
-* A revision field: IDCODE bits 31:28 come from a tie-high and tie-low pair
-  per bit, so a metal-only revision can change the version. Release 1.2
-  reads 0x25DD0001 (version 2), a new mask set (doc/interface.rst, TAP).
-* Current margin: every grid wire and via array carries at most half of the
-  kit's rated limit at the 1.32 V corner with 1.25 times the MBIST load's
-  currents, the half derived from Black's equation for 125 C (doc/plan.rst,
-  "Current density"). The worst wire is a Metal1 rail at 50.2% of that
-  allowed limit and the worst via a TopVia1 array at 60.3%; no via array is
-  judged by a bound any more (run 012).
+* The function: CTRL bit 3 is CLEAR_FULL. It clears `stat_full` at once and
+  leaves the store, the index and every queued fetch alone; a refusal for
+  want of space in the same cycle leaves the flag set. The bits of one CONFIG
+  value act in the order CLEAR_ERROR, CLEAR_FULL, RESYNC, CLEAR_STORE, and
+  bits 7 to 4 stay ignored (doc/interface.rst, CTRL). The RTL change is
+  commit 403657c, now the freeze commit (doc/plan.rst, "RTL freeze").
+* The layout: the change list in eco/ takes the NOR2 and the BUF_8 of spare
+  cluster x2y4, beside the CONFIG decode, and the MUX2 of cluster x3y4,
+  beside the parser's flag, and puts the clear on the flag's hold term; bit 0
+  of the revision field moves to its tie-high cell (eco/README.rst). The
+  ECO stage changes no cell, clock net or scan connection, and the sign-off's
+  [frozen] check finds no change to the ports, pins, outline, base layers,
+  clock tree or the six masks above Metal4.
+* The masks: Metal1 to Metal4 and Via1 to Via3 are new, fill included on
+  the changed metals; every other layer of the GDS equals release 1.2's
+  (`make compare-gds`). From 1.3 the GDS is written without a time stamp,
+  and the hand-off manifest records the full SHA-256 of the final DEF and GDS.
+* Verification: a chip bench test (test=clear_full, also run by the
+  sign-off's gate-level simulation of the routed netlist), a parser unit-bench
+  case for the same-cycle refusal that fails on an RTL with the clear first,
+  the model's tests, and every unit bench now in `make ci`.
 
-Open at 1.2, each with its reason in the file named:
+Open at 1.3, each with its reason in the file named:
+
+* The ECO stage joins a net that keeps wiring at its kept pin nearest the
+  new pin, not at the nearest point of its wiring, since the router connects
+  pins only; `stat_full`'s new branch runs 88 um from the flag's own output
+  pin where its trunk passes 3 um from the MUX2 (eco/README.rst).
+* In the scratch session the joined nets lack their other pins, so the
+  router counts their kept wiring against those pins (35 markers, none at a
+  new wire). The changed layout is judged with every pin in place: by the
+  router's checker around each new connection, and in full by the sign-off's
+  routing, DRC and LVS (runs/013-metal-eco.rst).
+* The GDS comparison holds release 1.3 against release 1.2 rebuilt from its
+  commit, so a change in the merge, seal ring, fill or the kit's cell GDS
+  since release would sit in both. The rebuilt GDS differs from the handed-off
+  one only in its write time (runs/013-metal-eco.rst); from 1.3 the full
+  hashes are recorded.
+* The spare check holds the spares and pins that the change list names, but
+  cannot see an unlisted pin move on a cell that is not a spare, since it
+  reads only the final layout (scripts/README.rst).
+* Chain 6's first flop lies 3.35 mm from its scan-in pad (0.361 ns of slack
+  against the 10 ns bound at the slow corner), set by the chain order. The
+  next full-layer build should start each chain at the flop nearest its pad.
+
+Release 1.2's open points, which 1.3 keeps:
 
 * The kit's bond pad against the kit's I/O cell misses three of the kit's
   recommended pad rules, which the sign-off does not count (it takes both
@@ -87,10 +116,9 @@ Open at 1.2, each with its reason in the file named:
 * Through the timing models, the output port reads worse than flat timing,
   because a model cannot remove the clock pessimism that the output
   registers share with out_clk (doc/integration.rst, "Hand-off views").
-* The unit benches of tests/unit are not part of `make ci`. The parser's
-  (tests/unit/front) had stopped on its watchdog since the RA2X range was
-  narrowed, because its stimulus still used the old range; it was mended at
-  1.2, and the other unit benches were not searched for the same staleness.
+* The model accepts a CLEAR_ERROR that arrives while a dictionary that will
+  fail may still decode, though the chip's outcome there depends on timing;
+  the same case for CLEAR_FULL is marked unspecified (model/README.rst).
 
 The design review's finding F1 is shown by a proof that no abort, in either
 cycle of its window, leaves index entries allocated (make formal). The
@@ -100,38 +128,41 @@ pin capacitance ranges that the sign-off's copy lacks and the router's
 extraction gives 2.2% more capacitance; the flow repairs against the worse
 reading, so its margins are real (runs/008-full-signoff.rst).
 
-The RTL was frozen at commit 07801b1 and changed once after freeze, for
-release 1.2: the revision wrapper and the package's IDCODE (commit 46f638b,
-now the freeze commit; doc/plan.rst, "RTL freeze"). The core outline is
-frozen with it (core side 2846.34 um). A later change to rtl/ needs a reason
-from a sign-off report, a review item or a failing test.
+The RTL was frozen at commit 07801b1 and changed twice after freeze: for
+release 1.2, the revision wrapper and the package's IDCODE (commit 46f638b),
+and for release 1.3, CLEAR_FULL and REVISION 3 (commit 403657c, now the
+freeze commit; doc/plan.rst, "RTL freeze"). The core outline is frozen with
+it (core side 2846.34 um). A later change to rtl/ needs a reason from a
+sign-off report, a review item or a failing test.
 
 ## Targets
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.167 ns at the slow corner | 012, 1fe04c7 |
-| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.104 ns (u_rst_tck, fast corner); +0.313 ns at the slow corner in every mode, shift mode with scan_en timed | 012, 1fe04c7 |
-| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 012, 1fe04c7 |
-| Clock-tree transition | 0.3 ns (plan) | 0.267 ns at the slow corner, every mode (check-clock-slew); register clock pins 87.0 ps at typical (sign-off, limit 150 ps) | 012, 1fe04c7 |
-| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 53.70% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 012, 1fe04c7 |
-| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 012, 1fe04c7 |
-| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete and fixed; farthest register 297.5 to 328.0 um from a spare of each type; utilization over the L 55.26% without and 55.54% with the spares (check-spares) | 012, 1fe04c7 |
-| Revision field | version in metal, read at the TAP | IDCODE 0x25DD0001; the metal sets version 2, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 012, 1fe04c7 |
-| Scan chain lengths | within one flop | 967 and 966, eight chains, longest hop 351 um (limit 500) | 012, 1fe04c7 |
-| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 012, 1fe04c7 |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM (RTL bench and routed netlist) | 012, 1fe04c7 |
-| Hold buffers | < 8% of cell area | 1.47% (1,240 cells, check-hold on the final DEF) | 012, 1fe04c7 |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.997% on VDD, 1.082% on VSS at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 1.036% and 1.125% at the 1.32 V corner | 012, 1fe04c7 |
-| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 50.2% of the allowed half (25.1% of rated), worst via a TopVia1 array at 60.3% (30.2% of rated); no array judged by a bound (check-via-current) | 012, 1fe04c7 |
-| Power, worse load (MBIST on all 12 SRAMs) | (for IR) | 122.8 mW at the typical corner, 78.1 mW of it in the SRAMs; 154.5 mW at the 1.32 V corner | 012, 1fe04c7 |
-| Power, decode with streaming fetch | (for IR) | 65.6 mW; IR 0.62% on VDD, 0.70% on VSS (make power-other) | 012, 1fe04c7 |
-| Row overhead | <= 8 cycles a row | 3 | bench test=rowover, 012 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch, 012 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch, 012 |
-| Cells | about 31,000 | 44,639 synthesized (42,419 logic cells at SYM_MAX_WIDTH 384, run 001), and 1,185 spare cells | 012, 1fe04c7 |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 012 |
-| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers of 863 rules with density and the extra rules (919 Pad.fR markers where the kit's bond pad meets its I/O cell, which the sign-off notes and does not count; doc/integration.rst accounts for them); LVS passes | 012, 1fe04c7 |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast), each equal to run 012's; worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.167 ns at the slow corner; the new CLEAR_FULL paths 3.21 ns | 013, 4f48865 |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.104 ns (u_rst_tck, fast corner); +0.313 ns at the slow corner in every mode, shift mode with scan_en timed; the new paths +0.50 ns at the fast corner | 013, 4f48865 |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 013, 4f48865 |
+| Clock-tree transition | 0.3 ns (plan) | 0.267 ns at the slow corner, every mode (check-clock-slew); register clock pins 87.0 ps at typical (sign-off, limit 150 ps) | 013, 4f48865 |
+| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 53.70% over the L (check-floorplan on release 1.2's floorplan); die 3572.10 um square, 12,759,898 um2 | 013, 4f48865 |
+| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads on the 1.3 GDS); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 013, 4f48865 |
+| Metal-only change | only Metal1 to Metal4 and Via1 to Via3 change from release 1.2 | [frozen] passes: ports, pins, pin order, outline, base layers, clock tree and the six masks above Metal4 unchanged, 0 cells added, removed, resized or moved, 10 nets rerouted; 10 of 57 GDS layers differ from release 1.2's, all drawing or fill of Metal1 to Metal4 and Via1 to Via3 (compare-gds) | 013, 4f48865 |
+| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete and fixed; 3 taken by release 1.3 as the change list gives them, every other spare tied; farthest register from a free spare 302.8 (BUF_8) to 360.2 um (MUX2) (check-spares) | 013, 4f48865 |
+| Revision field | version in metal, read at the TAP | IDCODE 0x35DD0001; the metal sets version 3, equal to the package's, and the change list leads from 2 to 3 (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 013, 4f48865 |
+| CTRL bit 3, CLEAR_FULL | clears stat_full, store kept; a same-cycle refusal wins | bench test=clear_full on the RTL and the routed netlist (gate-level simulation); parser unit bench's same-edge cases, which fail on an RTL with the clear first; equiv and rtl against the new RTL | 013, 4f48865 |
+| Scan chain lengths | within one flop | 967 and 966, eight chains, longest hop 351 um (limit 500) | 013, 4f48865 |
+| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 013, 4f48865 |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM (RTL bench and routed netlist) | 013, 4f48865 |
+| Hold buffers | < 8% of cell area | 1.47% (1,240 cells, check-hold on the final DEF) | 013, 4f48865 |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.997% on VDD, 1.082% on VSS at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 1.036% and 1.125% at the 1.32 V corner | 013, 4f48865 |
+| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 50.2% of the allowed half (25.1% of rated), worst via a TopVia1 array at 60.3% (30.2% of rated); no array judged by a bound (check-via-current) | 013, 4f48865 |
+| Power, worse load (MBIST on all 12 SRAMs) | (for IR) | 122.8 mW at the typical corner; 154.5 mW at the 1.32 V corner | 013, 4f48865 |
+| Power, decode with streaming fetch | (for IR) | 65.6 mW; IR 0.62% on VDD, 0.70% on VSS (make power-other) | 013, 4f48865 |
+| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 013 |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 013 |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 013 |
+| Cells | about 31,000 | 44,645 synthesized from the release 1.3 RTL (44,639 at 1.2, whose placement release 1.3 keeps), and 1,185 spare cells | 013, 4f48865 |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 013 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill (fill redrawn on the changed metals only); 0 markers of 863 rules with density and the extra rules (919 Pad.fR markers where the kit's bond pad meets its I/O cell, which the sign-off notes and does not count; doc/integration.rst accounts for them); LVS passes | 013, 4f48865 |
 
 ## Independent check of the test streams
 
@@ -174,20 +205,29 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, the sign-off's lock, design, bench, coverage and
-mutants checks (coverage must reach 90% of lines and branches), the formal
-proofs of tests/formal (make formal), the flow
+It runs the model's tests, the unit benches of tests/unit, the sign-off's
+lock, design, bench, coverage and mutants checks (coverage must reach 90% of
+lines and branches), the formal proofs of tests/formal (make formal), the flow
 through placement with its checks (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, the floorplan and scan
-targets), the early sign-off on the placed design, the equivalence of the
-placed netlist with the RTL, and the netlist simulations.
+targets, the spare clusters), the early sign-off on the placed design, the
+equivalence of the placed netlist with the RTL, and the netlist simulations.
+
+The flow through placement in CI is the full-layer flow from the current RTL,
+so it stands for the next full-layer build, with CLEAR_FULL and version 3
+synthesized and every spare tied. It is not release 1.3's layout, which is
+release 1.2's placement with the metal-only change of eco/ (below).
 
 The layout and its sign-off:
 
 | Target | Builds or runs |
 |---|---|
-| `make place` | synthesis, floorplan with pads, grid and pad straps, scan, placement |
-| `make gds` | clock trees, routing, finish, the ECO stage, GDS with seal ring and fill |
+| `make base` | release 1.2 rebuilt from its release commit's own files in build/base, accepted only if its final DEF's SHA-256 starts with run 012's e16e285c |
+| `make release` | release 1.3: the base, the ECO stage of eco/ (flow/eco.mk) and its GDS in build/eco, and the synthesized netlist of the RTL |
+| `make eco-picture RUN=NNN` | doc/eco_change.png, the change's new, cut and kept wiring |
+| `make place` | full-layer flow: synthesis, floorplan with pads, grid and pad straps, scan, placement |
+| `make gds` | full-layer flow: clock trees, routing, finish, the last repair, GDS with seal ring and fill, in build/pnr |
+| `make compare-gds` | the GDS of release 1.3 against the rebuilt release 1.2, layer by layer (run by `make signoff`) |
 | `make handoff RUN=NNN` | GDS, abstract LEF, timing models at three corners, netlist, SPEF, SDC, the routed-netlist scan and MBIST results, timing and IR reports with drop maps, and a manifest, in build/handoff |
 | `make check-handoff` | the hand-off views read back: LEF, netlist against the kit, each corner's timing model against flat timing |
 | `make -k signoff` | the sign-off command in full, then our own checks (scripts/README.rst) and the scan and MBIST simulations of the routed netlist, whose results go to build/handoff |
@@ -196,12 +236,27 @@ The layout and its sign-off:
 | `make pad-docs RUN=NNN` | doc/pad_table.rst and doc/bonding_diagram.png from the final layout |
 | `make spare-docs RUN=NNN` | doc/spare_table.rst, the spare clusters of the final layout, once the spare check passes |
 
+`make signoff`, `make handoff` and the own checks read the layout in
+build/eco (LAYOUT_DIR); `make signoff LAYOUT_DIR=build/pnr` would judge a
+full-layer build instead, with the configuration's files changed to match.
 A full sign-off takes about two hours at eight cores, most of it in the
 kit's DRC with its extra rules (109 minutes in run 009, 83 in run 010; run
-011's sign-off took 102 minutes in all, run 012's 99). `make signoff
+011's sign-off took 102 minutes in all, run 012's 99, run 013's 88). `make signoff
 SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Releases
+
+Release 1.3 is the layout of run 013 (commit 4f48865), signed off in full,
+and at the release bars by the release run of the commit that records it,
+from a fresh clone with empty build folders (runs/013-release.txt). It is
+release 1.2's masks with new Metal1 to Metal4 and Via1 to Via3: CTRL bit 3
+CLEAR_FULL on three spare cells, and version 3 in the revision field
+(IDCODE 0x35DD0001). Its base is release 1.2 rebuilt from commit 4aa4e77 by
+`make base`, whose final DEF equals run 012's (SHA-256
+e16e285c229caae8a12c1426e5378a71cc4d99bd4072382abfceee7613e4b0d9); the
+rebuilt GDS differs from the handed-off one only in the write time in its
+headers. Releases 1.2 and 1.1 stay buildable from their own commits with
+`make gds` there.
 
 Release 1.2 is the layout of run 012 (commit 1fe04c7), signed off in full,
 and at the release bars by the release run of commit 4aa4e77, which records
@@ -241,7 +296,8 @@ Building and testing (tools/README.rst names the team's synthesis,
 place-and-route, simulation and equivalence tools with their versions) and
 the IHP SG13G2 kit under `$PDK_ROOT`:
 
-    make gds                                   # synthesis to the filled GDS, about 10 minutes
+    make base                                  # release 1.2 from its commit, about 10 minutes
+    make release                               # the ECO stage and release 1.3's GDS, about 3 minutes
     make -k signoff SIGNOFF_ARGS=--record      # the sign-off in full and the own checks, about 2 hours
     make handoff RUN=NNN && make check-handoff # hand-off views, reports, manifest, read-back
     signoff run signoff/thrush_sdd.toml --release
