@@ -157,6 +157,21 @@ above. While the test ran, its script was overwritten for a moment in the
 checkout, which stopped it after the renamed-top-cell case with a syntax
 error; the rerun ran every case.
 
+Release run
+-----------
+
+A fresh clone of commit 972bb9f, which adds this record and
+runs/signoff.csv to the layout's commit, ran ``make base`` and ``make
+release`` into empty build folders beside the locked limits. The base's final
+DEF equals run 012's, and the ECO stage's final DEF and GDS equal this run's
+(4f1be04c... and 597064ee...), the third build of the stage with the same
+result. ``signoff run signoff/thrush_sdd.toml --release -j 8`` there ended
+with SIGNOFF PASS at the release bars: 31 checks passed, lock (2 of 2),
+frozen (12 of 12) and record (24 of 24 figures within the record's bounds)
+among them, in 50 minutes. As at every release of over 10,000 cells, the
+sign-off left the kit's extra DRC rules out; this run's full sign-off ran
+them with no marker. The lines are in 013-release.txt.
+
 The base
 --------
 

@@ -31,8 +31,9 @@ limits) ends with SIGNOFF PASS, [frozen] included, and the own checks of
 `make signoff` pass, the spare check against the change list and the
 comparison of the GDS with release 1.2's among them, one of them after its
 test was mended (below). The release run
-(`--release`) from a fresh clone of the commit that records run 013, with
-empty build folders, follows (runs/013-release.txt). runs/013-metal-eco.rst
+(`--release`) of commit 972bb9f, which records run 013, from a fresh clone
+with empty build folders, ends with SIGNOFF PASS at the release bars
+(runs/013-release.txt). runs/013-metal-eco.rst
 has the figures. Nothing is pending. The GDS comparison's own test failed in
 run 013 on an expectation that held only for a GDS compared with itself; it
 was mended and passes on run 013's layout (runs/013-metal-eco.rst).
@@ -247,8 +248,9 @@ SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 ## Releases
 
 Release 1.3 is the layout of run 013 (commit 4f48865), signed off in full,
-and at the release bars by the release run of the commit that records it,
-from a fresh clone with empty build folders (runs/013-release.txt). It is
+and at the release bars by the release run of commit 972bb9f, which records
+it, from a fresh clone with empty build folders (SIGNOFF PASS, 31 checks,
+[frozen] and record 24 of 24 among them; runs/013-release.txt). It is
 release 1.2's masks with new Metal1 to Metal4 and Via1 to Via3: CTRL bit 3
 CLEAR_FULL on three spare cells, and version 3 in the revision field
 (IDCODE 0x35DD0001). Its base is release 1.2 rebuilt from commit 4aa4e77 by
