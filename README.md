@@ -16,7 +16,8 @@ store and decode channels, the empty notch at the southeast corner, the pad
 ring with a strap from each core supply pad to the power ring, and a 70 um
 bond pad outside every pad cell. The 79 spare clusters are too small to see
 at this scale; doc/spare_table.rst lists where they are. Release 1.3 changes
-about 650 um of Metal1 to Metal4 wiring near the parser and looks the same.
+about 650 um of Metal1 to Metal4 wiring near the parser and looks the same;
+doc/eco_change.png shows that wiring (run 013).
 
 ## Status
 
