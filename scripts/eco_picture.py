@@ -7,7 +7,8 @@ import sys
 
 import numpy
 
-from eco_wires import EcoError, Item, def_sections, net_blocks, net_text, parse_net, read_def_vias, read_lefs
+from eco_wires import (EcoError, Item, def_sections, def_units, net_blocks, net_text, parse_net, read_def_vias,
+                       read_lefs, read_widths)
 from png_text import TextError, stamp, text_masks, write_png
 
 KEPT = (150, 150, 150)
@@ -58,12 +59,12 @@ def main():
     try:
         lines = open(args.final).readlines()
         starts = def_sections(lines)
-        dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:200])).group(1))
+        dbu = def_units(lines)
         lef_vias, macros = read_lefs(args.lefs)
         vias = dict(lef_vias)
         vias.update(read_def_vias(lines, starts))
         sizes = {name: macro["size"] for name, macro in macros.items()}
-        widths = {"Metal1": 160, "Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 200}
+        widths = read_widths(args.lefs[0], dbu)
         box = [round(value * dbu) for value in args.box]
         scale = args.scale / dbu
         width, height = round((box[2] - box[0]) * scale), round((box[3] - box[1]) * scale)

@@ -94,6 +94,10 @@ def def_sections(lines):
     return starts
 
 
+def def_units(lines):
+    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:200])).group(1))
+
+
 def read_def_vias(lines, starts):
     vias = {}
     if "VIAS" not in starts:
@@ -389,7 +393,7 @@ def read_changes(path):
 def command_prune(args):
     lines = open(args.edited).readlines()
     starts = def_sections(lines)
-    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:200])).group(1))
+    dbu = def_units(lines)
     lef_vias, macros = read_lefs(args.lefs)
     vias = dict(lef_vias)
     vias.update(read_def_vias(lines, starts))
@@ -505,7 +509,7 @@ def command_splice(args):
 
     added = {}
     layers = defaultdict(int)
-    lef_vias, _ = read_lefs(args.lefs)
+    lef_vias, macros = read_lefs(args.lefs)
     vias = dict(lef_vias)
     vias.update(read_def_vias(routed, routed_starts))
     for net in nets:
@@ -552,8 +556,7 @@ def command_splice(args):
         kept_pieces[net] = pieces
 
     # every spliced net is one piece of wiring that reaches each of its pins
-    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:200])).group(1))
-    _, macros = read_lefs(args.lefs)
+    dbu = def_units(lines)
     net_pins = {net: parse_net(net_text(lines, blocks, net))[0] for net in added}
     components = read_components(lines, starts, {inst for pins in net_pins.values() for inst, _ in pins})
     for net in added:
