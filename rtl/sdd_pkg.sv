@@ -49,7 +49,7 @@ package sdd_pkg;
   localparam int MEMORIES = 12;
 
   // TAP: IDCODE version in bits 31..28, set in metal by sdd_revision
-  localparam logic [3:0] REVISION = 4'h3;
+  localparam logic [3:0] REVISION = 4'h4;
   localparam logic [27:0] IDCODE_PART = 28'h5DD0001;
   localparam logic [31:0] IDCODE_VALUE = {REVISION, IDCODE_PART};
 
