@@ -240,7 +240,7 @@ bit first.
 ======  =============  ======  ==================================================
 IR      Name           Length  Contents
 ======  =============  ======  ==================================================
-0001    IDCODE         32      0x35DD0001; see below
+0001    IDCODE         32      0x45DD0001; see below
 1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR
 1001    MBIST_STATUS   32      Captured at Capture-DR; see below
 1111    BYPASS         1       Captures 0
