@@ -217,8 +217,8 @@ IDCODE bits 31:28 hold the chip's version, and bits 27:0 (0x5DD0001) name the
 part. Release 2.0 reads version 4, release 1.3 version 3 (0x35DD0001), release
 1.2 version 2 (0x25DD0001), and releases 1.0 and 1.1 read 1 (0x15DD0001).
 The version is wired in metal, from a tie-high and a tie-low cell side by side
-for each bit, so a later metal-only
-revision reads a new version without new base layers. A tester should
+for each bit, so a later metal-only revision reads a new version without new
+base layers. A tester should
 identify the part by bits 27:0 and take the version from bits 31:28
 ("Thrush-SDD interface", section TAP).
 
