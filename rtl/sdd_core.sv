@@ -70,6 +70,7 @@ module sdd_core #(
     .in_ready(in_ready),
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quiesce(quiesce),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
@@ -147,6 +148,7 @@ module sdd_core #(
   sdd_parser u_parser (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .byte_ready(byte_ready),
@@ -429,6 +431,7 @@ module sdd_core #(
   sdd_tap u_tap (
     .tck(tck),
     .rst_n(rst_tck_n),
+    .scan_en(scan_en),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
@@ -443,6 +446,7 @@ module sdd_core #(
   sdd_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mbist_request(mbist_request),
     .quiesce(quiesce),
     .mbist_clear(mbist_clear),

@@ -15,6 +15,7 @@ module sdd_in_port (
 
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       quiesce,
   output logic       byte_valid,
   output logic [7:0] byte_data,
@@ -86,27 +87,58 @@ module sdd_in_port (
   logic                overflow_toggle;
   logic                quiesce_in;
 
+  logic                write_load;
+  logic                write_clk;
+
   assign used = write_ptr - from_gray(read_gray_in);
   assign full = used[PTR_BITS-1];
   assign write_entry = rise_valid | fall_valid;
+  assign write_load = write_entry && !full;
 
-  always_ff @(posedge in_clk) begin
-    if (write_entry && !full) begin
-      entries[write_ptr[PTR_BITS-2:0]] <= {rise_valid, rise_data, fall_valid, fall_data};
+  // FIFO entries, one in_clk gate each
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = write_load && (write_ptr[PTR_BITS-2:0] == (PTR_BITS-1)'(i));
+
+    sdd_clock_gate u_cg_entry (
+      .clk(in_clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        entries[i] <= {rise_valid, rise_data, fall_valid, fall_data};
+      end
+    end
+  end
+
+  // write pointer
+  sdd_clock_gate u_cg_write_ptr (
+    .clk(in_clk),
+    .enable(write_load),
+    .scan_en(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else if (write_load) begin
+      write_ptr <= write_ptr + 1'b1;
+      write_gray <= to_gray(write_ptr + 1'b1);
     end
   end
 
   always_ff @(posedge in_clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      write_ptr <= '0;
-      write_gray <= '0;
       overflow_toggle <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      if (write_entry && !full) begin
-        write_ptr <= write_ptr + 1'b1;
-        write_gray <= to_gray(write_ptr + 1'b1);
-      end
       if (write_entry && full) begin
         overflow_toggle <= ~overflow_toggle;
       end
@@ -167,17 +199,33 @@ module sdd_in_port (
   assign take = byte_valid && byte_ready;
   assign advance = take && (use_second || !head[8]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read pointer
+  logic read_clk;
+
+  sdd_clock_gate u_cg_read_ptr (
+    .clk(clk),
+    .enable(advance),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr <= '0;
       read_gray <= '0;
+    end else if (advance) begin
+      read_ptr <= read_ptr + 1'b1;
+      read_gray <= to_gray(read_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_half <= 1'b0;
       overflow_toggle_seen <= 1'b0;
       overflow <= 1'b0;
     end else begin
       if (advance) begin
-        read_ptr <= read_ptr + 1'b1;
-        read_gray <= to_gray(read_ptr + 1'b1);
         second_half <= 1'b0;
       end else if (take) begin
         second_half <= 1'b1;

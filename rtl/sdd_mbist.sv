@@ -12,6 +12,7 @@ module sdd_mbist
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                mbist_request,
 
   output logic                quiesce,
@@ -93,36 +94,21 @@ module sdd_mbist
     if (!rst_n) begin
       state <= M_IDLE;
       wait_count <= '0;
-      port <= 1'b0;
-      element <= '0;
-      address <= '0;
-      second_op <= 1'b0;
       aborted <= 1'b0;
-      cycles <= '0;
       quiesce <= 1'b0;
       mbist_clear <= 1'b0;
       bist_en <= 1'b0;
-      bist_port <= 1'b0;
       bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_addr <= '0;
-      bist_wdata <= 1'b0;
       bist_check <= 1'b0;
-      bist_expect <= 1'b0;
       bist_clear <= 1'b0;
       status_done <= 1'b0;
       status_running <= 1'b0;
       status_cleared <= 1'b0;
-      status_fail <= '0;
-      status_length <= '0;
     end else begin
       bist_clear <= 1'b0;
       mbist_clear <= 1'b0;
       bist_men <= 1'b0;
       bist_check <= 1'b0;
-      if (state != M_IDLE) begin
-        cycles <= cycles + 1'b1;
-      end
 
       case (state)
         M_IDLE: begin
@@ -133,12 +119,7 @@ module sdd_mbist
             status_done <= 1'b0;
             status_running <= 1'b1;
             wait_count <= '0;
-            cycles <= '0;
             aborted <= 1'b0;
-            port <= 1'b0;
-            element <= '0;
-            address <= '0;
-            second_op <= 1'b0;
           end
         end
 
@@ -161,30 +142,10 @@ module sdd_mbist
             wait_count <= '0;
           end else begin
             bist_men <= 1'b1;
-            bist_port <= port;
-            bist_wen <= (element == 3'd0) || (two_op && second_op);
             bist_check <= !((element == 3'd0) || (two_op && second_op));
-            bist_addr <= down ? ~address : address;
-            bist_wdata <= element[0];
-            bist_expect <= !element[0];
             if (last_op) begin
               state <= M_EXIT;
               wait_count <= '0;
-            end
-
-            if (two_op && !second_op) begin
-              second_op <= 1'b1;
-            end else begin
-              second_op <= 1'b0;
-              address <= address + 1'b1;
-              if (address == 10'h3FF) begin
-                if (element == 3'd5) begin
-                  element <= '0;
-                  port <= 1'b1;
-                end else begin
-                  element <= element + 1'b1;
-                end
-              end
             end
           end
         end
@@ -207,12 +168,124 @@ module sdd_mbist
             status_cleared <= 1'b1;
             if (!aborted && !request_fall) begin
               status_done <= 1'b1;
-              status_fail <= bist_fail;
-              status_length <= cycles + 1'b1;
             end
           end
         end
       endcase
+    end
+  end
+
+  // Register groups, each on a gate that opens exactly at its own load
+  logic run_start;
+  logic march_step;
+  logic result_load;
+  logic count_load;
+  logic position_load;
+  logic position_clk;
+  logic operation_clk;
+  logic cycles_clk;
+  logic result_clk;
+
+  assign run_start = (state == M_IDLE) && request_rise;
+  assign march_step = (state == M_MARCH) && !request_fall;
+  assign result_load = (state == M_EXIT) && (wait_count == 3'd4) && !aborted && !request_fall;
+  assign count_load = run_start || (state != M_IDLE);
+  assign position_load = run_start || march_step;
+
+  sdd_clock_gate u_cg_position (
+    .clk(clk),
+    .enable(position_load),
+    .scan_en(scan_en),
+    .gclk(position_clk)
+  );
+
+  sdd_clock_gate u_cg_operation (
+    .clk(clk),
+    .enable(march_step),
+    .scan_en(scan_en),
+    .gclk(operation_clk)
+  );
+
+  sdd_clock_gate u_cg_cycles (
+    .clk(clk),
+    .enable(count_load),
+    .scan_en(scan_en),
+    .gclk(cycles_clk)
+  );
+
+  sdd_clock_gate u_cg_result (
+    .clk(clk),
+    .enable(result_load),
+    .scan_en(scan_en),
+    .gclk(result_clk)
+  );
+
+  // March position
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port <= 1'b0;
+      element <= '0;
+      address <= '0;
+      second_op <= 1'b0;
+    end else if (run_start) begin
+      port <= 1'b0;
+      element <= '0;
+      address <= '0;
+      second_op <= 1'b0;
+    end else if (march_step) begin
+      if (two_op && !second_op) begin
+        second_op <= 1'b1;
+      end else begin
+        second_op <= 1'b0;
+        address <= address + 1'b1;
+        if (address == 10'h3FF) begin
+          if (element == 3'd5) begin
+            element <= '0;
+            port <= 1'b1;
+          end else begin
+            element <= element + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // operation to the wrappers
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_port <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_addr <= '0;
+      bist_wdata <= 1'b0;
+      bist_expect <= 1'b0;
+    end else if (march_step) begin
+      bist_port <= port;
+      bist_wen <= (element == 3'd0) || (two_op && second_op);
+      bist_addr <= down ? ~address : address;
+      bist_wdata <= element[0];
+      bist_expect <= !element[0];
+    end
+  end
+
+  // run length
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= '0;
+    end else if (run_start) begin
+      cycles <= '0;
+    end else if (count_load) begin
+      cycles <= cycles + 1'b1;
+    end
+  end
+
+  // result, held while done is set
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_fail <= '0;
+      status_length <= '0;
+    end else if (result_load) begin
+      status_fail <= bist_fail;
+      status_length <= cycles + 1'b1;
     end
   end
 

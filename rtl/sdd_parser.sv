@@ -14,6 +14,7 @@ module sdd_parser
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // bytes from the input port
   input  logic              byte_valid,
@@ -182,13 +183,34 @@ module sdd_parser
   assign found_first = table_first[found_slot];
   assign found_count = table_count[found_slot];
 
-  // table contents
-  always_ff @(posedge clk) begin
-    if (table_insert) begin
-      table_num[dict_count[3:0]] <= seg_num;
-      table_first[dict_count[3:0]] <= dec_first_entry;
-      table_count[dict_count[3:0]] <= dec_export_count;
+  // table contents, one gate a slot
+  for (genvar i = 0; i < DICT_SLOTS; i++) begin : g_slot
+    logic        slot_load;
+    logic        slot_clk;
+    logic [31:0] number;
+    logic [9:0]  first;
+    logic [11:0] count;
+
+    assign slot_load = table_insert && (dict_count[3:0] == 4'(i));
+
+    sdd_clock_gate u_cg_slot (
+      .clk(clk),
+      .enable(slot_load),
+      .scan_en(scan_en),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) begin
+        number <= seg_num;
+        first <= dec_first_entry;
+        count <= dec_export_count;
+      end
     end
+
+    assign table_num[i] = number;
+    assign table_first[i] = first;
+    assign table_count[i] = count;
   end
 
   // ---------------------------------------------------------------------------
@@ -243,7 +265,6 @@ module sdd_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_state <= P_TYPE;
-      packet_left <= '0;
       fetch_bytes <= '0;
       config_address_ok <= 1'b0;
     end else if (quiesce) begin
@@ -261,11 +282,9 @@ module sdd_parser
           endcase
         end
         P_SEG_LEN: begin
-          packet_left <= byte_data;
           packet_state <= P_SEG_DATA;
         end
         P_SEG_DATA: begin
-          packet_left <= packet_left - 1'b1;
           if (packet_left == 8'd0) begin
             packet_state <= P_TYPE;
           end
@@ -287,13 +306,59 @@ module sdd_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && (packet_state == P_FETCH)) begin
-      if (!fetch_bytes[2]) begin
-        fetch_key <= {fetch_key[23:0], byte_data};
-      end else begin
-        fetch_index <= {fetch_index[7:0], byte_data};
-      end
+  // payload byte count
+  logic packet_left_load;
+  logic packet_left_clk;
+
+  assign packet_left_load = take && ((packet_state == P_SEG_LEN) || (packet_state == P_SEG_DATA));
+
+  sdd_clock_gate u_cg_packet_left (
+    .clk(clk),
+    .enable(packet_left_load),
+    .scan_en(scan_en),
+    .gclk(packet_left_clk)
+  );
+
+  always_ff @(posedge packet_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_left <= '0;
+    end else if (packet_left_load) begin
+      packet_left <= (packet_state == P_SEG_LEN) ? byte_data : packet_left - 1'b1;
+    end
+  end
+
+  // fetch key and index
+  logic fetch_key_load;
+  logic fetch_index_load;
+  logic fetch_key_clk;
+  logic fetch_index_clk;
+
+  assign fetch_key_load = take && (packet_state == P_FETCH) && !fetch_bytes[2];
+  assign fetch_index_load = take && (packet_state == P_FETCH) && fetch_bytes[2];
+
+  sdd_clock_gate u_cg_fetch_key (
+    .clk(clk),
+    .enable(fetch_key_load),
+    .scan_en(scan_en),
+    .gclk(fetch_key_clk)
+  );
+
+  sdd_clock_gate u_cg_fetch_index (
+    .clk(clk),
+    .enable(fetch_index_load),
+    .scan_en(scan_en),
+    .gclk(fetch_index_clk)
+  );
+
+  always_ff @(posedge fetch_key_clk) begin
+    if (fetch_key_load) begin
+      fetch_key <= {fetch_key[23:0], byte_data};
+    end
+  end
+
+  always_ff @(posedge fetch_index_clk) begin
+    if (fetch_index_load) begin
+      fetch_index <= {fetch_index[7:0], byte_data};
     end
   end
 
@@ -334,8 +399,6 @@ module sdd_parser
       fetch_waited <= 1'b0;
       fetch_behind_clear <= 1'b0;
       freq_valid <= 1'b0;
-      freq_code <= '0;
-      freq_entry <= '0;
       freq_accepted <= 1'b0;
     end else if (quiesce) begin
       fetch_state <= F_IDLE;
@@ -363,8 +426,6 @@ module sdd_parser
           end else if (freq_issue) begin
             fetch_state <= F_IDLE;
             freq_valid <= 1'b1;
-            freq_code <= resolved_code;
-            freq_entry <= found_first + fetch_index[9:0];
           end
         end
         default: begin
@@ -373,6 +434,29 @@ module sdd_parser
           end
         end
       endcase
+    end
+  end
+
+  // fetch response
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = freq_issue && !quiesce;
+
+  sdd_clock_gate u_cg_response (
+    .clk(clk),
+    .enable(response_load),
+    .scan_en(scan_en),
+    .gclk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_code <= '0;
+      freq_entry <= '0;
+    end else if (response_load) begin
+      freq_code <= resolved_code;
+      freq_entry <= found_first + fetch_index[9:0];
     end
   end
 
@@ -465,7 +549,6 @@ module sdd_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_state <= S_NUM;
-      remaining <= '0;
       field_left <= 2'd3;
       field_first <= 1'b1;
       is_dict <= 1'b0;
@@ -497,9 +580,6 @@ module sdd_parser
             && (seg_state != S_DEAD)) begin
           field_left <= field_left - 1'b1;
           field_first <= 1'b0;
-        end
-        if (seg_take && (data_header_state || (seg_state == S_SKIP) || (seg_state == S_DATA))) begin
-          remaining <= remaining - 1'b1;
         end
 
         case (seg_state)
@@ -538,7 +618,6 @@ module sdd_parser
                 field_first <= 1'b1;
               end else begin
                 seg_state <= S_REF_NUM;
-                remaining <= {29'd0, byte_data[7:5]};
                 field_left <= ref_size_left;
                 field_first <= 1'b1;
               end
@@ -547,21 +626,14 @@ module sdd_parser
 
           S_REF_LONG: begin
             if (seg_take && field_last) begin
-              // Retention bits, one for this segment and one per referred-to
-              // segment, take count / 8 + 1 bytes. The count is loaded without
-              // the + 1, which stays off the byte path, and S_RETAIN ends on
-              // the byte taken at zero.
               seg_state <= S_RETAIN;
-              remaining <= {6'd0, field_value[28:3]};
               ref_over <= (field_value[28:0] > 29'd4);
             end
           end
 
           S_RETAIN: begin
             if (seg_take) begin
-              remaining <= remaining - 1'b1;
               if (remaining == 32'd0) begin
-                remaining <= {3'd0, field[28:0]};
                 field_first <= 1'b1;
                 if (field[28:0] == 29'd0) begin
                   seg_state <= S_PAGE;
@@ -576,7 +648,6 @@ module sdd_parser
 
           S_REF_NUM: begin
             if (seg_take && field_last) begin
-              remaining <= remaining - 1'b1;
               field_first <= 1'b1;
               ref_tag_valid <= is_dict && (ref_index < 3'd4);
               ref_tag_index <= ref_index[1:0];
@@ -603,7 +674,6 @@ module sdd_parser
           S_LENGTH: begin
             if (seg_take && field_last) begin
               field_first <= 1'b1;
-              remaining <= field_value;
               if (field_value == 32'hFFFF_FFFF) begin
                 seg_state <= S_DEAD;
                 seg_error <= 1'b1;
@@ -735,47 +805,187 @@ module sdd_parser
     end
   end
 
+  // Bytes left in the segment or in a list of the header. Every load is on a taken segment
+  // byte, so the gate opens on seg_take and the header states that hold it reload their value.
+  logic remaining_clk;
+
+  sdd_clock_gate u_cg_remaining (
+    .clk(clk),
+    .enable(seg_take),
+    .scan_en(scan_en),
+    .gclk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (seg_take) begin
+      case (seg_state)
+        S_REF: begin
+          if ((byte_data[7:5] != 3'd0) && (byte_data[7:5] < 3'd5)) begin
+            remaining <= {29'd0, byte_data[7:5]};
+          end
+        end
+        S_REF_LONG: begin
+          // Retention bits, one for this segment and one per referred-to
+          // segment, take count / 8 + 1 bytes. The count is loaded without
+          // the + 1, which stays off the byte path, and S_RETAIN ends on
+          // the byte taken at zero.
+          if (field_last) begin
+            remaining <= {6'd0, field_value[28:3]};
+          end
+        end
+        S_RETAIN: begin
+          remaining <= (remaining == 32'd0) ? {3'd0, field[28:0]} : remaining - 1'b1;
+        end
+        S_REF_NUM: begin
+          if (field_last) begin
+            remaining <= remaining - 1'b1;
+          end
+        end
+        S_LENGTH: begin
+          if (field_last) begin
+            remaining <= field_value;
+          end
+        end
+        S_SKIP, S_DATA, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: begin
+          remaining <= remaining - 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // field accumulator and code byte register
-  always_ff @(posedge clk) begin
+  logic field_load;
+  logic field_clk;
+  logic code_byte_clk;
+
+  assign field_load = seg_take && (seg_state != S_RETAIN);
+
+  sdd_clock_gate u_cg_field (
+    .clk(clk),
+    .enable(field_load),
+    .scan_en(scan_en),
+    .gclk(field_clk)
+  );
+
+  sdd_clock_gate u_cg_code_byte (
+    .clk(clk),
+    .enable(seg_take),
+    .scan_en(scan_en),
+    .gclk(code_byte_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    if (field_load) begin
+      field <= (seg_state == S_REF) ? {27'd0, byte_data[4:0]} : field_value;
+    end
+  end
+
+  always_ff @(posedge code_byte_clk) begin
     if (seg_take) begin
-      field <= field_value;
       cb_data <= byte_data;
-    end
-    if (seg_take && (seg_state == S_REF)) begin
-      field <= {27'd0, byte_data[4:0]};
-    end
-    if (seg_take && (seg_state == S_RETAIN)) begin
-      field <= field;
     end
   end
 
   assign cb_end = (seg_state == S_DATA) && (remaining == 32'd0) && !cb_valid;
 
-  // segment and dictionary header fields
+  // segment and dictionary header fields, a gate for each field of 8 bits or more
+  logic field_done;
+  logic seg_num_load;
+  logic at_load;
+  logic rat_load;
+  logic num_ex_load;
+  logic num_new_load;
+  logic seg_num_clk;
+  logic at_clk;
+  logic rat_clk;
+  logic num_ex_clk;
+  logic num_new_clk;
+
+  assign field_done = seg_take && field_last;
+  assign seg_num_load = field_done && (seg_state == S_NUM);
+  assign at_load = field_done && (seg_state == S_DAT);
+  assign rat_load = field_done && (seg_state == S_DRAT);
+  assign num_ex_load = field_done && (seg_state == S_DEX);
+  assign num_new_load = field_done && (seg_state == S_DNEW);
+
+  sdd_clock_gate u_cg_seg_num (
+    .clk(clk),
+    .enable(seg_num_load),
+    .scan_en(scan_en),
+    .gclk(seg_num_clk)
+  );
+
+  sdd_clock_gate u_cg_at (
+    .clk(clk),
+    .enable(at_load),
+    .scan_en(scan_en),
+    .gclk(at_clk)
+  );
+
+  sdd_clock_gate u_cg_rat (
+    .clk(clk),
+    .enable(rat_load),
+    .scan_en(scan_en),
+    .gclk(rat_clk)
+  );
+
+  sdd_clock_gate u_cg_num_ex (
+    .clk(clk),
+    .enable(num_ex_load),
+    .scan_en(scan_en),
+    .gclk(num_ex_clk)
+  );
+
+  sdd_clock_gate u_cg_num_new (
+    .clk(clk),
+    .enable(num_new_load),
+    .scan_en(scan_en),
+    .gclk(num_new_clk)
+  );
+
+  always_ff @(posedge seg_num_clk) begin
+    if (seg_num_load) begin
+      seg_num <= field_value;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (seg_take && field_last) begin
-      case (seg_state)
-        S_NUM: seg_num <= field_value;
-        S_DFLAGS: begin
-          dec_refagg <= field_value[1];
-          dec_template <= field_value[11:10];
-          dec_rtemplate <= field_value[12];
-        end
-        S_DAT: begin
-          dec_at_x <= field[7:0];
-          dec_at_y <= byte_data;
-        end
-        S_DRAT: begin
-          dec_rat_x1 <= field[23:16];
-          dec_rat_y1 <= field[15:8];
-          dec_rat_x2 <= field[7:0];
-          dec_rat_y2 <= byte_data;
-        end
-        S_DEX: num_ex <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
-        S_DNEW: num_new <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
-        default: begin
-        end
-      endcase
+    if (field_done && (seg_state == S_DFLAGS)) begin
+      dec_refagg <= field_value[1];
+      dec_template <= field_value[11:10];
+      dec_rtemplate <= field_value[12];
+    end
+  end
+
+  always_ff @(posedge at_clk) begin
+    if (at_load) begin
+      dec_at_x <= field[7:0];
+      dec_at_y <= byte_data;
+    end
+  end
+
+  always_ff @(posedge rat_clk) begin
+    if (rat_load) begin
+      dec_rat_x1 <= field[23:16];
+      dec_rat_y1 <= field[15:8];
+      dec_rat_x2 <= field[7:0];
+      dec_rat_y2 <= byte_data;
+    end
+  end
+
+  always_ff @(posedge num_ex_clk) begin
+    if (num_ex_load) begin
+      num_ex <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
+    end
+  end
+
+  always_ff @(posedge num_new_clk) begin
+    if (num_new_load) begin
+      num_new <= (field_value[31:13] != '0) ? 13'h1FFF : field_value[12:0];
     end
   end
 
@@ -784,9 +994,14 @@ module sdd_parser
   assign dec_in_total = in_total[11:0];
 
   // referred-to dictionaries, one cycle after the comparator
-  logic header_start;
+  logic        header_start;
+  logic        total_load;
+  logic        total_clk;
+  logic [9:0]  ref_first [4];
+  logic [11:0] ref_count [4];
 
   assign header_start = seg_take && (seg_state == S_NUM) && (field_left == 2'd3);
+  assign total_load = header_start || (ref_found_valid && found_hit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -794,53 +1009,89 @@ module sdd_parser
       ref_found_index <= '0;
       ref_missing <= 1'b0;
       cleared_in_header <= 1'b0;
-      in_total <= '0;
-      dec_in_count0 <= '0;
-      dec_in_count1 <= '0;
-      dec_in_count2 <= '0;
-      dec_in_count3 <= '0;
     end else begin
       ref_found_valid <= ref_tag_valid;
       ref_found_index <= ref_tag_index;
       if (header_start) begin
         ref_missing <= 1'b0;
         cleared_in_header <= 1'b0;
-        in_total <= '0;
-        dec_in_count0 <= '0;
-        dec_in_count1 <= '0;
-        dec_in_count2 <= '0;
-        dec_in_count3 <= '0;
       end else begin
         if (table_clear) begin
           cleared_in_header <= 1'b1;
         end
-        if (ref_found_valid) begin
-          if (!found_hit) begin
-            ref_missing <= 1'b1;
-          end else begin
-            in_total <= in_total + {2'd0, found_count};
-            case (ref_found_index)
-              2'd0: dec_in_count0 <= found_count;
-              2'd1: dec_in_count1 <= found_count;
-              2'd2: dec_in_count2 <= found_count;
-              default: dec_in_count3 <= found_count;
-            endcase
-          end
+        if (ref_found_valid && !found_hit) begin
+          ref_missing <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ref_found_valid) begin
-      case (ref_found_index)
-        2'd0: dec_in_first0 <= found_first;
-        2'd1: dec_in_first1 <= found_first;
-        2'd2: dec_in_first2 <= found_first;
-        default: dec_in_first3 <= found_first;
-      endcase
+  sdd_clock_gate u_cg_in_total (
+    .clk(clk),
+    .enable(total_load),
+    .scan_en(scan_en),
+    .gclk(total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_total <= '0;
+    end else if (total_load) begin
+      in_total <= header_start ? '0 : in_total + {2'd0, found_count};
     end
   end
+
+  for (genvar i = 0; i < 4; i++) begin : g_ref
+    logic        first_load;
+    logic        count_load;
+    logic        first_clk;
+    logic        count_clk;
+    logic [9:0]  first;
+    logic [11:0] count;
+
+    assign first_load = ref_found_valid && (ref_found_index == 2'(i));
+    assign count_load = header_start || (first_load && found_hit);
+
+    sdd_clock_gate u_cg_first (
+      .clk(clk),
+      .enable(first_load),
+      .scan_en(scan_en),
+      .gclk(first_clk)
+    );
+
+    sdd_clock_gate u_cg_count (
+      .clk(clk),
+      .enable(count_load),
+      .scan_en(scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (first_load) begin
+        first <= found_first;
+      end
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (count_load) begin
+        count <= header_start ? '0 : found_count;
+      end
+    end
+
+    assign ref_first[i] = first;
+    assign ref_count[i] = count;
+  end
+
+  assign dec_in_first0 = ref_first[0];
+  assign dec_in_first1 = ref_first[1];
+  assign dec_in_first2 = ref_first[2];
+  assign dec_in_first3 = ref_first[3];
+  assign dec_in_count0 = ref_count[0];
+  assign dec_in_count1 = ref_count[1];
+  assign dec_in_count2 = ref_count[2];
+  assign dec_in_count3 = ref_count[3];
 
   // ---------------------------------------------------------------------------
   // decode ownership, table updates, clears and status
@@ -861,8 +1112,6 @@ module sdd_parser
       dec_abort <= 1'b0;
       clear_pending <= 1'b0;
       store_clear <= 1'b0;
-      dict_count <= '0;
-      entries_used <= '0;
       stat_error <= 1'b0;
       stat_full <= 1'b0;
     end else begin
@@ -886,14 +1135,6 @@ module sdd_parser
         clear_pending <= 1'b0;
       end
 
-      if (table_clear) begin
-        dict_count <= '0;
-        entries_used <= '0;
-      end else if (table_insert) begin
-        dict_count <= dict_count + 1'b1;
-        entries_used <= entries_used + 11'(num_new) + 11'(num_ex);
-      end
-
       if (packet_error || seg_error || overflow || (dec_done && dec_outstanding && !dec_ok)) begin
         stat_error <= 1'b1;
       end else if (clear_error) begin
@@ -907,6 +1148,32 @@ module sdd_parser
       end else if (table_clear || clear_full) begin
         stat_full <= 1'b0;
       end
+    end
+  end
+
+  // table fill
+  logic fill_load;
+  logic fill_clk;
+
+  assign fill_load = table_clear || table_insert;
+
+  sdd_clock_gate u_cg_fill (
+    .clk(clk),
+    .enable(fill_load),
+    .scan_en(scan_en),
+    .gclk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dict_count <= '0;
+      entries_used <= '0;
+    end else if (table_clear) begin
+      dict_count <= '0;
+      entries_used <= '0;
+    end else if (table_insert) begin
+      dict_count <= dict_count + 1'b1;
+      entries_used <= entries_used + 11'(num_new) + 11'(num_ex);
     end
   end
 

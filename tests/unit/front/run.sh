@@ -1,5 +1,5 @@
 #!/bin/bash
-# Front-end unit testbenches in Verilator: run.sh, or run.sh clear-first (see below)
+# Front-end unit testbenches in Verilator, with and without their clock gates: run.sh, or run.sh clear-first (see below)
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 R=$ROOT/rtl
@@ -16,13 +16,15 @@ run_bench() {
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j "$JOBS" \
     --top "$top" -Mdir "$out/$top" -o tb "$@" "$T/$top.sv" > "$out/$top.build.log" 2>&1 \
     || { tail -20 "$out/$top.build.log"; return 1; }
-  "$out/$top/tb" > "$out/$top.log" 2>&1 || true
+  "$out/$top/tb" +trace="$out/$top.trace" > "$out/$top.log" 2>&1 || true
   grep -v '^- ' "$out/$top.log"
   tail -n 20 "$out/$top.log" | grep -q '^BENCH PASS'
 }
 
 # The parser bench on a copy of sdd_parser.sv in which CLEAR_STORE and CLEAR_FULL take priority
 # over a refusal in the same edge. The bench must fail on it, and only in its two same-edge cases.
+CELLS="$K/sg13g2_stdcell/verilog/sg13g2_stdcell.v $K/sg13g2_stdcell/verilog/sg13g2_udp.v"
+
 if [ "${1:-}" = clear-first ]; then
   bad=$BUILD/clear_first
   mkdir -p "$bad"
@@ -41,7 +43,7 @@ swapped = clear_term.replace("      end else if", "      if") \
 open(sys.argv[2], "w").write(text.replace(set_term + clear_term, swapped))
 EOF
   diff "$R/sdd_parser.sv" "$bad/sdd_parser.sv" || true
-  if run_bench "$bad" tb_parser "$R/sdd_pkg.sv" "$bad/sdd_parser.sv"; then
+  if run_bench "$bad" tb_parser "$R/sdd_pkg.sv" "$R/sdd_clock_gate.sv" "$bad/sdd_parser.sv" $CELLS; then
     echo "clear-first: tb_parser passes with the clear first, so it does not see the same-edge case"
     exit 1
   fi
@@ -63,25 +65,77 @@ MEMORIES="$K/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $K/sg13g2_sr
   $K/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $K/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $K/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
+# bench_files BENCH DIR: the files of BENCH, with the front-end modules taken from DIR
+bench_files() {
+  local d=$2
+  case $1 in
+    tb_in_port) echo "$R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $d/sdd_in_port.sv $CELLS" ;;
+    tb_parser) echo "$R/sdd_pkg.sv $R/sdd_clock_gate.sv $d/sdd_parser.sv $CELLS" ;;
+    tb_tap_mbist) echo "$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
+      $R/sdd_sram_2p.sv $d/sdd_in_port.sv $d/sdd_parser.sv $R/sdd_revision.sv $d/sdd_tap.sv $d/sdd_mbist.sv
+      $R/sdd_core.sv $R/thrush_sdd.sv $UNITS_FILES $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $CELLS" ;;
+  esac
+}
+
+# same_trace NAME A B: two output traces of one bench, both of some length, are equal line for line
+same_trace() {
+  local lines
+  lines=$(wc -l < "$2" 2>/dev/null || echo 0)
+  if [ "$lines" -lt 1000 ] || [ ! -s "$3" ]; then
+    echo "$1: trace missing or short ($lines lines in $2)"
+    return 1
+  fi
+  if ! cmp -s "$2" "$3"; then
+    echo "$1: outputs differ, first difference:"
+    diff "$2" "$3" | head -4
+    return 1
+  fi
+  echo "$1: $lines edges, outputs equal"
+}
+
+GATED="$R/sdd_parser.sv $R/sdd_in_port.sv $R/sdd_tap.sv $R/sdd_mbist.sv"
 passed=0
 failed=0
 for bench in tb_in_port tb_parser tb_tap_mbist; do
-  case $bench in
-    tb_in_port) files="$R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_in_port.sv $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-      $K/sg13g2_stdcell/verilog/sg13g2_udp.v" ;;
-    tb_parser) files="$R/sdd_pkg.sv $R/sdd_parser.sv" ;;
-    tb_tap_mbist) files="$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
-      $R/sdd_sram_2p.sv $R/sdd_in_port.sv $R/sdd_parser.sv $R/sdd_revision.sv $R/sdd_tap.sv $R/sdd_mbist.sv $R/sdd_core.sv $R/thrush_sdd.sv
-      $UNITS_FILES $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-      $K/sg13g2_stdcell/verilog/sg13g2_udp.v" ;;
-  esac
-  # shellcheck disable=SC2086
-  if run_bench "$BUILD" $bench $files; then
+  # shellcheck disable=SC2046
+  if run_bench "$BUILD" $bench $(bench_files $bench "$R"); then
     passed=$((passed + 1))
   else
     echo "$bench failed"
     failed=$((failed + 1))
   fi
 done
+
+# Every bench again on copies whose u_cg_ gates are tied open. The outputs must be equal at every
+# edge, so that no gate stays shut in a cycle where its registers load.
+open=$BUILD/open_gates
+mkdir -p "$open"
+# shellcheck disable=SC2086
+python3 "$T/open_gates.py" "$open" $GATED || exit 1
+for bench in tb_in_port tb_parser tb_tap_mbist; do
+  # shellcheck disable=SC2046
+  run_bench "$open" $bench $(bench_files $bench "$open") > /dev/null || echo "$bench with open gates: no BENCH PASS"
+  if same_trace "$bench, gated against open" "$BUILD/$bench.trace" "$open/$bench.trace"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+# The comparison must see a gate that misses one of its loads: u_cg_in_total without the clear at
+# a segment header.
+narrow=$BUILD/narrow_gate
+# shellcheck disable=SC2086
+python3 "$T/open_gates.py" "$narrow" "$R/sdd_parser.sv" --narrow u_cg_in_total total_load \
+  "ref_found_valid && found_hit" > /dev/null || exit 1
+# shellcheck disable=SC2046
+run_bench "$narrow" tb_parser $(bench_files tb_parser "$narrow") > /dev/null || true
+if same_trace "narrowed u_cg_in_total" "$narrow/tb_parser.trace" "$open/tb_parser.trace" > "$narrow/compare.log"; then
+  echo "narrowed u_cg_in_total: the comparison does not see the missed load"
+  failed=$((failed + 1))
+else
+  echo "narrowed u_cg_in_total: the comparison sees the missed load, as it must"
+  passed=$((passed + 1))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

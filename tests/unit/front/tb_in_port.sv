@@ -43,12 +43,35 @@ module tb_in_port;
     .in_ready(in_ready),
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .quiesce(quiesce),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .byte_ready(byte_ready),
     .overflow(overflow)
   );
+
+  // every output before each edge of its clock, for the comparison with open clock gates (+trace=FILE)
+  int trace = 0;
+  string trace_path;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace = $fopen(trace_path, "w");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%0t clk %b %h %b\n", $time, byte_valid, byte_data, overflow);
+    end
+  end
+
+  always @(posedge in_clk) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%0t in_clk %b\n", $time, in_ready);
+    end
+  end
 
   // received bytes and the clk edge count at which each was taken
   int unsigned clk_edges = 0;

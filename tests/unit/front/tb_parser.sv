@@ -50,11 +50,33 @@ module tb_parser;
   logic              store_clear;
   logic              quiesce = 1'b0;
   logic              mbist_clear = 1'b0;
+  logic              scan_en = 1'b0;
   logic              parse_busy;
   logic              stat_error;
   logic              stat_full;
 
   sdd_parser dut (.*);
+
+  // every output before each edge, for the comparison with open clock gates (+trace=FILE)
+  int trace = 0;
+  string trace_path;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace = $fopen(trace_path, "w");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%0t %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+              $time, byte_ready, dec_start, dec_refagg, dec_template, dec_rtemplate, dec_at_x, dec_at_y,
+              dec_rat_x1, dec_rat_y1, dec_rat_x2, dec_rat_y2, dec_num_new, dec_num_ex, dec_in_first0,
+              dec_in_first1, dec_in_first2, dec_in_first3, dec_in_count0, dec_in_count1, dec_in_count2,
+              dec_in_count3, dec_in_total, cb_valid, cb_data, cb_end, dec_abort, freq_valid, freq_code,
+              freq_entry, store_clear, parse_busy, stat_error, stat_full);
+    end
+  end
 
   int errors = 0;
 

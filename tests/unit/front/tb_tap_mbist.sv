@@ -40,6 +40,29 @@ module tb_tap_mbist;
     .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo), .trst_n(trst_n), .test_mode(1'b0), .scan_en(1'b0)
   );
 
+  // every pin before each clk and tck edge, for the comparison with open clock gates (+trace=FILE)
+  int trace = 0;
+  string trace_path;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace = $fopen(trace_path, "w");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%0t clk %b %h %b %b %b %b %b %b %b\n", $time, in_ready, out_data, out_valid, out_last,
+              stat_busy, stat_fetch, stat_error, stat_full, tdo);
+    end
+  end
+
+  always @(posedge tck) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%0t tck %b\n", $time, tdo);
+    end
+  end
+
   int errors = 0;
 
   task automatic check(input bit condition, input string what);
