@@ -16,6 +16,7 @@ module mbist_env (
   sdd_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .mbist_request(mbist_request),
     .quiesce(quiesce),
     .mbist_clear(),
