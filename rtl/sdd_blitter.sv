@@ -15,6 +15,7 @@ module sdd_blitter (
   input  logic        rst_n,
   input  logic        quiesce,
   input  logic        cancel,
+  input  logic        scan_en,
 
   // symbol sink from the allocator
   input  logic        sink_start,
@@ -100,7 +101,6 @@ module sdd_blitter (
   } state_t;
 
   typedef struct packed {
-    logic       valid;
     logic       write;
     logic       first;
     logic       last;
@@ -141,13 +141,19 @@ module sdd_blitter (
   logic [2:0]  step_last;
   logic [5:0]  row_shift;
   logic [12:0] step_address;
+  logic        step_new_valid;
   step_t       step_new;
+  logic [3:1]  step_valid;
   step_t       step_1;
   step_t       step_2;
   step_t       step_3;
 
   // copy-out
   logic [5:0]  fill;
+
+  // scratch request
+  logic        scratch_enable;
+  logic        scratch_write;
 
   // pending store write
   logic        write_valid;
@@ -180,7 +186,7 @@ module sdd_blitter (
   assign take_px = blit_px_valid & blit_px_ready;
   assign take_copy = copy_out_valid & copy_out_ready;
 
-  assign agg_idle = (state == IDLE) & ~step_1.valid & ~step_2.valid & ~step_3.valid;
+  assign agg_idle = (state == IDLE) & (step_valid == '0);
   assign sink_idle = (bit_position == '0) & ~write_valid & (state != PIXELS) & (state != COPY_WAIT0) &
                      (state != COPY_WAIT1) & (state != COPY_PROCESS) & (state != COPY_FLUSH);
 
@@ -242,8 +248,9 @@ module sdd_blitter (
   assign read_address = step_address;
   assign step_advance = read_request & read_grant;
 
+  assign step_new_valid = step_advance;
+
   always_comb begin
-    step_new.valid = step_advance;
     step_new.write = (step != 3'd0);
     step_new.first = (step == 3'd1);
     step_new.last = (step == step_last);
@@ -277,8 +284,27 @@ module sdd_blitter (
   assign blit_mask = (step_3.first ? (ONES >> column_low[5:0]) : ONES) &
                      (step_3.last ? upto(column_high[5:0]) : ONES);
 
+  // unit clock
+  // The blitter stops only when its blit and its packer are both idle. Every
+  // input that can move it out of that state opens the gate in the same cycle.
+  logic unit_busy;
+  logic unit_wake;
+  logic unit_clk;
+
+  assign unit_busy = (state != IDLE) | symbol_active | (bit_position != '0) | write_valid | write_issued |
+                     (step_valid != '0) | scratch_enable | scratch_write;
+  assign unit_wake = sink_start | px_valid | agg_begin | blit_sym_valid | blit_px_valid | copy_out_valid |
+                     index_grant | index_valid | read_grant | write_grant | quiesce | cancel;
+
+  sdd_clock_gate u_idle_gate (
+    .clk(clk),
+    .enable(~rst_n | unit_busy | unit_wake),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else if (stop) begin
@@ -332,7 +358,7 @@ module sdd_blitter (
           end
         end
         BLIT_DRAIN: begin
-          if (!step_1.valid && !step_2.valid && !step_3.valid) begin
+          if (step_valid == '0) begin
             state <= IDLE;
           end
         end
@@ -358,70 +384,120 @@ module sdd_blitter (
   end
 
   // box, blit and pixel geometry
-  always_ff @(posedge clk) begin
-    if (take_agg) begin
-      box_w_last <= 8'(agg_w - 9'd1);
-      box_h_last <= 8'(agg_h - 9'd1);
-    end
+  logic box_clk;
+  logic entry_clk;
+  logic index_clk;
+  logic size_clk;
+  logic column_high_clk;
+  logic setup_clk;
+  logic step_clk;
+  logic column_first_clk;
+  logic column_clk;
+  logic index_load;
+  logic column_high_load;
+  logic step_load;
+  logic column_first_load;
+  logic column_load;
 
-    if (take_blit) begin
-      entry_hold <= blit_entry;
-    end
+  assign index_load = (state == BLIT_WAIT) & index_valid;
+  assign column_high_load = take_agg | take_copy | (state == BLIT_SETUP);
+  assign step_load = (state == BLIT_ROW) | step_advance;
+  assign column_first_load = take_blit | take_px | sink_start;
+  assign column_load = take_px | sink_start | pixel_to_scratch | pixel_to_symbol;
 
-    if (state == BLIT_WAIT && index_valid) begin
-      blit_base <= index_data[IDX_BASE_MSB:IDX_BASE_LSB];
-      blit_width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
-      blit_empty <= (index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB] == '0) | (index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB] == '0);
-    end
+  sdd_clock_gate u_cg_box (.clk(unit_clk), .enable(take_agg), .scan_en(scan_en), .gclk(box_clk));
+  sdd_clock_gate u_cg_entry (.clk(unit_clk), .enable(take_blit), .scan_en(scan_en), .gclk(entry_clk));
+  sdd_clock_gate u_cg_index (.clk(unit_clk), .enable(index_load), .scan_en(scan_en), .gclk(index_clk));
+  sdd_clock_gate u_cg_size (.clk(unit_clk), .enable(size_load), .scan_en(scan_en), .gclk(size_clk));
+  sdd_clock_gate u_cg_column_high (.clk(unit_clk), .enable(column_high_load), .scan_en(scan_en),
+                                   .gclk(column_high_clk));
+  sdd_clock_gate u_cg_setup (.clk(unit_clk), .enable(state == BLIT_SETUP), .scan_en(scan_en), .gclk(setup_clk));
+  sdd_clock_gate u_cg_step (.clk(unit_clk), .enable(step_load), .scan_en(scan_en), .gclk(step_clk));
+  sdd_clock_gate u_cg_column_first (.clk(unit_clk), .enable(column_first_load), .scan_en(scan_en),
+                                    .gclk(column_first_clk));
+  sdd_clock_gate u_cg_column (.clk(unit_clk), .enable(column_load), .scan_en(scan_en), .gclk(column_clk));
 
-    if (size_load) begin
-      column_last <= column_base + 16'(column_span) - 16'd1;
-      row_last <= row_base + 16'(row_span) - 16'd1;
-    end
+  always_ff @(posedge box_clk) begin
+    box_w_last <= 8'(agg_w - 9'd1);
+    box_h_last <= 8'(agg_h - 9'd1);
+  end
 
+  always_ff @(posedge entry_clk) begin
+    entry_hold <= blit_entry;
+  end
+
+  always_ff @(posedge index_clk) begin
+    blit_base <= index_data[IDX_BASE_MSB:IDX_BASE_LSB];
+    blit_width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
+    blit_empty <= (index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB] == '0) | (index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB] == '0);
+  end
+
+  always_ff @(posedge size_clk) begin
+    column_last <= column_base + 16'(column_span) - 16'd1;
+    row_last <= row_base + 16'(row_span) - 16'd1;
+  end
+
+  always_ff @(posedge column_high_clk) begin
     if (take_agg) begin
       column_high <= 8'(agg_w - 9'd1);
     end else if (take_copy) begin
       column_high <= box_w_last;
-    end else if (state == BLIT_SETUP) begin
+    end else begin
       column_high <= (column_last[15:8] != '0 || column_last[7:0] > box_w_last) ? box_w_last : column_last[7:0];
     end
+  end
 
-    if (state == BLIT_SETUP) begin
-      column_low <= column_first[15] ? 8'd0 : column_first[7:0];
-      step_last <= 3'(((column_last[15:8] != '0 || column_last[7:0] > box_w_last) ?
-                       {1'b0, box_w_last[7:6]} : {1'b0, column_last[7:6]}) -
-                      (column_first[15] ? 3'd0 : {1'b0, column_first[7:6]}) + 3'd1);
-    end
+  always_ff @(posedge setup_clk) begin
+    column_low <= column_first[15] ? 8'd0 : column_first[7:0];
+    step_last <= 3'(((column_last[15:8] != '0 || column_last[7:0] > box_w_last) ?
+                     {1'b0, box_w_last[7:6]} : {1'b0, column_last[7:6]}) -
+                    (column_first[15] ? 3'd0 : {1'b0, column_first[7:6]}) + 3'd1);
+  end
 
+  always_ff @(posedge step_clk) begin
     if (state == BLIT_ROW) begin
       row_shift <= row_origin[5:0];
       step <= '0;
       step_address <= blit_base + {11'b0, column_low[7:6]} - 13'd1 - row_origin[18:6];
-    end else if (step_advance) begin
+    end else begin
       step <= step + 3'd1;
       step_address <= step_address + 13'd1;
     end
+  end
 
+  always_ff @(posedge column_first_clk) begin
     if (take_blit) begin
       column_first <= blit_s;
     end else if (take_px) begin
       column_first <= blit_px_s;
-    end else if (sink_start) begin
+    end else begin
       column_first <= '0;
     end
+  end
 
+  always_ff @(posedge column_clk) begin
     if (take_px) begin
       column <= blit_px_s;
     end else if (sink_start) begin
       column <= '0;
-    end else if (pixel_to_scratch || pixel_to_symbol) begin
+    end else begin
       column <= row_end ? column_first : column + 16'd1;
     end
   end
 
   // row counter, shared by every mode
-  always_ff @(posedge clk) begin
+  logic row_clk;
+  logic row_step;
+  logic row_load;
+
+  assign row_step = ((pixel_to_scratch | pixel_to_symbol) & row_end) | ((state == BLIT_ROW) & row_above) |
+                    (step_advance & (step == step_last));
+  assign row_load = take_agg | take_copy | sink_start | take_blit | take_px | row_step | (state == CLEAR) |
+                    (copying & ~copy_stall);
+
+  sdd_clock_gate u_cg_row (.clk(unit_clk), .enable(row_load), .scan_en(scan_en), .gclk(row_clk));
+
+  always_ff @(posedge row_clk) begin
     if (take_agg || take_copy || sink_start) begin
       row <= '0;
       chunk <= '0;
@@ -446,26 +522,41 @@ module sdd_blitter (
   end
 
   // blit pipeline, matching the store's read latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A stage's fields are loaded only with a valid step and read only while valid.
+  logic step_1_clk;
+  logic step_2_clk;
+  logic step_3_clk;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_1 <= '0;
-      step_2 <= '0;
-      step_3 <= '0;
+      step_valid <= '0;
     end else if (stop) begin
-      step_1 <= '0;
-      step_2 <= '0;
-      step_3 <= '0;
+      step_valid <= '0;
     end else begin
-      step_1 <= step_new;
-      step_2 <= step_1;
-      step_3 <= step_2;
+      step_valid <= {step_valid[2:1], step_new_valid};
     end
+  end
+
+  sdd_clock_gate u_cg_step_1 (.clk(unit_clk), .enable(step_new_valid), .scan_en(scan_en), .gclk(step_1_clk));
+  sdd_clock_gate u_cg_step_2 (.clk(unit_clk), .enable(step_valid[1]), .scan_en(scan_en), .gclk(step_2_clk));
+  sdd_clock_gate u_cg_step_3 (.clk(unit_clk), .enable(step_valid[2]), .scan_en(scan_en), .gclk(step_3_clk));
+
+  always_ff @(posedge step_1_clk) begin
+    step_1 <= step_new;
+  end
+
+  always_ff @(posedge step_2_clk) begin
+    step_2 <= step_1;
+  end
+
+  always_ff @(posedge step_3_clk) begin
+    step_3 <= step_2;
   end
 
   // symbol sink
   // After the symbol's last pixel, bit_position keeps the count of the last
   // word until that word has been handed to the store.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_active <= 1'b0;
       bit_position <= '0;
@@ -486,19 +577,28 @@ module sdd_blitter (
   end
 
   // word being packed, blit spill, copy-out word
-  always_ff @(posedge clk) begin
+  logic bits_clk;
+
+  sdd_clock_gate u_cg_bits (
+    .clk(unit_clk),
+    .enable(pixel_to_symbol | take_copy | (copying & ~copy_stall) | step_valid[3]),
+    .scan_en(scan_en),
+    .gclk(bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
     if (pixel_to_symbol) begin
       bits <= packed_word;
     end else if (take_copy) begin
       bits <= '0;
     end else if (copying && !copy_stall) begin
       bits <= copy_emit ? shifted[63:0] : merged;
-    end else if (step_3.valid) begin
+    end else begin
       bits <= shifted[63:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take_copy) begin
       fill <= '0;
     end else if (copying && !copy_stall) begin
@@ -510,15 +610,19 @@ module sdd_blitter (
   logic symbol_flush;
   logic copy_write;
   logic flush_write;
+  logic write_load;
+  logic sink_address_clk;
+  logic write_clk;
 
   assign symbol_flush = pixel_to_symbol & (bit_position == 6'd63);
   assign copy_write = copying & copy_emit & ~write_valid;
   assign flush_write = (state == COPY_FLUSH) & (fill != '0) & ~write_valid;
+  assign write_load = (symbol_flush & ~write_valid) | tail_write | copy_write | flush_write;
   assign write_request = write_valid & ~write_issued;
   assign write_address = sink_address;
   assign write_mask = (write_count == '0) ? ONES : upto(write_count - 6'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_issued <= 1'b0;
@@ -532,14 +636,21 @@ module sdd_blitter (
     end
   end
 
+  sdd_clock_gate u_cg_sink_address (.clk(unit_clk), .enable(sink_start | write_issued), .scan_en(scan_en),
+                                    .gclk(sink_address_clk));
+  sdd_clock_gate u_cg_write (.clk(unit_clk), .enable(write_load), .scan_en(scan_en), .gclk(write_clk));
+
   // The address moves on when the write is done, so write_address stays put
   // while a request waits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sink_address_clk) begin
     if (sink_start) begin
       sink_address <= sink_base;
-    end else if (write_issued) begin
+    end else begin
       sink_address <= sink_address + 13'd1;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (symbol_flush && !write_valid) begin
       write_data <= packed_word;
       write_count <= '0;
@@ -549,7 +660,7 @@ module sdd_blitter (
     end else if (copy_write) begin
       write_data <= merged;
       write_count <= '0;
-    end else if (flush_write) begin
+    end else begin
       write_data <= bits;
       write_count <= fill;
     end
@@ -567,13 +678,16 @@ module sdd_blitter (
   end
 
   // scratch port
-  logic        scratch_enable;
-  logic        scratch_write;
+  logic        scratch_set;
+  logic        scratch_address_clk;
+  logic        scratch_mask_clk;
   logic [9:0]  scratch_address;
   logic        scratch_fill;
   logic [63:0] scratch_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign scratch_set = (state == CLEAR) | pixel_to_scratch | step_valid[3];
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch_enable <= 1'b0;
       scratch_write <= 1'b0;
@@ -588,7 +702,7 @@ module sdd_blitter (
       end else if (pixel_to_scratch) begin
         scratch_enable <= px_data & pixel_visible;
         scratch_write <= 1'b1;
-      end else if (step_3.valid) begin
+      end else if (step_valid[3]) begin
         scratch_enable <= step_3.write;
         scratch_write <= 1'b1;
       end else if (take_copy || (copying && !copy_stall && !copy_last)) begin
@@ -597,23 +711,40 @@ module sdd_blitter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sdd_clock_gate u_cg_scratch_address (
+    .clk(unit_clk),
+    .enable(scratch_set | take_copy | (copying & ~copy_stall)),
+    .scan_en(scan_en),
+    .gclk(scratch_address_clk)
+  );
+
+  sdd_clock_gate u_cg_scratch_mask (.clk(unit_clk), .enable(scratch_set), .scan_en(scan_en),
+                                    .gclk(scratch_mask_clk));
+
+  always_ff @(posedge scratch_address_clk) begin
     if (state == CLEAR) begin
       scratch_address <= {row[7:0], chunk};
+    end else if (pixel_to_scratch) begin
+      scratch_address <= {row[7:0], column[7:6]};
+    end else if (step_valid[3]) begin
+      scratch_address <= step_3.target;
+    end else if (take_copy) begin
+      scratch_address <= '0;
+    end else begin
+      scratch_address <= last_chunk ? {8'(row[7:0] + 8'd1), 2'b00} : {row[7:0], 2'(chunk + 2'd1)};
+    end
+  end
+
+  always_ff @(posedge scratch_mask_clk) begin
+    if (state == CLEAR) begin
       scratch_fill <= 1'b0;
       scratch_mask <= ONES;
     end else if (pixel_to_scratch) begin
-      scratch_address <= {row[7:0], column[7:6]};
       scratch_fill <= 1'b1;
       scratch_mask <= pixel_onehot;
-    end else if (step_3.valid) begin
-      scratch_address <= step_3.target;
+    end else begin
       scratch_fill <= 1'b1;
       scratch_mask <= merged & blit_mask;
-    end else if (take_copy) begin
-      scratch_address <= '0;
-    end else if (copying && !copy_stall) begin
-      scratch_address <= last_chunk ? {8'(row[7:0] + 8'd1), 2'b00} : {row[7:0], 2'(chunk + 2'd1)};
     end
   end
 

@@ -14,6 +14,7 @@ module sdd_fetch (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        quiesce,
+  input  logic        scan_en,
 
   input  logic        freq_valid,
   input  logic [3:0]  freq_code,
@@ -78,11 +79,25 @@ module sdd_fetch (
   assign index_request = start & (head_code == RESP_OK);
   assign index_entry = head_entry;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_code[queue_write] <= freq_code;
-      queue_entry[queue_write] <= freq_entry;
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic       entry_clk;
+    logic [3:0] code;
+    logic [9:0] entry;
+
+    sdd_clock_gate u_cg_queue (
+      .clk(clk),
+      .enable(push & (queue_write == 2'(i))),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      code <= freq_code;
+      entry <= freq_entry;
     end
+
+    assign queue_code[i] = code;
+    assign queue_entry[i] = entry;
   end
 
   // Quiesce drops every queued request but the one being sent.
@@ -232,41 +247,71 @@ module sdd_fetch (
   end
 
   // size and counters
-  always_ff @(posedge clk) begin
-    if (start) begin
-      width <= '0;
-      height <= '0;
-    end
+  logic size_clk;
+
+  sdd_clock_gate u_cg_size (
+    .clk(clk),
+    .enable(start | (state == INDEX_DATA)),
+    .scan_en(scan_en),
+    .gclk(size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     if (state == INDEX_DATA) begin
       width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
       height <= index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB];
+    end else begin
+      width <= '0;
+      height <= '0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // address and counters
+  logic words_clk;
+  logic beats_clk;
+
+  sdd_clock_gate u_cg_words (
+    .clk(clk),
+    .enable((state == INDEX_DATA) | ((state == DATA) & ~sized) | next_request),
+    .scan_en(scan_en),
+    .gclk(words_clk)
+  );
+
+  sdd_clock_gate u_cg_beats (
+    .clk(clk),
+    .enable((state == INDEX_DATA) | ((state == DATA) & (~sized | take))),
+    .scan_en(scan_en),
+    .gclk(beats_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sized <= 1'b0;
       next_address <= '0;
       words_left <= '0;
+    end else if (state == INDEX_DATA) begin
+      next_address <= index_data[IDX_BASE_MSB:IDX_BASE_LSB] + 13'd1;
+    end else if (state == DATA && !sized) begin
+      words_left <= words_total - 13'd1;
+    end else if (next_request) begin
+      next_address <= next_address + 13'd1;
+      words_left <= words_left - 13'd1;
+    end
+  end
+
+  always_ff @(posedge beats_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sized <= 1'b0;
       beats_left <= '0;
       beat_index <= '0;
     end else if (state == INDEX_DATA) begin
       sized <= 1'b0;
-      next_address <= index_data[IDX_BASE_MSB:IDX_BASE_LSB] + 13'd1;
       beat_index <= '0;
-    end else if (state == DATA && !sized) begin
+    end else if (!sized) begin
       sized <= 1'b1;
-      words_left <= words_total - 13'd1;
       beats_left <= beats_total;
     end else begin
-      if (next_request) begin
-        next_address <= next_address + 13'd1;
-        words_left <= words_left - 13'd1;
-      end
-      if (state == DATA && take) begin
-        beats_left <= beats_left - 15'd1;
-        beat_index <= word_done ? 2'd0 : beat_index + 2'd1;
-      end
+      beats_left <= beats_left - 15'd1;
+      beat_index <= word_done ? 2'd0 : beat_index + 2'd1;
     end
   end
 
@@ -277,10 +322,22 @@ module sdd_fetch (
   end
 
   // prefetch buffer
-  always_ff @(posedge clk) begin
-    if (returning[2]) begin
-      buffer[buffer_write] <= word_data;
+  for (genvar i = 0; i < BUFFER_WORDS; i++) begin : g_buffer
+    logic        word_clk;
+    logic [63:0] word;
+
+    sdd_clock_gate u_cg_buffer (
+      .clk(clk),
+      .enable(returning[2] & (buffer_write == POINTER_BITS'(i))),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= word_data;
     end
+
+    assign buffer[i] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

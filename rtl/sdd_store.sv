@@ -12,6 +12,7 @@ module sdd_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        quiesce,
+  input  logic        scan_en,
 
   // segment
   input  logic        seg_begin,
@@ -122,6 +123,7 @@ module sdd_store (
     .clk(clk),
     .rst_n(rst_n),
     .quiesce(quiesce),
+    .scan_en(scan_en),
     .freq_valid(freq_valid),
     .freq_code(freq_code),
     .freq_entry(freq_entry),
@@ -182,6 +184,7 @@ module sdd_store (
     .rst_n(rst_n),
     .quiesce(quiesce),
     .cancel(seg_abort),
+    .scan_en(scan_en),
     .sink_start(sink_start),
     .sink_base(word_pointer),
     .sink_width(alloc_width),
@@ -329,16 +332,31 @@ module sdd_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic index_request_clk;
+  logic index_din_clk;
+
+  sdd_clock_gate u_cg_index_request (
+    .clk(clk),
+    .enable(alloc_grant | export_valid | export_grant | blit_index_grant | decoder_index_grant),
+    .scan_en(scan_en),
+    .gclk(index_request_clk)
+  );
+
+  sdd_clock_gate u_cg_index_din (
+    .clk(clk),
+    .enable(alloc_grant | export_valid),
+    .scan_en(scan_en),
+    .gclk(index_din_clk)
+  );
+
+  always_ff @(posedge index_request_clk) begin
     if (alloc_grant) begin
       index_write <= 1'b1;
       index_address <= alloc_entry;
-      index_din <= {word_pointer, alloc_width, alloc_height};
       index_tag <= TAG_NONE;
     end else if (export_valid) begin
       index_write <= 1'b1;
       index_address <= export_entry;
-      index_din <= index_dout;
       index_tag <= TAG_NONE;
     end else if (export_grant) begin
       index_write <= 1'b0;
@@ -348,10 +366,18 @@ module sdd_store (
       index_write <= 1'b0;
       index_address <= blit_index_entry;
       index_tag <= TAG_BLITTER;
-    end else if (decoder_index_grant) begin
+    end else begin
       index_write <= 1'b0;
       index_address <= idx_rd_entry;
       index_tag <= TAG_DECODER;
+    end
+  end
+
+  always_ff @(posedge index_din_clk) begin
+    if (alloc_grant) begin
+      index_din <= {word_pointer, alloc_width, alloc_height};
+    end else begin
+      index_din <= index_dout;
     end
   end
 
@@ -368,15 +394,29 @@ module sdd_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seg_begin) begin
-      seg_entry_base <= entry_pointer[9:0];
-      seg_first_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
-    end
+  logic segment_clk;
+
+  sdd_clock_gate u_cg_segment (.clk(clk), .enable(seg_begin), .scan_en(scan_en), .gclk(segment_clk));
+
+  always_ff @(posedge segment_clk) begin
+    seg_entry_base <= entry_pointer[9:0];
+    seg_first_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
   end
 
   // pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointers_clk;
+  logic marks_clk;
+
+  sdd_clock_gate u_cg_pointers (
+    .clk(clk),
+    .enable(store_clear | seg_abort | seg_begin | alloc_grant),
+    .scan_en(scan_en),
+    .gclk(pointers_clk)
+  );
+
+  sdd_clock_gate u_cg_marks (.clk(clk), .enable(store_clear | commit), .scan_en(scan_en), .gclk(marks_clk));
+
+  always_ff @(posedge pointers_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_pointer <= '0;
       entry_pointer <= '0;
@@ -396,7 +436,7 @@ module sdd_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge marks_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_mark <= '0;
       entry_mark <= '0;
@@ -452,14 +492,31 @@ module sdd_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_state == ALLOC_IDLE && sym_alloc) begin
-      alloc_width <= sym_w;
-      alloc_height <= sym_h;
-      alloc_entry <= sym_entry;
+  logic alloc_take;
+  logic alloc_clk;
+  logic multiply_clk;
+
+  assign alloc_take = (alloc_state == ALLOC_IDLE) & sym_alloc;
+
+  sdd_clock_gate u_cg_alloc (.clk(clk), .enable(alloc_take), .scan_en(scan_en), .gclk(alloc_clk));
+  sdd_clock_gate u_cg_multiply (
+    .clk(clk),
+    .enable(alloc_take | (alloc_state == ALLOC_MULTIPLY)),
+    .scan_en(scan_en),
+    .gclk(multiply_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_width <= sym_w;
+    alloc_height <= sym_h;
+    alloc_entry <= sym_entry;
+  end
+
+  always_ff @(posedge multiply_clk) begin
+    if (alloc_take) begin
       alloc_pixels <= '0;
       alloc_bit <= 4'd8;
-    end else if (alloc_state == ALLOC_MULTIPLY) begin
+    end else begin
       alloc_pixels <= {alloc_pixels[17:0], 1'b0} + (height_bits[alloc_bit] ? {9'b0, alloc_width} : 19'd0);
       alloc_bit <= alloc_bit - 4'd1;
     end
@@ -522,13 +579,31 @@ module sdd_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (export_state == EXPORT_IDLE && exp_valid) begin
-      export_source <= exp_src_entry;
-    end
+  logic export_source_clk;
+  logic export_entry_clk;
+
+  sdd_clock_gate u_cg_export_source (
+    .clk(clk),
+    .enable((export_state == EXPORT_IDLE) & exp_valid),
+    .scan_en(scan_en),
+    .gclk(export_source_clk)
+  );
+
+  sdd_clock_gate u_cg_export_entry (
+    .clk(clk),
+    .enable(seg_begin | export_valid),
+    .scan_en(scan_en),
+    .gclk(export_entry_clk)
+  );
+
+  always_ff @(posedge export_source_clk) begin
+    export_source <= exp_src_entry;
+  end
+
+  always_ff @(posedge export_entry_clk) begin
     if (seg_begin) begin
       export_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
-    end else if (export_valid) begin
+    end else begin
       export_entry <= export_entry + 10'd1;
     end
   end
@@ -575,30 +650,51 @@ module sdd_store (
   logic [9:0]       bank_addr [BANKS];
   logic [63:0]      bank_dout [BANKS];
 
+  logic [BANKS-1:0] bank_select;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_select[b] = (fetch_word_request & (fetch_bank == 3'(b))) |
+                       (write_grant & (write_bank == 3'(b))) |
+                       (read_grant & (read_address[12:10] == 3'(b)));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_men <= '0;
       bank_wen <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_men[b] <= (fetch_word_request & (fetch_bank == 3'(b))) |
-                       (write_grant & (write_bank == 3'(b))) |
-                       (read_grant & (read_address[12:10] == 3'(b)));
+        bank_men[b] <= bank_select[b];
         bank_wen[b] <= write_grant & (write_bank == 3'(b));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // A bank's address is loaded only for an access to it; the macro ignores it otherwise.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_address
+    logic       address_clk;
+    logic [9:0] address;
+
+    sdd_clock_gate u_cg_bank_address (
+      .clk(clk),
+      .enable(bank_select[b]),
+      .scan_en(scan_en),
+      .gclk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (fetch_word_request && fetch_bank == 3'(b)) begin
-        bank_addr[b] <= fetch_word_address[9:0];
+        address <= fetch_word_address[9:0];
       end else if (write_grant && write_bank == 3'(b)) begin
-        bank_addr[b] <= write_address[9:0];
+        address <= write_address[9:0];
       end else begin
-        bank_addr[b] <= read_address[9:0];
+        address <= read_address[9:0];
       end
     end
+
+    assign bank_addr[b] = address;
   end
 
   // read returns

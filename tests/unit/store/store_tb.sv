@@ -88,6 +88,7 @@ module store_tb;
     .clk(clk),
     .rst_n(rst_n),
     .quiesce(quiesce),
+    .scan_en(1'b0),
     .seg_begin(seg_begin),
     .seg_num_new(seg_num_new),
     .seg_num_ex(seg_num_ex),
