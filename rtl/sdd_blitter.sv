@@ -418,23 +418,31 @@ module sdd_blitter (
   sdd_clock_gate u_cg_column (.clk(unit_clk), .enable(column_load), .scan_en(scan_en), .gclk(column_clk));
 
   always_ff @(posedge box_clk) begin
-    box_w_last <= 8'(agg_w - 9'd1);
-    box_h_last <= 8'(agg_h - 9'd1);
+    if (take_agg) begin
+      box_w_last <= 8'(agg_w - 9'd1);
+      box_h_last <= 8'(agg_h - 9'd1);
+    end
   end
 
   always_ff @(posedge entry_clk) begin
-    entry_hold <= blit_entry;
+    if (take_blit) begin
+      entry_hold <= blit_entry;
+    end
   end
 
   always_ff @(posedge index_clk) begin
-    blit_base <= index_data[IDX_BASE_MSB:IDX_BASE_LSB];
-    blit_width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
-    blit_empty <= (index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB] == '0) | (index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB] == '0);
+    if (index_load) begin
+      blit_base <= index_data[IDX_BASE_MSB:IDX_BASE_LSB];
+      blit_width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
+      blit_empty <= (index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB] == '0) | (index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB] == '0);
+    end
   end
 
   always_ff @(posedge size_clk) begin
-    column_last <= column_base + 16'(column_span) - 16'd1;
-    row_last <= row_base + 16'(row_span) - 16'd1;
+    if (size_load) begin
+      column_last <= column_base + 16'(column_span) - 16'd1;
+      row_last <= row_base + 16'(row_span) - 16'd1;
+    end
   end
 
   always_ff @(posedge column_high_clk) begin
@@ -442,16 +450,18 @@ module sdd_blitter (
       column_high <= 8'(agg_w - 9'd1);
     end else if (take_copy) begin
       column_high <= box_w_last;
-    end else begin
+    end else if (state == BLIT_SETUP) begin
       column_high <= (column_last[15:8] != '0 || column_last[7:0] > box_w_last) ? box_w_last : column_last[7:0];
     end
   end
 
   always_ff @(posedge setup_clk) begin
-    column_low <= column_first[15] ? 8'd0 : column_first[7:0];
-    step_last <= 3'(((column_last[15:8] != '0 || column_last[7:0] > box_w_last) ?
-                     {1'b0, box_w_last[7:6]} : {1'b0, column_last[7:6]}) -
-                    (column_first[15] ? 3'd0 : {1'b0, column_first[7:6]}) + 3'd1);
+    if (state == BLIT_SETUP) begin
+      column_low <= column_first[15] ? 8'd0 : column_first[7:0];
+      step_last <= 3'(((column_last[15:8] != '0 || column_last[7:0] > box_w_last) ?
+                       {1'b0, box_w_last[7:6]} : {1'b0, column_last[7:6]}) -
+                      (column_first[15] ? 3'd0 : {1'b0, column_first[7:6]}) + 3'd1);
+    end
   end
 
   always_ff @(posedge step_clk) begin
@@ -459,7 +469,7 @@ module sdd_blitter (
       row_shift <= row_origin[5:0];
       step <= '0;
       step_address <= blit_base + {11'b0, column_low[7:6]} - 13'd1 - row_origin[18:6];
-    end else begin
+    end else if (step_advance) begin
       step <= step + 3'd1;
       step_address <= step_address + 13'd1;
     end
@@ -470,7 +480,7 @@ module sdd_blitter (
       column_first <= blit_s;
     end else if (take_px) begin
       column_first <= blit_px_s;
-    end else begin
+    end else if (sink_start) begin
       column_first <= '0;
     end
   end
@@ -480,7 +490,7 @@ module sdd_blitter (
       column <= blit_px_s;
     end else if (sink_start) begin
       column <= '0;
-    end else begin
+    end else if (pixel_to_scratch || pixel_to_symbol) begin
       column <= row_end ? column_first : column + 16'd1;
     end
   end
@@ -542,15 +552,21 @@ module sdd_blitter (
   sdd_clock_gate u_cg_step_3 (.clk(unit_clk), .enable(step_valid[2]), .scan_en(scan_en), .gclk(step_3_clk));
 
   always_ff @(posedge step_1_clk) begin
-    step_1 <= step_new;
+    if (step_new_valid) begin
+      step_1 <= step_new;
+    end
   end
 
   always_ff @(posedge step_2_clk) begin
-    step_2 <= step_1;
+    if (step_valid[1]) begin
+      step_2 <= step_1;
+    end
   end
 
   always_ff @(posedge step_3_clk) begin
-    step_3 <= step_2;
+    if (step_valid[2]) begin
+      step_3 <= step_2;
+    end
   end
 
   // symbol sink
@@ -593,7 +609,7 @@ module sdd_blitter (
       bits <= '0;
     end else if (copying && !copy_stall) begin
       bits <= copy_emit ? shifted[63:0] : merged;
-    end else begin
+    end else if (step_valid[3]) begin
       bits <= shifted[63:0];
     end
   end
@@ -645,7 +661,7 @@ module sdd_blitter (
   always_ff @(posedge sink_address_clk) begin
     if (sink_start) begin
       sink_address <= sink_base;
-    end else begin
+    end else if (write_issued) begin
       sink_address <= sink_address + 13'd1;
     end
   end
@@ -660,7 +676,7 @@ module sdd_blitter (
     end else if (copy_write) begin
       write_data <= merged;
       write_count <= '0;
-    end else begin
+    end else if (flush_write) begin
       write_data <= bits;
       write_count <= fill;
     end
@@ -730,7 +746,7 @@ module sdd_blitter (
       scratch_address <= step_3.target;
     end else if (take_copy) begin
       scratch_address <= '0;
-    end else begin
+    end else if (copying && !copy_stall) begin
       scratch_address <= last_chunk ? {8'(row[7:0] + 8'd1), 2'b00} : {row[7:0], 2'(chunk + 2'd1)};
     end
   end
@@ -742,7 +758,7 @@ module sdd_blitter (
     end else if (pixel_to_scratch) begin
       scratch_fill <= 1'b1;
       scratch_mask <= pixel_onehot;
-    end else begin
+    end else if (step_valid[3]) begin
       scratch_fill <= 1'b1;
       scratch_mask <= merged & blit_mask;
     end

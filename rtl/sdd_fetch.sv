@@ -92,8 +92,10 @@ module sdd_fetch (
     );
 
     always_ff @(posedge entry_clk) begin
-      code <= freq_code;
-      entry <= freq_entry;
+      if (push && queue_write == 2'(i)) begin
+        code <= freq_code;
+        entry <= freq_entry;
+      end
     end
 
     assign queue_code[i] = code;
@@ -260,7 +262,7 @@ module sdd_fetch (
     if (state == INDEX_DATA) begin
       width <= index_data[IDX_WIDTH_MSB:IDX_WIDTH_LSB];
       height <= index_data[IDX_HEIGHT_MSB:IDX_HEIGHT_LSB];
-    end else begin
+    end else if (start) begin
       width <= '0;
       height <= '0;
     end
@@ -306,10 +308,10 @@ module sdd_fetch (
     end else if (state == INDEX_DATA) begin
       sized <= 1'b0;
       beat_index <= '0;
-    end else if (!sized) begin
+    end else if (state == DATA && !sized) begin
       sized <= 1'b1;
       beats_left <= beats_total;
-    end else begin
+    end else if (state == DATA && take) begin
       beats_left <= beats_left - 15'd1;
       beat_index <= word_done ? 2'd0 : beat_index + 2'd1;
     end
@@ -334,7 +336,9 @@ module sdd_fetch (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= word_data;
+      if (returning[2] && buffer_write == POINTER_BITS'(i)) begin
+        word <= word_data;
+      end
     end
 
     assign buffer[i] = word;

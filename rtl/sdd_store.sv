@@ -366,7 +366,7 @@ module sdd_store (
       index_write <= 1'b0;
       index_address <= blit_index_entry;
       index_tag <= TAG_BLITTER;
-    end else begin
+    end else if (decoder_index_grant) begin
       index_write <= 1'b0;
       index_address <= idx_rd_entry;
       index_tag <= TAG_DECODER;
@@ -376,7 +376,7 @@ module sdd_store (
   always_ff @(posedge index_din_clk) begin
     if (alloc_grant) begin
       index_din <= {word_pointer, alloc_width, alloc_height};
-    end else begin
+    end else if (export_valid) begin
       index_din <= index_dout;
     end
   end
@@ -399,8 +399,10 @@ module sdd_store (
   sdd_clock_gate u_cg_segment (.clk(clk), .enable(seg_begin), .scan_en(scan_en), .gclk(segment_clk));
 
   always_ff @(posedge segment_clk) begin
-    seg_entry_base <= entry_pointer[9:0];
-    seg_first_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
+    if (seg_begin) begin
+      seg_entry_base <= entry_pointer[9:0];
+      seg_first_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
+    end
   end
 
   // pointers
@@ -507,16 +509,18 @@ module sdd_store (
   );
 
   always_ff @(posedge alloc_clk) begin
-    alloc_width <= sym_w;
-    alloc_height <= sym_h;
-    alloc_entry <= sym_entry;
+    if (alloc_take) begin
+      alloc_width <= sym_w;
+      alloc_height <= sym_h;
+      alloc_entry <= sym_entry;
+    end
   end
 
   always_ff @(posedge multiply_clk) begin
     if (alloc_take) begin
       alloc_pixels <= '0;
       alloc_bit <= 4'd8;
-    end else begin
+    end else if (alloc_state == ALLOC_MULTIPLY) begin
       alloc_pixels <= {alloc_pixels[17:0], 1'b0} + (height_bits[alloc_bit] ? {9'b0, alloc_width} : 19'd0);
       alloc_bit <= alloc_bit - 4'd1;
     end
@@ -597,13 +601,15 @@ module sdd_store (
   );
 
   always_ff @(posedge export_source_clk) begin
-    export_source <= exp_src_entry;
+    if (export_state == EXPORT_IDLE && exp_valid) begin
+      export_source <= exp_src_entry;
+    end
   end
 
   always_ff @(posedge export_entry_clk) begin
     if (seg_begin) begin
       export_entry <= 10'(entry_pointer + {1'b0, seg_num_new[9:0]});
-    end else begin
+    end else if (export_valid) begin
       export_entry <= export_entry + 10'd1;
     end
   end
@@ -689,7 +695,7 @@ module sdd_store (
         address <= fetch_word_address[9:0];
       end else if (write_grant && write_bank == 3'(b)) begin
         address <= write_address[9:0];
-      end else begin
+      end else if (read_grant && read_address[12:10] == 3'(b)) begin
         address <= read_address[9:0];
       end
     end

@@ -161,6 +161,173 @@ module store_tb;
     .bist_fail_store(bist_fail_store)
   );
 
+`ifdef UNGATED_REFERENCE
+  // ungated copy of the store on the same inputs, compared at every falling edge
+  logic        open_seg_begin_done;
+  logic        open_seg_begin_ok;
+  logic [9:0]  open_seg_entry_base;
+  logic        open_sym_alloc_done;
+  logic        open_sym_alloc_ok;
+  logic        open_sink_idle;
+  logic        open_idx_rd_ready;
+  logic        open_idx_rd_rvalid;
+  logic [31:0] open_idx_rd_data;
+  logic        open_word_rd_ready;
+  logic        open_word_rd_rvalid;
+  logic [63:0] open_word_rd_data;
+  logic        open_agg_ready;
+  logic        open_blit_sym_ready;
+  logic        open_blit_px_ready;
+  logic        open_copy_out_ready;
+  logic        open_agg_idle;
+  logic        open_exp_ready;
+  logic        open_seg_commit_done;
+  logic [9:0]  open_seg_first_entry;
+  logic        open_freq_ready;
+  logic        open_fetch_busy;
+  logic [15:0] open_out_data;
+  logic        open_out_valid;
+  logic        open_out_last;
+  logic [7:0]  open_bist_fail_store;
+
+  sdd_store_open open (
+    .clk(clk),
+    .rst_n(rst_n),
+    .quiesce(quiesce),
+    .scan_en(1'b0),
+    .seg_begin(seg_begin),
+    .seg_num_new(seg_num_new),
+    .seg_num_ex(seg_num_ex),
+    .seg_begin_done(open_seg_begin_done),
+    .seg_begin_ok(open_seg_begin_ok),
+    .seg_entry_base(open_seg_entry_base),
+    .seg_abort(seg_abort),
+    .sym_alloc(sym_alloc),
+    .sym_w(sym_w),
+    .sym_h(sym_h),
+    .sym_entry(sym_entry),
+    .sym_alloc_done(open_sym_alloc_done),
+    .sym_alloc_ok(open_sym_alloc_ok),
+    .px_valid(px_valid),
+    .px_data(px_data),
+    .sink_idle(open_sink_idle),
+    .idx_rd_valid(idx_rd_valid),
+    .idx_rd_entry(idx_rd_entry),
+    .idx_rd_ready(open_idx_rd_ready),
+    .idx_rd_rvalid(open_idx_rd_rvalid),
+    .idx_rd_data(open_idx_rd_data),
+    .word_rd_valid(word_rd_valid),
+    .word_rd_addr(word_rd_addr),
+    .word_rd_ready(open_word_rd_ready),
+    .word_rd_rvalid(open_word_rd_rvalid),
+    .word_rd_data(open_word_rd_data),
+    .agg_begin(agg_begin),
+    .agg_w(agg_w),
+    .agg_h(agg_h),
+    .agg_ready(open_agg_ready),
+    .blit_sym_valid(blit_sym_valid),
+    .blit_entry(blit_entry),
+    .blit_s(blit_s),
+    .blit_t(blit_t),
+    .blit_sym_ready(open_blit_sym_ready),
+    .blit_px_valid(blit_px_valid),
+    .blit_px_s(blit_px_s),
+    .blit_px_t(blit_px_t),
+    .blit_px_w(blit_px_w),
+    .blit_px_h(blit_px_h),
+    .blit_px_ready(open_blit_px_ready),
+    .copy_out_valid(copy_out_valid),
+    .copy_out_ready(open_copy_out_ready),
+    .agg_idle(open_agg_idle),
+    .exp_valid(exp_valid),
+    .exp_src_entry(exp_src_entry),
+    .exp_ready(open_exp_ready),
+    .exp_done(exp_done),
+    .seg_commit_done(open_seg_commit_done),
+    .seg_first_entry(open_seg_first_entry),
+    .freq_valid(freq_valid),
+    .freq_code(freq_code),
+    .freq_entry(freq_entry),
+    .freq_ready(open_freq_ready),
+    .fetch_busy(open_fetch_busy),
+    .store_clear(store_clear),
+    .out_data(open_out_data),
+    .out_valid(open_out_valid),
+    .out_last(open_out_last),
+    .out_ready(out_ready),
+    .bist_en(1'b0),
+    .bist_port(1'b0),
+    .bist_men(1'b0),
+    .bist_wen(1'b0),
+    .bist_addr(10'd0),
+    .bist_wdata(1'b0),
+    .bist_check(1'b0),
+    .bist_expect(1'b0),
+    .bist_clear(1'b0),
+    .bist_fail_store(open_bist_fail_store)
+  );
+
+  // Ports, and the SRAM inputs where the macro takes them. A bank's address is compared only
+  // with its enable, because the gated store holds it between accesses.
+  int mismatches = 0;
+  int stopped_cycles = 0;
+  int first_stopped = 0;
+  int first_stopped_woken = 0;
+  bit blitter_was_busy = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if ({seg_begin_done, seg_begin_ok, seg_entry_base, sym_alloc_done, sym_alloc_ok, sink_idle, idx_rd_ready,
+           idx_rd_rvalid, idx_rd_data, word_rd_ready, word_rd_rvalid, word_rd_data, agg_ready, blit_sym_ready,
+           blit_px_ready, copy_out_ready, agg_idle, exp_ready, seg_commit_done, seg_first_entry, freq_ready,
+           fetch_busy, out_data, out_valid, out_last, bist_fail_store} !==
+          {open_seg_begin_done, open_seg_begin_ok, open_seg_entry_base, open_sym_alloc_done, open_sym_alloc_ok,
+           open_sink_idle, open_idx_rd_ready, open_idx_rd_rvalid, open_idx_rd_data, open_word_rd_ready,
+           open_word_rd_rvalid, open_word_rd_data, open_agg_ready, open_blit_sym_ready, open_blit_px_ready,
+           open_copy_out_ready, open_agg_idle, open_exp_ready, open_seg_commit_done, open_seg_first_entry,
+           open_freq_ready, open_fetch_busy, open_out_data, open_out_valid, open_out_last,
+           open_bist_fail_store}) begin
+        mismatches++;
+        if (mismatches <= 5) fail("ports differ from the ungated store");
+      end
+      if ({dut.bank_men, dut.bank_wen, dut.scratch_men, dut.scratch_wen, dut.scratch_addr, dut.scratch_din,
+           dut.scratch_bm, dut.index_men} !==
+          {open.bank_men, open.bank_wen, open.scratch_men, open.scratch_wen, open.scratch_addr, open.scratch_din,
+           open.scratch_bm, open.index_men}) begin
+        mismatches++;
+        if (mismatches <= 5) fail("SRAM enables or scratch inputs differ from the ungated store");
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (dut.bank_men[b] && dut.bank_addr[b] !== open.bank_addr[b]) begin
+          mismatches++;
+          if (mismatches <= 5) fail($sformatf("bank %0d address differs from the ungated store", b));
+        end
+      end
+      if ((dut.bank_wen != '0) && {dut.write_data, dut.write_mask} !== {open.write_data, open.write_mask}) begin
+        mismatches++;
+        if (mismatches <= 5) fail("bank write data differs from the ungated store");
+      end
+      if (dut.index_men && {dut.index_wen, dut.u_index.addr, dut.index_din & {32{dut.index_wen}}} !==
+                           {open.index_wen, open.u_index.addr, open.index_din & {32{open.index_wen}}}) begin
+        mismatches++;
+        if (mismatches <= 5) fail("index request differs from the ungated store");
+      end
+      if (!dut.u_blitter.u_idle_gate.enable) stopped_cycles++;
+      if (blitter_was_busy && !dut.u_blitter.unit_busy) begin
+        first_stopped++;
+        if (dut.u_blitter.unit_wake) first_stopped_woken++;
+      end
+      blitter_was_busy = dut.u_blitter.unit_busy;
+    end
+  end
+
+  final begin
+    $display("compared with the ungated store in %0d cycles, %0d differed", cycle, mismatches);
+    $display("blitter stopped in %0d cycles; %0d first stopped cycles, %0d of them with a wake input",
+             stopped_cycles, first_stopped, first_stopped_woken);
+  end
+`endif
+
   // ------------------------------------------------------------------
   // reference model
   int          errors = 0;
