@@ -72,7 +72,8 @@ xcheck-netlist: $(SIM_CELLS)
 	cat $(SIM_BUILD)/xcheck_netlist.txt
 
 # Unit testbenches of tests/unit, each in its own folder; the parser's bench is also run on a copy
-# of the parser whose clears of stat_full win over a refusal, where it must fail
+# of the parser whose clears of stat_full win over a refusal, and the store's on a blitter whose idle
+# gate misses sink_start, where each must fail
 UNIT_BUILD ?= $(BUILD)/unit
 UNIT_JOBS ?= 3
 
@@ -81,4 +82,6 @@ unit-benches:
 	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh
 	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh clear-first
 	BUILD=$(UNIT_BUILD)/store JOBS=$(UNIT_JOBS) tests/unit/store/run.sh
+	BUILD=$(UNIT_BUILD)/store_wake JOBS=$(UNIT_JOBS) tests/unit/store_wake/run.sh
+	BUILD=$(UNIT_BUILD)/store_wake JOBS=$(UNIT_JOBS) tests/unit/store_wake/run.sh drop-sink-start
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
