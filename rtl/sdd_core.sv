@@ -355,6 +355,7 @@ module sdd_core #(
     .clk(clk),
     .rst_n(rst_n),
     .quiesce(quiesce),
+    .scan_en(scan_en),
     .seg_begin(seg_begin),
     .seg_num_new(seg_num_new),
     .seg_num_ex(seg_num_ex),

@@ -219,6 +219,7 @@ module f1_window (
     .clk(clk),
     .rst_n(rst_n),
     .quiesce(quiesce),
+    .scan_en(scan_en),
     .seg_begin(seg_begin),
     .seg_num_new(seg_num_new),
     .seg_num_ex(seg_num_ex),
