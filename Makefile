@@ -207,7 +207,7 @@ check-hold: $(FINAL_DEF)
 
 # Scan shift, MBIST and the reset check on the routed netlist; the first two are hand-off results.
 routed-sims: $(FINAL_DEF)
-	$(MAKE) scan-sim mbist-sim xcheck-netlist NETLIST=$(ROUTED_NETLIST) SCAN_REPORT=$(LAYOUT_DIR)/2_place.log \
+	$(MAKE) scan-sim mbist-sim mbist-faults xcheck-netlist NETLIST=$(ROUTED_NETLIST) SCAN_REPORT=$(LAYOUT_DIR)/2_place.log \
 		SIM_BUILD=$(BUILD)/sim/routed
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/sim/routed/scan_shift.txt $(BUILD)/sim/routed/mbist.txt $(HANDOFF)/

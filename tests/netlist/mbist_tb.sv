@@ -9,7 +9,6 @@ module mbist_tb;
   localparam real TCK_HALF_NS = 50.0;
   localparam real TCK_OFFSET_NS = 17.0;
   localparam real RESET_NS = 100.0;
-  localparam logic [31:0] IDCODE = sdd_pkg::IDCODE_VALUE;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
@@ -147,6 +146,101 @@ module mbist_tb;
                      status[28:17], status[16:0]);
   endfunction
 
+  // Stuck cell. +fault=NAME sticks one bit of one SRAM model's array at fault_value, rewritten at
+  // every falling clk edge, so that a March write of the other value is lost before the next read.
+  // The model's array lies under the macro instance, whose name differs between the RTL and a
+  // flat netlist.
+`ifdef MBIST_RTL
+  `define SDD_BANK0   dut.u_core.u_store.u_bank0.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK1   dut.u_core.u_store.u_bank1.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK2   dut.u_core.u_store.u_bank2.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK3   dut.u_core.u_store.u_bank3.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK4   dut.u_core.u_store.u_bank4.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK5   dut.u_core.u_store.u_bank5.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_SCRATCH dut.u_core.u_store.u_scratch.g_w64.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_INDEX   dut.u_core.u_store.u_index.g_w32.u_mem.i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_RCTX0   dut.u_core.u_dict.u_rctx0.u_mem.memory
+  `define SDD_RCTX1   dut.u_core.u_dict.u_rctx1.u_mem.memory
+  `define SDD_ICTX0   dut.u_core.u_dict.u_ictx0.u_mem.memory
+  `define SDD_ICTX1   dut.u_core.u_dict.u_ictx1.u_mem.memory
+`else
+  `define SDD_BANK0   dut.\u_core.u_store.u_bank0.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK1   dut.\u_core.u_store.u_bank1.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK2   dut.\u_core.u_store.u_bank2.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK3   dut.\u_core.u_store.u_bank3.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK4   dut.\u_core.u_store.u_bank4.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_BANK5   dut.\u_core.u_store.u_bank5.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_SCRATCH dut.\u_core.u_store.u_scratch.g_w64.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_INDEX   dut.\u_core.u_store.u_index.g_w32.u_mem .i_SRAM_1P_behavioral_bm_bist.memory
+  `define SDD_RCTX0   dut.\u_core.u_dict.u_rctx0.u_mem .memory
+  `define SDD_RCTX1   dut.\u_core.u_dict.u_rctx1.u_mem .memory
+  `define SDD_ICTX0   dut.\u_core.u_dict.u_ictx0.u_mem .memory
+  `define SDD_ICTX1   dut.\u_core.u_dict.u_ictx1.u_mem .memory
+`endif
+
+  string fault_name = "none";
+  int fault_memory = -1;
+  int fault_address;
+  int fault_bit;
+  bit fault_value;
+
+  task automatic choose_fault();
+    if (!$value$plusargs("fault=%s", fault_name))
+      fault_name = "none";
+    if (!$value$plusargs("fault_address=%d", fault_address))
+      fault_address = 677;
+    if (!$value$plusargs("fault_bit=%d", fault_bit))
+      fault_bit = 21;
+    if (!$value$plusargs("fault_value=%d", fault_value))
+      fault_value = 1'b0;
+    case (fault_name)
+      "none":    fault_memory = -1;
+      "bank0":   fault_memory = sdd_pkg::MEM_BANK0;
+      "bank1":   fault_memory = sdd_pkg::MEM_BANK0 + 1;
+      "bank2":   fault_memory = sdd_pkg::MEM_BANK0 + 2;
+      "bank3":   fault_memory = sdd_pkg::MEM_BANK0 + 3;
+      "bank4":   fault_memory = sdd_pkg::MEM_BANK0 + 4;
+      "bank5":   fault_memory = sdd_pkg::MEM_BANK0 + 5;
+      "scratch": fault_memory = sdd_pkg::MEM_SCRATCH;
+      "index":   fault_memory = sdd_pkg::MEM_INDEX;
+      "rctx0":   fault_memory = sdd_pkg::MEM_RCTX0;
+      "rctx1":   fault_memory = sdd_pkg::MEM_RCTX1;
+      "ictx0":   fault_memory = sdd_pkg::MEM_ICTX0;
+      "ictx1":   fault_memory = sdd_pkg::MEM_ICTX1;
+      default:   $fatal(1, "mbist: unknown +fault=%s", fault_name);
+    endcase
+    if (fault_address < 0 || fault_address > 1023 || fault_bit < 0 || fault_bit > 31)
+      $fatal(1, "mbist: fault cell %0d bit %0d is outside every SRAM", fault_address, fault_bit);
+    expected_fail = '0;
+    if (fault_memory >= 0)
+      expected_fail[fault_memory] = 1'b1;
+  endtask
+
+  function automatic string fault_text();
+    if (fault_memory < 0)
+      return "none";
+    return $sformatf("%s (fail bit %0d), word %0d bit %0d stuck at %0d", fault_name, fault_memory, fault_address,
+                     fault_bit, fault_value);
+  endfunction
+
+  always @(negedge clk) begin
+    case (fault_memory)
+      sdd_pkg::MEM_BANK0:     `SDD_BANK0[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_BANK0 + 1: `SDD_BANK1[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_BANK0 + 2: `SDD_BANK2[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_BANK0 + 3: `SDD_BANK3[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_BANK0 + 4: `SDD_BANK4[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_BANK0 + 5: `SDD_BANK5[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_SCRATCH:   `SDD_SCRATCH[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_INDEX:     `SDD_INDEX[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_RCTX0:     `SDD_RCTX0[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_RCTX1:     `SDD_RCTX1[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_ICTX0:     `SDD_ICTX0[fault_address][fault_bit] = fault_value;
+      sdd_pkg::MEM_ICTX1:     `SDD_ICTX1[fault_address][fault_bit] = fault_value;
+      default: ;
+    endcase
+  end
+
   string result_path;
   string netlist_path;
   int result_file;
@@ -156,6 +250,8 @@ module mbist_tb;
   longint done_cycle;
   logic [31:0] data_out;
   logic [31:0] status;
+  logic [31:0] idcode;
+  logic [11:0] expected_fail;
   bit failed;
 
   initial begin
@@ -165,6 +261,10 @@ module mbist_tb;
       netlist_path = "(not given)";
     if (!$value$plusargs("limit=%d", limit))
       limit = 40000;
+    // a netlist of an earlier release reads its own version
+    if (!$value$plusargs("idcode=%h", idcode))
+      idcode = sdd_pkg::IDCODE_VALUE;
+    choose_fault();
 
     // both resets for their minimum, with every clock running
     rst_n = 1'b0;
@@ -183,8 +283,8 @@ module mbist_tb;
 
     // IDCODE first, which shows that the TAP shifts
     tap_scan_dr(32, '0, data_out);
-    if (data_out !== IDCODE)
-      $fatal(1, "mbist: IDCODE reads %h, not %h", data_out, IDCODE);
+    if (data_out !== idcode)
+      $fatal(1, "mbist: IDCODE reads %h, not %h", data_out, idcode);
 
     tap_load_ir(IR_MBIST_STATUS);
     tap_scan_dr(32, '0, status);
@@ -214,8 +314,9 @@ module mbist_tb;
     // The length counts from the clk edge that sees the synchronized request, so it
     // must be shorter than the time between the request's Update-DR and the poll.
     failed = 1'b0;
-    if (status[28:17] != 12'h000) begin
-      $display("mbist: fail bits %012b (bit 0 is bank 0, bit 11 integer contexts 1)", status[28:17]);
+    if (status[28:17] !== expected_fail) begin
+      $display("mbist: fail bits %012b, expected %012b (bit 0 is bank 0, bit 11 integer contexts 1)",
+               status[28:17], expected_fail);
       failed = 1'b1;
     end
     if (status[16:0] == 0 || status[16:0] >= limit) begin
@@ -249,7 +350,9 @@ module mbist_tb;
     $fdisplay(result_file, "done          %b", status[31]);
     $fdisplay(result_file, "running       %b", status[30]);
     $fdisplay(result_file, "cleared       %b", status[29]);
+    $fdisplay(result_file, "fault         %s", fault_text());
     $fdisplay(result_file, "fail          %012b  (SRAMs 11 to 0)", status[28:17]);
+    $fdisplay(result_file, "expected      %012b", expected_fail);
     $fdisplay(result_file, "length        %0d clk cycles  (limit %0d)", status[16:0], limit);
     $fdisplay(result_file, "seen          %0d clk cycles from Update-DR to the poll that read done", done_cycle - request_cycle);
     $fdisplay(result_file, "");
@@ -263,11 +366,5 @@ module mbist_tb;
       $display("MBIST PASS");
     $finish;
   end
-
-`ifdef MBIST_STUCK_BANK0
-  // A stuck data bit of bank 0, for showing that the bench reads the fail bits.
-  initial
-    force dut.\u_core.u_store.u_bank0.g_w64.u_mem .A_DOUT[3] = 1'b0;
-`endif
 
 endmodule
