@@ -7,6 +7,7 @@ SIM_THREADS ?= 3
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 900
 MBIST_LIMIT ?= 40000
+MBIST_IDCODE ?=
 SIM_DEFINES ?=
 
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIM) sim --timescale 1ns/1ps -D FUNCTIONAL --threads $(SIM_THREADS) --seed $(SIM_SEED) $(addprefix -D ,$(SIM_DEFINES))
@@ -27,7 +28,7 @@ SIM_MODELS := -f tests/netlist/kit_models.f $(SIM_CELLS)
 
 .PHONY: scan-sim mbist-sim xcheck-rtl xcheck-netlist netlist-sims
 
-netlist-sims: scan-sim mbist-sim xcheck-rtl xcheck-netlist
+netlist-sims: scan-sim mbist-sim mbist-faults mbist-faults-rtl xcheck-rtl xcheck-netlist
 
 scan-sim: $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)
@@ -45,12 +46,39 @@ mbist-sim: $(SIM_CELLS)
 	test -f $(NETLIST)
 	rm -f $(SIM_BUILD)/mbist.txt
 	$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) rtl/sdd_pkg.sv tests/netlist/mbist_tb.sv --top mbist_tb \
-		+netlist=$(NETLIST) +result=$(SIM_BUILD)/mbist.txt +limit=$(MBIST_LIMIT) \
+		+netlist=$(NETLIST) +result=$(SIM_BUILD)/mbist.txt $(MBIST_ARGS) \
 		> $(SIM_BUILD)/mbist.log 2>&1 || (tail -30 $(SIM_BUILD)/mbist.log; exit 1)
 	grep -q '^MBIST PASS' $(SIM_BUILD)/mbist.txt || (cat $(SIM_BUILD)/mbist.txt; exit 1)
 	cat $(SIM_BUILD)/mbist.txt
 
 SIM_RTL_FILES = $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(RTL_FILES))
+
+# MBIST with one stuck cell in each SRAM in turn, and once without: every run must end with exactly
+# its own fail bit set
+MBIST_ARGS = +limit=$(MBIST_LIMIT) $(if $(MBIST_IDCODE),+idcode=$(MBIST_IDCODE))
+MBIST_FAULTS := none bank0 bank1 bank2 bank3 bank4 bank5 scratch index rctx0 rctx1 ictx0 ictx1
+
+# $(1) simulator command with the design, $(2) design's name, $(3) result folder
+define run_mbist_faults
+	rm -rf $(3) && mkdir -p $(3)
+	for fault in $(MBIST_FAULTS); do \
+		$(1) tests/netlist/mbist_tb.sv --top mbist_tb +netlist=$(2) +result=$(3)/$$fault.txt \
+			$(MBIST_ARGS) +fault=$$fault > $(3)/$$fault.log 2>&1; \
+		if grep -qs '^MBIST PASS' $(3)/$$fault.txt; then verdict=pass; else verdict=FAIL; fi; \
+		echo "$$verdict $$fault $$(grep -s '^fail ' $(3)/$$fault.txt | tr -s ' ')" >> $(3)/summary.txt; \
+	done
+	cat $(3)/summary.txt
+	test $$(grep -c '^pass ' $(3)/summary.txt) -eq $(words $(MBIST_FAULTS))
+endef
+
+.PHONY: mbist-faults mbist-faults-rtl
+
+mbist-faults: $(SIM_CELLS)
+	test -f $(NETLIST)
+	$(call run_mbist_faults,$(SIM_NETLIST_RUN) $(SIM_MODELS) $(NETLIST) rtl/sdd_pkg.sv,$(NETLIST),$(SIM_BUILD)/mbist_faults)
+
+mbist-faults-rtl: $(SIM_CELLS)
+	$(call run_mbist_faults,$(SIM_RUN) -D MBIST_RTL $(SIM_MODELS) $(SIM_RTL_FILES),$(SIM_RTL_DIR),$(SIM_BUILD)/mbist_faults_rtl)
 
 xcheck-rtl: $(SIM_CELLS)
 	mkdir -p $(SIM_BUILD)
