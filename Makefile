@@ -54,7 +54,8 @@ export BUILD SDC PDK_ROOT FLOW_HOME
 .PHONY: all synth floorplan place ci-flow check-floorplan check-grid early equivalence groute picture clean \
 	ci model-test bench formal signoff signoff-run own-checks check-feeds check-tm2-gds check-hold routed-sims \
 	check-clock-slew check-via-current test-via-current check-bond-pads test-bond-pads \
-	handoff power-other check-handoff pad-docs check-spares test-spares spare-docs
+	handoff power-other check-handoff pad-docs check-spares test-spares spare-docs \
+	check-clock-gating check-clock-gating-routed test-clock-gating
 
 # A stage whose checks fail leaves no target behind, so that the next run fails again.
 .DELETE_ON_ERROR:
@@ -63,7 +64,7 @@ all: ci-flow picture
 
 # CI: model, unit benches, testbench with coverage and mutants, formal proofs, the flow through placement
 # with its checks, the early sign-off, equivalence and the netlist simulations
-ci: model-test unit-benches bench formal ci-flow early equivalence netlist-sims
+ci: model-test unit-benches bench formal ci-flow early equivalence netlist-sims test-clock-gating
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -152,7 +153,8 @@ signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
-	check-clock-slew check-via-current test-via-current check-spares test-spares compare-gds test-compare-gds
+	check-clock-slew check-via-current test-via-current check-spares test-spares compare-gds test-compare-gds \
+	check-clock-gating check-clock-gating-routed test-clock-gating
 
 check-feeds: $(LAYOUT_DIR)/1_floorplan.log
 	$(PYTHON) scripts/check_feeds.py $(LAYOUT_DIR)/1_floorplan.log signoff/$(TOP).toml
@@ -204,6 +206,23 @@ test-bond-pads: $(FINAL_GDS)
 
 check-hold: $(FINAL_DEF)
 	$(PYTHON) scripts/check_hold_cells.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS) $(BOND_PAD_LEF)
+
+# Idle units' clock gates against the registers and macro clock pins that stay on the ungated clock,
+# on the synthesized and the routed netlist. CLOCK_GATING_EXPECT=--expect-none passes a netlist
+# without idle gates. The test sees edited netlists fail, and edited copies of
+# CLOCK_GATING_NETLIST too when it is given.
+CLOCK_GATING_EXPECT ?=
+CLOCK_GATING_NETLIST ?=
+CLOCK_GATING_ARGS = --liberty $(SLOW_LIBS) --design $(DESIGN) $(CLOCK_GATING_EXPECT)
+
+check-clock-gating: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_clock_gating.py $(SYNTH_NETLIST) $(CLOCK_GATING_ARGS) --report $(BUILD)/synth/clock_gating.txt
+
+check-clock-gating-routed: $(FINAL_DEF)
+	$(PYTHON) scripts/check_clock_gating.py $(ROUTED_NETLIST) $(CLOCK_GATING_ARGS) --report $(LAYOUT_DIR)/clock_gating.txt
+
+test-clock-gating:
+	PYTHON=$(PYTHON) LIBERTY="$(SLOW_LIBS)" tests/clock_gating/run.sh $(BUILD)/clock_gating $(CLOCK_GATING_NETLIST)
 
 # Scan shift, MBIST and the reset check on the routed netlist; the first two are hand-off results.
 routed-sims: $(FINAL_DEF)
