@@ -110,3 +110,4 @@ unit-benches:
 	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh clear-first
 	BUILD=$(UNIT_BUILD)/store JOBS=$(UNIT_JOBS) tests/unit/store/run.sh
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
+	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/run.sh $(UNIT_BUILD)/abort
