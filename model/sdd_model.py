@@ -163,6 +163,10 @@ class SddModel:
         self._decode_may_run = False
         # set with it where that decode ran out of store words, which sets stat_full at its end
         self._full_may_rise = False
+        # set with it where that decode failed, which sets stat_error at its end
+        self._error_may_rise = False
+        # a CLEAR_ERROR came while the current segment's decode may have been running
+        self._clear_error_in_decode = False
         self._recent_rejects = set()
 
     # store bookkeeping
@@ -203,6 +207,7 @@ class SddModel:
             raise Unspecified("wait with a fetch that waits on an unfinished segment")
         self._decode_may_run = False
         self._full_may_rise = False
+        self._error_may_rise = False
         self._recent_rejects.clear()
 
     def byte(self, value):
@@ -246,6 +251,12 @@ class SddModel:
             self._error("CONFIG register 0x%02x" % address)
             return
         if value & CTRL_CLEAR_ERROR:
+            # A decode that fails sets stat_error when it ends, before or after the clear. Inside
+            # the segment the outcome is not known yet, so it is judged when the segment ends.
+            if self._error_may_rise:
+                raise Unspecified("CLEAR_ERROR while a dictionary that fails may still decode")
+            if self._segment_mode == "dict" and self._decode_begun():
+                self._clear_error_in_decode = True
             self.stat_error = 0
             self.events.append(("clear_error",))
         if value & CTRL_CLEAR_FULL:
@@ -264,6 +275,9 @@ class SddModel:
             self.stored = []
             self.stat_full = 0
             self.events.append(("clear_store",))
+
+    def _decode_begun(self):
+        return self._data_header_length is not None and len(self._data) >= self._data_header_length
 
     def _resync(self):
         if self._segment_mode == "dict":
@@ -335,6 +349,7 @@ class SddModel:
         # the parser takes a header byte only after the previous decode has ended
         self._decode_may_run = False
         self._full_may_rise = False
+        self._error_may_rise = False
         self._recent_rejects.clear()
         self._header_bytes.append(value)
         header, problem = parse_segment_header(self._header_bytes)
@@ -361,6 +376,7 @@ class SddModel:
         self._segment_mode = "dict"
         self._data = bytearray()
         self._data_header_length = None
+        self._clear_error_in_decode = False
         if header.data_length == 0:
             self._finish_dictionary()
 
@@ -372,8 +388,12 @@ class SddModel:
         try:
             stored = self._decode(segment, data)
         except DecodeError as reject:
+            # The header checks also act once the data header is in, where the decode starts.
+            if self._clear_error_in_decode:
+                raise Unspecified("CLEAR_ERROR while a dictionary that fails may still decode")
             self._error("dictionary %d: %s" % (segment.number, reject.reason), reject.full)
             self._full_may_rise = reject.full and reject.during_decode
+            self._error_may_rise = reject.during_decode
             self._recent_rejects.add(segment.number)
             self._answer_pending(None)
             return

@@ -20,7 +20,7 @@ from encoder import (Aggregate, Dictionary, Generic, MQEncoder, dictionary_segme
 from jbig2 import (OOB, Bitmap, DecodeError, MQDecoder,  # noqa: E402
                    decode_generic, decode_iaid, decode_integer, decode_refinement,
                    decode_symbol_dictionary, parse_dictionary_header, parse_segment_header)
-from sdd_model import SddModel, Unspecified, parse_actions  # noqa: E402
+from sdd_model import SYM_MAX_WIDTH, SddModel, Unspecified, parse_actions  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -344,6 +344,40 @@ def test_clear_full_timing():
         SddModel().run(actions + config(0x08) + [("end",)])
     model = SddModel().run(actions + [("wait",)] + config(0x08) + [("end",)])
     assert flags(model) == (1, 0) and len(model.stored) == 3
+
+
+def test_clear_error_timing():
+    rng = random.Random(11)
+    wide = Dictionary(number=1, classes=[[Generic(random_bitmap(rng, SYM_MAX_WIDTH + 1, 2))]])
+    raw, _ = dictionary_segment(wide, [])
+    header = segment_header(1, 0, [], 0)
+    data_header = len(header) + 12
+
+    # the decode rejects the width when it reaches it, behind the stream
+    model = SddModel().run(packets(raw) + [("end",)])
+    assert flags(model) == (1, 0) and model.stored == []
+    with pytest.raises(Unspecified):
+        SddModel().run(packets(raw) + config(0x02) + [("end",)])
+    model = SddModel().run(packets(raw) + [("wait",)] + config(0x02) + [("end",)])
+    assert flags(model) == (0, 0)
+
+    # inside the segment: before its data header the clear comes first, after it either may
+    model = SddModel().run(packets(raw[:data_header - 1]) + config(0x02)
+                           + packets(raw[data_header - 1:]) + [("end",)])
+    assert flags(model) == (1, 0)
+    with pytest.raises(Unspecified):
+        SddModel().run(packets(raw[:data_header + 2]) + config(0x02)
+                       + packets(raw[data_header + 2:]) + [("end",)])
+
+    # a dictionary that is stored leaves the clear alone
+    good, _ = dictionary_segment(base_dictionary(rng, number=2), [])
+    model = SddModel().run([("byte", 9)] + packets(good[:data_header + 2]) + config(0x02)
+                           + packets(good[data_header + 2:]) + config(0x02) + [("end",)])
+    assert flags(model) == (0, 0) and len(model.stored) == 1
+
+    # the next segment header waits for the decode to end
+    model = SddModel().run(packets(raw) + packets(good) + config(0x02) + [("end",)])
+    assert flags(model) == (0, 0) and len(model.stored) == 1
 
 
 def test_resync_and_pending_fetch():
