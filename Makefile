@@ -243,5 +243,38 @@ $(OTHER_LOAD_IR): $(FINAL_GDS) signoff/$(TOP).toml scripts/power_load.py
 	signoff run $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME).toml --only power,ir -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME)
 
+# The energy load: the whole workload run, from the release of rst_n (201 ns in the bench) to the
+# end of the simulation, which the bench ends right after checking the run's last response.
+ENERGY_LOAD := --mode func --workload test=workload --from-ns 201
+ENERGY_POWER := $(BUILD)/signoff/$(TOP)-energy/power/instances.tsv
+
+.PHONY: power-energy power-breakdown test-power-breakdown
+power-energy: $(ENERGY_POWER)
+
+$(ENERGY_POWER): $(FINAL_GDS) signoff/$(TOP).toml scripts/power_load.py
+	mkdir -p $(BUILD)/signoff
+	$(PYTHON) scripts/power_load.py signoff/$(TOP).toml --name $(TOP)-energy $(ENERGY_LOAD) \
+		> $(BUILD)/signoff/$(TOP)-energy.toml
+	signoff run $(BUILD)/signoff/$(TOP)-energy.toml --only power -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)-energy
+
+# Power by unit and kind of each power run that is present: the sign-off's load, the decode load
+# and the energy load
+POWER_RUNS ?= $(TOP) $(TOP)-$(OTHER_LOAD_NAME) $(TOP)-energy
+power-breakdown:
+	@status=0; \
+	for run in $(POWER_RUNS); do \
+		if [ -f $(BUILD)/signoff/$$run/power/instances.tsv ]; then \
+			$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$$run --netlist $(ROUTED_NETLIST) || status=1; \
+		else \
+			echo "power_breakdown: $$run: no power run in $(BUILD)/signoff/$$run"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# The breakdown on bad copies of the decode load's tables, each of which must fail
+test-power-breakdown:
+	PYTHON=$(PYTHON) tests/power_breakdown/run.sh $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME) $(ROUTED_NETLIST) \
+		$(BUILD)/power_breakdown
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence
