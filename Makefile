@@ -264,7 +264,7 @@ power-breakdown:
 	@status=0; \
 	for run in $(POWER_RUNS); do \
 		if [ -f $(BUILD)/signoff/$$run/power/instances.tsv ]; then \
-			$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$$run --netlist $(ROUTED_NETLIST) || status=1; \
+			$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$$run || status=1; \
 		else \
 			echo "power_breakdown: $$run: no power run in $(BUILD)/signoff/$$run"; status=1; \
 		fi; \
@@ -273,8 +273,7 @@ power-breakdown:
 
 # The breakdown on bad copies of the decode load's tables, each of which must fail
 test-power-breakdown:
-	PYTHON=$(PYTHON) tests/power_breakdown/run.sh $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME) $(ROUTED_NETLIST) \
-		$(BUILD)/power_breakdown
+	PYTHON=$(PYTHON) tests/power_breakdown/run.sh $(BUILD)/signoff/$(TOP)-$(OTHER_LOAD_NAME) $(BUILD)/power_breakdown
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/equivalence

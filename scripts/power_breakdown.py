@@ -67,8 +67,12 @@ PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 
 
 def read_netlist(path):
-    """Cell, input nets, clock-pin nets and output nets of every instance of a flat netlist."""
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+    """Cell, input nets and output nets of every instance of a flat netlist."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read the netlist: {error}")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
     body = text.split(";")
     instances = {}
     for statement in body:
@@ -117,7 +121,7 @@ def place_units(rows, netlist, clock_cells):
     def join(name, found):
         if name in clock_cells and len(set(found)) > 1:
             return SHARED
-        return mixed_or_majority(found)
+        return majority(found)
 
     units = {}
     for name, cell, *_ in rows:
@@ -186,7 +190,7 @@ def place_units(rows, netlist, clock_cells):
     return units
 
 
-def mixed_or_majority(found):
+def majority(found):
     counts = collections.Counter(found)
     return max(sorted(counts), key=counts.get)
 
@@ -229,13 +233,13 @@ def kind_of(name, cell, clock_cells):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="output folder of a sign-off run with the power check")
-    parser.add_argument("--netlist", required=True, help="the final netlist that the run analysed")
+    parser.add_argument("--netlist", help="the final netlist that the run analysed; default: the run's own copy")
     parser.add_argument("--period-ns", type=float, default=10.0, help="clk period of the workload")
     args = parser.parse_args()
 
     figures = read_figures(f"{args.run}/report.json")
     rows = read_table(f"{args.run}/power/instances.tsv")
-    netlist = read_netlist(args.netlist)
+    netlist = read_netlist(args.netlist or f"{args.run}/layout/final.v")
     clock_cells = clock_network(netlist)
     units = place_units(rows, netlist, clock_cells)
 

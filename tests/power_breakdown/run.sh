@@ -1,18 +1,18 @@
 #!/bin/bash
 # The power breakdown on a sign-off power run and on bad copies of its report, table and netlist.
 # Every bad copy must fail with its own message; the run itself must pass.
-# usage: tests/power_breakdown/run.sh RUN_DIR NETLIST WORK_DIR
+# usage: tests/power_breakdown/run.sh RUN_DIR WORK_DIR
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 python=${PYTHON:-python3}
-if [ $# -ne 3 ]; then
-  echo "power_breakdown: usage: $0 RUN_DIR NETLIST WORK_DIR"
+if [ $# -ne 2 ]; then
+  echo "power_breakdown: usage: $0 RUN_DIR WORK_DIR"
   exit 1
 fi
 run=$(realpath "$1")
-netlist=$(realpath "$2")
-work=$(mkdir -p "$3" && cd "$3" && pwd)
+netlist=$run/layout/final.v
+work=$(mkdir -p "$2" && cd "$2" && pwd)
 failures=0
 for input in "$run/report.json" "$run/power/instances.tsv" "$netlist"; do
   if [ ! -f "$input" ]; then
