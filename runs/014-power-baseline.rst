@@ -65,7 +65,7 @@ By kind
 Kind                          MBIST (mW)   Energy (mW)  Energy, % of core
 ============================  ===========  ===========  =================
 Registers, internal           21.62        25.37        50.0
-Clock tree buffers            10.00        12.49        24.6
+Clock tree buffers            10.00        12.48        24.6
 (of which shared by units)    5.40         5.40         10.6
 SRAMs                         78.14        10.69        21.1
 Logic                         0.48         1.59         3.1
@@ -91,7 +91,7 @@ u_parser                       6.81     6.66    1.32         5.31
 clock tree, shared             5.40     5.40    5.40         0
 u_dict (own)                   2.87     2.63    0.40         2.23
 u_store.u_blitter              2.48     2.43    0.35         1.91
-u_dict.u_ctx                   1.14     1.44    0.17         0.98
+u_dict.u_ctx                   1.14     1.45    0.17         0.98
 u_store.u_fetch                1.36     1.23    0.21         1.02
 u_in_port                      1.36     1.20    0.34         0.78
 u_store (own)                  1.32     1.17    0.10         1.05
@@ -130,7 +130,7 @@ own registers 2.87 (2.63), the blitter 2.48 (2.43) and the fetch unit 1.36
   energy load. The table does not give the share of the run in which each unit
   is idle, so the gain beyond the group gates is not measured here.
 * Layout: the clock tree part is supported, the downsizing part is not. The
-  tree's buffers draw 12.49 mW (24.6%), and 5.40 mW of it lies above any unit
+  tree's buffers draw 12.48 mW (24.6%), and 5.40 mW of it lies above any unit
   and is untouched by gating. Downsizing the logic can at most act on the
   logic's 1.59 mW and the register outputs' 0.53 mW (4.1% of the core
   together; leakage is 0.02 mW), so it is dropped as an energy lever.

@@ -150,3 +150,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (863 rules with extra rules and density)
      - 44,645 synthesized (layout of 1.2's 44,639), 1,185 spare cells, 3 taken
      - 955,378
+   * - `014 <014-power-baseline.rst>`_
+     - 972bb9f (RTL and bench), run 013's layout
+     - power by unit and kind of release 1.3 at the MBIST, decode and energy loads; core energy 152.07 uJ over the whole workload run
+     - not run (run 013's layout)
+     - not run
+     - not run
+     - n/a
+     - not run
+     - run 013's layout
+     - 955,378 (run 013)

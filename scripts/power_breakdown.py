@@ -13,7 +13,8 @@ SHARED = "clock tree, shared"
 KINDS = ("clock tree", "clock gates", "reg internal", "reg outputs", "logic", "SRAMs", "pads", "other")
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT", "B_DOUT"}
-CLOCK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
+CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
+LATCH_PINS = {"GATE", "GATE_N"}
 # inputs that carry a clock through a cell of the tree
 CLOCK_THROUGH = {"A", "A0", "A1", "CLK"}
 
@@ -199,7 +200,8 @@ def clock_network(netlist):
     """Cells between the clock pads and the clock pins of registers, gates and macros."""
     drivers = {net: name for name, (_, _, outputs) in netlist.items() for _, net in outputs}
     seen = set()
-    nets = [net for cell, inputs, _ in netlist.values() for pin, net in inputs if pin in CLOCK_PINS]
+    nets = [net for cell, inputs, _ in netlist.values() for pin, net in inputs
+            if pin in CLOCK_PINS or (pin in LATCH_PINS and cell.startswith("sg13g2_dl"))]
     while nets:
         driver = drivers.get(nets.pop())
         if driver is None or driver in seen:
