@@ -18,7 +18,8 @@ LATCH_PINS = {"GATE", "GATE_N"}
 # inputs that carry a clock through a cell of the tree
 CLOCK_THROUGH = {"A", "A0", "A1", "CLK"}
 
-SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dl|sdf|df)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])")
+LATCH = re.compile(r"sg13g2_dl[hl]")
 PAD_CELL = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad_")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 TIE = re.compile(r"sg13g2_tie")
@@ -201,7 +202,7 @@ def clock_network(netlist):
     drivers = {net: name for name, (_, _, outputs) in netlist.items() for _, net in outputs}
     seen = set()
     nets = [net for cell, inputs, _ in netlist.values() for pin, net in inputs
-            if pin in CLOCK_PINS or (pin in LATCH_PINS and cell.startswith("sg13g2_dl"))]
+            if pin in CLOCK_PINS or (pin in LATCH_PINS and LATCH.match(cell))]
     while nets:
         driver = drivers.get(nets.pop())
         if driver is None or driver in seen:
