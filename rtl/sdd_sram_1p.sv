@@ -2,13 +2,16 @@
 //
 // The macro's read data is registered here with nothing in front of the
 // register, because the slow-corner clock-to-output leaves little of the
-// period. BIST requests from the sequencer pass one pipeline register before
-// the macro, and this wrapper compares its own read data.
+// period. The macro's output changes only at an edge with a functional or a
+// BIST access, so the register's clock is gated to the edge after one. BIST
+// requests from the sequencer pass one pipeline register before the macro,
+// and this wrapper compares its own read data.
 module sdd_sram_1p #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             men,
   input  logic             wen,
@@ -83,7 +86,30 @@ module sdd_sram_1p #(
   assign macro_men = men & ~bist_en & ~bist_en_q & ~bist_en_qq;
 
   // read data register
-  always_ff @(posedge clk) begin
+  logic access_q;
+  logic dout_load;
+  logic dout_clk;
+
+  // access_q is set in reset, so that the first edge after a reset loads.
+  // Otherwise a reset between an access and the next edge would drop the
+  // load, and dout would not follow the macro after power-up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q <= 1'b1;
+    end else begin
+      access_q <= macro_men | bist_men_q;
+    end
+  end
+
+`ifdef SDD_SRAM_DOUT_UNGATED
+  assign dout_load = 1'b1;
+`else
+  assign dout_load = access_q;
+`endif
+
+  sdd_clock_gate u_cg_dout (.clk(clk), .enable(dout_load), .scan_en(scan_en), .gclk(dout_clk));
+
+  always_ff @(posedge dout_clk) begin
     dout <= macro_dout;
   end
 

@@ -2,11 +2,14 @@
 //
 // The macro has no collision handling: a read of the word that the other
 // port writes at the same edge returns an undefined word, and the user must
-// not use it. Both BIST ports share the wrapper's one pipeline register and
-// comparator; bist_port picks the port under test.
+// not use it. Each port's output changes only at an edge where that port has
+// a functional or a BIST access, so each read data register is clocked only at
+// the edge after one. Both BIST ports share the wrapper's one pipeline register
+// and comparator; bist_port picks the port under test.
 module sdd_sram_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -102,8 +105,42 @@ module sdd_sram_2p (
   assign macro_b_men = b_men & ~bist_en & ~bist_en_q & ~bist_en_qq;
 
   // read data registers
-  always_ff @(posedge clk) begin
+  logic a_access_q;
+  logic b_access_q;
+  logic a_dout_load;
+  logic b_dout_load;
+  logic a_dout_clk;
+  logic b_dout_clk;
+
+  // Both flags are set in reset, so that the first edge after a reset loads.
+  // Otherwise a reset between an access and the next edge would drop the
+  // load, and the registers would not follow the macro after power-up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_access_q <= 1'b1;
+      b_access_q <= 1'b1;
+    end else begin
+      a_access_q <= macro_a_men | bist_a_men_q;
+      b_access_q <= macro_b_men | bist_b_men_q;
+    end
+  end
+
+`ifdef SDD_SRAM_DOUT_UNGATED
+  assign a_dout_load = 1'b1;
+  assign b_dout_load = 1'b1;
+`else
+  assign a_dout_load = a_access_q;
+  assign b_dout_load = b_access_q;
+`endif
+
+  sdd_clock_gate u_cg_a_dout (.clk(clk), .enable(a_dout_load), .scan_en(scan_en), .gclk(a_dout_clk));
+  sdd_clock_gate u_cg_b_dout (.clk(clk), .enable(b_dout_load), .scan_en(scan_en), .gclk(b_dout_clk));
+
+  always_ff @(posedge a_dout_clk) begin
     a_dout <= macro_a_dout;
+  end
+
+  always_ff @(posedge b_dout_clk) begin
     b_dout <= macro_b_dout;
   end
 
