@@ -395,7 +395,7 @@ module sdd_dict_ctrl #(
   );
 
   sdd_sram_2p u_rctx0 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .a_men(mem_a_men[0]), .a_wen(mem_a_wen[0]), .a_ren(mem_a_ren[0]), .a_addr(mem_a_addr),
     .a_din(mem_a_din), .a_bm({32{1'b1}}), .a_dout(mem_a_dout[0]),
     .b_men(mem_b_men[0]), .b_wen(mem_b_wen[0]), .b_ren(1'b0), .b_addr(mem_b_addr),
@@ -406,7 +406,7 @@ module sdd_dict_ctrl #(
   );
 
   sdd_sram_2p u_rctx1 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .a_men(mem_a_men[1]), .a_wen(mem_a_wen[1]), .a_ren(mem_a_ren[1]), .a_addr(mem_a_addr),
     .a_din(mem_a_din), .a_bm({32{1'b1}}), .a_dout(mem_a_dout[1]),
     .b_men(mem_b_men[1]), .b_wen(mem_b_wen[1]), .b_ren(1'b0), .b_addr(mem_b_addr),
@@ -417,7 +417,7 @@ module sdd_dict_ctrl #(
   );
 
   sdd_sram_2p u_ictx0 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .a_men(mem_a_men[2]), .a_wen(mem_a_wen[2]), .a_ren(mem_a_ren[2]), .a_addr(mem_a_addr),
     .a_din(mem_a_din), .a_bm({32{1'b1}}), .a_dout(mem_a_dout[2]),
     .b_men(mem_b_men[2]), .b_wen(mem_b_wen[2]), .b_ren(1'b0), .b_addr(mem_b_addr),
@@ -428,7 +428,7 @@ module sdd_dict_ctrl #(
   );
 
   sdd_sram_2p u_ictx1 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .a_men(mem_a_men[3]), .a_wen(mem_a_wen[3]), .a_ren(mem_a_ren[3]), .a_addr(mem_a_addr),
     .a_din(mem_a_din), .a_bm({32{1'b1}}), .a_dout(mem_a_dout[3]),
     .b_men(mem_b_men[3]), .b_wen(mem_b_wen[3]), .b_ren(1'b0), .b_addr(mem_b_addr),

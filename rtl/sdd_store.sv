@@ -738,6 +738,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .ren(~bank_wen[0]),
@@ -760,6 +761,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .ren(~bank_wen[1]),
@@ -782,6 +784,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
     .ren(~bank_wen[2]),
@@ -804,6 +807,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
     .ren(~bank_wen[3]),
@@ -826,6 +830,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank4 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[4]),
     .wen(bank_wen[4]),
     .ren(~bank_wen[4]),
@@ -848,6 +853,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_bank5 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(bank_men[5]),
     .wen(bank_wen[5]),
     .ren(~bank_wen[5]),
@@ -870,6 +876,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(64)) u_scratch (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(scratch_men),
     .wen(scratch_wen),
     .ren(~scratch_wen),
@@ -898,6 +905,7 @@ module sdd_store (
   sdd_sram_1p #(.WIDTH(32)) u_index (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(index_men),
     .wen(index_wen),
     .ren(~index_wen),
