@@ -7,6 +7,7 @@
 module sdd_ref_shifter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               in_valid,
   input  logic [63:0]        older,
@@ -55,7 +56,16 @@ module sdd_ref_shifter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  sdd_clock_gate u_cg_out (
+    .clk(clk),
+    .enable(in_valid),
+    .scan_en(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (in_valid) begin
       out_chunk <= in_chunk;
       out_bits <= aligned;

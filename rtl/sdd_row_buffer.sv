@@ -1,14 +1,14 @@
 // Row buffers for the context formers, with the reference-row loader
 //
-// The current bitmap runs through a raster delay line: every issued pixel
-// request shifts in the pixel three places behind it, so at an issue the line
-// always holds the rows above in fixed tap positions, whatever the stalls. The
-// two newest decisions are lane bits and never needed here; the third comes
-// from a small queue of decided pixels. For refinement, four reference
-// buffers hold aligned rows y-1, y, y+1 and a shadow row that is loaded from
-// the store while the current row decodes. Active rows rotate with the
-// pixels, over W+2 places, and take two extra steps at the row's end, so they
-// are back in place for the next row and their roles just move on.
+// The current bitmap is kept in place in three lines, one per row modulo
+// three. A decided pixel is written once, at its column, when the request
+// three pixels after it issues, and only that line's 8-bit group is clocked.
+// The taps come from a short window of registers that is loaded one pixel
+// ahead at each issue (and at a row's start), so no wide multiplexer lies
+// between the storage and the context; taps fewer than four pixels behind the
+// issue come from the queue of decided pixels instead. The four reference
+// rows stay in place as well and change roles at a row's end, while the
+// shadow row is loaded from the store by 64-bit chunks.
 module sdd_row_buffer #(
   parameter int SYM_MAX_WIDTH = sdd_pkg::SYM_MAX_WIDTH
 ) (
@@ -56,10 +56,8 @@ module sdd_row_buffer #(
 
   localparam int MW = SYM_MAX_WIDTH;
   localparam int RL = SYM_MAX_WIDTH + 2;
-  localparam int LINE_CHUNKS = (MW + 63) / 64;
-  localparam int REF_CHUNKS = (RL + 63) / 64;
-  localparam int HISTORY = 128;
-  localparam int IW = $clog2(SYM_MAX_WIDTH);
+  localparam int LINE_GROUPS = (MW + 7) / 8;
+  localparam int REF_GROUPS = (RL + 15) / 16;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -78,30 +76,11 @@ module sdd_row_buffer #(
   logic [2:0]  pending;
   logic [1:0]  pending_count;
   logic        recent;
-  logic [1:0]  rotations_left;
+  logic [1:0]  end_cycles;
   logic [1:0]  role;
   logic [1:0]  preloads;
 
-  // thresholds: insert at W-1, wrap at W+1
-  logic [MW-1:0] insert_at;
-  logic [RL-1:0] wrap_at;
-
-  always_comb begin
-    logic [10:0] bound_insert;
-    logic [10:0] bound_wrap;
-    bound_insert = {1'b0, width} - 11'd1;
-    bound_wrap = {1'b0, width} + 11'd1;
-    for (int i = 0; i < MW; i++) begin
-      insert_at[i] = (5'(i / 64) > bound_insert[10:6]) ||
-                     ((5'(i / 64) == bound_insert[10:6]) && (6'(i % 64) >= bound_insert[5:0]));
-    end
-    for (int i = 0; i < RL; i++) begin
-      wrap_at[i] = (5'(i / 64) > bound_wrap[10:6]) ||
-                   ((5'(i / 64) == bound_wrap[10:6]) && (6'(i % 64) >= bound_wrap[5:0]));
-    end
-  end
-
-  // Pixel entering the delay line, three behind the issued request. The queue
+  // Pixel written into the lines, three behind the issued request. The queue
   // starts a bitmap with three blank pixels, so its head is always that pixel.
   logic insert_bit;
   logic pop;
@@ -109,237 +88,414 @@ module sdd_row_buffer #(
   assign pop = issue;
   assign insert_bit = pending[0];
 
-  // current-bitmap delay line
-  logic [MW-1:0]      line1;
-  logic [MW-1:0]      line2;
-  logic [HISTORY-1:0] history;
+  // step events of the window
+  logic accept;
+  logic step;
+  logic next_row;
+  logic rows_ready;
+  logic advance;
+  logic last_row;
+  logic load_idle;
+  logic [3:0] in_flight;
 
-  for (genvar c = 0; c < LINE_CHUNKS; c++) begin : g_line
-    localparam int LO = 64 * c;
-    localparam int HI = (64 * c + 63 < MW) ? 64 * c + 63 : MW - 1;
-    logic          gclk;
-    logic [HI:LO]  part1;
-    logic [HI:LO]  part2;
+  assign accept = !quiesce && !abort && !start;
+  assign step = accept && (state == ROW) && issue && (x + 10'd1 != width);
+  assign next_row = accept && advance && !last_row;
+  assign rows_ready = accept && (state == PRELOAD) && (preloads == 2'd3) && load_idle && (in_flight == 4'd0);
 
-    sdd_clock_gate u_gate (
-      .clk(clk),
-      .enable(issue),
-      .scan_en(scan_en),
-      .gclk(gclk)
-    );
+  // line of row r is r modulo 3
+  function automatic logic [1:0] line_after(logic [1:0] line);
+    return (line == 2'd2) ? 2'd0 : line + 2'd1;
+  endfunction
 
-    always_ff @(posedge gclk) begin
-      for (int i = LO; i <= HI; i++) begin
-        if (i == MW - 1 || insert_at[i]) begin
-          part1[i] <= insert_bit;
-          part2[i] <= line1[0];
+  function automatic logic [1:0] line_before(logic [1:0] line);
+    return (line == 2'd0) ? 2'd2 : line - 2'd1;
+  endfunction
+
+  // write position of the inserted pixel
+  logic [1:0] blanks;
+  logic [9:0] write_column;
+  logic [1:0] write_line;
+  logic       write_pixel;
+  logic [1:0] line_y;
+
+  assign write_pixel = issue && (blanks == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blanks <= 2'd0;
+      write_column <= 10'd0;
+      write_line <= 2'd0;
+      line_y <= 2'd0;
+    end else if (quiesce || abort) begin
+    end else if (start) begin
+      blanks <= 2'd3;
+      write_column <= 10'd0;
+      write_line <= 2'd0;
+      line_y <= 2'd0;
+    end else begin
+      if (issue && blanks != 2'd0) begin
+        blanks <= blanks - 2'd1;
+      end
+      if (write_pixel) begin
+        if (write_column + 10'd1 >= width) begin
+          write_column <= 10'd0;
+          write_line <= line_after(write_line);
         end else begin
-          part1[i] <= line1[i + 1];
-          part2[i] <= line2[i + 1];
+          write_column <= write_column + 10'd1;
         end
       end
-    end
-
-    assign line1[HI:LO] = part1;
-    assign line2[HI:LO] = part2;
-  end
-
-  for (genvar c = 0; c < HISTORY / 64; c++) begin : g_history
-    logic                   gclk;
-    logic [64*c+63:64*c]    part;
-
-    sdd_clock_gate u_gate (
-      .clk(clk),
-      .enable(issue),
-      .scan_en(scan_en),
-      .gclk(gclk)
-    );
-
-    always_ff @(posedge gclk) begin
-      for (int i = 64 * c; i < 64 * c + 64; i++) begin
-        if (i == HISTORY - 1) begin
-          part[i] <= line2[0];
-        end else begin
-          part[i] <= history[i + 1];
-        end
-      end
-    end
-
-    assign history[64*c+63:64*c] = part;
-  end
-
-  // AT pixel source, fixed for a bitmap
-  typedef enum logic [2:0] {
-    AT_NONE,
-    AT_LEFT3,
-    AT_LEFT4,
-    AT_LINE1,
-    AT_LINE2,
-    AT_HISTORY,
-    AT_QUEUE
-  } at_source_t;
-
-  at_source_t  at_source;
-  logic [IW-1:0] at_index;
-  at_source_t    at_source_next;
-  logic [IW-1:0] at_index_next;
-
-  always_comb begin
-    logic signed [11:0] far;
-    logic [8:0]         near;
-    far = $signed({2'b00, width}) + 12'sd3 + 12'(at_x);
-    near = 9'(at_x) + 9'd3;
-    at_source_next = AT_NONE;
-    at_index_next = '0;
-    if (at_y == 8'sd0) begin
-      if (at_x == -8'sd3) begin
-        at_source_next = AT_LEFT3;
-      end else if (at_x == -8'sd4) begin
-        at_source_next = AT_LEFT4;
-      end else if (at_x < -8'sd4) begin
-        at_source_next = AT_LINE1;
-        at_index_next = (far < 0) ? '0 : far[IW-1:0];
-      end
-    end else if (at_y == -8'sd1) begin
-      if (at_x >= -8'sd3) begin
-        if ({2'b00, near} < {1'b0, width}) begin
-          at_source_next = AT_LINE1;
-          at_index_next = IW'(near);
-        end else if ({2'b00, near} < {1'b0, width} + 11'd3) begin
-          at_source_next = AT_QUEUE;
-          at_index_next = IW'({2'b00, near} - {1'b0, width});
-        end
-      end else begin
-        at_source_next = AT_LINE2;
-        at_index_next = (far < 0) ? '0 : far[IW-1:0];
-      end
-    end else if (at_y == -8'sd2) begin
-      if (at_x >= -8'sd3) begin
-        if ({2'b00, near} < {1'b0, width}) begin
-          at_source_next = AT_LINE2;
-          at_index_next = IW'(near);
-        end else if ({2'b00, near} < {width, 1'b0}) begin
-          at_source_next = AT_LINE1;
-          at_index_next = IW'({2'b00, near} - {1'b0, width});
-        end else if ({2'b00, near} < {width, 1'b0} + 11'd3) begin
-          at_source_next = AT_QUEUE;
-          at_index_next = IW'({2'b00, near} - {width, 1'b0});
-        end
-      end else begin
-        at_source_next = AT_HISTORY;
-        at_index_next = IW'(12'sd131 + 12'(at_x));
+      if (next_row) begin
+        line_y <= line_after(line_y);
       end
     end
   end
 
-  // Taps at the issue of pixel (x, y). In rows narrower than six pixels the
-  // line ends before the tap, and the tap reads on into the next line or the
-  // queue of decided pixels, which continue the same raster stream.
-  logic       at_inside;
-  logic       at_raw;
-  logic [3:0] queue_tap;
-  logic [5:0] near1;
-  logic [5:0] near2;
+  // current-bitmap lines
+  logic [2:0][MW-1:0] lines;
 
-  assign queue_tap = {1'b0, pending[2:1], insert_bit};
-
-  always_comb begin
-    for (int t = 0; t < 6; t++) begin
-      if (10'(t) < width) begin
-        near1[t] = line1[t];
-        near2[t] = line2[t];
-      end else begin
-        near1[t] = (10'(t) - width < 10'd3) ? queue_tap[2'(10'(t) - width)] : 1'b0;
-        if (10'(t) - width < width) begin
-          near2[t] = line1[IW'(10'(t) - width)];
-        end else begin
-          near2[t] = (10'(t) - {width[8:0], 1'b0} < 10'd3) ? queue_tap[2'(10'(t) - {width[8:0], 1'b0})] : 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    logic signed [11:0] at_column;
-    at_column = $signed({2'b00, x}) + 12'(at_x);
-    at_inside = (at_column >= 0) && (at_column < $signed({2'b00, width})) &&
-                ($signed({3'b000, y}) + 12'(at_y) >= 0);
-    case (at_source)
-      AT_LEFT3: at_raw = insert_bit;
-      AT_LEFT4: at_raw = recent;
-      AT_LINE1: at_raw = line1[at_index];
-      AT_LINE2: at_raw = line2[at_index];
-      AT_HISTORY: at_raw = history[at_index[6:0]];
-      AT_QUEUE: at_raw = queue_tap[at_index[1:0]];
-      default: at_raw = 1'b0;
-    endcase
-    at_pixel = at_raw && at_inside;
-
-    for (int k = 0; k < 6; k++) begin
-      above1[k] = near1[k] && (y >= 9'd1) && ({1'b0, x} + 11'(k) >= 11'd3) &&
-                  ({1'b0, x} + 11'(k) < {1'b0, width} + 11'd3);
-    end
-    for (int k = 0; k < 4; k++) begin
-      above2[k] = near2[k + 2] && (y >= 9'd2) && ({1'b0, x} + 11'(k) >= 11'd1) &&
-                  ({1'b0, x} + 11'(k) < {1'b0, width} + 11'd1);
-    end
-    left3 = insert_bit && (x >= 10'd3);
-    left4 = recent && (x >= 10'd4);
-    lane_ok = {x >= 10'd2, x >= 10'd1};
-  end
-
-  // reference rows
-  logic [3:0][RL-1:0] rows;
-  logic               rotate;
-  logic [3:0]         rotate_row;
-  logic               chunk_write;
-  logic [3:0]         chunk_index;
-  logic [63:0]        chunk_bits;
-  logic [1:0]         load_target;
-
-  assign rotate = refine && (issue || (state == ROW_END && rotations_left != 2'd0));
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      rotate_row[b] = rotate && (2'(b) != role + 2'd3);
-    end
-    ref_above = rows[role][2:0];
-    ref_level = rows[role + 2'd1][2:0];
-    ref_below = rows[role + 2'd2][2:0];
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_row
-    for (genvar c = 0; c < REF_CHUNKS; c++) begin : g_chunk
-      localparam int LO = 64 * c;
-      localparam int HI = (64 * c + 63 < RL) ? 64 * c + 63 : RL - 1;
+  for (genvar l = 0; l < 3; l++) begin : g_line
+    for (genvar g = 0; g < LINE_GROUPS; g++) begin : g_group
+      localparam int LO = 8 * g;
+      localparam int HI = (8 * g + 7 < MW) ? 8 * g + 7 : MW - 1;
+      logic         write_group;
       logic         gclk;
-      logic         load;
-      logic [HI:LO] part;
+      logic [HI:LO] pixels;
 
-      assign load = chunk_write && (load_target == 2'(b)) && (chunk_index == 4'(c));
+      assign write_group = write_pixel && (write_line == 2'(l)) && (write_column[9:3] == 7'(g));
 
-      sdd_clock_gate u_gate (
+      sdd_clock_gate u_cg_pixels (
         .clk(clk),
-        .enable(rotate_row[b] || load),
+        .enable(write_group),
         .scan_en(scan_en),
         .gclk(gclk)
       );
 
       always_ff @(posedge gclk) begin
         for (int i = LO; i <= HI; i++) begin
-          if (!rotate_row[b]) begin
-            part[i] <= chunk_bits[i - LO];
-          end else if (i == RL - 1 || wrap_at[i]) begin
-            part[i] <= rows[b][0];
-          end else begin
-            part[i] <= rows[b][i + 1];
+          if (write_group && write_column[2:0] == 3'(i - LO)) begin
+            pixels[i] <= insert_bit;
           end
+        end
+      end
+
+      assign lines[l][HI:LO] = pixels;
+    end
+  end
+
+  // Where each tap comes from, fixed for a bitmap by its distance d in pixels
+  // behind the issue: the window for d >= 4, the queue for d = 1 to 3 (those
+  // pixels are not written yet), nothing for d <= 0. At d = 4 the window takes
+  // the pixel being written instead of reading the lines.
+  typedef struct packed {
+    logic window;
+    logic bypass;
+    logic [2:0] queue;
+  } source_t;
+
+  function automatic source_t source_of(logic signed [11:0] distance, logic near_ok);
+    source_t result;
+    result = '0;
+    if (distance >= 12'sd4) begin
+      result.window = 1'b1;
+      result.bypass = (distance == 12'sd4);
+    end else if (distance >= 12'sd1 && (near_ok || distance == 12'sd3)) begin
+      result.queue[2'(3 - distance)] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  source_t            source_above1 [6];
+  source_t            source_above2 [2:5];
+  source_t            source_at;
+  logic signed [7:0]  at_column_offset;
+  logic [1:0]         at_rows_up;
+
+  logic               setup_load;
+  logic               setup_clk;
+
+  assign setup_load = !quiesce && !abort && start;
+
+  sdd_clock_gate u_cg_setup (
+    .clk(clk),
+    .enable(setup_load),
+    .scan_en(scan_en),
+    .gclk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (setup_load) begin
+      logic signed [11:0] w;
+      logic signed [11:0] at_distance;
+      w = $signed({2'b00, width});
+      for (int t = 0; t < 6; t++) begin
+        source_above1[t] <= source_of(w + 12'sd3 - 12'(t), 1'b1);
+      end
+      for (int t = 2; t < 6; t++) begin
+        source_above2[t] <= source_of(2 * w + 12'sd3 - 12'(t), 1'b1);
+      end
+      at_column_offset <= at_x;
+      if (at_y == 8'sd0 || at_y == -8'sd1 || at_y == -8'sd2) begin
+        at_distance = w * 12'(-at_y) - 12'(at_x);
+        source_at <= source_of(at_distance, at_y != 8'sd0);
+        at_rows_up <= 2'(-at_y);
+      end else begin
+        source_at <= '0;
+        at_rows_up <= 2'd0;
+      end
+    end
+  end
+
+  // Position that the window is loaded for: the next pixel of the row, or
+  // the first pixel of the next row
+  logic [9:0] next_x;
+  logic [8:0] next_y;
+  logic [1:0] next_line;
+  logic [1:0] next_role;
+
+  always_comb begin
+    if (next_row) begin
+      next_x = 10'd0;
+      next_y = y + 9'd1;
+      next_line = line_after(line_y);
+      next_role = role + 2'd1;
+    end else begin
+      next_x = rows_ready ? 10'd0 : x + 10'd1;
+      next_y = y;
+      next_line = line_y;
+      next_role = role;
+    end
+  end
+
+  // edge masks of each tap at the next position
+  logic [5:0] mask_above1;
+  logic [3:0] mask_above2;
+  logic       mask_at;
+  logic [3:0] mask_left;
+  logic [5:0] next_mask_above1;
+  logic [3:0] next_mask_above2;
+  logic       next_mask_at;
+  logic [3:0] next_mask_left;
+  logic       mask_load;
+  logic       mask_clk;
+
+  always_comb begin
+    logic [9:0]         mx;
+    logic [8:0]         my;
+    logic signed [7:0]  ax;
+    logic signed [7:0]  ay;
+    logic signed [11:0] at_column;
+    if (setup_load) begin
+      mx = 10'd0;
+      my = 9'd0;
+      ax = at_x;
+      ay = at_y;
+    end else begin
+      mx = next_x;
+      my = next_y;
+      ax = at_column_offset;
+      ay = -$signed({6'd0, at_rows_up});
+    end
+    for (int k = 0; k < 6; k++) begin
+      next_mask_above1[k] = (my >= 9'd1) && ({1'b0, mx} + 11'(k) >= 11'd3) &&
+                            ({1'b0, mx} + 11'(k) < {1'b0, width} + 11'd3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      next_mask_above2[k] = (my >= 9'd2) && ({1'b0, mx} + 11'(k) >= 11'd1) &&
+                            ({1'b0, mx} + 11'(k) < {1'b0, width} + 11'd1);
+    end
+    at_column = $signed({2'b00, mx}) + 12'(ax);
+    next_mask_at = (at_column >= 0) && (at_column < $signed({2'b00, width})) &&
+                   ($signed({3'b000, my}) + 12'(ay) >= 0);
+    next_mask_left = {mx >= 10'd4, mx >= 10'd3, mx >= 10'd2, mx >= 10'd1};
+  end
+
+  assign mask_load = setup_load || step || next_row;
+
+  sdd_clock_gate u_cg_masks (
+    .clk(clk),
+    .enable(mask_load),
+    .scan_en(scan_en),
+    .gclk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (mask_load) begin
+      mask_above1 <= next_mask_above1;
+      mask_above2 <= next_mask_above2;
+      mask_at <= next_mask_at;
+      mask_left <= next_mask_left;
+    end
+  end
+
+  // line reads one pixel ahead
+  logic [1:0] line_above1;
+  logic [1:0] line_above2;
+  logic [1:0] line_at;
+  logic [MW-1:0] row_above1;
+  logic [MW-1:0] row_above2;
+  logic [MW-1:0] row_at;
+  logic       read_above1;
+  logic       read_above2;
+  logic       read_at;
+
+  always_comb begin
+    logic [10:0]        ahead;
+    logic signed [11:0] at_column;
+    line_above1 = line_before(next_line);
+    line_above2 = line_before(line_above1);
+    case (at_rows_up)
+      2'd0: line_at = next_line;
+      2'd1: line_at = line_above1;
+      default: line_at = line_above2;
+    endcase
+    row_above1 = lines[line_above1];
+    row_above2 = lines[line_above2];
+    row_at = lines[line_at];
+    ahead = {1'b0, next_x} + 11'd2;
+    read_above1 = (ahead < 11'(MW)) ? row_above1[ahead[8:0]] : 1'b0;
+    read_above2 = (ahead < 11'(MW)) ? row_above2[ahead[8:0]] : 1'b0;
+    at_column = $signed({2'b00, next_x}) + 12'(at_column_offset);
+    read_at = (at_column >= 0 && at_column < MW) ? row_at[at_column[8:0]] : 1'b0;
+  end
+
+  // current-bitmap window: columns x-3..x+2 of row y-1, x-1..x+2 of row y-2
+  logic [5:0] window_above1;
+  logic [5:2] window_above2;
+  logic       window_at;
+  logic       window_load;
+  logic       window_clk;
+
+  assign window_load = step || next_row;
+
+  sdd_clock_gate u_cg_window (
+    .clk(clk),
+    .enable(window_load),
+    .scan_en(scan_en),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (step) begin
+      for (int t = 0; t < 6; t++) begin
+        if (source_above1[t].bypass) begin
+          window_above1[t] <= insert_bit;
+        end else if (t == 5) begin
+          window_above1[t] <= read_above1;
+        end else begin
+          window_above1[t] <= window_above1[t + 1];
+        end
+      end
+      for (int t = 2; t < 6; t++) begin
+        if (source_above2[t].bypass) begin
+          window_above2[t] <= insert_bit;
+        end else if (t == 5) begin
+          window_above2[t] <= read_above2;
+        end else begin
+          window_above2[t] <= window_above2[t + 1];
+        end
+      end
+      window_at <= source_at.bypass ? insert_bit : read_at;
+    end else if (next_row) begin
+      // Columns 0 to 2 of the rows above. Every pixel at least four behind
+      // is written by now, so nothing is taken from the queue here.
+      window_above1[5:3] <= row_above1[2:0];
+      window_above2[5:3] <= row_above2[2:0];
+      window_at <= read_at;
+    end
+  end
+
+  // taps
+  function automatic logic tap(source_t source, logic window, logic [2:0] queue);
+    return (source.window && window) || |(source.queue & queue);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      above1[k] = mask_above1[k] && tap(source_above1[k], window_above1[k], pending);
+    end
+    for (int k = 0; k < 4; k++) begin
+      above2[k] = mask_above2[k] && tap(source_above2[k + 2], window_above2[k + 2], pending);
+    end
+    at_pixel = mask_at && tap(source_at, window_at, pending);
+    left3 = insert_bit && mask_left[2];
+    left4 = recent && mask_left[3];
+    lane_ok = mask_left[1:0];
+  end
+
+  // reference rows, loaded in place by chunks
+  logic [3:0][RL-1:0] rows;
+  logic               chunk_write;
+  logic [3:0]         chunk_index;
+  logic [63:0]        chunk_bits;
+  logic [1:0]         load_target;
+
+  for (genvar b = 0; b < 4; b++) begin : g_row
+    for (genvar g = 0; g < REF_GROUPS; g++) begin : g_group
+      localparam int LO = 16 * g;
+      localparam int HI = (16 * g + 15 < RL) ? 16 * g + 15 : RL - 1;
+      localparam int CHUNK = LO / 64;
+      logic         load;
+      logic         gclk;
+      logic [HI:LO] part;
+
+      assign load = chunk_write && (load_target == 2'(b)) && (chunk_index == 4'(CHUNK));
+
+      sdd_clock_gate u_cg_bits (
+        .clk(clk),
+        .enable(load),
+        .scan_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        if (load) begin
+          part <= chunk_bits[HI - 64 * CHUNK:LO - 64 * CHUNK];
         end
       end
 
       assign rows[b][HI:LO] = part;
     end
   end
+
+  // reference window: positions x..x+2 of the rows above, level and below
+  logic [2:0][2:0] window_ref;
+  logic [3:0]      read_ref;
+  logic            ref_load;
+  logic            ref_clk;
+
+  always_comb begin
+    logic [10:0] ahead;
+    ahead = {1'b0, next_x} + 11'd2;
+    for (int b = 0; b < 4; b++) begin
+      read_ref[b] = (ahead < 11'(RL)) ? rows[b][ahead[8:0]] : 1'b0;
+    end
+  end
+
+  assign ref_load = refine && (step || next_row || rows_ready);
+
+  sdd_clock_gate u_cg_ref_window (
+    .clk(clk),
+    .enable(ref_load),
+    .scan_en(scan_en),
+    .gclk(ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
+    if (ref_load) begin
+      for (int r = 0; r < 3; r++) begin
+        if (step) begin
+          window_ref[r] <= {read_ref[2'(next_role + 2'(r))], window_ref[r][2:1]};
+        end else begin
+          window_ref[r] <= rows[2'(next_role + 2'(r))][2:0];
+        end
+      end
+    end
+  end
+
+  assign ref_above = window_ref[0];
+  assign ref_level = window_ref[1];
+  assign ref_below = window_ref[2];
 
   // reference loader
   typedef enum logic [1:0] {
@@ -364,9 +520,7 @@ module sdd_row_buffer #(
   logic [3:0]         received;
   logic signed [17:0] first_word;
   logic [5:0]         bit_offset;
-  logic [3:0]         in_flight;
   logic [63:0]        older_word;
-  logic               load_idle;
   logic               shift_valid;
   logic               shift_out_valid;
   logic [3:0]         shift_out_chunk;
@@ -388,6 +542,7 @@ module sdd_row_buffer #(
   sdd_ref_shifter u_shifter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(shift_valid),
     .older(older_word),
     .newer(word_rd_data),
@@ -413,8 +568,20 @@ module sdd_row_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((load_state == LOAD_READ) && word_rd_rvalid) begin
+  logic older_load;
+  logic older_clk;
+
+  assign older_load = (load_state == LOAD_READ) && word_rd_rvalid;
+
+  sdd_clock_gate u_cg_older_word (
+    .clk(clk),
+    .enable(older_load),
+    .scan_en(scan_en),
+    .gclk(older_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    if (older_load) begin
       older_word <= word_rd_data;
     end
   end
@@ -513,12 +680,10 @@ module sdd_row_buffer #(
 
   // row sequencing
   logic drained;
-  logic last_row;
-  logic advance;
 
   assign drained = (outstanding == 2'd0) || ((outstanding == 2'd1) && dec_pixel);
   assign last_row = ({1'b0, y} + 10'd1 >= {1'b0, height});
-  assign advance = (state == ROW_END) && drained && (rotations_left <= 2'd1) &&
+  assign advance = (state == ROW_END) && drained && (end_cycles <= 2'd1) &&
                    (!refine || last_row || load_idle);
   assign pix_valid = (state == ROW) && (x < width) && !quiesce;
   assign done = (state == FINISHED);
@@ -536,6 +701,8 @@ module sdd_row_buffer #(
     end
   end
 
+  // A refinement row still ends with the two cycles that the rotating rows
+  // of release 1.3 took, so that every cycle count stays as released.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -545,11 +712,9 @@ module sdd_row_buffer #(
       pending <= 3'd0;
       pending_count <= 2'd0;
       recent <= 1'b0;
-      rotations_left <= 2'd0;
+      end_cycles <= 2'd0;
       role <= 2'd0;
       preloads <= 2'd0;
-      at_source <= AT_NONE;
-      at_index <= '0;
     end else if (quiesce || abort) begin
       state <= IDLE;
       outstanding <= 2'd0;
@@ -561,8 +726,6 @@ module sdd_row_buffer #(
       pending_count <= 2'd3;
       role <= 2'd0;
       preloads <= 2'd0;
-      at_source <= at_source_next;
-      at_index <= at_index_next;
       if (width == 10'd0 || height == 9'd0) begin
         state <= FINISHED;
       end else if (refine) begin
@@ -611,13 +774,13 @@ module sdd_row_buffer #(
             x <= x + 10'd1;
             if (x + 10'd1 == width) begin
               state <= ROW_END;
-              rotations_left <= refine ? 2'd2 : 2'd0;
+              end_cycles <= refine ? 2'd2 : 2'd0;
             end
           end
         end
         ROW_END: begin
-          if (rotations_left != 2'd0) begin
-            rotations_left <= rotations_left - 2'd1;
+          if (end_cycles != 2'd0) begin
+            end_cycles <= end_cycles - 2'd1;
           end
           if (advance) begin
             if (last_row) begin
@@ -626,8 +789,6 @@ module sdd_row_buffer #(
               x <= 10'd0;
               y <= y + 9'd1;
               role <= role + 2'd1;
-            end
-            if (!last_row) begin
               state <= ROW;
             end
           end
@@ -641,7 +802,7 @@ module sdd_row_buffer #(
   // the reset only masks the check
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> (pending_count != 2'd0))
-    else $error("sdd_row_buffer: delay line ran ahead of the decisions");
+    else $error("sdd_row_buffer: a request issued before the pixel three behind it was decided");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
