@@ -329,6 +329,21 @@ module sdd_row_buffer #(
   end
 
   // line reads one pixel ahead
+  function automatic logic [MW-1:0] line_of(logic [1:0] line);
+    case (line)
+      2'd0: return lines[0];
+      2'd1: return lines[1];
+      default: return lines[2];
+    endcase
+  endfunction
+
+  // columns outside the line read 0
+  function automatic logic pixel_at(logic [MW-1:0] line, logic signed [11:0] column);
+    logic [511:0] padded;
+    padded = 512'(line);
+    return (column >= 0) && (column < 12'(MW)) && padded[column[8:0]];
+  endfunction
+
   logic [1:0] line_above1;
   logic [1:0] line_above2;
   logic [1:0] line_at;
@@ -349,14 +364,14 @@ module sdd_row_buffer #(
       2'd1: line_at = line_above1;
       default: line_at = line_above2;
     endcase
-    row_above1 = lines[line_above1];
-    row_above2 = lines[line_above2];
-    row_at = lines[line_at];
+    row_above1 = line_of(line_above1);
+    row_above2 = line_of(line_above2);
+    row_at = line_of(line_at);
     ahead = {1'b0, next_x} + 11'd2;
-    read_above1 = (ahead < 11'(MW)) ? row_above1[ahead[8:0]] : 1'b0;
-    read_above2 = (ahead < 11'(MW)) ? row_above2[ahead[8:0]] : 1'b0;
+    read_above1 = pixel_at(row_above1, $signed({1'b0, ahead}));
+    read_above2 = pixel_at(row_above2, $signed({1'b0, ahead}));
     at_column = $signed({2'b00, next_x}) + 12'(at_column_offset);
-    read_at = (at_column >= 0 && at_column < MW) ? row_at[at_column[8:0]] : 1'b0;
+    read_at = pixel_at(row_at, at_column);
   end
 
   // current-bitmap window: columns x-3..x+2 of row y-1, x-1..x+2 of row y-2
@@ -465,10 +480,12 @@ module sdd_row_buffer #(
   logic            ref_clk;
 
   always_comb begin
-    logic [10:0] ahead;
+    logic [10:0]  ahead;
+    logic [511:0] padded;
     ahead = {1'b0, next_x} + 11'd2;
     for (int b = 0; b < 4; b++) begin
-      read_ref[b] = (ahead < 11'(RL)) ? rows[b][ahead[8:0]] : 1'b0;
+      padded = 512'(rows[b]);
+      read_ref[b] = (ahead < 11'(RL)) && padded[ahead[8:0]];
     end
   end
 
