@@ -184,10 +184,59 @@ Rows
 
 Rows take one cycle a pixel. The first contexts of a row hold only pixels
 decided a row earlier and lane bits that read 0, so the loop needs no bubble
-at a row change. The cycles that a row change costs go to rotating the row
-buffers and swapping in the next reference row, which is loaded into a shadow
-buffer while the current row decodes. The budget is 8 cycles a row (see
-Budgets).
+at a row change. The cycles that a row change costs go to draining the last
+pixels of the row and swapping in the next reference row, which is loaded
+into a shadow buffer while the current row decodes. The budget is 8 cycles a
+row (see Budgets).
+
+Row buffers
+~~~~~~~~~~~
+
+The current bitmap is stored in place in three lines of ``SYM_MAX_WIDTH``
+bits, and row r lives in line r mod 3. A decided pixel is written once, at its
+column, at the issue of the request three pixels after it (the pixel that
+release 1.3 pushed into its delay line). Each line is cut into 8-bit groups
+with a clock gate each, which opens only when one of its bits is written, so
+an issue clocks eight storage registers. A row's end only steps the line
+counter, and no stored bit moves.
+
+The context taps are registers. A window holds columns x-3 to x+2 of row y-1,
+x-1 to x+2 of row y-2 and the AT pixel. At each issue it is loaded for the
+next pixel: the window shifts by one column and takes its newest column from
+the lines through a wide multiplexer in front of the register. At a row's
+start it takes columns 0 to 2 of the two rows above and the AT pixel of the
+new row. The edge masks of the taps (a row above the bitmap, a column outside
+it) are registered with the window, so the path from the taps to the context
+memories is one AND-OR level.
+
+A tap reads the pixel d places before the issued one in raster order, where d
+is set for a bitmap by the tap, the width and the AT position. At d of 4 or
+more the pixel is already written, and at d = 4 it is written in the same edge,
+so the window takes the written bit itself. At d = 1 to 3 the pixel is still
+in the three-place queue of decided pixels, and the tap reads the queue, which
+holds 0 for a pixel not yet decided, as release 1.3 did. This happens only in
+bitmaps narrower than six pixels and for an AT pixel close behind the issue.
+For example, at W = 4 the taps of row y-1 (x-3 to x+2) have d = 7, 6, 5, 4,
+3 and 2: four come from the window, the fourth of them written in the edge
+that loads it, and two from the queue. The source of every tap is worked out
+once, at the bitmap's start.
+
+The four reference rows of ``SYM_MAX_WIDTH`` + 2 bits stay in place too and
+change roles (above, level, below, shadow) at a row's end, as before. Only
+the loader writes them, a 64-bit chunk at a time, through a clock gate per
+16-bit group that opens with its chunk. Their window of three bits per row
+shifts at an issue and reads its newest bit from the rows, and at a row's
+start it takes positions 0 to 2 of the rows in their new roles. A new row
+starts only when the shadow row is complete, so the window never reads a row
+that is being loaded.
+
+Every output of the row buffer is the same as release 1.3's at every issue
+and in every cycle of its handshakes, which the row-buffer unit testbench
+checks against a copy of release 1.3's module. The cycle timing is unchanged.
+A refinement row still ends with the two cycles in which release 1.3 brought
+its rotating reference rows back in place. They are kept so that the decoder's
+cycle counts, and with them the row overhead and the fetch figures of the
+bench, stay as released.
 
 
 Memories

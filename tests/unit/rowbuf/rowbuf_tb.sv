@@ -106,11 +106,17 @@ module rowbuf_tb;
   // ---------------------------------------------------------------------------
   // checks
 
+  int max_mismatches = 0;
+
   task automatic report(string what, int expected, int got);
     mismatches++;
-    if (mismatches <= 20) begin
+    if (mismatches <= 50) begin
       $display("FAIL cycle %0d: %s is %0h, release 1.3 gives %0h (bitmap %0d: W %0d H %0d refine %0d AT (%0d, %0d), x %0d y %0d)",
                cycle, what, got, expected, bitmaps, width, height, refine, at_x, at_y, u_old.x, u_old.y);
+    end
+    if (max_mismatches != 0 && mismatches >= max_mismatches) begin
+      $display("BENCH FAIL: stopped at %0d mismatches", mismatches);
+      $finish;
     end
   endtask
 
@@ -309,6 +315,7 @@ module rowbuf_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("max_mismatches=%d", max_mismatches));
     void'($urandom(seed));
     for (int i = 0; i < 6144; i++) store[i] = {$urandom, $urandom};
 
@@ -317,7 +324,7 @@ module rowbuf_tb;
     repeat (2) tick(1'b0);
 
     // every width, generic and refinement, with stalls
-    for (int w = 1; w <= ($test$plusargs("short") ? 0 : MW); w++) begin
+    for (int w = 1; w <= MW; w++) begin
       stall_percent = $urandom_range(60);
       ready_percent = 20 + $urandom_range(80);
       h = (w < 8) ? $urandom_range(24, 1) : $urandom_range(5, 1);

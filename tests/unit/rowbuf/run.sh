@@ -10,9 +10,10 @@ JOBS=${JOBS:-3}
 SEED=${SEED:-1}
 mkdir -p "$BUILD"
 
-# build folder, row buffer file
+# build folder, row buffer file, simulation arguments
 run_bench() {
   local out=$1 rtl=$2
+  shift 2
   mkdir -p "$out"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j "$JOBS" \
     --top rowbuf_tb -Mdir "$out/obj" -o tb \
@@ -20,13 +21,14 @@ run_bench() {
     "$T/sdd_ref_shifter_r13.sv" "$T/sdd_row_buffer_r13.sv" "$T/rowbuf_tb.sv" \
     "$K/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$K/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; return 1; }
-  "$out/obj/tb" +seed="$SEED" > "$out/rowbuf_tb.log" 2>&1 || true
-  grep -v '^- ' "$out/rowbuf_tb.log" | tail -n 30
+  "$out/obj/tb" +seed="$SEED" "$@" > "$out/rowbuf_tb.log" 2>&1 || true
+  grep -v "^- " "$out/rowbuf_tb.log" | tail -n 60
   tail -n 5 "$out/rowbuf_tb.log" | grep -q '^BENCH PASS'
 }
 
 # The bench on a copy of the row buffer whose AT pixel is read one column to
-# the right. It must fail, on at_pixel and nothing else.
+# the right. It must fail, on at_pixel and nothing else, within its first 50
+# mismatches.
 if [ "${1:-}" = offset ]; then
   bad=$BUILD/offset
   mkdir -p "$bad"
@@ -40,7 +42,7 @@ if text.count(read) != 1:
 open(sys.argv[2], "w").write(text.replace(read, read.replace(");\n", ") + 12'sd1;\n")))
 PYTHON
   diff "$R/sdd_row_buffer.sv" "$bad/sdd_row_buffer.sv" || true
-  if run_bench "$bad" "$bad/sdd_row_buffer.sv"; then
+  if run_bench "$bad" "$bad/sdd_row_buffer.sv" +max_mismatches=50; then
     echo "offset: the bench passes with the AT pixel a column off"
     exit 1
   fi
