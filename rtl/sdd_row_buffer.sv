@@ -199,8 +199,12 @@ module sdd_row_buffer #(
     if (distance >= 12'sd4) begin
       result.window = 1'b1;
       result.bypass = (distance == 12'sd4);
-    end else if (distance >= 12'sd1 && (near_ok || distance == 12'sd3)) begin
-      result.queue[2'(3 - distance)] = 1'b1;
+    end else if (distance == 12'sd3) begin
+      result.queue[0] = 1'b1;
+    end else if (distance == 12'sd2 && near_ok) begin
+      result.queue[1] = 1'b1;
+    end else if (distance == 12'sd1 && near_ok) begin
+      result.queue[2] = 1'b1;
     end
     return result;
   endfunction
@@ -246,21 +250,22 @@ module sdd_row_buffer #(
     end
   end
 
-  // Position that the window is loaded for: the next pixel of the row, or
-  // the first pixel of the next row
+  // Position that the window is loaded for: the next pixel of the row, or in
+  // ROW_END the first pixel of the next row. It follows the state alone, not
+  // the advance, to keep the decisions off the paths into the window.
   logic [9:0] next_x;
   logic [8:0] next_y;
   logic [1:0] next_line;
   logic [1:0] next_role;
 
   always_comb begin
-    if (next_row) begin
+    if (state == ROW_END) begin
       next_x = 10'd0;
       next_y = y + 9'd1;
       next_line = line_after(line_y);
       next_role = role + 2'd1;
     end else begin
-      next_x = rows_ready ? 10'd0 : x + 10'd1;
+      next_x = x + 10'd1;
       next_y = y;
       next_line = line_y;
       next_role = role;
@@ -328,34 +333,45 @@ module sdd_row_buffer #(
     end
   end
 
-  // line reads one pixel ahead
-  function automatic logic [MW-1:0] line_of(logic [1:0] line);
-    case (line)
-      2'd0: return lines[0];
-      2'd1: return lines[1];
-      default: return lines[2];
-    endcase
-  endfunction
-
-  // columns outside the line read 0
+  // Line reads one pixel ahead. Each line is read at the window's newest
+  // column and at the AT column, and the rows' lines are picked afterwards,
+  // which keeps the wide multiplexers to six.
   function automatic logic pixel_at(logic [MW-1:0] line, logic signed [11:0] column);
     logic [511:0] padded;
     padded = 512'(line);
     return (column >= 0) && (column < 12'(MW)) && padded[column[8:0]];
   endfunction
 
-  logic [1:0] line_above1;
-  logic [1:0] line_above2;
-  logic [1:0] line_at;
-  logic [MW-1:0] row_above1;
-  logic [MW-1:0] row_above2;
-  logic [MW-1:0] row_at;
-  logic       read_above1;
-  logic       read_above2;
-  logic       read_at;
+  function automatic logic pick_bit(logic [2:0] per_line, logic [1:0] line);
+    case (line)
+      2'd0: return per_line[0];
+      2'd1: return per_line[1];
+      default: return per_line[2];
+    endcase
+  endfunction
+
+  function automatic logic [2:0] pick_first(logic [2:0][2:0] per_line, logic [1:0] line);
+    case (line)
+      2'd0: return per_line[0];
+      2'd1: return per_line[1];
+      default: return per_line[2];
+    endcase
+  endfunction
+
+  logic [1:0]      line_above1;
+  logic [1:0]      line_above2;
+  logic [1:0]      line_at;
+  logic [2:0]      ahead_read;
+  logic [2:0]      at_read;
+  logic [2:0][2:0] first_read;
+  logic            read_above1;
+  logic            read_above2;
+  logic            read_at;
+  logic [2:0]      row_above1;
+  logic [2:0]      row_above2;
 
   always_comb begin
-    logic [10:0]        ahead;
+    logic signed [11:0] ahead;
     logic signed [11:0] at_column;
     line_above1 = line_before(next_line);
     line_above2 = line_before(line_above1);
@@ -364,14 +380,18 @@ module sdd_row_buffer #(
       2'd1: line_at = line_above1;
       default: line_at = line_above2;
     endcase
-    row_above1 = line_of(line_above1);
-    row_above2 = line_of(line_above2);
-    row_at = line_of(line_at);
-    ahead = {1'b0, next_x} + 11'd2;
-    read_above1 = pixel_at(row_above1, $signed({1'b0, ahead}));
-    read_above2 = pixel_at(row_above2, $signed({1'b0, ahead}));
+    ahead = $signed({2'b00, next_x}) + 12'sd2;
     at_column = $signed({2'b00, next_x}) + 12'(at_column_offset);
-    read_at = pixel_at(row_at, at_column);
+    for (int l = 0; l < 3; l++) begin
+      ahead_read[l] = pixel_at(lines[l], ahead);
+      at_read[l] = pixel_at(lines[l], at_column);
+      first_read[l] = lines[l][2:0];
+    end
+    read_above1 = pick_bit(ahead_read, line_above1);
+    read_above2 = pick_bit(ahead_read, line_above2);
+    read_at = pick_bit(at_read, line_at);
+    row_above1 = pick_first(first_read, line_above1);
+    row_above2 = pick_first(first_read, line_above2);
   end
 
   // current-bitmap window: columns x-3..x+2 of row y-1, x-1..x+2 of row y-2
