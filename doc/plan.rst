@@ -230,6 +230,27 @@ start it takes positions 0 to 2 of the rows in their new roles. A new row
 starts only when the shadow row is complete, so the window never reads a row
 that is being loaded.
 
+The gain is in the registers that an issue clocks. The cost is a third line
+(release 1.3 needed two lines and a 128-bit history), the per-bit write
+enables and the wide read multiplexers. Synthesis of ``sdd_row_buffer`` alone
+with the chip's synthesis script gave, at the slow corner:
+
+==================================  ==================  ==================
+Figure                              Release 1.3         Release 2.0
+                                    (commit 76b3827)    (commit ea4e1aa)
+==================================  ==================  ==================
+Registers                           2,751               3,111
+Storage registers                   2,440               2,696
+Storage registers clocked at an     896, and 1,158      8
+issue                               more in a
+                                    refinement
+Window and mask registers clocked   none                26, and 9 more in
+at an issue                                             a refinement
+Clock gates                         36                  250
+Cells                               14,993              19,206
+Area (um2)                          262,816             299,437
+==================================  ==================  ==================
+
 Every output of the row buffer is the same as release 1.3's at every issue
 and in every cycle of its handshakes, which the row-buffer unit testbench
 checks against a copy of release 1.3's module. The cycle timing is unchanged.
