@@ -1,14 +1,13 @@
 // Row buffers for the context formers, with the reference-row loader
 //
-// The current bitmap is kept in place in three lines, one per row modulo
-// three. A decided pixel is written once, at its column, when the request
-// three pixels after it issues, and only that line's 8-bit group is clocked.
-// The taps come from a short window of registers that is loaded one pixel
-// ahead at each issue (and at a row's start), so no wide multiplexer lies
-// between the storage and the context; taps fewer than four pixels behind the
-// issue come from the queue of decided pixels instead. The four reference
-// rows stay in place as well and change roles at a row's end, while the
-// shadow row is loaded from the store by 64-bit chunks.
+// The current bitmap is stored in place in three lines, one per row modulo
+// three, and each decided pixel is written once at its column, three requests
+// after its own, behind a clock gate per 8-bit group. The context taps are
+// registers of a short window that is loaded one pixel ahead at each issue and
+// at a row's start; taps fewer than four pixels behind the issue read the
+// queue of decided pixels instead. The four reference rows also stay in place
+// and change roles at a row's end, while the shadow row is loaded from the
+// store by 64-bit chunks.
 module sdd_row_buffer #(
   parameter int SYM_MAX_WIDTH = sdd_pkg::SYM_MAX_WIDTH
 ) (
@@ -324,8 +323,14 @@ module sdd_row_buffer #(
     .gclk(mask_clk)
   );
 
-  always_ff @(posedge mask_clk) begin
-    if (mask_load) begin
+  // Reset clears the masks, so that every tap reads 0 until the first start.
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_above1 <= '0;
+      mask_above2 <= '0;
+      mask_at <= 1'b0;
+      mask_left <= '0;
+    end else if (mask_load) begin
       mask_above1 <= next_mask_above1;
       mask_above2 <= next_mask_above2;
       mask_at <= next_mask_at;
