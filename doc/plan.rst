@@ -237,7 +237,7 @@ with the chip's synthesis script gave, at the slow corner:
 
 ==================================  ==================  ==================
 Figure                              Release 1.3         Release 2.0
-                                    (commit 76b3827)    (commit ea4e1aa)
+                                    (commit 76b3827)    (commit e5ac1d5)
 ==================================  ==================  ==================
 Registers                           2,751               3,111
 Storage registers                   2,440               2,696
@@ -247,8 +247,8 @@ issue                               more in a
 Window and mask registers clocked   none                26, and 9 more in
 at an issue                                             a refinement
 Clock gates                         36                  250
-Cells                               14,993              19,206
-Area (um2)                          262,816             299,437
+Cells                               14,993              19,259
+Area (um2)                          262,816             300,572
 ==================================  ==================  ==================
 
 Every output of the row buffer is the same as release 1.3's at every issue
