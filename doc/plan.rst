@@ -206,8 +206,8 @@ next pixel: the window shifts by one column and takes its newest column from
 the lines through a wide multiplexer in front of the register. At a row's
 start it takes columns 0 to 2 of the two rows above and the AT pixel of the
 new row. The edge masks of the taps (a row above the bitmap, a column outside
-it) are registered with the window, so the path from the taps to the context
-memories is one AND-OR level.
+it) are registered with the window, so between the tap registers and the context
+memories lie only a few gates for each tap.
 
 A tap reads the pixel d places before the issued one in raster order, where d
 is set for a bitmap by the tap, the width and the AT position. At d of 4 or
