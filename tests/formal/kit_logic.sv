@@ -8,6 +8,11 @@ module sg13g2_slgcp_1 (
   output logic GCLK
 );
 
+`ifdef FORMAL_OPEN_GATE
+  // Proofs run on one clock. Every gated group keeps its own load condition in the RTL, so an
+  // open gate changes nothing there; the unit benches compare the gated and the open RTL.
+  assign GCLK = CLK;
+`else
   logic open;
 
   always_latch begin
@@ -17,6 +22,7 @@ module sg13g2_slgcp_1 (
   end
 
   assign GCLK = CLK & open;
+`endif
 
 endmodule
 

@@ -119,7 +119,7 @@ STATE_CELLS = ["$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff",
 def read_design(top):
     """The Yosys commands that read the RTL with the kit's stand-ins and flatten top."""
     files = " ".join(os.path.join(ROOT, f) for f in design_files())
-    return (f"read_slang --ignore-assertions {HERE}/kit_macros.sv {HERE}/kit_logic.sv {files} "
+    return (f"read_slang --ignore-assertions -D FORMAL_OPEN_GATE {HERE}/kit_macros.sv {HERE}/kit_logic.sv {files} "
             f"--top {top}; hierarchy -top {top}; proc; flatten; opt_clean")
 
 
@@ -269,7 +269,7 @@ multiclock off
 smtbmc yices
 
 [script]
-read_slang --ignore-assertions kit_macros.sv kit_logic.sv check_stubs.sv {reads} --top {top}
+read_slang --ignore-assertions -D FORMAL_OPEN_GATE kit_macros.sv kit_logic.sv check_stubs.sv {reads} --top {top}
 read_verilog -formal -overwrite checks.v
 hierarchy -top {top}
 {script}

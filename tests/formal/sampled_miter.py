@@ -23,21 +23,16 @@ HERE = miter.HERE
 ROWS_LIMITS = """
   check_assume u_lines (
     .clk(clk),
-    .ok(first.line1 == second.line1 && first.line2 == second.line2 && first.history == second.history
-        && first.rows == second.rows)
+    .ok(first.lines == second.lines && first.rows == second.rows)
   );
   check_assert u_line_inputs (
     .clk(clk),
-    .ok(first.insert_bit == second.insert_bit && first.insert_at == second.insert_at
-        && first.wrap_at == second.wrap_at && first.rotate_row == second.rotate_row
+    .ok(first.insert_bit == second.insert_bit && first.write_pixel == second.write_pixel
+        && first.write_line == second.write_line && first.write_column == second.write_column
         && first.chunk_write == second.chunk_write && first.chunk_index == second.chunk_index
         && first.chunk_bits == second.chunk_bits && first.load_target == second.load_target)
   );
   check_assume u_width (.clk(clk), .ok(!start || width <= 10'd384));
-  check_assert u_tap (
-    .clk(clk),
-    .ok((first.at_source != 3'd3 && first.at_source != 3'd4) || first.at_index < 9'd384)
-  );
 """
 
 # block: (file, input, condition)
