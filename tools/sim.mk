@@ -114,5 +114,7 @@ unit-benches:
 	BUILD=$(UNIT_BUILD)/store_wake JOBS=$(UNIT_JOBS) tests/unit/store_wake/run.sh drop-sink-start
 	BUILD=$(UNIT_BUILD)/sram JOBS=$(UNIT_JOBS) tests/unit/sram/run.sh
 	BUILD=$(UNIT_BUILD)/sram JOBS=$(UNIT_JOBS) tests/unit/sram/run.sh missed-bist
+	BUILD=$(UNIT_BUILD)/rowbuf JOBS=$(UNIT_JOBS) tests/unit/rowbuf/run.sh
+	BUILD=$(UNIT_BUILD)/rowbuf JOBS=$(UNIT_JOBS) tests/unit/rowbuf/run.sh offset
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/run.sh $(UNIT_BUILD)/abort
