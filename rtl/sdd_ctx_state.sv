@@ -12,12 +12,14 @@
 module sdd_ctx_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        quiesce,
   input  logic        flush,
   input  logic        segment,
   output logic        ready,
   output logic        idle,
+  output logic        quiet,
 
   input  logic        req_valid,
   input  logic [11:0] req_addr,
@@ -51,8 +53,21 @@ module sdd_ctx_state (
   logic       dirty;
   logic       clearing;
   logic [8:0] clear_count;
+  logic       sweep_load;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open during reset, so that a simulation whose reset is
+  // low from time zero, with no falling edge, still resets the group.
+  assign sweep_load = !rst_n || quiesce || clearing || dirty || segment;
+
+  sdd_clock_gate u_cg_sweep (
+    .clk(clk),
+    .enable(sweep_load),
+    .scan_en(scan_en),
+    .gclk(sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 4'd0;
       dirty <= 1'b1;
@@ -147,22 +162,38 @@ module sdd_ctx_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_take) begin
-      m_addr <= req_addr;
-      m_mask <= req_mask;
-      m_force <= req_force;
-      m_kind <= req_kind;
-      m_hit <= hit_new;
-      history <= {history[1:0], req_addr};
-    end
-    if (m_move) begin
-      d_addr <= m_addr;
-      d_mask <= m_mask;
-      d_force <= m_force;
-      d_kind <= m_kind;
-      d_hit <= m_hit;
-    end
+  logic request_clk;
+  logic decision_clk;
+
+  sdd_clock_gate u_cg_request (
+    .clk(clk),
+    .enable(req_take),
+    .scan_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    m_addr <= req_addr;
+    m_mask <= req_mask;
+    m_force <= req_force;
+    m_kind <= req_kind;
+    m_hit <= hit_new;
+    history <= {history[1:0], req_addr};
+  end
+
+  sdd_clock_gate u_cg_decision (
+    .clk(clk),
+    .enable(m_move),
+    .scan_en(scan_en),
+    .gclk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    d_addr <= m_addr;
+    d_mask <= m_mask;
+    d_force <= m_force;
+    d_kind <= m_kind;
+    d_hit <= m_hit;
   end
 
   // written words, newest first
@@ -212,14 +243,33 @@ module sdd_ctx_state (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid && !fire && !d_held) begin
-      d_hold <= word;
-    end
-    if (fire) begin
-      written <= {written[1:0], updated};
-      write_addr <= d_addr;
-    end
+  logic hold_load;
+  logic hold_clk;
+  logic written_clk;
+
+  assign hold_load = d_valid && !fire && !d_held;
+
+  sdd_clock_gate u_cg_hold (
+    .clk(clk),
+    .enable(hold_load),
+    .scan_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    d_hold <= word;
+  end
+
+  sdd_clock_gate u_cg_written (
+    .clk(clk),
+    .enable(fire),
+    .scan_en(scan_en),
+    .gclk(written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written <= {written[1:0], updated};
+    write_addr <= d_addr;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,6 +279,10 @@ module sdd_ctx_state (
       write_valid <= fire;
     end
   end
+
+  // Nothing left to do: no stage valid, no write pending and no sweep running
+  // or due. A sweep that a quiesce holds back starts when the quiesce falls.
+  assign quiet = idle && !write_valid && !clearing && !(dirty && !quiesce);
 
   // memory ports
   always_comb begin

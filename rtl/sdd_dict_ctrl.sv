@@ -241,6 +241,7 @@ module sdd_dict_ctrl #(
   logic        mq_start;
   logic        mq_stop;
   logic        mq_ready;
+  logic        mq_idle;
   logic [6:0]  mq_state;
   logic [6:0]  mq_next_state;
   logic        mq_bit;
@@ -248,6 +249,7 @@ module sdd_dict_ctrl #(
   logic        mq_bit_prev_q;
   logic        ctx_ready;
   logic        ctx_idle;
+  logic        ctx_quiet;
   logic        ctx_segment;
   logic        ctx_flush;
   logic        req_valid;
@@ -283,6 +285,50 @@ module sdd_dict_ctrl #(
 
   assign abort_now = dec_abort || quiesce;
 
+  // Idle-unit gate. Every register of the decoder runs on unit_clk except the
+  // four context memories, which MBIST needs whatever the decoder does. The
+  // clock stops when nothing is under way and no input asks for a change.
+  logic unit_clk;
+  logic unit_enable;
+  logic unit_idle;
+  logic unit_wake;
+  logic pulse_pending;
+  logic word_returned;
+  logic quiesce_held;
+
+  assign pulse_pending = int_start || mq_start || mq_stop || ctx_segment || ctx_flush || rb_start ||
+                         seg_begin || seg_abort || sym_alloc || exp_done || dec_done || dec_ok ||
+                         dec_full || px_valid;
+
+  // A returned word is aligned into the reference rows in the next cycle.
+  assign unit_idle = (state == S_IDLE) && !integer_wait && !pulse_pending && !int_busy && !int_done &&
+                     mq_idle && ctx_quiet && rb_idle && !word_returned;
+
+  // A held quiesce changes nothing after its first cycle, so only its rise wakes the unit.
+  assign unit_wake = dec_start || dec_abort || (quiesce && !quiesce_held) ||
+                     seg_begin_done || sym_alloc_done || seg_commit_done ||
+                     (idx_rd_valid && idx_rd_ready) || idx_rd_rvalid ||
+                     (word_rd_valid && word_rd_ready) || word_rd_rvalid;
+
+  assign unit_enable = !rst_n || !unit_idle || unit_wake;
+
+  sdd_clock_gate u_idle_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_returned <= 1'b0;
+      quiesce_held <= 1'b0;
+    end else begin
+      word_returned <= word_rd_rvalid;
+      quiesce_held <= quiesce;
+    end
+  end
+
   // request stream
   always_comb begin
     if (int_busy) begin
@@ -307,8 +353,9 @@ module sdd_dict_ctrl #(
   end
 
   sdd_int_decoder u_int (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(int_start),
     .abort(abort_now || state == S_REJECT),
     .iaid(int_iaid),
@@ -329,11 +376,13 @@ module sdd_dict_ctrl #(
   );
 
   sdd_mq_decoder u_mq (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(mq_start),
     .stop(mq_stop),
     .ready(mq_ready),
+    .idle(mq_idle),
     .cb_valid(cb_valid),
     .cb_data(cb_data),
     .cb_end(cb_end),
@@ -362,13 +411,15 @@ module sdd_dict_ctrl #(
   logic [31:0]      mem_b_din;
 
   sdd_ctx_state u_ctx (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quiesce(quiesce),
     .flush(ctx_flush),
     .segment(ctx_segment),
     .ready(ctx_ready),
     .idle(ctx_idle),
+    .quiet(ctx_quiet),
     .req_valid(req_valid),
     .req_addr(req_addr),
     .req_mask(req_mask),
@@ -441,7 +492,7 @@ module sdd_dict_ctrl #(
   sdd_row_buffer #(
     .SYM_MAX_WIDTH(SYM_MAX_WIDTH)
   ) u_rows (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .quiesce(quiesce),
@@ -509,14 +560,18 @@ module sdd_dict_ctrl #(
     .req_force(ref_force)
   );
 
-  // pixels to the store, one cycle behind the decision
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pixels to the store, one cycle behind the decision. px_data loads only at
+  // a decision, because between decisions mq_bit follows the context
+  // memories, which keep running while the decoder's clock is stopped.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid <= 1'b0;
       px_data <= 1'b0;
     end else begin
       px_valid <= fire && fire_kind && !no_sink && !abort_now;
-      px_data <= mq_bit;
+      if (fire) begin
+        px_data <= mq_bit;
+      end
     end
   end
 
@@ -607,7 +662,24 @@ module sdd_dict_ctrl #(
     integer_wait <= 1'b1;
   endtask
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // conditions shared by the controller and the register groups
+  logic run_step;
+  logic height_ok;
+  logic width_ok;
+  logic export_ok;
+  logic export_take;
+  logic export_start;
+
+  assign run_step = !abort_now && state != S_REJECT && !integer_wait;
+  assign height_ok = !(int_oob || height_sum < 0 || height_sum > 21'sd511);
+  assign width_ok = !int_oob && !(decoded == num_new || width_sum < 0 || width_sum > 21'(MW));
+  assign export_ok = !(int_oob || int_value < 0 || run_end > $signed({12'd0, all_symbols}));
+  assign export_take = (export_index != export_end) && (exported != num_ex) && exp_ready;
+  assign export_start = (state == S_INIT && ctx_ready && !ctx_segment && num_new == 12'd0) ||
+                        (state == S_WIDTH && int_oob && decoded == num_new);
+
+  // controller
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       integer_wait <= 1'b0;
@@ -626,8 +698,6 @@ module sdd_dict_ctrl #(
       dec_done <= 1'b0;
       dec_ok <= 1'b0;
       dec_full <= 1'b0;
-      dec_first_entry <= 10'd0;
-      dec_export_count <= 12'd0;
       begun <= 1'b0;
       bitmap_refine <= 1'b0;
       no_sink <= 1'b0;
@@ -675,21 +745,6 @@ module sdd_dict_ctrl #(
         case (state)
           S_IDLE: begin
             if (dec_start) begin
-              refagg <= dec_refagg;
-              gen_template <= dec_template;
-              ref_template <= dec_rtemplate;
-              at_x <= dec_at_x;
-              at_y <= dec_at_y;
-              ra1_x <= dec_rat_x1;
-              ra1_y <= dec_rat_y1;
-              ra2_x <= dec_rat_x2;
-              ra2_y <= dec_rat_y2;
-              num_new <= dec_num_new;
-              num_ex <= dec_num_ex;
-              in_first <= {dec_in_first3, dec_in_first2, dec_in_first1, dec_in_first0};
-              in_count <= {dec_in_count3, dec_in_count2, dec_in_count1, dec_in_count0};
-              in_total <= dec_in_total;
-              all_symbols <= {1'b0, dec_in_total} + {1'b0, dec_num_new};
               seg_begin <= 1'b1;
               reject_full <= 1'b0;
               no_sink <= 1'b0;
@@ -707,7 +762,6 @@ module sdd_dict_ctrl #(
             if (seg_begin_done) begin
               if (seg_begin_ok) begin
                 begun <= 1'b1;
-                entry_base <= seg_entry_base;
                 ctx_segment <= 1'b1;
                 mq_start <= 1'b1;
                 state <= S_INIT;
@@ -719,15 +773,11 @@ module sdd_dict_ctrl #(
           end
 
           S_INIT: begin
-            class_height <= 11'sd0;
-            decoded <= 12'd0;
             if (ctx_ready && !ctx_segment) begin
               // A dictionary of inputs alone has no height class and goes
               // straight to its export runs.
               if (num_new == 12'd0) begin
-                export_index <= 13'd0;
                 export_flag <= 1'b0;
-                exported <= 12'd0;
                 decode_integer(IAEX);
                 state <= S_EXPORT_RUN;
               end else begin
@@ -738,11 +788,9 @@ module sdd_dict_ctrl #(
           end
 
           S_HEIGHT: begin
-            if (int_oob || height_sum < 0 || height_sum > 21'sd511) begin
+            if (!height_ok) begin
               state <= S_REJECT;
             end else begin
-              class_height <= height_sum[10:0];
-              symbol_width <= 12'sd0;
               decode_integer(IADW);
               state <= S_WIDTH;
             end
@@ -751,34 +799,26 @@ module sdd_dict_ctrl #(
           S_WIDTH: begin
             if (int_oob) begin
               if (decoded == num_new) begin
-                export_index <= 13'd0;
                 export_flag <= 1'b0;
-                exported <= 12'd0;
                 decode_integer(IAEX);
                 state <= S_EXPORT_RUN;
               end else begin
                 decode_integer(IADH);
                 state <= S_HEIGHT;
               end
-            end else if (decoded == num_new || width_sum < 0 || width_sum > 21'(MW)) begin
+            end else if (!width_ok) begin
               state <= S_REJECT;
+            end else if (refagg) begin
+              decode_integer(IAAI);
+              state <= S_AGG_COUNT;
             end else begin
-              symbol_width <= width_sum[11:0];
-              bitmap_w <= width_sum[9:0];
-              bitmap_h <= class_height[8:0];
-              if (refagg) begin
-                decode_integer(IAAI);
-                state <= S_AGG_COUNT;
-              end else begin
-                bitmap_refine <= 1'b0;
-                sym_alloc <= 1'b1;
-                state <= S_ALLOC_WAIT;
-              end
+              bitmap_refine <= 1'b0;
+              sym_alloc <= 1'b1;
+              state <= S_ALLOC_WAIT;
             end
           end
 
           S_AGG_COUNT: begin
-            instances <= int_value;
             if (int_oob || int_value < 20'sd1) begin
               state <= S_REJECT;
             end else if (int_value > 20'sd1 && (symbol_width > 12'sd256 || class_height > 11'sd256)) begin
@@ -809,14 +849,12 @@ module sdd_dict_ctrl #(
               state <= S_SINGLE_ID;
             end else begin
               no_sink <= (symbol_width == 12'sd0) || (class_height == 11'sd0);
-              placed <= 20'd0;
               decode_integer(IADT);
               state <= S_AGG_BEGIN;
             end
           end
 
           S_SINGLE_ID: begin
-            symbol_id <= int_value[12:0];
             if ({1'b0, int_value[12:0]} >= {1'b0, in_total} + {2'b00, decoded}) begin
               state <= S_REJECT;
             end else begin
@@ -829,7 +867,6 @@ module sdd_dict_ctrl #(
             if (int_oob) begin
               state <= S_REJECT;
             end else begin
-              bitmap_dx <= clip12({int_value[19], int_value});
               decode_integer(IARDY);
               state <= S_SINGLE_DY;
             end
@@ -839,13 +876,11 @@ module sdd_dict_ctrl #(
             if (int_oob) begin
               state <= S_REJECT;
             end else begin
-              bitmap_dy <= clip12({int_value[19], int_value});
               state <= S_LOOKUP;
             end
           end
 
           S_LOOKUP: begin
-            ref_entry <= id_entry;
             if (symbol_id < {1'b0, in_total} || sink_idle) begin
               state <= S_LOOKUP_READ;
             end
@@ -859,9 +894,6 @@ module sdd_dict_ctrl #(
 
           S_LOOKUP_DATA: begin
             if (idx_rd_rvalid) begin
-              ref_base <= idx_rd_data[31:19];
-              ref_width <= idx_rd_data[18:9];
-              ref_height <= idx_rd_data[8:0];
               state <= S_AFTER_LOOKUP;
             end
           end
@@ -890,15 +922,12 @@ module sdd_dict_ctrl #(
           end
 
           S_SYMBOL_END: begin
-            decoded <= decoded + 12'd1;
             decode_integer(IADW);
             state <= S_WIDTH;
           end
 
           // text region, one strip, corner TOPLEFT
           S_AGG_BEGIN: begin
-            strip_t <= -24'(int_value);
-            first_s <= 24'sd0;
             if (int_oob) begin
               state <= S_REJECT;
             end else if (no_sink || agg_ready) begin
@@ -920,7 +949,6 @@ module sdd_dict_ctrl #(
             if (int_oob) begin
               state <= S_REJECT;
             end else begin
-              strip_t <= strip_t + 24'(int_value);
               decode_integer(IAFS);
               state <= S_INSTANCE_S;
             end
@@ -931,8 +959,6 @@ module sdd_dict_ctrl #(
               if (int_oob) begin
                 state <= S_REJECT;
               end else begin
-                first_s <= first_s + 24'(int_value);
-                cur_s <= first_s + 24'(int_value);
                 first_in_strip <= 1'b0;
                 decode_id();
                 state <= S_INSTANCE_ID;
@@ -940,7 +966,6 @@ module sdd_dict_ctrl #(
             end else if (int_oob) begin
               state <= S_STRIP;
             end else begin
-              cur_s <= cur_s + 24'(int_value);
               decode_id();
               state <= S_INSTANCE_ID;
             end
@@ -950,7 +975,6 @@ module sdd_dict_ctrl #(
           end
 
           S_INSTANCE_ID: begin
-            symbol_id <= int_value[12:0];
             if ({1'b0, int_value[12:0]} >= {1'b0, in_total} + {2'b00, decoded}) begin
               state <= S_REJECT;
             end else begin
@@ -964,14 +988,11 @@ module sdd_dict_ctrl #(
               state <= S_REJECT;
             end else begin
               bitmap_refine <= (int_value != 20'sd0);
-              refine_dh <= 19'sd0;
-              refine_dw <= 20'sd0;
               state <= S_LOOKUP;
             end
           end
 
           S_REFINE_DW: begin
-            refine_dw <= int_value;
             decode_integer(IARDH);
             state <= S_REFINE_DH;
             if (int_oob) begin
@@ -980,9 +1001,6 @@ module sdd_dict_ctrl #(
           end
 
           S_REFINE_DH: begin
-            refine_dh <= int_value[19:1];
-            bitmap_w <= refined_w[9:0];
-            bitmap_h <= refined_h[8:0];
             decode_integer(IARDX);
             state <= S_REFINE_DX;
             if (int_oob || refined_w < 0 || refined_w > 21'(MW) || refined_h < 0 || refined_h > 21'sd511) begin
@@ -991,7 +1009,6 @@ module sdd_dict_ctrl #(
           end
 
           S_REFINE_DX: begin
-            bitmap_dx <= clip12({int_value[19], int_value} + {refine_dw[19], refine_dw[19], refine_dw[19:1]});
             decode_integer(IARDY);
             state <= S_REFINE_DY;
             if (int_oob) begin
@@ -1000,7 +1017,6 @@ module sdd_dict_ctrl #(
           end
 
           S_REFINE_DY: begin
-            bitmap_dy <= clip12({int_value[19], int_value} + 21'(refine_dh));
             state <= S_BLIT_PIXELS;
             if (int_oob) begin
               state <= S_REJECT;
@@ -1021,8 +1037,6 @@ module sdd_dict_ctrl #(
           end
 
           S_INSTANCE_END: begin
-            cur_s <= cur_s + 24'(bitmap_refine ? {14'd0, bitmap_w} : {14'd0, ref_width}) - 24'sd1;
-            placed <= placed + 20'd1;
             bitmap_refine <= 1'b0;
             decode_integer(IADS);
             state <= S_INSTANCE_S;
@@ -1043,15 +1057,10 @@ module sdd_dict_ctrl #(
 
           // export runs
           S_EXPORT_RUN: begin
-            if (int_oob || int_value < 0 || run_end > $signed({12'd0, all_symbols})) begin
+            if (!export_ok) begin
               state <= S_REJECT;
             end else begin
-              export_end <= run_end[12:0];
-              symbol_id <= export_index;
               state <= export_flag ? S_EXPORT_OUT : S_EXPORT_DONE;
-              if (!export_flag) begin
-                export_index <= run_end[12:0];
-              end
             end
           end
 
@@ -1060,10 +1069,6 @@ module sdd_dict_ctrl #(
               state <= S_EXPORT_DONE;
             end else if (exported == num_ex) begin
               state <= S_REJECT;
-            end else if (exp_ready) begin
-              exported <= exported + 12'd1;
-              export_index <= export_index + 13'd1;
-              symbol_id <= export_index + 13'd1;
             end
           end
 
@@ -1084,8 +1089,6 @@ module sdd_dict_ctrl #(
             if (seg_commit_done) begin
               dec_done <= 1'b1;
               dec_ok <= 1'b1;
-              dec_first_entry <= seg_first_entry;
-              dec_export_count <= num_ex;
               begun <= 1'b0;
               mq_stop <= 1'b1;
               state <= S_IDLE;
@@ -1097,6 +1100,319 @@ module sdd_dict_ctrl #(
           end
         endcase
       end
+    end
+  end
+
+  // Register groups. Each gate opens in exactly the cycles in which the
+  // controller above would load its group, and the group loads at every
+  // edge that it sees.
+  logic segment_load;
+  logic segment_clk;
+
+  assign segment_load = run_step && state == S_IDLE && dec_start;
+
+  sdd_clock_gate u_cg_segment (.clk(unit_clk), .enable(segment_load), .scan_en(scan_en), .gclk(segment_clk));
+
+  always_ff @(posedge segment_clk) begin
+    refagg <= dec_refagg;
+    gen_template <= dec_template;
+    ref_template <= dec_rtemplate;
+    at_x <= dec_at_x;
+    at_y <= dec_at_y;
+    ra1_x <= dec_rat_x1;
+    ra1_y <= dec_rat_y1;
+    ra2_x <= dec_rat_x2;
+    ra2_y <= dec_rat_y2;
+    num_new <= dec_num_new;
+    num_ex <= dec_num_ex;
+    in_first <= {dec_in_first3, dec_in_first2, dec_in_first1, dec_in_first0};
+    in_count <= {dec_in_count3, dec_in_count2, dec_in_count1, dec_in_count0};
+    in_total <= dec_in_total;
+    all_symbols <= {1'b0, dec_in_total} + {1'b0, dec_num_new};
+  end
+
+  // entry base
+  logic entry_base_load;
+  logic entry_base_clk;
+
+  assign entry_base_load = run_step && state == S_BEGIN && seg_begin_done && seg_begin_ok;
+
+  sdd_clock_gate u_cg_entry_base (.clk(unit_clk), .enable(entry_base_load), .scan_en(scan_en), .gclk(entry_base_clk));
+
+  always_ff @(posedge entry_base_clk) begin
+    entry_base <= seg_entry_base;
+  end
+
+  // class height
+  logic height_load;
+  logic height_clk;
+
+  assign height_load = run_step && (state == S_INIT || (state == S_HEIGHT && height_ok));
+
+  sdd_clock_gate u_cg_height (.clk(unit_clk), .enable(height_load), .scan_en(scan_en), .gclk(height_clk));
+
+  always_ff @(posedge height_clk) begin
+    class_height <= (state == S_INIT) ? 11'sd0 : height_sum[10:0];
+  end
+
+  // decoded symbols
+  logic decoded_load;
+  logic decoded_clk;
+
+  assign decoded_load = run_step && (state == S_INIT || state == S_SYMBOL_END);
+
+  sdd_clock_gate u_cg_decoded (.clk(unit_clk), .enable(decoded_load), .scan_en(scan_en), .gclk(decoded_clk));
+
+  always_ff @(posedge decoded_clk) begin
+    decoded <= (state == S_INIT) ? 12'd0 : decoded + 12'd1;
+  end
+
+  // symbol width
+  logic width_load;
+  logic width_clk;
+
+  assign width_load = run_step && ((state == S_HEIGHT && height_ok) || (state == S_WIDTH && width_ok));
+
+  sdd_clock_gate u_cg_width (.clk(unit_clk), .enable(width_load), .scan_en(scan_en), .gclk(width_clk));
+
+  always_ff @(posedge width_clk) begin
+    symbol_width <= (state == S_HEIGHT) ? 12'sd0 : width_sum[11:0];
+  end
+
+  // bitmap size
+  logic bitmap_size_load;
+  logic bitmap_size_clk;
+
+  assign bitmap_size_load = run_step && ((state == S_WIDTH && width_ok) || state == S_REFINE_DH);
+
+  sdd_clock_gate u_cg_bitmap_size (.clk(unit_clk), .enable(bitmap_size_load), .scan_en(scan_en), .gclk(bitmap_size_clk));
+
+  always_ff @(posedge bitmap_size_clk) begin
+    if (state == S_WIDTH) begin
+      bitmap_w <= width_sum[9:0];
+      bitmap_h <= class_height[8:0];
+    end else begin
+      bitmap_w <= refined_w[9:0];
+      bitmap_h <= refined_h[8:0];
+    end
+  end
+
+  // aggregate instances
+  logic instances_load;
+  logic instances_clk;
+
+  assign instances_load = run_step && state == S_AGG_COUNT;
+
+  sdd_clock_gate u_cg_instances (.clk(unit_clk), .enable(instances_load), .scan_en(scan_en), .gclk(instances_clk));
+
+  always_ff @(posedge instances_clk) begin
+    instances <= int_value;
+  end
+
+  // placed instances
+  logic placed_load;
+  logic placed_clk;
+
+  assign placed_load = run_step && ((state == S_AFTER_ALLOC && refagg && instances != 20'd1) ||
+                                    state == S_INSTANCE_END);
+
+  sdd_clock_gate u_cg_placed (.clk(unit_clk), .enable(placed_load), .scan_en(scan_en), .gclk(placed_clk));
+
+  always_ff @(posedge placed_clk) begin
+    placed <= (state == S_AFTER_ALLOC) ? 20'd0 : placed + 20'd1;
+  end
+
+  // strip position
+  logic strip_load;
+  logic strip_clk;
+
+  assign strip_load = run_step && (state == S_AGG_BEGIN || (state == S_STRIP_FIRST && !int_oob));
+
+  sdd_clock_gate u_cg_strip (.clk(unit_clk), .enable(strip_load), .scan_en(scan_en), .gclk(strip_clk));
+
+  always_ff @(posedge strip_clk) begin
+    strip_t <= (state == S_AGG_BEGIN) ? -24'(int_value) : strip_t + 24'(int_value);
+  end
+
+  // first instance of the strip
+  logic first_s_load;
+  logic first_s_clk;
+
+  assign first_s_load = run_step && (state == S_AGG_BEGIN ||
+                                     (state == S_INSTANCE_S && first_in_strip && !int_oob));
+
+  sdd_clock_gate u_cg_first_s (.clk(unit_clk), .enable(first_s_load), .scan_en(scan_en), .gclk(first_s_clk));
+
+  always_ff @(posedge first_s_clk) begin
+    first_s <= (state == S_AGG_BEGIN) ? 24'sd0 : first_s + 24'(int_value);
+  end
+
+  // current instance
+  logic cur_s_load;
+  logic cur_s_clk;
+
+  assign cur_s_load = run_step && ((state == S_INSTANCE_S && !int_oob) || state == S_INSTANCE_END);
+
+  sdd_clock_gate u_cg_cur_s (.clk(unit_clk), .enable(cur_s_load), .scan_en(scan_en), .gclk(cur_s_clk));
+
+  always_ff @(posedge cur_s_clk) begin
+    if (state == S_INSTANCE_END) begin
+      cur_s <= cur_s + 24'(bitmap_refine ? {14'd0, bitmap_w} : {14'd0, ref_width}) - 24'sd1;
+    end else if (first_in_strip) begin
+      cur_s <= first_s + 24'(int_value);
+    end else begin
+      cur_s <= cur_s + 24'(int_value);
+    end
+  end
+
+  // symbol number
+  logic symbol_id_load;
+  logic symbol_id_clk;
+
+  assign symbol_id_load = run_step && (state == S_SINGLE_ID || state == S_INSTANCE_ID ||
+                                       (state == S_EXPORT_RUN && export_ok) ||
+                                       (state == S_EXPORT_OUT && export_take));
+
+  sdd_clock_gate u_cg_symbol_id (.clk(unit_clk), .enable(symbol_id_load), .scan_en(scan_en), .gclk(symbol_id_clk));
+
+  always_ff @(posedge symbol_id_clk) begin
+    if (state == S_EXPORT_RUN) begin
+      symbol_id <= export_index;
+    end else if (state == S_EXPORT_OUT) begin
+      symbol_id <= export_index + 13'd1;
+    end else begin
+      symbol_id <= int_value[12:0];
+    end
+  end
+
+  // reference entry and its index word
+  logic ref_entry_load;
+  logic ref_entry_clk;
+  logic reference_load;
+  logic reference_clk;
+
+  assign ref_entry_load = run_step && state == S_LOOKUP;
+  assign reference_load = run_step && state == S_LOOKUP_DATA && idx_rd_rvalid;
+
+  sdd_clock_gate u_cg_ref_entry (.clk(unit_clk), .enable(ref_entry_load), .scan_en(scan_en), .gclk(ref_entry_clk));
+
+  always_ff @(posedge ref_entry_clk) begin
+    ref_entry <= id_entry;
+  end
+
+  sdd_clock_gate u_cg_reference (.clk(unit_clk), .enable(reference_load), .scan_en(scan_en), .gclk(reference_clk));
+
+  always_ff @(posedge reference_clk) begin
+    ref_base <= idx_rd_data[31:19];
+    ref_width <= idx_rd_data[18:9];
+    ref_height <= idx_rd_data[8:0];
+  end
+
+  // refinement size deltas
+  logic refine_dw_load;
+  logic refine_dw_clk;
+  logic refine_dh_load;
+  logic refine_dh_clk;
+
+  assign refine_dw_load = run_step && ((state == S_INSTANCE_RI && !int_oob) || state == S_REFINE_DW);
+  assign refine_dh_load = run_step && ((state == S_INSTANCE_RI && !int_oob) || state == S_REFINE_DH);
+
+  sdd_clock_gate u_cg_refine_dw (.clk(unit_clk), .enable(refine_dw_load), .scan_en(scan_en), .gclk(refine_dw_clk));
+
+  always_ff @(posedge refine_dw_clk) begin
+    refine_dw <= (state == S_INSTANCE_RI) ? 20'sd0 : int_value;
+  end
+
+  sdd_clock_gate u_cg_refine_dh (.clk(unit_clk), .enable(refine_dh_load), .scan_en(scan_en), .gclk(refine_dh_clk));
+
+  always_ff @(posedge refine_dh_clk) begin
+    refine_dh <= (state == S_INSTANCE_RI) ? 19'sd0 : int_value[19:1];
+  end
+
+  // reference offsets
+  logic offset_x_load;
+  logic offset_x_clk;
+  logic offset_y_load;
+  logic offset_y_clk;
+
+  assign offset_x_load = run_step && ((state == S_SINGLE_DX && !int_oob) || state == S_REFINE_DX);
+  assign offset_y_load = run_step && ((state == S_SINGLE_DY && !int_oob) || state == S_REFINE_DY);
+
+  sdd_clock_gate u_cg_offset_x (.clk(unit_clk), .enable(offset_x_load), .scan_en(scan_en), .gclk(offset_x_clk));
+
+  always_ff @(posedge offset_x_clk) begin
+    if (state == S_SINGLE_DX) begin
+      bitmap_dx <= clip12({int_value[19], int_value});
+    end else begin
+      bitmap_dx <= clip12({int_value[19], int_value} + {refine_dw[19], refine_dw[19], refine_dw[19:1]});
+    end
+  end
+
+  sdd_clock_gate u_cg_offset_y (.clk(unit_clk), .enable(offset_y_load), .scan_en(scan_en), .gclk(offset_y_clk));
+
+  always_ff @(posedge offset_y_clk) begin
+    if (state == S_SINGLE_DY) begin
+      bitmap_dy <= clip12({int_value[19], int_value});
+    end else begin
+      bitmap_dy <= clip12({int_value[19], int_value} + 21'(refine_dh));
+    end
+  end
+
+  // export counters
+  logic export_index_load;
+  logic export_index_clk;
+  logic export_end_load;
+  logic export_end_clk;
+  logic exported_load;
+  logic exported_clk;
+
+  assign export_index_load = run_step && (export_start || (state == S_EXPORT_RUN && export_ok && !export_flag) ||
+                                          (state == S_EXPORT_OUT && export_take));
+  assign export_end_load = run_step && state == S_EXPORT_RUN && export_ok;
+  assign exported_load = run_step && (export_start || (state == S_EXPORT_OUT && export_take));
+
+  sdd_clock_gate u_cg_export_index (.clk(unit_clk), .enable(export_index_load), .scan_en(scan_en),
+                                    .gclk(export_index_clk));
+
+  always_ff @(posedge export_index_clk) begin
+    if (state == S_EXPORT_RUN) begin
+      export_index <= run_end[12:0];
+    end else if (state == S_EXPORT_OUT) begin
+      export_index <= export_index + 13'd1;
+    end else begin
+      export_index <= 13'd0;
+    end
+  end
+
+  sdd_clock_gate u_cg_export_end (.clk(unit_clk), .enable(export_end_load), .scan_en(scan_en), .gclk(export_end_clk));
+
+  always_ff @(posedge export_end_clk) begin
+    export_end <= run_end[12:0];
+  end
+
+  sdd_clock_gate u_cg_exported (.clk(unit_clk), .enable(exported_load), .scan_en(scan_en), .gclk(exported_clk));
+
+  always_ff @(posedge exported_clk) begin
+    exported <= (state == S_EXPORT_OUT) ? exported + 12'd1 : 12'd0;
+  end
+
+  // result of a committed dictionary
+  logic result_load;
+  logic result_clk;
+
+  // The gate is also open during reset, so that a simulation whose reset is
+  // low from time zero, with no falling edge, still resets the group.
+  assign result_load = !rst_n || (run_step && state == S_COMMIT && seg_commit_done);
+
+  sdd_clock_gate u_cg_result (.clk(unit_clk), .enable(result_load), .scan_en(scan_en), .gclk(result_clk));
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_first_entry <= 10'd0;
+      dec_export_count <= 12'd0;
+    end else begin
+      dec_first_entry <= seg_first_entry;
+      dec_export_count <= num_ex;
     end
   end
 

@@ -9,6 +9,7 @@
 module sdd_int_decoder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic               abort,
@@ -107,21 +108,12 @@ module sdd_int_decoder (
 
   assign finish = active && length_known && (decided == length);
 
+  // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       mode_iaid <= 1'b0;
       proc_q <= 4'd0;
-      issued <= 6'd0;
-      prev_early <= 11'd1;
-      length_known <= 1'b0;
-      length <= 6'd0;
-      decided <= 6'd0;
-      sign <= 1'b0;
-      prefix_ones <= 3'd0;
-      in_prefix <= 1'b0;
-      bits <= 32'd0;
-      offset <= 13'd0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -131,51 +123,98 @@ module sdd_int_decoder (
         active <= 1'b1;
         mode_iaid <= iaid;
         proc_q <= procedure;
-        issued <= 6'd0;
-        prev_early <= 11'd1;
-        length_known <= iaid;
-        length <= iaid ? {2'b00, code_length} : 6'd0;
-        decided <= 6'd0;
-        sign <= 1'b0;
-        prefix_ones <= 3'd0;
-        in_prefix <= 1'b0;
-        bits <= 32'd0;
-        offset <= 13'd0;
       end else if (finish) begin
         active <= 1'b0;
         done <= 1'b1;
+      end
+    end
+  end
+
+  // request side
+  logic request_load;
+  logic request_clk;
+
+  // Both gates are also open during reset, so that a simulation whose reset is
+  // low from time zero, with no falling edge, still resets the groups.
+  assign request_load = !rst_n || (!abort && (start || (!finish && req_take)));
+
+  sdd_clock_gate u_cg_request (
+    .clk(clk),
+    .enable(request_load),
+    .scan_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 6'd0;
+      prev_early <= 11'd1;
+    end else if (start) begin
+      issued <= 6'd0;
+      prev_early <= 11'd1;
+    end else begin
+      issued <= issued + 6'd1;
+      if (issued >= 6'd2) begin
+        prev_early <= prev_now;
+      end
+    end
+  end
+
+  // decision side
+  logic decision_load;
+  logic decision_clk;
+
+  assign decision_load = !rst_n || (!abort && (start || (!finish && dec_fire)));
+
+  sdd_clock_gate u_cg_decision (
+    .clk(clk),
+    .enable(decision_load),
+    .scan_en(scan_en),
+    .gclk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_known <= 1'b0;
+      length <= 6'd0;
+      decided <= 6'd0;
+      sign <= 1'b0;
+      prefix_ones <= 3'd0;
+      in_prefix <= 1'b0;
+      bits <= 32'd0;
+      offset <= 13'd0;
+    end else if (start) begin
+      length_known <= iaid;
+      length <= iaid ? {2'b00, code_length} : 6'd0;
+      decided <= 6'd0;
+      sign <= 1'b0;
+      prefix_ones <= 3'd0;
+      in_prefix <= 1'b0;
+      bits <= 32'd0;
+      offset <= 13'd0;
+    end else begin
+      decided <= decided + 6'd1;
+      if (mode_iaid) begin
+        bits <= {bits[30:0], dec_bit};
+      end else if (decided == 6'd0) begin
+        sign <= dec_bit;
+        in_prefix <= 1'b1;
+      end else if (in_prefix) begin
+        if (!dec_bit) begin
+          in_prefix <= 1'b0;
+          length_known <= 1'b1;
+          length <= new_length;
+          offset <= new_offset;
+        end else if (prefix_ones == 3'd4) begin
+          in_prefix <= 1'b0;
+          length_known <= 1'b1;
+          length <= 6'd38;
+          offset <= 13'd4436;
+        end else begin
+          prefix_ones <= prefix_ones + 3'd1;
+        end
       end else begin
-        if (req_take) begin
-          issued <= issued + 6'd1;
-          if (issued >= 6'd2) begin
-            prev_early <= prev_now;
-          end
-        end
-        if (dec_fire) begin
-          decided <= decided + 6'd1;
-          if (mode_iaid) begin
-            bits <= {bits[30:0], dec_bit};
-          end else if (decided == 6'd0) begin
-            sign <= dec_bit;
-            in_prefix <= 1'b1;
-          end else if (in_prefix) begin
-            if (!dec_bit) begin
-              in_prefix <= 1'b0;
-              length_known <= 1'b1;
-              length <= new_length;
-              offset <= new_offset;
-            end else if (prefix_ones == 3'd4) begin
-              in_prefix <= 1'b0;
-              length_known <= 1'b1;
-              length <= 6'd38;
-              offset <= 13'd4436;
-            end else begin
-              prefix_ones <= prefix_ones + 3'd1;
-            end
-          end else begin
-            bits <= {bits[30:0], dec_bit};
-          end
-        end
+        bits <= {bits[30:0], dec_bit};
       end
     end
   end

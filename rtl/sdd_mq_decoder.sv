@@ -10,10 +10,12 @@
 module sdd_mq_decoder (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       start,
   input  logic       stop,
   output logic       ready,
+  output logic       idle,
 
   input  logic       cb_valid,
   input  logic [7:0] cb_data,
@@ -52,6 +54,7 @@ module sdd_mq_decoder (
   assign next1 = (count >= 2'd1) ? fifo[0] : 8'hFF;
   assign next2 = (count >= 2'd2) ? fifo[1] : 8'hFF;
   assign ready = (phase == RUN) && bytes_ok;
+  assign idle = (phase == IDLE);
   assign cb_ready = (phase != IDLE) && (count != 2'd3) && !cb_end;
 
   // byte-in plan
@@ -339,7 +342,22 @@ module sdd_mq_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens at every step instead of only when bytes are used, since
+  // the count of used bytes comes out of the decision at the end of the
+  // context loop.
+  logic lookahead_load;
+  logic lookahead_clk;
+
+  assign lookahead_load = push || step || (phase == LOAD);
+
+  sdd_clock_gate u_cg_lookahead (
+    .clk(clk),
+    .enable(lookahead_load),
+    .scan_en(scan_en),
+    .gclk(lookahead_clk)
+  );
+
+  always_ff @(posedge lookahead_clk) begin
     logic [7:0] shifted [3];
     for (int i = 0; i < 3; i++) begin
       shifted[i] = fifo[i];
@@ -368,52 +386,67 @@ module sdd_mq_decoder (
     end
   end
 
-  // control and interval registers
+  // phase
+  logic code_in;
+  logic align_done;
+
+  assign code_in = (phase == LOAD) && (count != 2'd0 || cb_end);
+  assign align_done = (phase == ALIGN) && bytes_ok;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
+    end else if (stop) begin
+      phase <= IDLE;
+    end else if (start) begin
+      phase <= LOAD;
+    end else if (code_in) begin
+      phase <= ALIGN;
+    end else if (align_done) begin
+      phase <= RUN;
+    end
+  end
+
+  // interval registers
+  logic interval_load;
+  logic interval_clk;
+
+  // The gate is also open during reset, so that a simulation whose reset is
+  // low from time zero, with no falling edge, still resets the group.
+  assign interval_load = !rst_n || (!stop && (start || code_in || align_done || (phase == RUN && decide)));
+
+  sdd_clock_gate u_cg_interval (
+    .clk(clk),
+    .enable(interval_load),
+    .scan_en(scan_en),
+    .gclk(interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_reg <= 16'h8000;
       c_reg <= 32'd0;
       ct_reg <= 4'd0;
       last_ff <= 1'b0;
       bit_q <= 1'b0;
       bit_prev_q <= 1'b0;
-    end else if (stop) begin
-      phase <= IDLE;
     end else if (start) begin
-      phase <= LOAD;
       a_reg <= 16'h8000;
       ct_reg <= 4'd0;
+    end else if (code_in) begin
+      c_reg <= {8'd0, ~next1, 16'd0};
+      last_ff <= (next1 == 8'hFF);
+    end else if (align_done) begin
+      c_reg <= c_next;
+      ct_reg <= ct_next;
+      last_ff <= ff_next;
     end else begin
-      case (phase)
-        LOAD: begin
-          if (count != 2'd0 || cb_end) begin
-            c_reg <= {8'd0, ~next1, 16'd0};
-            last_ff <= (next1 == 8'hFF);
-            phase <= ALIGN;
-          end
-        end
-        ALIGN: begin
-          if (bytes_ok) begin
-            c_reg <= c_next;
-            ct_reg <= ct_next;
-            last_ff <= ff_next;
-            phase <= RUN;
-          end
-        end
-        RUN: begin
-          if (decide) begin
-            c_reg <= c_next;
-            a_reg <= a_next;
-            ct_reg <= ct_next;
-            last_ff <= ff_next;
-            bit_q <= decision;
-            bit_prev_q <= bit_q;
-          end
-        end
-        default: begin
-        end
-      endcase
+      c_reg <= c_next;
+      a_reg <= a_next;
+      ct_reg <= ct_next;
+      last_ff <= ff_next;
+      bit_q <= decision;
+      bit_prev_q <= bit_q;
     end
   end
 
