@@ -1,5 +1,10 @@
-// Unit testbench of sdd_dict_ctrl with a behavioural symbol store
+// Unit testbench of sdd_dict_ctrl with a behavioural symbol store, beside a copy whose idle gate is held open
 `timescale 1ns/1ps
+
+`ifndef DICT_GATED
+`define DICT_GATED sdd_dict_ctrl
+`endif
+
 module dict_ctrl_tb;
 
   logic clk = 1'b0;
@@ -12,6 +17,18 @@ module dict_ctrl_tb;
   string       path;
 
   logic        dec_start = 1'b0;
+  logic        quiesce = 1'b0;
+  logic        inject_begin_done = 1'b0;
+  logic        inject_alloc_done = 1'b0;
+  logic        inject_commit_done = 1'b0;
+  logic        inject_idx_rvalid = 1'b0;
+  logic        inject_word_rvalid = 1'b0;
+  logic        refuse_begin = 1'b0;
+  int          refuse_alloc = -1;
+  int          allocations;
+  logic        bist_en = 1'b0, bist_men = 1'b0, bist_wen = 1'b0, bist_wdata = 1'b0;
+  logic        bist_check = 1'b0, bist_expect = 1'b0, bist_clear = 1'b0;
+  logic [9:0]  bist_addr = 10'd0;
   logic        dec_refagg;
   logic [1:0]  dec_template;
   logic        dec_rtemplate;
@@ -26,10 +43,11 @@ module dict_ctrl_tb;
   logic [9:0]  dec_first_entry;
   logic [11:0] dec_export_count;
 
-  logic        seg_begin, seg_begin_done = 1'b0, seg_begin_ok = 1'b1, seg_abort;
+  logic        seg_begin, seg_begin_done = 1'b0, seg_abort;
   logic [11:0] seg_num_new, seg_num_ex;
   logic [9:0]  seg_entry_base;
   logic        sym_alloc, sym_alloc_done = 1'b0, sym_alloc_ok = 1'b1;
+  logic        seg_begin_ok;
   logic [9:0]  sym_w, sym_entry;
   logic [8:0]  sym_h;
   logic        px_valid, px_data;
@@ -48,38 +66,102 @@ module dict_ctrl_tb;
   logic        seg_commit_done = 1'b0;
   logic [3:0]  bist_fail;
 
-  sdd_dict_ctrl dut (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .quiesce(1'b0),
-    .dec_start(dec_start), .dec_refagg(dec_refagg), .dec_template(dec_template),
-    .dec_rtemplate(dec_rtemplate), .dec_at_x(dec_at_x), .dec_at_y(dec_at_y),
-    .dec_rat_x1(dec_rat_x1), .dec_rat_y1(dec_rat_y1), .dec_rat_x2(dec_rat_x2),
-    .dec_rat_y2(dec_rat_y2), .dec_num_new(dec_num_new), .dec_num_ex(dec_num_ex),
-    .dec_in_first0(10'd0), .dec_in_first1(10'd0), .dec_in_first2(10'd0), .dec_in_first3(10'd0),
-    .dec_in_count0(dec_in_total), .dec_in_count1(12'd0), .dec_in_count2(12'd0),
-    .dec_in_count3(12'd0), .dec_in_total(dec_in_total),
-    .cb_valid(cb_valid), .cb_ready(cb_ready), .cb_data(cb_data), .cb_end(cb_end),
-    .dec_abort(dec_abort), .dec_done(dec_done), .dec_ok(dec_ok), .dec_full(dec_full),
-    .dec_first_entry(dec_first_entry), .dec_export_count(dec_export_count), .dec_busy(dec_busy),
-    .seg_begin(seg_begin), .seg_num_new(seg_num_new), .seg_num_ex(seg_num_ex),
-    .seg_begin_done(seg_begin_done), .seg_begin_ok(seg_begin_ok), .seg_entry_base(seg_entry_base),
-    .seg_abort(seg_abort), .sym_alloc(sym_alloc), .sym_w(sym_w), .sym_h(sym_h),
-    .sym_entry(sym_entry), .sym_alloc_done(sym_alloc_done), .sym_alloc_ok(sym_alloc_ok),
-    .px_valid(px_valid), .px_data(px_data), .sink_idle(1'b1),
-    .idx_rd_valid(idx_rd_valid), .idx_rd_entry(idx_rd_entry), .idx_rd_ready(1'b1),
-    .idx_rd_rvalid(idx_rd_rvalid), .idx_rd_data(idx_rd_data),
-    .word_rd_valid(word_rd_valid), .word_rd_addr(word_rd_addr), .word_rd_ready(word_rd_ready),
-    .word_rd_rvalid(word_rd_rvalid), .word_rd_data(word_rd_data),
-    .agg_begin(agg_begin), .agg_w(agg_w), .agg_h(agg_h), .agg_ready(1'b1),
-    .blit_sym_valid(blit_sym_valid), .blit_entry(blit_entry), .blit_s(blit_s), .blit_t(blit_t),
-    .blit_sym_ready(1'b1), .blit_px_valid(blit_px_valid), .blit_px_s(blit_px_s),
-    .blit_px_t(blit_px_t), .blit_px_w(blit_px_w), .blit_px_h(blit_px_h), .blit_px_ready(1'b1),
-    .copy_out_valid(copy_out_valid), .copy_out_ready(1'b1), .agg_idle(1'b1),
-    .exp_valid(exp_valid), .exp_src_entry(exp_src_entry), .exp_ready(1'b1), .exp_done(exp_done),
-    .seg_commit_done(seg_commit_done), .seg_first_entry(seg_entry_base + 10'(seg_num_new)),
-    .bist_en(1'b0), .bist_port(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_addr(10'd0),
-    .bist_wdata(1'b0), .bist_check(1'b0), .bist_expect(1'b0), .bist_clear(1'b0),
-    .bist_fail_dict(bist_fail)
-  );
+  // both copies take the same inputs
+  logic        begin_done_in, alloc_done_in, commit_done_in, idx_rvalid_in, word_rvalid_in;
+  logic [9:0]  first_entry_in;
+
+  assign seg_begin_ok = !refuse_begin;
+  assign begin_done_in = seg_begin_done || inject_begin_done;
+  assign alloc_done_in = sym_alloc_done || inject_alloc_done;
+  assign commit_done_in = seg_commit_done || inject_commit_done;
+  assign idx_rvalid_in = idx_rd_rvalid || inject_idx_rvalid;
+  assign word_rvalid_in = word_rd_rvalid || inject_word_rvalid;
+  assign first_entry_in = seg_entry_base + 10'(seg_num_new);
+
+`define DICT_CTRL_PORTS(SUFFIX) \
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .quiesce(quiesce), \
+    .dec_start(dec_start), .dec_refagg(dec_refagg), .dec_template(dec_template), \
+    .dec_rtemplate(dec_rtemplate), .dec_at_x(dec_at_x), .dec_at_y(dec_at_y), \
+    .dec_rat_x1(dec_rat_x1), .dec_rat_y1(dec_rat_y1), .dec_rat_x2(dec_rat_x2), \
+    .dec_rat_y2(dec_rat_y2), .dec_num_new(dec_num_new), .dec_num_ex(dec_num_ex), \
+    .dec_in_first0(10'd0), .dec_in_first1(10'd0), .dec_in_first2(10'd0), .dec_in_first3(10'd0), \
+    .dec_in_count0(dec_in_total), .dec_in_count1(12'd0), .dec_in_count2(12'd0), \
+    .dec_in_count3(12'd0), .dec_in_total(dec_in_total), \
+    .cb_valid(cb_valid), .cb_ready(cb_ready``SUFFIX), .cb_data(cb_data), .cb_end(cb_end), \
+    .dec_abort(dec_abort), .dec_done(dec_done``SUFFIX), .dec_ok(dec_ok``SUFFIX), .dec_full(dec_full``SUFFIX), \
+    .dec_first_entry(dec_first_entry``SUFFIX), .dec_export_count(dec_export_count``SUFFIX), \
+    .dec_busy(dec_busy``SUFFIX), \
+    .seg_begin(seg_begin``SUFFIX), .seg_num_new(seg_num_new``SUFFIX), .seg_num_ex(seg_num_ex``SUFFIX), \
+    .seg_begin_done(begin_done_in), .seg_begin_ok(seg_begin_ok), .seg_entry_base(seg_entry_base), \
+    .seg_abort(seg_abort``SUFFIX), .sym_alloc(sym_alloc``SUFFIX), .sym_w(sym_w``SUFFIX), .sym_h(sym_h``SUFFIX), \
+    .sym_entry(sym_entry``SUFFIX), .sym_alloc_done(alloc_done_in), .sym_alloc_ok(sym_alloc_ok), \
+    .px_valid(px_valid``SUFFIX), .px_data(px_data``SUFFIX), .sink_idle(1'b1), \
+    .idx_rd_valid(idx_rd_valid``SUFFIX), .idx_rd_entry(idx_rd_entry``SUFFIX), .idx_rd_ready(1'b1), \
+    .idx_rd_rvalid(idx_rvalid_in), .idx_rd_data(idx_rd_data), \
+    .word_rd_valid(word_rd_valid``SUFFIX), .word_rd_addr(word_rd_addr``SUFFIX), .word_rd_ready(word_rd_ready), \
+    .word_rd_rvalid(word_rvalid_in), .word_rd_data(word_rd_data), \
+    .agg_begin(agg_begin``SUFFIX), .agg_w(agg_w``SUFFIX), .agg_h(agg_h``SUFFIX), .agg_ready(1'b1), \
+    .blit_sym_valid(blit_sym_valid``SUFFIX), .blit_entry(blit_entry``SUFFIX), .blit_s(blit_s``SUFFIX), \
+    .blit_t(blit_t``SUFFIX), .blit_sym_ready(1'b1), .blit_px_valid(blit_px_valid``SUFFIX), \
+    .blit_px_s(blit_px_s``SUFFIX), .blit_px_t(blit_px_t``SUFFIX), .blit_px_w(blit_px_w``SUFFIX), \
+    .blit_px_h(blit_px_h``SUFFIX), .blit_px_ready(1'b1), \
+    .copy_out_valid(copy_out_valid``SUFFIX), .copy_out_ready(1'b1), .agg_idle(1'b1), \
+    .exp_valid(exp_valid``SUFFIX), .exp_src_entry(exp_src_entry``SUFFIX), .exp_ready(1'b1), \
+    .exp_done(exp_done``SUFFIX), .seg_commit_done(commit_done_in), .seg_first_entry(first_entry_in), \
+    .bist_en(bist_en), .bist_port(1'b0), .bist_men(bist_men), .bist_wen(bist_wen), .bist_addr(bist_addr), \
+    .bist_wdata(bist_wdata), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear), \
+    .bist_fail_dict(bist_fail``SUFFIX)
+
+  `DICT_GATED dut (`DICT_CTRL_PORTS());
+
+  // the copy with its idle gate held open
+  logic        cb_ready_open, dec_done_open, dec_ok_open, dec_full_open, dec_busy_open;
+  logic [9:0]  dec_first_entry_open;
+  logic [11:0] dec_export_count_open, seg_num_new_open, seg_num_ex_open;
+  logic        seg_begin_open, seg_abort_open, sym_alloc_open, px_valid_open, px_data_open;
+  logic [9:0]  sym_w_open, sym_entry_open, idx_rd_entry_open, blit_entry_open, blit_px_w_open, exp_src_entry_open;
+  logic [8:0]  sym_h_open, agg_w_open, agg_h_open, blit_px_h_open;
+  logic        idx_rd_valid_open, word_rd_valid_open, agg_begin_open, blit_sym_valid_open, blit_px_valid_open;
+  logic [12:0] word_rd_addr_open;
+  logic [15:0] blit_s_open, blit_t_open, blit_px_s_open, blit_px_t_open;
+  logic        copy_out_valid_open, exp_valid_open, exp_done_open;
+  logic [3:0]  bist_fail_open;
+
+  sdd_dict_ctrl_open twin (`DICT_CTRL_PORTS(_open));
+
+  // every output, every cycle
+  logic [255:0] outputs_gated, outputs_open;
+
+  assign outputs_gated = {cb_ready, dec_done, dec_ok, dec_full, dec_first_entry, dec_export_count, dec_busy,
+                          seg_begin, seg_num_new, seg_num_ex, seg_abort, sym_alloc, sym_w, sym_h, sym_entry,
+                          px_valid, px_data, idx_rd_valid, idx_rd_entry, word_rd_valid, word_rd_addr,
+                          agg_begin, agg_w, agg_h, blit_sym_valid, blit_entry, blit_s, blit_t, blit_px_valid,
+                          blit_px_s, blit_px_t, blit_px_w, blit_px_h, copy_out_valid, exp_valid,
+                          exp_src_entry, exp_done, bist_fail};
+  assign outputs_open = {cb_ready_open, dec_done_open, dec_ok_open, dec_full_open, dec_first_entry_open,
+                         dec_export_count_open, dec_busy_open, seg_begin_open, seg_num_new_open,
+                         seg_num_ex_open, seg_abort_open, sym_alloc_open, sym_w_open, sym_h_open,
+                         sym_entry_open, px_valid_open, px_data_open, idx_rd_valid_open, idx_rd_entry_open,
+                         word_rd_valid_open, word_rd_addr_open, agg_begin_open, agg_w_open, agg_h_open,
+                         blit_sym_valid_open, blit_entry_open, blit_s_open, blit_t_open, blit_px_valid_open,
+                         blit_px_s_open, blit_px_t_open, blit_px_w_open, blit_px_h_open,
+                         copy_out_valid_open, exp_valid_open, exp_src_entry_open, exp_done_open,
+                         bist_fail_open};
+
+  always @(negedge clk) begin
+    if (outputs_gated !== outputs_open) begin
+      $display("BENCH FAIL %s: outputs differ from the open copy at %0t ns: %h against %h", path, $time / 1000,
+               outputs_gated, outputs_open);
+      $finish;
+    end
+  end
+
+  // stopped cycles of the gated copy
+  int stopped_cycles = 0;
+
+  always @(negedge clk) begin
+    if (!dut.unit_enable) stopped_cycles++;
+  end
 
   // store model
   logic [63:0] words [0:6143];
@@ -130,6 +212,8 @@ module dict_ctrl_tb;
       next_word = next_word + (int'(sym_w) * int'(sym_h) + 63) / 64;
       for (int i = sink_base; i < next_word; i++) words[i] = 64'd0;
       sym_alloc_done <= 1'b1;
+      sym_alloc_ok <= (allocations != refuse_alloc);
+      allocations++;
     end
     if (px_valid) begin
       if (sink_scratch != 0) begin
@@ -218,62 +302,36 @@ module dict_ctrl_tb;
   int cycles;
   int timeout;
   int last_state;
+  int result_pos;
+  int n_in;
+  int inputs_end;
+  bit expect_ok;
 
   always @(posedge clk) begin
-    if (dut.state == 6'd38 && last_state != 38) $display("reject from state %0d, value %0d", last_state, dut.int_value);
+    if (dut.state == 6'd38 && last_state != 38 && verbose) begin
+      $display("reject from state %0d, value %0d", last_state, dut.int_value);
+    end
     last_state <= int'(dut.state);
   end
 
-  initial begin
-    int flags, n_in, n_new_expect, n_ex_expect, base_w;
-    bit expect_ok;
-    if (!$value$plusargs("vec=%s", path)) path = "vec.hex";
-    $readmemh(path, vec);
-    flags = int'(vec[0]);
-    stall = (flags >> 8) & 3;
-    dec_refagg = flags[0];
-    dec_template = 2'((flags >> 1) & 3);
-    dec_rtemplate = flags[3];
-    expect_ok = flags[4];
-    dec_at_x = vec[1][7:0];
-    dec_at_y = vec[1][15:8];
-    dec_rat_x1 = vec[1][23:16];
-    dec_rat_y1 = vec[1][31:24];
-    dec_rat_x2 = vec[2][7:0];
-    dec_rat_y2 = vec[2][15:8];
-    dec_num_new = vec[3][11:0];
-    dec_num_ex = vec[3][27:16];
-    n_in = int'(vec[4]);
-    dec_in_total = 12'(n_in);
-    code_count = 0;
-    pos = 6;
-    next_word = 0;
-    for (int i = 0; i < n_in; i++) begin
-      int w, h, n;
-      w = int'(vec[pos][15:0]);
-      h = int'(vec[pos][31:16]);
-      pos++;
-      n = (w * h + 63) / 64;
-      index[i] = {13'(next_word), 10'(w), 9'(h)};
-      for (int j = 0; j < n; j++) begin
-        words[next_word + j] = {vec[pos], vec[pos + 1]};
-        pos += 2;
-      end
-      next_word += n;
-    end
-    entry_count = n_in;
-    code_start = pos;
-    code_next = 0;
-    pos += int'(vec[5]);
+  bit verbose = 1'b1;
 
-    repeat (5) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (600) @(posedge clk);
+  // Inputs change at the falling edge: the gated registers sample their
+  // inputs through the gate's latch, and a change made by the bench at the
+  // rising edge would race with them.
+  task automatic start_decode();
+    next_word = inputs_end;
+    exports.delete();
+    allocations = 0;
+    code_next = 0;
     code_count = int'(vec[5]);
-    @(posedge clk);
-    dec_start <= 1'b1;
-    @(posedge clk);
-    dec_start <= 1'b0;
+    @(negedge clk);
+    dec_start = 1'b1;
+    @(negedge clk);
+    dec_start = 1'b0;
+  endtask
+
+  task automatic wait_done(output bit finished);
     cycles = 0;
     timeout = 2000000;
     while (!dec_done && timeout > 0) begin
@@ -281,10 +339,40 @@ module dict_ctrl_tb;
       cycles++;
       timeout--;
     end
-    if (timeout == 0) begin
-      $display("BENCH FAIL %s: time-out in controller state %0d, row state %0d", path, dut.state, dut.u_rows.state);
+    finished = (timeout != 0);
+  endtask
+
+  task automatic wait_quiet();
+    while (dec_busy || dec_busy_open) @(negedge clk);
+    repeat (8) @(negedge clk);
+  endtask
+
+  task automatic pulse(ref logic signal, input int length);
+    signal = 1'b1;
+    repeat (length) @(negedge clk);
+    signal = 1'b0;
+  endtask
+
+  // the cycle after the rising edge at which the gated copy's enable falls
+  task automatic wait_first_stop();
+    bit was_open;
+    int wait_cycles;
+    was_open = 1'b1;
+    for (wait_cycles = 0; wait_cycles < 100000; wait_cycles++) begin
+      @(posedge clk);
+      #1;
+      if (!dut.unit_enable && was_open) break;
+      was_open = dut.unit_enable;
+    end
+    if (wait_cycles == 100000) begin
+      $display("BENCH FAIL %s: the decoder's clock never stops", path);
       $finish;
     end
+  endtask
+
+  task automatic check_result();
+    int pos;
+    pos = result_pos;
     if (dec_ok != expect_ok) begin
       $display("BENCH FAIL %s: dec_ok %0d, expected %0d", path, dec_ok, expect_ok);
       errors++;
@@ -327,7 +415,215 @@ module dict_ctrl_tb;
         end
       end
     end
-    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  task automatic full_decode(input string what);
+    bit finished;
+    start_decode();
+    wait_done(finished);
+    if (!finished) begin
+      $display("BENCH FAIL %s: time-out %s in controller state %0d, row state %0d", path, what, dut.state,
+               dut.u_rows.state);
+      errors++;
+    end else begin
+      check_result();
+    end
+    wait_quiet();
+  endtask
+
+  // An abort, quiesce or refusal at cycle k of a decode, then the whole
+  // dictionary again, which must decode correctly.
+  task automatic interrupted_decode(input string kind, input int k);
+    bit finished;
+    if (kind == "refuse_begin") begin
+      refuse_begin = 1'b1;
+    end else if (kind == "refuse_alloc") begin
+      refuse_alloc = k;
+    end
+    start_decode();
+    if (kind == "abort") begin
+      repeat (k) @(negedge clk);
+      pulse(dec_abort, 1);
+    end else if (kind == "quiesce") begin
+      repeat (k) @(negedge clk);
+      pulse(quiesce, 40);
+    end else begin
+      wait_done(finished);
+    end
+    wait_quiet();
+    refuse_begin = 1'b0;
+    refuse_alloc = -1;
+    full_decode($sformatf("after %s at %0d", kind, k));
+  endtask
+
+  // Each input that changes the decoder's state, applied in the first cycle
+  // in which the gated copy would be stopped.
+  task automatic wake_sequence();
+    // start
+    wait_first_stop();
+    full_decode("started in a stopped cycle");
+
+    // abort and responses that only a busy decoder expects
+    wait_first_stop();
+    @(negedge clk);
+    pulse(dec_abort, 1);
+    wait_first_stop();
+    @(negedge clk);
+    pulse(inject_begin_done, 1);
+    wait_first_stop();
+    @(negedge clk);
+    pulse(inject_alloc_done, 1);
+    wait_first_stop();
+    @(negedge clk);
+    pulse(inject_commit_done, 1);
+    wait_first_stop();
+    @(negedge clk);
+    pulse(inject_idx_rvalid, 1);
+    full_decode("after stray responses");
+
+    // a quiesce of one cycle starts a sweep, a long one stops the unit
+    wait_first_stop();
+    @(negedge clk);
+    pulse(quiesce, 1);
+    full_decode("after a one-cycle quiesce");
+    wait_first_stop();
+    @(negedge clk);
+    quiesce = 1'b1;
+    repeat (50) @(negedge clk);
+    if (dut.unit_enable) begin
+      $display("BENCH FAIL %s: decoder clock still running during a held quiesce", path);
+      errors++;
+    end
+    bist_sequence();
+    quiesce = 1'b0;
+    full_decode("after a held quiesce");
+
+    // A stray returning word leaves the row buffer owing a read, in both
+    // copies, and the next bitmap waits for it for ever.
+    wait_first_stop();
+    @(negedge clk);
+    pulse(inject_word_rvalid, 1);
+    start_decode();
+    repeat (3000) @(negedge clk);
+
+    // reset in a stopped cycle
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (600) @(negedge clk);
+    full_decode("after a reset");
+  endtask
+
+  // The context memories keep their clock while the decoder's is stopped:
+  // one word written and read back through the BIST port of every wrapper.
+  task automatic bist_sequence();
+    bist_en = 1'b1;
+    repeat (4) @(negedge clk);
+    bist_addr = 10'd5;
+    bist_men = 1'b1;
+    bist_wen = 1'b1;
+    bist_wdata = 1'b1;
+    @(negedge clk);
+    bist_wen = 1'b0;
+    bist_check = 1'b1;
+    bist_expect = 1'b1;
+    @(negedge clk);
+    bist_men = 1'b0;
+    bist_check = 1'b0;
+    repeat (6) @(negedge clk);
+    if (bist_fail != 4'd0) begin
+      $display("BENCH FAIL %s: BIST read of a written word fails (%b)", path, bist_fail);
+      errors++;
+    end
+    bist_men = 1'b1;
+    bist_check = 1'b1;
+    bist_expect = 1'b0;
+    @(negedge clk);
+    bist_men = 1'b0;
+    bist_check = 1'b0;
+    repeat (6) @(negedge clk);
+    if (bist_fail != 4'hF || dut.unit_enable) begin
+      $display("BENCH FAIL %s: BIST mismatch not seen with the decoder stopped (%b, enable %b)", path, bist_fail,
+               dut.unit_enable);
+      errors++;
+    end
+    pulse(bist_clear, 1);
+    bist_en = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  initial begin
+    int flags, pos, from, to;
+    string mode, kind;
+    bit finished;
+    if (!$value$plusargs("vec=%s", path)) path = "vec.hex";
+    if (!$value$plusargs("mode=%s", mode)) mode = "vector";
+    if (!$value$plusargs("kind=%s", kind)) kind = "abort";
+    if (!$value$plusargs("from=%d", from)) from = 0;
+    if (!$value$plusargs("to=%d", to)) to = 0;
+    $readmemh(path, vec);
+    flags = int'(vec[0]);
+    stall = (flags >> 8) & 3;
+    dec_refagg = flags[0];
+    dec_template = 2'((flags >> 1) & 3);
+    dec_rtemplate = flags[3];
+    expect_ok = flags[4];
+    dec_at_x = vec[1][7:0];
+    dec_at_y = vec[1][15:8];
+    dec_rat_x1 = vec[1][23:16];
+    dec_rat_y1 = vec[1][31:24];
+    dec_rat_x2 = vec[2][7:0];
+    dec_rat_y2 = vec[2][15:8];
+    dec_num_new = vec[3][11:0];
+    dec_num_ex = vec[3][27:16];
+    n_in = int'(vec[4]);
+    dec_in_total = 12'(n_in);
+    code_count = 0;
+    pos = 6;
+    next_word = 0;
+    for (int i = 0; i < n_in; i++) begin
+      int w, h, n;
+      w = int'(vec[pos][15:0]);
+      h = int'(vec[pos][31:16]);
+      pos++;
+      n = (w * h + 63) / 64;
+      index[i] = {13'(next_word), 10'(w), 9'(h)};
+      for (int j = 0; j < n; j++) begin
+        words[next_word + j] = {vec[pos], vec[pos + 1]};
+        pos += 2;
+      end
+      next_word += n;
+    end
+    inputs_end = next_word;
+    entry_count = n_in;
+    code_start = pos;
+    code_next = 0;
+    result_pos = pos + int'(vec[5]);
+
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (600) @(negedge clk);
+    if (mode == "vector") begin
+      start_decode();
+      wait_done(finished);
+      if (!finished) begin
+        $display("BENCH FAIL %s: time-out in controller state %0d, row state %0d", path, dut.state, dut.u_rows.state);
+        $finish;
+      end
+      check_result();
+      $display("FIGURE cycles %0d", cycles);
+      wait_quiet();
+    end else if (mode == "interrupt") begin
+      verbose = 1'b0;
+      for (int k = from; k <= to; k++) begin
+        interrupted_decode(kind, k);
+      end
+      $display("FIGURE interrupted %s %0d to %0d", kind, from, to);
+    end else if (mode == "wake") begin
+      verbose = 1'b0;
+      wake_sequence();
+    end
+    $display("FIGURE stopped_cycles %0d", stopped_cycles);
     if (errors == 0) $display("BENCH PASS %s", path);
     $finish;
   end
