@@ -433,20 +433,34 @@ module sdd_mq_decoder (
     end else if (start) begin
       a_reg <= 16'h8000;
       ct_reg <= 4'd0;
-    end else if (code_in) begin
-      c_reg <= {8'd0, ~next1, 16'd0};
-      last_ff <= (next1 == 8'hFF);
-    end else if (align_done) begin
-      c_reg <= c_next;
-      ct_reg <= ct_next;
-      last_ff <= ff_next;
     end else begin
-      c_reg <= c_next;
-      a_reg <= a_next;
-      ct_reg <= ct_next;
-      last_ff <= ff_next;
-      bit_q <= decision;
-      bit_prev_q <= bit_q;
+      case (phase)
+        LOAD: begin
+          if (count != 2'd0 || cb_end) begin
+            c_reg <= {8'd0, ~next1, 16'd0};
+            last_ff <= (next1 == 8'hFF);
+          end
+        end
+        ALIGN: begin
+          if (bytes_ok) begin
+            c_reg <= c_next;
+            ct_reg <= ct_next;
+            last_ff <= ff_next;
+          end
+        end
+        RUN: begin
+          if (decide) begin
+            c_reg <= c_next;
+            a_reg <= a_next;
+            ct_reg <= ct_next;
+            last_ff <= ff_next;
+            bit_q <= decision;
+            bit_prev_q <= bit_q;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
