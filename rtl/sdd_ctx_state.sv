@@ -73,25 +73,27 @@ module sdd_ctx_state (
       dirty <= 1'b1;
       clearing <= 1'b0;
       clear_count <= 9'd0;
-    end else if (quiesce) begin
-      dirty <= 1'b1;
-      clearing <= 1'b0;
-    end else if (clearing) begin
-      clear_count <= clear_count + 9'd1;
-      if (clear_count == 9'd511) begin
+    end else if (sweep_load) begin
+      if (quiesce) begin
+        dirty <= 1'b1;
         clearing <= 1'b0;
-        dirty <= 1'b0;
-        epoch <= 4'd1;
-      end
-    end else if (dirty) begin
-      clearing <= 1'b1;
-      clear_count <= 9'd0;
-    end else if (segment) begin
-      if (epoch == 4'd15) begin
+      end else if (clearing) begin
+        clear_count <= clear_count + 9'd1;
+        if (clear_count == 9'd511) begin
+          clearing <= 1'b0;
+          dirty <= 1'b0;
+          epoch <= 4'd1;
+        end
+      end else if (dirty) begin
         clearing <= 1'b1;
         clear_count <= 9'd0;
-      end else begin
-        epoch <= epoch + 4'd1;
+      end else if (segment) begin
+        if (epoch == 4'd15) begin
+          clearing <= 1'b1;
+          clear_count <= 9'd0;
+        end else begin
+          epoch <= epoch + 4'd1;
+        end
       end
     end
   end
@@ -173,12 +175,14 @@ module sdd_ctx_state (
   );
 
   always_ff @(posedge request_clk) begin
-    m_addr <= req_addr;
-    m_mask <= req_mask;
-    m_force <= req_force;
-    m_kind <= req_kind;
-    m_hit <= hit_new;
-    history <= {history[1:0], req_addr};
+    if (req_take) begin
+      m_addr <= req_addr;
+      m_mask <= req_mask;
+      m_force <= req_force;
+      m_kind <= req_kind;
+      m_hit <= hit_new;
+      history <= {history[1:0], req_addr};
+    end
   end
 
   sdd_clock_gate u_cg_decision (
@@ -189,11 +193,13 @@ module sdd_ctx_state (
   );
 
   always_ff @(posedge decision_clk) begin
-    d_addr <= m_addr;
-    d_mask <= m_mask;
-    d_force <= m_force;
-    d_kind <= m_kind;
-    d_hit <= m_hit;
+    if (m_move) begin
+      d_addr <= m_addr;
+      d_mask <= m_mask;
+      d_force <= m_force;
+      d_kind <= m_kind;
+      d_hit <= m_hit;
+    end
   end
 
   // written words, newest first
@@ -257,7 +263,9 @@ module sdd_ctx_state (
   );
 
   always_ff @(posedge hold_clk) begin
-    d_hold <= word;
+    if (hold_load) begin
+      d_hold <= word;
+    end
   end
 
   sdd_clock_gate u_cg_written (
@@ -268,8 +276,10 @@ module sdd_ctx_state (
   );
 
   always_ff @(posedge written_clk) begin
-    written <= {written[1:0], updated};
-    write_addr <= d_addr;
+    if (fire) begin
+      written <= {written[1:0], updated};
+      write_addr <= d_addr;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1114,21 +1114,23 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_segment (.clk(unit_clk), .enable(segment_load), .scan_en(scan_en), .gclk(segment_clk));
 
   always_ff @(posedge segment_clk) begin
-    refagg <= dec_refagg;
-    gen_template <= dec_template;
-    ref_template <= dec_rtemplate;
-    at_x <= dec_at_x;
-    at_y <= dec_at_y;
-    ra1_x <= dec_rat_x1;
-    ra1_y <= dec_rat_y1;
-    ra2_x <= dec_rat_x2;
-    ra2_y <= dec_rat_y2;
-    num_new <= dec_num_new;
-    num_ex <= dec_num_ex;
-    in_first <= {dec_in_first3, dec_in_first2, dec_in_first1, dec_in_first0};
-    in_count <= {dec_in_count3, dec_in_count2, dec_in_count1, dec_in_count0};
-    in_total <= dec_in_total;
-    all_symbols <= {1'b0, dec_in_total} + {1'b0, dec_num_new};
+    if (segment_load) begin
+      refagg <= dec_refagg;
+      gen_template <= dec_template;
+      ref_template <= dec_rtemplate;
+      at_x <= dec_at_x;
+      at_y <= dec_at_y;
+      ra1_x <= dec_rat_x1;
+      ra1_y <= dec_rat_y1;
+      ra2_x <= dec_rat_x2;
+      ra2_y <= dec_rat_y2;
+      num_new <= dec_num_new;
+      num_ex <= dec_num_ex;
+      in_first <= {dec_in_first3, dec_in_first2, dec_in_first1, dec_in_first0};
+      in_count <= {dec_in_count3, dec_in_count2, dec_in_count1, dec_in_count0};
+      in_total <= dec_in_total;
+      all_symbols <= {1'b0, dec_in_total} + {1'b0, dec_num_new};
+    end
   end
 
   // entry base
@@ -1140,7 +1142,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_entry_base (.clk(unit_clk), .enable(entry_base_load), .scan_en(scan_en), .gclk(entry_base_clk));
 
   always_ff @(posedge entry_base_clk) begin
-    entry_base <= seg_entry_base;
+    if (entry_base_load) begin
+      entry_base <= seg_entry_base;
+    end
   end
 
   // class height
@@ -1152,7 +1156,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_height (.clk(unit_clk), .enable(height_load), .scan_en(scan_en), .gclk(height_clk));
 
   always_ff @(posedge height_clk) begin
-    class_height <= (state == S_INIT) ? 11'sd0 : height_sum[10:0];
+    if (height_load) begin
+      class_height <= (state == S_INIT) ? 11'sd0 : height_sum[10:0];
+    end
   end
 
   // decoded symbols
@@ -1164,7 +1170,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_decoded (.clk(unit_clk), .enable(decoded_load), .scan_en(scan_en), .gclk(decoded_clk));
 
   always_ff @(posedge decoded_clk) begin
-    decoded <= (state == S_INIT) ? 12'd0 : decoded + 12'd1;
+    if (decoded_load) begin
+      decoded <= (state == S_INIT) ? 12'd0 : decoded + 12'd1;
+    end
   end
 
   // symbol width
@@ -1176,7 +1184,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_width (.clk(unit_clk), .enable(width_load), .scan_en(scan_en), .gclk(width_clk));
 
   always_ff @(posedge width_clk) begin
-    symbol_width <= (state == S_HEIGHT) ? 12'sd0 : width_sum[11:0];
+    if (width_load) begin
+      symbol_width <= (state == S_HEIGHT) ? 12'sd0 : width_sum[11:0];
+    end
   end
 
   // bitmap size
@@ -1188,12 +1198,14 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_bitmap_size (.clk(unit_clk), .enable(bitmap_size_load), .scan_en(scan_en), .gclk(bitmap_size_clk));
 
   always_ff @(posedge bitmap_size_clk) begin
-    if (state == S_WIDTH) begin
-      bitmap_w <= width_sum[9:0];
-      bitmap_h <= class_height[8:0];
-    end else begin
-      bitmap_w <= refined_w[9:0];
-      bitmap_h <= refined_h[8:0];
+    if (bitmap_size_load) begin
+      if (state == S_WIDTH) begin
+        bitmap_w <= width_sum[9:0];
+        bitmap_h <= class_height[8:0];
+      end else begin
+        bitmap_w <= refined_w[9:0];
+        bitmap_h <= refined_h[8:0];
+      end
     end
   end
 
@@ -1206,7 +1218,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_instances (.clk(unit_clk), .enable(instances_load), .scan_en(scan_en), .gclk(instances_clk));
 
   always_ff @(posedge instances_clk) begin
-    instances <= int_value;
+    if (instances_load) begin
+      instances <= int_value;
+    end
   end
 
   // placed instances
@@ -1219,7 +1233,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_placed (.clk(unit_clk), .enable(placed_load), .scan_en(scan_en), .gclk(placed_clk));
 
   always_ff @(posedge placed_clk) begin
-    placed <= (state == S_AFTER_ALLOC) ? 20'd0 : placed + 20'd1;
+    if (placed_load) begin
+      placed <= (state == S_AFTER_ALLOC) ? 20'd0 : placed + 20'd1;
+    end
   end
 
   // strip position
@@ -1231,7 +1247,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_strip (.clk(unit_clk), .enable(strip_load), .scan_en(scan_en), .gclk(strip_clk));
 
   always_ff @(posedge strip_clk) begin
-    strip_t <= (state == S_AGG_BEGIN) ? -24'(int_value) : strip_t + 24'(int_value);
+    if (strip_load) begin
+      strip_t <= (state == S_AGG_BEGIN) ? -24'(int_value) : strip_t + 24'(int_value);
+    end
   end
 
   // first instance of the strip
@@ -1244,7 +1262,9 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_first_s (.clk(unit_clk), .enable(first_s_load), .scan_en(scan_en), .gclk(first_s_clk));
 
   always_ff @(posedge first_s_clk) begin
-    first_s <= (state == S_AGG_BEGIN) ? 24'sd0 : first_s + 24'(int_value);
+    if (first_s_load) begin
+      first_s <= (state == S_AGG_BEGIN) ? 24'sd0 : first_s + 24'(int_value);
+    end
   end
 
   // current instance
@@ -1256,12 +1276,14 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_cur_s (.clk(unit_clk), .enable(cur_s_load), .scan_en(scan_en), .gclk(cur_s_clk));
 
   always_ff @(posedge cur_s_clk) begin
-    if (state == S_INSTANCE_END) begin
-      cur_s <= cur_s + 24'(bitmap_refine ? {14'd0, bitmap_w} : {14'd0, ref_width}) - 24'sd1;
-    end else if (first_in_strip) begin
-      cur_s <= first_s + 24'(int_value);
-    end else begin
-      cur_s <= cur_s + 24'(int_value);
+    if (cur_s_load) begin
+      if (state == S_INSTANCE_END) begin
+        cur_s <= cur_s + 24'(bitmap_refine ? {14'd0, bitmap_w} : {14'd0, ref_width}) - 24'sd1;
+      end else if (first_in_strip) begin
+        cur_s <= first_s + 24'(int_value);
+      end else begin
+        cur_s <= cur_s + 24'(int_value);
+      end
     end
   end
 
@@ -1276,12 +1298,14 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_symbol_id (.clk(unit_clk), .enable(symbol_id_load), .scan_en(scan_en), .gclk(symbol_id_clk));
 
   always_ff @(posedge symbol_id_clk) begin
-    if (state == S_EXPORT_RUN) begin
-      symbol_id <= export_index;
-    end else if (state == S_EXPORT_OUT) begin
-      symbol_id <= export_index + 13'd1;
-    end else begin
-      symbol_id <= int_value[12:0];
+    if (symbol_id_load) begin
+      if (state == S_EXPORT_RUN) begin
+        symbol_id <= export_index;
+      end else if (state == S_EXPORT_OUT) begin
+        symbol_id <= export_index + 13'd1;
+      end else begin
+        symbol_id <= int_value[12:0];
+      end
     end
   end
 
@@ -1297,15 +1321,19 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_ref_entry (.clk(unit_clk), .enable(ref_entry_load), .scan_en(scan_en), .gclk(ref_entry_clk));
 
   always_ff @(posedge ref_entry_clk) begin
-    ref_entry <= id_entry;
+    if (ref_entry_load) begin
+      ref_entry <= id_entry;
+    end
   end
 
   sdd_clock_gate u_cg_reference (.clk(unit_clk), .enable(reference_load), .scan_en(scan_en), .gclk(reference_clk));
 
   always_ff @(posedge reference_clk) begin
-    ref_base <= idx_rd_data[31:19];
-    ref_width <= idx_rd_data[18:9];
-    ref_height <= idx_rd_data[8:0];
+    if (reference_load) begin
+      ref_base <= idx_rd_data[31:19];
+      ref_width <= idx_rd_data[18:9];
+      ref_height <= idx_rd_data[8:0];
+    end
   end
 
   // refinement size deltas
@@ -1320,13 +1348,17 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_refine_dw (.clk(unit_clk), .enable(refine_dw_load), .scan_en(scan_en), .gclk(refine_dw_clk));
 
   always_ff @(posedge refine_dw_clk) begin
-    refine_dw <= (state == S_INSTANCE_RI) ? 20'sd0 : int_value;
+    if (refine_dw_load) begin
+      refine_dw <= (state == S_INSTANCE_RI) ? 20'sd0 : int_value;
+    end
   end
 
   sdd_clock_gate u_cg_refine_dh (.clk(unit_clk), .enable(refine_dh_load), .scan_en(scan_en), .gclk(refine_dh_clk));
 
   always_ff @(posedge refine_dh_clk) begin
-    refine_dh <= (state == S_INSTANCE_RI) ? 19'sd0 : int_value[19:1];
+    if (refine_dh_load) begin
+      refine_dh <= (state == S_INSTANCE_RI) ? 19'sd0 : int_value[19:1];
+    end
   end
 
   // reference offsets
@@ -1341,20 +1373,24 @@ module sdd_dict_ctrl #(
   sdd_clock_gate u_cg_offset_x (.clk(unit_clk), .enable(offset_x_load), .scan_en(scan_en), .gclk(offset_x_clk));
 
   always_ff @(posedge offset_x_clk) begin
-    if (state == S_SINGLE_DX) begin
-      bitmap_dx <= clip12({int_value[19], int_value});
-    end else begin
-      bitmap_dx <= clip12({int_value[19], int_value} + {refine_dw[19], refine_dw[19], refine_dw[19:1]});
+    if (offset_x_load) begin
+      if (state == S_SINGLE_DX) begin
+        bitmap_dx <= clip12({int_value[19], int_value});
+      end else begin
+        bitmap_dx <= clip12({int_value[19], int_value} + {refine_dw[19], refine_dw[19], refine_dw[19:1]});
+      end
     end
   end
 
   sdd_clock_gate u_cg_offset_y (.clk(unit_clk), .enable(offset_y_load), .scan_en(scan_en), .gclk(offset_y_clk));
 
   always_ff @(posedge offset_y_clk) begin
-    if (state == S_SINGLE_DY) begin
-      bitmap_dy <= clip12({int_value[19], int_value});
-    end else begin
-      bitmap_dy <= clip12({int_value[19], int_value} + 21'(refine_dh));
+    if (offset_y_load) begin
+      if (state == S_SINGLE_DY) begin
+        bitmap_dy <= clip12({int_value[19], int_value});
+      end else begin
+        bitmap_dy <= clip12({int_value[19], int_value} + 21'(refine_dh));
+      end
     end
   end
 
@@ -1375,25 +1411,31 @@ module sdd_dict_ctrl #(
                                     .gclk(export_index_clk));
 
   always_ff @(posedge export_index_clk) begin
-    if (state == S_EXPORT_RUN) begin
-      export_index <= run_end[12:0];
-    end else if (state == S_EXPORT_OUT) begin
-      export_index <= export_index + 13'd1;
-    end else begin
-      export_index <= 13'd0;
+    if (export_index_load) begin
+      if (state == S_EXPORT_RUN) begin
+        export_index <= run_end[12:0];
+      end else if (state == S_EXPORT_OUT) begin
+        export_index <= export_index + 13'd1;
+      end else begin
+        export_index <= 13'd0;
+      end
     end
   end
 
   sdd_clock_gate u_cg_export_end (.clk(unit_clk), .enable(export_end_load), .scan_en(scan_en), .gclk(export_end_clk));
 
   always_ff @(posedge export_end_clk) begin
-    export_end <= run_end[12:0];
+    if (export_end_load) begin
+      export_end <= run_end[12:0];
+    end
   end
 
   sdd_clock_gate u_cg_exported (.clk(unit_clk), .enable(exported_load), .scan_en(scan_en), .gclk(exported_clk));
 
   always_ff @(posedge exported_clk) begin
-    exported <= (state == S_EXPORT_OUT) ? exported + 12'd1 : 12'd0;
+    if (exported_load) begin
+      exported <= (state == S_EXPORT_OUT) ? exported + 12'd1 : 12'd0;
+    end
   end
 
   // result of a committed dictionary
@@ -1410,9 +1452,11 @@ module sdd_dict_ctrl #(
     if (!rst_n) begin
       dec_first_entry <= 10'd0;
       dec_export_count <= 12'd0;
-    end else begin
-      dec_first_entry <= seg_first_entry;
-      dec_export_count <= num_ex;
+    end else if (result_load) begin
+      begin
+        dec_first_entry <= seg_first_entry;
+        dec_export_count <= num_ex;
+      end
     end
   end
 

@@ -149,13 +149,15 @@ module sdd_int_decoder (
     if (!rst_n) begin
       issued <= 6'd0;
       prev_early <= 11'd1;
-    end else if (start) begin
-      issued <= 6'd0;
-      prev_early <= 11'd1;
-    end else begin
-      issued <= issued + 6'd1;
-      if (issued >= 6'd2) begin
-        prev_early <= prev_now;
+    end else if (request_load) begin
+      if (start) begin
+        issued <= 6'd0;
+        prev_early <= 11'd1;
+      end else begin
+        issued <= issued + 6'd1;
+        if (issued >= 6'd2) begin
+          prev_early <= prev_now;
+        end
       end
     end
   end
@@ -183,38 +185,40 @@ module sdd_int_decoder (
       in_prefix <= 1'b0;
       bits <= 32'd0;
       offset <= 13'd0;
-    end else if (start) begin
-      length_known <= iaid;
-      length <= iaid ? {2'b00, code_length} : 6'd0;
-      decided <= 6'd0;
-      sign <= 1'b0;
-      prefix_ones <= 3'd0;
-      in_prefix <= 1'b0;
-      bits <= 32'd0;
-      offset <= 13'd0;
-    end else begin
-      decided <= decided + 6'd1;
-      if (mode_iaid) begin
-        bits <= {bits[30:0], dec_bit};
-      end else if (decided == 6'd0) begin
-        sign <= dec_bit;
-        in_prefix <= 1'b1;
-      end else if (in_prefix) begin
-        if (!dec_bit) begin
-          in_prefix <= 1'b0;
-          length_known <= 1'b1;
-          length <= new_length;
-          offset <= new_offset;
-        end else if (prefix_ones == 3'd4) begin
-          in_prefix <= 1'b0;
-          length_known <= 1'b1;
-          length <= 6'd38;
-          offset <= 13'd4436;
-        end else begin
-          prefix_ones <= prefix_ones + 3'd1;
-        end
+    end else if (decision_load) begin
+      if (start) begin
+        length_known <= iaid;
+        length <= iaid ? {2'b00, code_length} : 6'd0;
+        decided <= 6'd0;
+        sign <= 1'b0;
+        prefix_ones <= 3'd0;
+        in_prefix <= 1'b0;
+        bits <= 32'd0;
+        offset <= 13'd0;
       end else begin
-        bits <= {bits[30:0], dec_bit};
+        decided <= decided + 6'd1;
+        if (mode_iaid) begin
+          bits <= {bits[30:0], dec_bit};
+        end else if (decided == 6'd0) begin
+          sign <= dec_bit;
+          in_prefix <= 1'b1;
+        end else if (in_prefix) begin
+          if (!dec_bit) begin
+            in_prefix <= 1'b0;
+            length_known <= 1'b1;
+            length <= new_length;
+            offset <= new_offset;
+          end else if (prefix_ones == 3'd4) begin
+            in_prefix <= 1'b0;
+            length_known <= 1'b1;
+            length <= 6'd38;
+            offset <= 13'd4436;
+          end else begin
+            prefix_ones <= prefix_ones + 3'd1;
+          end
+        end else begin
+          bits <= {bits[30:0], dec_bit};
+        end
       end
     end
   end

@@ -358,21 +358,23 @@ module sdd_mq_decoder (
   );
 
   always_ff @(posedge lookahead_clk) begin
-    logic [7:0] shifted [3];
-    for (int i = 0; i < 3; i++) begin
-      shifted[i] = fifo[i];
-    end
-    if (pop == 2'd1) begin
-      shifted[0] = fifo[1];
-      shifted[1] = fifo[2];
-    end else if (pop == 2'd2) begin
-      shifted[0] = fifo[2];
-    end
-    if (push) begin
-      shifted[count - pop] = cb_data;
-    end
-    for (int i = 0; i < 3; i++) begin
-      fifo[i] <= shifted[i];
+    if (lookahead_load) begin
+      logic [7:0] shifted [3];
+      for (int i = 0; i < 3; i++) begin
+        shifted[i] = fifo[i];
+      end
+      if (pop == 2'd1) begin
+        shifted[0] = fifo[1];
+        shifted[1] = fifo[2];
+      end else if (pop == 2'd2) begin
+        shifted[0] = fifo[2];
+      end
+      if (push) begin
+        shifted[count - pop] = cb_data;
+      end
+      for (int i = 0; i < 3; i++) begin
+        fifo[i] <= shifted[i];
+      end
     end
   end
 
@@ -430,37 +432,39 @@ module sdd_mq_decoder (
       last_ff <= 1'b0;
       bit_q <= 1'b0;
       bit_prev_q <= 1'b0;
-    end else if (start) begin
-      a_reg <= 16'h8000;
-      ct_reg <= 4'd0;
-    end else begin
-      case (phase)
-        LOAD: begin
-          if (count != 2'd0 || cb_end) begin
-            c_reg <= {8'd0, ~next1, 16'd0};
-            last_ff <= (next1 == 8'hFF);
+    end else if (interval_load) begin
+      if (start) begin
+        a_reg <= 16'h8000;
+        ct_reg <= 4'd0;
+      end else begin
+        case (phase)
+          LOAD: begin
+            if (count != 2'd0 || cb_end) begin
+              c_reg <= {8'd0, ~next1, 16'd0};
+              last_ff <= (next1 == 8'hFF);
+            end
           end
-        end
-        ALIGN: begin
-          if (bytes_ok) begin
-            c_reg <= c_next;
-            ct_reg <= ct_next;
-            last_ff <= ff_next;
+          ALIGN: begin
+            if (bytes_ok) begin
+              c_reg <= c_next;
+              ct_reg <= ct_next;
+              last_ff <= ff_next;
+            end
           end
-        end
-        RUN: begin
-          if (decide) begin
-            c_reg <= c_next;
-            a_reg <= a_next;
-            ct_reg <= ct_next;
-            last_ff <= ff_next;
-            bit_q <= decision;
-            bit_prev_q <= bit_q;
+          RUN: begin
+            if (decide) begin
+              c_reg <= c_next;
+              a_reg <= a_next;
+              ct_reg <= ct_next;
+              last_ff <= ff_next;
+              bit_q <= decision;
+              bit_prev_q <= bit_q;
+            end
           end
-        end
-        default: begin
-        end
-      endcase
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
