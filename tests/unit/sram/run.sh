@@ -36,7 +36,8 @@ run_bench() {
     "$T/sram_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; return 1; }
   "$out/obj/tb" +verilator+seed+1 +verilator+rand+reset+2 +cycles="$CYCLES" > "$out/sram_tb.log" 2>&1 || true
   cat "$out/sram_tb.log"
-  tail -n 3 "$out/sram_tb.log" | grep -q '^BENCH PASS'
+  # The simulator's own summary may follow the verdict.
+  grep -q '^BENCH PASS' "$out/sram_tb.log" && ! grep -q '^BENCH FAIL' "$out/sram_tb.log"
 }
 
 # The bench on copies of both wrappers whose gate enables leave out the BIST port's MEN. It must
