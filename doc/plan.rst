@@ -628,6 +628,53 @@ At mode changes:
   fetch queue is empty.
 
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 clocks most registers through clock gates, to cut decode power
+(run 014 found registers and the clock tree at three quarters of the core's
+power). Every gate is the wrapper ``sdd_clock_gate`` around the kit's
+``sg13g2_slgcp_1``, and ``scan_en`` opens every gate, so that scan shift
+reaches every flop. There are two kinds.
+
+A register-group gate (``u_cg_`` instances) serves a group of eight or more
+bits that load on one condition, and its enable is that condition. The
+group's always block keeps its ``if`` on the same condition, so a gate held
+open changes nothing. That is how the proofs of ``make formal`` read the
+design, and the unit benches compare each gated unit with an open-gate copy.
+The hold arm of that ``if`` never runs with ``scan_en`` low, and coverage
+leaves those arms out by name.
+
+An idle-unit gate (``u_idle_gate``, output ``unit_clk``) stops a whole unit.
+The decoder and the blitter have one:
+
+==========  ===============================================  ==============================================
+Unit        Idle when all of these hold                      Wakes on
+==========  ===============================================  ==============================================
+decoder     controller idle and not waiting on an integer,   dec_start, dec_abort, the rise of quiesce,
+            no pulse pending, integer and MQ decoders idle,  the store's done strobes, index and word
+            context states quiet (no sweep running or due),  grants and returning reads, reset
+            row buffer idle, no word returned last cycle
+blitter     blit state idle, no symbol active or tail        sink_start, every pixel, aggregate, blit
+            pending, no write valid or issued, no step or    and copy-out requests, grants and returning
+            scratch write in flight                          reads, quiesce, cancel, reset
+==========  ===============================================  ==============================================
+
+Never behind an idle-unit gate are the output port's beat and skid
+registers and its synchronizer, every synchronizer and reset synchronizer,
+the MBIST sequencer, every SRAM wrapper and every macro's CLK and BIST_CLK.
+The decoder's four context-memory wrappers therefore stay on ``clk``, so that
+MBIST reaches all twelve SRAMs while the quiesce holds the decoder stopped.
+``make check-clock-gating`` proves this on the synthesized and routed
+netlists. The wrappers' read data registers load only at the edge after an
+access of their port, since the macro's output changes at no other edge.
+
+A gate samples its enable at its own clock pin, which leads its registers by
+the gate's delay, so the enable's setup is timed there. In the synthesized
+netlist of commit 1747fbf 7,456 of 8,006 registers (93%) sit behind a gate
+and 4,584 (57%) behind an idle-unit gate.
+
+
 Modes
 -----
 
