@@ -432,7 +432,6 @@ module sdd_core #(
   sdd_tap u_tap (
     .tck(tck),
     .rst_n(rst_tck_n),
-    .scan_en(scan_en),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

@@ -9,7 +9,6 @@ module sdd_tap
 (
   input  logic        tck,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -133,61 +132,33 @@ module sdd_tap
   // data registers
   logic        select_long;
   logic [31:0] dr_shift;
-  logic [31:1] dr_upper;
-  logic        dr_lowest;
-  logic [31:0] dr_capture;
   logic [31:0] status_word;
-  logic        dr_upper_load;
-  logic        dr_upper_clk;
 
   assign select_long = (ir == IR_IDCODE) || (ir == IR_MBIST_STATUS);
   assign status_word = {done_sync, running_sync, cleared_sync,
                         status_fail & {12{done_sync}}, status_length & {17{done_sync}}};
 
-  always_comb begin
-    case (ir)
-      IR_IDCODE: dr_capture = {revision, IDCODE_PART};
-      IR_MBIST_STATUS: dr_capture = status_word;
-      IR_MBIST_CTRL: dr_capture = {31'd0, mbist_request};
-      default: dr_capture = '0;
-    endcase
-  end
-
-  // Bits 31 to 1 load only at a capture and while a 32-bit register shifts. Bit 0 also
-  // shifts for the one-bit registers, so it stays on tck.
-  assign dr_upper_load = (state == CAPTURE_DR) || ((state == SHIFT_DR) && select_long);
-
-  sdd_clock_gate u_cg_dr_upper (
-    .clk(tck),
-    .enable(dr_upper_load),
-    .scan_en(scan_en),
-    .gclk(dr_upper_clk)
-  );
-
-  always_ff @(posedge dr_upper_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dr_upper <= '0;
-    end else if (state == CAPTURE_DR) begin
-      dr_upper <= dr_capture[31:1];
-    end else if (dr_upper_load) begin
-      dr_upper <= {tdi, dr_upper[31:2]};
-    end
-  end
-
-  assign dr_shift = {dr_upper, dr_lowest};
-
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      dr_lowest <= 1'b0;
+      dr_shift <= '0;
       mbist_request <= 1'b0;
     end else begin
       case (state)
         TEST_LOGIC_RESET: mbist_request <= 1'b0;
         CAPTURE_DR: begin
-          dr_lowest <= dr_capture[0];
+          case (ir)
+            IR_IDCODE: dr_shift <= {revision, IDCODE_PART};
+            IR_MBIST_STATUS: dr_shift <= status_word;
+            IR_MBIST_CTRL: dr_shift <= {31'd0, mbist_request};
+            default: dr_shift <= '0;
+          endcase
         end
         SHIFT_DR: begin
-          dr_lowest <= select_long ? dr_upper[1] : tdi;
+          if (select_long) begin
+            dr_shift <= {tdi, dr_shift[31:1]};
+          end else begin
+            dr_shift[0] <= tdi;
+          end
         end
         UPDATE_DR: begin
           if (ir == IR_MBIST_CTRL) begin

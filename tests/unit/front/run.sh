@@ -72,7 +72,7 @@ bench_files() {
     tb_in_port) echo "$R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $d/sdd_in_port.sv $CELLS" ;;
     tb_parser) echo "$R/sdd_pkg.sv $R/sdd_clock_gate.sv $d/sdd_parser.sv $CELLS" ;;
     tb_tap_mbist) echo "$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
-      $R/sdd_sram_2p.sv $d/sdd_in_port.sv $d/sdd_parser.sv $R/sdd_revision.sv $d/sdd_tap.sv $d/sdd_mbist.sv
+      $R/sdd_sram_2p.sv $d/sdd_in_port.sv $d/sdd_parser.sv $R/sdd_revision.sv $R/sdd_tap.sv $d/sdd_mbist.sv
       $R/sdd_core.sv $R/thrush_sdd.sv $UNITS_FILES $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $CELLS" ;;
   esac
 }
@@ -93,7 +93,7 @@ same_trace() {
   echo "$1: $lines edges, outputs equal"
 }
 
-GATED="$R/sdd_parser.sv $R/sdd_in_port.sv $R/sdd_tap.sv $R/sdd_mbist.sv"
+GATED="$R/sdd_parser.sv $R/sdd_in_port.sv $R/sdd_mbist.sv"
 passed=0
 failed=0
 for bench in tb_in_port tb_parser tb_tap_mbist; do
