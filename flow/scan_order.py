@@ -22,6 +22,10 @@ MARGIN = 10.0
 # longest stretch that mending a hop may move
 MOVE_LIMIT = 200
 BIN = 50.0
+# pivots of the sectors, as offsets from the mean of a group's scan-in pads (um), and how many are tried
+PIVOT_X = (0, -300, -600, -1000, -2000)
+PIVOT_Y = (0, -150, 150, -300, 300)
+PIVOT_TRIES = 2
 
 
 def read_job(path):
@@ -462,6 +466,10 @@ def splice(path, group, metric):
     path[k + 1:k + 1] = inner
 
 
+def keeps_limit(run, metric):
+    return all(manhattan(a, b) <= metric.limit for a, b in zip(run, run[1:]))
+
+
 def final_check(result, metric, lengths):
     problems = []
     for chain, run in sorted(result.items()):
@@ -494,6 +502,155 @@ def free_end(run, metric):
     if best is None:
         return run
     return run[:best] + run[best:][::-1]
+
+
+def to_pad(pad, flop):
+    return abs(flop[1] - pad[0]) + abs(flop[2] - pad[1])
+
+
+def group_path(flops, start, end, metric):
+    """Path through flops from start, ending at end where it can: the group of start is walked, the
+    other large groups spliced in and the loose flops put in where they add the least."""
+    parts = components(flops, metric, REACH)
+    main_group = next(group for group in parts if start in group)
+    if len(main_group) < MIN_BLOCK:
+        return open_path(flops, start, end, metric)
+    if end is not None and end not in main_group:
+        end = None
+    blocks = [group for group in parts if group is not main_group and len(group) >= MIN_BLOCK]
+    loose = [flop for group in parts if group is not main_group and len(group) < MIN_BLOCK for flop in group]
+    path = greedy_path(main_group, start, metric)
+    for group in blocks:
+        splice(path, group, metric)
+    insert_loose(path, loose, metric)
+    if end is not None:
+        path.remove(end)
+        path.append(end)
+    path = improve(path, metric, nearest(flops, NEIGHBOURS), end is not None)
+    return mend(path, metric, end is not None)
+
+
+def chain_run(chain, flops, head, metric):
+    """A chain through flops that starts at the flop nearest its scan-in pad, behind the falling-edge
+    head if it has one, and ends near its scan-out point where the hop limit allows."""
+    if head:
+        begin = min(flops, key=lambda flop: metric.cost(head[-1], flop))
+    else:
+        begin = min(flops, key=lambda flop: to_pad(chain[2], flop))
+    if len(flops) == 1:
+        return head + flops
+    end = min((flop for flop in flops if flop is not begin), key=lambda flop: to_pad(chain[3], flop))
+    body = group_path(flops, begin, end, metric)
+    if not keeps_limit(body, metric):
+        body = group_path(flops, begin, None, metric)
+    if not keeps_limit(body, metric):
+        body = dead_end_path(flops, begin, metric) or body
+    return free_end(head + body, metric)
+
+
+def dead_end_path(flops, begin, metric):
+    """A path that takes in a part of the flops with a single way in (such as a row of flops beyond a
+    row of macros) last: the flops on the far side of the widest gap that the path must cross are
+    walked from the nearest flop across it, after the rest has been walked up to that flop."""
+    parts = components(flops, metric, REACH)
+    own = next(part for part in parts if begin in part)
+    near = set(flop[0] for flop in own)
+    others = [flop for flop in flops if flop[0] not in near]
+    if not others:
+        return None
+    bins = bins_of(others)
+    candidates = []
+    for flop in own:
+        other = near_in(bins, flop, metric, None)
+        if other is not None and manhattan(flop, other) <= metric.target:
+            candidates.append((manhattan(flop, other), flop, other))
+    for _, gate, entry in sorted(candidates, key=lambda entry: entry[0])[:5]:
+        if gate is begin:
+            continue
+        path = group_path(own, begin, gate, metric) + group_path(others, entry, None, metric)
+        if keeps_limit(path, metric):
+            return path
+    return None
+
+
+def sectors(members, share, sizes, pivot, metric):
+    """The share cut by angle round the pivot into one sector for each chain. Groups of fewer than
+    MIN_BLOCK flops (spare clusters, lone flops) stay whole and join the sector of their nearest
+    flop of a larger group; the larger groups fill the rest of each sector in angle order."""
+    angle = lambda flop: math.atan2(flop[2] - pivot[1], flop[1] - pivot[0])
+    parts = components(share, metric, REACH)
+    small = [part for part in parts if len(part) < MIN_BLOCK]
+    large = sorted((flop for part in parts if len(part) >= MIN_BLOCK for flop in part), key=lambda flop: (angle(flop), flop[0]))
+    if not large:
+        return None
+    bins = bins_of(large)
+    anchors = []
+    for part in small:
+        candidates = [near_in(bins, flop, metric, None) for flop in part]
+        candidates = [flop for flop in candidates if flop is not None] or [large[0]]
+        anchors.append(min(candidates, key=lambda other: min(metric.wire(other, flop) for flop in part)))
+    taken = [0] * len(sizes)
+    for _ in range(4):
+        counts = [size - share_taken for size, share_taken in zip(sizes, taken)]
+        if sum(counts) != len(large) or min(counts) < 0:
+            bounds = [round(len(large) * sum(sizes[:k + 1]) / float(sum(sizes))) for k in range(len(sizes))]
+            counts = [high - low for low, high in zip([0] + bounds[:-1], bounds)]
+        owner, first = {}, 0
+        for index, count in enumerate(counts):
+            for flop in large[first:first + count]:
+                owner[flop[0]] = index
+            first += count
+        homes = [owner[anchor[0]] for anchor in anchors]
+        settled = [0] * len(sizes)
+        for part, home in zip(small, homes):
+            settled[home] += len(part)
+        if settled == taken:
+            break
+        taken = settled
+    result = [[] for _ in sizes]
+    for flop in large:
+        result[owner[flop[0]]].append(flop)
+    for part, home in zip(small, homes):
+        result[home].extend(part)
+    if [len(sector) for sector in result] != sizes:
+        return None
+    return result
+
+
+def turned(chain, piece, head, metric):
+    """The piece walked back from its flop nearest the pad to its first flop, then on from beyond that
+    flop; the one hop that this adds is mended."""
+    if head:
+        begin = min(piece, key=lambda flop: metric.cost(head[-1], flop))
+    else:
+        begin = min(piece, key=lambda flop: to_pad(chain[2], flop))
+    k = piece.index(begin)
+    body = piece[k::-1] + piece[k + 1:]
+    return free_end(head + mend(body, metric, False), metric)
+
+
+def sector_runs(members, share, sizes, heads, metric):
+    """Chains of one group, each through a sector of the group's flops round a point west of the
+    scan-in pads, so that every chain has flops near its own pad. Of the pivots, the one whose
+    farthest first flop is nearest is tried first; None where none keeps the hop limit."""
+    px = sum(chain[2][0] for chain in members) / len(members)
+    py = sum(chain[2][1] for chain in members) / len(members)
+    tries = []
+    for dx in PIVOT_X:
+        for dy in PIVOT_Y:
+            cut = sectors(members, share, sizes, (px + dx, py + dy), metric)
+            if cut is not None:
+                reach = max(to_pad(chain[2], min(sector, key=lambda flop: to_pad(chain[2], flop)))
+                            for chain, sector in zip(members, cut))
+                tries.append((reach, dx, dy, cut))
+    tries.sort(key=lambda entry: entry[:3])
+    for reach, dx, dy, cut in tries[:PIVOT_TRIES]:
+        runs = {chain[0]: chain_run(chain, sector, heads.get(chain[0], []), metric) for chain, sector in zip(members, cut)}
+        if all(keeps_limit(run, metric) for run in runs.values()):
+            print("scan order: group of chains %s in sectors round (%.0f, %.0f) um"
+                  % (" ".join(str(chain[0]) for chain in members), px + dx, py + dy))
+            return runs
+    return None
 
 
 def main():
@@ -572,6 +729,30 @@ def main():
                 best, best_wire = picked, wire
         for chain, way in zip(members, best):
             result[chain[0]] = free_end(way, metric)
+
+    # Each chain then starts at its flop nearest its scan-in pad: a group whose chains can each take a
+    # sector of its flops does so; otherwise each piece of the path is walked again from that flop,
+    # where the hop limit allows.
+    for group in groups:
+        members = sorted((chain for chain in chains if chain[1] == group), key=lambda chain: chain[2][1])
+        heads = {}
+        for chain in members:
+            fall_run = [flop for flop in result[chain[0]] if flop[3] == "fall"]
+            if fall_run:
+                heads[chain[0]] = open_path(fall_run, min(fall_run, key=lambda flop: to_pad(chain[2], flop)), None, metric)
+        share = [flop for chain in members for flop in result[chain[0]] if flop[3] != "fall"]
+        sizes = [lengths[chain[0]] - len(heads.get(chain[0], [])) for chain in members]
+        runs = sector_runs(members, share, sizes, heads, metric)
+        if runs is None:
+            runs = {}
+            for chain in members:
+                head = heads.get(chain[0], [])
+                piece = [flop for flop in result[chain[0]] if flop[3] != "fall"]
+                run = chain_run(chain, piece, head, metric)
+                if not keeps_limit(run, metric):
+                    run = turned(chain, piece, head, metric)
+                runs[chain[0]] = run if keeps_limit(run, metric) else result[chain[0]]
+        result.update(runs)
 
     final_check(result, metric, lengths)
     with open(sys.argv[2], "w") as stream:

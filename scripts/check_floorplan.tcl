@@ -263,6 +263,7 @@ set lengths {}
 set longest 0.0
 set pad_hop 0.0
 set chain_errors 0
+set far_starts 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set pad [$block findInst [pad_of_port "in_data\[$chain\]"]]
   set net [[$pad findITerm p2c] getNet]
@@ -277,6 +278,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set last_flop ""
   set low 1e9
   set high 0.0
+  set pad_center $previous
+  set members {}
   for {set steps 0} {$steps < 100000} {incr steps} {
     lassign [next_stage $net] kind inst
     if {$kind eq "flop"} {
@@ -292,6 +295,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
       incr flops
       set net [[$inst findITerm Q] getNet]
       set here_domain [domain_of $inst]
+      lappend members [list [expr {abs([lindex $here 0] - [lindex $pad_center 0]) + abs([lindex $here 1] - [lindex $pad_center 1])}] \
+        $here_domain]
       if {$domain ne "" && $here_domain ne $domain && !$latched} {
         incr unlatched
       }
@@ -338,8 +343,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$last_flop ne "" && [regexp {\.meta(\$|\[|$)} [$last_flop getName]]} {
     incr synchronizer_ends
   }
-  puts [format "chain %d: in_data\[%d\] -> %-12s %5d flops, y %4.0f to %4.0f um, longest hop %.0f um" $chain $chain \
-    [expr {$end eq "" ? "(broken)" : $end}] $flops $low $high $hop_max]
+  # The first flop is the chain's nearest to its scan-in pad; a chain headed by falling-edge flops,
+  # which must shift first, starts at the nearest of those.
+  set first_distance 1e9
+  set nearest 1e9
+  if {[llength $members]} {
+    lassign [lindex $members 0] first_distance first_domain
+    foreach member $members {
+      lassign $member distance member_domain
+      if {$first_domain ne "fall" || $member_domain eq "fall"} {
+        set nearest [expr {min($nearest, $distance)}]
+      }
+    }
+  }
+  if {$first_distance > $nearest + 0.001} {
+    incr far_starts
+  }
+  puts [format "chain %d: in_data\[%d\] -> %-12s %5d flops, y %4.0f to %4.0f um, longest hop %.0f um, first flop %.0f um from the pad, nearest %.0f um" \
+    $chain $chain [expr {$end eq "" ? "(broken)" : $end}] $flops $low $high $hop_max $first_distance $nearest]
   lappend lengths $flops
   set longest [expr {max($longest, $hop_max)}]
 }
@@ -350,6 +371,7 @@ figure "longest flop-to-flop hop" [format "%.0f um" $longest] "<= 500 um" [expr 
 figure "clock changes without a lockup" $unlatched 0 [expr {$unlatched == 0}]
 figure "falling-edge flops after others" $fall_late 0 [expr {$fall_late == 0}]
 figure "chains ending on a first stage" $synchronizer_ends 0 [expr {$synchronizer_ends == 0}]
+figure "chains not starting nearest the pad" $far_starts 0 [expr {$far_starts == 0}]
 puts [format "longest hop from a scan-in pad: %.0f um" $pad_hop]
 
 if {$misses} {
