@@ -153,6 +153,33 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3
 report_wns
 report_tns
+# Clock gates beside their registers
+set gate_count 0
+set gate_worst 0.0
+set gate_worst_name ""
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins]} {
+    lappend failures "clock gate [$inst getName] drives no register"
+    continue
+  }
+  lassign [pins_centre $pins] x y
+  lassign [[$inst findITerm GCLK] getAvgXY] found gx gy
+  set distance [expr {(abs($gx - $x) + abs($gy - $y)) / double($dbu)}]
+  incr gate_count
+  if {$distance > $gate_worst} {
+    set gate_worst $distance
+    set gate_worst_name "[$inst getName] ([llength $pins] registers)"
+  }
+}
+if {$gate_count} {
+  puts [format "checks: %d clock gates, largest distance from a gate to its registers' centre %.1f um, %s" \
+    $gate_count $gate_worst $gate_worst_name]
+}
+
 puts "checks: [llength [$block getInsts]] instances"
 
 if {[llength $failures]} {

@@ -26,6 +26,7 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 global_connect
 
+place_clock_gates
 detailed_placement
 optimize_mirroring
 

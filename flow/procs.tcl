@@ -90,3 +90,56 @@ proc restore_bond_pads {lifted} {
     $iterm connect $net
   }
 }
+
+# Register clock pins below a clock gate's output net, through the buffers between
+proc gated_clock_pins {net {depth 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && $depth < 16} {
+      set out [$inst findITerm X]
+      if {[$out getNet] ne "NULL"} {
+        lappend pins {*}[gated_clock_pins [$out getNet] [expr {$depth + 1}]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Centre of a list of pins, in database units
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# Each clock gate moves to the centre of its registers, so that the wire below it, which every
+# gated edge charges, stays short. The legalizer then finds it a free site nearby.
+proc place_clock_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} {
+      continue
+    }
+    lassign [pins_centre $pins] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+    incr moved
+  }
+  puts "place: $moved clock gates moved to the centre of their registers"
+}
