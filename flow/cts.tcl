@@ -35,8 +35,10 @@ puts "cts: [dict size $sram_clock_pins] SRAMs off the tree of [$sram_clock_net g
 
 # tree
 # Leaves drive at most 8 sinks, the fanout limit of the library on every net, clocks included.
+# A leaf drives 8 flops on up to 60 um of wire, about 40 fF, within the slew aim from a buf_1 or buf_2;
+# the larger buffers serve the trunks.
 set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 # Options of the tree builder that only the router's own version takes come from CTS_ARGS.
 set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
@@ -49,6 +51,7 @@ clock_tree_synthesis {*}$tree_options
 repair_clock_nets -max_wire_length $::clock_max_wire
 propagate_clocks
 estimate_parasitics -placement
+trim_clock_drivers func_slow [expr {0.8 * $::clock_slew_limit}] 0.6 cts
 
 # Arrival of a clock pin at the slow corner, rising edge
 proc clock_arrival {pin} {
@@ -386,6 +389,7 @@ detailed_placement
 check_placement
 report_scenes hold
 report_hold_cells hold
+report_clock_gates hold
 
 write_db $::build/pnr/3_cts.odb
 write_def $::build/pnr/3_cts.def

@@ -276,3 +276,86 @@ proc size_clock_drivers {scene aim stage {refresh {estimate_parasitics -placemen
   puts [format "%s: %d clock buffers upsized for a clock-path slew of %.3f ns in %s" $stage [llength $resized] $aim $scene]
   return $resized
 }
+
+# Downsizes, a step at a time, the buffer that drives each clock net whose slew in the given scene
+# stays below a share of the aim, and upsizes again where the smaller cell overshoots it. The tree
+# builder sizes each level for its longest branch, so most leaves come out a size larger than their
+# loads need, and each size step of a leaf buffer charges its input and output on every edge.
+proc trim_clock_drivers {scene aim share stage} {
+  set_scene $scene
+  set trimmed 0
+  for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![tree_net $net] || [net_slew $net] > $share * $aim} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set size [lsearch $::clock_buffer_sizes [[$driver getMaster] getName]]
+        if {$size > 0 && ![$driver isDoNotTouch]} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_sizes [expr {$size - 1}]]]
+          incr changed
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    incr trimmed $changed
+    estimate_parasitics -placement
+    size_clock_drivers $scene $aim $stage
+  }
+  puts [format "%s: %d clock buffer steps down where the slew stayed under %.0f%% of %.3f ns in %s" $stage $trimmed \
+    [expr {100.0 * $share}] $aim $scene]
+}
+
+# Clock gates: the registers below each, its output's slew and load, and the worst setup slack of the
+# enables at the gates' own clock pins, in every scene at the slow corner
+proc report_clock_gates {stage} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    puts "$stage: no clock gates"
+    return
+  }
+  set_scene func_slow
+  set worst_slew 0.0
+  set worst_name ""
+  set largest 0
+  set direct 0
+  foreach inst $gates {
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set slew [get_property [get_pins $name/GCLK] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_name [$inst getName]
+    }
+    set largest [expr {max($largest, [llength [gated_clock_pins [[$inst findITerm GCLK] getNet]]])}]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr direct
+      }
+    }
+  }
+  puts [format "%s: %d clock gates, up to %d registers below one, %d register clock pins on a gate's own output, worst gate output slew %.3f ns (%s)" \
+    $stage [llength $gates] $largest $direct $worst_slew $worst_name]
+  foreach mode $::modes {
+    set worst 1e9
+    foreach inst $gates {
+      set name [string map {[ \\[ ] \\]} [$inst getName]]
+      set path [find_timing_paths -to [get_pins $name/GATE] -scenes ${mode}_slow -path_delay max]
+      if {[llength $path]} {
+        set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+      }
+    }
+    puts [format "%s: %s_slow worst enable setup slack at a gate's clock pin %.3f ns" $stage $mode $worst]
+  }
+}
