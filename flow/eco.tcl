@@ -37,17 +37,8 @@ set clock_aim [expr {0.9 * $::clock_slew_limit}]
 set slow_clocks [slow_clock_nets $clock_aim]
 puts [format "eco: %d clock nets over %.3f ns at the slow corner" $slow_clocks $clock_aim]
 
-# Timing repair moves only cells that change; the fillers make room again afterwards.
-set before [netlist_signature]
-if {$setup < 0.0 || $hold < 0.0 || $slow_clocks > 0} {
-  remove_fillers
-  global_route -start_incremental
-  size_clock_drivers func_slow $clock_aim eco {}
-  if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 0.05
-  }
-  repair_design -cap_margin 20 -slew_margin 20
-  repair_timing -hold -hold_margin 0.03
+# The changed cells legalized and routed, antennas, fillers and the router's checker
+proc route_changes {} {
   detailed_placement
   check_placement
   global_route -end_incremental
@@ -60,11 +51,62 @@ if {$setup < 0.0 || $hold < 0.0 || $slow_clocks > 0} {
   puts "eco: [router_markers $::build/pnr/6_eco_drc.rpt] markers from the router's checker"
   puts "eco: [check_antennas -report_file $::build/pnr/6_antenna.rpt] nets over the antenna ratio"
 }
-if {[netlist_signature] eq $before} {
-  puts "eco: nothing to repair"
-} else {
-  puts "eco: [expr {[llength [netlist_signature]] - [llength $before]}] cells more after the repair, fillers aside"
+
+# Cell area, fillers and pads aside, in um2
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
 }
+set area_before [cell_area]
+
+# Repair where needed, then power recovery: every cell whose paths keep more than the margin is
+# downsized, on the extracted wires, and the router lays only the nets of the changed cells again.
+# The margin is the one the repair on the global routes keeps for wires still to be routed (0.3 ns
+# there, where every net was new); here only the changed cells' nets are routed again, and they
+# keep their places, so a third of it is kept. Hold is repaired after it, since a smaller driver
+# also speeds up the path into its own input.
+set recovery_margin 0.1
+remove_fillers
+global_route -start_incremental
+size_clock_drivers func_slow $clock_aim eco {}
+if {$setup < 0.0} {
+  repair_timing -setup -setup_margin 0.05
+}
+repair_design -cap_margin 20 -slew_margin 20
+set setup_repaired [worst_slack max slow]
+if {$setup_repaired >= 0.0} {
+  repair_timing -recover_power 100 -setup_margin $recovery_margin
+  repair_design -cap_margin 20 -slew_margin 20
+} else {
+  puts [format "eco: no power recovery, setup still %.3f ns at the slow corner" $setup_repaired]
+}
+repair_timing -hold -hold_margin 0.03
+route_changes
+
+# A downsized driver on a long net can come out of the router slower than the margin allows (0.47 ns
+# on a 0.48 pF blitter net in the first trial), so a miss on the new wires is repaired once more.
+extract_routed $::build/pnr/6_eco.spef
+set setup [worst_slack max slow]
+set hold [worst_slack min fast]
+puts [format "eco: worst setup %.3f ns at the slow corner, worst hold %.3f ns at the fast corner after power recovery" $setup $hold]
+if {$setup < 0.0 || $hold < 0.0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.03
+  route_changes
+}
+set area_after [cell_area]
+puts [format "eco: cell area %.0f um2 before the last repair and power recovery, %.0f um2 after (%+.2f%%)" \
+  $area_before $area_after [expr {100.0 * ($area_after - $area_before) / $area_before}]]
 
 write_db $::build/pnr/6_eco.odb
 file copy -force $::build/pnr/6_eco.odb $::build/pnr/final.odb
