@@ -26,9 +26,9 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/pnr/1_floorplan.odb
 PLACED := $(BUILD)/pnr/2_place.def
 PICTURE := $(BUILD)/pnr/2_place.png
-# The layout that sign-off, the own checks and the hand-off read: release 1.3, the metal-only change
-# of eco/ on release 1.2 (flow/eco.mk). The full-layer flow from the RTL builds in $(BUILD)/pnr.
-LAYOUT_DIR ?= $(BUILD)/eco
+# The layout that sign-off, the own checks and the hand-off read: the full-layer flow from the RTL.
+# Release 1.3's metal-only change builds in $(BUILD)/eco (flow/eco.mk) from its own commit.
+LAYOUT_DIR ?= $(BUILD)/pnr
 ROUTED_NETLIST := $(LAYOUT_DIR)/final.v
 HANDOFF := $(BUILD)/handoff
 OTHER_LOAD_NAME := workload
@@ -151,8 +151,10 @@ signoff: signoff-run own-checks
 signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
+# The GDS comparison with a base (compare-gds, test-compare-gds) belongs to a metal-only change and
+# is not among them for a full-layer layout.
 own-checks: check-feeds check-floorplan check-tm2-gds check-bond-pads test-bond-pads check-hold routed-sims \
-	check-clock-slew check-via-current test-via-current check-spares test-spares compare-gds test-compare-gds
+	check-clock-slew check-via-current test-via-current check-spares test-spares
 
 check-feeds: $(LAYOUT_DIR)/1_floorplan.log
 	$(PYTHON) scripts/check_feeds.py $(LAYOUT_DIR)/1_floorplan.log signoff/$(TOP).toml

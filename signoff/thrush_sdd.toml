@@ -1,17 +1,11 @@
 include = "signoff/thrush_sdd.limits.toml"
 design = "design.json"
 
-# Release 1.3: the resynthesized RTL's netlist, and the metal-only change on release 1.2's layout
+# Release 2.0: a full-layer build from the RTL, the synthesized netlist and the layout of make gds
 [files]
 synth = "build/synth/thrush_sdd.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-[frozen]
-start = "build/base/build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.3 changes only Metal1 to Metal4 and Via1 to Via3 of release 1.2, rebuilt from its own commit: the base layers and every mask above Metal4 stay as they are."
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # two-port SRAM model that scrambles a read colliding with a write on the other port
 [[macro]]

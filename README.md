@@ -216,20 +216,14 @@ targets, the spare clusters), the early sign-off on the placed design, the
 equivalence of the placed netlist with the RTL, and the netlist simulations.
 
 The flow through placement in CI is the full-layer flow from the current RTL,
-so it stands for the next full-layer build, with CLEAR_FULL and version 3
-synthesized and every spare tied. It is not release 1.3's layout, which is
-release 1.2's placement with the metal-only change of eco/ (below).
+the same flow that builds the layout of release 2.0.
 
 The layout and its sign-off:
 
 | Target | Builds or runs |
 |---|---|
-| `make base` | release 1.2 rebuilt from its release commit's own files in build/base, accepted only if its final DEF's SHA-256 starts with run 012's e16e285c |
-| `make release` | release 1.3: the base, the ECO stage of eco/ (flow/eco.mk) and its GDS in build/eco, and the synthesized netlist of the RTL |
-| `make eco-picture RUN=NNN` | doc/eco_change.png, the change's new, cut and kept wiring |
 | `make place` | full-layer flow: synthesis, floorplan with pads, grid and pad straps, scan, placement |
-| `make gds` | full-layer flow: clock trees, routing, finish, the last repair, GDS with seal ring and fill, in build/pnr |
-| `make compare-gds` | the GDS of release 1.3 against the rebuilt release 1.2, layer by layer (run by `make signoff`) |
+| `make gds` | full-layer flow: clock trees, routing, finish, the last repair with power recovery, GDS with seal ring and fill, in build/pnr |
 | `make handoff RUN=NNN` | GDS, abstract LEF, timing models at three corners, netlist, SPEF, SDC, the routed-netlist scan and MBIST results, timing and IR reports with drop maps, and a manifest, in build/handoff |
 | `make check-handoff` | the hand-off views read back: LEF, netlist against the kit, each corner's timing model against flat timing |
 | `make -k signoff` | the sign-off command in full, then our own checks (scripts/README.rst) and the scan and MBIST simulations of the routed netlist, whose results go to build/handoff |
@@ -237,14 +231,31 @@ The layout and its sign-off:
 | `make power-hot` | power and IR of the worse load at the 1.32 V corner, for the current check (run by `make signoff`) |
 | `make pad-docs RUN=NNN` | doc/pad_table.rst and doc/bonding_diagram.png from the final layout |
 | `make spare-docs RUN=NNN` | doc/spare_table.rst, the spare clusters of the final layout, once the spare check passes |
+| `make base` | release 1.2 rebuilt from its release commit's own files in build/base, accepted only if its final DEF's SHA-256 starts with run 012's e16e285c |
+| `make release` | release 1.3: the base, the ECO stage of eco/ (flow/eco.mk) and its GDS in build/eco, and the synthesized netlist of the RTL; run it at release 1.3's commit |
+| `make compare-gds` | a metal-only change's GDS against its base, layer by layer |
+| `make eco-picture RUN=NNN` | doc/eco_change.png, a metal-only change's new, cut and kept wiring |
 
-`make signoff`, `make handoff` and the own checks read the layout in
-build/eco (LAYOUT_DIR); `make signoff LAYOUT_DIR=build/pnr` would judge a
-full-layer build instead, with the configuration's files changed to match.
-A full sign-off takes about two hours at eight cores, most of it in the
-kit's DRC with its extra rules (109 minutes in run 009, 83 in run 010; run
-011's sign-off took 102 minutes in all, run 012's 99, run 013's 88). `make signoff
-SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+`make signoff`, `make handoff` and the own checks read the full-layer
+layout in build/pnr (LAYOUT_DIR), and signoff/thrush_sdd.toml names its
+files, with no [frozen] table. Two own checks of a metal-only change do not
+apply to a full-layer build and are not run: the comparison of the GDS with
+a base (`make compare-gds` and its test), since every mask is new, and the
+spare check's change list, since no spare is taken. The spare check runs
+with an empty change list, so every spare must be tied and the revision
+pairs must set the package's version. The scripts and tests of both stay for
+the next metal-only change.
+
+| Own check | Full-layer build | Reason |
+|---|---|---|
+| check-spares, test-spares | run, empty change list | no spare is taken; version from the package |
+| compare-gds, test-compare-gds | not run | every mask of a full-layer build is new |
+
+From synthesis to GDS the full-layer flow takes about 15 minutes with four
+threads for place and route (PNR_THREADS=4). A full sign-off takes about two hours at eight
+cores, most of it in the kit's DRC with its extra rules (109 minutes in run
+009, 83 in run 010; run 011's sign-off took 102 minutes in all, run 012's 99,
+run 013's 88). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Releases
 
@@ -294,16 +305,20 @@ Release 1.0 is the layout of run 010 (commit 42ec8c7), signed off in full and
 at the release bars at that commit, in a die of 3451.14 um with no bond pads.
 Its figures are in runs/009-clean-signoff.rst and runs/010-lock-signoff.rst.
 
-To rebuild and re-sign the release from a clean checkout, with the tools of
-Building and testing (tools/README.rst names the team's synthesis,
+To build and sign off the full-layer layout from a clean checkout, with the
+tools of Building and testing (tools/README.rst names the team's synthesis,
 place-and-route, simulation and equivalence tools with their versions) and
 the IHP SG13G2 kit under `$PDK_ROOT`:
 
-    make base                                  # release 1.2 from its commit, about 10 minutes
-    make release                               # the ECO stage and release 1.3's GDS, about 3 minutes
+    make gds                                   # synthesis to GDS in build/pnr, about 15 minutes
     make -k signoff SIGNOFF_ARGS=--record      # the sign-off in full and the own checks, about 2 hours
     make handoff RUN=NNN && make check-handoff # hand-off views, reports, manifest, read-back
     signoff run signoff/thrush_sdd.toml --release
+
+Release 1.3 is rebuilt from a checkout of its commit (972bb9f), where
+`make base` (release 1.2 from its commit, about 10 minutes) and then
+`make release` (the ECO stage and release 1.3's GDS, about 3 minutes) come
+ahead of the same sign-off and hand-off steps.
 
 `make handoff` runs `make power-other` (the other load's power and IR) when
 its results are missing. The release run compares its figures with
