@@ -10,7 +10,7 @@ SOFT_SHARE = 0.8
 STEEPNESS = 20.0
 # extra cost of a hop between two clock trees, to keep the lockup latches few
 DOMAIN_STEP = 150.0
-NEIGHBOURS = 10
+NEIGHBOURS = 30
 # flops closer than this, with no macro between, form one group
 REACH = 100.0
 # flops of smaller groups are put in one by one
@@ -25,7 +25,7 @@ BIN = 50.0
 # pivots of the sectors, as offsets from the mean of a group's scan-in pads (um), and how many are tried
 PIVOT_X = (0, -300, -600, -1000, -2000)
 PIVOT_Y = (0, -150, 150, -300, 300)
-PIVOT_TRIES = 2
+PIVOT_TRIES = 1
 
 
 def read_job(path):
@@ -573,14 +573,12 @@ def dead_end_path(flops, begin, metric):
     return None
 
 
-def sectors(members, share, sizes, pivot, metric):
-    """The share cut by angle round the pivot into one sector for each chain. Groups of fewer than
-    MIN_BLOCK flops (spare clusters, lone flops) stay whole and join the sector of their nearest
-    flop of a larger group; the larger groups fill the rest of each sector in angle order."""
-    angle = lambda flop: math.atan2(flop[2] - pivot[1], flop[1] - pivot[0])
+def sector_parts(share, metric):
+    """The share's large groups, its groups of fewer than MIN_BLOCK flops (spare clusters, lone flops),
+    and for each of these its nearest flop of a large group."""
     parts = components(share, metric, REACH)
     small = [part for part in parts if len(part) < MIN_BLOCK]
-    large = sorted((flop for part in parts if len(part) >= MIN_BLOCK for flop in part), key=lambda flop: (angle(flop), flop[0]))
+    large = [flop for part in parts if len(part) >= MIN_BLOCK for flop in part]
     if not large:
         return None
     bins = bins_of(large)
@@ -589,6 +587,16 @@ def sectors(members, share, sizes, pivot, metric):
         candidates = [near_in(bins, flop, metric, None) for flop in part]
         candidates = [flop for flop in candidates if flop is not None] or [large[0]]
         anchors.append(min(candidates, key=lambda other: min(metric.wire(other, flop) for flop in part)))
+    return large, small, anchors
+
+
+def sectors(sizes, pivot, parts):
+    """The share cut by angle round the pivot into one sector for each chain. The small groups stay
+    whole and join the sector of their anchor; the large groups fill the rest of each sector in angle
+    order."""
+    angle = lambda flop: math.atan2(flop[2] - pivot[1], flop[1] - pivot[0])
+    large, small, anchors = parts
+    large = sorted(large, key=lambda flop: (angle(flop), flop[0]))
     taken = [0] * len(sizes)
     for _ in range(4):
         counts = [size - share_taken for size, share_taken in zip(sizes, taken)]
@@ -635,10 +643,13 @@ def sector_runs(members, share, sizes, heads, metric):
     farthest first flop is nearest is tried first; None where none keeps the hop limit."""
     px = sum(chain[2][0] for chain in members) / len(members)
     py = sum(chain[2][1] for chain in members) / len(members)
+    parts = sector_parts(share, metric)
+    if parts is None:
+        return None
     tries = []
     for dx in PIVOT_X:
         for dy in PIVOT_Y:
-            cut = sectors(members, share, sizes, (px + dx, py + dy), metric)
+            cut = sectors(sizes, (px + dx, py + dy), parts)
             if cut is not None:
                 reach = max(to_pad(chain[2], min(sector, key=lambda flop: to_pad(chain[2], flop)))
                             for chain, sector in zip(members, cut))

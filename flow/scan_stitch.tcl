@@ -314,7 +314,7 @@ for {set chain 0} {$chain < $::scan_chains} {incr chain} {
   set last [lindex $members end]
   set in_wire [distance [list {} {*}[center_of [$block findInst [pad_of_port "in_data\[$chain\]"]]]] $first]
   set out_wire [distance [list {} {*}[center_of $mux]] $last]
-  puts [format "scan: chain %d  %4d flops  in %-11s out %-12s y %4.0f to %4.0f um  longest hop %.0f um  pad wires %.0f and %.0f um" \
+  puts [format "scan: chain %d  %4d flops  in %-11s out %-12s y %4.0f to %4.0f um  longest hop %.0f um  first flop %.0f um from its pad, last %.0f um from the scan-out mux" \
     $chain [llength $members] "in_data\[$chain\]" [lindex $scan_outs $chain] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] \
     $chain_longest $in_wire $out_wire]
 }
