@@ -51,7 +51,7 @@ clock_tree_synthesis {*}$tree_options
 repair_clock_nets -max_wire_length $::clock_max_wire
 propagate_clocks
 estimate_parasitics -placement
-trim_clock_drivers func_slow [expr {0.8 * $::clock_slew_limit}] 0.6 cts
+trim_clock_drivers func_slow [expr {0.8 * $::clock_slew_limit}] 0.5 cts
 
 # Arrival of a clock pin at the slow corner, rising edge
 proc clock_arrival {pin} {

@@ -22,7 +22,7 @@ set setup [worst_slack max slow]
 set hold [worst_slack min fast]
 puts [format "eco: worst setup %.3f ns at the slow corner, worst hold %.3f ns at the fast corner" $setup $hold]
 
-# clock nets over 90% of the transition limit on their routed wires
+# clock nets over 80% of the transition limit on their routed wires
 proc slow_clock_nets {aim} {
   set_scene func_slow
   set count 0
@@ -33,7 +33,9 @@ proc slow_clock_nets {aim} {
   }
   return $count
 }
-set clock_aim [expr {0.9 * $::clock_slew_limit}]
+# The sign-off also holds register clock pins to 150 ps at the typical corner, which the leaf nets
+# of buf_1 reach at about 0.275 ns at the slow one (146 ps against 0.268 ns with an aim of 90%).
+set clock_aim [expr {0.8 * $::clock_slew_limit}]
 set slow_clocks [slow_clock_nets $clock_aim]
 puts [format "eco: %d clock nets over %.3f ns at the slow corner" $slow_clocks $clock_aim]
 

@@ -251,7 +251,7 @@ the next metal-only change.
 | check-spares, test-spares | run, empty change list | no spare is taken; version from the package |
 | compare-gds, test-compare-gds | not run | every mask of a full-layer build is new |
 
-From synthesis to GDS the full-layer flow takes about 15 minutes with four
+From synthesis to GDS the full-layer flow takes about 25 minutes with four
 threads for place and route (PNR_THREADS=4). A full sign-off takes about two hours at eight
 cores, most of it in the kit's DRC with its extra rules (109 minutes in run
 009, 83 in run 010; run 011's sign-off took 102 minutes in all, run 012's 99,
@@ -310,7 +310,7 @@ tools of Building and testing (tools/README.rst names the team's synthesis,
 place-and-route, simulation and equivalence tools with their versions) and
 the IHP SG13G2 kit under `$PDK_ROOT`:
 
-    make gds                                   # synthesis to GDS in build/pnr, about 15 minutes
+    make gds                                   # synthesis to GDS in build/pnr, about 25 minutes
     make -k signoff SIGNOFF_ARGS=--record      # the sign-off in full and the own checks, about 2 hours
     make handoff RUN=NNN && make check-handoff # hand-off views, reports, manifest, read-back
     signoff run signoff/thrush_sdd.toml --release
