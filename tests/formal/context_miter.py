@@ -11,11 +11,16 @@ HERE = miter.HERE
 
 REFINE_OLD = "req_addr = {4'b0000, ref_above[1], ref_level[0]"
 REFINE_INSTANCE = "  sdd_ctx_refine u_refine ("
-BITMAP_RUN = "          S_BITMAP_RUN: begin\n"
+SEGMENT_LOAD = """      all_symbols <= {1'b0, dec_in_total} + {1'b0, dec_num_new};
+    end
+"""
 AT_Y_CHANGES = {
-    "abort": (miter.ABORT_END,
-              miter.ABORT_END.replace("      end else", "        at_y[5] <= !at_y[5];\n      end else")),
-    "bitmap": (BITMAP_RUN, BITMAP_RUN + "            at_y[5] <= !at_y[5];\n"),
+    "abort": (SEGMENT_LOAD,
+              SEGMENT_LOAD.replace("    end\n", "    end else if (abort_now) begin\n"
+                                   "      at_y[5] <= !at_y[5];\n    end\n")),
+    "bitmap": (SEGMENT_LOAD,
+               SEGMENT_LOAD.replace("    end\n", "    end else if (run_step && state == S_BITMAP_RUN) begin\n"
+                                    "      at_y[5] <= !at_y[5];\n    end\n")),
 }
 
 # Shared blocks: cut out of both copies, or of the mutant only (u_rows), and

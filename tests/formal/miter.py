@@ -16,6 +16,12 @@ KEEP = ["u_generic", "u_refine"]
 ABORT_END = """        no_sink <= 1'b0;
       end else if (state == S_REJECT) begin"""
 
+# decoded and at_y sit in gated register groups of their own; the mutations of
+# release 1.3 go into an arm of their own after the group's load
+DECODED_LOAD = """      decoded <= (state == S_INIT) ? 12'd0 : decoded + 12'd1;
+    end
+"""
+
 # Each mutant of sdd_dict_ctrl: the text it changes, the registers that may
 # differ, the submodules kept in both copies, outputs compared only under a
 # condition, and the invariants of the mutated register.
@@ -40,8 +46,9 @@ MUTANTS = {
         ],
     },
     "95": {
-        "old": ABORT_END,
-        "new": ABORT_END.replace("      end else", "        decoded[4] <= !decoded[4];\n      end else"),
+        "old": DECODED_LOAD,
+        "new": DECODED_LOAD.replace("    end\n", "    end else if (abort_now) begin\n"
+                                    "      decoded[4] <= !decoded[4];\n    end\n"),
         "exempt": ["decoded"],
         "keep": KEEP,
         # the store samples sym_entry only with sym_alloc (alloc_entry in sdd_store)

@@ -94,6 +94,42 @@ patched_copy "$build/mbist_early" mbist_env.sby rtl/sdd_mbist.sv \
 run_sby "$build/mbist_early/run" "$build/mbist_early/mbist_env.sby"
 expect "MBIST environment, quiesce dropped early" FAIL "$build/mbist_early/run.log"
 
+# sram_mutant OUT LINE: the SRAM wrapper miter against a copy of the two-port
+# wrapper without LINE (found exactly once)
+sram_mutant() {
+  mkdir -p "$1"
+  python3 - "$root" "$here" "$@" <<'PYTHON' || failures=$((failures + 1))
+import os, sys
+root, here, out, line = sys.argv[1:5]
+text = open(os.path.join(root, "rtl/sdd_sram_2p.sv")).read()
+if text.count(line + "\n") != 1:
+    sys.exit(f"sdd_sram_2p.sv: '{line}' is not found exactly once")
+text = text.replace(line + "\n", "").replace("module sdd_sram_2p (", "module sdd_sram_2p_mutant (", 1)
+open(os.path.join(out, "sdd_sram_2p_mutant.sv"), "w").write(text)
+lines = []
+for entry in open(os.path.join(here, "sram_reset.sby")).read().splitlines():
+    if entry.startswith("../../"):
+        entry = os.path.join(root, entry[6:])
+    elif entry == "sdd_sram_2p_mutant.sv":
+        entry = os.path.join(out, entry)
+    elif entry.endswith((".sv", ".v")) and " " not in entry:
+        entry = os.path.join(here, entry)
+    lines.append(entry)
+open(os.path.join(out, "sram_reset.sby"), "w").write("\n".join(lines) + "\n")
+PYTHON
+}
+
+# The two-port wrapper's BIST address register without its reset: the macro
+# reads it only with BIST_EN high, and the first edge after a reset loads it
+# together with BIST_EN's register. Without the reset of that register the
+# miter must fail.
+sram_mutant "$build/sram_bist_addr" "      bist_addr_q <= '0;"
+run_sby "$build/sram_bist_addr/run" "$build/sram_bist_addr/sram_reset.sby"
+expect "SRAM wrapper, BIST address without reset" PASS "$build/sram_bist_addr/run.log"
+sram_mutant "$build/sram_bist_en" "      bist_en_q <= 1'b0;"
+run_sby "$build/sram_bist_en/run" "$build/sram_bist_en/sram_reset.sby"
+expect "SRAM wrapper, BIST_EN register without reset" FAIL "$build/sram_bist_en/run.log"
+
 # Inputs that the shared blocks of mutants 18 and 29 read only under a
 # condition (the controls never compare the input and must fail), then the
 # surviving mutants against the frozen decoder.
