@@ -1,4 +1,5 @@
 // Unit testbench of sdd_dict_ctrl with a behavioural symbol store, beside a copy whose idle gate is held open
+// and a copy whose scan_en rises at random
 `timescale 1ns/1ps
 
 `ifndef DICT_GATED
@@ -79,7 +80,7 @@ module dict_ctrl_tb;
   assign first_entry_in = seg_entry_base + 10'(seg_num_new);
 
 `define DICT_CTRL_PORTS(SUFFIX) \
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .quiesce(quiesce), \
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en``SUFFIX), .quiesce(quiesce), \
     .dec_start(dec_start), .dec_refagg(dec_refagg), .dec_template(dec_template), \
     .dec_rtemplate(dec_rtemplate), .dec_at_x(dec_at_x), .dec_at_y(dec_at_y), \
     .dec_rat_x1(dec_rat_x1), .dec_rat_y1(dec_rat_y1), .dec_rat_x2(dec_rat_x2), \
@@ -112,6 +113,9 @@ module dict_ctrl_tb;
     .bist_wdata(bist_wdata), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear), \
     .bist_fail_dict(bist_fail``SUFFIX)
 
+  logic scan_en = 1'b0;
+  logic scan_en_open = 1'b0;
+
   `DICT_GATED dut (`DICT_CTRL_PORTS());
 
   // the copy with its idle gate held open
@@ -129,8 +133,38 @@ module dict_ctrl_tb;
 
   sdd_dict_ctrl_open twin (`DICT_CTRL_PORTS(_open));
 
+  // The same RTL with scan_en high in random cycles, which opens every clock gate.
+  // Each gated group keeps its value unless it loads, so nothing may change.
+  logic        cb_ready_scanned, dec_done_scanned, dec_ok_scanned, dec_full_scanned, dec_busy_scanned;
+  logic [9:0]  dec_first_entry_scanned;
+  logic [11:0] dec_export_count_scanned, seg_num_new_scanned, seg_num_ex_scanned;
+  logic        seg_begin_scanned, seg_abort_scanned, sym_alloc_scanned, px_valid_scanned, px_data_scanned;
+  logic [9:0]  sym_w_scanned, sym_entry_scanned, idx_rd_entry_scanned, blit_entry_scanned, blit_px_w_scanned, exp_src_entry_scanned;
+  logic [8:0]  sym_h_scanned, agg_w_scanned, agg_h_scanned, blit_px_h_scanned;
+  logic        idx_rd_valid_scanned, word_rd_valid_scanned, agg_begin_scanned, blit_sym_valid_scanned, blit_px_valid_scanned;
+  logic [12:0] word_rd_addr_scanned;
+  logic [15:0] blit_s_scanned, blit_t_scanned, blit_px_s_scanned, blit_px_t_scanned;
+  logic        copy_out_valid_scanned, exp_valid_scanned, exp_done_scanned;
+  logic [3:0]  bist_fail_scanned;
+
+  logic        scan_en_scanned = 1'b0;
+
+  `DICT_GATED scanned (`DICT_CTRL_PORTS(_scanned));
+
+  // scan_en in bursts of 1 to 8 cycles, changed at the falling edge
+  int scan_left = 0;
+
+  always @(negedge clk) begin
+    if (scan_left > 0) begin
+      scan_left--;
+    end else if ($urandom % 8 == 0) begin
+      scan_left = 1 + $urandom % 8;
+    end
+    scan_en_scanned = scan_left > 0;
+  end
+
   // every output, every cycle
-  logic [255:0] outputs_gated, outputs_open;
+  logic [255:0] outputs_gated, outputs_open, outputs_scanned;
 
   assign outputs_gated = {cb_ready, dec_done, dec_ok, dec_full, dec_first_entry, dec_export_count, dec_busy,
                           seg_begin, seg_num_new, seg_num_ex, seg_abort, sym_alloc, sym_w, sym_h, sym_entry,
@@ -147,6 +181,15 @@ module dict_ctrl_tb;
                          blit_px_s_open, blit_px_t_open, blit_px_w_open, blit_px_h_open,
                          copy_out_valid_open, exp_valid_open, exp_src_entry_open, exp_done_open,
                          bist_fail_open};
+  assign outputs_scanned = {cb_ready_scanned, dec_done_scanned, dec_ok_scanned, dec_full_scanned, dec_first_entry_scanned,
+                         dec_export_count_scanned, dec_busy_scanned, seg_begin_scanned, seg_num_new_scanned,
+                         seg_num_ex_scanned, seg_abort_scanned, sym_alloc_scanned, sym_w_scanned, sym_h_scanned,
+                         sym_entry_scanned, px_valid_scanned, px_data_scanned, idx_rd_valid_scanned, idx_rd_entry_scanned,
+                         word_rd_valid_scanned, word_rd_addr_scanned, agg_begin_scanned, agg_w_scanned, agg_h_scanned,
+                         blit_sym_valid_scanned, blit_entry_scanned, blit_s_scanned, blit_t_scanned, blit_px_valid_scanned,
+                         blit_px_s_scanned, blit_px_t_scanned, blit_px_w_scanned, blit_px_h_scanned,
+                         copy_out_valid_scanned, exp_valid_scanned, exp_src_entry_scanned, exp_done_scanned,
+                         bist_fail_scanned};
 
   always @(negedge clk) begin
     if (outputs_gated !== outputs_open) begin
@@ -154,6 +197,31 @@ module dict_ctrl_tb;
                outputs_gated, outputs_open);
       $finish;
     end
+    if (outputs_gated !== outputs_scanned) begin
+      $display("BENCH FAIL %s: outputs differ from the copy with scan_en at %0t ns: %h against %h", path,
+               $time / 1000, outputs_gated, outputs_scanned);
+      $finish;
+    end
+  end
+
+  // Registers of the copy with scan_en against the gated copy's, after every edge
+  // at which the gated copy's unit clock ran. While that clock is stopped, scan_en
+  // also runs the other copy's unit, whose ungated registers (quiesce_held, for
+  // example) may then move; the next edge of the unit clock sets them again.
+  bit unit_ran = 1'b0;
+
+  always @(posedge dut.unit_clk) unit_ran = 1'b1;
+
+  task automatic register_differs(string name);
+    $display("BENCH FAIL %s: register %s differs from the copy with scan_en at %0t ns", path, name, $time / 1000);
+    $finish;
+  endtask
+
+`include "registers.svh"
+
+  always @(negedge clk) begin
+    if (unit_ran && rst_n) compare_registers();
+    unit_ran = 1'b0;
   end
 
   // stopped cycles of the gated copy
