@@ -1042,6 +1042,9 @@ module store_tb;
     check_index_reads('{base});
     make_symbol(511, 511, base + 1, 50, 0, ok);
     if (!ok) fail("first large symbol refused");
+    // 4,081 words, so the fetch's word count runs through all of its bits
+    fetch(0, base + 1);
+    drain("large symbol", 40000);
     do_alloc(511, 511, base + 2, ok);
     if (ok) fail("second large symbol accepted");
     do_alloc(0, 0, base + 2, ok);
