@@ -160,3 +160,13 @@ specification's uncertainty, unless the record says otherwise.
      - not run
      - run 013's layout
      - 955,378 (run 013)
+   * - `015 <015-power-trial.rst>`_
+     - 2a8f434 (RTL of 1747fbf)
+     - first full-layer build of the gated RTL: slack and electrical only, energy load; core energy 71.37 uJ (0.469 of run 014)
+     - -1.84 (shift, scan_en to the TAP's new gate); last repair -0.04 (out_clk)
+     - not read
+     - +0.025
+     - 0
+     - not run
+     - 302,380 instances
+     - 1,026,838
