@@ -93,18 +93,31 @@ if {$setup_repaired >= 0.0} {
 repair_timing -hold -hold_margin 0.03
 route_changes
 
-# A downsized driver on a long net can come out of the router slower than the margin allows (0.47 ns
-# on a 0.48 pF blitter net in the first trial), so a miss on the new wires is repaired once more.
+# A downsized driver on a long net can come out of the router slower or more loaded than its
+# estimate (0.47 ns late on a 0.48 pF blitter net in one trial, 350 fF against the 300 fF limit in
+# another), so the new wires are repaired once more where they miss.
 extract_routed $::build/pnr/6_eco.spef
 set setup [worst_slack max slow]
 set hold [worst_slack min fast]
 puts [format "eco: worst setup %.3f ns at the slow corner, worst hold %.3f ns at the fast corner after power recovery" $setup $hold]
-if {$setup < 0.0 || $hold < 0.0} {
-  remove_fillers
-  global_route -start_incremental
+set before [netlist_signature]
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 20
+if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.05
+}
+if {$hold < 0.0} {
   repair_timing -hold -hold_margin 0.03
+}
+if {[netlist_signature] ne $before} {
+  puts "eco: the routed power recovery was repaired again"
   route_changes
+} else {
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
 }
 set area_after [cell_area]
 puts [format "eco: cell area %.0f um2 before the last repair and power recovery, %.0f um2 after (%+.2f%%)" \
