@@ -208,45 +208,57 @@ for {set bit 3} {$bit >= 0} {incr bit -1} {
   }
 }
 
-# one row up from the ties' mean place until the row is clear of the spare clusters
-set x [expr {$x_sum / 4.0 / $dbu}]
-set y [expr {$y_sum / 4.0 / $dbu}]
+# The row piece nearest the ties' mean place that holds all four pairs clear of fixed cells.
+# The mean can fall on a macro between the ties in use, where no row runs.
+set x0 [expr {$x_sum / 4.0 / $dbu}]
+set y0 [expr {$y_sum / 4.0 / $dbu}]
 set width 0
 foreach inst $pairs {
   set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu) + $::site_width}]
 }
-set spare_boxes {}
+# fixed cells of the rows (spare clusters, taps), by the row they stand in
+set fixed_boxes [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [lsearch -exact $pairs $inst] < 0 && [$box getDY] <= [um $::row_height]} {
+    dict lappend fixed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-set row_tries 20
-set start_y $y
-set clear 0
-for {set tries 0} {$tries < $row_tries} {incr tries} {
+set best {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [expr {[$box yMin] / double($dbu)}]
+  set low [expr {[$box xMin] / double($dbu) + $::site_width}]
+  set high [expr {[$box xMax] / double($dbu) - $width - $::site_width}]
+  if {$high < $low || abs($row_y - $y0) > 40 * $::row_height} {
+    continue
+  }
+  set row_x [expr {min(max($x0, $low), $high)}]
   set clear 1
-  foreach box $spare_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x1 > [um $x] && $x0 < [um [expr {$x + $width}]] \
-        && $y1 > [um $y] && $y0 < [um [expr {$y + $::row_height}]]} {
+  set fixed_here {}
+  if {[dict exists $fixed_boxes [$box yMin]]} {
+    set fixed_here [dict get $fixed_boxes [$box yMin]]
+  }
+  foreach cell $fixed_here {
+    lassign $cell cx0 cx1
+    if {$cx1 > [um [expr {$row_x - $::site_width}]] && $cx0 < [um [expr {$row_x + $width + $::site_width}]]} {
       set clear 0
       break
     }
   }
-  if {$clear} {
-    break
+  set distance [expr {abs($row_x - $x0) + abs($row_y - $y0)}]
+  if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+    set best [list $distance $row $row_x $row_y]
   }
-  set y [expr {$y + $::row_height}]
 }
-# A pair placed over a spare cluster would be moved by the legalizer, away from the one row that
-# the version change expects, so the stage stops instead.
-if {!$clear} {
-  fail [format "spares: no row clear of the spare clusters for the revision ties in %d rows up from %.1f %.1f" \
-    $row_tries $x $start_y]
+# A pair placed over a fixed cell would be moved by the legalizer, away from the one row that the
+# version change expects, so the stage stops instead.
+if {$best eq ""} {
+  fail [format "spares: no row clear of fixed cells for the revision ties within 40 rows of %.1f %.1f" \
+    $x0 $y0]
 }
-place_in_row $pairs [row_at $y] $x
+lassign $best distance row x y
+place_in_row $pairs $row $x
 foreach inst $pairs {
   $inst setDoNotTouch 1
 }
