@@ -381,6 +381,24 @@ power and the test procedures are those of release 1.2. The new paths have
 fast corner (run 013).
 
 
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer build of the same chip that draws less power in
+decode. The pins, the interface, every mode and clock, the port budgets, the
+die, pad ring, bond pads, core outline and notch, the macros and their places,
+the power grid and the spare clusters are those of release 1.3, and the
+function at the pins is the same, cycle for cycle, on every run of the chip
+testbench. IDCODE reads 0x45DD0001 (version 4), since every mask is new.
+
+Inside, the row buffers store each line in place instead of shifting it at
+every pixel, most register groups sit behind clock gates that open only when
+the group loads, and the decoder and the blitter stop their clocks while
+idle (plan, "Clock gates"). A system sees this only as a lower supply current
+during decode and between dictionaries. Scan needs ``scan_en`` high through
+every shift, as before, since it opens every gate.
+
+
 Power
 -----
 
