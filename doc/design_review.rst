@@ -316,7 +316,7 @@ eight points:
      - The decoder would stop with reads in flight. After RESYNC, a refusal or an MBIST quiesce during a reference load, up to three granted reads return three cycles after their grant; a decoder stopped at dec_busy = 0 keeps its in-flight count and never finishes the next dictionary.
      - serious
      - The decoder stops only when no read is in flight or returning, no stage is valid, no pulse is pending and no sweep runs, and its enable holds every input that changes its state.
-     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort, a quiesce and each refusal in every one of the first 400 cycles of a refinement (its reference load and first symbol) and of an aggregate, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort), every cycle of whole dictionaries, with the gates held open; chip bench test=resync and test=errors (run 016)
+     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort and a quiesce in every one of the first 400 cycles of a refinement (its reference load and first symbol), an abort in each of the first 400 of an aggregate, and a refusal of the segment and of each allocation, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort), every cycle of whole dictionaries, with the gates held open; chip bench test=resync and test=errors (run 016)
    * - P5
      - The energy window would be set by the design. The decode load's window runs between beats taken while stat_busy is high, so both ends move with the rebuild's timing.
      - serious
