@@ -1203,3 +1203,14 @@ refusal for want of space. CTRL bit 3 becomes CLEAR_FULL, which clears the
 flag on its hold term, so that a refusal in the same cycle still sets it, and
 the package's REVISION becomes 3. Release 1.3 takes the change as a metal-only
 change on release 1.2 (``eco/``). The freeze moves to that commit, 403657c.
+
+For release 2.0 the RTL changed again, for power. Run 014 found registers
+and the clock tree at three quarters of the core's power in decode, the row
+buffers at 9.7 mW and the parser at 6.7 mW of 50.8 mW, so the row buffers
+store their lines in place, register groups and two idle units get clock
+gates, and the SRAM wrappers' read data registers load only after an
+access (see "Row buffers" and "Clock gates"). The package's REVISION becomes
+4. Every run of the chip testbench gives the figures of release 1.3. The
+TAP's data register kept no gate, since run 015 found that gate's scan
+enable without a budget in shift mode and the TAP draws 0.05 mW. The freeze
+moves to that last change, ad8acc6.
