@@ -170,3 +170,13 @@ specification's uncertainty, unless the record says otherwise.
      - not run
      - 302,380 instances
      - 1,026,838
+   * - `016 <016-power-recovery.rst>`_
+     - 3f8938a
+     - release 2.0 full-layer build from a fresh clone: clean-build sign-off (SIGNOFF FAIL on the rtl check alone), own checks, energy and decode loads, hand-off; core energy 72.15 uJ (0.474 of run 014)
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.053
+     - 0
+     - +0.097
+     - 0
+     - 0 (extra rules and density)
+     - 48,982 synthesized, 1,185 spare cells
+     - 1,015,255

@@ -11,82 +11,95 @@ core, full scan in eight chains and MBIST through a JTAG TAP.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed chip of run 012 (release 1.2): the SRAMs along the
+The picture is the routed chip of run 016 (release 2.0): the SRAMs along the
 store and decode channels, the empty notch at the southeast corner, the pad
 ring with a strap from each core supply pad to the power ring, and a 70 um
 bond pad outside every pad cell. The 79 spare clusters are too small to see
-at this scale; doc/spare_table.rst lists where they are. Release 1.3 changes
-about 650 um of Metal1 to Metal4 wiring near the parser and looks the same;
-doc/eco_change.png shows that wiring (run 013).
+at this scale; doc/spare_table.rst lists where they are. doc/eco_change.png
+shows release 1.3's metal-only change on release 1.2 (run 013).
 
 ## Status
 
-Release 1.3 adds CTRL bit 3, CLEAR_FULL, which clears `stat_full` without
-dropping the store, and reads version 3 (IDCODE 0x35DD0001). It is a
-metal-only change on release 1.2: the same die, base layers, Metal5,
-TopMetal1, TopMetal2 and the vias between them, with new Metal1 to Metal4
-and Via1 to Via3 masks. The chip is **signed off**: the clean-build sign-off
-run 013 (commit 4f48865; release 1.2 rebuilt from its own commit, the ECO
-stage, then the sign-off, each into an empty build folder beside the locked
-limits) ends with SIGNOFF PASS, [frozen] included, and the own checks of
-`make signoff` pass, the spare check against the change list and the
-comparison of the GDS with release 1.2's among them, one of them after its
-test was mended (below). The release run
-(`--release`) of commit 972bb9f, which records run 013, from a fresh clone
-with empty build folders, ends with SIGNOFF PASS at the release bars
-(runs/013-release.txt). runs/013-metal-eco.rst
-has the figures. Nothing is pending. The GDS comparison's own test failed in
-run 013 on an expectation that held only for a GDS compared with itself; it
-was mended and passes on run 013's layout (runs/013-metal-eco.rst).
+Release 2.0 is a full-layer build of the same chip that draws less power. The
+chip at its pins is release 1.3's: the interface, every mode, clock and port
+budget, the die, pad ring, bond pads, core outline and notch, the macros and
+their places, the power grid, the spare clusters and the revision field, and
+every target of the specification. It reads version 4 (IDCODE 0x45DD0001),
+since every mask is new. The locked testbench judges the function by exactly
+release 1.3's runs, and every run gives the same figures, cycle for cycle.
 
-What 1.3 changes from 1.2:
+The chip is **not signed off**. The clean-build sign-off run 016 (a fresh
+clone of commit 3f8938a beside the locked limits, `make gds` and `make -k
+signoff SIGNOFF_ARGS=--record` into an empty build folder) ends with SIGNOFF
+FAIL: 28 checks pass, timing, DRC, LVS, equivalence, gate-level simulation,
+coverage and mutants among them, and the rtl check does not reach a verdict.
+Its reader leaves the input port's FIFO unmapped, because release 2.0 writes
+the sixteen entries from sixteen always blocks behind their own clock gates,
+an array with sixteen write ports on sixteen clocks. The fix is in the RTL
+(the entries as registers of their own, with the crossing entry of
+signoff/thrush_sdd.toml naming them) and needs a new layout and sign-off,
+which this release has not had yet (runs/016-power-recovery.rst).
 
-* The function: CTRL bit 3 is CLEAR_FULL. It clears `stat_full` at once and
-  leaves the store, the index and every queued fetch alone; a refusal for
-  want of space in the same cycle leaves the flag set. The bits of one CONFIG
-  value act in the order CLEAR_ERROR, CLEAR_FULL, RESYNC, CLEAR_STORE, and
-  bits 7 to 4 stay ignored (doc/interface.rst, CTRL). The RTL change is
-  commit 403657c, now the freeze commit (doc/plan.rst, "RTL freeze").
-* The layout: the change list in eco/ takes the NOR2 and the BUF_8 of spare
-  cluster x2y4, beside the CONFIG decode, and the MUX2 of cluster x3y4,
-  beside the parser's flag, and puts the clear on the flag's hold term; bit 0
-  of the revision field moves to its tie-high cell (eco/README.rst). The
-  ECO stage changes no cell, clock net or scan connection, and the sign-off's
-  [frozen] check finds no change to the ports, pins, outline, base layers,
-  clock tree or the six masks above Metal4.
-* The masks: Metal1 to Metal4 and Via1 to Via3 are new, fill included on
-  the changed metals; every other layer of the GDS equals release 1.2's
-  (`make compare-gds`). From 1.3 the GDS is written without a time stamp,
-  and the hand-off manifest records the full SHA-256 of the final DEF and GDS.
-* Verification: a chip bench test (test=clear_full, also run by the
-  sign-off's gate-level simulation of the routed netlist), a parser unit-bench
-  case for the same-cycle refusal that fails on an RTL with the clear first,
-  the model's tests, and every unit bench now in `make ci`.
+Core energy over the whole decode workload run, from the release of rst_n to
+the end of the run, is 72.15 uJ against release 1.3's 152.07 uJ (run 014),
+**0.474** of it against the target of at most 0.80, at an average core
+power of 24.09 mW over the same 299,571 clk cycles. The MBIST load draws
+@MB016@ mW against release 1.3's 122.84 mW. runs/016-power-recovery.rst has
+the figures by unit and kind.
 
-Open at 1.3, each with its reason in the file named:
+What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
+doc/design_review.rst, P1 to P8):
 
-* The ECO stage joins a net that keeps wiring at its kept pin nearest the
-  new pin, not at the nearest point of its wiring, since the router connects
-  pins only; `stat_full`'s new branch runs 88 um from the flag's own output
-  pin where its trunk passes 3 um from the MUX2 (eco/README.rst).
-* In the scratch session the joined nets lack their other pins, so the
-  router counts their kept wiring against those pins (35 markers, none at a
-  new wire). The changed layout is judged with every pin in place: by the
-  router's checker around each new connection, and in full by the sign-off's
-  routing, DRC and LVS (runs/013-metal-eco.rst).
-* The GDS comparison holds release 1.3 against release 1.2 rebuilt from its
-  commit, so a change in the merge, seal ring, fill or the kit's cell GDS
-  since release would sit in both. The rebuilt GDS differs from the handed-off
-  one only in its write time (runs/013-metal-eco.rst); from 1.3 the full
-  hashes are recorded.
-* The spare check holds the spares and pins that the change list names, but
-  cannot see an unlisted pin move on a cell that is not a spare, since it
-  reads only the final layout (scripts/README.rst).
-* Chain 6's first flop lies 3.35 mm from its scan-in pad (0.361 ns of slack
-  against the 10 ns bound at the slow corner), set by the chain order. The
-  next full-layer build should start each chain at the flop nearest its pad.
+* The row buffers store each line in place, write one bit per pixel and read
+  one column ahead into a short window of taps, and their clock gates open
+  only for the group being written. A unit bench runs them beside release
+  1.3's row buffer on random stimulus and compares every tap.
+* Register groups of eight or more bits with one load enable sit behind
+  clock gates (the wrapper ``sdd_clock_gate``, forced open by scan_en), and
+  the decoder and the blitter stop their clocks while idle. The output port,
+  every synchronizer, the MBIST sequencer, every SRAM wrapper and every
+  macro clock stay on the free-running clock; `make check-clock-gating`
+  proves that on the synthesized and routed netlists. The SRAM wrappers'
+  read data registers load only after an access.
+* The layout: every scan chain starts at its flop nearest its scan-in pad,
+  clock gates sit beside their registers, the tree's leaf buffers are sized
+  to their loads, and the last repair downsizes where the routed slack
+  allows (flow/).
+* Verification: the gated units' wake-up benches, the decoder bench beside
+  an open-gate copy and with scan_en raised at random, the SRAM wrappers'
+  bench, MBIST with a stuck cell in each SRAM on the RTL and the routed
+  netlist, the clock-gating structure check, and the abort bench.
 
-Release 1.2's open points, which 1.3 keeps:
+Open at 2.0, each with its reason in the file named:
+
+* Each scan chain starts at its flop nearest its scan-in pad, but the chains
+  take their flops by region, and four chains have no flop near their pad:
+  the first flops lie 0.28 to 2.62 mm from their pads (chain 6 the farthest,
+  against 3.35 mm in release 1.2; runs/016-power-recovery.rst). An order that
+  gave every chain a head within about 0.5 mm broke the 500 um hop limit on
+  the final placement (flow/scan_order.py).
+* The abort bench runs with the clock gates held open, because its store
+  model drives inputs at the rising edge, which races the gated clocks in the
+  simulator; with inputs delayed by 1 ns it fails four runs on release 1.3's
+  ungated RTL as well, for a reason not yet found. The gated decoder's aborts
+  are checked by the decoder bench (tests/unit/README.rst).
+* Survivor 104 of the sign-off's mutants (a case constant in the logic of
+  dec_ok) is listed as equivalent by reasoning on the elaborated netlist, not
+  proved (tb/README.rst). The other five survivors are caught by unit benches
+  or proved equivalent in `make formal`.
+* The store and front-end benches compare the gated RTL with an open-gate
+  copy at their outputs only; only the decoder bench also raises scan_en and
+  compares registers (tests/unit/README.rst).
+* The blitter stays clocked while a quiesce is held and after an aggregate's
+  copy-out until the next symbol starts. This costs power only.
+* The hold arms of the clock-gated register groups are left out of coverage
+  by name (signoff/thrush_sdd.toml, written by scripts/coverage_hold_arms.py),
+  since they run only with scan_en high.
+* The TAP keeps release 1.3's ungated data register (doc/plan.rst, "RTL
+  freeze").
+* The full-layer flow takes about 25 minutes, half of it the scan ordering.
+
+Release 1.2's open points, which 2.0 keeps:
 
 * The kit's bond pad against the kit's I/O cell misses three of the kit's
   recommended pad rules, which the sign-off does not count (it takes both
@@ -96,9 +109,9 @@ Release 1.2's open points, which 1.3 keeps:
   the die-area limit) and Pad.kR (the bond pad's own 144 TopVia2 cuts under
   its opening) (doc/integration.rst, "Die and pads", which also accounts for
   the 919 Pad.fR markers of the DRC).
-* 44,639 synthesized cells against the specification's estimate of 31,000
-  (42,419 logic cells at SYM_MAX_WIDTH 384, run 001), and 1,185 spare cells
-  on top.
+* 49,018 synthesized cells against the specification's estimate of 31,000
+  (42,419 logic cells at SYM_MAX_WIDTH 384 in run 001; the stored rows and
+  clock gates of release 2.0 add about 4,100), and 1,185 spare cells on top.
 * The half of the rated current rests on an activation energy of 0.9 eV and
   a current exponent of 2 taken from the literature, since the kit gives
   neither; with an exponent of 1 the derating would be about a quarter,
@@ -109,18 +122,13 @@ Release 1.2's open points, which 1.3 keeps:
   a one-row sliver to the larger array beside it. The grid now has no such
   sliver, and the check counts every array that it bounds (none in run 012),
   but the matching itself is unchanged (scripts/README.rst).
-* Mutants 18 and 29 are proved equivalent at the decoder's ports, but their
-  proofs rest on four facts taken from reading the RTL, and their controls
-  fail only by induction, since no context request is reachable from reset
-  within a practical depth (tests/formal/README.rst, "Open"). Mutant 20 is
-  caught by test=errors, and 4 and 95 are proved equivalent as well
-  (tb/README.rst).
+* The proofs of release 1.3's mutants 18 and 29, which stay in `make formal`,
+  rest on four facts taken from reading the RTL, and their controls fail only
+  by induction, since no context request is reachable from reset within a
+  practical depth (tests/formal/README.rst, "Open").
 * Through the timing models, the output port reads worse than flat timing,
   because a model cannot remove the clock pessimism that the output
   registers share with out_clk (doc/integration.rst, "Hand-off views").
-* The model accepts a CLEAR_ERROR that arrives while a dictionary that will
-  fail may still decode, though the chip's outcome there depends on timing;
-  the same case for CLEAR_FULL is marked unspecified (model/README.rst).
 
 The design review's finding F1 is shown by a proof that no abort, in either
 cycle of its window, leaves index entries allocated (make formal). The
@@ -130,41 +138,43 @@ pin capacitance ranges that the sign-off's copy lacks and the router's
 extraction gives 2.2% more capacitance; the flow repairs against the worse
 reading, so its margins are real (runs/008-full-signoff.rst).
 
-The RTL was frozen at commit 07801b1 and changed twice after freeze: for
-release 1.2, the revision wrapper and the package's IDCODE (commit 46f638b),
-and for release 1.3, CLEAR_FULL and REVISION 3 (commit 403657c, now the
-freeze commit; doc/plan.rst, "RTL freeze"). The core outline is frozen with
-it (core side 2846.34 um). A later change to rtl/ needs a reason from a
-sign-off report, a review item or a failing test.
+The RTL was frozen at commit 07801b1 and changed after freeze for release
+1.2 (the revision wrapper and the package's IDCODE, commit 46f638b), for
+release 1.3 (CLEAR_FULL and REVISION 3, commit 403657c) and for release 2.0
+(the power recovery and REVISION 4, from run 014's figures; the last change,
+ad8acc6, is now the freeze commit; doc/plan.rst, "RTL freeze"). The core
+outline is frozen with it (core side 2846.34 um). A later change to rtl/
+needs a reason from a sign-off report, a review item or a failing test.
 
 ## Targets
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast), each equal to run 012's; worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.167 ns at the slow corner; the new CLEAR_FULL paths 3.21 ns | 013, 4f48865 |
-| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.104 ns (u_rst_tck, fast corner); +0.313 ns at the slow corner in every mode, shift mode with scan_en timed; the new paths +0.50 ns at the fast corner | 013, 4f48865 |
-| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 013, 4f48865 |
-| Clock-tree transition | 0.3 ns (plan) | 0.267 ns at the slow corner, every mode (check-clock-slew); register clock pins 87.0 ps at typical (sign-off, limit 150 ps) | 013, 4f48865 |
-| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 53.70% over the L (check-floorplan on release 1.2's floorplan); die 3572.10 um square, 12,759,898 um2 | 013, 4f48865 |
-| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads on the 1.3 GDS); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 013, 4f48865 |
-| Metal-only change | only Metal1 to Metal4 and Via1 to Via3 change from release 1.2 | [frozen] passes: ports, pins, pin order, outline, base layers, clock tree and the six masks above Metal4 unchanged, 0 cells added, removed, resized or moved, 10 nets rerouted; 10 of 57 GDS layers differ from release 1.2's, all drawing or fill of Metal1 to Metal4 and Via1 to Via3 (compare-gds) | 013, 4f48865 |
-| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete and fixed; 3 taken by release 1.3 as the change list gives them, every other spare tied; farthest register from a free spare 302.8 (BUF_8) to 360.2 um (MUX2) (check-spares) | 013, 4f48865 |
-| Revision field | version in metal, read at the TAP | IDCODE 0x35DD0001; the metal sets version 3, equal to the package's, and the change list leads from 2 to 3 (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 013, 4f48865 |
-| CTRL bit 3, CLEAR_FULL | clears stat_full, store kept; a same-cycle refusal wins | bench test=clear_full on the RTL and the routed netlist (gate-level simulation); parser unit bench's same-edge cases, which fail on an RTL with the clear first; equiv and rtl against the new RTL | 013, 4f48865 |
-| Scan chain lengths | within one flop | 967 and 966, eight chains, longest hop 351 um (limit 500) | 013, 4f48865 |
-| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 013, 4f48865 |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM (RTL bench and routed netlist) | 013, 4f48865 |
-| Hold buffers | < 8% of cell area | 1.47% (1,240 cells, check-hold on the final DEF) | 013, 4f48865 |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.997% on VDD, 1.082% on VSS at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 1.036% and 1.125% at the 1.32 V corner | 013, 4f48865 |
-| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 50.2% of the allowed half (25.1% of rated), worst via a TopVia1 array at 60.3% (30.2% of rated); no array judged by a bound (check-via-current) | 013, 4f48865 |
-| Power, worse load (MBIST on all 12 SRAMs) | (for IR) | 122.8 mW at the typical corner; 154.5 mW at the 1.32 V corner | 013, 4f48865 |
-| Power, decode with streaming fetch | (for IR) | 65.6 mW; IR 0.62% on VDD, 0.70% on VSS (make power-other) | 013, 4f48865 |
-| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 013 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 013 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 013 |
-| Cells | about 31,000 | 44,645 synthesized from the release 1.3 RTL (44,639 at 1.2, whose placement release 1.3 keeps), and 1,185 spare cells | 013, 4f48865 |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 013 |
-| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill (fill redrawn on the changed metals only); 0 markers of 863 rules with density and the extra rules (919 Pad.fR markers where the kit's bond pad meets its I/O cell, which the sign-off notes and does not count; doc/integration.rst accounts for them); LVS passes | 013, 4f48865 |
+| Core energy on the decode workload | at most 0.80 of release 1.3's | 72.15 uJ against 152.07 uJ (run 014): 0.474; average core power 24.09 mW over 299,571 clk cycles, from the release of rst_n to the end of test=workload | 016, 3f8938a |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.053 ns at the slow corner; gate enables 1.29 ns at the gate's own clock pin (flow) | 016, 3f8938a |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.097 ns (fast corner); +0.297 ns at the slow corner in every mode, shift mode with scan_en timed | 016, 3f8938a |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 016, 3f8938a |
+| Clock-tree transition | 0.3 ns (plan) | @SLEW@; register clock pins 131 ps at typical (sign-off, limit 150 ps); skew 1.159 ns against 1.162 ns in release 1.2 and 1.3 | 016, 3f8938a |
+| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.57% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 016, 3f8938a |
+| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 016, 3f8938a |
+| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 305.0 (BUF_8) to 335.5 um (NAND2) | 016, 3f8938a |
+| Revision field | version in metal, read at the TAP | IDCODE 0x45DD0001; the metal sets version 4, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 016, 3f8938a |
+| Clock gating | never an idle-unit gate on the output port, a synchronizer, the MBIST sequencer, an SRAM wrapper or a macro clock (plan) | check-clock-gating passes on the synthesized and routed netlists: 7,425 of 8,006 registers behind a gate, 4,584 behind the decoder's or the blitter's idle gate; its test sees each bad netlist fail | 016, 3f8938a |
+| Scan chain lengths | within one flop | 1014 and 1013, eight chains, longest hop 488 um (limit 500); each chain starts at its flop nearest its scan-in pad, 0.28 to 2.62 mm from it | 016, 3f8938a |
+| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 016, 3f8938a |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 016, 3f8938a |
+| Hold buffers | < 8% of cell area | 2.80% (2,689 cells, check-hold on the final DEF) | 016, 3f8938a |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; @HOTIR@ | 016, 3f8938a |
+| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | @VIA@ | 016, 3f8938a |
+| Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.19 mW at the typical corner, against 122.84 mW | 016, 3f8938a |
+| Power, decode with streaming fetch | (for IR) | 38.29 mW; IR 0.36% on VDD, 0.40% on VSS (make power-other) | 016, 3f8938a |
+| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 016 |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 016 |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 016 |
+| Cells | about 31,000 | 48,982 synthesized, and 1,185 spare cells | 016, 3f8938a |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 016 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 016, 3f8938a |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, the rtl check stops on the input FIFO's entries, an array written under sixteen clocks (Status) | 016, 3f8938a |
 
 ## Independent check of the test streams
 
@@ -251,13 +261,18 @@ the next metal-only change.
 | check-spares, test-spares | run, empty change list | no spare is taken; version from the package |
 | compare-gds, test-compare-gds | not run | every mask of a full-layer build is new |
 
-From synthesis to GDS the full-layer flow takes about 25 minutes with four
-threads for place and route (PNR_THREADS=4). A full sign-off takes about two hours at eight
+From synthesis to GDS the full-layer flow takes about 22 minutes with the
+committed six threads for place and route (run 016). A full sign-off takes about two hours at eight
 cores, most of it in the kit's DRC with its extra rules (109 minutes in run
 009, 83 in run 010; run 011's sign-off took 102 minutes in all, run 012's 99,
 run 013's 88). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Releases
+
+Release 2.0 is the layout of run 016 (commit 3f8938a), a full-layer build
+from the RTL, not yet signed off (SIGNOFF FAIL on the rtl check, Status). It is release 1.3's chip at its pins with new masks
+throughout, the power recovery of doc/plan.rst ("Row buffers", "Clock gates")
+and version 4 in the revision field (IDCODE 0x45DD0001).
 
 Release 1.3 is the layout of run 013 (commit 4f48865), signed off in full,
 and at the release bars by the release run of commit 972bb9f, which records
@@ -271,6 +286,54 @@ e16e285c229caae8a12c1426e5378a71cc4d99bd4072382abfceee7613e4b0d9); the
 rebuilt GDS differs from the handed-off one only in the write time in its
 headers. Releases 1.2 and 1.1 stay buildable from their own commits with
 `make gds` there.
+
+What 1.3 changes from 1.2:
+
+* The function: CTRL bit 3 is CLEAR_FULL. It clears `stat_full` at once and
+  leaves the store, the index and every queued fetch alone; a refusal for
+  want of space in the same cycle leaves the flag set. The bits of one CONFIG
+  value act in the order CLEAR_ERROR, CLEAR_FULL, RESYNC, CLEAR_STORE, and
+  bits 7 to 4 stay ignored (doc/interface.rst, CTRL). The RTL change is
+  commit 403657c, now the freeze commit (doc/plan.rst, "RTL freeze").
+* The layout: the change list in eco/ takes the NOR2 and the BUF_8 of spare
+  cluster x2y4, beside the CONFIG decode, and the MUX2 of cluster x3y4,
+  beside the parser's flag, and puts the clear on the flag's hold term; bit 0
+  of the revision field moves to its tie-high cell (eco/README.rst). The
+  ECO stage changes no cell, clock net or scan connection, and the sign-off's
+  [frozen] check finds no change to the ports, pins, outline, base layers,
+  clock tree or the six masks above Metal4.
+* The masks: Metal1 to Metal4 and Via1 to Via3 are new, fill included on
+  the changed metals; every other layer of the GDS equals release 1.2's
+  (`make compare-gds`). From 1.3 the GDS is written without a time stamp,
+  and the hand-off manifest records the full SHA-256 of the final DEF and GDS.
+* Verification: a chip bench test (test=clear_full, also run by the
+  sign-off's gate-level simulation of the routed netlist), a parser unit-bench
+  case for the same-cycle refusal that fails on an RTL with the clear first,
+  the model's tests, and every unit bench now in `make ci`.
+
+Open at 1.3, each with its reason in the file named. Release 2.0 is a
+full-layer build, and only the last point bears on it (Status):
+
+* The ECO stage joins a net that keeps wiring at its kept pin nearest the
+  new pin, not at the nearest point of its wiring, since the router connects
+  pins only; `stat_full`'s new branch runs 88 um from the flag's own output
+  pin where its trunk passes 3 um from the MUX2 (eco/README.rst).
+* In the scratch session the joined nets lack their other pins, so the
+  router counts their kept wiring against those pins (35 markers, none at a
+  new wire). The changed layout is judged with every pin in place: by the
+  router's checker around each new connection, and in full by the sign-off's
+  routing, DRC and LVS (runs/013-metal-eco.rst).
+* The GDS comparison holds release 1.3 against release 1.2 rebuilt from its
+  commit, so a change in the merge, seal ring, fill or the kit's cell GDS
+  since release would sit in both. The rebuilt GDS differs from the handed-off
+  one only in its write time (runs/013-metal-eco.rst); from 1.3 the full
+  hashes are recorded.
+* The spare check holds the spares and pins that the change list names, but
+  cannot see an unlisted pin move on a cell that is not a spare, since it
+  reads only the final layout (scripts/README.rst).
+* Chain 6's first flop lies 3.35 mm from its scan-in pad (0.361 ns of slack
+  against the 10 ns bound at the slow corner), set by the chain order. The
+  next full-layer build should start each chain at the flop nearest its pad.
 
 Release 1.2 is the layout of run 012 (commit 1fe04c7), signed off in full,
 and at the release bars by the release run of commit 4aa4e77, which records
