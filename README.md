@@ -35,16 +35,18 @@ FAIL: 28 checks pass, timing, DRC, LVS, equivalence, gate-level simulation,
 coverage and mutants among them, and the rtl check does not reach a verdict.
 Its reader leaves the input port's FIFO unmapped, because release 2.0 writes
 the sixteen entries from sixteen always blocks behind their own clock gates,
-an array with sixteen write ports on sixteen clocks. The fix is in the RTL
-(the entries as registers of their own, with the crossing entry of
-signoff/thrush_sdd.toml naming them) and needs a new layout and sign-off,
-which this release has not had yet (runs/016-power-recovery.rst).
+an array with sixteen write ports on sixteen clocks. The fix is in the RTL:
+each entry a register of its own in a generate block named `entries`, which
+the configuration's crossing entry already matches. With it the rtl check
+passes (7 of 7) against its own synthesized netlist, but it needs a new
+layout, sign-off and CI run, which release 2.0 has not had yet
+(runs/016-power-recovery.rst).
 
 Core energy over the whole decode workload run, from the release of rst_n to
 the end of the run, is 72.15 uJ against release 1.3's 152.07 uJ (run 014),
 **0.474** of it against the target of at most 0.80, at an average core
 power of 24.09 mW over the same 299,571 clk cycles. The MBIST load draws
-@MB016@ mW against release 1.3's 122.84 mW. runs/016-power-recovery.rst has
+101.19 mW against release 1.3's 122.84 mW. runs/016-power-recovery.rst has
 the figures by unit and kind.
 
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
@@ -55,7 +57,7 @@ doc/design_review.rst, P1 to P8):
   only for the group being written. A unit bench runs them beside release
   1.3's row buffer on random stimulus and compares every tap.
 * Register groups of eight or more bits with one load enable sit behind
-  clock gates (the wrapper ``sdd_clock_gate``, forced open by scan_en), and
+  clock gates (the wrapper `sdd_clock_gate`, forced open by scan_en), and
   the decoder and the blitter stop their clocks while idle. The output port,
   every synchronizer, the MBIST sequencer, every SRAM wrapper and every
   macro clock stay on the free-running clock; `make check-clock-gating`
@@ -97,7 +99,12 @@ Open at 2.0, each with its reason in the file named:
   since they run only with scan_en high.
 * The TAP keeps release 1.3's ungated data register (doc/plan.rst, "RTL
   freeze").
-* The full-layer flow takes about 25 minutes, half of it the scan ordering.
+* The full-layer flow takes about 22 minutes, half of it the scan ordering.
+* The hand-off's slow timing model reads tdo's hold slack 0.057 ns more
+  optimistically than flat timing (55.848 against 55.791 ns), so `make
+  check-handoff` fails on that one port; the typical and fast models pass
+  (runs/016-handoff.txt).
+* runs/signoff.csv keeps run 013's figures, since run 016's sign-off failed.
 
 Release 1.2's open points, which 2.0 keeps:
 
@@ -115,8 +122,8 @@ Release 1.2's open points, which 2.0 keeps:
 * The half of the rated current rests on an activation energy of 0.9 eV and
   a current exponent of 2 taken from the literature, since the kit gives
   neither; with an exponent of 1 the derating would be about a quarter,
-  which the worst wire (25.1% of the rated limit) would just miss and the
-  worst via (30.2%) would miss (doc/plan.rst, "Current density").
+  which the worst wire (31.1% of the rated limit in run 016) and the worst
+  via (26.7%) would miss (doc/plan.rst, "Current density").
 * The current check gives each via of the IR analysis to the nearest via
   array by its distance to the array's box. In run 011 that gave the vias at
   a one-row sliver to the larger array beside it. The grid now has no such
@@ -154,7 +161,7 @@ needs a reason from a sign-off report, a review item or a failing test.
 | Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.053 ns at the slow corner; gate enables 1.29 ns at the gate's own clock pin (flow) | 016, 3f8938a |
 | Hold at slow and fast, every mode | >= 0 | worst hold slack +0.097 ns (fast corner); +0.297 ns at the slow corner in every mode, shift mode with scan_en timed | 016, 3f8938a |
 | Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 016, 3f8938a |
-| Clock-tree transition | 0.3 ns (plan) | @SLEW@; register clock pins 131 ps at typical (sign-off, limit 150 ps); skew 1.159 ns against 1.162 ns in release 1.2 and 1.3 | 016, 3f8938a |
+| Clock-tree transition | 0.3 ns (plan) | 0.237 ns at the slow corner, every mode (check-clock-slew; 0.267 ns in release 1.3); register clock pins 131 ps at typical (sign-off, limit 150 ps); skew 1.159 ns against 1.162 ns in release 1.2 and 1.3 | 016, 3f8938a |
 | Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.57% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 016, 3f8938a |
 | Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 016, 3f8938a |
 | Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 305.0 (BUF_8) to 335.5 um (NAND2) | 016, 3f8938a |
@@ -164,8 +171,8 @@ needs a reason from a sign-off report, a review item or a failing test.
 | Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 016, 3f8938a |
 | MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 016, 3f8938a |
 | Hold buffers | < 8% of cell area | 2.80% (2,689 cells, check-hold on the final DEF) | 016, 3f8938a |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; @HOTIR@ | 016, 3f8938a |
-| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | @VIA@ | 016, 3f8938a |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 0.80% on VDD and 0.84% on VSS at the 1.32 V corner (127.95 mW) | 016, 3f8938a |
+| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 62.1% of the allowed half (31.1% of rated), worst via a TopVia1 array at 53.5% (26.7% of rated) (check-via-current; its test sees a one-row sliver fail) | 016, 3f8938a |
 | Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.19 mW at the typical corner, against 122.84 mW | 016, 3f8938a |
 | Power, decode with streaming fetch | (for IR) | 38.29 mW; IR 0.36% on VDD, 0.40% on VSS (make power-other) | 016, 3f8938a |
 | Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 016 |
