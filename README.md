@@ -40,7 +40,7 @@ each entry a register of its own in a generate block named `entries`, which
 the configuration's crossing entry already matches. With it the rtl check
 passes (7 of 7) against its own synthesized netlist, but it needs a new
 layout, sign-off and CI run, which release 2.0 has not had yet
-(runs/016-power-recovery.rst).
+(runs/016-power-recovery.rst). The miss stands in signoff/pending.
 
 Core energy over the whole decode workload run, from the release of rst_n to
 the end of the run, is 72.15 uJ against release 1.3's 152.07 uJ (run 014),
