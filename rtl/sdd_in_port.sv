@@ -75,7 +75,7 @@ module sdd_in_port (
   end
 
   // FIFO storage, written on in_clk: {first valid, first byte, second valid, second byte}
-  logic [17:0] entries [DEPTH];
+  logic [17:0] entry_words [DEPTH];
 
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] write_gray;
@@ -95,10 +95,12 @@ module sdd_in_port (
   assign write_entry = rise_valid | fall_valid;
   assign write_load = write_entry && !full;
 
-  // FIFO entries, one in_clk gate each
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+  // FIFO entries, one in_clk gate each. Each entry is a register of its own, so that no reader
+  // takes the sixteen entries for one memory written on sixteen clocks.
+  for (genvar i = 0; i < DEPTH; i++) begin : entries
+    logic        entry_load;
+    logic        entry_clk;
+    logic [17:0] word;
 
     assign entry_load = write_load && (write_ptr[PTR_BITS-2:0] == (PTR_BITS-1)'(i));
 
@@ -111,9 +113,11 @@ module sdd_in_port (
 
     always_ff @(posedge entry_clk) begin
       if (entry_load) begin
-        entries[i] <= {rise_valid, rise_data, fall_valid, fall_data};
+        word <= {rise_valid, rise_data, fall_valid, fall_data};
       end
     end
+
+    assign entry_words[i] = word;
   end
 
   // write pointer
@@ -192,7 +196,7 @@ module sdd_in_port (
   logic                take;
   logic                advance;
 
-  assign head = entries[read_ptr[PTR_BITS-2:0]];
+  assign head = entry_words[read_ptr[PTR_BITS-2:0]];
   assign use_second = second_half || !head[17];
   assign byte_valid = (write_gray_clk != read_gray);
   assign byte_data = use_second ? head[7:0] : head[16:9];
