@@ -62,8 +62,9 @@ $(FULL_GDS): $(FULL_DEF) scripts/merge_gds.py scripts/fill.py
 
 # Hand-off views: GDS, abstract LEF, a timing model at each corner, netlist, parasitics and
 # constraints, with the routed-netlist simulations, the sign-off's timing and IR of both loads, and
-# a manifest. The simulations come from make routed-sims and the sign-off's timing and IR from make
-# signoff; the other load's IR is built here when it is missing.
+# a manifest. The simulations come from make routed-sims, and the sign-off's timing, IR and
+# extracted parasitics (which the models are written from) from make signoff; the other load's IR
+# is built here when it is missing.
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 POWER_WORKLOAD = $(shell sed -n 's/^workload = "test=\(.*\)"/\1/p' signoff/$(TOP).toml)
@@ -76,7 +77,9 @@ handoff: $(FINAL_GDS) $(OTHER_LOAD_IR)
 			|| { echo "handoff: no passing $(HANDOFF)/$$result.txt, from make routed-sims"; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) $(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
+		HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \
+			$(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
 	done

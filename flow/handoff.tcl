@@ -44,8 +44,15 @@ foreach path [glob [file join [file dirname $::env(SDC)] *.sdc]] {
 read_sdc [file join $sdc_dir [file tail $::env(SDC)]]
 file delete -force $sdc_dir
 set_propagated_clock [all_clocks]
-# the wires at the corner's RC, nominal at the typical corner
-read_spef [expr {$corner eq "typ" ? "$layout/final.spef" : "$layout/final_$corner.spef"}]
+# The wires as the sign-off extracted them, the parasitics that its flat timing reads at every
+# corner. The layout's own corner files scale the capacitance by 1.12 and 0.88, and a model written
+# from them read tdo's hold 0.057 ns more optimistically than flat timing at the slow corner (run 016).
+set spef $::env(HANDOFF_SPEF)
+if {![file readable $spef] || [file size $spef] == 0} {
+  puts "handoff: no sign-off parasitics $spef, from make signoff"
+  exit 1
+}
+read_spef $spef
 
 # The model's arcs start at the pads' bond pins, where the board connects.
 write_timing_model -library_name ${::top}_$corner $out/${::top}_$corner.lib
