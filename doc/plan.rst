@@ -1214,3 +1214,10 @@ access (see "Row buffers" and "Clock gates"). The package's REVISION becomes
 TAP's data register kept no gate, since run 015 found that gate's scan
 enable without a budget in shift mode and the TAP draws 0.05 mW. The freeze
 moves to that last change, ad8acc6.
+
+Run 016's sign-off then found that its RTL reader took the input port's
+FIFO, sixteen entries written from sixteen always blocks behind their own
+clock gates, for one memory with sixteen write ports on sixteen clocks, and
+left it unmapped. Each entry became a register of its own in a generate
+block named ``entries``, so the function and the cells are unchanged. The
+freeze moves to that commit, 303d6af.
