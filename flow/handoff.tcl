@@ -44,9 +44,9 @@ foreach path [glob [file join [file dirname $::env(SDC)] *.sdc]] {
 read_sdc [file join $sdc_dir [file tail $::env(SDC)]]
 file delete -force $sdc_dir
 set_propagated_clock [all_clocks]
-# The wires as the sign-off extracted them, the parasitics that its flat timing reads at every
-# corner. The layout's own corner files scale the capacitance by 1.12 and 0.88, and a model written
-# from them read tdo's hold 0.057 ns more optimistically than flat timing at the slow corner (run 016).
+# The wires as the sign-off extracted them for the corner, the parasitics that its flat timing
+# reads. A model written from the layout's own extraction read tdo's hold 0.057 ns more
+# optimistically than flat timing at the slow corner (run 016); from the sign-off's, within 0.02 ns.
 set spef $::env(HANDOFF_SPEF)
 if {![file readable $spef] || [file size $spef] == 0} {
   puts "handoff: no sign-off parasitics $spef, from make signoff"
