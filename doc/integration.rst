@@ -512,7 +512,8 @@ File                       View                         Valid for
 
 The timing models are written one corner a session, from the functional
 constraints without their board driver, so that an integrator adds their
-own. Their arcs start and end at the bond pins. On a board of its own with
+own, and from the sign-off's extraction of that corner, which the hand-off's
+parasitics are too. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
 within these limits (``make check-handoff``, run 012's views):
 

@@ -84,7 +84,10 @@ handoff: $(FINAL_GDS) $(OTHER_LOAD_IR)
 		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
 	done
 	$(PYTHON) scripts/bond_pad_lef.py --def $(FINAL_DEF) --lef $(HANDOFF)/$(TOP).lef
-	cp $(FINAL_GDS) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final*.spef $(HANDOFF)/
+	cp $(FINAL_GDS) $(LAYOUT_DIR)/final.v $(HANDOFF)/
+	cp $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/final.spef
+	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/final_slow.spef
+	cp $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/final_fast.spef
 	cp $(SDC_FILES) $(HANDOFF)/
 	$(PYTHON) scripts/timing_report.py --signoff $(SIGNOFF_OUT) --run $(RUN) -o $(HANDOFF)/timing.txt
 	rm -f $(HANDOFF)/ir_*.png
