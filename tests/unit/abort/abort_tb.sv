@@ -376,13 +376,13 @@ module abort_tb;
   task automatic decode_check(input string label, input int limit, output int cycles);
     reset_store();
     set_parameters(1'b1);
-    @(posedge clk);
+    @(negedge clk);
     dec_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dec_start <= 1'b0;
     cycles = 0;
     while (!dec_done && cycles < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
     if (!dec_done) begin
@@ -404,7 +404,7 @@ module abort_tb;
     int waited;
     waited = 0;
     while ((dec_busy || quiesce || word_queue.size() != 0 || idx_queue.size() != 0) && waited < IDLE_LIMIT) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (dec_busy) begin
@@ -418,6 +418,9 @@ module abort_tb;
   int stride;
   bit aborted;
 
+  // The stimulus changes at the falling edge. A write that a process makes on waking at a rising
+  // edge is taken by the registers at that same edge in the simulator, while a clock gate's latch
+  // took its enable before the edge, so the gated decoder would lose a dec_start written there.
   initial begin
     string victim_path, check_path;
     int stop_offset;
@@ -463,21 +466,21 @@ module abort_tb;
       end
     end
 
-    repeat (5) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    repeat (600) @(posedge clk);
+    repeat (600) @(negedge clk);
 
     // clean decodes: the check dictionary, and the victim for the length of the sweep
     decode_check("clean check", 100000, check_cycles);
     reset_store();
     set_parameters(1'b0);
-    @(posedge clk);
+    @(negedge clk);
     dec_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dec_start <= 1'b0;
     victim_cycles = 0;
     while (!dec_done && victim_cycles < 100000) begin
-      @(posedge clk);
+      @(negedge clk);
       victim_cycles++;
     end
     if (!dec_done || !dec_ok) $fatal(1, "abort_tb: the victim %s does not decode cleanly", victim_path);
@@ -497,16 +500,16 @@ module abort_tb;
       set_parameters(1'b0);
       refuse_alloc = (kind == "refusal") ? offset : -2;
       aborted = 1'b0;
-      @(posedge clk);
+      @(negedge clk);
       dec_start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       dec_start <= 1'b0;
 
       if (kind == "refusal") begin
         // the store refuses the segment (offset -1) or the allocation of symbol number offset
         cycles = 0;
         while (!dec_done && cycles < 4 * victim_cycles + 1000) begin
-          @(posedge clk);
+          @(negedge clk);
           cycles++;
         end
         if (!dec_done) begin
@@ -522,7 +525,7 @@ module abort_tb;
         end
         stop_code();
         refuse_alloc = -2;
-        @(posedge clk);
+        @(negedge clk);
         watch <= aborted;
       end else begin
         // the abort reaches the decoder at the edge offset cycles after the one that took dec_start
@@ -535,17 +538,17 @@ module abort_tb;
             end
             stop_code();
           end
-          @(posedge clk);
+          @(negedge clk);
           dec_abort <= 1'b0;
           if (c == offset) aborted = 1'b1;
         end
         if (aborted && kind == "quiesce") begin
           // the parser's dec_abort follows the quiesce by one cycle
           dec_abort <= 1'b1;
-          @(posedge clk);
+          @(negedge clk);
           dec_abort <= 1'b0;
           watch <= 1'b1;
-          repeat (QUIESCE_CYCLES - 1) @(posedge clk);
+          repeat (QUIESCE_CYCLES - 1) @(negedge clk);
           quiesce <= 1'b0;
         end else begin
           watch <= aborted;
@@ -561,7 +564,7 @@ module abort_tb;
       end
       iterations++;
       gap = RESTART_GAP + int'($urandom % 16);
-      repeat (gap) @(posedge clk);
+      repeat (gap) @(negedge clk);
       settle(label);
       watch <= 1'b0;
       if (segment_open) begin
