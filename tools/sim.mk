@@ -118,3 +118,4 @@ unit-benches:
 	BUILD=$(UNIT_BUILD)/rowbuf JOBS=$(UNIT_JOBS) tests/unit/rowbuf/run.sh offset
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/run.sh $(UNIT_BUILD)/abort
+	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/drop_reads.sh $(UNIT_BUILD)/abort_drop_reads
