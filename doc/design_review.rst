@@ -301,37 +301,37 @@ eight points:
      - The blitter is also the symbol packer. In a dictionary with REFAGG = 0 the blit state stays idle, so a blitter stopped outside aggregates misses sink_start and every pixel, while the store still sees the packer idle from frozen registers: no symbol word is written, and every fetch returns old bank contents.
      - serious
      - The blitter's idle gate opens while its blit or its packer has work (state, symbol_active, bit_position, write_valid, write_issued, step_valid, the scratch flags), and its enable holds every input that changes its state, sink_start and every pixel among them.
-     - the blitter's wake bench (tests/unit/store_wake), which fails on a copy without sink_start in the enable; chip bench test=generic and test=workload on the RTL and the routed netlist (run 016)
+     - the blitter's wake bench (tests/unit/store_wake), which fails on a copy without sink_start in the enable; chip bench test=generic and test=workload on the RTL and the routed netlist (run 017)
    * - P2
      - MBIST runs with four SRAMs unclocked. The context and integer-state wrappers sit in the decoder, which the MBIST quiesce sends idle, so an idle-unit gate would stop them for the whole March while the sequencer counts its cycles and reports done.
      - serious
      - No SRAM wrapper register and no macro CLK or BIST_CLK sits under an idle-unit gate: the decoder's gate leaves its four wrappers on clk.
-     - MBIST with a stuck cell in each of the twelve SRAM models in turn, each seen in its own fail bit, on the RTL and the routed netlist (make mbist-faults-rtl, make mbist-faults); the clock-gating structure check on the synthesized and routed netlists, seen to fail on a netlist with the wrappers behind the decoder's gate (run 016)
+     - MBIST with a stuck cell in each of the twelve SRAM models in turn, each seen in its own fail bit, on the RTL and the routed netlist (make mbist-faults-rtl, make mbist-faults); the clock-gating structure check on the synthesized and routed netlists, seen to fail on a netlist with the wrappers behind the decoder's gate (run 017)
    * - P3
      - The output register would freeze after the last beat. The edge that takes a response's last beat empties the queue, so a port stopped between fetches keeps out_valid and out_last at 1 and the compositor takes the last beat again every out_clk cycle.
      - serious
      - The output port's beat and skid registers and its synchronizer stay on the free-running clock; the fetch unit gets register-group gates only.
-     - the clock-gating structure check; chip bench test=workload (random out_ready) and test=fetch_rowover on the RTL and the routed netlist (run 016)
+     - the clock-gating structure check; chip bench test=workload (random out_ready) and test=fetch_rowover on the RTL and the routed netlist (run 017)
    * - P4
      - The decoder would stop with reads in flight. After RESYNC, a refusal or an MBIST quiesce during a reference load, up to three granted reads return three cycles after their grant; a decoder stopped at dec_busy = 0 keeps its in-flight count and never finishes the next dictionary.
      - serious
      - The decoder stops only when no read is in flight or returning, no stage is valid, no pulse is pending and no sweep runs, and its enable holds every input that changes its state.
-     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort and a quiesce in every one of the first 400 cycles of a refinement (its reference load and first symbol), an abort in each of the first 400 of an aggregate, and a refusal of the segment and of each allocation, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort), every cycle of whole dictionaries, with the gates held open; chip bench test=resync and test=errors (run 016)
+     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort and a quiesce in every one of the first 400 cycles of a refinement (its reference load and first symbol), an abort in each of the first 400 of an aggregate, and a refusal of the segment and of each allocation, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort) with the kit's gate model, an abort, a quiesce or a refusal in every cycle of whole dictionaries, and its copy whose idle gate drops the read terms, which fails 6 of 12 runs; chip bench test=resync and test=errors (run 017)
    * - P5
      - The energy window would be set by the design. The decode load's window runs between beats taken while stat_busy is high, so both ends move with the rebuild's timing.
      - serious
      - The target is core energy over the whole workload run, from the release of rst_n to the end of the run; average power and clk cycles are reported beside it. The IR load keeps its window.
-     - make power-energy on release 1.3 (run 014) and release 2.0 (run 016) with the same window rule
+     - make power-energy on release 1.3 (run 014) and release 2.0 (run 017) with the same window rule
    * - P6
      - The gate's enable is checked at the gate's own clock pin, which leads its registers by the gate's delay, and the kit's gate comes in one size.
      - minor
      - The sign-off times every enable at the gate's clock pin; the tree builder drives large groups through buffers below the gate.
-     - sign-off timing in every mode and corner, and the own clock slew check (run 016)
+     - sign-off timing in every mode and corner, and the own clock slew check (run 017)
    * - P7
      - The outputs do not hold between beats: the released port loads out_data with 0 when no beat is offered.
      - minor
      - The output port behaves as released, so the pads' power is no lever.
-     - the locked chip bench (run 016)
+     - the locked chip bench (run 017)
    * - P8
      - The context-state sweep would be deferred. sdd_ctx_state runs a 512-cycle clearing sweep after reset, after a quiesce and after every fifteenth segment; a decoder stopped there would move each sweep into the next dictionary.
      - minor
