@@ -180,3 +180,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (extra rules and density)
      - 48,982 synthesized, 1,185 spare cells
      - 1,015,255
+   * - `017 <017-release20.rst>`_
+     - 4b506a4 (layout), 402785c (sign-off)
+     - release 2.0 full-layer build from a fresh clone with the input FIFO's entries as registers: clean-build sign-off SIGNOFF PASS (29 checks), own checks, energy and decode loads, hand-off with check-handoff passing; core energy 72.15 uJ (0.474 of run 014)
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.053
+     - 0
+     - +0.095
+     - 0
+     - 0 (extra rules and density)
+     - 48,982 synthesized, 1,185 spare cells
+     - 1,015,255
