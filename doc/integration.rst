@@ -287,7 +287,7 @@ is started and read back through the TAP, with ``test_mode`` = 0 and
 ====  ===============================  ==========================================
 Step  TAP action                       Expected
 ====  ===============================  ==========================================
-1     TAP reset, IR = 0001, shift 32   IDCODE 0x35DD0001 (version 3)
+1     TAP reset, IR = 0001, shift 32   IDCODE 0x45DD0001 (version 4)
 2     IR = 1001 (MBIST_STATUS), 32     0x00000000 after reset
 3     IR = 1000 (MBIST_CTRL), shift 1  the run starts at Update-DR
       bit of 1
@@ -417,33 +417,40 @@ per rail at 1.25 times the worse load, which is 1.6% at the load itself.
 ================================  ========  ============  =========  =========  ===
 Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
 ================================  ========  ============  =========  =========  ===
-MBIST on all 12 SRAMs             122.8 mW  78.1 mW       1.00%      1.08%      012
-(test=mbist, 20.3 to 122.4 us)                            (12.0 mV)  (13.0 mV)
-Decode with streaming fetch       65.6 mW   11.2 mW       0.62%      0.70%      012
-(test=workload, 0.511 to 2.836                            (7.5 mV)   (8.5 mV)
+MBIST on all 12 SRAMs             101.2 mW  78.1 mW       0.76%      0.80%      017
+(test=mbist, 20.3 to 122.4 us)                            (9.1 mV)   (9.6 mV)
+Decode with streaming fetch       38.3 mW   11.2 mW       0.36%      0.40%      017
+(test=workload, 0.511 to 2.836                            (4.3 mV)   (4.8 mV)
 ms)
 ================================  ========  ============  =========  =========  ===
 
+Release 1.3 drew 122.8 mW at the MBIST load and 65.6 mW at the decode load
+(run 012's layout), with 1.08% and 0.70% on the worse rail. The clock gates
+of release 2.0 take most of the difference, since the macros draw the same.
+Over the whole decode run, from the release of ``rst_n`` to the run's end
+(2,996 us, 299,571 ``clk`` cycles), the core takes 72.15 uJ, an average of
+24.09 mW, against release 1.3's 152.07 uJ and 50.76 mW (runs 014 and 017).
+
 The SRAM figures rest on the kit's Liberty models of the macros and are
-estimates. The pads take about 12.4 mW of the MBIST load's total (run 012). The I/O
+estimates. The pads take about 12.4 mW of the MBIST load's total (run 017). The I/O
 supply's drop is not analysed, and neither are inrush and simultaneous
 switching of the 16 mA outputs into 10 pF, which are for the board to budget.
-Worst drops lie in the middle of the L: at the MBIST load at (1652.69,
-1826.23) um on VDD, among the index SRAM's output registers, and (1022.85,
-884.31) um on VSS, and at the decode load at (869.28, 1137.36) um and
-(871.92, 1141.95) um, among the clock tree's buffers (run 012).
+Worst drops lie at the MBIST load at (2454.80, 2534.71) um on VDD, at
+the store's bank 5 SRAM, and (1157.72, 891.87) um on VSS, among the clock
+tree's buffers, and at the decode load at (1195.92, 1138.29) um and
+(1195.92, 1141.17) um, also among the clock tree's buffers (run 017).
 The hand-off's IR report has a map of each rail and load, with its colour
 scale in mV and in % of the supply.
 
 The grid's wires and vias are judged for current at the corner that draws
-the most (1.32 V), with the MBIST load at 154.5 mW there and 1.25 times its
-currents (``make check-via-current``, run 012). The kit rates the technology
+the most (1.32 V), with the MBIST load at 128.0 mW there and 1.25 times its
+currents (``make check-via-current``, run 017). The kit rates the technology
 LEF's DC limits for 11 years at 105 C ("SG13G2 Process Specification",
 section 2.15), and every wire and via array is held to half of them, the
 derating to 125 C that the plan derives from Black's equation (plan, Current
-density). The worst wire is a Metal1 rail at 50.2% of that allowed limit
-(25.1% of the rated one), and the worst via array a 5-cut TopVia1 array of a
-Metal5 strap at 60.3% (30.2% of rated). Every array has a current of its own
+density). The worst wire is a Metal1 rail at 62.1% of that allowed limit
+(31.1% of the rated one), and the worst via array a 5-cut TopVia1 array of a
+Metal5 strap at 53.5% (26.7% of rated). Every array has a current of its own
 from the IR analysis. In release 1.1 a one-row sliver of a pad strap's
 landing had none and was bounded at 90% of the rated limit; the grid now
 leaves such pieces out.
@@ -515,17 +522,20 @@ constraints without their board driver, so that an integrator adds their
 own, and from the sign-off's extraction of that corner, which the hand-off's
 parasitics are too. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
-within these limits (``make check-handoff``, run 012's views):
+within these limits (``make check-handoff``, run 017's views):
 
-* The output port reads up to 0.12 ns worse through the model than flat at
-  the slow corner (up to 0.06 ns at the fast corner), because flat timing
+* The output port reads 0.13 to 0.25 ns worse through the model than flat at
+  the slow corner (0.06 to 0.11 ns at the fast corner), because flat timing
   removes the pessimism of the clock path shared by the output registers and
   ``out_clk``, and the model cannot. At the slow corner the model therefore
-  shows 0.082 ns of setup slack at ``out_data`` where flat timing shows
-  0.167 ns. In run 011 the model showed up to 0.114 ns of negative slack
-  there.
-* Every other compared port group lies within 0.105 ns of flat timing, and
-  none is more than 0.030 ns better.
+  shows -0.175 ns of setup slack at ``out_valid`` where flat timing shows
+  +0.053 ns. An integrator who reads the output port through the model
+  should take the sign-off's flat figure (``timing.txt``) for these ports.
+  Release 1.3's views (run 012) showed 0.082 ns at ``out_data`` against flat
+  timing's 0.167 ns.
+* Every other compared port group lies within 0.054 ns of flat timing, and
+  none is better. Run 016's slow model, written from the layout's own
+  extraction, read ``tdo``'s hold 0.057 ns better than flat timing.
 * The model keeps no exception with -through or -to, and the functional
   constraints bound the scan-in paths from ``in_data`` with a delay that
   ignores clock latency. On run 009's views the model read those paths up to

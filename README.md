@@ -11,7 +11,7 @@ core, full scan in eight chains and MBIST through a JTAG TAP.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed chip of run 016 (release 2.0): the SRAMs along the
+The picture is the routed chip of run 017 (release 2.0): the SRAMs along the
 store and decode channels, the empty notch at the southeast corner, the pad
 ring with a strap from each core supply pad to the power ring, and a 70 um
 bond pad outside every pad cell. The 79 spare clusters are too small to see
@@ -28,26 +28,24 @@ every target of the specification. It reads version 4 (IDCODE 0x45DD0001),
 since every mask is new. The locked testbench judges the function by exactly
 release 1.3's runs, and every run gives the same figures, cycle for cycle.
 
-The chip is **not signed off**. The clean-build sign-off run 016 (a fresh
-clone of commit 3f8938a beside the locked limits, `make gds` and `make -k
-signoff SIGNOFF_ARGS=--record` into an empty build folder) ends with SIGNOFF
-FAIL: 28 checks pass, timing, DRC, LVS, equivalence, gate-level simulation,
-coverage and mutants among them, and the rtl check does not reach a verdict.
-Its reader leaves the input port's FIFO unmapped, because release 2.0 writes
-the sixteen entries from sixteen always blocks behind their own clock gates,
-an array with sixteen write ports on sixteen clocks. The fix is in the RTL:
-each entry a register of its own in a generate block named `entries`, which
-the configuration's crossing entry already matches. With it the rtl check
-passes (7 of 7) against its own synthesized netlist, but it needs a new
-layout, sign-off and CI run, which release 2.0 has not had yet
-(runs/016-power-recovery.rst). The miss stands in signoff/pending.
+Release 2.0 is signed off. The clean-build sign-off run 017 (a fresh clone
+beside the locked limits, `make gds` and `make -k signoff
+SIGNOFF_ARGS=--record` into an empty build folder) ends with **SIGNOFF
+PASS**: 29 checks pass, timing in every mode and corner, DRC with the kit's
+extra rules, LVS, equivalence, the RTL check, gate-level simulation,
+coverage and mutants among them, and every own check passes
+(runs/017-release20.rst). Run 016 had failed on the RTL check alone, whose
+reader took the input FIFO's sixteen entries, written behind sixteen clock
+gates, for one memory on sixteen clocks. Each entry is now a register of its
+own, with the same cells. The release run at the release bars is recorded
+under Releases.
 
 Core energy over the whole decode workload run, from the release of rst_n to
 the end of the run, is 72.15 uJ against release 1.3's 152.07 uJ (run 014),
 **0.474** of it against the target of at most 0.80, at an average core
 power of 24.09 mW over the same 299,571 clk cycles. The MBIST load draws
 101.19 mW against release 1.3's 122.84 mW. runs/016-power-recovery.rst has
-the figures by unit and kind.
+the figures by unit and kind, and run 017 gives the same figures.
 
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
 doc/design_review.rst, P1 to P8):
@@ -61,7 +59,7 @@ doc/design_review.rst, P1 to P8):
   the decoder and the blitter stop their clocks while idle. The output port,
   every synchronizer, the MBIST sequencer, every SRAM wrapper and every
   macro clock stay on the free-running clock; `make check-clock-gating`
-  proves that on the synthesized and routed netlists. The SRAM wrappers'
+  checks that on the synthesized and routed netlists. The SRAM wrappers'
   read data registers load only after an access.
 * The layout: every scan chain starts at its flop nearest its scan-in pad,
   clock gates sit beside their registers, the tree's leaf buffers are sized
@@ -70,21 +68,23 @@ doc/design_review.rst, P1 to P8):
 * Verification: the gated units' wake-up benches, the decoder bench beside
   an open-gate copy and with scan_en raised at random, the SRAM wrappers'
   bench, MBIST with a stuck cell in each SRAM on the RTL and the routed
-  netlist, the clock-gating structure check, and the abort bench.
+  netlist, the clock-gating structure check, and the abort bench, which
+  aborts whole dictionaries in every cycle with the kit's gate model and
+  fails on a decoder whose idle gate drops its read terms.
 
 Open at 2.0, each with its reason in the file named:
 
 * Each scan chain starts at its flop nearest its scan-in pad, but the chains
   take their flops by region, and four chains have no flop near their pad:
   the first flops lie 0.28 to 2.62 mm from their pads (chain 6 the farthest,
-  against 3.35 mm in release 1.2; runs/016-power-recovery.rst). An order that
+  against 3.35 mm in release 1.2; runs/017-release20.rst). An order that
   gave every chain a head within about 0.5 mm broke the 500 um hop limit on
   the final placement (flow/scan_order.py).
-* The abort bench runs with the clock gates held open, because its store
-  model drives inputs at the rising edge, which races the gated clocks in the
-  simulator; with inputs delayed by 1 ns it fails four runs on release 1.3's
-  ungated RTL as well, for a reason not yet found. The gated decoder's aborts
-  are checked by the decoder bench (tests/unit/README.rst).
+* The abort bench does not catch every dropped term of the decoder's idle
+  gate: a copy without both read terms fails, but a copy without only one of
+  them, without ctx_quiet or without mq_idle passes, since the next
+  dec_start restarts the clock (tests/unit/README.rst). The decoder bench
+  and the chip bench cover those terms only as far as their own runs go.
 * Survivor 104 of the sign-off's mutants (a case constant in the logic of
   dec_ok) is listed as equivalent by reasoning on the elaborated netlist, not
   proved (tb/README.rst). The other five survivors are caught by unit benches
@@ -100,11 +100,12 @@ Open at 2.0, each with its reason in the file named:
 * The TAP keeps release 1.3's ungated data register (doc/plan.rst, "RTL
   freeze").
 * The full-layer flow takes about 22 minutes, half of it the scan ordering.
-* The hand-off's slow timing model reads tdo's hold slack 0.057 ns more
-  optimistically than flat timing (55.848 against 55.791 ns), so `make
-  check-handoff` fails on that one port; the typical and fast models pass
-  (runs/016-handoff.txt).
-* runs/signoff.csv keeps run 013's figures, since run 016's sign-off failed.
+* Through the slow timing model the output port reads 0.13 to 0.25 ns
+  worse than flat timing, so `out_valid` shows -0.175 ns of setup slack
+  where the sign-off's flat timing shows +0.053 ns, because a model cannot
+  remove the clock pessimism that the output registers share with out_clk
+  (runs/017-handoff.txt; doc/integration.rst, "Hand-off views"). `make
+  check-handoff` allows that pessimism and passes.
 
 Release 1.2's open points, which 2.0 keeps:
 
@@ -122,7 +123,7 @@ Release 1.2's open points, which 2.0 keeps:
 * The half of the rated current rests on an activation energy of 0.9 eV and
   a current exponent of 2 taken from the literature, since the kit gives
   neither; with an exponent of 1 the derating would be about a quarter,
-  which the worst wire (31.1% of the rated limit in run 016) and the worst
+  which the worst wire (31.1% of the rated limit in run 017) and the worst
   via (26.7%) would miss (doc/plan.rst, "Current density").
 * The current check gives each via of the IR analysis to the nearest via
   array by its distance to the array's box. In run 011 that gave the vias at
@@ -133,9 +134,6 @@ Release 1.2's open points, which 2.0 keeps:
   rest on four facts taken from reading the RTL, and their controls fail only
   by induction, since no context request is reachable from reset within a
   practical depth (tests/formal/README.rst, "Open").
-* Through the timing models, the output port reads worse than flat timing,
-  because a model cannot remove the clock pessimism that the output
-  registers share with out_clk (doc/integration.rst, "Hand-off views").
 
 The design review's finding F1 is shown by a proof that no abort, in either
 cycle of its window, leaves index entries allocated (make formal). The
@@ -149,7 +147,8 @@ The RTL was frozen at commit 07801b1 and changed after freeze for release
 1.2 (the revision wrapper and the package's IDCODE, commit 46f638b), for
 release 1.3 (CLEAR_FULL and REVISION 3, commit 403657c) and for release 2.0
 (the power recovery and REVISION 4, from run 014's figures; the last change,
-ad8acc6, is now the freeze commit; doc/plan.rst, "RTL freeze"). The core
+and the input FIFO's entries as registers after run 016, 303d6af, now the
+freeze commit; doc/plan.rst, "RTL freeze"). The core
 outline is frozen with it (core side 2846.34 um). A later change to rtl/
 needs a reason from a sign-off report, a review item or a failing test.
 
@@ -157,31 +156,31 @@ needs a reason from a sign-off report, a review item or a failing test.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core energy on the decode workload | at most 0.80 of release 1.3's | 72.15 uJ against 152.07 uJ (run 014): 0.474; average core power 24.09 mW over 299,571 clk cycles, from the release of rst_n to the end of test=workload | 016, 3f8938a |
-| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.053 ns at the slow corner; gate enables 1.29 ns at the gate's own clock pin (flow) | 016, 3f8938a |
-| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.097 ns (fast corner); +0.297 ns at the slow corner in every mode, shift mode with scan_en timed | 016, 3f8938a |
-| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 016, 3f8938a |
-| Clock-tree transition | 0.3 ns (plan) | 0.237 ns at the slow corner, every mode (check-clock-slew; 0.267 ns in release 1.3); register clock pins 131 ps at typical (sign-off, limit 150 ps); skew 1.159 ns against 1.162 ns in release 1.2 and 1.3 | 016, 3f8938a |
-| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.57% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 016, 3f8938a |
-| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 016, 3f8938a |
-| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 305.0 (BUF_8) to 335.5 um (NAND2) | 016, 3f8938a |
-| Revision field | version in metal, read at the TAP | IDCODE 0x45DD0001; the metal sets version 4, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 016, 3f8938a |
-| Clock gating | never an idle-unit gate on the output port, a synchronizer, the MBIST sequencer, an SRAM wrapper or a macro clock (plan) | check-clock-gating passes on the synthesized and routed netlists: 7,425 of 8,006 registers behind a gate, 4,584 behind the decoder's or the blitter's idle gate; its test sees each bad netlist fail | 016, 3f8938a |
-| Scan chain lengths | within one flop | 1014 and 1013, eight chains, longest hop 488 um (limit 500); each chain starts at its flop nearest its scan-in pad, 0.28 to 2.62 mm from it | 016, 3f8938a |
-| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 016, 3f8938a |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 016, 3f8938a |
-| Hold buffers | < 8% of cell area | 2.80% (2,689 cells, check-hold on the final DEF) | 016, 3f8938a |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 0.80% on VDD and 0.84% on VSS at the 1.32 V corner (127.95 mW) | 016, 3f8938a |
-| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 62.1% of the allowed half (31.1% of rated), worst via a TopVia1 array at 53.5% (26.7% of rated) (check-via-current; its test sees a one-row sliver fail) | 016, 3f8938a |
-| Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.19 mW at the typical corner, against 122.84 mW | 016, 3f8938a |
-| Power, decode with streaming fetch | (for IR) | 38.29 mW; IR 0.36% on VDD, 0.40% on VSS (make power-other) | 016, 3f8938a |
-| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 016 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 016 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 016 |
-| Cells | about 31,000 | 48,982 synthesized, and 1,185 spare cells | 016, 3f8938a |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 016 |
-| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 016, 3f8938a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, the rtl check stops on the input FIFO's entries, an array written under sixteen clocks (Status) | 016, 3f8938a |
+| Core energy on the decode workload | at most 0.80 of release 1.3's | 72.15 uJ against 152.07 uJ (run 014): 0.474; average core power 24.09 mW over 299,571 clk cycles, from the release of rst_n to the end of test=workload | 017, 402785c |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.053 ns at the slow corner; gate enables 1.29 ns at the gate's own clock pin (flow) | 017, 402785c |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.095 ns (fast corner, output port); +0.297 ns at the slow corner in every mode, shift mode with scan_en timed | 017, 402785c |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 017, 402785c |
+| Clock-tree transition | 0.3 ns (plan) | 0.237 ns at the slow corner, every mode (check-clock-slew; 0.267 ns in release 1.3); register clock pins 131 ps at typical (sign-off, limit 150 ps); skew 1.159 ns against 1.162 ns in release 1.2 and 1.3 | 017, 402785c |
+| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.57% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 017, 402785c |
+| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 017, 402785c |
+| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 305.0 (BUF_8) to 335.5 um (NAND2) | 017, 402785c |
+| Revision field | version in metal, read at the TAP | IDCODE 0x45DD0001; the metal sets version 4, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 017, 402785c |
+| Clock gating | never an idle-unit gate on the output port, a synchronizer, the MBIST sequencer, an SRAM wrapper or a macro clock (plan) | check-clock-gating passes on the synthesized and routed netlists: 7,425 of 8,006 registers behind a gate, 4,584 behind the decoder's or the blitter's idle gate; its test sees each bad netlist fail | 017, 402785c |
+| Scan chain lengths | within one flop | 1014 and 1013, eight chains, longest hop 488 um (limit 500); each chain starts at its flop nearest its scan-in pad, 0.28 to 2.62 mm from it | 017, 402785c |
+| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 017, 402785c |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 017, 402785c |
+| Hold buffers | < 8% of cell area | 2.80% (2,689 cells, check-hold on the final DEF) | 017, 402785c |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 0.80% on VDD and 0.84% on VSS at the 1.32 V corner (127.95 mW) | 017, 402785c |
+| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 62.1% of the allowed half (31.1% of rated), worst via a TopVia1 array at 53.5% (26.7% of rated) (check-via-current; its test sees a one-row sliver fail) | 017, 402785c |
+| Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.19 mW at the typical corner, against 122.84 mW | 017, 402785c |
+| Power, decode with streaming fetch | (for IR) | 38.29 mW; IR 0.36% on VDD, 0.40% on VSS (make power-other) | 017, 402785c |
+| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 017 |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 017 |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 017 |
+| Cells | about 31,000 | 48,982 synthesized, and 1,185 spare cells | 017, 402785c |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 017 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 017, 402785c |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, from a fresh clone and an empty build folder; release run at the release bars under Releases | 017, 402785c |
 
 ## Independent check of the test streams
 
@@ -269,17 +268,19 @@ the next metal-only change.
 | compare-gds, test-compare-gds | not run | every mask of a full-layer build is new |
 
 From synthesis to GDS the full-layer flow takes about 22 minutes with the
-committed six threads for place and route (run 016). A full sign-off takes about two hours at eight
+committed six threads for place and route (23 minutes in run 017). A full sign-off takes about two hours at eight
 cores, most of it in the kit's DRC with its extra rules (109 minutes in run
 009, 83 in run 010; run 011's sign-off took 102 minutes in all, run 012's 99,
 run 013's 88). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Releases
 
-Release 2.0 is the layout of run 016 (commit 3f8938a), a full-layer build
-from the RTL, not yet signed off (SIGNOFF FAIL on the rtl check, Status). It is release 1.3's chip at its pins with new masks
-throughout, the power recovery of doc/plan.rst ("Row buffers", "Clock gates")
-and version 4 in the revision field (IDCODE 0x45DD0001).
+Release 2.0 is the layout of run 017 (layout built at commit 4b506a4,
+signed off at 402785c, with the same inputs), a full-layer build from the
+RTL, signed off in full (SIGNOFF PASS, 29 checks). It is release 1.3's chip
+at its pins with new masks throughout, the power recovery of doc/plan.rst
+("Row buffers", "Clock gates") and version 4 in the revision field (IDCODE
+0x45DD0001). `make gds` builds it from this commit.
 
 Release 1.3 is the layout of run 013 (commit 4f48865), signed off in full,
 and at the release bars by the release run of commit 972bb9f, which records
@@ -390,9 +391,11 @@ Release 1.3 is rebuilt from a checkout of its commit (972bb9f), where
 `make release` (the ECO stage and release 1.3's GDS, about 3 minutes) come
 ahead of the same sign-off and hand-off steps.
 
-`make handoff` runs `make power-other` (the other load's power and IR) when
-its results are missing. The release run compares its figures with
+`make handoff` follows `make signoff`, since the timing models are written
+from the sign-off's extraction of each corner, and it runs `make
+power-other` (the other load's power and IR) when its results are missing. The release run compares its figures with
 runs/signoff.csv, so it follows a recording run. The layout repeats exactly
-with the committed thread counts: two clean builds of 90165ad gave
+with the committed thread counts: two clean builds of 402785c gave the same
+final DEF (run 017), two clean builds of 90165ad gave
 byte-identical final DEFs, as the clean builds of 214ccc2, 6863fb5 and
 42ec8c7 did for release 1.0.
