@@ -47,6 +47,16 @@ power of 24.09 mW over the same 299,571 clk cycles. The MBIST load draws
 101.19 mW against release 1.3's 122.84 mW. runs/016-power-recovery.rst has
 the figures by unit and kind, and run 017 gives the same figures.
 
+| Power at the typical corner | Release 1.3 | Release 2.0 (run 017) |
+|---|---|---|
+| Core energy, whole workload run | 152.07 uJ (run 014) | 72.15 uJ (0.474) |
+| Average core power, same window | 50.76 mW | 24.09 mW |
+| clk cycles in the window | 299,571 | 299,571 |
+| Decode load for IR, in all | 65.61 mW | 38.29 mW |
+| MBIST load, in all | 122.84 mW | 101.19 mW |
+| Registers' internal power and clock tree, energy load | 37.75 mW | 10.88 mW |
+| SRAM macros, energy load | 10.69 mW | 10.69 mW |
+
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
 doc/design_review.rst, P1 to P8):
 
