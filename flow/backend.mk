@@ -66,6 +66,8 @@ $(FULL_GDS): $(FULL_DEF) scripts/merge_gds.py scripts/fill.py
 # extracted parasitics (which the models are written from) from make signoff; the other load's IR
 # is built here when it is missing.
 HANDOFF_CORNERS := slow typ fast
+# each corner with the sign-off's parasitics of it
+HANDOFF_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 POWER_WORKLOAD = $(shell sed -n 's/^workload = "test=\(.*\)"/\1/p' signoff/$(TOP).toml)
 RUN ?=
@@ -76,18 +78,16 @@ handoff: $(FINAL_GDS) $(OTHER_LOAD_IR)
 		grep -qE "^(SCAN|MBIST) PASS$$" $(HANDOFF)/$$result.txt 2>/dev/null \
 			|| { echo "handoff: no passing $(HANDOFF)/$$result.txt, from make routed-sims"; exit 1; }; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) \
-		HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \
+	for pair in $(HANDOFF_SPEFS); do \
+		corner=$${pair%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_SPEF=$$spef \
 			$(call run_pnr,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 		grep -E "^handoff:" $(HANDOFF)/handoff_$$corner.log; \
+		cp $$spef $(HANDOFF)/final$$(test $$corner = typ || echo _$$corner).spef; \
 	done
 	$(PYTHON) scripts/bond_pad_lef.py --def $(FINAL_DEF) --lef $(HANDOFF)/$(TOP).lef
 	cp $(FINAL_GDS) $(LAYOUT_DIR)/final.v $(HANDOFF)/
-	cp $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/final.spef
-	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/final_slow.spef
-	cp $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/final_fast.spef
 	cp $(SDC_FILES) $(HANDOFF)/
 	$(PYTHON) scripts/timing_report.py --signoff $(SIGNOFF_OUT) --run $(RUN) -o $(HANDOFF)/timing.txt
 	rm -f $(HANDOFF)/ir_*.png
