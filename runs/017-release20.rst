@@ -51,9 +51,31 @@ synthesized cells                      44,645          48,982
 cell area                              955,378 um2     1,015,255 um2
 =====================================  ==============  ==============
 
+Worst slack per mode and corner in ns, run 013 then run 017 in each column,
+from the sign-off's slack items (register setup, output port setup, register
+hold, output port hold, and recovery of the reset):
+
+=======  ======  ==============  ==============  ==============  ==============  ==============
+Mode     Corner  setup           out setup       hold            out hold        recovery
+=======  ======  ==============  ==============  ==============  ==============  ==============
+func     slow     0.000  0.000    0.167  0.053    0.313  0.297    2.251  2.352    4.728  1.528
+func     typ      0.000  0.000    2.055  2.002    0.180  0.181    0.849  0.868    6.608  4.740
+func     fast     0.000  0.000    3.064  3.043    0.104  0.097    0.120  0.095    7.672  6.530
+shift    slow     0.000  0.000    2.465  3.834    0.313  0.297    6.150  6.582    2.090  0.826
+shift    typ      0.000  0.000    9.347 10.172    0.180  0.181    3.167  3.412    5.117  4.378
+shift    fast     0.000  0.000   13.000 13.457    0.104  0.097    1.741  1.874    6.805  6.364
+capture  slow     0.000  0.000    0.167  0.053    0.313  0.297    2.251  2.352    2.090  0.826
+capture  typ      0.000  0.000    2.055  2.002    0.180  0.181    0.849  0.868    5.117  4.378
+capture  fast     0.000  0.000    3.064  3.043    0.104  0.097    0.120  0.095    6.805  6.364
+mbist    slow     0.000  0.000    0.167  0.053    0.313  0.297    2.251  2.352    4.728  1.528
+mbist    typ      0.000  0.000    2.055  2.002    0.180  0.181    0.849  0.868    6.608  4.740
+mbist    fast     0.000  0.000    3.064  3.043    0.104  0.097    0.120  0.095    7.672  6.530
+=======  ======  ==============  ==============  ==============  ==============  ==============
+
 The worst setup of every mode is the shift lockup latch that borrows time,
 as before. The worst hold is the output port's ``out_data[9]`` at the fast
-corner. Hold cells take 2.80% of the cell area (2,689 cells, check-hold),
+corner. Recovery at the slow corner fell from 4.73 to 1.53 ns, at the reset's
+release into a spare cluster's flop; that path was not traced further. Hold cells take 2.80% of the cell area (2,689 cells, check-hold),
 against the limit of 8%.
 
 Power
