@@ -147,4 +147,21 @@ Not run
   checks, since ``make -k own-checks`` had already run them on the same
   build (exit 0). The GDS comparison and the spare check's change list
   belong to a metal-only change and were not run (README).
-* The release run is recorded in the README, from its own clean checkout.
+* Nothing else was left out.
+
+Release run
+-----------
+
+A fresh clone of commit 70da2e0 ran ``make gds`` into an empty build folder beside the
+locked limits. Its final DEF and GDS equal this run's (acc25a9a... and
+58a7062b...), the third build of the layout with the same result.
+``signoff run signoff/thrush_sdd.toml --release -j 8`` there ended with
+SIGNOFF PASS at the release bars: 30 checks passed, record (24 of 24 figures
+within the record's bounds) among them, in 40 minutes. At the release bars
+the sign-off leaves the kit's extra DRC rules out for a design of over
+10,000 cells; this run's full sign-off ran them with no marker. The lines
+are in 017-release.txt. The commits from 402785c to 70da2e0 add this run's
+runs/signoff.csv and pictures, write the hand-off's timing models from the
+sign-off's parasitics, and move the abort bench's stimulus to the falling
+edge with its bad copy in the unit benches; none is an input of the layout
+or of the sign-off's configuration.

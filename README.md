@@ -37,8 +37,9 @@ coverage and mutants among them, and every own check passes
 (runs/017-release20.rst). Run 016 had failed on the RTL check alone, whose
 reader took the input FIFO's sixteen entries, written behind sixteen clock
 gates, for one memory on sixteen clocks. Each entry is now a register of its
-own, with the same cells. The release run at the release bars is recorded
-under Releases.
+own, with the same cells. The release run of commit 70da2e0, from a fresh
+clone with an empty build folder, ends with SIGNOFF PASS at the release bars
+(30 checks, record 24 of 24; runs/017-release.txt).
 
 Core energy over the whole decode workload run, from the release of rst_n to
 the end of the run, is 72.15 uJ against release 1.3's 152.07 uJ (run 014),
@@ -190,7 +191,7 @@ needs a reason from a sign-off report, a review item or a failing test.
 | Cells | about 31,000 | 48,982 synthesized, and 1,185 spare cells | 017, 402785c |
 | SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 017 |
 | GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 017, 402785c |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, from a fresh clone and an empty build folder; release run at the release bars under Releases | 017, 402785c |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, from a fresh clone and an empty build folder; at the release bars, SIGNOFF PASS, 30 checks, record 24 of 24 (release run of 70da2e0) | 017, 402785c |
 
 ## Independent check of the test streams
 
@@ -287,7 +288,13 @@ run 013's 88). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 Release 2.0 is the layout of run 017 (layout built at commit 4b506a4,
 signed off at 402785c, with the same inputs), a full-layer build from the
-RTL, signed off in full (SIGNOFF PASS, 29 checks). It is release 1.3's chip
+RTL, signed off in full (SIGNOFF PASS, 29 checks), and at the release bars by
+the release run of commit 70da2e0, which records it, from a fresh clone
+with an empty build folder: `make gds` gave run 017's final DEF and GDS
+again, and `signoff run signoff/thrush_sdd.toml --release` ended with
+SIGNOFF PASS (30 checks, record 24 of 24 among them; the kit's extra DRC
+rules are left out at the release bars above 10,000 cells and ran in run
+017 with no marker; runs/017-release.txt). It is release 1.3's chip
 at its pins with new masks throughout, the power recovery of doc/plan.rst
 ("Row buffers", "Clock gates") and version 4 in the revision field (IDCODE
 0x45DD0001). `make gds` builds it from this commit.
