@@ -390,6 +390,8 @@ die, pad ring, bond pads, core outline and notch, the macros and their places,
 the power grid and the spare clusters are those of release 1.3, and the
 function at the pins is the same, cycle for cycle, on every run of the chip
 testbench. IDCODE reads 0x45DD0001 (version 4), since every mask is new.
+Release 2.0 is the layout of run 017, signed off in full and at the release
+bars by the release run of commit 70da2e0.
 
 Inside, the row buffers store each line in place instead of shifting it at
 every pixel, most register groups sit behind clock gates that open only when
