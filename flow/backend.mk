@@ -65,9 +65,9 @@ $(FULL_GDS): $(FULL_DEF) scripts/merge_gds.py scripts/fill.py
 # a manifest. The simulations come from make routed-sims, and the sign-off's timing, IR and
 # extracted parasitics (which the models are written from) from make signoff; the other load's IR
 # is built here when it is missing.
-HANDOFF_CORNERS := slow typ fast
 # each corner with the sign-off's parasitics of it
 HANDOFF_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_CORNERS := $(foreach pair,$(HANDOFF_SPEFS),$(firstword $(subst :, ,$(pair))))
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 POWER_WORKLOAD = $(shell sed -n 's/^workload = "test=\(.*\)"/\1/p' signoff/$(TOP).toml)
 RUN ?=
