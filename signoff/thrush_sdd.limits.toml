@@ -157,8 +157,15 @@ against = "pin"
 # status pins, sampled asynchronously by the host
 [[timing.port]]
 name = "stat_*"
-modes = ["func", "shift", "capture", "mbist"]
+modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.0]
+against = "pin"
+
+# scan shift: the status pins are the scan-outs of chains 0 to 3, with the window of out_data
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+output_ns = [-1.0, 10.0]
 against = "pin"
 
 # TAP
