@@ -247,9 +247,7 @@ Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
-routed-sims). Note that "Thrush-SDD interface", section Pins, numbers the
-scan-outs differently (``out_data[3:0]`` as 0 to 3 and the status pins as 4 to
-7). The pins are the same, and the pairing above is the one the layout has.
+routed-sims).
 
 Set-up for a scan session, with the clocks stopped: ``test_mode`` = 1,
 ``tck`` = 0, ``trst_n`` = 0 (the TAP is not scanned and stays in reset),

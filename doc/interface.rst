@@ -51,7 +51,8 @@ first.
 
 in_ready is launched by rising in_clk edges. The host samples it at rising
 edges. When in_ready is low the FIFO still has room for at least eight bytes,
-so a host that stops within four in_clk cycles of seeing it low loses nothing.
+so a host that sees it low at a rising edge may still send the two bytes of
+that in_clk cycle and of the next three, and loses nothing.
 A byte that arrives with the FIFO full is dropped and sets stat_error.
 in_ready is low during reset, until both reset synchronizers have released,
 and from the start of MBIST until its end.
@@ -98,6 +99,9 @@ Bit  Name          Action
 ===  ============  ======================================================================
 0    CLEAR_STORE   Drops every stored dictionary and clears stat_full. The parser waits
                    until the decoder is idle and the fetch queue is empty, then clears.
+                   A dictionary whose segment header ended before the CLEAR_STORE counts
+                   as being decoded, so the clear waits for it and drops it too; a
+                   CLEAR_STORE inside a segment header acts before that dictionary.
 1    CLEAR_ERROR   Clears stat_error at once
 2    RESYNC        Drops the segment in progress (a running decode is abandoned and its
                    symbols discarded); the next segment-stream byte starts a new header
@@ -119,7 +123,8 @@ and drops the segment stream until a RESYNC.
 A symbol dictionary (T.88, section 7.4.2) is decoded by the arithmetic decoder
 with TPGDON = 0 and TPGRON = 0. The parser starts a segment's header only
 once the previous segment's decode has ended. The dictionary's input symbols
-are the exports of its referred-to segments, in the order listed.
+are the exports of its referred-to segments, in the order listed. An R_I other
+than 0 refines the instance.
 
 A dictionary is rejected with stat_error, and skipped by its data length, for
 any of the following, which are checked before decoding starts:
@@ -147,9 +152,10 @@ a height class over 511 or below 0, more symbols than SDNUMNEWSYMS, an OOB value
 where a number is required, a width over SYM_MAX_WIDTH or below 0, a refined
 aggregate instance of negative size, wider than SYM_MAX_WIDTH or taller than 511,
 more instances than REFAGGNINST, an aggregate
-(REFAGGNINST over 1) wider or taller than 256, REFAGGNINST of 0, a symbol ID
-that names a symbol not yet decoded, export runs that do not add up to the
-input plus new symbols or export a count other than SDNUMEXSYMS, and a store
+(REFAGGNINST over 1) wider or taller than 256, REFAGGNINST below 1, a symbol ID
+that names a symbol not yet decoded, a negative export run length, export runs
+that do not add up to the input plus new symbols or export a count other than
+SDNUMEXSYMS, and a store
 with no room for the next bitmap (which also sets stat_full). A rejected
 dictionary leaves nothing behind: its words and index entries are released, no
 fetch can find it, and the parser skips the rest of its data.
@@ -186,7 +192,8 @@ Code    Meaning
 0       Good; the bitmap precedes the trailer
 1       No stored dictionary has this segment number; no bitmap, W = H = 0
 2       The export index is not below the dictionary's export count; no bitmap, W = H = 0
-3       Cut short by MBIST; the beats sent so far are not a whole bitmap
+3       Cut short by MBIST; the beats sent so far are not a whole bitmap; W and H are
+        not defined
 4       The dictionary was being decoded when the request came, and was then rejected;
         W = H = 0
 ======  ===============================================================================
@@ -252,7 +259,7 @@ IDCODE:
 =======  ============  =========================================================
 Bits     Field         Value
 =======  ============  =========================================================
-31:28    version       3 (1.0 and 1.1 read 1, as 0x15DD0001, and 1.2 reads 2)
+31:28    version       4
 27:12    part number   0x5DD0
 11:1     manufacturer  0x000
 0        fixed         1
@@ -262,8 +269,7 @@ The version is set in metal. Each of its four bits has a tie-high and a
 tie-low cell placed side by side (``u_core.u_tap.u_revision.g_bit[b].u_high``
 and ``u_low``), and the bit's net is taken from one of them while the other
 drives nothing. A metal-only revision changes the version by moving that one
-connection, so that it can be told apart at the TAP. Release 1.2 is a new mask
-set and reads version 2.
+connection, so that it can be told apart at the TAP.
 
 MBIST_STATUS:
 
@@ -272,7 +278,7 @@ Bits     Field
 =======  =======================================================================
 31       done: the last run ended; the fields below are held while it is 1
 30       running
-29       cleared: a run or an abort has emptied the store since reset
+29       cleared: set when a run or an abort ends, until rst_n
 28:17    fail, one bit for each SRAM: 0 to 5 banks 0 to 5, 6 scratch, 7 index,
          8 and 9 region contexts 0 and 1, 10 and 11 integer contexts 0 and 1
 16:0     the last run's length in clk cycles, from the edge that sees the request
@@ -335,8 +341,10 @@ Fetch of the dictionary being decoded      Waits until the segment ends; code 0 
 Fetch of a symbol being replaced           Cannot happen: stored bitmaps change only at CLEAR_STORE,
                                            MBIST and reset
 CLEAR_STORE during a fetch or a decode     Waits until both have ended, then clears
-Fetch behind a waiting CLEAR_STORE         Answered as from an empty store: code 1, or code 4 where
-                                           it waited on a dictionary in decode
+Fetch behind a waiting CLEAR_STORE         Answered as from an empty store: code 1, code 4 for a
+                                           dictionary that the clear drops after its decode, and as
+                                           usual for a dictionary whose segment header follows the
+                                           clear
 CLEAR_ERROR or RESYNC during a fetch       Acts at once; the fetch is not affected
 RESYNC during a decode                     The decode is abandoned; a fetch waiting on it ends with code 4
 MBIST start during a decode or a fetch     See MBIST: the decode is abandoned, the response ends with
@@ -356,8 +364,9 @@ The testbench reports these figures, measured at the pins.
 =====================  ===========================================================================
 Figure                 Definition
 =====================  ===========================================================================
-row_overhead_cycles    For a dictionary of one generic symbol of W by H pixels sent with no gaps:
-                       clk cycles with stat_busy high, less W * H, divided by H, rounded up.
+row_overhead_cycles    For a dictionary of one generic symbol of SYM_MAX_WIDTH by 128 pixels, sent
+                       with no gaps, that does not wrap the context generation: clk cycles with
+                       stat_busy high, less W * H, divided by H, rounded up.
                        It counts the segment's fixed costs too, so it bounds the cost of a row
                        change from above.
 fetch_latency_cycles   Rising clk edges from the one at which the request's last byte leaves the
