@@ -166,6 +166,7 @@ module sdd_fetch (
   logic [63:0] head_word;
   logic [15:0] beat_word;
   logic        data_beat;
+  logic        data_take;
   logic        last_data_beat;
   logic        word_done;
   logic        take;
@@ -175,18 +176,26 @@ module sdd_fetch (
   assign last_data_beat = (beats_left == 15'd1);
   assign data_beat = (state == DATA) & ~quiesce & ((buffer_count != '0) | returning[2]);
   assign take = beat_valid & beat_ready;
-  assign word_done = (state == DATA) & take & ((beat_index == 2'd3) | last_data_beat);
+  assign data_take = data_beat & beat_ready;
+  assign word_done = data_take & ((beat_index == 2'd3) | last_data_beat);
 
   always_comb begin
     beat_valid = 1'b0;
     beat_data = '0;
     beat_last = 1'b0;
     case (state)
+      // A cut offers its code beat in the cycle quiesce is seen, so that no
+      // idle cycle comes between the last data beat and the trailer.
       DATA: begin
-        beat_valid = data_beat;
-        beat_data = beat_word;
-        if (last_data_beat && tail != 4'd0) begin
-          beat_data = beat_word & ~(16'hffff >> tail);
+        if (quiesce) begin
+          beat_valid = 1'b1;
+          beat_data = {RESP_ABORTED, 2'b00, width};
+        end else begin
+          beat_valid = data_beat;
+          beat_data = beat_word;
+          if (last_data_beat && tail != 4'd0) begin
+            beat_data = beat_word & ~(16'hffff >> tail);
+          end
         end
       end
       TRAILER_CODE: begin
@@ -227,9 +236,9 @@ module sdd_fetch (
         end
         DATA: begin
           if (quiesce) begin
-            state <= TRAILER_CODE;
+            state <= take ? TRAILER_HEIGHT : TRAILER_CODE;
             cut <= 1'b1;
-          end else if (take && last_data_beat) begin
+          end else if (data_take && last_data_beat) begin
             state <= TRAILER_CODE;
           end
         end
@@ -281,7 +290,7 @@ module sdd_fetch (
 
   sdd_clock_gate u_cg_beats (
     .clk(clk),
-    .enable((state == INDEX_DATA) | ((state == DATA) & (~sized | take))),
+    .enable((state == INDEX_DATA) | ((state == DATA) & ~sized) | data_take),
     .scan_en(scan_en),
     .gclk(beats_clk)
   );
@@ -311,7 +320,7 @@ module sdd_fetch (
     end else if (state == DATA && !sized) begin
       sized <= 1'b1;
       beats_left <= beats_total;
-    end else if (state == DATA && take) begin
+    end else if (data_take) begin
       beats_left <= beats_left - 15'd1;
       beat_index <= word_done ? 2'd0 : beat_index + 2'd1;
     end

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Store, fetch port and output port unit testbench in Verilator: run.sh, with BUILD as the output folder
+# Store, fetch port and output port unit testbench in Verilator: run.sh [RTL folder], with BUILD as the output folder
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-R=$ROOT/rtl
+R=${1:-$ROOT/rtl}
 K=$PDK_ROOT/ihp-sg13g2/libs.ref
 BUILD=${BUILD:-$ROOT/build/unit/store}
 JOBS=${JOBS:-3}

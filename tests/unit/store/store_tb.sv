@@ -969,7 +969,8 @@ module store_tb;
   endtask
 
   // Quiesce at many points of a response: the beats seen must be a prefix of
-  // the bitmap followed by a code-3 trailer, and the queue must be empty.
+  // the bitmap followed by a code-3 trailer with no gap before it, and the
+  // queue must be empty.
   task automatic test_quiesce();
     bit ok;
     int base;
@@ -985,6 +986,7 @@ module store_tb;
     entry = export_first;
     width = 200;
     height = 40;
+    gap_cycles = 0;
     for (int delay = 0; delay < 80; delay++) begin
       logic [16:0] full [$];
       expect_response(0, entry);
@@ -1015,6 +1017,8 @@ module store_tb;
       quiesce = 1'b0;
       step(3);
     end
+    $display("gap cycles in responses cut by quiesce: %0d", gap_cycles);
+    if (gap_cycles != 0) fail($sformatf("%0d gap cycles in responses cut by quiesce", gap_cycles));
     // the store works again afterwards
     fetch(0, entry);
     drain("after quiesce");
