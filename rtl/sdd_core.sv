@@ -118,6 +118,8 @@ module sdd_core #(
   logic [9:0] freq_entry;
   logic       freq_ready;
   logic       fetch_busy;
+  logic       fetch_pending;
+  logic       beat_held;
   logic       store_clear;
 
   // MBIST
@@ -190,6 +192,7 @@ module sdd_core #(
     .freq_entry(freq_entry),
     .freq_ready(freq_ready),
     .fetch_busy(fetch_busy),
+    .fetch_pending(fetch_pending),
     .store_clear(store_clear),
     .quiesce(quiesce),
     .mbist_clear(mbist_clear),
@@ -411,6 +414,7 @@ module sdd_core #(
     .freq_entry(freq_entry),
     .freq_ready(freq_ready),
     .fetch_busy(fetch_busy),
+    .beat_held(beat_held),
     .store_clear(store_clear),
     .out_ready(out_ready),
     .out_data(out_data),
@@ -476,7 +480,7 @@ module sdd_core #(
       stat_full <= 1'b0;
     end else begin
       stat_busy <= parse_busy || dec_busy;
-      stat_fetch <= fetch_busy;
+      stat_fetch <= fetch_pending || fetch_busy || beat_held;
       stat_error <= parse_error;
       stat_full <= parse_full;
     end

@@ -13,6 +13,7 @@ module sdd_out_port (
   input  logic [15:0] beat_data,
   input  logic        beat_last,
   output logic        beat_ready,
+  output logic        beat_held,
 
   input  logic        out_ready,
   output logic [15:0] out_data,
@@ -33,6 +34,7 @@ module sdd_out_port (
   );
 
   assign beat_ready = ~skid_valid;
+  assign beat_held = skid_valid;
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -62,6 +62,7 @@ module sdd_parser
   output logic [9:0]        freq_entry,
   input  logic              freq_ready,
   input  logic              fetch_busy,
+  output logic              fetch_pending,
   output logic              store_clear,
 
   // MBIST
@@ -382,6 +383,7 @@ module sdd_parser
   assign fetch_hit = found_hit && !fetch_behind_clear;
   assign fetch_live = found_live && !fetch_behind_clear;
   assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
+  assign fetch_pending = (fetch_state != F_IDLE) || freq_valid;
 
   always_comb begin
     if (!fetch_hit) begin

@@ -80,6 +80,7 @@ module sdd_store (
   input  logic [9:0]  freq_entry,
   output logic        freq_ready,
   output logic        fetch_busy,
+  output logic        beat_held,
   input  logic        store_clear,
 
   // output port
@@ -148,6 +149,7 @@ module sdd_store (
     .beat_data(beat_data),
     .beat_last(beat_last),
     .beat_ready(beat_ready),
+    .beat_held(beat_held),
     .out_ready(out_ready),
     .out_data(out_data),
     .out_valid(out_valid),

@@ -47,6 +47,7 @@ module tb_parser;
   logic [9:0]        freq_entry;
   logic              freq_ready = 1'b1;
   logic              fetch_busy = 1'b0;
+  logic              fetch_pending;
   logic              store_clear;
   logic              quiesce = 1'b0;
   logic              mbist_clear = 1'b0;

@@ -73,6 +73,7 @@ module store_tb;
   logic [9:0]  freq_entry = '0;
   logic        freq_ready;
   logic        fetch_busy;
+  logic        beat_held;
   logic        store_clear = 1'b0;
 
   // output port
@@ -144,6 +145,7 @@ module store_tb;
     .freq_entry(freq_entry),
     .freq_ready(freq_ready),
     .fetch_busy(fetch_busy),
+    .beat_held(beat_held),
     .store_clear(store_clear),
     .out_data(out_data),
     .out_valid(out_valid),
@@ -185,6 +187,7 @@ module store_tb;
   logic [9:0]  open_seg_first_entry;
   logic        open_freq_ready;
   logic        open_fetch_busy;
+  logic        open_beat_held;
   logic [15:0] open_out_data;
   logic        open_out_valid;
   logic        open_out_last;
@@ -250,6 +253,7 @@ module store_tb;
     .freq_entry(freq_entry),
     .freq_ready(open_freq_ready),
     .fetch_busy(open_fetch_busy),
+    .beat_held(open_beat_held),
     .store_clear(store_clear),
     .out_data(open_out_data),
     .out_valid(open_out_valid),
@@ -280,12 +284,12 @@ module store_tb;
       if ({seg_begin_done, seg_begin_ok, seg_entry_base, sym_alloc_done, sym_alloc_ok, sink_idle, idx_rd_ready,
            idx_rd_rvalid, idx_rd_data, word_rd_ready, word_rd_rvalid, word_rd_data, agg_ready, blit_sym_ready,
            blit_px_ready, copy_out_ready, agg_idle, exp_ready, seg_commit_done, seg_first_entry, freq_ready,
-           fetch_busy, out_data, out_valid, out_last, bist_fail_store} !==
+           fetch_busy, beat_held, out_data, out_valid, out_last, bist_fail_store} !==
           {open_seg_begin_done, open_seg_begin_ok, open_seg_entry_base, open_sym_alloc_done, open_sym_alloc_ok,
            open_sink_idle, open_idx_rd_ready, open_idx_rd_rvalid, open_idx_rd_data, open_word_rd_ready,
            open_word_rd_rvalid, open_word_rd_data, open_agg_ready, open_blit_sym_ready, open_blit_px_ready,
            open_copy_out_ready, open_agg_idle, open_exp_ready, open_seg_commit_done, open_seg_first_entry,
-           open_freq_ready, open_fetch_busy, open_out_data, open_out_valid, open_out_last,
+           open_freq_ready, open_fetch_busy, open_beat_held, open_out_data, open_out_valid, open_out_last,
            open_bist_fail_store}) begin
         mismatches++;
         if (mismatches <= 5) fail("ports differ from the ungated store");
@@ -392,6 +396,41 @@ module store_tb;
       if (in_response && !out_valid && ready_high_cycles > 3) gap_cycles++;
       if (out_valid) in_response = !out_last;
       ready_high_cycles = out_ready ? ready_high_cycles + 1 : 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // fetch status
+  // The store's share of stat_fetch, fetch_busy or beat_held, must be high from the edge that
+  // pushes a request until the cycle before its out_last is on the port, so that the registered
+  // pin falls at the edge that transfers the last beat. Quiesce drops queued requests, so the
+  // count starts again once the port is empty after it.
+  int status_open = 0;
+  int status_errors = 0;
+  int status_held_cycles = 0;
+  bit status_settling = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      status_open = 0;
+      status_settling = 1'b0;
+    end else begin
+      bit expected;
+      expected = (status_open - int'(out_valid && out_last)) > 0;
+      if (quiesce) begin
+        status_open = 0;
+        status_settling = 1'b1;
+      end else if (status_settling && !fetch_busy && !beat_held && !out_valid && !freq_valid) begin
+        status_settling = 1'b0;
+      end
+      if (!quiesce && !status_settling && (fetch_busy || beat_held) !== expected) begin
+        status_errors++;
+        if (status_errors <= 5)
+          fail($sformatf("fetch_busy=%b beat_held=%b with %0d responses open", fetch_busy, beat_held, status_open));
+      end
+      if (beat_held && !fetch_busy) status_held_cycles++;
+      if (out_valid && out_last && status_open > 0) status_open--;
+      if (freq_valid && freq_ready) status_open++;
     end
   end
 
@@ -966,6 +1005,8 @@ module store_tb;
     end
     $display("beats after a fall of out_ready: at most %0d", worst_after_fall);
     if (worst_after_fall > 6) fail($sformatf("%0d beats after out_ready fell", worst_after_fall));
+    $display("cycles with a last beat held in the skid buffer after the queue emptied: %0d", status_held_cycles);
+    if (status_held_cycles == 0) fail("no last beat waited in the skid buffer");
   endtask
 
   // Quiesce at many points of a response: the beats seen must be a prefix of
