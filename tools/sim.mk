@@ -119,3 +119,4 @@ unit-benches:
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/run.sh $(UNIT_BUILD)/abort
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/drop_reads.sh $(UNIT_BUILD)/abort_drop_reads
+	BUILD=$(UNIT_BUILD)/fetch_status JOBS=$(UNIT_JOBS) tests/unit/fetch_status/run.sh
