@@ -2,7 +2,7 @@
 # Front-end unit testbenches in Verilator, with and without their clock gates: run.sh, or run.sh clear-first (see below)
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-R=$ROOT/rtl
+R=${RTL:-$ROOT/rtl}
 T=$ROOT/tests/unit/front
 K=$PDK_ROOT/ihp-sg13g2/libs.ref
 BUILD=${BUILD:-$ROOT/build/unit/front}
