@@ -98,6 +98,7 @@ module sdd_parser
     S_DRAT,
     S_DEX,
     S_DNEW,
+    S_DREST,
     S_CHECK,
     S_DATA,
     S_DEAD
@@ -142,6 +143,7 @@ module sdd_parser
   logic                  lookup_live;
   logic                  seg_live;
   logic [31:0]           seg_num;
+  logic                  seg_duplicate;
 
   logic                  found_hit;
   logic [3:0]            found_slot;
@@ -379,7 +381,7 @@ module sdd_parser
   // that the clear waits for may need segment bytes queued behind the fetch.
   // A fetch that was already waiting when the clear came is ahead of it and
   // is answered from the table, so we note the clear at the fetch's last byte.
-  assign fetch_hit = found_hit && !fetch_behind_clear;
+  assign fetch_hit = found_hit && !fetch_behind_clear && !(fetch_waited && seg_duplicate);
   assign fetch_live = found_live && !fetch_behind_clear;
   assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
 
@@ -474,6 +476,10 @@ module sdd_parser
   logic        ref_over;
   logic        ref_missing;
   logic        cleared_in_header;
+  logic        number_tag_valid;
+  logic        number_found_valid;
+  logic        header_reject;
+  logic [4:0]  rest_left;
   logic [1:0]  ref_size_left;
   logic        ref_tag_valid;
   logic [1:0]  ref_tag_index;
@@ -496,6 +502,7 @@ module sdd_parser
   logic        rat_reject;
   logic        check_ready;
   logic        check_full;
+  logic        check_error;
   logic        check_reject;
   logic [14:0] symbols_in_new;
   logic [14:0] entries_needed;
@@ -515,11 +522,12 @@ module sdd_parser
   assign entries_needed = {2'd0, num_ex} + {2'd0, num_new} + {4'd0, entries_used};
   assign check_ready = !clear_pending && !dec_busy && !dec_outstanding && !ref_tag_valid && !ref_found_valid;
   assign check_full = (entries_needed > 15'(INDEX_ENTRIES)) || (dict_count == 5'(DICT_SLOTS));
-  assign check_reject = check_full || ref_over || ref_missing || (symbols_in_new > 15'(MAX_SYMBOLS))
-                        || (cleared_in_header && (ref_index != 3'd0));
+  assign check_error = header_reject || ref_over || ref_missing || (cleared_in_header && (ref_index != 3'd0))
+                       || seg_duplicate || (symbols_in_new > 15'(MAX_SYMBOLS));
+  assign check_reject = check_error || check_full;
 
   assign data_header_state = (seg_state == S_DFLAGS) || (seg_state == S_DAT) || (seg_state == S_DRAT)
-                             || (seg_state == S_DEX) || (seg_state == S_DNEW);
+                             || (seg_state == S_DEX) || (seg_state == S_DNEW) || (seg_state == S_DREST);
   assign data_truncated = data_header_state && (remaining == 32'd0) && !quiesce;
   assign cb_full = cb_valid && !cb_ready;
 
@@ -528,15 +536,18 @@ module sdd_parser
       S_CHECK: seg_ready = 1'b0;
       S_DATA: seg_ready = (remaining != 32'd0) && !cb_full;
       S_SKIP: seg_ready = (remaining != 32'd0);
-      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: seg_ready = (remaining != 32'd0);
+      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST: seg_ready = (remaining != 32'd0);
       default: seg_ready = 1'b1;
     endcase
   end
 
-  // the dictionary in progress can be named by a fetch once its referred-to segments are read
+  // The dictionary in progress can be named by a fetch once its referred-to segments are read.
+  // A duplicate number waits for the end of the segment header, and until then the stored
+  // dictionary answers.
   always_comb begin
     case (seg_state)
-      S_PAGE, S_LENGTH, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_CHECK, S_DATA: live_state = 1'b1;
+      S_PAGE, S_LENGTH: live_state = !seg_duplicate;
+      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST, S_CHECK, S_DATA: live_state = 1'b1;
       default: live_state = 1'b0;
     endcase
   end
@@ -557,6 +568,7 @@ module sdd_parser
       ref_over <= 1'b0;
       ref_tag_valid <= 1'b0;
       ref_tag_index <= '0;
+      header_reject <= 1'b0;
       seg_error <= 1'b0;
       seg_full_error <= 1'b0;
       dec_start <= 1'b0;
@@ -590,6 +602,7 @@ module sdd_parser
               field_first <= 1'b1;
               ref_index <= '0;
               ref_over <= 1'b0;
+              header_reject <= 1'b0;
             end
           end
 
@@ -704,8 +717,8 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd1;
               if (flags_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
+                seg_state <= S_DREST;
+                header_reject <= 1'b1;
               end else begin
                 seg_state <= S_DAT;
               end
@@ -722,9 +735,9 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd3;
               if (at_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
-              end else if (dec_refagg && !dec_rtemplate) begin
+                header_reject <= 1'b1;
+              end
+              if (dec_refagg && !dec_rtemplate) begin
                 seg_state <= S_DRAT;
               end else begin
                 seg_state <= S_DEX;
@@ -742,11 +755,9 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd3;
               if (rat_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
-              end else begin
-                seg_state <= S_DEX;
+                header_reject <= 1'b1;
               end
+              seg_state <= S_DEX;
             end
           end
 
@@ -775,12 +786,25 @@ module sdd_parser
             end
           end
 
+          S_DREST: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && (rest_left == 5'd0)) begin
+              field_first <= 1'b1;
+              seg_state <= S_CHECK;
+            end
+          end
+
+          // the first failing check decides, and only the last one sets stat_full
           S_CHECK: begin
             if (check_ready) begin
               if (check_reject) begin
                 seg_state <= S_SKIP;
                 seg_error <= 1'b1;
-                seg_full_error <= check_full;
+                seg_full_error <= !check_error;
               end else begin
                 seg_state <= S_DATA;
                 dec_start <= 1'b1;
@@ -848,7 +872,7 @@ module sdd_parser
             remaining <= field_value;
           end
         end
-        S_SKIP, S_DATA, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: begin
+        S_SKIP, S_DATA, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST: begin
           remaining <= remaining - 1'b1;
         end
         default: begin
@@ -961,6 +985,22 @@ module sdd_parser
     end
   end
 
+  // Rejected flags leave the AT fields unchecked, but the data header still ends where T.88
+  // puts it (no AT bytes with SDHUFF, eight with SDTEMPLATE 0), because the checks act there.
+  logic [4:0] rest_at;
+  logic [4:0] rest_rat;
+
+  assign rest_at = field_value[0] ? 5'd0 : (field_value[11:10] == 2'd0) ? 5'd8 : 5'd2;
+  assign rest_rat = (field_value[1] && !field_value[12]) ? 5'd4 : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (field_done && (seg_state == S_DFLAGS)) begin
+      rest_left <= rest_at + rest_rat + 5'd7;
+    end else if (seg_take && (seg_state == S_DREST)) begin
+      rest_left <= rest_left - 1'b1;
+    end
+  end
+
   always_ff @(posedge at_clk) begin
     if (at_load) begin
       dec_at_x <= field[7:0];
@@ -1003,15 +1043,27 @@ module sdd_parser
   assign header_start = seg_take && (seg_state == S_NUM) && (field_left == 2'd3);
   assign total_load = header_start || (ref_found_valid && found_hit);
 
+  // The segment number goes through the comparator on the edge after its last byte, as a
+  // referred-to number does, and a clear after that lookup undoes a duplicate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_found_valid <= 1'b0;
       ref_found_index <= '0;
       ref_missing <= 1'b0;
       cleared_in_header <= 1'b0;
+      number_tag_valid <= 1'b0;
+      number_found_valid <= 1'b0;
+      seg_duplicate <= 1'b0;
     end else begin
       ref_found_valid <= ref_tag_valid;
       ref_found_index <= ref_tag_index;
+      number_tag_valid <= seg_num_load;
+      number_found_valid <= number_tag_valid && !table_clear;
+      if (table_clear) begin
+        seg_duplicate <= 1'b0;
+      end else if (number_found_valid) begin
+        seg_duplicate <= found_hit;
+      end
       if (header_start) begin
         ref_missing <= 1'b0;
         cleared_in_header <= 1'b0;

@@ -422,6 +422,50 @@ module tb_parser;
     judge_clear_full($sformatf("check refusal, offset %0d", offset), seg_full_edge);
   endtask
 
+  // a dictionary split after its segment header and after head_data bytes of its data
+  task automatic split_dict(input int unsigned number, input int unsigned refs[$], input int unsigned flags,
+                            input int unsigned num_ex, input int unsigned num_new, input int data_bytes,
+                            input int head_data, output byte unsigned header[$], output byte unsigned head[$],
+                            output byte unsigned tail[$], input int at_y = -1);
+    byte unsigned b[$];
+    header.delete();
+    head.delete();
+    tail.delete();
+    dict_header(b, flags, 3, at_y, no_rat, num_ex, num_new);
+    for (int i = 0; i < data_bytes; i++) b.push_back(8'($urandom));
+    segment_header(header, number, 0, 1'b0, refs, 1'b0, b.size());
+    foreach (b[i]) begin
+      if (i < head_data) head.push_back(b[i]);
+      else tail.push_back(b[i]);
+    end
+  endtask
+
+  function automatic logic [3:0] last_code();
+    return (freq_codes.size() != 0) ? freq_codes[freq_codes.size() - 1] : 4'hF;
+  endfunction
+
+  // A CLEAR_ERROR placed at byte clear_at of a rejected data header of header_length bytes must
+  // leave stat_error set when it comes before the header's end and clear it when it comes after.
+  task automatic reject_at_header_end(input string name, input int unsigned flags, input int header_length,
+                                      input int at_y = -1);
+    byte unsigned header[$];
+    byte unsigned head[$];
+    byte unsigned tail[$];
+    int starts_before;
+    for (int clear_at = header_length - 1; clear_at <= header_length; clear_at++) begin
+      starts_before = starts;
+      split_dict(610, '{}, flags, 1, 1, 6, clear_at, header, head, tail, at_y);
+      send_stream({header, head}, 256);
+      send_config(8'h00, 8'h02);
+      send_stream(tail, 256);
+      drain();
+      check(stat_error == (clear_at < header_length) && starts == starts_before,
+            $sformatf("%s: CLEAR_ERROR after %0d of %0d data header bytes leaves stat_error=%b", name, clear_at,
+                      header_length, stat_error));
+      clear_error();
+    end
+  endtask
+
   byte unsigned stream[$];
   byte unsigned body[$];
   int unsigned refs[$];
@@ -557,7 +601,7 @@ module tb_parser;
       clear_error();
     end
     body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 1, 2047);
-    expect_reject("input plus new over 2048", body, '{1}, 1);
+    expect_reject("input plus new over 2048", body, '{1}, 0);
     send_config(8'h00, 8'h03);
     drain();
     check(!stat_full && !stat_error, "CLEAR_STORE clears stat_full");
@@ -831,6 +875,107 @@ module tb_parser;
     plain_dict(81, '{}, 1, 1, 2);
     drain();
     check(freq_codes[freq_codes.size() - 1] == 4'd1 && !stat_error, "after reset the table is empty and parsing restarts");
+
+    // --- checks in their order: the first failure decides, and only want of space sets stat_full
+    send_config(8'h00, 8'h01);
+    drain();
+    next_entry = 0;
+    body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 0, 2049);
+    expect_reject("2049 new symbols on an empty store", body, '{}, 0);
+    body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 0, 32'hFFFF_FFFF);
+    expect_reject("SDNUMNEWSYMS 0xFFFFFFFF", body, '{}, 0);
+    body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 1100, 1);
+    expect_reject("unknown referred-to segment with 1100 exports", body, '{77}, 0);
+    body.delete(); dict_header(body, 16'h0500, 3, -1, no_rat, 1100, 1);
+    expect_reject("context used with 1100 exports", body, '{}, 0);
+    body.delete(); dict_header(body, PLAIN_FLAGS, 3, -1, no_rat, 1100, 1);
+    begin
+      byte unsigned s[$];
+      int starts_before;
+      starts_before = starts;
+      segment_header(s, 502, 0, 1'b0, '{1, 2, 3, 4, 5}, 1'b1, body.size());
+      s = {s, body};
+      send_stream(s, 256);
+      drain();
+      check(stat_error && !stat_full && starts == starts_before, "five referred-to segments with 1100 exports: stat_error alone");
+      clear_error();
+    end
+
+    // --- flags, AT and RT checks act at the end of the data header
+    reject_at_header_end("bit 8 of the flags", 16'h0D00, 12);
+    reject_at_header_end("SDHUFF", 16'h0401, 10);
+    reject_at_header_end("SDHUFF with refinement AT", 16'h0403, 14);
+    reject_at_header_end("SDTEMPLATE 0", 16'h0000, 18);
+    reject_at_header_end("SDTEMPLATE 0 with refinement AT", 16'h0002, 22);
+    reject_at_header_end("A1Y -3", PLAIN_FLAGS, 12, -3);
+    reject_at_header_end("RA1Y 0 RA1X 0", 16'h0402, 16);
+    begin
+      byte unsigned header[$];
+      byte unsigned head[$];
+      byte unsigned tail[$];
+      int count_before;
+      count_before = freq_codes.size();
+      split_dict(611, '{}, 16'h0D00, 1, 1, 20, 3, header, head, tail);
+      send_stream({header, head}, 256);
+      send_fetch(611, 0);
+      send_config(8'h00, 8'h02);
+      send_stream(tail, 256);
+      drain();
+      check(stat_error && freq_codes.size() == count_before + 1 && last_code() == 4'd4,
+            $sformatf("bit 8 of the flags: a fetch from inside the data header gets code %0d, stat_error=%b", last_code(),
+                      stat_error));
+      clear_error();
+    end
+
+    // --- a segment number that a stored dictionary already has
+    begin
+      byte unsigned header[$];
+      byte unsigned head[$];
+      byte unsigned tail[$];
+      int starts_before;
+      int count_before;
+      plain_dict(1, '{}, 2, 1, 2);
+      drain();
+      starts_before = starts;
+      count_before = freq_codes.size();
+      split_dict(1, '{}, PLAIN_FLAGS, 3, 1, 4, 5, header, head, tail);
+
+      // a fetch in the page field is answered at once from the stored dictionary
+      send_stream(header[0:header.size() - 6], 256);
+      send_fetch(1, 1);
+      drain();
+      check(freq_codes.size() == count_before + 1 && last_code() == 4'd0 && freq_entries[count_before] == 10'd2,
+            $sformatf("duplicate: a fetch of 1 in its page field gets %0d answers, code %0d",
+                      freq_codes.size() - count_before, last_code()));
+      send_stream({header[header.size() - 5:header.size() - 1], head, tail}, 256);
+      send_fetch(1, 1);
+      drain();
+      check(stat_error && !stat_full && starts == starts_before, "duplicate segment number: rejected with stat_error alone");
+      check(freq_codes.size() == count_before + 2 && last_code() == 4'd0 && freq_entries[count_before + 1] == 10'd2,
+            $sformatf("duplicate: a fetch of 1 after it gets code %0d from the stored one", last_code()));
+      clear_error();
+
+      // a fetch in its data header waits for it and gets code 4
+      count_before = freq_codes.size();
+      send_stream({header, head}, 256);
+      send_fetch(1, 0);
+      send_stream(tail, 256);
+      drain();
+      check(stat_error && starts == starts_before && freq_codes.size() == count_before + 1 && last_code() == 4'd4,
+            $sformatf("duplicate: a fetch of 1 in its data header gets code %0d", last_code()));
+      clear_error();
+      for (int i = 2; i <= 16; i++) begin
+        plain_dict(i, '{}, 1, 1, 1);
+        drain();
+      end
+      check(!stat_error && !stat_full && starts == starts_before + 15, "sixteen dictionaries stored beside a duplicate");
+      plain_dict(17, '{}, 1, 1, 1);
+      drain();
+      check(stat_error && stat_full, "the seventeenth is refused");
+      send_config(8'h00, 8'h03);
+      drain();
+      next_entry = 0;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
