@@ -118,6 +118,7 @@ module sdd_parser
   logic seg_take;
   logic seg_ready;
   logic clear_pending;
+  logic clear_after_dict;
 
   // ---------------------------------------------------------------------------
   // dictionary table
@@ -369,6 +370,7 @@ module sdd_parser
 
   logic       fetch_waited;
   logic       fetch_behind_clear;
+  logic       fetch_behind_drop;
   logic       fetch_hit;
   logic       fetch_live;
   logic       freq_issue;
@@ -376,18 +378,20 @@ module sdd_parser
   logic       freq_accepted;
 
   assign fetch_key_select = (fetch_state != F_IDLE) || ((packet_state == P_FETCH) && fetch_bytes[2]);
-  // A fetch that arrives behind a waiting CLEAR_STORE sees the store as
-  // already empty. Holding it back instead could deadlock, because the decode
-  // that the clear waits for may need segment bytes queued behind the fetch.
-  // A fetch that was already waiting when the clear came is ahead of it and
-  // is answered from the table, so we note the clear at the fetch's last byte.
+  // A fetch that arrives behind a waiting CLEAR_STORE sees the store as already
+  // empty, and one that names the dictionary the clear waits for gets code 4 at
+  // once, because the clear drops that dictionary. A fetch of a dictionary whose
+  // segment header ends after the clear waits for it as usual, and the clear
+  // acts meanwhile. The clear is noted at the fetch's last byte, so a fetch that
+  // was already waiting when it came is answered from the table. A fetch that
+  // waited on a duplicate gets code 4 although its number is stored.
   assign fetch_hit = found_hit && !fetch_behind_clear && !(fetch_waited && seg_duplicate);
-  assign fetch_live = found_live && !fetch_behind_clear;
+  assign fetch_live = found_live && !fetch_behind_drop;
   assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
 
   always_comb begin
     if (!fetch_hit) begin
-      resolved_code = fetch_waited ? RESP_REJECTED : RESP_NO_DICT;
+      resolved_code = (fetch_waited || found_live) ? RESP_REJECTED : RESP_NO_DICT;
     end else if (fetch_index < {4'd0, found_count}) begin
       resolved_code = RESP_OK;
     end else begin
@@ -400,12 +404,14 @@ module sdd_parser
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
       fetch_behind_clear <= 1'b0;
+      fetch_behind_drop <= 1'b0;
       freq_valid <= 1'b0;
       freq_accepted <= 1'b0;
     end else if (quiesce) begin
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
       fetch_behind_clear <= 1'b0;
+      fetch_behind_drop <= 1'b0;
       freq_valid <= 1'b0;
       freq_accepted <= 1'b0;
     end else begin
@@ -418,10 +424,15 @@ module sdd_parser
           fetch_waited <= 1'b0;
           if (fetch_received) begin
             fetch_state <= F_RESOLVE;
-            fetch_behind_clear <= clear_pending;
+            fetch_behind_clear <= clear_pending || clear_after_dict;
+            fetch_behind_drop <= clear_after_dict;
           end
         end
         F_RESOLVE: begin
+          // keeps code 4 for a fetch of a dropped dictionary while the store holds it back
+          if (found_live) begin
+            fetch_waited <= 1'b1;
+          end
           if (fetch_live) begin
             fetch_state <= F_WAIT;
             fetch_waited <= 1'b1;
@@ -431,6 +442,9 @@ module sdd_parser
           end
         end
         default: begin
+          if (!clear_pending) begin
+            fetch_behind_clear <= 1'b0;
+          end
           if (!fetch_live) begin
             fetch_state <= F_RESOLVE;
           end
@@ -1149,12 +1163,22 @@ module sdd_parser
   // decode ownership, table updates, clears and status
 
   logic clear_now;
+  logic clear_store;
+  logic clear_late;
+  logic dict_after_header;
   logic quiesce_rise;
 
   assign quiesce_rise = quiesce && !quiesce_seen;
   assign table_insert = dec_done && dec_ok && dec_outstanding;
+  // A CLEAR_STORE after a dictionary's segment header waits in clear_after_dict until that
+  // dictionary ends, then becomes pending. A pending clear comes before the dictionary in
+  // progress, so it need not wait for a fetch that waits on that dictionary.
+  assign dict_after_header = is_dict && (data_header_state || (seg_state == S_CHECK) || (seg_state == S_DATA));
+  assign clear_store = config_act && byte_data[0];
+  assign clear_late = clear_store && dict_after_header && !resync;
   assign clear_now = clear_pending && !dec_start && !dec_busy && !dec_outstanding && !fetch_busy
-                     && (fetch_state == F_IDLE) && !freq_valid && !freq_accepted;
+                     && ((fetch_state == F_IDLE) || ((fetch_state == F_WAIT) && found_live && seg_live))
+                     && !freq_valid && !freq_accepted;
   assign table_clear = clear_now || mbist_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1163,6 +1187,7 @@ module sdd_parser
       dec_outstanding <= 1'b0;
       dec_abort <= 1'b0;
       clear_pending <= 1'b0;
+      clear_after_dict <= 1'b0;
       store_clear <= 1'b0;
       stat_error <= 1'b0;
       stat_full <= 1'b0;
@@ -1181,10 +1206,18 @@ module sdd_parser
 
       if (quiesce) begin
         clear_pending <= 1'b0;
-      end else if (config_act && byte_data[0]) begin
+      end else if ((clear_store && !clear_late) || (clear_after_dict && !dict_after_header)) begin
         clear_pending <= 1'b1;
       end else if (clear_now) begin
         clear_pending <= 1'b0;
+      end
+
+      if (quiesce) begin
+        clear_after_dict <= 1'b0;
+      end else if (clear_late) begin
+        clear_after_dict <= 1'b1;
+      end else if (!dict_after_header) begin
+        clear_after_dict <= 1'b0;
       end
 
       if (packet_error || seg_error || overflow || (dec_done && dec_outstanding && !dec_ok)) begin
@@ -1231,8 +1264,8 @@ module sdd_parser
 
   always_comb begin
     case (seg_state)
-      S_NUM, S_FLAGS, S_SKIP, S_DEAD: parse_busy = clear_pending;
-      default: parse_busy = is_dict || clear_pending;
+      S_NUM, S_FLAGS, S_SKIP, S_DEAD: parse_busy = clear_pending || clear_after_dict;
+      default: parse_busy = is_dict || clear_pending || clear_after_dict;
     endcase
   end
 

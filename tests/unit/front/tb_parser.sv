@@ -927,6 +927,70 @@ module tb_parser;
       clear_error();
     end
 
+    // --- fetches behind a waiting CLEAR_STORE
+    begin
+      byte unsigned header[$];
+      byte unsigned head[$];
+      byte unsigned tail[$];
+      int count_before;
+      int starts_before;
+      int clears_before;
+      plain_dict(130, '{}, 2, 1, 2);
+      drain();
+      count_before = freq_codes.size();
+      starts_before = starts;
+      clears_before = store_clears;
+      @(negedge clk);
+      fetch_busy = 1'b1;
+      send_fetch(130, 0);
+      send_fetch(130, 1);
+      send_fetch(130, 0);
+      send_config(8'h00, 8'h01);
+      send_fetch(130, 1);
+      split_dict(131, '{}, PLAIN_FLAGS, 2, 1, 4, 5, header, head, tail);
+      send_stream({header, head}, 256);
+      send_fetch(131, 0);
+      send_stream(tail, 256);
+      send_fetch(131, 1);
+      drain(300);
+      check(store_clears == clears_before && starts == starts_before, "the clear and the dictionary behind it wait");
+      @(negedge clk);
+      fetch_busy = 1'b0;
+      next_entry = 0;
+      drain();
+      check(store_clears == clears_before + 1 && starts == starts_before + 1, "the clear acts, then the dictionary decodes");
+      check(freq_codes.size() == count_before + 6, $sformatf("six answers, %0d given", freq_codes.size() - count_before));
+      if (freq_codes.size() == count_before + 6) begin
+        check(freq_codes[count_before] == 4'd0 && freq_codes[count_before + 1] == 4'd0
+              && freq_codes[count_before + 2] == 4'd0 && freq_codes[count_before + 3] == 4'd1,
+              "fetches ahead of the clear answered from the table, the one behind it with code 1");
+        check(freq_codes[count_before + 4] == 4'd0 && freq_entries[count_before + 4] == 10'd1
+              && freq_codes[count_before + 5] == 4'd0 && freq_entries[count_before + 5] == 10'd2,
+              $sformatf("fetches of the dictionary behind the clear: codes %0d and %0d, entries %0d and %0d",
+                        freq_codes[count_before + 4], freq_codes[count_before + 5], freq_entries[count_before + 4],
+                        freq_entries[count_before + 5]));
+      end
+
+      // behind a clear that waits for the dictionary in progress: code 4, and the dictionary is dropped
+      count_before = freq_codes.size();
+      starts_before = starts;
+      split_dict(132, '{}, PLAIN_FLAGS, 1, 1, 4, 2, header, head, tail);
+      send_stream({header, head}, 256);
+      send_config(8'h00, 8'h01);
+      send_fetch(132, 0);
+      send_stream(tail, 256);
+      send_fetch(131, 0);
+      drain();
+      send_fetch(132, 0);
+      drain();
+      check(starts == starts_before + 1 && store_clears == clears_before + 2 && freq_codes.size() == count_before + 3
+            && freq_codes[count_before] == 4'd4 && freq_codes[count_before + 1] == 4'd1 && last_code() == 4'd1,
+            $sformatf("fetches behind a clear that waits for dictionary 132: %0d answers, codes %0d, %0d and %0d",
+                      freq_codes.size() - count_before, freq_codes[count_before], freq_codes[count_before + 1],
+                      last_code()));
+      next_entry = 0;
+    end
+
     // --- a segment number that a stored dictionary already has
     begin
       byte unsigned header[$];
@@ -975,6 +1039,158 @@ module tb_parser;
       send_config(8'h00, 8'h03);
       drain();
       next_entry = 0;
+    end
+
+    // --- CLEAR_STORE against a dictionary in progress
+    begin
+      byte unsigned header[$];
+      byte unsigned head[$];
+      byte unsigned tail[$];
+      int starts_before;
+      int clears_before;
+      int count_before;
+
+      // between the segment header and the coded data, no fetch: decoded, then dropped
+      clears_before = store_clears;
+      starts_before = starts;
+      split_dict(122, '{}, PLAIN_FLAGS, 1, 1, 4, 6, header, head, tail);
+      send_stream({header, head}, 256);
+      send_config(8'h00, 8'h01);
+      send_stream(tail, 256);
+      send_fetch(122, 0);
+      drain();
+      check(starts == starts_before + 1 && last_code() == 4'd1 && store_clears == clears_before + 1,
+            $sformatf("clear inside the data header: the dictionary decodes and is dropped (fetch code %0d)", last_code()));
+      next_entry = 0;
+
+      // one clear held in the segment header, another after it: the dictionary decodes between them
+      starts_before = starts;
+      @(negedge clk);
+      fetch_busy = 1'b1;
+      split_dict(126, '{}, PLAIN_FLAGS, 1, 1, 4, 0, header, head, tail);
+      send_stream(header[0:header.size() - 4], 256);
+      send_config(8'h00, 8'h01);
+      send_stream(header[header.size() - 3:header.size() - 1], 256);
+      send_config(8'h00, 8'h01);
+      send_stream(tail, 256);
+      drain();
+      check(starts == starts_before && store_clears == clears_before + 1, "both clears wait for the fetch port");
+      @(negedge clk);
+      fetch_busy = 1'b0;
+      drain();
+      send_fetch(126, 0);
+      drain();
+      check(starts == starts_before + 1 && store_clears == clears_before + 3 && last_code() == 4'd1 && !parse_busy,
+            $sformatf("two clears around a segment header: %0d clears, %0d decodes, fetch code %0d",
+                      store_clears - clears_before - 1, starts - starts_before, last_code()));
+      next_entry = 0;
+
+      // after the segment header, with a fetch of the dictionary waiting: decoded, answered, dropped
+      plain_dict(120, '{}, 2, 1, 2);
+      drain();
+      starts_before = starts;
+      clears_before = store_clears;
+      count_before = freq_codes.size();
+      split_dict(121, '{120}, PLAIN_FLAGS, 1, 1, 4, 0, header, head, tail);
+      send_stream(header, 256);
+      send_fetch(121, 0);
+      send_config(8'h00, 8'h01);
+      send_stream(tail, 256);
+      drain();
+      check(starts == starts_before + 1 && freq_codes.size() == count_before + 1 && last_code() == 4'd0
+            && freq_entries[count_before] == 10'(next_entry - 1),
+            $sformatf("clear after a segment header with a fetch waiting: %0d decodes, %0d answers, code %0d",
+                      starts - starts_before, freq_codes.size() - count_before, last_code()));
+      check(store_clears == clears_before + 1 && !parse_busy, "the clear acts after that dictionary");
+      send_fetch(120, 0);
+      send_fetch(121, 0);
+      drain();
+      check(freq_codes.size() == count_before + 3 && freq_codes[count_before + 1] == 4'd1 && last_code() == 4'd1,
+            "the clear drops both dictionaries");
+      next_entry = 0;
+
+      // inside the segment header, with a fetch of the dictionary ahead of the clear: the clear comes first
+      plain_dict(123, '{}, 1, 1, 2);
+      drain();
+      starts_before = starts;
+      count_before = freq_codes.size();
+      split_dict(124, '{123}, PLAIN_FLAGS, 1, 1, 4, 0, header, head, tail);
+      send_stream(header[0:header.size() - 4], 256);
+      send_fetch(124, 0);
+      send_config(8'h00, 8'h01);
+      send_stream({header[header.size() - 3:header.size() - 1], tail}, 256);
+      drain();
+      check(store_clears == clears_before + 2 && starts == starts_before && stat_error && last_code() == 4'd4,
+            $sformatf("clear inside a segment header: its referred-to dictionary is gone (fetch code %0d)", last_code()));
+      clear_error();
+      next_entry = 0;
+      split_dict(125, '{}, PLAIN_FLAGS, 1, 1, 4, 0, header, head, tail);
+      send_stream(header[0:header.size() - 4], 256);
+      send_fetch(125, 0);
+      send_config(8'h00, 8'h01);
+      send_stream({header[header.size() - 3:header.size() - 1], tail}, 256);
+      send_fetch(125, 0);
+      drain();
+      check(store_clears == clears_before + 3 && starts == starts_before + 1 && !stat_error
+            && freq_codes.size() == count_before + 3 && freq_codes[count_before + 1] == 4'd0 && last_code() == 4'd0,
+            "clear inside a segment header acts first, and the dictionary is stored after it");
+      next_entry = 0;
+    end
+
+    // --- one FETCH and one CLEAR_STORE at random places in a dictionary segment: never a hang
+    begin
+      byte unsigned header[$];
+      byte unsigned head[$];
+      byte unsigned tail[$];
+      byte unsigned whole[$];
+      int fetch_at;
+      int clear_at;
+      int count_before;
+      int clears_before;
+      int starts_before;
+      bit early;
+      logic [3:0] expected;
+      int misses = 0;
+      for (int trial = 0; trial < 80; trial++) begin
+        split_dict(140, '{}, PLAIN_FLAGS, 1, 1, 6, 0, header, head, tail);
+        whole = {header, tail};
+        fetch_at = $urandom_range(0, whole.size() - 1);
+        clear_at = $urandom_range(0, whole.size());
+        early = (clear_at < header.size());
+        if (fetch_at < 6) expected = 4'd1;
+        else if (!early && (fetch_at > clear_at)) expected = 4'd4;
+        else expected = 4'd0;
+        count_before = freq_codes.size();
+        clears_before = store_clears;
+        starts_before = starts;
+        for (int i = 0; i <= whole.size(); i++) begin
+          if (i == fetch_at) send_fetch(140, 0);
+          if (i == clear_at) send_config(8'h00, 8'h01);
+          if (i < whole.size()) begin
+            feed.push_back(8'h01);
+            feed.push_back(8'h00);
+            feed.push_back(whole[i]);
+          end
+        end
+        drain(4000);
+        send_fetch(140, 0);
+        drain();
+        if (feed.size() != 0 || parse_busy || store_clears != clears_before + 1 || starts != starts_before + 1
+            || freq_codes.size() != count_before + 2 || freq_codes[count_before] != expected
+            || last_code() != (early ? 4'd0 : 4'd1)) begin
+          misses++;
+          $display("trial %0d: fetch after %0d, clear after %0d of %0d bytes (header %0d): %0d bytes left, %0d clears, %0d answers, codes %0d and %0d",
+                   trial, fetch_at, clear_at, whole.size(), header.size(), feed.size(), store_clears - clears_before,
+                   freq_codes.size() - count_before, freq_codes[count_before], last_code());
+          if (feed.size() != 0) break;
+        end
+        if (early) begin
+          send_config(8'h00, 8'h01);
+          drain();
+        end
+        next_entry = 0;
+      end
+      check(misses == 0, $sformatf("FETCH and CLEAR_STORE at random places: %0d of the trials missed", misses));
     end
 
     if (errors == 0) begin
