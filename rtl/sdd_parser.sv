@@ -99,6 +99,7 @@ module sdd_parser
     S_DRAT,
     S_DEX,
     S_DNEW,
+    S_DREST,
     S_CHECK,
     S_DATA,
     S_DEAD
@@ -118,6 +119,7 @@ module sdd_parser
   logic seg_take;
   logic seg_ready;
   logic clear_pending;
+  logic clear_after_dict;
 
   // ---------------------------------------------------------------------------
   // dictionary table
@@ -143,6 +145,7 @@ module sdd_parser
   logic                  lookup_live;
   logic                  seg_live;
   logic [31:0]           seg_num;
+  logic                  seg_duplicate;
 
   logic                  found_hit;
   logic [3:0]            found_slot;
@@ -368,6 +371,7 @@ module sdd_parser
 
   logic       fetch_waited;
   logic       fetch_behind_clear;
+  logic       fetch_behind_drop;
   logic       fetch_hit;
   logic       fetch_live;
   logic       freq_issue;
@@ -375,19 +379,21 @@ module sdd_parser
   logic       freq_accepted;
 
   assign fetch_key_select = (fetch_state != F_IDLE) || ((packet_state == P_FETCH) && fetch_bytes[2]);
-  // A fetch that arrives behind a waiting CLEAR_STORE sees the store as
-  // already empty. Holding it back instead could deadlock, because the decode
-  // that the clear waits for may need segment bytes queued behind the fetch.
-  // A fetch that was already waiting when the clear came is ahead of it and
-  // is answered from the table, so we note the clear at the fetch's last byte.
-  assign fetch_hit = found_hit && !fetch_behind_clear;
-  assign fetch_live = found_live && !fetch_behind_clear;
+  // A fetch that arrives behind a waiting CLEAR_STORE sees the store as already
+  // empty, and one that names the dictionary the clear waits for gets code 4 at
+  // once, because the clear drops that dictionary. A fetch of a dictionary whose
+  // segment header ends after the clear waits for it as usual, and the clear
+  // acts meanwhile. The clear is noted at the fetch's last byte, so a fetch that
+  // was already waiting when it came is answered from the table. A fetch that
+  // waited on a duplicate gets code 4 although its number is stored.
+  assign fetch_hit = found_hit && !fetch_behind_clear && !(fetch_waited && seg_duplicate);
+  assign fetch_live = found_live && !fetch_behind_drop;
   assign freq_issue = (fetch_state == F_RESOLVE) && !fetch_live && (!freq_valid || freq_ready);
   assign fetch_pending = (fetch_state != F_IDLE) || freq_valid;
 
   always_comb begin
     if (!fetch_hit) begin
-      resolved_code = fetch_waited ? RESP_REJECTED : RESP_NO_DICT;
+      resolved_code = (fetch_waited || found_live) ? RESP_REJECTED : RESP_NO_DICT;
     end else if (fetch_index < {4'd0, found_count}) begin
       resolved_code = RESP_OK;
     end else begin
@@ -400,12 +406,14 @@ module sdd_parser
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
       fetch_behind_clear <= 1'b0;
+      fetch_behind_drop <= 1'b0;
       freq_valid <= 1'b0;
       freq_accepted <= 1'b0;
     end else if (quiesce) begin
       fetch_state <= F_IDLE;
       fetch_waited <= 1'b0;
       fetch_behind_clear <= 1'b0;
+      fetch_behind_drop <= 1'b0;
       freq_valid <= 1'b0;
       freq_accepted <= 1'b0;
     end else begin
@@ -418,10 +426,15 @@ module sdd_parser
           fetch_waited <= 1'b0;
           if (fetch_received) begin
             fetch_state <= F_RESOLVE;
-            fetch_behind_clear <= clear_pending;
+            fetch_behind_clear <= clear_pending || clear_after_dict;
+            fetch_behind_drop <= clear_after_dict;
           end
         end
         F_RESOLVE: begin
+          // keeps code 4 for a fetch of a dropped dictionary while the store holds it back
+          if (found_live) begin
+            fetch_waited <= 1'b1;
+          end
           if (fetch_live) begin
             fetch_state <= F_WAIT;
             fetch_waited <= 1'b1;
@@ -431,6 +444,9 @@ module sdd_parser
           end
         end
         default: begin
+          if (!clear_pending) begin
+            fetch_behind_clear <= 1'b0;
+          end
           if (!fetch_live) begin
             fetch_state <= F_RESOLVE;
           end
@@ -476,6 +492,10 @@ module sdd_parser
   logic        ref_over;
   logic        ref_missing;
   logic        cleared_in_header;
+  logic        number_tag_valid;
+  logic        number_found_valid;
+  logic        header_reject;
+  logic [4:0]  rest_left;
   logic [1:0]  ref_size_left;
   logic        ref_tag_valid;
   logic [1:0]  ref_tag_index;
@@ -498,6 +518,7 @@ module sdd_parser
   logic        rat_reject;
   logic        check_ready;
   logic        check_full;
+  logic        check_error;
   logic        check_reject;
   logic [14:0] symbols_in_new;
   logic [14:0] entries_needed;
@@ -517,11 +538,12 @@ module sdd_parser
   assign entries_needed = {2'd0, num_ex} + {2'd0, num_new} + {4'd0, entries_used};
   assign check_ready = !clear_pending && !dec_busy && !dec_outstanding && !ref_tag_valid && !ref_found_valid;
   assign check_full = (entries_needed > 15'(INDEX_ENTRIES)) || (dict_count == 5'(DICT_SLOTS));
-  assign check_reject = check_full || ref_over || ref_missing || (symbols_in_new > 15'(MAX_SYMBOLS))
-                        || (cleared_in_header && (ref_index != 3'd0));
+  assign check_error = header_reject || ref_over || ref_missing || (cleared_in_header && (ref_index != 3'd0))
+                       || seg_duplicate || (symbols_in_new > 15'(MAX_SYMBOLS));
+  assign check_reject = check_error || check_full;
 
   assign data_header_state = (seg_state == S_DFLAGS) || (seg_state == S_DAT) || (seg_state == S_DRAT)
-                             || (seg_state == S_DEX) || (seg_state == S_DNEW);
+                             || (seg_state == S_DEX) || (seg_state == S_DNEW) || (seg_state == S_DREST);
   assign data_truncated = data_header_state && (remaining == 32'd0) && !quiesce;
   assign cb_full = cb_valid && !cb_ready;
 
@@ -530,15 +552,18 @@ module sdd_parser
       S_CHECK: seg_ready = 1'b0;
       S_DATA: seg_ready = (remaining != 32'd0) && !cb_full;
       S_SKIP: seg_ready = (remaining != 32'd0);
-      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: seg_ready = (remaining != 32'd0);
+      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST: seg_ready = (remaining != 32'd0);
       default: seg_ready = 1'b1;
     endcase
   end
 
-  // the dictionary in progress can be named by a fetch once its referred-to segments are read
+  // The dictionary in progress can be named by a fetch once its referred-to segments are read.
+  // A duplicate number waits for the end of the segment header, and until then the stored
+  // dictionary answers.
   always_comb begin
     case (seg_state)
-      S_PAGE, S_LENGTH, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_CHECK, S_DATA: live_state = 1'b1;
+      S_PAGE, S_LENGTH: live_state = !seg_duplicate;
+      S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST, S_CHECK, S_DATA: live_state = 1'b1;
       default: live_state = 1'b0;
     endcase
   end
@@ -559,6 +584,7 @@ module sdd_parser
       ref_over <= 1'b0;
       ref_tag_valid <= 1'b0;
       ref_tag_index <= '0;
+      header_reject <= 1'b0;
       seg_error <= 1'b0;
       seg_full_error <= 1'b0;
       dec_start <= 1'b0;
@@ -592,6 +618,7 @@ module sdd_parser
               field_first <= 1'b1;
               ref_index <= '0;
               ref_over <= 1'b0;
+              header_reject <= 1'b0;
             end
           end
 
@@ -706,8 +733,8 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd1;
               if (flags_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
+                seg_state <= S_DREST;
+                header_reject <= 1'b1;
               end else begin
                 seg_state <= S_DAT;
               end
@@ -724,9 +751,9 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd3;
               if (at_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
-              end else if (dec_refagg && !dec_rtemplate) begin
+                header_reject <= 1'b1;
+              end
+              if (dec_refagg && !dec_rtemplate) begin
                 seg_state <= S_DRAT;
               end else begin
                 seg_state <= S_DEX;
@@ -744,11 +771,9 @@ module sdd_parser
               field_first <= 1'b1;
               field_left <= 2'd3;
               if (rat_reject) begin
-                seg_state <= S_SKIP;
-                seg_error <= 1'b1;
-              end else begin
-                seg_state <= S_DEX;
+                header_reject <= 1'b1;
               end
+              seg_state <= S_DEX;
             end
           end
 
@@ -777,12 +802,25 @@ module sdd_parser
             end
           end
 
+          S_DREST: begin
+            if (data_truncated) begin
+              seg_state <= S_NUM;
+              field_left <= 2'd3;
+              field_first <= 1'b1;
+              seg_error <= 1'b1;
+            end else if (seg_take && (rest_left == 5'd0)) begin
+              field_first <= 1'b1;
+              seg_state <= S_CHECK;
+            end
+          end
+
+          // the first failing check decides, and only the last one sets stat_full
           S_CHECK: begin
             if (check_ready) begin
               if (check_reject) begin
                 seg_state <= S_SKIP;
                 seg_error <= 1'b1;
-                seg_full_error <= check_full;
+                seg_full_error <= !check_error;
               end else begin
                 seg_state <= S_DATA;
                 dec_start <= 1'b1;
@@ -850,7 +888,7 @@ module sdd_parser
             remaining <= field_value;
           end
         end
-        S_SKIP, S_DATA, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW: begin
+        S_SKIP, S_DATA, S_DFLAGS, S_DAT, S_DRAT, S_DEX, S_DNEW, S_DREST: begin
           remaining <= remaining - 1'b1;
         end
         default: begin
@@ -963,6 +1001,22 @@ module sdd_parser
     end
   end
 
+  // Rejected flags leave the AT fields unchecked, but the data header still ends where T.88
+  // puts it (no AT bytes with SDHUFF, eight with SDTEMPLATE 0), because the checks act there.
+  logic [4:0] rest_at;
+  logic [4:0] rest_rat;
+
+  assign rest_at = field_value[0] ? 5'd0 : (field_value[11:10] == 2'd0) ? 5'd8 : 5'd2;
+  assign rest_rat = (field_value[1] && !field_value[12]) ? 5'd4 : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (field_done && (seg_state == S_DFLAGS)) begin
+      rest_left <= rest_at + rest_rat + 5'd7;
+    end else if (seg_take && (seg_state == S_DREST)) begin
+      rest_left <= rest_left - 1'b1;
+    end
+  end
+
   always_ff @(posedge at_clk) begin
     if (at_load) begin
       dec_at_x <= field[7:0];
@@ -1005,15 +1059,27 @@ module sdd_parser
   assign header_start = seg_take && (seg_state == S_NUM) && (field_left == 2'd3);
   assign total_load = header_start || (ref_found_valid && found_hit);
 
+  // The segment number goes through the comparator on the edge after its last byte, as a
+  // referred-to number does, and a clear after that lookup undoes a duplicate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_found_valid <= 1'b0;
       ref_found_index <= '0;
       ref_missing <= 1'b0;
       cleared_in_header <= 1'b0;
+      number_tag_valid <= 1'b0;
+      number_found_valid <= 1'b0;
+      seg_duplicate <= 1'b0;
     end else begin
       ref_found_valid <= ref_tag_valid;
       ref_found_index <= ref_tag_index;
+      number_tag_valid <= seg_num_load;
+      number_found_valid <= number_tag_valid && !table_clear;
+      if (table_clear) begin
+        seg_duplicate <= 1'b0;
+      end else if (number_found_valid) begin
+        seg_duplicate <= found_hit;
+      end
       if (header_start) begin
         ref_missing <= 1'b0;
         cleared_in_header <= 1'b0;
@@ -1099,12 +1165,22 @@ module sdd_parser
   // decode ownership, table updates, clears and status
 
   logic clear_now;
+  logic clear_store;
+  logic clear_late;
+  logic dict_after_header;
   logic quiesce_rise;
 
   assign quiesce_rise = quiesce && !quiesce_seen;
   assign table_insert = dec_done && dec_ok && dec_outstanding;
+  // A CLEAR_STORE after a dictionary's segment header waits in clear_after_dict until that
+  // dictionary ends, then becomes pending. A pending clear comes before the dictionary in
+  // progress, so it need not wait for a fetch that waits on that dictionary.
+  assign dict_after_header = is_dict && (data_header_state || (seg_state == S_CHECK) || (seg_state == S_DATA));
+  assign clear_store = config_act && byte_data[0];
+  assign clear_late = clear_store && dict_after_header && !resync;
   assign clear_now = clear_pending && !dec_start && !dec_busy && !dec_outstanding && !fetch_busy
-                     && (fetch_state == F_IDLE) && !freq_valid && !freq_accepted;
+                     && ((fetch_state == F_IDLE) || ((fetch_state == F_WAIT) && found_live && seg_live))
+                     && !freq_valid && !freq_accepted;
   assign table_clear = clear_now || mbist_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1113,6 +1189,7 @@ module sdd_parser
       dec_outstanding <= 1'b0;
       dec_abort <= 1'b0;
       clear_pending <= 1'b0;
+      clear_after_dict <= 1'b0;
       store_clear <= 1'b0;
       stat_error <= 1'b0;
       stat_full <= 1'b0;
@@ -1131,10 +1208,18 @@ module sdd_parser
 
       if (quiesce) begin
         clear_pending <= 1'b0;
-      end else if (config_act && byte_data[0]) begin
+      end else if ((clear_store && !clear_late) || (clear_after_dict && !dict_after_header)) begin
         clear_pending <= 1'b1;
       end else if (clear_now) begin
         clear_pending <= 1'b0;
+      end
+
+      if (quiesce) begin
+        clear_after_dict <= 1'b0;
+      end else if (clear_late) begin
+        clear_after_dict <= 1'b1;
+      end else if (!dict_after_header) begin
+        clear_after_dict <= 1'b0;
       end
 
       if (packet_error || seg_error || overflow || (dec_done && dec_outstanding && !dec_ok)) begin
@@ -1181,8 +1266,8 @@ module sdd_parser
 
   always_comb begin
     case (seg_state)
-      S_NUM, S_FLAGS, S_SKIP, S_DEAD: parse_busy = clear_pending;
-      default: parse_busy = is_dict || clear_pending;
+      S_NUM, S_FLAGS, S_SKIP, S_DEAD: parse_busy = clear_pending || clear_after_dict;
+      default: parse_busy = is_dict || clear_pending || clear_after_dict;
     endcase
   end
 
