@@ -168,6 +168,8 @@ class SddModel:
         # a CLEAR_ERROR came while the current segment's decode may have been running
         self._clear_error_in_decode = False
         self._recent_rejects = set()
+        # a CLEAR_STORE came after the current dictionary's segment header and waits for its end
+        self._clear_after_segment = False
 
     # store bookkeeping
     def used_entries(self):
@@ -270,11 +272,18 @@ class SddModel:
         if value & CTRL_RESYNC:
             self._resync()
         if value & CTRL_CLEAR_STORE:
-            if self._segment_mode == "dict" or self._pending:
-                raise Unspecified("CLEAR_STORE inside a dictionary segment")
-            self.stored = []
-            self.stat_full = 0
-            self.events.append(("clear_store",))
+            # The dictionary whose segment header has ended is decoded first and then dropped.
+            if self._segment_mode == "dict":
+                self._clear_after_segment = True
+            else:
+                self._clear_store()
+
+    def _clear_store(self):
+        self.stored = []
+        self.stat_full = 0
+        self._full_may_rise = False
+        self._clear_after_segment = False
+        self.events.append(("clear_store",))
 
     def _decode_begun(self):
         return self._data_header_length is not None and len(self._data) >= self._data_header_length
@@ -285,6 +294,8 @@ class SddModel:
                     and len(self._data) > self._data_header_length):
                 raise Unspecified("RESYNC after a dictionary's arithmetic data has begun")
             self._answer_pending(None)
+            if self._clear_after_segment:
+                self._clear_store()
         elif self._decode_may_run:
             raise Unspecified("RESYNC while the last dictionary may still decode")
         self._segment_mode = "header"
@@ -299,6 +310,13 @@ class SddModel:
                 raise Unspecified("fetch of an unknown dictionary inside a segment header")
         if number in self._recent_rejects:
             raise Unspecified("fetch of a rejected dictionary before a wait")
+        if self._clear_after_segment:
+            # behind a waiting clear the store is empty, and the dictionary in progress is dropped
+            if self._segment.number == number:
+                self.responses.append(Response(CODE_REJECTED))
+            else:
+                self.responses.append(Response(CODE_NO_DICT))
+            return
         if (self._segment_mode == "dict" and self._segment.number == number):
             after = (self._data_header_length is not None
                      and len(self._data) >= self._data_header_length)
@@ -396,12 +414,16 @@ class SddModel:
             self._error_may_rise = reject.during_decode
             self._recent_rejects.add(segment.number)
             self._answer_pending(None)
+            if self._clear_after_segment:
+                self._clear_store()
             return
         self.stored.append(stored)
         self.history.append(stored)
         self.events.append(("stored", segment.number, len(stored.new_symbols),
                             len(stored.exports)))
         self._answer_pending(stored)
+        if self._clear_after_segment:
+            self._clear_store()
 
     def _decode(self, segment, data):
         header = parse_dictionary_header(data)

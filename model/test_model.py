@@ -380,6 +380,38 @@ def test_clear_error_timing():
     assert flags(model) == (0, 0) and len(model.stored) == 1
 
 
+def test_clear_store_inside_a_dictionary_segment():
+    rng = random.Random(12)
+    first, _ = stored_dictionary_actions(rng, number=1)
+    raw, _ = dictionary_segment(base_dictionary(rng, number=2), [])
+    header = len(segment_header(2, 0, [], 0))
+
+    # after the segment header: the dictionary decodes, the fetch ahead is answered, then both go
+    actions = (first + packets(raw[:header]) + fetch(2, 0) + config(0x01) + packets(raw[header:])
+               + fetch(2, 0) + fetch(1, 0) + [("end",)])
+    model = SddModel().run(actions)
+    assert model.codes() == [0, 1, 1] and model.stored == []
+    assert flags(model) == (0, 0)
+
+    # behind that clear, the dictionary in progress answers code 4 and the rest code 1
+    actions = (first + packets(raw[:header]) + config(0x01) + fetch(2, 1) + fetch(1, 0)
+               + packets(raw[header:]) + [("end",)])
+    model = SddModel().run(actions)
+    assert model.codes() == [4, 1] and model.stored == []
+
+    # inside the segment header: the clear acts before the dictionary, which is then stored
+    actions = (first + packets(raw[:header - 1]) + config(0x01) + packets(raw[header - 1:])
+               + fetch(1, 0) + fetch(2, 0) + [("end",)])
+    model = SddModel().run(actions)
+    assert model.codes() == [1, 0] and [d.number for d in model.stored] == [2]
+
+    # a RESYNC drops the dictionary and the waiting clear then empties the store
+    actions = (first + packets(raw[:header + 4]) + config(0x01) + config(0x04)
+               + fetch(1, 0) + [("end",)])
+    model = SddModel().run(actions)
+    assert model.codes() == [1] and model.stored == []
+
+
 def test_resync_and_pending_fetch():
     rng = random.Random(6)
     raw, _ = dictionary_segment(base_dictionary(rng), [])
