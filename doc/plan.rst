@@ -551,7 +551,10 @@ Status
 ~~~~~~
 
 ``stat_busy`` is the parser's segment in progress, ``dec_busy`` or a waiting
-CLEAR_STORE. ``stat_fetch`` is ``fetch_busy``. ``stat_error`` and
+CLEAR_STORE. ``stat_fetch`` is ``fetch_pending`` (a fetch in the parser, waiting
+on a dictionary in decode or for room in the queue), ``fetch_busy`` or
+``beat_held`` (a beat in the output port's skid buffer), so it stays high until
+the response's last beat has left the chip. ``stat_error`` and
 ``stat_full`` are sticky registers in the parser. Each status pin is driven by
 its own register in ``sdd_core``, placed next to its pad.
 
