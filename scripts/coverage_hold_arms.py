@@ -93,7 +93,7 @@ class Module:
         """
         gates = self.gates()
         header = re.compile(r"\balways_ff\s*@\s*\(\s*posedge\s+([\w\[\]]+)\s*"
-                            r"(?:or\s+(?:negedge|posedge)\s+(\w+)\s*)?\)\s*begin\b")
+                            r"(?:(?:or|,)\s*(?:negedge|posedge)\s+(\w+)\s*)?\)\s*begin\b(?:\s*:\s*\w+)?")
         arms = []
         for block in header.finditer(self.code):
             clock, reset = squeeze(block[1]), block[2]
