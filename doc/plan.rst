@@ -643,7 +643,7 @@ group's always block keeps its ``if`` on the same condition, so a gate held
 open changes nothing. That is how the proofs of ``make formal`` read the
 design, and the unit benches compare each gated unit with an open-gate copy.
 The hold arm of that ``if`` never runs with ``scan_en`` low, and coverage
-leaves those arms out by name.
+leaves out each such arm whose line text occurs once in its module.
 
 An idle-unit gate (``u_idle_gate``, output ``unit_clk``) stops a whole unit.
 The decoder and the blitter have one:

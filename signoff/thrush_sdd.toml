@@ -152,36 +152,45 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain crosses from one cl
 module = "sdd_revision"
 reason = "The IDCODE version bits come from tie cells and are constant by design, because the version is set in metal. The bench reads them through IDCODE."
 
-# Hold arms of clock-gated register groups, written by scripts/coverage_hold_arms.py from the
-# sign-off's uncovered.txt of the RTL at commit 1747fbf
+# Hold arms of clock-gated register groups, written by scripts/coverage_hold_arms.py
 [[coverage.exclude]]
 module = "sdd_blitter"
-text = ["if (index_load) begin", "if (size_load) begin", "if (state == BLIT_SETUP) begin", "if (step_new_valid) begin", "if (step_valid[1]) begin", "if (step_valid[2]) begin", "if (take_agg) begin", "if (take_blit) begin"]
+text = ["if (index_load) begin", "if (size_load) begin", "if (step_new_valid) begin", "if (step_valid[1]) begin", "if (step_valid[2]) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
 module = "sdd_ctx_state"
-text = ["if (fire) begin", "if (hold_load) begin", "if (m_move) begin", "if (req_take) begin"]
+text = ["end else if (sweep_load) begin", "if (hold_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
 module = "sdd_dict_ctrl"
-text = ["if (bitmap_size_load) begin", "if (cur_s_load) begin", "if (decoded_load) begin", "if (entry_base_load) begin", "if (export_end_load) begin", "if (export_index_load) begin", "if (exported_load) begin", "if (first_s_load) begin", "if (height_load) begin", "if (instances_load) begin", "if (offset_x_load) begin", "if (offset_y_load) begin", "if (placed_load) begin", "if (ref_entry_load) begin", "if (reference_load) begin", "if (refine_dh_load) begin", "if (refine_dw_load) begin", "if (segment_load) begin", "if (strip_load) begin", "if (symbol_id_load) begin", "if (width_load) begin"]
+text = ["end else if (result_load) begin", "if (bitmap_size_load) begin", "if (cur_s_load) begin", "if (decoded_load) begin", "if (entry_base_load) begin", "if (export_end_load) begin", "if (export_index_load) begin", "if (exported_load) begin", "if (first_s_load) begin", "if (height_load) begin", "if (instances_load) begin", "if (offset_x_load) begin", "if (offset_y_load) begin", "if (placed_load) begin", "if (ref_entry_load) begin", "if (reference_load) begin", "if (refine_dh_load) begin", "if (refine_dw_load) begin", "if (segment_load) begin", "if (strip_load) begin", "if (symbol_id_load) begin", "if (width_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
 module = "sdd_in_port"
-text = ["if (entry_load) begin"]
+text = ["end else if (advance) begin", "end else if (write_load) begin", "if (entry_load) begin"]
+reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
+
+[[coverage.exclude]]
+module = "sdd_int_decoder"
+text = ["end else if (decision_load) begin", "end else if (request_load) begin"]
+reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
+
+[[coverage.exclude]]
+module = "sdd_mbist"
+text = ["end else if (result_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
 module = "sdd_mq_decoder"
-text = ["if (lookahead_load) begin"]
+text = ["end else if (interval_load) begin", "if (lookahead_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
 module = "sdd_parser"
-text = ["if (at_load) begin", "if (fetch_index_load) begin", "if (fetch_key_load) begin", "if (field_load) begin", "if (first_load) begin", "if (num_ex_load) begin", "if (num_new_load) begin", "if (rat_load) begin", "if (seg_num_load) begin", "if (seg_take) begin", "if (slot_load) begin"]
+text = ["end else if (count_load) begin", "end else if (packet_left_load) begin", "end else if (response_load) begin", "end else if (seg_take) begin", "end else if (total_load) begin", "if (at_load) begin", "if (fetch_index_load) begin", "if (fetch_key_load) begin", "if (field_load) begin", "if (first_load) begin", "if (num_ex_load) begin", "if (num_new_load) begin", "if (rat_load) begin", "if (seg_num_load) begin", "if (slot_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 [[coverage.exclude]]
@@ -191,12 +200,7 @@ reason = "hold arm of a register group whose clock gate opens only on that same 
 
 [[coverage.exclude]]
 module = "sdd_row_buffer"
-text = ["if (load) begin", "if (older_load) begin", "if (ref_load) begin", "if (setup_load) begin"]
-reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
-
-[[coverage.exclude]]
-module = "sdd_store"
-text = ["if (alloc_take) begin", "if (seg_begin) begin"]
+text = ["end else if (mask_load) begin", "if (load) begin", "if (older_load) begin", "if (ref_load) begin"]
 reason = "hold arm of a register group whose clock gate opens only on that same load condition, or with scan_en, which functional runs hold at 0"
 
 # The worse of the two loads: MBIST's first half, in which all twelve SRAMs run the March at

@@ -105,9 +105,12 @@ Open at 2.0, each with its reason in the file named:
   compares registers (tests/unit/README.rst).
 * The blitter stays clocked while a quiesce is held and after an aggregate's
   copy-out until the next symbol starts. This costs power only.
-* The hold arms of the clock-gated register groups are left out of coverage
-  by name (signoff/thrush_sdd.toml, written by scripts/coverage_hold_arms.py),
-  since they run only with scan_en high.
+* The hold arms of the clock-gated register groups run only with scan_en
+  high. Coverage leaves out each arm whose line text stands on no other line
+  of its module (signoff/thrush_sdd.toml, written by
+  scripts/coverage_hold_arms.py, whose `--check` compares the entries with
+  the RTL). The other arms stay in coverage as missed branches, because the
+  sign-off would leave out every line with the same text.
 * The TAP keeps release 1.3's ungated data register (doc/plan.rst, "RTL
   freeze").
 * The full-layer flow takes about 22 minutes, half of it the scan ordering.
