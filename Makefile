@@ -64,13 +64,19 @@ all: ci-flow picture
 
 # CI: model, unit benches, testbench with coverage and mutants, formal proofs, the flow through placement
 # with its checks, the early sign-off, equivalence and the netlist simulations
-ci: model-test unit-benches bench formal ci-flow early equivalence netlist-sims test-clock-gating
+ci: model-test unit-benches test-coverage-exclusions bench formal ci-flow early equivalence netlist-sims \
+	test-clock-gating
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+
+# the coverage exclusions of the hold arms, each pinned to its own line, and bad copies that must fail
+.PHONY: test-coverage-exclusions
+test-coverage-exclusions:
+	tests/coverage_hold_arms/run.sh $(BUILD)/coverage_hold_arms
 
 # proofs of tests/formal; an undecided or failed proof fails the target
 formal:
