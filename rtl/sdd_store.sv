@@ -717,10 +717,10 @@ module sdd_store (
     read_bank_3 <= read_bank_2;
   end
 
+  // Reads granted before a stop still return, because the row buffer counts
+  // every grant until its word comes back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoder_read <= '0;
-    end else if (stop) begin
       decoder_read <= '0;
     end else begin
       decoder_read <= {decoder_read[1:0], decoder_grant};

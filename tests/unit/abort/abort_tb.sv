@@ -86,7 +86,8 @@ module abort_tb;
   );
 
   // Store model. As in sdd_store, a quiesce or a seg_abort stops grants, allocations and the
-  // segment's acknowledge, while word and index reads that were granted still return.
+  // segment's acknowledge, and drops index reads on their way, while word reads that were
+  // granted still return.
   logic [63:0] words [0:6143];
   logic [31:0] index [0:1023];
   logic        scratch [0:255][0:255];
@@ -205,7 +206,9 @@ module abort_tb;
       seg_commit_done <= 1'b1;
       segment_open = 1'b0;
     end
-    if (idx_rd_valid && idx_rd_ready) begin
+    if (stop) begin
+      idx_queue.delete();
+    end else if (idx_rd_valid && idx_rd_ready) begin
       idx_queue.push_back(index[idx_rd_entry]);
     end else if (idx_queue.size() != 0) begin
       idx_rd_rvalid <= 1'b1;

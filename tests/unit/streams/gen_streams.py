@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Writes the byte streams of the stream testbench: gen_streams.py OUT_DIR [NAME...]."""
+
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from encoder import Dictionary, dictionary_segment  # noqa: E402
+from gen_cases import CaseBuilder, SymbolTable, case_files, glyphs  # noqa: E402
+from sdd_model import CTRL_RESYNC, PKT_NOP  # noqa: E402
+
+# NOPs between the cut and the RESYNC, one clk cycle each at the parser
+DELAYS = range(4)
+
+
+class Stream(CaseBuilder):
+    """A case whose waits are labelled, so that the bench can name the attempt that failed.
+
+    Bytes sent while hidden reach the chip but not the model, which leaves a RESYNC inside
+    arithmetic data unspecified. The interface drops such a segment whole, so the stream
+    without those bytes gives the expected responses."""
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.labels = []
+        self.hidden = False
+        self.base = None
+        self.primer = None
+
+    def send(self, data):
+        for value in data:
+            self.actions.append(("byte", value, "hidden") if self.hidden else ("byte", value))
+
+    def wait_for(self, label):
+        self.wait()
+        self.labels.append(label)
+
+    def finish(self):
+        every = self.actions
+        self.actions = [action for action in every if action[-1] != "hidden"]
+        model = super().finish()
+        self.actions = every + [("end",)]
+        return model
+
+
+def base_dictionaries(b, primed):
+    """Dictionary 1 of four generic symbols and, when primed, dictionary 3 of refinements
+    of them, which leaves the decoder's reference fields pointing at stored rows. Every
+    call sends the same dictionaries. Returns how many were stored."""
+    if b.base is None:
+        b.base = Dictionary(number=1, template=2, at=(2, -1), classes=[
+            glyphs(b.rng, 12, [9, 11]), glyphs(b.rng, 16, [13, 10])])
+    b.dictionary(b.base)
+    b.fetch_all(1)
+    b.wait_for("base dictionary")
+    if not primed:
+        return 1
+    if b.primer is None:
+        b.primer = Dictionary(number=3, referred=[1], refagg=1, rtemplate=1, classes=[])
+        table = SymbolTable(b.inputs(b.primer))
+        b.primer.classes = [[table.refined(b.rng, 2, 13, 16, 0, 0),
+                             table.refined(b.rng, 3, 10, 16, 0, 0)]]
+    b.dictionary(b.primer)
+    b.fetch_all(3)
+    b.wait_for("refinements of the base dictionary")
+    return 2
+
+
+def cut_sweep(b, make_victim, label, primed):
+    """The victim cut after every byte of its data, RESYNC behind it, then a small
+    generic dictionary that must decode and answer its fetch. The store is cleared
+    and the base dictionaries sent again before the dictionary slots run out."""
+    stored = base_dictionaries(b, primed)
+    victim = make_victim(b)
+    raw, encoded = dictionary_segment(victim, b.inputs(victim))
+    start = len(raw) - len(encoded.data)
+    number = 1000
+    for cut in range(start + 1, len(raw)):
+        for delay in DELAYS:
+            if stored == 15:
+                b.clear_store()
+                stored = base_dictionaries(b, primed)
+            b.hidden = True
+            b.segment_stream(raw[:cut], chunks=(1, 256))
+            b.send([PKT_NOP] * delay)
+            b.config(CTRL_RESYNC)
+            b.hidden = False
+            b.dictionary(Dictionary(number=number, template=2, at=(2, -1),
+                                    classes=[glyphs(b.rng, 6, [5, 7])]))
+            b.fetch(number, 1)
+            b.wait_for("%s cut after byte %d of %d, %d NOPs" % (label, cut, len(raw), delay))
+            stored += 1
+            number += 1
+
+
+def refinement_victim(b):
+    spec = Dictionary(number=2, referred=[1], refagg=1, rtemplate=1, classes=[])
+    table = SymbolTable(b.inputs(spec))
+    spec.classes = [[table.refined(b.rng, 0, 9, 12, 0, 0), table.refined(b.rng, 1, 12, 12, 1, 0)],
+                    [table.refined(b.rng, 2, 13, 16, 0, 1), table.refined(b.rng, 3, 10, 16, -1, 0)]]
+    return spec
+
+
+def generic_victim(b):
+    return Dictionary(number=2, template=1, at=(3, -1), classes=[glyphs(b.rng, 14, [18, 15])])
+
+
+# A refinement dictionary abandoned by RESYNC at every byte, with the reference rows of
+# its symbols on their way from the store.
+def stream_resync_refine():
+    b = Stream("resync_refine", 201)
+    b.pause(255)
+    b.pause(255)
+    cut_sweep(b, refinement_victim, "refinement", False)
+    return b
+
+
+# The same for a generic dictionary behind a refinement dictionary, so that a reference
+# load in the generic decode would read stored rows.
+def stream_resync_generic():
+    b = Stream("resync_generic", 202)
+    b.pause(255)
+    b.pause(255)
+    cut_sweep(b, generic_victim, "generic", True)
+    return b
+
+
+STREAMS = [stream_resync_refine, stream_resync_generic]
+
+
+def main(argv):
+    out = argv[1]
+    os.makedirs(out, exist_ok=True)
+    wanted = set(argv[2:])
+    for make in STREAMS:
+        name = make.__name__[len("stream_"):]
+        if wanted and name not in wanted:
+            continue
+        b = make()
+        files, summary = case_files(b)
+        for file_name, text in files.items():
+            with open(os.path.join(out, file_name), "w") as handle:
+                handle.write(text)
+        with open(os.path.join(out, name + ".labels"), "w") as handle:
+            handle.write("".join(label + "\n" for label in b.labels))
+        print("%-16s %6d bytes %6d beats %4d waits" % (name, summary["bytes"], summary["beats"],
+                                                       len(b.labels)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
