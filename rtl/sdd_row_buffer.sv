@@ -738,7 +738,7 @@ module sdd_row_buffer #(
       load_go = (load_state == LOAD_IDLE) && (in_flight == 4'd0) && ((preloads != 2'd3) || (height >= 9'd2));
       load_buffer = (preloads == 2'd3) ? 2'd3 : preloads;
     end else if (advance && !last_row) begin
-      load_go = ({1'b0, y} + 10'd3 <= {1'b0, height});
+      load_go = refine && ({1'b0, y} + 10'd3 <= {1'b0, height});
       load_buffer = role;
     end
   end

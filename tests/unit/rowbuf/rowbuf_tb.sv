@@ -102,6 +102,7 @@ module rowbuf_tb;
   int widths_refine [MW + 1];
   int issue_in_zero_load = 0;
   int issue_in_read_load = 0;
+  int generic_cycles = 0;
 
   // ---------------------------------------------------------------------------
   // checks
@@ -126,6 +127,19 @@ module rowbuf_tb;
     if (new_idle !== old_idle) report("idle", old_idle, new_idle);
     if (new_word_rd_valid !== old_word_rd_valid) report("word_rd_valid", old_word_rd_valid, new_word_rd_valid);
     if (new_word_rd_addr !== old_word_rd_addr) report("word_rd_addr", old_word_rd_addr, new_word_rd_addr);
+  endtask
+
+  // A generic bitmap has no reference, so its loader must stay idle.
+  task automatic check_generic_loader();
+    if (refine) return;
+    generic_cycles++;
+    if (u_new.load_state != 2'd0 || new_word_rd_valid) begin
+      mismatches++;
+      if (mismatches <= 50) begin
+        $display("FAIL cycle %0d: the reference loader runs in a generic bitmap, load state %0d, word_rd_valid %b (bitmap %0d: W %0d H %0d, x %0d y %0d)",
+                 cycle, u_new.load_state, new_word_rd_valid, bitmaps, width, height, u_new.x, u_new.y);
+      end
+    end
   endtask
 
   task automatic compare_taps();
@@ -212,6 +226,7 @@ module rowbuf_tb;
     end
     #1;
     compare_handshake();
+    check_generic_loader();
     if (issue) begin
       issues++;
       compare_taps();
@@ -410,6 +425,7 @@ module rowbuf_tb;
     $display("FIGURE cycles %0d issues %0d refinement_issues %0d bitmaps %0d abandoned %0d", cycle, issues,
              checked_refine, bitmaps, abandoned);
     $display("FIGURE references narrower %0d wider %0d", narrower, wider);
+    $display("FIGURE generic cycles with the loader checked idle %0d", generic_cycles);
     if (mismatches == 0 && missing == 0) begin
       $display("BENCH PASS");
     end else begin
