@@ -575,9 +575,9 @@ module sdd_store (
     end
   end
 
-  // The last export write must have reached the macro before the parser can
-  // list the dictionary and a fetch read the entry.
-  assign commit = commit_pending & (export_state == EXPORT_IDLE) & ~index_valid & ~stop;
+  // The last export write and the blitter's last symbol word must have reached
+  // the macros before the parser can list the dictionary and a fetch read them.
+  assign commit = commit_pending & (export_state == EXPORT_IDLE) & ~index_valid & sink_idle & ~stop;
 
   always_ff @(posedge clk) begin
     if (rst_n && export_valid) begin

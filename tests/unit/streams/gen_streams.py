@@ -7,8 +7,9 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from encoder import Dictionary, dictionary_segment  # noqa: E402
+from encoder import Aggregate, Dictionary, Generic, Instance, dictionary_segment  # noqa: E402
 from gen_cases import CaseBuilder, SymbolTable, case_files, glyphs  # noqa: E402
+from jbig2 import Bitmap  # noqa: E402
 from sdd_model import CTRL_RESYNC, PKT_NOP  # noqa: E402
 
 # NOPs between the cut and the RESYNC, one clk cycle each at the parser
@@ -127,7 +128,33 @@ def stream_resync_generic():
     return b
 
 
-STREAMS = [stream_resync_refine, stream_resync_generic]
+# Aggregates of two instances of a 1 x 1 symbol at opposite corners of a tall box, each
+# fetched right behind its dictionary's last byte.
+CORNER_BOXES = [(1, 15), (1, 40), (4, 24), (8, 30), (16, 40), (24, 45), (32, 60), (65, 40),
+                (100, 60)]
+
+
+def stream_corner_fetch():
+    b = Stream("corner_fetch", 203)
+    b.pause(255)
+    b.pause(255)
+    dot = Bitmap(1, 1)
+    dot.rows[0][0] = 1
+    b.dictionary(Dictionary(number=1, template=2, at=(2, -1), classes=[[Generic(dot)]]))
+    b.wait_for("dot dictionary")
+    for number, (width, height) in enumerate(CORNER_BOXES, start=2):
+        spec = Dictionary(number=number, referred=[1], refagg=1, rtemplate=1, classes=[])
+        table = SymbolTable(b.inputs(spec))
+        spec.classes = [[table.add(Aggregate(width, height, [
+            Instance(0, 0, 0), Instance(0, width - 1, height - 1)]))]]
+        spec.export = [0, 1]
+        b.dictionary(spec)
+        b.fetch(number, 0)
+        b.wait_for("aggregate %d x %d" % (width, height))
+    return b
+
+
+STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch]
 
 
 def main(argv):

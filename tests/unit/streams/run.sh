@@ -26,7 +26,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --times
 # what it saw at the ports, but any assertion error fails the run.
 passed=0
 failed=0
-for name in ${STREAMS:-resync_refine resync_generic}; do
+for name in ${STREAMS:-resync_refine resync_generic corner_fetch}; do
   log=$BUILD/$name.log
   "$BUILD/obj/tb" +case="$BUILD/vec/$name" +verilator+error+limit+1000000 > "$log" 2>&1 || true
   errors=$(grep -c '%Error' "$log" || true)
