@@ -58,6 +58,12 @@ module sdd_row_buffer #(
   localparam int LINE_GROUPS = (MW + 7) / 8;
   localparam int REF_GROUPS = (RL + 15) / 16;
 
+  // column index widths, with the lines padded to a power of two for the reads
+  localparam int LINE_BITS = $clog2(MW);
+  localparam int REF_BITS = $clog2(RL);
+  localparam int LINE_SPAN = 1 << LINE_BITS;
+  localparam int REF_SPAN = 1 << REF_BITS;
+
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
@@ -342,9 +348,9 @@ module sdd_row_buffer #(
   // column and at the AT column, and the rows' lines are picked afterwards,
   // which keeps the wide multiplexers to six.
   function automatic logic pixel_at(logic [MW-1:0] line, logic signed [11:0] column);
-    logic [511:0] padded;
-    padded = 512'(line);
-    return (column >= 0) && (column < 12'(MW)) && padded[column[8:0]];
+    logic [LINE_SPAN-1:0] padded;
+    padded = LINE_SPAN'(line);
+    return (column >= 0) && (column < 12'(MW)) && padded[column[LINE_BITS-1:0]];
   endfunction
 
   function automatic logic pick_bit(logic [2:0] per_line, logic [1:0] line);
@@ -505,12 +511,12 @@ module sdd_row_buffer #(
   logic            ref_clk;
 
   always_comb begin
-    logic [10:0]  ahead;
-    logic [511:0] padded;
+    logic [10:0]         ahead;
+    logic [REF_SPAN-1:0] padded;
     ahead = {1'b0, next_x} + 11'd2;
     for (int b = 0; b < 4; b++) begin
-      padded = 512'(rows[b]);
-      read_ref[b] = (ahead < 11'(RL)) && padded[ahead[8:0]];
+      padded = REF_SPAN'(rows[b]);
+      read_ref[b] = (ahead < 11'(RL)) && padded[ahead[REF_BITS-1:0]];
     end
   end
 

@@ -7,10 +7,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from encoder import Aggregate, Dictionary, Generic, Instance, dictionary_segment  # noqa: E402
+from encoder import Aggregate, Dictionary, Generic, Instance, Refined, dictionary_segment  # noqa: E402
 from gen_cases import CaseBuilder, SymbolTable, case_files, glyphs  # noqa: E402
 from jbig2 import Bitmap  # noqa: E402
-from sdd_model import CTRL_RESYNC, PKT_NOP  # noqa: E402
+from sdd_model import CTRL_RESYNC, PKT_NOP, SYM_MAX_WIDTH, SddModel  # noqa: E402
 
 # NOPs between the cut and the RESYNC, one clk cycle each at the parser
 DELAYS = range(4)
@@ -23,8 +23,9 @@ class Stream(CaseBuilder):
     arithmetic data unspecified. The interface drops such a segment whole, so the stream
     without those bytes gives the expected responses."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, width=SYM_MAX_WIDTH):
         super().__init__(name, seed)
+        self.width = width
         self.labels = []
         self.hidden = False
         self.base = None
@@ -39,10 +40,16 @@ class Stream(CaseBuilder):
         self.labels.append(label)
 
     def finish(self):
-        every = self.actions
-        self.actions = [action for action in every if action[-1] != "hidden"]
-        model = super().finish()
-        self.actions = every + [("end",)]
+        self.actions.append(("end",))
+        shown = [action for action in self.actions if action[-1] != "hidden"]
+        model = SddModel(sym_max_width=self.width).run(shown)
+        responses = [r.response if hasattr(r, "response") else r for r in model.responses]
+        assert len(responses) == len(self.expected), (self.name, len(responses), len(self.expected))
+        for k, (response, (code, bitmap)) in enumerate(zip(responses, self.expected)):
+            assert response.code == code, (self.name, k, response.code, code)
+            if code == 0:
+                assert response.bitmap == bitmap, (self.name, k, "bitmap differs")
+        self.model = model
         return model
 
 
@@ -154,7 +161,60 @@ def stream_corner_fetch():
     return b
 
 
-STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch]
+# Symbols wider than 511 pixels, for a build at the largest SYM_MAX_WIDTH that the plan
+# allows: generic symbols of three rows, refinements of two rows (REFAGGNINST 1, offsets
+# 0, 0) on a reference of the same size for every width from 512 to 768, and 511-wide
+# refinements whose reference window reaches column 512.
+WIDE = 768
+
+
+def speckled(rng, width, height):
+    """Random pixels at a density of 0.3, with ink in the last column of every row."""
+    rows = [bytearray(1 if rng.random() < 0.3 else 0 for _ in range(width)) for _ in range(height)]
+    for row in rows:
+        row[-1] = 1
+    return Bitmap(width, height, rows)
+
+
+def flipped(rng, bitmap, flips):
+    copy = Bitmap(bitmap.width, bitmap.height, [bytearray(row) for row in bitmap.rows])
+    for _ in range(flips):
+        copy.rows[rng.randrange(bitmap.height)][rng.randrange(bitmap.width)] ^= 1
+    return copy
+
+
+def stream_wide_symbols():
+    b = Stream("wide_symbols", 204, WIDE)
+    rng = b.rng
+    b.pause(255)
+    b.pause(255)
+    plan = [(3, [562, 644, 700, WIDE])]
+    plan += [(2, list(range(first, min(first + 8, WIDE + 1)))) for first in range(512, WIDE + 1, 8)]
+    plan += [(2, [511] * 5)]
+    number = 1
+    for height, widths in plan:
+        if number > 12:
+            b.clear_store()
+            number = 1
+        inputs = Dictionary(number=number, template=1, at=(3, -1), classes=[
+            [Generic(speckled(rng, width, height)) for width in widths]])
+        b.dictionary(inputs)
+        b.fetch_all(number)
+        if height == 2:
+            spec = Dictionary(number=number + 1, referred=[number], refagg=1, rtemplate=1,
+                              classes=[], export=[0] * len(widths) + [1] * len(widths))
+            table = SymbolTable(b.inputs(spec))
+            offsets = [0] * len(widths) if widths[0] != 511 else [-2, -1, 0, 1, 2]
+            spec.classes = [[table.add(Refined(k, dx, 0, flipped(rng, table.items[k], 40)))
+                             for k, dx in enumerate(offsets)]]
+            b.dictionary(spec)
+            b.fetch_all(number + 1)
+        b.wait_for("%d rows, widths %d to %d" % (height, widths[0], widths[-1]))
+        number += 2
+    return b
+
+
+STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch, stream_wide_symbols]
 
 
 def main(argv):

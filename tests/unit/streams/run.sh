@@ -1,21 +1,33 @@
 #!/bin/bash
-# Core driven with the streams of gen_streams.py in Verilator: run.sh [RTL_DIR], with BUILD as the output folder
+# Core driven with the streams of gen_streams.py in Verilator: run.sh [wide] [RTL_DIR], with BUILD as the output folder
+#
+# Without "wide" the core is built at the package's SYM_MAX_WIDTH and runs the streams of
+# that width. With it, the core is built at SYM_MAX_WIDTH 768, the largest that the plan
+# allows, and runs the wide symbols.
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 T=$ROOT/tests/unit/streams
+width_args=()
+streams="resync_refine resync_generic corner_fetch"
+if [ "${1:-}" = wide ]; then
+  width_args=(-GSYM_MAX_WIDTH=768)
+  streams="wide_symbols"
+  shift
+fi
 R=${1:-$ROOT/rtl}
 K=$PDK_ROOT/ihp-sg13g2/libs.ref
 S=$K/sg13g2_sram/verilog
 BUILD=${BUILD:-$ROOT/build/unit/streams}
 JOBS=${JOBS:-3}
 mkdir -p "$BUILD"
-python3 "$T/gen_streams.py" "$BUILD/vec"
+# shellcheck disable=SC2086
+python3 "$T/gen_streams.py" "$BUILD/vec" $streams
 
 # every RTL file of the design but the chip top, which holds the pads
 files=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f.split('/')[-1] for f in json.load(open(sys.argv[2]))['files'] if not f.endswith('thrush_sdd.sv')))" "$R" "$ROOT/design.json")
 # shellcheck disable=SC2086
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j "$JOBS" \
-  --top streams_tb -Mdir "$BUILD/obj" -o tb $files \
+  --top streams_tb "${width_args[@]}" -Mdir "$BUILD/obj" -o tb $files \
   "$S/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$S/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
   "$S/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$S/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -26,7 +38,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --times
 # what it saw at the ports, but any assertion error fails the run.
 passed=0
 failed=0
-for name in ${STREAMS:-resync_refine resync_generic corner_fetch}; do
+for name in ${STREAMS:-$streams}; do
   log=$BUILD/$name.log
   "$BUILD/obj/tb" +case="$BUILD/vec/$name" +verilator+error+limit+1000000 > "$log" 2>&1 || true
   errors=$(grep -c '%Error' "$log" || true)

@@ -1,6 +1,8 @@
 // Core driven with long byte streams, every response beat compared with the model's
 `timescale 1ns/1ps
-module streams_tb;
+module streams_tb #(
+  parameter int SYM_MAX_WIDTH = sdd_pkg::SYM_MAX_WIDTH
+);
 
   localparam int WAIT_LIMIT = 200000;
   localparam int QUIET_CYCLES = 32;
@@ -26,7 +28,9 @@ module streams_tb;
     forever #10 in_clk = ~in_clk;
   end
 
-  sdd_core dut (
+  sdd_core #(
+    .SYM_MAX_WIDTH(SYM_MAX_WIDTH)
+  ) dut (
     .clk(clk), .in_clk(in_clk), .tck(1'b0), .rst_pin_n(rst_n), .trst_n(1'b0), .test_mode(1'b0),
     .scan_en(1'b0), .in_data(in_data), .in_valid(in_valid), .in_ready(in_ready),
     .out_data(out_data), .out_valid(out_valid), .out_last(out_last), .out_ready(1'b1),
