@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Writes the byte streams of the stream testbench: gen_streams.py OUT_DIR [NAME...]."""
+"""Writes the byte streams of the stream testbench: gen_streams.py OUT_DIR [NAME...].
+
+The files take the form of the chip testbench's cases, with one more action, 0x2NN for
+NN from 1: an MBIST run started NN - 1 clk cycles after the last byte and aborted by
+writing 0. The meta file holds the line count, the beat count and the final stat_error
+and stat_full."""
 
 import os
 import sys
@@ -8,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from encoder import Aggregate, Dictionary, Generic, Instance, Refined, dictionary_segment  # noqa: E402
-from gen_cases import CaseBuilder, SymbolTable, case_files, glyphs  # noqa: E402
+from gen_cases import CaseBuilder, SymbolTable, glyphs  # noqa: E402
 from jbig2 import Bitmap  # noqa: E402
 from sdd_model import CTRL_RESYNC, PKT_NOP, SYM_MAX_WIDTH, SddModel  # noqa: E402
 
@@ -101,6 +106,34 @@ def cut_sweep(b, make_victim, label, primed):
             b.wait_for("%s cut after byte %d of %d, %d NOPs" % (label, cut, len(raw), delay))
             stored += 1
             number += 1
+
+
+def mbist_sweep(b, delays):
+    """The refinement victim sent whole and abandoned by an MBIST run that starts the
+    given number of clk cycles after its last byte, each followed by a small generic
+    dictionary and its fetch. The run empties the store, which the model, which has no
+    MBIST, sees as the CLEAR_STORE that follows it on both sides."""
+    base_dictionaries(b, False)
+    victim = refinement_victim(b)
+    raw, _ = dictionary_segment(victim, b.inputs(victim))
+    number = 1000
+    for delay in delays:
+        b.hidden = True
+        b.segment_stream(raw, chunks=(1, 256))
+        # a pause of an in_clk cycle is two clk cycles
+        pause = max(0, (delay - 199) // 2)
+        if pause:
+            b.pause(pause)
+        b.actions.append(("mbist", delay - 2 * pause, "hidden"))
+        b.hidden = False
+        b.wait_for("refinement abandoned by MBIST %d cycles after its last byte" % delay)
+        b.clear_store()
+        b.dictionary(Dictionary(number=number, template=2, at=(2, -1),
+                                classes=[glyphs(b.rng, 6, [5, 7])]))
+        b.fetch(number, 1)
+        b.wait_for("dictionary behind the MBIST run at %d cycles" % delay)
+        base_dictionaries(b, False)
+        number += 1
 
 
 def refinement_victim(b):
@@ -214,7 +247,44 @@ def stream_wide_symbols():
     return b
 
 
-STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch, stream_wide_symbols]
+# The refinement dictionary abandoned by an MBIST run instead of RESYNC, at every clk
+# cycle of its first 400 after the last byte.
+def stream_mbist_refine():
+    b = Stream("mbist_refine", 205)
+    b.pause(255)
+    b.pause(255)
+    mbist_sweep(b, range(400))
+    return b
+
+
+STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch, stream_wide_symbols,
+           stream_mbist_refine]
+
+
+def stream_files(b):
+    """The three files of a stream as text, and the stream's byte and beat counts."""
+    model = b.finish()
+    beats = model.beats()
+    lines = []
+    for action in b.actions:
+        kind = action[0]
+        if kind == "byte":
+            lines.append("%03x" % action[1])
+        elif kind == "pause":
+            lines.append("%03x" % (0x100 | action[1]))
+        elif kind == "wait":
+            lines.append("200")
+        elif kind == "mbist":
+            lines.append("%03x" % (0x200 | (action[1] + 1)))
+        else:
+            lines.append("3ff")
+    meta = [len(lines) - 1, len(beats), model.stat_error, model.stat_full]
+    files = {
+        b.name + ".in.hex": "".join(line + "\n" for line in lines),
+        b.name + ".out.hex": "".join("%05x\n" % beat for beat in beats) + "fffff\n",
+        b.name + ".meta.hex": "".join("%08x\n" % value for value in meta),
+    }
+    return files, sum(1 for action in b.actions if action[0] == "byte"), len(beats)
 
 
 def main(argv):
@@ -226,13 +296,13 @@ def main(argv):
         if wanted and name not in wanted:
             continue
         b = make()
-        files, summary = case_files(b)
+        files, byte_count, beat_count = stream_files(b)
         for file_name, text in files.items():
             with open(os.path.join(out, file_name), "w") as handle:
                 handle.write(text)
         with open(os.path.join(out, name + ".labels"), "w") as handle:
             handle.write("".join(label + "\n" for label in b.labels))
-        print("%-16s %6d bytes %6d beats %4d waits" % (name, summary["bytes"], summary["beats"],
+        print("%-16s %6d bytes %6d beats %4d waits" % (name, byte_count, beat_count,
                                                        len(b.labels)))
     return 0
 

@@ -16,6 +16,10 @@ module streams_tb #(
   logic [15:0] out_data;
   logic        out_valid;
   logic        out_last;
+  logic        tck = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        trst_n = 1'b0;
   logic        tdo;
   logic        stat_busy, stat_fetch, stat_error, stat_full;
 
@@ -31,10 +35,10 @@ module streams_tb #(
   sdd_core #(
     .SYM_MAX_WIDTH(SYM_MAX_WIDTH)
   ) dut (
-    .clk(clk), .in_clk(in_clk), .tck(1'b0), .rst_pin_n(rst_n), .trst_n(1'b0), .test_mode(1'b0),
+    .clk(clk), .in_clk(in_clk), .tck(tck), .rst_pin_n(rst_n), .trst_n(trst_n), .test_mode(1'b0),
     .scan_en(1'b0), .in_data(in_data), .in_valid(in_valid), .in_ready(in_ready),
     .out_data(out_data), .out_valid(out_valid), .out_last(out_last), .out_ready(1'b1),
-    .tms(1'b1), .tdi(1'b0), .tdo(tdo),
+    .tms(tms), .tdi(tdi), .tdo(tdo),
     .stat_busy(stat_busy), .stat_fetch(stat_fetch), .stat_error(stat_error), .stat_full(stat_full)
   );
 
@@ -101,8 +105,49 @@ module streams_tb #(
     in_valid = 1'b0;
   endtask
 
-  // the chip is quiet, and no beat outstanding but those of fetches that the model
-  // answers later
+  // TAP, with tck only while it is driven, so that an MBIST request can be placed at
+  // any clk cycle
+  task automatic tap_cycle(bit tms_value, bit tdi_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #50 tck = 1'b1;
+    #50 tck = 1'b0;
+  endtask
+
+  task automatic tap_reset();
+    trst_n = 1'b1;
+    repeat (8) tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+  endtask
+
+  // MBIST_CTRL from Run-Test/Idle back to it, the instruction loaded first if asked
+  task automatic mbist_write(bit value, bit load_ir);
+    if (load_ir) begin
+      tap_cycle(1'b1, 1'b0);
+      tap_cycle(1'b1, 1'b0);
+      tap_cycle(1'b0, 1'b0);
+      tap_cycle(1'b0, 1'b0);
+      for (int k = 0; k < 4; k++) tap_cycle(k == 3, k == 3);
+      tap_cycle(1'b1, 1'b0);
+      tap_cycle(1'b0, 1'b0);
+    end
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+    tap_cycle(1'b1, value);
+    tap_cycle(1'b1, 1'b0);
+    tap_cycle(1'b0, 1'b0);
+  endtask
+
+  // an MBIST run started a given number of clk cycles after the last byte, then aborted
+  task automatic mbist_abort(int delay);
+    idle_host();
+    repeat (delay) @(posedge clk);
+    mbist_write(1'b1, 1'b1);
+    mbist_write(1'b0, 1'b0);
+  endtask
+
+  // until stat_busy, stat_fetch and out_valid have stayed low for QUIET_CYCLES
   task automatic wait_idle(int line);
     int quiet;
     int cycles;
@@ -141,6 +186,7 @@ module streams_tb #(
 
     #100;
     rst_n = 1'b1;
+    tap_reset();
     line = 0;
     forever begin
       logic [11:0] action;
@@ -150,9 +196,12 @@ module streams_tb #(
       case (action[11:8])
         4'h0: send_byte(action[7:0]);
         4'h1: begin
-          repeat (int'(action[7:0])) idle_host();
+          repeat (2 * int'(action[7:0])) idle_host();
         end
-        4'h2: wait_idle(line);
+        4'h2: begin
+          if (action[7:0] == 8'h00) wait_idle(line);
+          else mbist_abort(int'(action[7:0]) - 1);
+        end
         default: fail($sformatf("line %0d: unknown action %03h", line, action));
       endcase
       line++;
