@@ -118,5 +118,7 @@ unit-benches:
 	BUILD=$(UNIT_BUILD)/rowbuf JOBS=$(UNIT_JOBS) tests/unit/rowbuf/run.sh offset
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/decoder/run.sh $(UNIT_BUILD)/decoder
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/run.sh $(UNIT_BUILD)/abort
+	BUILD=$(UNIT_BUILD)/streams JOBS=$(UNIT_JOBS) tests/unit/streams/run.sh
+	BUILD=$(UNIT_BUILD)/streams_wide JOBS=$(UNIT_JOBS) tests/unit/streams/run.sh wide
 	JOBS=$(UNIT_JOBS) CLOCK_GATE_MODEL=tests/formal/kit_logic.sv tests/unit/abort/drop_reads.sh $(UNIT_BUILD)/abort_drop_reads
 	BUILD=$(UNIT_BUILD)/fetch_status JOBS=$(UNIT_JOBS) tests/unit/fetch_status/run.sh
