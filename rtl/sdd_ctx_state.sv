@@ -122,7 +122,9 @@ module sdd_ctx_state (
   logic [2:0][11:0] history;
   logic [2:0]       hit_new;
 
-  assign fire = d_valid && mq_ready && !quiesce;
+  // A flush also holds back the decision of its own cycle, so that no pixel
+  // or write-back follows an abort.
+  assign fire = d_valid && mq_ready && !quiesce && !flush;
   assign m_move = m_valid && (!d_valid || fire);
   assign req_take = req_valid && ready && !quiesce && (!m_valid || m_move);
   assign idle = !m_valid && !d_valid;

@@ -415,7 +415,7 @@ module sdd_dict_ctrl #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .quiesce(quiesce),
-    .flush(ctx_flush),
+    .flush(ctx_flush || dec_abort || state == S_REJECT),
     .segment(ctx_segment),
     .ready(ctx_ready),
     .idle(ctx_idle),
@@ -568,7 +568,7 @@ module sdd_dict_ctrl #(
       px_valid <= 1'b0;
       px_data <= 1'b0;
     end else begin
-      px_valid <= fire && fire_kind && !no_sink && !abort_now;
+      px_valid <= fire && fire_kind && !no_sink;
       if (fire) begin
         px_data <= mq_bit;
       end

@@ -384,6 +384,48 @@ module dict_ctrl_tb;
 
   bit verbose = 1'b1;
 
+  // Nothing decided from the cycle of an abort, a quiesce or a rejection on,
+  // and no pixel or context write-back from the next cycle on, until the next
+  // dec_start. We look just before each rising edge, after the inputs that the
+  // bench changes at the falling edge.
+  int       since_cancel = -1;
+  int       cancels = 0;
+  int       cancels_in_flight = 0;
+  int       cancels_followed [3];
+  bit [2:0] cancel_seen;
+  string    activity [3] = '{"a decision", "a pixel", "a context write-back"};
+
+  task automatic cancel_fail(int kind);
+    if (cancel_seen == 3'd0 && cancels_followed[0] + cancels_followed[1] + cancels_followed[2] < 5) begin
+      $display("BENCH FAIL %s: %s %0d cycles after an abort or a rejection at %0t ns", path, activity[kind],
+               since_cancel, $time / 1000);
+    end
+    if (!cancel_seen[kind]) cancels_followed[kind]++;
+    cancel_seen[kind] = 1'b1;
+    errors++;
+  endtask
+
+  always begin
+    @(negedge clk);
+    #4;
+    if (!rst_n || dec_start) begin
+      since_cancel = -1;
+    end else begin
+      if (since_cancel < 0 && dec_busy && (dec_abort || quiesce || dut.state == 6'd38)) begin
+        since_cancel = 0;
+        cancel_seen = 3'd0;
+        cancels++;
+        if (dut.u_ctx.m_valid || dut.u_ctx.d_valid) cancels_in_flight++;
+      end
+      if (since_cancel >= 0) begin
+        if (dut.fire) cancel_fail(0);
+        if (since_cancel >= 1 && px_valid) cancel_fail(1);
+        if (since_cancel >= 1 && dut.mem_b_men != 4'd0 && !dut.u_ctx.clearing) cancel_fail(2);
+        since_cancel++;
+      end
+    end
+  end
+
   // Inputs change at the falling edge: the gated registers sample their
   // inputs through the gate's latch, and a change made by the bench at the
   // rising edge would race with them.
@@ -683,6 +725,11 @@ module dict_ctrl_tb;
       wait_quiet();
     end else if (mode == "interrupt") begin
       verbose = 1'b0;
+      // +to=-1 sweeps every cycle of a clean decode
+      if (to < 0) begin
+        full_decode("before the sweep");
+        to = cycles;
+      end
       for (int k = from; k <= to; k++) begin
         interrupted_decode(kind, k);
       end
@@ -692,6 +739,8 @@ module dict_ctrl_tb;
       wake_sequence();
     end
     $display("FIGURE stopped_cycles %0d", stopped_cycles);
+    $display("FIGURE cancels %0d with requests in flight %0d, then decisions %0d pixels %0d write-backs %0d", cancels,
+             cancels_in_flight, cancels_followed[0], cancels_followed[1], cancels_followed[2]);
     if (errors == 0) $display("BENCH PASS %s", path);
     $finish;
   end

@@ -189,6 +189,10 @@ def main():
     spec = Dictionary(number=1, classes=[[Generic(random_bitmap(rng, SYM_MAX_WIDTH + 1, 2))]])
     add("rej_wide", spec, expect_ok=0)
 
+    # four generic symbols, aborted in every cycle by run.sh
+    members = [Generic(random_bitmap(rng, width, 6)) for width in (9, 17, 28, 40)]
+    add("gen_abort", Dictionary(number=1, classes=[members], template=1), stall=1)
+
     with open(os.path.join(outdir, "list.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")
 

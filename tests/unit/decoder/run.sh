@@ -1,9 +1,10 @@
 #!/bin/sh
-# Builds the decoder unit testbench and runs every vector, the interrupted decodes and the wake-up runs: run.sh BUILD_DIR
+# Builds the decoder unit testbench and runs every vector, the interrupted decodes and the wake-up runs: run.sh BUILD_DIR [RTL_DIR]
 set -e
 build=${1:?build folder}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../../..
+rtl=${2:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 python3 "$here/gen_vectors.py" "$build/vec"
@@ -11,7 +12,7 @@ python3 "$here/gen_vectors.py" "$build/vec"
 # The copy with its idle gate held open, and a copy whose wake-up can leave out
 # one input (+drop_start, +drop_quiesce or +drop_word) or which can stop with
 # the row buffer's reads in flight (+drop_rows), for the bench to catch.
-python3 - "$root/rtl/sdd_dict_ctrl.sv" "$build" <<'PYTHON'
+python3 - "$rtl/sdd_dict_ctrl.sv" "$build" <<'PYTHON'
 import sys
 source, build = sys.argv[1], sys.argv[2]
 text = open(source).read()
@@ -62,10 +63,10 @@ PYTHON
 build() {
   verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module dict_ctrl_tb \
     -DDICT_GATED="$2" -I"$build" --Mdir "$build/obj_$1" -o tb \
-    "$root/rtl/sdd_pkg.sv" "$root/rtl/sdd_clock_gate.sv" "$root/rtl/sdd_sram_2p.sv" \
-    "$root/rtl/sdd_mq_decoder.sv" "$root/rtl/sdd_int_decoder.sv" "$root/rtl/sdd_ctx_state.sv" \
-    "$root/rtl/sdd_ctx_generic.sv" "$root/rtl/sdd_ctx_refine.sv" "$root/rtl/sdd_ref_shifter.sv" \
-    "$root/rtl/sdd_row_buffer.sv" "$root/rtl/sdd_dict_ctrl.sv" "$build/sdd_dict_ctrl_open.sv" $3 \
+    "$rtl/sdd_pkg.sv" "$rtl/sdd_clock_gate.sv" "$rtl/sdd_sram_2p.sv" \
+    "$rtl/sdd_mq_decoder.sv" "$rtl/sdd_int_decoder.sv" "$rtl/sdd_ctx_state.sv" \
+    "$rtl/sdd_ctx_generic.sv" "$rtl/sdd_ctx_refine.sv" "$rtl/sdd_ref_shifter.sv" \
+    "$rtl/sdd_row_buffer.sv" "$rtl/sdd_dict_ctrl.sv" "$build/sdd_dict_ctrl_open.sv" $3 \
     "$here/dict_ctrl_tb.sv" \
     "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "${CLOCK_GATE_MODEL:?simulation model of sg13g2_slgcp_1}" > "$build/build_$1.log" 2>&1 \
@@ -116,6 +117,10 @@ run interrupt_quiesce +vec="$ref" +mode=interrupt +kind=quiesce +from=0 +to=${AB
 run interrupt_refuse_begin +vec="$ref" +mode=interrupt +kind=refuse_begin
 run interrupt_refuse_alloc +vec="$ref" +mode=interrupt +kind=refuse_alloc +from=0 +to=7
 run interrupt_agg_abort +vec="$build/vec/agg_0.hex" +mode=interrupt +kind=abort +from=0 +to=${ABORT_TO:-400}
+
+# Aborts and quiesces in every cycle of a generic dictionary
+run interrupt_gen_abort +vec="$build/vec/gen_abort.hex" +mode=interrupt +kind=abort +from=0 +to=-1
+run interrupt_gen_quiesce +vec="$build/vec/gen_abort.hex" +mode=interrupt +kind=quiesce +from=0 +to=-1
 
 for name in gen_t1_at0 ref_t0_0 agg_0; do
   run "wake_$name" +vec="$build/vec/$name.hex" +mode=wake
