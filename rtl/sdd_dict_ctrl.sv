@@ -775,11 +775,16 @@ module sdd_dict_ctrl #(
           S_INIT: begin
             if (ctx_ready && !ctx_segment) begin
               // A dictionary of inputs alone has no height class and goes
-              // straight to its export runs.
+              // straight to its export runs. One without inputs either has no
+              // export runs at all and goes to the check at their end.
               if (num_new == 12'd0) begin
                 export_flag <= 1'b0;
-                decode_integer(IAEX);
-                state <= S_EXPORT_RUN;
+                if (in_total == 12'd0) begin
+                  state <= S_EXPORT_DONE;
+                end else begin
+                  decode_integer(IAEX);
+                  state <= S_EXPORT_RUN;
+                end
               end else begin
                 decode_integer(IADH);
                 state <= S_HEIGHT;

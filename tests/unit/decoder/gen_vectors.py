@@ -193,6 +193,11 @@ def main():
     members = [Generic(random_bitmap(rng, width, 6)) for width in (9, 17, 28, 40)]
     add("gen_abort", Dictionary(number=1, classes=[members], template=1), stall=1)
 
+    # no new symbols: inputs alone, and no symbols at all, which has no export runs
+    add("ex_inputs", Dictionary(number=2, classes=[], export=[1, 0, 1]), inputs)
+    add("gen_empty", Dictionary(number=1, classes=[], template=2, at=(2, -1)))
+    add("rej_empty_exports", Dictionary(number=1, classes=[], num_exported=1), expect_ok=0)
+
     with open(os.path.join(outdir, "list.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")
 
