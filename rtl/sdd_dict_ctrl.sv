@@ -415,7 +415,7 @@ module sdd_dict_ctrl #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .quiesce(quiesce),
-    .flush(ctx_flush),
+    .flush(ctx_flush || dec_abort || state == S_REJECT),
     .segment(ctx_segment),
     .ready(ctx_ready),
     .idle(ctx_idle),
@@ -568,7 +568,7 @@ module sdd_dict_ctrl #(
       px_valid <= 1'b0;
       px_data <= 1'b0;
     end else begin
-      px_valid <= fire && fire_kind && !no_sink && !abort_now;
+      px_valid <= fire && fire_kind && !no_sink;
       if (fire) begin
         px_data <= mq_bit;
       end
@@ -775,11 +775,16 @@ module sdd_dict_ctrl #(
           S_INIT: begin
             if (ctx_ready && !ctx_segment) begin
               // A dictionary of inputs alone has no height class and goes
-              // straight to its export runs.
+              // straight to its export runs. One without inputs either has no
+              // export runs at all and goes to the check at their end.
               if (num_new == 12'd0) begin
                 export_flag <= 1'b0;
-                decode_integer(IAEX);
-                state <= S_EXPORT_RUN;
+                if (in_total == 12'd0) begin
+                  state <= S_EXPORT_DONE;
+                end else begin
+                  decode_integer(IAEX);
+                  state <= S_EXPORT_RUN;
+                end
               end else begin
                 decode_integer(IADH);
                 state <= S_HEIGHT;
