@@ -4,6 +4,7 @@
 // from clk registers: done, running and cleared pass through synchronizers,
 // and the fail bits and length are captured only while the synchronized done
 // flag is set, because the sequencer holds them stable for as long as done is 1.
+// The request falls when done arrives.
 module sdd_tap
   import sdd_pkg::*;
 (
@@ -102,6 +103,19 @@ module sdd_tap
     .q(cleared_sync)
   );
 
+  logic done_seen;
+  logic done_rise;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= done_sync;
+    end
+  end
+
+  assign done_rise = done_sync && !done_seen;
+
   // instruction register
   logic [3:0] ir;
   logic [3:0] ir_shift;
@@ -141,10 +155,8 @@ module sdd_tap
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       dr_shift <= '0;
-      mbist_request <= 1'b0;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: mbist_request <= 1'b0;
         CAPTURE_DR: begin
           case (ir)
             IR_IDCODE: dr_shift <= {revision, IDCODE_PART};
@@ -160,14 +172,26 @@ module sdd_tap
             dr_shift[0] <= tdi;
           end
         end
-        UPDATE_DR: begin
-          if (ir == IR_MBIST_CTRL) begin
-            mbist_request <= dr_shift[0];
-          end
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // MBIST request
+  //
+  // The request falls at the first sight of done, so that the next write of 1
+  // is a new rise. A done that is already set when 1 is written belongs to the
+  // last run and must not cancel the new request, hence the edge.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_request <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      mbist_request <= 1'b0;
+    end else if (mbist_request && done_rise) begin
+      mbist_request <= 1'b0;
+    end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL) begin
+      mbist_request <= dr_shift[0];
     end
   end
 

@@ -119,6 +119,7 @@ module tb_tap_mbist;
   logic [3:0]  ir_out;
   logic [63:0] dr_out;
   logic [31:0] status;
+  logic [16:0] first_length;
 
   task automatic read_status(output logic [31:0] value);
     shift_ir(4'b1001, ir_out);
@@ -195,6 +196,7 @@ module tb_tap_mbist;
     $display("MBIST status %08x: done %0d running %0d cleared %0d fail %03x length %0d",
              status, status[31], status[30], status[29], status[28:17], status[16:0]);
     $display("FIGURE mbist_cycles %0d", status[16:0]);
+    first_length = status[16:0];
     check(status[31] && !status[30] && status[29], "MBIST done, not running, store cleared");
     check(status[28:17] == 12'd0, "no SRAM fails");
     check(status[16:0] > 17'd20480 && status[16:0] < 17'd40000, "MBIST length within the limit");
@@ -202,30 +204,45 @@ module tb_tap_mbist;
     check(in_ready_high_in_run == 0, "in_ready low during the run");
     check(in_ready, "in_ready back after the run");
 
+    // a second write of 1 with no 0 between starts another run, and no read shows the old result
+    shift_ir(4'b1000, ir_out);
+    shift_dr(64'd1, 1, dr_out);
+    check(dr_out[0] == 1'b0, "the request falls at done");
+    read_status(status);
+    $display("status read right after the second write of 1: %08x", status);
+    check(!status[31] && status[30], "second run running, the first run's done not read again");
+    #2us;
+    check(quiesce_rises == 2, "second write of 1 starts a run");
+    wait_done(status, 400);
+    check(status[31] && !status[30] && status[29] && status[28:17] == 12'd0 && status[16:0] == first_length,
+          "second run done, with the first run's length");
+
     // writing 0 after done changes nothing
     write_request(1'b0);
     read_status(status);
     check(status[31] && status[16:0] > 17'd20480, "request dropped after done: status held");
 
-    // request left high, then rst_n alone: no run, status zero
+    // request left high, then rst_n alone: the run is aborted and no other starts
     write_request(1'b1);
-    wait_done(status, 400);
-    check(quiesce_rises == 2 && status[31], "second run");
-    #1us;
+    #40us;
+    check(dut.u_core.u_mbist.bist_en, "run in progress before rst_n");
     rst_n = 1'b0;
     #100;
     rst_n = 1'b1;
     #20us;
     read_status(status);
-    check(quiesce_rises == 2, "rst_n alone with the request high starts no run");
-    check(status == 32'd0, "rst_n clears the MBIST status");
+    check(quiesce_rises == 3, "rst_n alone with the request high starts no run");
+    check(status == 32'd0, "rst_n during a run clears the MBIST status");
+    shift_ir(4'b1000, ir_out);
+    shift_dr(64'd1, 1, dr_out);
+    check(dr_out[0] == 1'b1, "rst_n keeps the request");
 
     // trst_n alone clears the request: no run
     trst_n = 1'b0;
     #100;
     trst_n = 1'b1;
     #20us;
-    check(quiesce_rises == 2, "trst_n alone starts no run");
+    check(quiesce_rises == 3, "trst_n alone starts no run");
     tap_reset();
     shift_ir(4'b1000, ir_out);
     shift_dr('0, 1, dr_out);
