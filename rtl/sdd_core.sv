@@ -432,6 +432,7 @@ module sdd_core #(
   sdd_tap u_tap (
     .tck(tck),
     .rst_n(rst_tck_n),
+    .status_rst_n(rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

@@ -10,6 +10,7 @@ module sdd_tap
 (
   input  logic        tck,
   input  logic        rst_n,
+  input  logic        status_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -78,27 +79,35 @@ module sdd_tap
   end
 
   // status from clk
+  //
+  // The copies are cleared by the clk domain's reset as well, because the
+  // status must read zero in the first Capture-DR after rst_n rises, before a
+  // synchronizer could pass the cleared status. Their inputs are already zero
+  // when that reset is released, so the release does not disturb them.
+  logic status_clear_n;
   logic done_sync;
   logic running_sync;
   logic cleared_sync;
 
+  assign status_clear_n = rst_n && status_rst_n;
+
   sdd_sync u_done_sync (
     .clk(tck),
-    .rst_n(rst_n),
+    .rst_n(status_clear_n),
     .d(status_done),
     .q(done_sync)
   );
 
   sdd_sync u_running_sync (
     .clk(tck),
-    .rst_n(rst_n),
+    .rst_n(status_clear_n),
     .d(status_running),
     .q(running_sync)
   );
 
   sdd_sync u_cleared_sync (
     .clk(tck),
-    .rst_n(rst_n),
+    .rst_n(status_clear_n),
     .d(status_cleared),
     .q(cleared_sync)
   );
@@ -106,8 +115,8 @@ module sdd_tap
   logic done_seen;
   logic done_rise;
 
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge status_clear_n) begin
+    if (!status_clear_n) begin
       done_seen <= 1'b0;
     end else begin
       done_seen <= done_sync;

@@ -222,6 +222,39 @@ module tb_tap_mbist;
     read_status(status);
     check(status[31] && status[16:0] > 17'd20480, "request dropped after done: status held");
 
+    // rst_n in the tck cycle before Capture-DR: that capture already reads zero
+    for (int trial = 0; trial < 3; trial++) begin
+      bit out;
+      int rises;
+      rises = quiesce_rises;
+      write_request(1'b0);
+      write_request(1'b1);
+      wait_done(status, 400);
+      check(status[31] && quiesce_rises == rises + 1, "run before rst_n");
+      shift_ir(4'b1001, ir_out);
+      tap_step(1'b1, 1'b0, out);
+      fork
+        begin
+          #(5 + 45 * trial);
+          rst_n = 1'b0;
+          #100;
+          rst_n = 1'b1;
+        end
+      join_none
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 1'b0, out);
+        dr_out[i] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      $display("status captured at the first tck edge after rst_n (trial %0d): %08x", trial, dr_out[31:0]);
+      check(dr_out[31:0] == 32'd0, "rst_n clears the MBIST status before the next Capture-DR");
+      read_status(status);
+      check(status == 32'd0, "rst_n clears the MBIST status");
+    end
+
     // request left high, then rst_n alone: the run is aborted and no other starts
     write_request(1'b1);
     #40us;
@@ -231,7 +264,7 @@ module tb_tap_mbist;
     rst_n = 1'b1;
     #20us;
     read_status(status);
-    check(quiesce_rises == 3, "rst_n alone with the request high starts no run");
+    check(quiesce_rises == 6, "rst_n alone with the request high starts no run");
     check(status == 32'd0, "rst_n during a run clears the MBIST status");
     shift_ir(4'b1000, ir_out);
     shift_dr(64'd1, 1, dr_out);
@@ -242,7 +275,7 @@ module tb_tap_mbist;
     #100;
     trst_n = 1'b1;
     #20us;
-    check(quiesce_rises == 3, "trst_n alone starts no run");
+    check(quiesce_rises == 6, "trst_n alone starts no run");
     tap_reset();
     shift_ir(4'b1000, ir_out);
     shift_dr('0, 1, dr_out);
