@@ -134,9 +134,7 @@ module sdd_core #(
   logic                bist_clear;
   logic [3:0]          bist_fail_dict;
   logic [7:0]          bist_fail_store;
-  logic                status_done;
-  logic                status_running;
-  logic                status_cleared;
+  logic [2:0]          status_state;
   logic [sdd_pkg::MEMORIES-1:0] status_fail;
   logic [16:0]         status_length;
 
@@ -437,9 +435,7 @@ module sdd_core #(
     .tdi(tdi),
     .tdo(tdo),
     .mbist_request(mbist_request),
-    .status_done(status_done),
-    .status_running(status_running),
-    .status_cleared(status_cleared),
+    .status_state(status_state),
     .status_fail(status_fail),
     .status_length(status_length)
   );
@@ -461,9 +457,7 @@ module sdd_core #(
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
     .bist_fail({bist_fail_dict, bist_fail_store}),
-    .status_done(status_done),
-    .status_running(status_running),
-    .status_cleared(status_cleared),
+    .status_state(status_state),
     .status_fail(status_fail),
     .status_length(status_length)
   );

@@ -4,9 +4,10 @@
 // flags, raises bist_en eight cycles later and then issues one March operation
 // a cycle, first to the single-port macros and port A of the two-port macros,
 // then to port B. Afterwards bist_en falls, the store is cleared and quiesce
-// drops four cycles after bist_en. A fall of the request aborts a run. The fail
-// bits and the length are loaded at the end and held while done is set, so the
-// TAP can sample them on its synchronized done flag.
+// drops four cycles after bist_en. A fall of the request aborts a run. The
+// status leaves as one Gray-coded state (sdd_pkg), whose fail bits and length
+// are loaded at the end and held while the state is done, so the TAP can sample
+// them on its synchronized copy.
 module sdd_mbist
   import sdd_pkg::*;
 (
@@ -29,9 +30,7 @@ module sdd_mbist
   output logic                bist_clear,
   input  logic [MEMORIES-1:0] bist_fail,
 
-  output logic                status_done,
-  output logic                status_running,
-  output logic                status_cleared,
+  output logic [2:0]          status_state,
   output logic [MEMORIES-1:0] status_fail,
   output logic [16:0]         status_length
 );
@@ -101,9 +100,7 @@ module sdd_mbist
       bist_men <= 1'b0;
       bist_check <= 1'b0;
       bist_clear <= 1'b0;
-      status_done <= 1'b0;
-      status_running <= 1'b0;
-      status_cleared <= 1'b0;
+      status_state <= MBIST_STATUS_ZERO;
     end else begin
       bist_clear <= 1'b0;
       mbist_clear <= 1'b0;
@@ -116,8 +113,8 @@ module sdd_mbist
             state <= M_QUIESCE;
             quiesce <= 1'b1;
             bist_clear <= 1'b1;
-            status_done <= 1'b0;
-            status_running <= 1'b1;
+            status_state <= (status_state == MBIST_STATUS_ZERO) ? MBIST_STATUS_RUNNING
+                                                                 : MBIST_STATUS_RERUN;
             wait_count <= '0;
             aborted <= 1'b0;
           end
@@ -164,11 +161,7 @@ module sdd_mbist
           if (wait_count == 3'd4) begin
             state <= M_IDLE;
             quiesce <= 1'b0;
-            status_running <= 1'b0;
-            status_cleared <= 1'b1;
-            if (!aborted && !request_fall) begin
-              status_done <= 1'b1;
-            end
+            status_state <= (aborted || request_fall) ? MBIST_STATUS_ABORTED : MBIST_STATUS_DONE;
           end
         end
       endcase

@@ -48,6 +48,20 @@ package sdd_pkg;
   localparam int MEM_ICTX1 = 11;
   localparam int MEMORIES = 12;
 
+  // MBIST status as it crosses into tck. Every step between these codes changes one bit, so a
+  // capture in the tck domain reads either the old state or the new one.
+  //   code  done running cleared
+  //   000   0    0       0        nothing since reset
+  //   001   0    1       0        first run since reset
+  //   111   0    1       1        a later run
+  //   011   1    0       1        run ended
+  //   101   0    0       1        run aborted
+  localparam logic [2:0] MBIST_STATUS_ZERO = 3'b000;
+  localparam logic [2:0] MBIST_STATUS_RUNNING = 3'b001;
+  localparam logic [2:0] MBIST_STATUS_RERUN = 3'b111;
+  localparam logic [2:0] MBIST_STATUS_DONE = 3'b011;
+  localparam logic [2:0] MBIST_STATUS_ABORTED = 3'b101;
+
   // TAP: IDCODE version in bits 31..28, set in metal by sdd_revision
   localparam logic [3:0] REVISION = 4'h4;
   localparam logic [27:0] IDCODE_PART = 28'h5DD0001;

@@ -1,10 +1,10 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST control and status registers
 //
 // All data registers share one 32-bit shift register. The MBIST status comes
-// from clk registers: done, running and cleared pass through synchronizers,
-// and the fail bits and length are captured only while the synchronized done
-// flag is set, because the sequencer holds them stable for as long as done is 1.
-// The request falls when done arrives.
+// from clk registers: its Gray-coded state passes through synchronizers and is
+// decoded into done, running and cleared here, and the fail bits and length are
+// captured only while the synchronized state is done, because the sequencer
+// holds them stable for as long as it is. The request falls when done arrives.
 module sdd_tap
   import sdd_pkg::*;
 (
@@ -16,9 +16,7 @@ module sdd_tap
   output logic        tdo,
 
   output logic        mbist_request,
-  input  logic        status_done,
-  input  logic        status_running,
-  input  logic        status_cleared,
+  input  logic [2:0]  status_state,
   input  logic [11:0] status_fail,
   input  logic [16:0] status_length
 );
@@ -84,36 +82,34 @@ module sdd_tap
   // status must read zero in the first Capture-DR after rst_n rises, before a
   // synchronizer could pass the cleared status. Their inputs are already zero
   // when that reset is released, so the release does not disturb them.
-  logic status_clear_n;
-  logic done_sync;
-  logic running_sync;
-  logic cleared_sync;
+  logic       status_clear_n;
+  logic [2:0] state_sync;
+  logic       done_sync;
+  logic       running_sync;
+  logic       cleared_sync;
+  logic       done_seen;
+  logic       done_rise;
 
   assign status_clear_n = rst_n && status_rst_n;
 
-  sdd_sync u_done_sync (
-    .clk(tck),
-    .rst_n(status_clear_n),
-    .d(status_done),
-    .q(done_sync)
-  );
+  for (genvar i = 0; i < 3; i++) begin : g_state_sync
+    sdd_sync u_sync (
+      .clk(tck),
+      .rst_n(status_clear_n),
+      .d(status_state[i]),
+      .q(state_sync[i])
+    );
+  end
 
-  sdd_sync u_running_sync (
-    .clk(tck),
-    .rst_n(status_clear_n),
-    .d(status_running),
-    .q(running_sync)
-  );
-
-  sdd_sync u_cleared_sync (
-    .clk(tck),
-    .rst_n(status_clear_n),
-    .d(status_cleared),
-    .q(cleared_sync)
-  );
-
-  logic done_seen;
-  logic done_rise;
+  always_comb begin
+    case (state_sync)
+      MBIST_STATUS_RUNNING: {done_sync, running_sync, cleared_sync} = 3'b010;
+      MBIST_STATUS_RERUN: {done_sync, running_sync, cleared_sync} = 3'b011;
+      MBIST_STATUS_DONE: {done_sync, running_sync, cleared_sync} = 3'b101;
+      MBIST_STATUS_ABORTED: {done_sync, running_sync, cleared_sync} = 3'b001;
+      default: {done_sync, running_sync, cleared_sync} = 3'b000;
+    endcase
+  end
 
   always_ff @(posedge tck or negedge status_clear_n) begin
     if (!status_clear_n) begin

@@ -97,13 +97,13 @@ reason = "MBIST request level from the TAP"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.status_done", "u_core.u_mbist.status_running", "u_core.u_mbist.status_cleared"]
-reason = "MBIST status flags into the TAP"
+from = ["u_core.u_mbist.status_state"]
+reason = "MBIST status into the TAP as one Gray-coded state, whose every step changes one bit, so that done, running and cleared are decoded from one consistent word"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.status_fail", "u_core.u_mbist.status_length"]
-reason = "fail bits and length are held while done is set, and the TAP captures them only behind its synchronized done flag"
+reason = "fail bits and length are held while the state is done, and the TAP captures them only behind done decoded from its synchronized state"
 
 # asynchronous pins
 [[crossing]]

@@ -12,6 +12,7 @@ module mbist_env (
   logic        bist_wen;
   logic [9:0]  bist_addr;
   logic        bist_check;
+  logic [2:0]  status_state;
 
   sdd_mbist u_mbist (
     .clk(clk),
@@ -30,9 +31,7 @@ module mbist_env (
     .bist_expect(),
     .bist_clear(),
     .bist_fail(bist_fail),
-    .status_done(),
-    .status_running(),
-    .status_cleared(),
+    .status_state(status_state),
     .status_fail(),
     .status_length()
   );
@@ -119,5 +118,30 @@ module mbist_env (
         || (!u_mbist.port && u_mbist.element == 3'd1 && u_mbist.address == 10'd0 && !u_mbist.second_op)
         || written)
   );
+
+  // The status crosses into tck one bit a synchronizer, so it must hold one of
+  // its five codes and change at most one bit at an edge.
+  logic [2:0] status_q;
+  logic [2:0] status_change;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_q <= sdd_pkg::MBIST_STATUS_ZERO;
+    end else begin
+      status_q <= status_state;
+    end
+  end
+  assign status_change = status_q ^ status_state;
+
+  check_assert u_status_code (
+    .clk(clk),
+    .ok(status_state inside {sdd_pkg::MBIST_STATUS_ZERO, sdd_pkg::MBIST_STATUS_RUNNING, sdd_pkg::MBIST_STATUS_RERUN,
+                             sdd_pkg::MBIST_STATUS_DONE, sdd_pkg::MBIST_STATUS_ABORTED})
+  );
+  check_assert u_status_running (
+    .clk(clk),
+    .ok((u_mbist.state != 2'd0)
+        == (status_state == sdd_pkg::MBIST_STATUS_RUNNING || status_state == sdd_pkg::MBIST_STATUS_RERUN))
+  );
+  check_assert u_status_step (.clk(clk), .ok((status_change & (status_change - 3'd1)) == 3'd0));
 
 endmodule

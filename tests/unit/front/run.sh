@@ -74,6 +74,7 @@ bench_files() {
     tb_tap_mbist) echo "$R/sdd_pkg.sv $R/sdd_sync.sv $R/sdd_reset_sync.sv $R/sdd_clock_gate.sv $R/sdd_sram_1p.sv
       $R/sdd_sram_2p.sv $d/sdd_in_port.sv $d/sdd_parser.sv $R/sdd_revision.sv $R/sdd_tap.sv $d/sdd_mbist.sv
       $R/sdd_core.sv $R/thrush_sdd.sv $UNITS_FILES $MEMORIES $K/sg13g2_io/verilog/sg13g2_io.v $CELLS" ;;
+    tb_mbist_status) bench_files tb_tap_mbist "$d" | sed "s#$R/sdd_sync.sv#$T/sdd_sync_random.sv#" ;;
   esac
 }
 
@@ -105,6 +106,15 @@ for bench in tb_in_port tb_parser tb_tap_mbist; do
     failed=$((failed + 1))
   fi
 done
+
+# The MBIST status crossing, on synchronizers that resolve at random near their edge
+# shellcheck disable=SC2046
+if run_bench "$BUILD" tb_mbist_status $(bench_files tb_mbist_status "$R"); then
+  passed=$((passed + 1))
+else
+  echo "tb_mbist_status failed"
+  failed=$((failed + 1))
+fi
 
 # Every bench again on copies whose u_cg_ gates are tied open. The outputs must be equal at every
 # edge, so that no gate stays shut in a cycle where its registers load.
