@@ -1094,6 +1094,14 @@ module sdd_parser
     end
   end
 
+  // The segment's own lookups share the comparator with fetches, which cannot be
+  // resolving or waiting while segment header bytes are taken.
+  always_ff @(posedge clk) begin
+    if (rst_n && (number_tag_valid || ref_tag_valid)) begin
+      assert (!fetch_key_select) else $error("sdd_parser: segment lookup while a fetch holds the comparator");
+    end
+  end
+
   sdd_clock_gate u_cg_in_total (
     .clk(clk),
     .enable(total_load),
