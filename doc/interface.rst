@@ -248,7 +248,8 @@ bit first.
 IR      Name           Length  Contents
 ======  =============  ======  ==================================================
 0001    IDCODE         32      0x45DD0001; see below
-1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR
+1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR,
+                               falls when the run ends
 1001    MBIST_STATUS   32      Captured at Capture-DR; see below
 1111    BYPASS         1       Captures 0
 others  BYPASS         1       Captures 0
@@ -292,8 +293,9 @@ MBIST
 -----
 
 Writing 1 to MBIST_CTRL starts one run of March C- on every port of all twelve
-SRAMs, from the next rising edge of the synchronized request. Writing 0 aborts a
-run that is still going, or has no effect after done. The run first quiesces the
+SRAMs, from the next rising edge of the synchronized request. The request falls
+by itself when the TAP sees done, so every later write of 1 starts another run.
+Writing 0 aborts a run that is still going. The run first quiesces the
 chip: in_ready falls, input not yet parsed is discarded, a running decode is
 abandoned, a response in progress ends at once with its trailer (code 3), queued
 fetches are dropped without a response, and every stored dictionary is dropped.
@@ -310,7 +312,8 @@ Reset    Low for     What it does alone
 =======  ==========  ========================================================================
 rst_n    100 ns      Clears the clk and in_clk domains: FIFO, parser, decoder, store (every
                      dictionary is lost), fetch queue, output port, status pins, an MBIST
-                     run in progress and the MBIST status, which reads zero afterwards. A
+                     run in progress and the MBIST status, which reads zero from the first
+                     Capture-DR after the pin rises. A
                      response in progress stops with no trailer. The TAP and its MBIST
                      request are kept, and a request that is still 1 starts no run.
 trst_n   100 ns      Resets the TAP to Test-Logic-Reset with IDCODE selected and clears the

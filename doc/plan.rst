@@ -583,9 +583,11 @@ overflow                in_clk to clk       toggle through two flops, sets stat_
 quiesce                 clk to in_clk       level through two flops, holds ``in_ready`` low
 ``out_ready``           pin to clk          two flops, the second enables the output register
 MBIST request           tck to clk          level through two flops, edge detected on the clk side
-MBIST status            clk to tck          done, running and cleared through two flops each, fail bits and
-                                            length are sampled only while the synchronized done is 1, and the
-                                            sequencer holds them stable while done is set
+MBIST status            clk to tck          a 3-bit Gray-coded state (zero, running, later run, done,
+                                            aborted) through two flops a bit, decoded into done, running and
+                                            cleared in the TAP, so that every step changes one bit; fail bits
+                                            and length are sampled only while the decoded state is done, and
+                                            the sequencer holds them stable meanwhile
 ======================  ==================  ======================================================================
 
 Resets
@@ -598,7 +600,10 @@ asynchronously and releases on the second edge of its clock. Both must be low
 for at least 100 ns. Nothing in the reset waits for a clock edge while the
 pin is low, so the length only has to cover the pad, the reset tree and the
 flops' minimum reset pulse at the slow corner, a few nanoseconds. 100 ns is
-ten clk periods and one tck period, well clear of that.
+ten clk periods and one tck period, well clear of that. The TAP's copies of the
+MBIST status are cleared by the clk domain's reset as well as the TAP's, so a
+Capture-DR in the first tck cycle after ``rst_n`` rises reads zero without
+waiting for the synchronizers.
 
 A reset of one domain alone behaves as follows. No port accepts a transfer
 while the logic behind it is in reset.
