@@ -158,7 +158,9 @@ that do not add up to the input plus new symbols or export a count other than
 SDNUMEXSYMS, and a store
 with no room for the next bitmap (which also sets stat_full). A rejected
 dictionary leaves nothing behind: its words and index entries are released, no
-fetch can find it, and the parser skips the rest of its data.
+fetch can find it, and the parser skips the rest of its data. A dictionary with
+no input symbols and SDNUMNEWSYMS 0 has no export runs, so it is stored with no
+exports where SDNUMEXSYMS is 0 and rejected otherwise.
 
 A dictionary that decodes without error is stored with its segment number once
 its last symbol is written. At most 16 dictionaries are stored, with 1024 index
