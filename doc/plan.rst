@@ -483,13 +483,13 @@ Signal                                                           Dir    Meaning
                                                                         symbol the pixel sink
 ``sym_alloc_done``, ``sym_alloc_ok``                             S>D    pulse, not ok when the store is full
 ``px_valid``, ``px_data``                                        D>S    at most one pixel a cycle in raster order, never
-                                                                        refused
+                                                                        refused, none after an abort or a rejection
 ``sink_idle``                                                    S>D    level, every pixel and copy-out is in memory
 ``idx_rd_valid``, ``idx_rd_entry`` / ``idx_rd_ready``            D>S    read an index entry, data returns in order on
                                                                         ``idx_rd_rvalid``, ``idx_rd_data``
 ``word_rd_valid``, ``word_rd_addr`` / ``word_rd_ready``          D>S    read a store word for reference rows, data
                                                                         returns in order on ``word_rd_rvalid``,
-                                                                        ``word_rd_data``
+                                                                        ``word_rd_data``, also through a stop
 ``agg_begin``, ``agg_w``, ``agg_h`` / ``agg_ready``              D>S    start an aggregate box of 1 to 256 each way
 ``blit_sym_valid``, ``blit_entry``, ``blit_s``, ``blit_t`` /     D>S    OR a stored symbol into the scratch at (s, t),
 ``blit_sym_ready``                                                      signed, clipped
