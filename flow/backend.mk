@@ -34,25 +34,22 @@ $(FINISHED_DB): $(ROUTED_DB) flow/finish.tcl $(BACKEND_FILES)
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/5_finish.log; exit 1)
 	grep -E "^finish:" $(BUILD)/pnr/5_finish.log
 
-# The last repair, at the sign-off's corners, on the finished database. The output port paths are
-# then judged one corner at a time, their excess hold cells come off, and the final views are
-# written again.
-PORT_FILES := flow/port_slack.tcl flow/eco_ports.tcl scripts/port_hold_trade.py
+# The last repair, at the sign-off's corners, on the finished database; it writes the final views.
+# The output port paths are judged first one corner at a time, and the repair starts by taking their
+# excess hold cells off.
+PORT_FILES := flow/port_slack.tcl scripts/port_hold_trade.py
 
 $(FULL_DEF): $(FINISHED_DB) flow/eco.tcl $(PORT_FILES) $(BACKEND_FILES)
-	$(call run_pnr,flow/eco.tcl,$(BUILD)/pnr/6_eco.log) \
+	for corner in slow fast; do \
+		PORT_CORNER=$$corner PORT_DB=$(FINISHED_DB) PORT_SPEF=$(BUILD)/pnr/5_final_$$corner.spef \
+		PORT_OUT=$(BUILD)/pnr/6_ports_$$corner.tsv $(call run_pnr,flow/port_slack.tcl,$(BUILD)/pnr/6_ports_$$corner.log) \
+			|| { grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/6_ports_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/port_hold_trade.py --slow $(BUILD)/pnr/6_ports_slow.tsv --fast $(BUILD)/pnr/6_ports_fast.tsv \
+		-o $(BUILD)/pnr/6_port_changes.txt
+	PORT_CHANGES=$(BUILD)/pnr/6_port_changes.txt $(call run_pnr,flow/eco.tcl,$(BUILD)/pnr/6_eco.log) \
 		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/6_eco.log; exit 1)
 	grep -E "^(eco|final):" $(BUILD)/pnr/6_eco.log
-	for corner in slow fast; do \
-		PORT_CORNER=$$corner PORT_DB=$(BUILD)/pnr/6_eco.odb PORT_SPEF=$(BUILD)/pnr/final_$$corner.spef \
-		PORT_OUT=$(BUILD)/pnr/7_ports_$$corner.tsv $(call run_pnr,flow/port_slack.tcl,$(BUILD)/pnr/7_ports_$$corner.log) \
-			|| { grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/7_ports_$$corner.log; exit 1; }; \
-	done
-	$(PYTHON) scripts/port_hold_trade.py --slow $(BUILD)/pnr/7_ports_slow.tsv --fast $(BUILD)/pnr/7_ports_fast.tsv \
-		-o $(BUILD)/pnr/7_port_changes.txt
-	PORT_CHANGES=$(BUILD)/pnr/7_port_changes.txt $(call run_pnr,flow/eco_ports.tcl,$(BUILD)/pnr/7_ports.log) \
-		|| (grep -E "ERROR|FAIL|Error" $(BUILD)/pnr/7_ports.log; exit 1)
-	grep -E "^ports:" $(BUILD)/pnr/7_ports.log
 
 # The kit's seal ring script runs where it lies; it spans the die from its origin. Our own fill
 # follows it: Activ and GatPoly in tiles around the cells, then metal where density needs it.

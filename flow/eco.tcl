@@ -79,6 +79,24 @@ set recovery_margin 0.1
 remove_fillers
 global_route -start_incremental
 size_clock_drivers func_slow $clock_aim eco {}
+
+# Output port paths: the hold cells that flow/port_slack.tcl and scripts/port_hold_trade.py find in
+# excess, judging one corner at a time, come off first, so that the repair below and its second
+# round after routing see the paths as they will be. remove_buffers with an empty or unmatched list
+# strips every buffer, so each name is checked first.
+set channel [open $::env(PORT_CHANGES)]
+set port_cells [lsearch -all -inline -not -exact [split [string trim [read $channel]] "\n"] ""]
+close $channel
+foreach name $port_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match hold* $name]} {
+    fail "eco: $name is not a hold cell of this database"
+  }
+}
+puts "eco: [llength $port_cells] hold cells to take off the output port paths"
+if {[llength $port_cells]} {
+  remove_buffers {*}$port_cells
+}
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.05
 }

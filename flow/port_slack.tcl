@@ -1,9 +1,10 @@
 # Output port paths at one corner, with only that corner loaded
 #
 # With several corners in one session the forwarded out_clk takes its latency from a mix of
-# them, so the stages before this one judge the output port against a strobe that the sign-off,
-# one corner at a time, does not see. Here each port's worst path is written out with its cells'
-# delays, setup at the slow corner and hold at the fast one, for scripts/port_hold_trade.py.
+# them, and hold repairs in earlier stages, each on the clock tree as it stood then, leave more
+# delay on these paths than the finished layout needs. Here each port's worst path is written out
+# with its cells' delays, setup at the slow corner and hold at the fast one, for
+# scripts/port_hold_trade.py.
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] procs.tcl]
 
@@ -29,7 +30,22 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC)] func.sdc]
 set_propagated_clock [all_clocks]
 
-# one line a port: corner, port, slack, then each cell of the data path as name:master:delay
+# A cell that drives a dont_touch cell cannot come off, since its load keeps its input net.
+proc drives_kept {inst} {
+  set block [ord::get_db_block]
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set load_inst [$block findInst [get_full_name [get_property $load instance]]]
+      if {$load_inst ne "NULL" && [$load_inst isDoNotTouch]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# one line a port: corner, port, slack, then each cell of the data path as name:master:delay, with
+# the master given as kept for a cell that cannot come off
 set out [open $::env(PORT_OUT) w]
 foreach port [get_ports {out_data[*] out_valid out_last}] {
   set path [lindex [find_timing_paths -to $port -path_delay $delay] 0]
@@ -44,7 +60,11 @@ foreach port [get_ports {out_data[*] out_valid out_last}] {
     }
     set inst [get_property $pin instance]
     set arrival [get_property $point arrival]
-    lappend cells [format "%s:%s:%.4f" [get_full_name $inst] [get_property $inst ref_name] [expr {$arrival - $previous}]]
+    set master [get_property $inst ref_name]
+    if {[drives_kept $inst]} {
+      set master kept
+    }
+    lappend cells [format "%s:%s:%.4f" [get_full_name $inst] $master [expr {$arrival - $previous}]]
     set previous $arrival
   }
   puts $out [join [concat [list $corner [get_full_name $port] [format %.4f [get_property $path slack]]] $cells] "\t"]
