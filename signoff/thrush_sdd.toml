@@ -7,6 +7,15 @@ synth = "build/synth/thrush_sdd.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# The TAP and MBIST bench of the unit benches drives the chip at its pins too: a read of the MBIST
+# status in the first tck cycle after rst_n, and a second write of 1 to MBIST_CTRL, which the chip
+# bench does not make.
+[[extra_bench]]
+top = "tb_tap_mbist"
+files = ["tests/unit/front/tb_tap_mbist.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 # two-port SRAM model that scrambles a read colliding with a write on the other port
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
