@@ -1229,3 +1229,17 @@ clock gates, for one memory with sixteen write ports on sixteen clocks, and
 left it unmapped. Each entry became a register of its own in a generate
 block named ``entries``, so the function and the cells are unchanged. The
 freeze moves to that commit, 303d6af.
+
+Release 2.0 was then driven at its pins against the interface documents, and
+thirteen faults were found in the RTL: two hangs (a decode abandoned with
+reference reads in flight, and a CLEAR_STORE inside a segment with a fetch of
+it waiting), stale bitmaps behind an aggregate's copy-out, a reference load
+in every generic decode, wrong answers behind a waiting CLEAR_STORE and for a
+dictionary with no symbols, header checks out of order or not made (the
+duplicate segment number), stat_fetch low while a fetch was pending, a
+second MBIST run that would not start, an idle cycle before a cut response's
+trailer, symbols wider than 511 pixels at SYM_MAX_WIDTH 768, and the MBIST
+status read across its clock crossing. Each mend has a unit test that fails
+on the RTL before it (tests/unit/README.rst). The package's REVISION stays 4,
+the version of release 2.0. The freeze moves to the last of these changes,
+b2b2e75.
