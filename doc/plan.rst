@@ -556,7 +556,8 @@ on a dictionary in decode or for room in the queue), ``fetch_busy`` or
 ``beat_held`` (a beat in the output port's skid buffer), so it stays high until
 the response's last beat has left the chip. ``stat_error`` and
 ``stat_full`` are sticky registers in the parser. Each status pin is driven by
-its own register in ``sdd_core``, placed next to its pad.
+its own register in ``sdd_core``, which the placer puts where its timing leads
+(0.8 to 1.7 mm from the pads in run 018).
 
 
 Clocks, resets and crossings
