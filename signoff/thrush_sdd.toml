@@ -13,6 +13,7 @@ gds = "build/pnr/final.gds"
 [[extra_bench]]
 top = "tb_tap_mbist"
 files = ["tests/unit/front/tb_tap_mbist.sv"]
+defines = ["PINS_ONLY"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 

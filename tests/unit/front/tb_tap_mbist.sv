@@ -133,17 +133,22 @@ module tb_tap_mbist;
   endtask
 
   // watch for any MBIST activity on the clk side
+  //
+  // PINS_ONLY leaves out every look inside the chip, for a build that has no hierarchy (the
+  // sign-off's mutants); the checks at the pins stay.
   int quiesce_rises = 0;
+  int in_ready_high_in_run = 0;
+`ifndef PINS_ONLY
   logic quiesce_seen = 1'b0;
   always @(posedge clk) begin
     if (dut.u_core.u_mbist.quiesce && !quiesce_seen) quiesce_rises++;
     quiesce_seen <= dut.u_core.u_mbist.quiesce;
   end
 
-  int in_ready_high_in_run = 0;
   always @(posedge in_clk) begin
     if (dut.u_core.u_mbist.bist_en && in_ready) in_ready_high_in_run++;
   end
+`endif
 
   task automatic wait_done(output logic [31:0] value, input int limit_us);
     int polls = 0;
@@ -200,8 +205,10 @@ module tb_tap_mbist;
     check(status[31] && !status[30] && status[29], "MBIST done, not running, store cleared");
     check(status[28:17] == 12'd0, "no SRAM fails");
     check(status[16:0] > 17'd20480 && status[16:0] < 17'd40000, "MBIST length within the limit");
+`ifndef PINS_ONLY
     check(quiesce_rises == 1, "exactly one run");
     check(in_ready_high_in_run == 0, "in_ready low during the run");
+`endif
     check(in_ready, "in_ready back after the run");
 
     // a second write of 1 with no 0 between starts another run, and no read shows the old result
@@ -212,7 +219,9 @@ module tb_tap_mbist;
     $display("status read right after the second write of 1: %08x", status);
     check(!status[31] && status[30], "second run running, the first run's done not read again");
     #2us;
+`ifndef PINS_ONLY
     check(quiesce_rises == 2, "second write of 1 starts a run");
+`endif
     wait_done(status, 400);
     check(status[31] && !status[30] && status[29] && status[28:17] == 12'd0 && status[16:0] == first_length,
           "second run done, with the first run's length");
@@ -230,7 +239,11 @@ module tb_tap_mbist;
       write_request(1'b0);
       write_request(1'b1);
       wait_done(status, 400);
+`ifndef PINS_ONLY
       check(status[31] && quiesce_rises == rises + 1, "run before rst_n");
+`else
+      check(status[31], "run before rst_n");
+`endif
       shift_ir(4'b1001, ir_out);
       tap_step(1'b1, 1'b0, out);
       fork
@@ -258,13 +271,17 @@ module tb_tap_mbist;
     // request left high, then rst_n alone: the run is aborted and no other starts
     write_request(1'b1);
     #40us;
+`ifndef PINS_ONLY
     check(dut.u_core.u_mbist.bist_en, "run in progress before rst_n");
+`endif
     rst_n = 1'b0;
     #100;
     rst_n = 1'b1;
     #20us;
     read_status(status);
+`ifndef PINS_ONLY
     check(quiesce_rises == 6, "rst_n alone with the request high starts no run");
+`endif
     check(status == 32'd0, "rst_n during a run clears the MBIST status");
     shift_ir(4'b1000, ir_out);
     shift_dr(64'd1, 1, dr_out);
@@ -275,7 +292,9 @@ module tb_tap_mbist;
     #100;
     trst_n = 1'b1;
     #20us;
+`ifndef PINS_ONLY
     check(quiesce_rises == 6, "trst_n alone starts no run");
+`endif
     tap_reset();
     shift_ir(4'b1000, ir_out);
     shift_dr('0, 1, dr_out);
@@ -293,7 +312,9 @@ module tb_tap_mbist;
     tap_reset();
     read_status(status);
     check(!status[31] && !status[30] && status[29], "trst_n during a run: aborted, cleared set");
+`ifndef PINS_ONLY
     check(!dut.u_core.u_mbist.bist_en && !dut.u_core.u_mbist.quiesce, "abort leaves BIST off and the chip running");
+`endif
 
     // TAP reset through TMS during a run aborts it too
     write_request(1'b1);
@@ -303,6 +324,7 @@ module tb_tap_mbist;
     read_status(status);
     check(!status[31] && !status[30], "TMS reset during a run: aborted");
 
+`ifndef PINS_ONLY
     // a fail flag reaches its status bit
     write_request(1'b1);
     #20us;
@@ -311,6 +333,7 @@ module tb_tap_mbist;
     release dut.u_core.bist_fail_store[2];
     check(status[31] && status[28:17] == 12'h004, "fail of bank 2 in status bit 19");
     write_request(1'b0);
+`endif
 
     // rst_n during a run: aborted, status zero
     write_request(1'b1);
@@ -320,7 +343,10 @@ module tb_tap_mbist;
     rst_n = 1'b1;
     #10us;
     read_status(status);
-    check(status == 32'd0 && !dut.u_core.u_mbist.quiesce, "rst_n during a run: status zero");
+    check(status == 32'd0, "rst_n during a run: status zero");
+`ifndef PINS_ONLY
+    check(!dut.u_core.u_mbist.quiesce, "rst_n during a run: chip running");
+`endif
     write_request(1'b0);
 
     if (errors == 0) begin
