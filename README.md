@@ -262,7 +262,7 @@ The layout and its sign-off:
 | `make pad-docs RUN=NNN` | doc/pad_table.rst and doc/bonding_diagram.png from the final layout |
 | `make spare-docs RUN=NNN` | doc/spare_table.rst, the spare clusters of the final layout, once the spare check passes |
 | `make base` | release 1.2 rebuilt from its release commit's own files in build/base, accepted only if its final DEF's SHA-256 starts with run 012's e16e285c |
-| `make release` | release 1.3: the base, the ECO stage of eco/ (flow/eco.mk) and its GDS in build/eco, and the synthesized netlist of the RTL; run it at release 1.3's commit |
+| `make release` | release 1.3: the base, the ECO stage of eco/ (flow/eco.mk) and its GDS in build/eco, and the synthesized netlist of the RTL; run it at release 1.3's commit, 972bb9f, since the RTL and the flow have changed since |
 | `make compare-gds` | a metal-only change's GDS against its base, layer by layer |
 | `make eco-picture RUN=NNN` | doc/eco_change.png, a metal-only change's new, cut and kept wiring |
 
