@@ -115,6 +115,18 @@ scheme = "qualified"
 from = ["u_core.u_mbist.status_fail", "u_core.u_mbist.status_length"]
 reason = "fail bits and length are held while the state is done, and the TAP captures them only behind done decoded from its synchronized state"
 
+# The clk domain's reset also clears the TAP's copies of the MBIST status, so that the first
+# Capture-DR after rst_n reads zero. Its release is not synchronized to tck, and need not be: the
+# status state that feeds the copies is cleared by the same reset, so every copy and its input are
+# zero when the reset releases, and no flop changes at that edge (tests/unit/front/tb_tap_mbist.sv,
+# rst_n in the tck cycle of Capture-DR).
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rst_clk.held"]
+to = ["u_core.u_tap.done_seen", "u_core.u_tap.g_state_sync[*].u_sync.meta", "u_core.u_tap.g_state_sync[*].u_sync.q"]
+modes = ["func", "mbist"]
+reason = "the clk domain's reset clears the TAP's status copies; at its release they and their inputs are all zero, so its release needs no tck synchronizer"
+
 # asynchronous pins
 [[crossing]]
 scheme = "synchroniser"
