@@ -39,10 +39,40 @@ set clock_aim [expr {0.8 * $::clock_slew_limit}]
 set slow_clocks [slow_clock_nets $clock_aim]
 puts [format "eco: %d clock nets over %.3f ns at the slow corner" $slow_clocks $clock_aim]
 
+# Signal nets with pins but no wire. A repair that is timed in full and taken back leaves the
+# nets it had changed without their detailed wires and unmarked for the incremental router (267
+# nets in run 018's first build), so each is touched once, which makes the session route it again.
+# Nets that reach a port lie on the pad's bond pin and have no wire of their own.
+proc unwired_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    lappend found $net
+  }
+  return $found
+}
+
+proc touch_unwired {} {
+  set nets [unwired_nets]
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: [llength $nets] nets without wires routed again"
+  return [llength $nets]
+}
+
 # The changed cells legalized and routed, antennas, fillers and the router's checker
 proc route_changes {} {
   detailed_placement
   check_placement
+  touch_unwired
   global_route -end_incremental
   detailed_route -output_drc $::build/pnr/6_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
   repair_routed_antennas $::build/pnr/6_eco_drc.rpt
@@ -128,7 +158,7 @@ if {$setup < 0.0} {
 if {$hold < 0.0} {
   repair_timing -hold -hold_margin 0.03
 }
-if {[netlist_signature] ne $before} {
+if {[netlist_signature] ne $before || [llength [unwired_nets]]} {
   puts "eco: the routed power recovery was repaired again"
   route_changes
 } else {
@@ -141,6 +171,10 @@ set area_after [cell_area]
 puts [format "eco: cell area %.0f um2 before the last repair and power recovery, %.0f um2 after (%+.2f%%)" \
   $area_before $area_after [expr {100.0 * ($area_after - $area_before) / $area_before}]]
 
+set unwired [llength [unwired_nets]]
+if {$unwired} {
+  fail "eco: $unwired signal nets have no wires"
+}
 write_db $::build/pnr/6_eco.odb
 file copy -force $::build/pnr/6_eco.odb $::build/pnr/final.odb
 write_def $::build/pnr/final.def
