@@ -60,9 +60,13 @@ proc unwired_nets {} {
 proc touch_unwired {} {
   set nets [unwired_nets]
   foreach net $nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
   }
   puts "eco: [llength $nets] nets without wires routed again"
   return [llength $nets]
