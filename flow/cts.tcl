@@ -228,6 +228,27 @@ proc retarget {buffer pin aim {late_weight 1.0} {reach 0}} {
   }
 }
 
+# Status registers
+# The status pins have no budget at the pin and their pads take 4.6 ns into 10 pF at the slow corner,
+# so a status register at the end of a deep leaf misses (by 0.115 ns in run 018's first build, at
+# 4.28 ns). Their clock pins are hung with the SRAMs', 0.5 ns ahead of the registers.
+foreach port {stat_busy stat_fetch stat_error stat_full} {
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string match "u_core.${port}\$*" [$inst getName]]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "cts: no register for $port"
+  }
+  set pin [$register findITerm CLK]
+  set leaf [$pin getNet]
+  $pin disconnect
+  drop_unloaded $leaf
+  dict set sram_clock_pins u_core.$port.register [list $pin]
+}
+
 set sram_aim [expr {$register_latency - 0.5}]
 set hung {}
 dict for {name pins} $sram_clock_pins {
