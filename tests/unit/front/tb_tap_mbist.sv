@@ -28,9 +28,14 @@ module tb_tap_mbist;
     #3;
     forever #10 in_clk = ~in_clk;
   end
+  // tck may be stopped, as a tester may stop it
+  bit tck_stopped = 1'b0;
   initial begin
     #17;
-    forever #50 tck = ~tck;
+    forever begin
+      #50;
+      if (!tck_stopped) tck = ~tck;
+    end
   end
 
   thrush_sdd dut (
@@ -266,6 +271,37 @@ module tb_tap_mbist;
       check(dr_out[31:0] == 32'd0, "rst_n clears the MBIST status before the next Capture-DR");
       read_status(status);
       check(status == 32'd0, "rst_n clears the MBIST status");
+    end
+
+    // rst_n while tck is stopped, so that no tck edge falls inside it: the capture at the next
+    // rising edge is the first after rst_n
+    begin
+      bit out;
+      write_request(1'b0);
+      write_request(1'b1);
+      wait_done(status, 400);
+      check(status[31], "run before rst_n with tck stopped");
+      shift_ir(4'b1001, ir_out);
+      tap_step(1'b1, 1'b0, out);
+      @(negedge tck);
+      tms = 1'b0;
+      tck_stopped = 1'b1;
+      #30;
+      rst_n = 1'b0;
+      #100;
+      rst_n = 1'b1;
+      #100;
+      tck_stopped = 1'b0;
+      @(posedge tck);
+      tap_step(1'b0, 1'b0, out);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 1'b0, out);
+        dr_out[i] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      $display("status captured at the first tck edge after rst_n, tck stopped through it: %08x", dr_out[31:0]);
+      check(dr_out[31:0] == 32'd0, "rst_n with tck stopped clears the MBIST status before the next Capture-DR");
     end
 
     // request left high, then rst_n alone: the run is aborted and no other starts
