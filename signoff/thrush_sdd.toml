@@ -17,6 +17,15 @@ defines = ["PINS_ONLY"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# The streams bench of the unit benches, built on the chip with its pads: a symbol of 2,064
+# store words fetched, a longer response than any case of the chip bench has.
+[[extra_bench]]
+top = "streams_tb"
+files = ["tests/unit/streams/streams_tb.sv"]
+defines = ["CHIP_TOP"]
+timescale = "1ns/1ps"
+plusargs = ["+case=tests/unit/streams/cases/large_fetch"]
+
 # two-port SRAM model that scrambles a read colliding with a write on the other port
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

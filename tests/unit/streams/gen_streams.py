@@ -257,8 +257,22 @@ def stream_mbist_refine():
     return b
 
 
+# One generic symbol of SYM_MAX_WIDTH by 344 pixels, 2,064 store words, fetched: a response
+# of more than 2,048 words, which the chip testbench's cases do not have.
+def stream_large_fetch():
+    b = Stream("large_fetch", 206)
+    rng = b.rng
+    b.pause(255)
+    b.pause(255)
+    rows = [bytearray(1 if rng.random() < 0.02 else 0 for _ in range(SYM_MAX_WIDTH)) for _ in range(344)]
+    b.dictionary(Dictionary(number=1, template=1, at=(3, -1), classes=[[Generic(Bitmap(SYM_MAX_WIDTH, 344, rows))]]))
+    b.fetch(1, 0)
+    b.wait_for("symbol of %d x 344 fetched" % SYM_MAX_WIDTH)
+    return b
+
+
 STREAMS = [stream_resync_refine, stream_resync_generic, stream_corner_fetch, stream_wide_symbols,
-           stream_mbist_refine]
+           stream_mbist_refine, stream_large_fetch]
 
 
 def stream_files(b):

@@ -8,7 +8,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 T=$ROOT/tests/unit/streams
 width_args=()
-streams="resync_refine resync_generic corner_fetch mbist_refine"
+streams="resync_refine resync_generic corner_fetch mbist_refine large_fetch"
 if [ "${1:-}" = wide ]; then
   width_args=(-GSYM_MAX_WIDTH=768)
   streams="wide_symbols"

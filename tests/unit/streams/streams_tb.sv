@@ -32,6 +32,18 @@ module streams_tb #(
     forever #10 in_clk = ~in_clk;
   end
 
+  // CHIP_TOP takes the chip with its pads, for the sign-off's extra bench
+`ifdef CHIP_TOP
+  wire out_clk;
+
+  thrush_sdd dut (
+    .clk(clk), .rst_n(rst_n), .in_clk(in_clk), .in_data(in_data), .in_valid(in_valid),
+    .in_ready(in_ready), .out_clk(out_clk), .out_data(out_data), .out_valid(out_valid),
+    .out_last(out_last), .out_ready(1'b1), .stat_busy(stat_busy), .stat_fetch(stat_fetch),
+    .stat_error(stat_error), .stat_full(stat_full), .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo),
+    .trst_n(trst_n), .test_mode(1'b0), .scan_en(1'b0)
+  );
+`else
   sdd_core #(
     .SYM_MAX_WIDTH(SYM_MAX_WIDTH)
   ) dut (
@@ -41,6 +53,7 @@ module streams_tb #(
     .tms(tms), .tdi(tdi), .tdo(tdo),
     .stat_busy(stat_busy), .stat_fetch(stat_fetch), .stat_error(stat_error), .stat_full(stat_full)
   );
+`endif
 
   // case files of gen_streams.py
   logic [11:0] actions [0:1048575];
