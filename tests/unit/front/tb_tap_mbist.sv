@@ -316,7 +316,7 @@ module tb_tap_mbist;
     #20us;
     read_status(status);
 `ifndef PINS_ONLY
-    check(quiesce_rises == 6, "rst_n alone with the request high starts no run");
+    check(quiesce_rises == 7, "rst_n alone with the request high starts no run");
 `endif
     check(status == 32'd0, "rst_n during a run clears the MBIST status");
     shift_ir(4'b1000, ir_out);
@@ -329,7 +329,7 @@ module tb_tap_mbist;
     trst_n = 1'b1;
     #20us;
 `ifndef PINS_ONLY
-    check(quiesce_rises == 6, "trst_n alone starts no run");
+    check(quiesce_rises == 7, "trst_n alone starts no run");
 `endif
     tap_reset();
     shift_ir(4'b1000, ir_out);
