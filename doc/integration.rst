@@ -229,21 +229,21 @@ Test
 Scan
 ~~~~
 
-All 7,574 scannable flops and the 158 spare flops are in eight chains,
-stitched by placement. The 54 flops of the TAP are not scanned. Scan-in and
+All scannable flops and the 158 spare flops are in eight chains,
+stitched by placement. The flops of the TAP are not scanned. Scan-in and
 scan-out share functional pads.
 
 =====  ===============  ===============  ======  ===
 Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
-0      ``in_data[0]``   ``stat_busy``    967     012
-1      ``in_data[1]``   ``stat_fetch``   967     012
-2      ``in_data[2]``   ``stat_error``   967     012
-3      ``in_data[3]``   ``stat_full``    967     012
-4      ``in_data[4]``   ``out_data[0]``  966     012
-5      ``in_data[5]``   ``out_data[1]``  966     012
-6      ``in_data[6]``   ``out_data[2]``  966     012
-7      ``in_data[7]``   ``out_data[3]``  966     012
+0      ``in_data[0]``   ``stat_busy``    1014    017
+1      ``in_data[1]``   ``stat_fetch``   1014    017
+2      ``in_data[2]``   ``stat_error``   1014    017
+3      ``in_data[3]``   ``stat_full``    1014    017
+4      ``in_data[4]``   ``out_data[0]``  1014    017
+5      ``in_data[5]``   ``out_data[1]``  1014    017
+6      ``in_data[6]``   ``out_data[2]``  1013    017
+7      ``in_data[7]``   ``out_data[3]``  1013    017
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
