@@ -27,6 +27,8 @@ their places, the power grid, the spare clusters and the revision field, and
 every target of the specification. It reads version 4 (IDCODE 0x45DD0001),
 since every mask is new. The locked testbench judges the function by exactly
 release 1.3's runs, and every run gives the same figures, cycle for cycle.
+Its RTL is commit 303d6af's. The RTL in rtl/ now carries the mends below,
+whose layout (run 018) is not yet signed off.
 
 Release 2.0 is signed off. The clean-build sign-off run 017 (a fresh clone
 beside the locked limits, `make gds` and `make -k signoff
@@ -58,6 +60,45 @@ the figures by unit and kind, and run 017 gives the same figures.
 | Registers' internal power and clock tree, energy load | 37.75 mW | 10.88 mW |
 | SRAM macros, energy load | 10.69 mW | 10.69 mW |
 
+### The mended RTL, run 018 (not signed off)
+
+Driven at its pins, the RTL of release 2.0 showed thirteen faults, several
+of them release 1.3's too: two hangs (a decode abandoned with reference
+reads in flight, and a CLEAR_STORE inside a segment with a fetch of it
+waiting), stale bitmaps behind an aggregate's copy-out, a reference load in
+every generic decode, wrong answers around a waiting CLEAR_STORE and for a
+dictionary with no symbols, header checks out of order or not made (a
+duplicate segment number), stat_fetch low while a fetch was pending, a
+second MBIST run that would not start, an idle cycle before a cut
+response's trailer, symbols wider than 511 pixels at SYM_MAX_WIDTH 768, and
+the MBIST status read across its clock crossing. Each is mended in the RTL
+(freeze at b2b2e75), with a unit test that fails on release 2.0's RTL
+(tests/unit/README.rst; doc/plan.rst, "RTL freeze"), and doc/interface.rst
+states the behaviour at the pins that results. The locked testbench gives
+the figures it gave before: row overhead 3 cycles, fetch latency 7, no gap,
+MBIST 20,493 cycles. The status pins take the scan-out window of out_data in
+shift mode, as the locked limits now ask.
+
+Run 018 lays out the mended RTL (runs/018-release20-mends.rst). It took three
+flow mends to get there: the output port's excess hold cells come off at the
+start of the last repair, judged one corner at a time; nets that a repair
+taken back leaves without wires are routed again; and the status registers
+are clocked 0.5 ns ahead of the tree. Its clean-build sign-off
+(`make -k signoff SIGNOFF_ARGS=--record` in a fresh clone) ends with
+SIGNOFF FAIL on two checks. The clocks check finds `stat_fetch`'s register
+clocked 0.70 ns ahead of the port registers' mean, over the 0.5 ns window,
+since the status registers' tap aims 0.5 ns ahead. The mutant check catches
+25 of the 30 mutants of a draw that the mends moved, one short of the bar.
+Three survivors are equivalent (two proved in `make formal`, one by
+reasoning) and two lie beyond the locked chip bench's reach. An extra bench
+of the sign-off now catches one of those two (a fetch of more than 2,048
+words); at a release the chip bench binds alone (tb/README.rst, "Survivors
+of the mended RTL"). The own clock-slew check also fails: 0.460 ns at three
+SRAM tap buffers' inputs, against the plan's 0.3 ns. Every other check of
+the sign-off passes, timing (78 of 78), LVS and gate-level simulation among
+them, and so does every other own check. Release 2.0 therefore stays the
+layout of run 017 below, and the mended RTL has no signed-off layout yet.
+
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
 doc/design_review.rst, P1 to P8):
 
@@ -82,6 +123,23 @@ doc/design_review.rst, P1 to P8):
   netlist, the clock-gating structure check, and the abort bench, which
   aborts whole dictionaries in every cycle with the kit's gate model and
   fails on a decoder whose idle gate drops its read terms.
+
+Open with the mended RTL (runs/018-release20-mends.rst):
+
+* Its layout fails the sign-off's clocks check (the status registers'
+  early tap) and mutant check (25 of 30), and the own clock-slew check
+  (three SRAM tap buffers), so it is not signed off and no release run was
+  made. At a release the chip bench alone binds the mutant check, and it
+  cannot reach two of the five survivors (tb/README.rst).
+* The sign-off's mutant 13 (the TAP's status synchronizer of bit 0 without
+  reset on its second stage) passes the TAP bench, while a copy of the RTL
+  with the same change fails it; the cause was not found.
+* The decoder holds back its decision on a rejection too, but no rejection
+  comes while a decision is on its way in any bench run, so that term is
+  not tested (tests/unit/README.rst).
+* The parser's assertion on its shared comparator is guarded by rst_n alone.
+  From an all-ones start, before the reset has reached it, it fires in the
+  TAP bench; the chip bench's runs from a random start pass.
 
 Open at 2.0, each with its reason in the file named:
 
