@@ -141,7 +141,10 @@ Not run
 -------
 
 * The hand-off views of this layout were written (``make handoff RUN=018``)
-  but release 2.0 stays the layout of run 017, since this one is not signed
-  off; they are not committed.
+  and ``make check-handoff`` passes on them (LEF, netlist, and the slow,
+  typical and fast models). Release 2.0 stays the layout of run 017, since
+  this one is not signed off, so neither the views nor this run's
+  runs/signoff.csv figures are committed; the record check of a release run
+  reads run 017's.
 * The release run was not made: the clocks and mutants checks fail, and at
   the release bars the chip bench alone binds the mutant check.

@@ -190,3 +190,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (extra rules and density)
      - 48,982 synthesized, 1,185 spare cells
      - 1,015,255
+   * - `018 <018-release20-mends.rst>`_
+     - 85a182c (RTL of b2b2e75)
+     - the mended RTL's full-layer build from a fresh clone, four builds (output port hold cells, open nets after a repair taken back, status registers' clock); clean-build sign-off SIGNOFF FAIL on clocks (port skew of stat_fetch 0.70 ns) and mutants (25 of 30); own checks but clock slew pass; core energy 72.79 uJ (0.479 of run 014)
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.068
+     - 0
+     - +0.011
+     - 0
+     - @@DRC@@
+     - 50,153 synthesized, 1,185 spare cells
+     - 1,032,107
