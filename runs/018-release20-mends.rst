@@ -105,8 +105,10 @@ gatesim (24 of 24) and lvs (26 of 26).
   catches a copy of the RTL with mutant 5's change; the TAP bench is one
   too, but the sign-off's mutant 13 passes it (0 in the first capture after
   ``rst_n``, where a copy of the RTL with the same change reads 0x40000000),
-  and the cause was not found. At a release the sign-off counts the chip
-  bench alone, which catches 25 of 30.
+  and the cause was not found. With both extra benches the sign-off's bench
+  checks of commit db45a91, from a clean clone, pass the mutant check with
+  26 of 30 and 19 of 20. At a release the sign-off counts the chip bench
+  alone, which catches 25 of 30.
 
 Own checks (``make -k own-checks`` at four cores beside the sign-off): every
 own check passed but check-clock-slew. The clock tree's transition reaches
