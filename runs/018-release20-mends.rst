@@ -72,6 +72,9 @@ was built again from the clock tree.
 Fourth build and its sign-off
 -----------------------------
 
+018-release20-mends.txt has the sign-off's lines, the own checks' verdicts and
+the hand-off check.
+
 The fourth build (the layout of commit 85a182c; ``make gds`` from the clock
 tree on, 16 minutes) passed slack (78 of 78) and routing (6 of 6) in a
 partial sign-off, and ``make -k signoff SIGNOFF_ARGS=--record`` ran on it at
@@ -85,8 +88,12 @@ cell area from 1,041,148 to 1,032,107 um2. The sign-off ended with
             u_core.stat_fetch$_DFF_PN0_/CLK at 2.953, mean 3.651; 1 of 22 port registers over
     FAIL  mutants      1 of 2 items passed
         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
-@@DRC@@
-Every other check passed: lock, design, size, structure, placement, equiv
+    PASS  drc          3 of 3 items passed, 7054 s
+    SIGNOFF FAIL thrush_sdd (not signed off): 27 passed; failed: mutants, clocks
+
+Every other check passed, DRC with the kit's extra rules and density among
+them (no marker; the 919 where a bond pad meets its I/O cell stand inside
+black boxes, as before), and goals (5 of 5): lock, design, size, structure, placement, equiv
 (6 of 6), bench (17 of 17), grid, antenna, crossings (21 of 21), coverage (61
 of 61), parasitics, electrical (37 of 37), routing, slack (78 of 78),
 corners, power, constrained, exceptions, sdc, macros, rtl (7 of 7), ir,
@@ -117,7 +124,8 @@ more SRAM tap buffers, against the plan's 0.3 ns; the register clock pins
 stay at 0.225 ns. The SRAM taps shared their tree nets with the status
 registers' new taps in this build. Scan shift (eight chains of 1016 and 1015
 flops, longest hop 389 um, first flops 0.32 to 2.88 mm from their pads),
-MBIST (20,493 cycles), MBIST with a stuck cell in each SRAM (13 of 13), the
+MBIST (20,493 cycles; the MBIST load draws 101.27 mW against run 017's
+101.19), MBIST with a stuck cell in each SRAM (13 of 13), the
 four-state reset check, check-hold (2,904 hold cells, 2.95% of the cell
 area), the via current (worst wire 43.3% and worst via 53.8% of the allowed
 limit at the 1.32 V corner, 128.07 mW) and every own check's bad copies

@@ -197,6 +197,6 @@ specification's uncertainty, unless the record says otherwise.
      - 0
      - +0.011
      - 0
-     - @@DRC@@
+     - 0 (extra rules and density)
      - 50,153 synthesized, 1,185 spare cells
      - 1,032,107

@@ -96,8 +96,8 @@ more than 2,048 words), and with it the mutant check passes, 26 of 30 (the
 sign-off's bench checks at commit db45a91, from a clean clone). At a release
 the chip bench binds alone (tb/README.rst, "Survivors of the mended RTL"). The own clock-slew check also fails: 0.460 ns at three
 SRAM tap buffers' inputs, against the plan's 0.3 ns. Every other check of
-the sign-off passes, timing (78 of 78), LVS and gate-level simulation among
-them, and so does every other own check. Release 2.0 therefore stays the
+the sign-off passes, timing (78 of 78), DRC with the kit's extra rules, LVS
+and gate-level simulation among them, and so does every other own check. Release 2.0 therefore stays the
 layout of run 017 below, and the mended RTL has no signed-off layout yet.
 
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
