@@ -391,6 +391,13 @@ testbench. IDCODE reads 0x45DD0001 (version 4), since every mask is new.
 Release 2.0 is the layout of run 017, signed off in full and at the release
 bars by the release run of commit 70da2e0.
 
+"Thrush-SDD interface" describes the RTL as it now stands, with the mends that
+the plan lists under "RTL freeze". Release 2.0's chips predate them: on those,
+stat_fetch stays low while a fetch waits on a dictionary in decode, a second
+write of 1 to MBIST_CTRL starts a run only after a write of 0, and a host should
+keep a CLEAR_STORE out of a dictionary segment that it also fetches from. The
+mended RTL's layout (run 018) is not yet signed off.
+
 Inside, the row buffers store each line in place instead of shifting it at
 every pixel, most register groups sit behind clock gates that open only when
 the group loads, and the decoder and the blitter stop their clocks while
