@@ -132,6 +132,18 @@ module tb_tap_mbist;
     value = dr_out[31:0];
   endtask
 
+  // from the edge after Capture-DR: 32 bits shifted out, then Update-DR and Run-Test/Idle
+  task automatic shift_captured(output logic [31:0] value);
+    bit out;
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, out);
+      value[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
   task automatic write_request(input bit value);
     shift_ir(4'b1000, ir_out);
     shift_dr({63'd0, value}, 1, dr_out);
@@ -260,13 +272,7 @@ module tb_tap_mbist;
         end
       join_none
       tap_step(1'b0, 1'b0, out);
-      tap_step(1'b0, 1'b0, out);
-      for (int i = 0; i < 32; i++) begin
-        tap_step(i == 31, 1'b0, out);
-        dr_out[i] = out;
-      end
-      tap_step(1'b1, 1'b0, out);
-      tap_step(1'b0, 1'b0, out);
+      shift_captured(dr_out[31:0]);
       $display("status captured at the first tck edge after rst_n (trial %0d): %08x", trial, dr_out[31:0]);
       check(dr_out[31:0] == 32'd0, "rst_n clears the MBIST status before the next Capture-DR");
       read_status(status);
@@ -293,13 +299,7 @@ module tb_tap_mbist;
       #100;
       tck_stopped = 1'b0;
       @(posedge tck);
-      tap_step(1'b0, 1'b0, out);
-      for (int i = 0; i < 32; i++) begin
-        tap_step(i == 31, 1'b0, out);
-        dr_out[i] = out;
-      end
-      tap_step(1'b1, 1'b0, out);
-      tap_step(1'b0, 1'b0, out);
+      shift_captured(dr_out[31:0]);
       $display("status captured at the first tck edge after rst_n, tck stopped through it: %08x", dr_out[31:0]);
       check(dr_out[31:0] == 32'd0, "rst_n with tck stopped clears the MBIST status before the next Capture-DR");
     end
