@@ -142,7 +142,22 @@ proc net_distance {net x y} {
 # no net farther than the reach is taken while a nearer one is free. Taps of 1.4 to 1.6 mm on
 # repeated nets kept the slew limit.
 set ::clock_hang_reach 1500.0
-proc pick_net {x y aim delay {late_weight 1.0} {reach_first 0}} {
+# Run 018 hung six taps on one buf_16 net, 3.46 mm of wire with 0.46 ns of slew at the taps' inputs,
+# and that tap net came out 0.56 ns earlier routed than estimated. A tree net takes at most two taps.
+set ::taps_per_net 2
+set ::tap_names {}
+proc net_taps {net skip} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name ne $skip && [dict exists $::tap_names $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pick_net {x y aim delay {late_weight 1.0} {reach_first 0} {skip ""}} {
   global tree dbu
   if {$reach_first == 0} {
     set reach_first $::clock_hang_reach
@@ -152,7 +167,7 @@ proc pick_net {x y aim delay {late_weight 1.0} {reach_first 0}} {
     set best_cost 1e9
     foreach {net_name entry} $tree {
       lassign $entry net arrival loads
-      if {$loads >= 7} {
+      if {$loads >= 7 || [net_taps $net $skip] >= $::taps_per_net} {
         continue
       }
       set distance [net_distance $net $x $y]
@@ -194,7 +209,9 @@ proc hang {pins aim name {late_weight 1.0} {reach 0}} {
   }
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [string map {[ \\[ ] \\]} $names]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clkbuf -net_name ${name}_clk]
-  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  dict set ::tap_names [$inst getName] 1
+  return $inst
 }
 
 # Repeaters left driving nothing once a tap has moved, up to the tree net that fed them
@@ -220,7 +237,7 @@ proc retarget {buffer pin aim {late_weight 1.0} {reach 0}} {
   set old [$input getNet]
   set delay [expr {[clock_arrival $pin] - [lindex [dict get $tree [$old getName]] 1]}]
   lassign [iterm_center $input] x y
-  set net_name [pick_net $x $y $aim $delay $late_weight $reach]
+  set net_name [pick_net $x $y $aim $delay $late_weight $reach [$buffer getName]]
   if {$net_name ne [$old getName]} {
     $input disconnect
     $input connect [take_net $net_name]
@@ -231,28 +248,37 @@ proc retarget {buffer pin aim {late_weight 1.0} {reach 0}} {
 # Status registers
 # The status pins have no budget at the pin and their pads take 4.6 ns into 10 pF at the slow corner,
 # so a status register at the end of a deep leaf misses (by 0.115 ns in run 018's first build, at
-# 4.28 ns). Their clock pins are hung with the SRAMs', 0.5 ns ahead of the registers.
-foreach port {stat_busy stat_fetch stat_error stat_full} {
-  set register ""
-  foreach inst [$block getInsts] {
-    if {[string match "u_core.${port}\$*" [$inst getName]]} {
-      set register $inst
-    }
+# 4.28 ns). Their clock pins are hung on the tree like the SRAMs', 0.15 ns ahead of the registers:
+# they count among the registers on port paths, which the sign-off holds within 0.5 ns of their mean,
+# and at 0.5 ns ahead stat_fetch came 0.70 ns early in run 018.
+set aims {}
+set sram_aim [expr {$register_latency - 0.5}]
+set status_aim [expr {$register_latency - 0.15}]
+dict for {name pins} $sram_clock_pins {
+  dict set aims $name $sram_aim
+}
+set status_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.(stat_[a-z]+)\$} [$inst getName] -> port]} {
+    dict set status_registers $port $inst
   }
-  if {$register eq ""} {
+}
+foreach port {stat_busy stat_fetch stat_error stat_full} {
+  if {![dict exists $status_registers $port]} {
     error "cts: no register for $port"
   }
+  set register [dict get $status_registers $port]
   set pin [$register findITerm CLK]
   set leaf [$pin getNet]
   $pin disconnect
   drop_unloaded $leaf
   dict set sram_clock_pins u_core.$port.register [list $pin]
+  dict set aims u_core.$port.register $status_aim
 }
 
-set sram_aim [expr {$register_latency - 0.5}]
 set hung {}
 dict for {name pins} $sram_clock_pins {
-  dict set hung $name [hang $pins $sram_aim [lindex [split $name .] end-1]]
+  dict set hung $name [hang $pins [dict get $aims $name] [lindex [split $name .] end-1]]
 }
 
 # Forwarded clock
@@ -291,7 +317,7 @@ detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   dict for {name buffer} $hung {
-    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
+    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] [dict get $aims $name]
   }
   retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim $out_late_weight $out_reach
 }
@@ -311,7 +337,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   dict for {name buffer} $hung {
-    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] $sram_aim
+    retarget $buffer [iterm_name [lindex [dict get $sram_clock_pins $name] 0]] [dict get $aims $name]
   }
   retarget $out_clk_buffer u_pad_out_clk/c2p $out_aim $out_late_weight $out_reach
 }
