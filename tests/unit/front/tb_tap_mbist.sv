@@ -136,6 +136,12 @@ module tb_tap_mbist;
   task automatic shift_captured(output logic [31:0] value);
     bit out;
     tap_step(1'b0, 1'b0, out);
+    shift_out(value);
+  endtask
+
+  // from Shift-DR, 32 bits out, back to Run-Test/Idle
+  task automatic shift_out(output logic [31:0] value);
+    bit out;
     for (int i = 0; i < 32; i++) begin
       tap_step(i == 31, 1'b0, out);
       value[i] = out;
@@ -304,6 +310,33 @@ module tb_tap_mbist;
       check(dr_out[31:0] == 32'd0, "rst_n with tck stopped clears the MBIST status before the next Capture-DR");
     end
 
+    // rst_n while the TAP waits in Capture-DR with tck stopped: the capture edge is the first tck
+    // edge after rst_n, with no edge before it that could pass a cleared status through a
+    // synchronizer
+    begin
+      bit out;
+      write_request(1'b0);
+      write_request(1'b1);
+      wait_done(status, 400);
+      check(status[31], "run before rst_n in Capture-DR");
+      shift_ir(4'b1001, ir_out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      @(negedge tck);
+      tms = 1'b0;
+      tck_stopped = 1'b1;
+      #30;
+      rst_n = 1'b0;
+      #100;
+      rst_n = 1'b1;
+      #100;
+      tck_stopped = 1'b0;
+      @(posedge tck);
+      shift_out(dr_out[31:0]);
+      $display("status captured at the first tck edge after rst_n, in Capture-DR through it: %08x", dr_out[31:0]);
+      check(dr_out[31:0] == 32'd0, "rst_n in Capture-DR clears the MBIST status before the capture edge");
+    end
+
     // request left high, then rst_n alone: the run is aborted and no other starts
     write_request(1'b1);
     #40us;
@@ -316,7 +349,7 @@ module tb_tap_mbist;
     #20us;
     read_status(status);
 `ifndef PINS_ONLY
-    check(quiesce_rises == 7, "rst_n alone with the request high starts no run");
+    check(quiesce_rises == 8, "rst_n alone with the request high starts no run");
 `endif
     check(status == 32'd0, "rst_n during a run clears the MBIST status");
     shift_ir(4'b1000, ir_out);
@@ -329,7 +362,7 @@ module tb_tap_mbist;
     trst_n = 1'b1;
     #20us;
 `ifndef PINS_ONLY
-    check(quiesce_rises == 7, "trst_n alone starts no run");
+    check(quiesce_rises == 8, "trst_n alone starts no run");
 `endif
     tap_reset();
     shift_ir(4'b1000, ir_out);
