@@ -557,7 +557,7 @@ on a dictionary in decode or for room in the queue), ``fetch_busy`` or
 the response's last beat has left the chip. ``stat_error`` and
 ``stat_full`` are sticky registers in the parser. Each status pin is driven by
 its own register in ``sdd_core``, which the placer puts where its timing leads
-(0.8 to 1.7 mm from the pads in run 018).
+(0.9 to 1.8 mm from the pads in run 019).
 
 
 Clocks, resets and crossings
@@ -1054,7 +1054,10 @@ SRAM read path
   branches is counted, for the wire to the register. Because address and data
   inputs have a negative setup time, the SRAM clock pins are taken about
   0.5 ns earlier than the registers', which moves 0.5 ns of slack onto the
-  read path.
+  read path. Each SRAM hangs on a tap of its own, driven from the tree net
+  nearest that aim with fewer than two taps; in run 019 the taps came 0.23 ns
+  behind to 1.20 ns ahead of the registers in the clock tree stage's
+  estimate, and every SRAM path meets its timing.
 
 MQ loop
   10 ns less 0.3 ns uncertainty is 9.7 ns, and the 5% OCV derate takes about
@@ -1087,7 +1090,10 @@ Clock-tree transition
   0.095 ns but a few tree buffers at up to 0.47 ns (a small buffer driving a
   long branch), so the clock tree stage now upsizes such drivers until the
   estimated slew is under 80% of the limit, and the ECO stage holds the routed
-  clock nets to 90%. An own check reads the slew at every clock-tree pin at
+  clock nets to 90%. A tree net takes at most two taps (the buffers that hang
+  the SRAMs, the status registers and out_clk on the tree): run 018 hung six
+  on one net of 3.46 mm and read 0.46 ns at their inputs, run 019 0.289 ns
+  at worst. An own check reads the slew at every clock-tree pin at
   each corner and mode of the final layout.
 
 Fetch latency
@@ -1124,10 +1130,15 @@ Hold buffers
 
 Status pins
   The host samples them asynchronously, so they carry a zero external budget
-  against clk. Their path is the clk pad (0.15 ns), up to 2 ns of tree, 0.4 ns
-  of clock-to-output and 4.3 ns of the 16 mA pad into 10 pF, 6.85 ns, or about
-  7.5 ns with OCV and the wire to the pad, within the 9.7 ns. With the output
-  port's 4.5 ns output delay they would miss by well over a nanosecond.
+  against clk. Their path is the clk pad and tree, 0.4 ns of clock-to-output,
+  up to 1.8 mm of wire and 4.6 ns of the 16 mA pad into 10 pF at the slow
+  corner, against 9.7 ns. The tree takes 2.6 to 4.4 ns there (run 019), so a
+  status register at the end of a deep leaf misses (by 0.115 ns in run 018's
+  third build, at 4.28 ns). The clock tree stage therefore hangs the four
+  status registers' clock pins on taps of their own, 0.15 ns ahead of the
+  registers' mean: they are registers on port paths too, which the sign-off
+  holds within 0.5 ns of their mean. With the output port's 4.5 ns output
+  delay they would miss by well over a nanosecond.
 
 
 Row-buffer width

@@ -200,3 +200,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (extra rules and density)
      - 50,153 synthesized, 1,185 spare cells
      - 1,032,107
+   * - `019 <019-release20-clock-taps.rst>`_
+     - deb33e3 (RTL of b2b2e75)
+     - the mended RTL's full-layer build from a fresh clone, the clock tree's taps at most two a net and the status registers aimed 0.15 ns ahead: clean-build sign-off SIGNOFF PASS (29 checks, mutants 27 of 30), own checks pass (clock slew 0.289 ns), a second clone gave the same DEF and GDS; core energy 72.89 uJ (0.479 of run 014); release run of fa777a9 SIGNOFF FAIL on mutants alone (25 of 30 by the locked chip bench)
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0 (extra rules and density)
+     - 50,153 synthesized, 1,185 spare cells
+     - 1,037,732
