@@ -8,7 +8,7 @@ read 0.460 ns at three SRAM tap buffers' inputs against the plan's 0.3 ns.
 This run mends the clock tree stage and the TAP bench and lays the chip out
 again, from a fresh clone (commit deb33e3) beside the locked limits, into an
 empty build folder. The RTL, constraints and placement are run 018's; the
-placement came out identical (same scan chains, same first flops).
+placed DEF came out byte-identical to run 018's.
 
 The clock taps
 --------------
@@ -16,7 +16,7 @@ The clock taps
 Both clock faults had one cause. The clock tree stage hangs the twelve SRAMs'
 clock pins, and since run 018 the four status registers', on a buffer each
 (a tap), driven from the tree net whose arrival best meets the aim. In run
-018 six of those taps (three of them SRAM banks and ``stat_fetch``'s) took
+018 six of those taps (five SRAMs' and ``stat_fetch``'s) took
 one net, driven by a ``buf_16`` and carrying 3.46 mm of wire: 0.460 ns of
 transition at the taps' inputs, and a tap net that the routed extraction
 read 0.56 ns earlier than the stage's estimate (``stat_fetch``'s clock at
