@@ -178,6 +178,29 @@ def case_rowover():
     return b
 
 
+# a long response: one generic symbol of the largest width and 344 rows, more than 2,048 store
+# words, stored and fetched
+def case_large_fetch():
+    b = CaseBuilder("large_fetch", 113)
+    rng = b.rng
+    page = Bitmap(SYM_MAX_WIDTH, 344)
+    for top in range(3, 330, 14):
+        strip = shapes.text_line(rng, SYM_MAX_WIDTH - 10, 10)
+        for y in range(10):
+            page.rows[top + y][5:SYM_MAX_WIDTH - 5] = strip.rows[y]
+    shapes.with_solid_rows(page, black=(0, 343), white=(1,))
+    shapes.with_right_edge(page, rows=set(range(100, 140)))
+    assert (SYM_MAX_WIDTH * 344 + 63) // 64 > 2048
+    spec = Dictionary(number=1, template=1, at=(3, -1), classes=[[Generic(page)]])
+    # the decoder clears its context memories for 512 cycles after reset
+    b.pause(255)
+    b.pause(255)
+    b.dictionary(spec)
+    b.wait()
+    b.fetch(1, 0)
+    return b
+
+
 # generic templates 1 to 3 with AT pixels at the edges of their range
 def case_generic():
     b = CaseBuilder("generic", 103)
@@ -918,7 +941,7 @@ def case_resync_fill():
 
 CASE_BUILDERS = [case_fetchlat, case_rowover, case_generic, case_refine, case_aggregate,
                  case_errors, case_errors_sticky, case_workload, case_mbist_traffic,
-                 case_reset_traffic, case_resync_sweep, case_resync_fill]
+                 case_reset_traffic, case_resync_sweep, case_resync_fill, case_large_fetch]
 
 
 def case_files(builder):

@@ -71,6 +71,23 @@
     busy_probe = 1'b0;
   endtask
 
+  // The sign-off takes twelve runs at most, so the generic run goes on after a reset to the case
+  // large_fetch: one symbol of more than 2,048 store words, fetched, a longer response than any other
+  // case's.
+  task automatic run_generic();
+    run_plain("generic");
+    bench_phase = "rst_n between generic and large_fetch";
+    host_enable = 1'b0;
+    repeat (20) @(posedge clk);
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    check_rst_n_recovery();
+    host_enable = 1'b1;
+    bench_phase = "case large_fetch";
+    play_case("large_fetch", 1'b1);
+  endtask
+
   // SEGMENT packets of up to 256 bytes
   task automatic push_segment_bytes(input byte unsigned data [$]);
     int position;
@@ -727,6 +744,39 @@
     rst_n_episode(kept_status, "mid-response");
   endtask
 
+  // rst_n clears the MBIST status, which "reads zero from the first Capture-DR after the pin
+  // rises" (interface, Resets). The TAP waits in Capture-DR with tck stopped through the reset, so
+  // that no tck edge falls inside it and the capture is the first tck edge after it.
+  task automatic first_capture_after_rst_n(input logic [31:0] kept_status);
+    bit bit_out;
+    logic [31:0] status;
+    bench_phase = "MBIST status in the first Capture-DR after rst_n";
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tck_hold = 1'b1;
+    wait (tck === 1'b0);
+    #(real'(random_range(1, 40)));
+    host_enable = 1'b0;
+    assert_rst_n();
+    #(RESET_NS);
+    release_rst_n();
+    #(real'(random_range(1, 100)));
+    tck_hold = 1'b0;
+    // tms stays 0 at the capture edge, so the TAP goes on to Shift-DR
+    for (int k = 0; k < 32; k++) begin
+      tap_step(k == 31, 1'b0, bit_out);
+      status[k] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (status !== 32'h0)
+      fail($sformatf("MBIST status in the first Capture-DR after rst_n: %s, before: %s",
+                     status_text(status), status_text(kept_status)));
+    check_rst_n_recovery();
+    host_enable = 1'b1;
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] kept_status;
     logic [31:0] status;
@@ -739,6 +789,7 @@
     mbist_wait_done(kept_status);
     check_mbist_result(kept_status, "before the resets");
     wait_in_ready(1'b1, 5000.0, "after MBIST");
+    first_capture_after_rst_n(kept_status);
 
     byte_index = random_range(40, 160);
     for (int position = 0; position <= 24; position++)
@@ -888,6 +939,7 @@
       "reset_core":    watchdog_ns = 6.0e6;
       "reset_tap":     watchdog_ns = 3.0e6;
       "reset_both":    watchdog_ns = 3.0e6;
+      "generic":       watchdog_ns = 4.0e6;
       default:         watchdog_ns = 2.0e6;
     endcase
     fork
@@ -896,7 +948,7 @@
 
     case (test_name)
       "workload":      run_workload();
-      "generic":       run_plain("generic");
+      "generic":       run_generic();
       "refine":        run_refine();
       "aggregate":     run_plain("aggregate");
       "errors":        run_errors();

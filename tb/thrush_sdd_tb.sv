@@ -154,10 +154,14 @@ module thrush_sdd_tb;
     end
   endtask
 
+  // tck_hold stops tck low at its next falling edge
+  bit tck_hold;
+
   task automatic run_tck();
     #(TCK_OFFSET_NS);
     forever begin
-      tck = ~tck;
+      if (tck || !tck_hold)
+        tck = ~tck;
       #(TCK_HALF_NS);
     end
   endtask
