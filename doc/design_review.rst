@@ -35,8 +35,8 @@ Each finding came from reading the requirements and the plan, and nothing had be
    * - R5
      - A reset of one side alone started MBIST. After a run, the tck-side toggle stays at 1, and a clk-side edge flop cleared by rst_n (or a TAP reset) sees a change and runs March over the store during the next dictionary.
      - serious
-     - The start is a level in a TAP register, cleared by TAP reset. The clk-side synchronizer and edge detector come out of reset as if the request were high, so a run needs a rise seen after reset, and a fall aborts a run.
-     - bench runs test=reset_core, test=reset_tap and test=reset_both (each reset after a run and during one)
+     - The start is a level in a TAP register, cleared by TAP reset and by rst_n. The clk-side synchronizer and edge detector come out of reset at 0, the value that the cleared request holds, so a reset of either side alone makes no rise, the next write of 1 after either reset makes one, and a fall aborts a run.
+     - bench runs test=reset_core, test=reset_tap and test=reset_both (each reset after a run and during one); the TAP bench's writes of 1 after an rst_n that cut a run and in the first clk cycles after rst_n's reset ends (tests/unit/front)
    * - R6
      - MBIST could start while a fetch read bank 2 and the decoder used the context memories. BIST_EN rose next to a functional access, which the macro forbids, the fetch streamed March data with out_valid high, and the table still listed symbols that now read 0.
      - serious

@@ -189,7 +189,7 @@ scan shift the tester drives ``clk`` and ``in_clk`` from one 25 MHz waveform.
 ==========  =======  ==============================================================
 Reset       Low for  Clears
 ==========  =======  ==============================================================
-``rst_n``   100 ns   the ``clk`` and ``in_clk`` domains, the MBIST status
+``rst_n``   100 ns   the ``clk`` and ``in_clk`` domains, the MBIST status and request
 ``trst_n``  100 ns   the TAP and the MBIST request
 ==========  =======  ==============================================================
 
@@ -311,8 +311,10 @@ Fail bit  SRAM                         Fail bit  SRAM
                                                  (``u_ictx0``, ``u_ictx1``)
 ========  ===========================  ========  ===========================
 
-Writing 1 to MBIST_CTRL again starts another run. Writing 0 while a run is
-going aborts it, and the status then reads done = 0 and cleared = 1.
+Writing 1 to MBIST_CTRL again starts another run, after a reset too.
+Writing 0 while a run is going aborts it, and the status then reads done = 0
+and cleared = 1. ``rst_n`` during a run aborts it and clears the status and
+the request.
 ``in_ready`` is low from the start of a run to its end.
 
 Spare cells

@@ -251,7 +251,7 @@ IR      Name           Length  Contents
 ======  =============  ======  ==================================================
 0001    IDCODE         32      0x45DD0001; see below
 1000    MBIST_CTRL     1       Run request; captures its own value, updates at Update-DR,
-                               falls when the run ends
+                               falls when the run ends, cleared by rst_n and trst_n
 1001    MBIST_STATUS   32      Captured at Capture-DR; see below
 1111    BYPASS         1       Captures 0
 others  BYPASS         1       Captures 0
@@ -296,7 +296,8 @@ MBIST
 
 Writing 1 to MBIST_CTRL starts one run of March C- on every port of all twelve
 SRAMs, from the next rising edge of the synchronized request. The request falls
-by itself when the TAP sees done, so every later write of 1 starts another run.
+by itself when the TAP sees done, and rst_n and trst_n clear it, so every later
+write of 1 starts another run.
 Writing 0 aborts a run that is still going. The run first quiesces the
 chip: in_ready falls, input not yet parsed is discarded, a running decode is
 abandoned, a response in progress ends at once with its trailer (code 3), queued
@@ -316,8 +317,9 @@ rst_n    100 ns      Clears the clk and in_clk domains: FIFO, parser, decoder, s
                      dictionary is lost), fetch queue, output port, status pins, an MBIST
                      run in progress and the MBIST status, which reads zero from the first
                      Capture-DR after the pin rises. A
-                     response in progress stops with no trailer. The TAP and its MBIST
-                     request are kept, and a request that is still 1 starts no run.
+                     response in progress stops with no trailer. The TAP is kept. The
+                     MBIST request is cleared (MBIST_CTRL reads 0) and starts no run; a
+                     write of 1 after the reset ends starts one.
 trst_n   100 ns      Resets the TAP to Test-Logic-Reset with IDCODE selected and clears the
                      MBIST request. A running MBIST run is aborted: the store stays empty and
                      cleared is set. Otherwise the clk and in_clk domains do not notice.

@@ -613,10 +613,10 @@ while the logic behind it is in reset.
   fetch queue, output port, status registers and any MBIST run (its status
   then reads zero). A response in progress stops with no trailer.
   ``in_ready`` and ``out_valid`` are low in reset, and ``in_ready`` rises
-  within four in_clk cycles of the release. The TAP and its MBIST request are
-  kept. The request synchronizer and the edge detector come out of reset as if
-  the request were high, so a run starts only after the clk side has seen the
-  request low, and a request still at 1 starts nothing.
+  within four in_clk cycles of the release. The TAP is kept; its MBIST
+  request is cleared and held at 0 until the reset ends, and the request
+  synchronizer and the edge detector come out of reset at 0, so the reset
+  starts nothing and every later write of 1 is a rise that starts a run.
 * ``trst_n`` alone resets the TAP with IDCODE selected and clears the MBIST
   request. A running MBIST run sees the request fall and aborts through its
   exit. The store stays empty and cleared is set. Otherwise the clk and

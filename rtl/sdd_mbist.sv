@@ -42,17 +42,16 @@ module sdd_mbist
     M_EXIT
   } mbist_state_t;
 
-  // Request edge detector. The synchronizer and the last-seen flop reset to 1,
-  // so a request still high after a reset of either domain is not a rise: a
-  // run starts only after the clk side has seen the request low.
+  // Request edge detector. This domain's reset clears the TAP's request as
+  // well, so the synchronizer and the last-seen flop reset to 0, the value the
+  // request holds through that reset: a write of 1 at any time after the reset
+  // ends is a rise, and a reset of either domain alone is none.
   logic request;
   logic request_seen;
   logic request_rise;
   logic request_fall;
 
-  sdd_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_request_sync (
+  sdd_sync u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(mbist_request),
@@ -61,7 +60,7 @@ module sdd_mbist
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b1;
+      request_seen <= 1'b0;
     end else begin
       request_seen <= request;
     end

@@ -4,7 +4,8 @@
 // from clk registers: its Gray-coded state passes through synchronizers and is
 // decoded into done, running and cleared here, and the fail bits and length are
 // captured only while the synchronized state is done, because the sequencer
-// holds them stable for as long as it is. The request falls when done arrives.
+// holds them stable for as long as it is. The request falls when done arrives
+// and is cleared by either domain's reset.
 module sdd_tap
   import sdd_pkg::*;
 (
@@ -187,9 +188,11 @@ module sdd_tap
   //
   // The request falls at the first sight of done, so that the next write of 1
   // is a new rise. A done that is already set when 1 is written belongs to the
-  // last run and must not cancel the new request, hence the edge.
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  // last run and must not cancel the new request, hence the edge. The clk
+  // domain's reset clears it too, so that after a reset that cut a run the
+  // request is 0 on both sides and the next write of 1 is a rise.
+  always_ff @(posedge tck or negedge status_clear_n) begin
+    if (!status_clear_n) begin
       mbist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       mbist_request <= 1'b0;

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Front-end unit testbenches in Verilator, with and without their clock gates: run.sh, or run.sh clear-first (see below)
+# Front-end unit testbenches in Verilator, with and without their clock gates: run.sh, or run.sh clear-first
+# or run.sh detector-high (see below)
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 R=${RTL:-$ROOT/rtl}
@@ -77,6 +78,41 @@ bench_files() {
     tb_mbist_status) bench_files tb_tap_mbist "$d" | sed "s#$R/sdd_sync.sv#$T/sdd_sync_random.sv#" ;;
   esac
 }
+
+# The TAP bench on a copy of sdd_mbist.sv whose request synchronizer and edge detector reset to 1,
+# as if the request could outlast rst_n. The bench must fail on it, in the writes of 1 whose
+# Update-DR edge falls in the first clk cycle after rst_n's reset ends, and only there.
+if [ "${1:-}" = detector-high ]; then
+  bad=$BUILD/detector_high
+  mkdir -p "$bad"
+  python3 - "$R/sdd_mbist.sv" "$bad/sdd_mbist.sv" <<'EOF2'
+import sys
+
+text = open(sys.argv[1]).read()
+pairs = [("  sdd_sync u_request_sync (", "  sdd_sync #(.RESET_VALUE(1'b1)) u_request_sync ("),
+         ("      request_seen <= 1'b0;", "      request_seen <= 1'b1;")]
+for old, new in pairs:
+    if text.count(old) != 1:
+        sys.exit("detector-high: sdd_mbist.sv has no single line '%s'" % old.strip())
+    text = text.replace(old, new)
+open(sys.argv[2], "w").write(text)
+EOF2
+  diff "$R/sdd_mbist.sv" "$bad/sdd_mbist.sv" || true
+  # shellcheck disable=SC2046
+  if run_bench "$bad" tb_tap_mbist $(bench_files tb_tap_mbist "$R" | sed "s#$R/sdd_mbist.sv#$bad/sdd_mbist.sv#"); then
+    echo "detector-high: tb_tap_mbist passes with the detector reset to 1, so it misses the first cycle"
+    exit 1
+  fi
+  early=$(grep -cE "^FAIL at .*: a write of 1 [1-9] ns after rst_n's reset ends starts a run" "$bad/tb_tap_mbist.log" || true)
+  aborts=$(grep -c "^FAIL at .*: the run is aborted by a write of 0" "$bad/tb_tap_mbist.log" || true)
+  all=$(grep -c '^FAIL at' "$bad/tb_tap_mbist.log" || true)
+  if [ "$early" -ne 5 ] || [ "$all" -ne $((early + aborts)) ]; then
+    echo "detector-high: expected the five writes at 1 to 9 ns to fail and nothing else, got $early of $all"
+    exit 1
+  fi
+  echo "detector-high: tb_tap_mbist fails in the $early writes at 1 to 9 ns after the reset ends, as it must"
+  exit 0
+fi
 
 # same_trace NAME A B: two output traces of one bench, both of some length, are equal line for line
 same_trace() {

@@ -28,12 +28,14 @@ module tb_tap_mbist;
     #3;
     forever #10 in_clk = ~in_clk;
   end
-  // tck may be stopped, as a tester may stop it
+  // tck may be stopped, as a tester may stop it; while it is, the bench may drive it by hand
   bit tck_stopped = 1'b0;
+  event tck_tick;
   initial begin
     #17;
     forever begin
       #50;
+      -> tck_tick;
       if (!tck_stopped) tck = ~tck;
     end
   end
@@ -353,8 +355,8 @@ module tb_tap_mbist;
 `endif
     check(status == 32'd0, "rst_n during a run clears the MBIST status");
     shift_ir(4'b1000, ir_out);
-    shift_dr(64'd1, 1, dr_out);
-    check(dr_out[0] == 1'b1, "rst_n keeps the request");
+    shift_dr('0, 1, dr_out);
+    check(dr_out[0] == 1'b0, "rst_n clears the request");
 
     // trst_n alone clears the request: no run
     trst_n = 1'b0;
@@ -418,6 +420,75 @@ module tb_tap_mbist;
 `endif
     write_request(1'b0);
 
+    // rst_n cuts a run, and the next write of 1, with nothing written between, starts a run
+    for (int trial = 0; trial < 3; trial++) begin
+      int rises;
+      rises = quiesce_rises;
+      write_request(1'b1);
+      repeat ($urandom_range(100, 15000)) @(posedge clk);
+      read_status(status);
+      check(status[30] && !status[31], "run in progress before the rst_n that cuts it");
+      rst_n = 1'b0;
+      #100;
+      rst_n = 1'b1;
+      repeat (3000) @(posedge clk);
+      read_status(status);
+      check(status == 32'd0 && in_ready, "rst_n cut the run: status zero and in_ready high");
+      write_request(1'b1);
+      repeat (200) @(posedge clk);
+      read_status(status);
+      $display("status 200 clk cycles after a write of 1 that follows a run cut by rst_n (trial %0d): %08x",
+               trial, status);
+      check(status[30] && !status[31] && !in_ready, "a write of 1 after a run cut by rst_n starts a run");
+      wait_done(status, 400);
+      check(status[31] && !status[30] && status[28:17] == 12'd0 && status[16:0] == first_length,
+            "the run after a run cut by rst_n ends done, with the first run's length");
+`ifndef PINS_ONLY
+      check(quiesce_rises == rises + 2, "two runs: the one cut by rst_n and the next");
+`endif
+    end
+
+    // a write of 1 whose Update-DR edge falls in the first clk cycles after rst_n's reset ends
+    // (the second rising clk edge after the pin rises) starts a run
+    for (int offset = 1; offset <= 13; offset += 2) begin
+      bit out;
+      write_request(1'b0);
+      shift_ir(4'b1000, ir_out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b1, 1'b1, out);
+      tap_step(1'b1, 1'b0, out);
+      // in Update-DR: stop tck low, so that the bench gives the edge that loads the request
+      @(negedge tck);
+      tms = 1'b0;
+      tck_stopped = 1'b1;
+      #20;
+      rst_n = 1'b0;
+      #100;
+      @(negedge clk);
+      #1;
+      rst_n = 1'b1;
+      // the reset ends at the second rising clk edge, 14 ns from here; the edge comes offset ns after it
+      #(14 + offset);
+      tck = 1'b1;
+      #50;
+      tck = 1'b0;
+      @(tck_tick);
+      #1;
+      tck_stopped = 1'b0;
+      repeat (200) @(posedge clk);
+      read_status(status);
+      $display("status 200 clk cycles after a write of 1 at %0d ns after rst_n's reset ends: %08x",
+               offset, status);
+      check(status[30] && !status[31],
+            $sformatf("a write of 1 %0d ns after rst_n's reset ends starts a run", offset));
+      write_request(1'b0);
+      #10us;
+      read_status(status);
+      check(!status[30] && !status[31] && status[29], "the run is aborted by a write of 0");
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -427,7 +498,7 @@ module tb_tap_mbist;
   end
 
   initial begin
-    #5ms;
+    #8ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
