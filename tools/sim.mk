@@ -109,6 +109,7 @@ UNIT_JOBS ?= 3
 unit-benches:
 	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh
 	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh clear-first
+	BUILD=$(UNIT_BUILD)/front JOBS=$(UNIT_JOBS) tests/unit/front/run.sh detector-high
 	BUILD=$(UNIT_BUILD)/store JOBS=$(UNIT_JOBS) tests/unit/store/run.sh
 	BUILD=$(UNIT_BUILD)/store_wake JOBS=$(UNIT_JOBS) tests/unit/store_wake/run.sh
 	BUILD=$(UNIT_BUILD)/store_wake JOBS=$(UNIT_JOBS) tests/unit/store_wake/run.sh drop-sink-start
