@@ -1253,5 +1253,11 @@ second MBIST run that would not start, an idle cycle before a cut response's
 trailer, symbols wider than 511 pixels at SYM_MAX_WIDTH 768, and the MBIST
 status read across its clock crossing. Each mend has a unit test that fails
 on the RTL before it (tests/unit/README.rst). The package's REVISION stays 4,
-the version of release 2.0. The freeze moves to the last of these changes,
+the version of release 2.0. The freeze moved to the last of these changes,
 b2b2e75.
+
+One more mend of the same release followed: a write of 1 to MBIST_CTRL after
+an rst_n that cut a run started no run, since the request outlasted the reset
+and the clk side's edge detector came out of reset as if it were high. rst_n
+now clears the request and the detector resets to 0 (see "Resets" above). The
+freeze moves to that commit, 54ea100.
