@@ -7,9 +7,9 @@ synth = "build/synth/thrush_sdd.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# The TAP and MBIST bench of the unit benches drives the chip at its pins too: a read of the MBIST
-# status in the first tck cycle after rst_n, and a second write of 1 to MBIST_CTRL, which the chip
-# bench does not make.
+# The TAP and MBIST bench of the unit benches drives the chip at its pins too: reads of the MBIST
+# status in the first tck cycles after rst_n, a second write of 1 to MBIST_CTRL after done, and
+# writes of 1 after an rst_n, which the chip bench does not make.
 [[extra_bench]]
 top = "tb_tap_mbist"
 files = ["tests/unit/front/tb_tap_mbist.sv"]
@@ -18,7 +18,8 @@ timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
 # The streams bench of the unit benches, built on the chip with its pads: a symbol of 2,064
-# store words fetched, a longer response than any case of the chip bench has.
+# store words fetched, from a stream of its own generator (the chip bench's generic run fetches
+# one from its case large_fetch).
 [[extra_bench]]
 top = "streams_tb"
 files = ["tests/unit/streams/streams_tb.sv"]
