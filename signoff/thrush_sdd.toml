@@ -126,16 +126,21 @@ from = ["u_core.u_mbist.status_fail", "u_core.u_mbist.status_length"]
 reason = "fail bits and length are held while the state is done, and the TAP captures them only behind done decoded from its synchronized state"
 
 # The clk domain's reset also clears the TAP's copies of the MBIST status, so that the first
-# Capture-DR after rst_n reads zero. Its release is not synchronized to tck, and need not be: the
-# status state that feeds the copies is cleared by the same reset, so every copy and its input are
-# zero when the reset releases, and no flop changes at that edge (tests/unit/front/tb_tap_mbist.sv,
-# rst_n in the tck cycle of Capture-DR).
+# Capture-DR after rst_n reads zero, and the TAP's MBIST request, so that the next write of 1 is a
+# rise. Its release is not synchronized to tck, and need not be. The status state that feeds the
+# copies is cleared by the same reset, so every copy and its input are zero when the reset
+# releases, and no copy changes at that edge (tests/unit/front/tb_tap_mbist.sv, rst_n in the tck
+# cycle of Capture-DR). The request's input is zero too, unless a write of 1 to MBIST_CTRL takes
+# its Update-DR edge at the release itself; that write may then be taken or lost, and either is a
+# clean state: the request feeds only the clk side's two-flop synchronizer and the TAP's own
+# capture, which comes two tck cycles later at the earliest (tb_tap_mbist.sv, writes of 1 from
+# 1 ns after the reset ends).
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_rst_clk.held"]
-to = ["u_core.u_tap.done_seen", "u_core.u_tap.g_state_sync[*].u_sync.meta", "u_core.u_tap.g_state_sync[*].u_sync.q"]
+to = ["u_core.u_tap.done_seen", "u_core.u_tap.g_state_sync[*].u_sync.meta", "u_core.u_tap.g_state_sync[*].u_sync.q", "u_core.u_tap.mbist_request"]
 modes = ["func", "mbist"]
-reason = "the clk domain's reset clears the TAP's status copies; at its release they and their inputs are all zero, so its release needs no tck synchronizer"
+reason = "the clk domain's reset clears the TAP's status copies and MBIST request; at its release the copies and their inputs are all zero, and the request's input is zero but for a write of 1 at that very tck edge, which is then taken or lost whole, so its release needs no tck synchronizer"
 
 # asynchronous pins
 [[crossing]]
