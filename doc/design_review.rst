@@ -316,7 +316,7 @@ eight points:
      - The decoder would stop with reads in flight. After RESYNC, a refusal or an MBIST quiesce during a reference load, up to three granted reads return three cycles after their grant; a decoder stopped at dec_busy = 0 keeps its in-flight count and never finishes the next dictionary.
      - serious
      - The decoder stops only when no read is in flight or returning, no stage is valid, no pulse is pending and no sweep runs, and its enable holds every input that changes its state. The store returns every word read it has granted, through a stop too, so the row buffer's count of reads in flight always drains.
-     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort and a quiesce in every one of the first 400 cycles of a refinement (its reference load and first symbol), an abort in each of the first 400 of an aggregate, and a refusal of the segment and of each allocation, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort) with the kit's gate model, an abort, a quiesce or a refusal in every cycle of whole dictionaries, and its copy whose idle gate drops the read terms, which fails 6 of 12 runs; the streams bench (tests/unit/streams) with the real store, a refinement and a generic dictionary abandoned by RESYNC after every byte of their data and a refinement abandoned by MBIST in each of 400 cycles, each followed by a dictionary that must decode and answer its fetch, which hung on run 017's store; chip bench test=resync and test=errors (run 019)
+     - the decoder bench (tests/unit/decoder) on the gated decoder beside an open-gate copy: an abort and a quiesce in every one of the first 400 cycles of a refinement (its reference load and first symbol), an abort in each of the first 400 of an aggregate, and a refusal of the segment and of each allocation, each followed by a whole decode, and a copy that stops with reads in flight, which fails; the abort bench (tests/unit/abort) with the kit's gate model, an abort, a quiesce or a refusal in every cycle of whole dictionaries, and its copy whose idle gate drops the read terms, which fails 6 of 12 runs; the streams bench (tests/unit/streams) with the real store, a refinement and a generic dictionary abandoned by RESYNC after every byte of their data and a refinement abandoned by MBIST in each of 400 cycles, each followed by a dictionary that must decode and answer its fetch, which hung on run 017's store; chip bench test=resync and test=errors (run 020)
    * - P5
      - The energy window would be set by the design. The decode load's window runs between beats taken while stat_busy is high, so both ends move with the rebuild's timing.
      - serious

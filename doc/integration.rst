@@ -236,14 +236,14 @@ scan-out share functional pads.
 =====  ===============  ===============  ======  ===
 Chain  Scan-in          Scan-out         Length  Run
 =====  ===============  ===============  ======  ===
-0      ``in_data[0]``   ``stat_busy``    1016    019
-1      ``in_data[1]``   ``stat_fetch``   1015    019
-2      ``in_data[2]``   ``stat_error``   1015    019
-3      ``in_data[3]``   ``stat_full``    1015    019
-4      ``in_data[4]``   ``out_data[0]``  1015    019
-5      ``in_data[5]``   ``out_data[1]``  1015    019
-6      ``in_data[6]``   ``out_data[2]``  1015    019
-7      ``in_data[7]``   ``out_data[3]``  1015    019
+0      ``in_data[0]``   ``stat_busy``    1016    020
+1      ``in_data[1]``   ``stat_fetch``   1015    020
+2      ``in_data[2]``   ``stat_error``   1015    020
+3      ``in_data[3]``   ``stat_full``    1015    020
+4      ``in_data[4]``   ``out_data[0]``  1015    020
+5      ``in_data[5]``   ``out_data[1]``  1015    020
+6      ``in_data[6]``   ``out_data[2]``  1015    020
+7      ``in_data[7]``   ``out_data[3]``  1015    020
 =====  ===============  ===============  ======  ===
 
 Lengths are shift cycles, as measured on the routed netlist (make
@@ -385,19 +385,35 @@ Release 2.0
 -----------
 
 Release 2.0 is a full-layer build of the same chip that draws less power in
-decode. The pins, the interface, every mode and clock, the port budgets, the
-die, pad ring, bond pads, core outline and notch, the macros and their places,
-the power grid and the spare clusters are those of release 1.3. IDCODE reads
+decode. The pins, every mode and clock, the port budgets, the die, pad ring,
+bond pads, core outline and notch, the macros and their places, the power
+grid and the spare clusters are those of release 1.3. IDCODE reads
 0x45DD0001 (version 4), since every mask is new. Release 2.0 is the layout of
-run 019, from the RTL with the mends that the plan lists under "RTL freeze",
-signed off in full; it replaces run 017's layout of the RTL before them.
-"Thrush-SDD interface" describes this chip. Among its differences from release
-1.3 at the pins (the plan's "RTL freeze" lists every mend): stat_fetch stays
-high while a fetch waits on a dictionary in decode, a second write of 1 to
-MBIST_CTRL starts another run, a CLEAR_STORE inside a dictionary segment waits
-for that dictionary and drops it with the rest, and a dictionary is listed
-only once its last word is written, so the chip testbench's workload run ends
-163 ``clk`` cycles later.
+run 020, from the RTL with the mends that the plan lists under "RTL freeze",
+signed off in full. "Thrush-SDD interface" describes this chip. Its
+behaviour at the pins differs from release 1.3's where those mends change
+it:
+
+* stat_fetch is high while a fetch waits in the parser (on a dictionary in
+  decode, say) and while the last beat of a response waits for out_ready.
+* A response cut by an MBIST quiesce ends with its code-3 trailer in the
+  cycle after its last data beat.
+* A CLEAR_STORE waits only for the dictionary and the fetches ahead of it;
+  inside a dictionary segment it waits for that dictionary and drops it with
+  the rest. No order of clears and fetches stops the chip.
+* The header checks act in their order at the end of the data header, and a
+  dictionary whose segment number is already stored is rejected.
+* A dictionary with no input and no new symbols is stored, with no exports.
+* A dictionary is listed only once its last word is written, so a fetch
+  right behind an aggregate's dictionary reads the written words, and the
+  chip testbench's workload run ends 163 ``clk`` cycles later.
+* A decode abandoned with reference reads in flight no longer stops the next
+  dictionary.
+* MBIST_CTRL falls when a run ends and is cleared by ``rst_n``, so every
+  write of 1 starts a run, after a run or a reset too. MBIST_STATUS reads
+  zero from the first Capture-DR after ``rst_n``, and no capture mixes two
+  states of a run.
+* At SYM_MAX_WIDTH 768, symbols wider than 511 pixels decode right.
 
 Inside, the row buffers store each line in place instead of shifting it at
 every pixel, most register groups sit behind clock gates that open only when
@@ -425,9 +441,9 @@ per rail at 1.25 times the worse load, which is 1.6% at the load itself.
 ================================  ========  ============  =========  =========  ===
 Load (bench run, window)          Power     In the SRAMs  IR on VDD  IR on VSS  Run
 ================================  ========  ============  =========  =========  ===
-MBIST on all 12 SRAMs             101.3 mW  78.1 mW       0.76%      0.80%      019
-(test=mbist, 20.3 to 122.4 us)                            (9.1 mV)   (9.6 mV)
-Decode with streaming fetch       38.5 mW   11.2 mW       0.34%      0.38%      019
+MBIST on all 12 SRAMs             101.5 mW  78.1 mW       0.79%      0.81%      020
+(test=mbist, 20.3 to 122.4 us)                            (9.4 mV)   (9.7 mV)
+Decode with streaming fetch       38.6 mW   11.2 mW       0.34%      0.39%      020
 (test=workload, 0.511 to 2.837                            (4.1 mV)   (4.6 mV)
 ms)
 ================================  ========  ============  =========  =========  ===
@@ -436,29 +452,29 @@ Release 1.3 drew 122.8 mW at the MBIST load and 65.6 mW at the decode load
 (run 012's layout), with 1.08% and 0.70% on the worse rail. The clock gates
 of release 2.0 take most of the difference, since the macros draw the same.
 Over the whole decode run, from the release of ``rst_n`` to the run's end
-(2,997 us, 299,734 ``clk`` cycles), the core takes 72.89 uJ, an average of
-24.32 mW, against release 1.3's 152.07 uJ and 50.76 mW (runs 014 and 019).
+(2,997 us, 299,734 ``clk`` cycles), the core takes 73.29 uJ, an average of
+24.45 mW, against release 1.3's 152.07 uJ and 50.76 mW (runs 014 and 020).
 
 The SRAM figures rest on the kit's Liberty models of the macros and are
-estimates. The pads take about 12.4 mW of the MBIST load's total (run 019). The I/O
+estimates. The pads take about 12.4 mW of the MBIST load's total (run 020). The I/O
 supply's drop is not analysed, and neither are inrush and simultaneous
 switching of the 16 mA outputs into 10 pF, which are for the board to budget.
-Worst drops lie at the MBIST load at (2454.80, 2534.71) um on VDD, at
-the store's bank 5 SRAM, and (1361.72, 1405.86) um on VSS, among the clock
-tree's buffers, and at the decode load at (1236.93, 1145.51) um and
-(1361.72, 1405.86) um, also among the clock tree's buffers (run 019).
+Worst drops lie at the MBIST load at (1650.48, 1909.41) um on VDD and
+(1028.61, 891.87) um on VSS, both at leaf buffers of the clock tree, and at
+the decode load at (942.77, 1144.85) um on VDD, at a read data register of
+region contexts 0, and (1025.26, 1149.41) um on VSS (run 020).
 The hand-off's IR report has a map of each rail and load, with its colour
 scale in mV and in % of the supply.
 
 The grid's wires and vias are judged for current at the corner that draws
-the most (1.32 V), with the MBIST load at 128.1 mW there and 1.25 times its
-currents (``make check-via-current``, run 019). The kit rates the technology
+the most (1.32 V), with the MBIST load at 128.3 mW there and 1.25 times its
+currents (``make check-via-current``, run 020). The kit rates the technology
 LEF's DC limits for 11 years at 105 C ("SG13G2 Process Specification",
 section 2.15), and every wire and via array is held to half of them, the
 derating to 125 C that the plan derives from Black's equation (plan, Current
-density). The worst wire is a Metal1 rail at 51.6% of that allowed limit
-(25.8% of the rated one), and the worst via array a 5-cut TopVia1 array of a
-Metal5 strap at 53.9% (26.9% of rated). Every array has a current of its own
+density). The worst wire is a Metal1 rail at 40.2% of that allowed limit
+(20.1% of the rated one), and the worst via array a 5-cut TopVia1 array of a
+Metal5 strap at 53.4% (26.7% of rated). Every array has a current of its own
 from the IR analysis. In release 1.1 a one-row sliver of a pad strap's
 landing had none and was bounded at 90% of the rated limit; the grid now
 leaves such pieces out.
@@ -530,19 +546,19 @@ constraints without their board driver, so that an integrator adds their
 own, and from the sign-off's extraction of that corner, which the hand-off's
 parasitics are too. Their arcs start and end at the bond pins. On a board of its own with
 the functional constraints, each model gives the port slacks of flat timing
-within these limits (``make check-handoff``, run 019's views):
+within these limits (``make check-handoff``, run 020's views):
 
-* The output port reads 0.16 to 0.19 ns worse through the model than flat at
-  the slow corner (0.07 to 0.09 ns at the fast corner), because flat timing
+* The output port reads 0.19 to 0.29 ns worse through the model than flat at
+  the slow corner (0.09 to 0.13 ns at the fast corner), because flat timing
   removes the pessimism of the clock path shared by the output registers and
   ``out_clk``, and the model cannot. At the slow corner the model therefore
-  shows -0.097 ns of setup slack at ``out_data[2]`` where flat timing shows
-  +0.068 ns, and at the fast corner -0.046 ns of hold slack at ``out_valid``
-  where flat timing shows +0.026 ns. An integrator who reads the output port
+  shows -0.187 ns of setup slack at ``out_data[10]`` where flat timing shows
+  +0.095 ns, and at the fast corner -0.029 ns of hold slack at ``out_valid``
+  where flat timing shows +0.059 ns. An integrator who reads the output port
   through the model should take the sign-off's flat figure (``timing.txt``)
   for these ports. Release 1.3's views (run 012) showed 0.082 ns at
   ``out_data`` against flat timing's 0.167 ns.
-* Every other compared port group lies within 0.065 ns of flat timing, and
+* Every other compared port group lies within 0.055 ns of flat timing, and
   none is better. Run 016's slow model, written from the layout's own
   extraction, read ``tdo``'s hold 0.057 ns better than flat timing.
 * The model keeps no exception with -through or -to, and the functional

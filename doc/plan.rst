@@ -557,7 +557,7 @@ on a dictionary in decode or for room in the queue), ``fetch_busy`` or
 the response's last beat has left the chip. ``stat_error`` and
 ``stat_full`` are sticky registers in the parser. Each status pin is driven by
 its own register in ``sdd_core``, which the placer puts where its timing leads
-(0.9 to 1.8 mm from the pads in run 019).
+(1.4 to 1.9 mm of Manhattan wire from their pads in run 020).
 
 
 Clocks, resets and crossings
@@ -1055,8 +1055,8 @@ SRAM read path
   inputs have a negative setup time, the SRAM clock pins are taken about
   0.5 ns earlier than the registers', which moves 0.5 ns of slack onto the
   read path. Each SRAM hangs on a tap of its own, driven from the tree net
-  nearest that aim with fewer than two taps; in run 019 the taps came 0.23 ns
-  behind to 1.20 ns ahead of the registers in the clock tree stage's
+  nearest that aim with fewer than two taps; in run 020 the taps came 0.17 ns
+  behind to 0.63 ns ahead of the registers in the clock tree stage's
   estimate, and every SRAM path meets its timing.
 
 MQ loop
@@ -1092,7 +1092,7 @@ Clock-tree transition
   estimated slew is under 80% of the limit, and the ECO stage holds the routed
   clock nets to 90%. A tree net takes at most two taps (the buffers that hang
   the SRAMs, the status registers and out_clk on the tree): run 018 hung six
-  on one net of 3.46 mm and read 0.46 ns at their inputs, run 019 0.289 ns
+  on one net of 3.46 mm and read 0.46 ns at their inputs, run 020 0.237 ns
   at worst. An own check reads the slew at every clock-tree pin at
   each corner and mode of the final layout.
 
@@ -1132,7 +1132,7 @@ Status pins
   The host samples them asynchronously, so they carry a zero external budget
   against clk. Their path is the clk pad and tree, 0.4 ns of clock-to-output,
   up to 1.8 mm of wire and 4.6 ns of the 16 mA pad into 10 pF at the slow
-  corner, against 9.7 ns. The tree takes 2.6 to 4.4 ns there (run 019), so a
+  corner, against 9.7 ns. The tree takes 2.8 to 4.2 ns there (run 020), so a
   status register at the end of a deep leaf misses (by 0.115 ns in run 018's
   third build, at 4.28 ns). The clock tree stage therefore hangs the four
   status registers' clock pins on taps of their own, 0.15 ns ahead of the

@@ -210,3 +210,13 @@ specification's uncertainty, unless the record says otherwise.
      - 0 (extra rules and density)
      - 50,153 synthesized, 1,185 spare cells
      - 1,037,732
+   * - `020 <020-release20-mbist-request.rst>`_
+     - 2f7356b (layout), 1afd57e (sign-off)
+     - the RTL with rst_n clearing the MBIST request and the chip bench's two new checks, full-layer build from two fresh clones (same DEF and GDS): a first sign-off failed crossings (the request's new reset unlisted), listed; clean-build sign-off SIGNOFF PASS (29 checks, mutants 28 of 30 by the chip bench alone), own checks pass (clock slew 0.237 ns); core energy 73.29 uJ (0.482 of run 014); release run of 93d4a96 SIGNOFF PASS (30 checks, record 24 of 24, mutants 27 of 30 by the locked chip bench)
+     - 0.00 (lockup latch); all 78 slack items pass, output port +0.064
+     - 0
+     - +0.059
+     - 0
+     - 0 (extra rules and density)
+     - 50,230 synthesized, 1,185 spare cells
+     - 1,023,786

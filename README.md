@@ -12,7 +12,7 @@ core, full scan in eight chains and MBIST through a JTAG TAP.
 ![Routed layout](doc/layout_routed.png)
 
 The picture (scripts/picture.tcl on the final DEF) is the routed chip of run
-019 (release 2.0): the SRAMs along the store and decode channels, the empty
+020 (release 2.0): the SRAMs along the store and decode channels, the empty
 notch at the southeast corner, the pad ring with a strap from each core
 supply pad to the power ring, and a 70 um bond pad outside every pad cell.
 The 79 spare clusters are too small to see at this scale;
@@ -21,77 +21,47 @@ doc/spare_table.rst lists where they are. doc/eco_change.png shows release
 
 ## Status
 
-Release 2.0 is a full-layer build of the same chip that draws less power. The
-chip at its pins is release 1.3's: the interface, every mode, clock and port
-budget, the die, pad ring, bond pads, core outline and notch, the macros and
-their places, the power grid, the spare clusters and the revision field, and
-every target of the specification. It reads version 4 (IDCODE 0x45DD0001),
-since every mask is new. Its RTL carries the mends below (freeze at
-b2b2e75), and its layout is run 019's, which replaces run 017's layout of the
-unmended RTL (commit 303d6af). The locked testbench gives the figures that
-release 1.3 gave: row overhead 3 cycles, fetch latency 7, no gap in a fetch
-stream, MBIST 20,493 cycles; the workload run ends 163 clk cycles later,
-since a dictionary is listed only once its last word is written.
+Release 2.0 is a full-layer build of the same chip that draws less power.
+The pins, the modes, the clocks, the port budgets and the die are release
+1.3's, with its pad ring, bond pads, core outline and notch, macro places,
+power grid, spare clusters and revision field, and every target of the
+specification; the interface's behaviour differs from release 1.3's where
+the integration notes list it (doc/integration.rst, "Release 2.0"). It reads
+version 4 (IDCODE 0x45DD0001), since every mask is new. The RTL carries the
+mends that the plan lists under "RTL freeze" (freeze at 54ea100), and what
+the chip does now stands in the interface (doc/interface.rst). Its layout is
+run 020's. The locked testbench gives row overhead 3 cycles, fetch latency
+7, no gap in a fetch stream and MBIST 20,493 cycles.
 
-The clean-build sign-off run 019 (a fresh clone beside the locked limits,
+The clean-build sign-off run 020 (a fresh clone beside the locked limits,
 `make gds` and `make -k signoff SIGNOFF_ARGS=--record` into an empty build
 folder) ends with **SIGNOFF PASS**: 29 checks pass, timing in every mode and
 corner (78 of 78), the clocks check (41 of 41), DRC with the kit's extra
-rules, LVS, equivalence, the RTL check, gate-level simulation (24 of 24),
-coverage and mutants (27 of 30 and 19 of 20) among them, and every own
-check passes (runs/019-release20-clock-taps.rst). A second clone built into
-its own empty folder gave the same final DEF and GDS. The release run of
-commit fa777a9 from that clone ends with SIGNOFF FAIL on the mutant check
-alone (29 checks pass, record 24 of 24 among them; runs/019-release.txt):
-at the release bars the locked chip bench binds alone and catches 25 of 30,
-one short of the bar (below).
+rules, LVS, equivalence, the RTL check, crossings (21 of 21), gate-level
+simulation (24 of 24), coverage and mutants (28 of 30 and 19 of 20, by the
+chip bench alone) among them, and every own check passes
+(runs/020-release20-mbist-request.rst). A second clone built into its own
+empty folder gave the same final DEF and GDS, and the release run of
+commit 93d4a96 from that clone ends with **SIGNOFF PASS** at the release
+bars: 30 checks, the record 24 of 24 and the mutants 27 of 30 by the locked
+chip bench among them (runs/020-release.txt).
 
 Core energy over the whole decode workload run, from the release of rst_n to
-the end of the run, is 72.89 uJ against release 1.3's 152.07 uJ (run 014),
-**0.479** of it against the target of at most 0.80, at an average core
-power of 24.32 mW over 299,734 clk cycles. The MBIST load draws 101.28 mW
+the end of the run, is 73.29 uJ against release 1.3's 152.07 uJ (run 014),
+**0.482** of it against the target of at most 0.80, at an average core
+power of 24.45 mW over 299,734 clk cycles. The MBIST load draws 101.50 mW
 against release 1.3's 122.84 mW. runs/016-power-recovery.rst has the
 figures of the power recovery by unit and kind.
 
-| Power at the typical corner | Release 1.3 | Release 2.0 (run 019) |
+| Power at the typical corner | Release 1.3 | Release 2.0 (run 020) |
 |---|---|---|
-| Core energy, whole workload run | 152.07 uJ (run 014) | 72.89 uJ (0.479) |
-| Average core power, same window | 50.76 mW | 24.32 mW |
+| Core energy, whole workload run | 152.07 uJ (run 014) | 73.29 uJ (0.482) |
+| Average core power, same window | 50.76 mW | 24.45 mW |
 | clk cycles in the window | 299,571 | 299,734 |
-| Decode load for IR, in all | 65.61 mW | 38.51 mW |
-| MBIST load, in all | 122.84 mW | 101.28 mW |
-| Registers' internal power and clock tree, energy load | 37.75 mW | 10.86 mW |
-| SRAM macros, energy load | 10.69 mW | 10.67 mW |
-
-### The mended RTL
-
-Driven at its pins, the RTL of run 017 showed thirteen faults, several
-of them release 1.3's too: two hangs (a decode abandoned with reference
-reads in flight, and a CLEAR_STORE inside a segment with a fetch of it
-waiting), stale bitmaps behind an aggregate's copy-out, a reference load in
-every generic decode, wrong answers around a waiting CLEAR_STORE and for a
-dictionary with no symbols, header checks out of order or not made (a
-duplicate segment number), stat_fetch low while a fetch was pending, a
-second MBIST run that would not start, an idle cycle before a cut
-response's trailer, symbols wider than 511 pixels at SYM_MAX_WIDTH 768, and
-the MBIST status read across its clock crossing. Each is mended in the RTL
-(freeze at b2b2e75), with a unit test that fails on run 017's RTL
-(tests/unit/README.rst; doc/plan.rst, "RTL freeze"), and doc/interface.rst
-states the behaviour at the pins that results. The status pins take the
-scan-out window of out_data in shift mode, as the locked limits now ask.
-
-Two layouts led there. Run 018 (runs/018-release20-mends.rst) needed three
-flow mends: the output port's excess hold cells come off at the start of
-the last repair, judged one corner at a time; nets that a repair taken back
-leaves without wires are routed again; and the status registers' clock pins
-hang on the tree on taps of their own. Its sign-off failed on the clocks
-check (`stat_fetch`'s clock 0.70 ns ahead of the port registers' mean) and
-on mutants (25 of 30), and the own clock-slew check read 0.460 ns at three
-SRAM taps. Both clock faults came from six taps on one tree net. Run 019
-lets a tree net take at most two taps and aims the status registers 0.15 ns
-ahead of the registers' mean (flow/cts.tcl), and the TAP bench now holds
-rst_n while the TAP waits in Capture-DR with tck stopped, which catches
-mutant 13 (tb/README.rst, "Survivors of the mended RTL").
+| Decode load for IR, in all | 65.61 mW | 38.64 mW |
+| MBIST load, in all | 122.84 mW | 101.50 mW |
+| Registers' internal power and clock tree, energy load | 37.75 mW | 11.17 mW |
+| SRAM macros, energy load | 10.69 mW | 10.66 mW |
 
 What 2.0 changes from 1.3 (doc/plan.rst, "Row buffers" and "Clock gates";
 doc/design_review.rst, P1 to P8):
@@ -118,21 +88,21 @@ doc/design_review.rst, P1 to P8):
   aborts whole dictionaries in every cycle with the kit's gate model and
   fails on a decoder whose idle gate drops its read terms.
 
-Open with the mended RTL (runs/019-release20-clock-taps.rst):
+Open with the mended RTL (runs/020-release20-mbist-request.rst):
 
-* At the release bars the sign-off counts the chip bench alone toward the
-  mutant check, and it catches 25 of 30 (83.3%, bar 85%): survivors 5 (a
-  fetch of more than 2,048 words) and 13 (a status capture in the first tck
-  edge after rst_n) are caught only by the extra benches, since no case of
-  the locked chip bench reaches them, and 19, 24 and 29 are equivalent
-  (19 and 24 proved in `make formal`, 29 by reasoning), which the sign-off's
-  own proof does not decide within its time limit.
-  The release run of run 019's layout therefore fails (runs/019-release.txt),
-  and release 2.0 is not signed off at the release bars.
-* The clock tree's SRAM taps lead the registers by -0.23 to 1.20 ns in the
+* Mutants 19 and 29 survive the chip bench, and 24 survives it too where the
+  sign-off's proof gives up on it within its time limit (the CI dry run of
+  47b95c3; run 020's sign-off found it equivalent). 19 and 24 are proved
+  equivalent in `make formal`, 29 only by reasoning (tb/README.rst).
+* The clock tree's SRAM taps lead the registers by -0.17 to 0.63 ns in the
   clock tree stage's estimate, against an aim of 0.5 ns, since a tree net
-  now takes two taps at most; the clk tree's skew at the slow corner is
-  1.850 ns (1.489 ns in run 018). Every path meets its timing.
+  takes two taps at most; the clk tree's skew at the slow corner is
+  1.396 ns. Every path meets its timing.
+* The status registers' taps aim 0.15 ns ahead of the clk registers' mean,
+  and the clock tree stage's estimate put them at the mean, but the routed
+  extraction reads `stat_error`'s clock 0.413 ns ahead of it, 0.087 ns inside
+  the sign-off's port-skew window of 0.5 ns: the stage's estimate of that tap
+  net is 0.4 ns late, as in run 018, and is not mended.
 * The decoder holds back its decision on a rejection too, but no rejection
   comes while a decision is on its way in any bench run, so that term is
   not tested (tests/unit/README.rst).
@@ -144,8 +114,8 @@ Open at 2.0, each with its reason in the file named:
 
 * Each scan chain starts at its flop nearest its scan-in pad, but the chains
   take their flops by region, and four chains have no flop near their pad:
-  the first flops lie 0.32 to 2.88 mm from their pads (chain 5 the farthest,
-  against 3.35 mm in release 1.2; runs/019-release20-clock-taps.rst). An
+  the first flops lie 0.24 to 2.93 mm from their pads (chain 5 the farthest,
+  against 3.35 mm in release 1.2; runs/020-release20-mbist-request.rst). An
   order that gave every chain a head within about 0.5 mm broke the 500 um
   hop limit on the final placement (flow/scan_order.py).
 * The abort bench does not catch every dropped term of the decoder's idle
@@ -166,14 +136,15 @@ Open at 2.0, each with its reason in the file named:
   sign-off would leave out every line with the same text.
 * The TAP keeps release 1.3's ungated data register (doc/plan.rst, "RTL
   freeze").
-* The full-layer flow takes about 28 minutes, 16 of them placement with the
-  scan ordering (run 019).
-* Through the slow timing model the output port reads 0.16 to 0.19 ns
-  worse than flat timing, so `out_data[2]` shows -0.097 ns of setup slack
-  where the sign-off's flat timing shows +0.068 ns, and through the fast
-  model `out_valid` shows -0.046 ns of hold slack against +0.026 ns, because
+* The full-layer flow takes about 20 minutes, 7.5 of them placement with
+  the scan ordering (run 020, two builds side by side with six threads
+  each).
+* Through the slow timing model the output port reads 0.19 to 0.29 ns
+  worse than flat timing, so `out_data[10]` shows -0.187 ns of setup slack
+  where the sign-off's flat timing shows +0.095 ns, and through the fast
+  model `out_valid` shows -0.029 ns of hold slack against +0.059 ns, because
   a model cannot remove the clock pessimism that the output registers share
-  with out_clk (runs/019-handoff.txt; doc/integration.rst, "Hand-off
+  with out_clk (runs/020-handoff.txt; doc/integration.rst, "Hand-off
   views"). `make check-handoff` allows that pessimism and passes.
 
 Release 1.2's open points, which 2.0 keeps:
@@ -186,15 +157,15 @@ Release 1.2's open points, which 2.0 keeps:
   the die-area limit) and Pad.kR (the bond pad's own 144 TopVia2 cuts under
   its opening) (doc/integration.rst, "Die and pads", which also accounts for
   the 919 Pad.fR markers of the DRC).
-* 50,153 synthesized cells (run 019) against the specification's estimate
+* 50,230 synthesized cells (run 020) against the specification's estimate
   of 31,000 (42,419 logic cells at SYM_MAX_WIDTH 384 in run 001; the stored
   rows and clock gates of release 2.0 add about 4,100, and the mends of
   b2b2e75 about 1,100 more), and 1,185 spare cells on top.
 * The half of the rated current rests on an activation energy of 0.9 eV and
   a current exponent of 2 taken from the literature, since the kit gives
   neither; with an exponent of 1 the derating would be about a quarter,
-  which the worst wire (25.8% of the rated limit in run 019) and the worst
-  via (26.9%) would miss (doc/plan.rst, "Current density").
+  which the worst wire (20.1% of the rated limit in run 020) and the worst
+  via (26.7%) would miss (doc/plan.rst, "Current density").
 * The current check gives each via of the IR analysis to the nearest via
   array by its distance to the array's box. In run 011 that gave the vias at
   a one-row sliver to the larger array beside it. The grid now has no such
@@ -226,31 +197,31 @@ rtl/ needs a reason from a sign-off report, a review item or a failing test.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core energy on the decode workload | at most 0.80 of release 1.3's | 72.89 uJ against 152.07 uJ (run 014): 0.479; average core power 24.32 mW over 299,734 clk cycles, from the release of rst_n to the end of test=workload | 019, deb33e3 |
-| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.068 ns at the slow corner; gate enables 0.997 ns at the gate's own clock pin (flow, clock tree stage) | 019, deb33e3 |
-| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.026 ns (fast corner, out_valid); +0.312 ns at the slow corner in every mode, shift mode with scan_en timed | 019, deb33e3 |
-| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 019, deb33e3 |
-| Clock-tree transition | 0.3 ns (plan) | 0.289 ns at the slow corner, every mode (check-clock-slew; 0.267 ns in release 1.3); register clock pins 137 ps at typical (sign-off, limit 150 ps); skew 1.850 ns with the SRAM taps, against 1.162 ns in release 1.2 and 1.3 | 019, deb33e3 |
-| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.68% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 019, deb33e3 |
-| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 019, deb33e3 |
-| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 296.0 (BUF_8) to 326.5 um (NAND2) | 019, deb33e3 |
-| Revision field | version in metal, read at the TAP | IDCODE 0x45DD0001; the metal sets version 4, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 019, deb33e3 |
-| Clock gating | never an idle-unit gate on the output port, a synchronizer, the MBIST sequencer, an SRAM wrapper or a macro clock (plan) | check-clock-gating passes on the synthesized and routed netlists: 7,425 of 8,181 routed registers behind a gate, 4,584 behind the decoder's or the blitter's idle gate; its test sees each bad netlist fail | 019, deb33e3 |
-| Scan chain lengths | within one flop | 1016 and 1015, eight chains, longest hop 390 um (limit 500); each chain starts at its flop nearest its scan-in pad, 0.32 to 2.88 mm from it | 019, deb33e3 |
-| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 019, deb33e3 |
-| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 019, deb33e3 |
-| Hold buffers | < 8% of cell area | 3.35% (3,165 cells, check-hold on the final DEF) | 019, deb33e3 |
-| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.80% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 0.80% on VDD and 0.84% on VSS at the 1.32 V corner (128.1 mW) | 019, deb33e3 |
-| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 51.6% of the allowed half (25.8% of rated), worst via a TopVia1 array at 53.9% (26.9% of rated) (check-via-current; its test sees a one-row sliver fail) | 019, deb33e3 |
-| Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.28 mW at the typical corner, against 122.84 mW | 019, deb33e3 |
-| Power, decode with streaming fetch | (for IR) | 38.51 mW; IR 0.34% on VDD, 0.38% on VSS (make power-other) | 019, deb33e3 |
-| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 019 |
-| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 019 |
-| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 019 |
-| Cells | about 31,000 | 50,153 synthesized, and 1,185 spare cells | 019, deb33e3 |
-| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 019 |
-| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 019, deb33e3 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, from a fresh clone and an empty build folder; at the release bars SIGNOFF FAIL on mutants alone (25 of 30 by the locked chip bench, bar 26), 29 checks pass, record 24 of 24 (release run of fa777a9) | 019, deb33e3 |
+| Core energy on the decode workload | at most 0.80 of release 1.3's | 73.29 uJ against 152.07 uJ (run 014): 0.482; average core power 24.45 mW over 299,734 clk cycles, from the release of rst_n to the end of test=workload | 020, 2f7356b |
+| Core clock, setup at slow corner with OCV, every mode | 10 ns, slack >= 0 | all 78 slack items pass (func, shift, capture, mbist; slow, typical and fast); worst clk-to-clk path 0.00 at a shift lockup latch, which borrows time; output port 0.064 ns at the slow corner; gate enables 1.476 ns at the gate's own clock pin (flow, clock tree stage) | 020, 2f7356b |
+| Hold at slow and fast, every mode | >= 0 | worst hold slack +0.059 ns (fast corner, out_valid); +0.323 ns at the slow corner in every mode, shift mode with scan_en timed | 020, 2f7356b |
+| Setup / hold uncertainty, 5% OCV | 0.3 / 0.05 ns | in every SDC; sign-off sdc check passes | 020, 2f7356b |
+| Clock-tree transition | 0.3 ns (plan) | 0.237 ns at the slow corner, every mode (check-clock-slew; 0.267 ns in release 1.3); register clock pins 132 ps at typical (sign-off, limit 150 ps); skew 1.396 ns with the SRAM taps, against 1.162 ns in release 1.2 and 1.3 | 020, 2f7356b |
+| Starting utilization, frozen core outline | 54%; die at most 12,760,000 um2 | 54.67% over the L (check-floorplan); die 3572.10 um square, 12,759,898 um2 | 020, 2f7356b |
+| Bond pads | one on every pad cell, in the seal ring | 68 of 68, openings 65.725 um square, 25.735 um from the seal ring (check-bond-pads); Pad.d1R, Pad.fR and Pad.kR listed, see Status | 020, 2f7356b |
+| Spare cells | clusters on a lattice of about 300 um, complete, tied, clocked and scanned | 79 clusters, 1,185 cells, all complete, fixed and tied (check-spares, empty change list); farthest register from a spare 289.3 (BUF_8) to 319.8 um (NAND2) | 020, 2f7356b |
+| Revision field | version in metal, read at the TAP | IDCODE 0x45DD0001; the metal sets version 4, equal to the package's (check-spares); bench, TAP unit bench and routed-netlist MBIST read it | 020, 2f7356b |
+| Clock gating | never an idle-unit gate on the output port, a synchronizer, the MBIST sequencer, an SRAM wrapper or a macro clock (plan) | check-clock-gating passes on the synthesized and routed netlists: 7,425 of 8,183 routed registers behind a gate, 4,584 behind the decoder's or the blitter's idle gate; its test sees each bad netlist fail | 020, 2f7356b |
+| Scan chain lengths | within one flop | 1016 and 1015, eight chains, longest hop 411 um (limit 500); each chain starts at its flop nearest its scan-in pad, 0.24 to 2.93 mm from it | 020, 2f7356b |
+| Scan shift through every chain | all bits | pass on the routed netlist: eight chains, every bit shifted through | 020, 2f7356b |
+| MBIST of every SRAM from the TAP | < 40,000 cycles | 20,493 cycles, no failing SRAM; a stuck cell in each SRAM model in turn shows in its own fail bit only (RTL and routed netlist) | 020, 2f7356b |
+| Hold buffers | < 8% of cell area | 2.54% (2,386 cells, check-hold on the final DEF) | 020, 2f7356b |
+| Static IR drop per rail, 1.25 x worse load | < 2% (1.6% at the load) | 0.81% on the worse rail at the MBIST load (typical corner), fed at the six VDD and six VSS pads; 0.82% on VDD and 0.85% on VSS at the 1.32 V corner (128.3 mW) | 020, 2f7356b |
+| Current density of the grid | half the kit's DC limits (rated at 105 C), at 125 C (plan) | at the 1.32 V corner, 1.25 x the MBIST load: worst wire a Metal1 rail at 40.2% of the allowed half (20.1% of rated), worst via a TopVia1 array at 53.4% (26.7% of rated) (check-via-current; its test sees a one-row sliver fail) | 020, 2f7356b |
+| Power, worse load (MBIST on all 12 SRAMs) | (for IR), not above release 1.3's | 101.50 mW at the typical corner, against 122.84 mW | 020, 2f7356b |
+| Power, decode with streaming fetch | (for IR) | 38.64 mW; IR 0.34% on VDD, 0.39% on VSS (make power-other) | 020, 2f7356b |
+| Row overhead | <= 8 cycles a row | 3 | bench test=fetch_rowover, 020 |
+| Fetch latency, decoder idle | <= 9 cycles | 7 | bench test=fetch_rowover, 020 |
+| Fetch stream gaps | 0 | 0 | bench test=workload and test=fetch_rowover, 020 |
+| Cells | about 31,000 | 50,230 synthesized, and 1,185 spare cells | 020, 2f7356b |
+| SRAMs, pads | 12, 68 | 12, 68 (44 signal, 24 supply), each with its bond pad | 020 |
+| GDS with seal ring and fill | DRC and LVS clean | GDS with seal ring, bond pads and our own Activ, GatPoly and metal fill; 0 markers with density and the extra rules; LVS passes | 020, 2f7356b |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, from a fresh clone and an empty build folder; at the release bars **SIGNOFF PASS**, 30 checks, record 24 of 24, mutants 27 of 30 by the locked chip bench (release run of 93d4a96) | 020, 2f7356b |
 
 ## Independent check of the test streams
 
@@ -337,28 +308,32 @@ the next metal-only change.
 | check-spares, test-spares | run, empty change list | no spare is taken; version from the package |
 | compare-gds, test-compare-gds | not run | every mask of a full-layer build is new |
 
-From synthesis to GDS the full-layer flow takes about 28 minutes with the
-committed six threads for place and route (run 019; 23 minutes in run 017).
-A full sign-off takes about two hours, most of it in the kit's DRC with its
-extra rules (run 019's took 123 minutes at twelve cores, its DRC 123; run
-013's 88 at eight). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+From synthesis to GDS the full-layer flow takes about 20 minutes with the
+committed six threads for place and route (run 020, two builds side by
+side; 28 minutes in run 019). A full sign-off takes about two hours, most of
+it in the kit's DRC with its extra rules (run 020's took 120 minutes at
+twelve cores, its DRC 108; run 013's 88 at eight). `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Releases
 
-Release 2.0 is the layout of run 019 (layout built at commit deb33e3, the
-sign-off at f8a4b6d with the same layout inputs), a full-layer build from
-the RTL with the mends of b2b2e75, signed off in full (SIGNOFF PASS, 29
-checks). Its release run, of commit fa777a9 from a fresh clone with an empty
-build folder, gave run 019's final DEF and GDS again and ended with SIGNOFF
-FAIL on the mutant check alone (25 of 30 by the locked chip bench; 29 checks
-pass, record 24 of 24 among them; the kit's extra DRC rules are left out at
-the release bars above 10,000 cells and ran in run 019 with no marker;
-runs/019-release.txt). It is release 1.3's chip at its pins with the mends
-of doc/plan.rst ("RTL freeze"), new masks throughout, the power recovery of
-doc/plan.rst ("Row buffers", "Clock gates") and version 4 in the revision
-field (IDCODE 0x45DD0001). `make gds` builds it from this commit. Run 017's
-layout of the RTL before the mends (commit 303d6af) passed its release run
-(commit 70da2e0, runs/017-release.txt) and is replaced.
+Release 2.0 is the layout of run 020 (layout built at commit 2f7356b, the
+sign-off at 1afd57e with the same layout inputs), a full-layer build from
+the RTL with the mends of doc/plan.rst ("RTL freeze", freeze at 54ea100),
+signed off in full (SIGNOFF PASS, 29 checks). Its release run, of commit
+93d4a96 from a fresh clone with an empty build folder, gave run 020's final
+DEF and GDS again and ended with SIGNOFF PASS, 30 checks (record 24 of 24,
+mutants 27 of 30 by the locked chip bench; the kit's extra DRC rules are
+left out at the release bars above 10,000 cells and ran in run 020 with no
+marker; runs/020-release.txt). It has release
+1.3's pins, modes, clocks, port budgets and die, the interface's behaviour
+that the integration notes list under "Release 2.0", new masks throughout,
+the power recovery of doc/plan.rst ("Row buffers", "Clock gates") and
+version 4 in the revision field (IDCODE 0x45DD0001). `make gds` builds it
+from this commit. Run 019's layout of the RTL before the last mend (freeze
+b2b2e75) passed its sign-off but failed its release run on mutants
+(runs/019-release.txt), and run 017's layout of the RTL before the mends
+(commit 303d6af) passed its release run (commit 70da2e0,
+runs/017-release.txt); both are replaced.
 
 Release 1.3 is the layout of run 013 (commit 4f48865), signed off in full,
 and at the release bars by the release run of commit 972bb9f, which records
@@ -473,7 +448,8 @@ ahead of the same sign-off and hand-off steps.
 from the sign-off's extraction of each corner, and it runs `make
 power-other` (the other load's power and IR) when its results are missing. The release run compares its figures with
 runs/signoff.csv, so it follows a recording run. The layout repeats exactly
-with the committed thread counts: two clean builds of deb33e3 gave the same
-final DEF and GDS (run 019), as two of 402785c did (run 017); two clean builds of 90165ad gave
+with the committed thread counts: two clean builds of 2f7356b gave the same
+final DEF and GDS (run 020), as two of deb33e3 did (run 019) and two of
+402785c (run 017); two clean builds of 90165ad gave
 byte-identical final DEFs, as the clean builds of 214ccc2, 6863fb5 and
 42ec8c7 did for release 1.0.
