@@ -132,9 +132,9 @@ reason = "fail bits and length are held while the state is done, and the TAP cap
 # releases, and no copy changes at that edge (tests/unit/front/tb_tap_mbist.sv, rst_n in the tck
 # cycle of Capture-DR). The request's input is zero too, unless a write of 1 to MBIST_CTRL takes
 # its Update-DR edge at the release itself; that write may then be taken or lost, and either is a
-# clean state: the request feeds only the clk side's two-flop synchronizer and the TAP's own
-# capture, which comes two tck cycles later at the earliest (tb_tap_mbist.sv, writes of 1 from
-# 1 ns after the reset ends).
+# clean state: the request feeds only the clk side's two-flop synchronizer, its own hold and clear
+# terms, which sample it a whole tck period later, and the TAP's capture, which comes two tck
+# cycles later at the earliest (tb_tap_mbist.sv, writes of 1 from 1 ns after the reset ends).
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_rst_clk.held"]
